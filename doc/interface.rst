@@ -1,0 +1,519 @@
+Interface of dceg
+=================
+
+The ``dceg`` block turns the 64 root enables of each emulation step into 512
+derived enables. It has four interfaces: the root input on the west edge, the
+enable output on the east edge, the AXI4-Lite control port on the south edge
+and the scan port beside it. This note states what is seen at the ports and
+in the registers, in enough detail to verify the block from it. Where two
+requests can meet on one address or resource, the outcome is given, or it is
+stated that the order is free.
+
+``LANES`` is the one parameter (8 to 10). ``SLOTS`` is ``ceil(512 / LANES)``
+and a step takes ``SLOTS + 4`` cycles of ``clk``. The figures below are given
+for ``LANES`` = 8 (``SLOTS`` = 64, 68 cycles a step), with the general form
+where it differs.
+
+Ports
+-----
+
+Every output is driven straight from a flop. Every input goes to a flop
+through a few gates at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 850 MHz (1,176 ps)
+   * - ``axi_clk``
+     - in
+     -
+     - control-port clock, 425 MHz (2,352 ps), in phase with ``clk``
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - async
+     - control-port reset, active low
+   * - ``root_valid``
+     - in
+     - clk
+     - a step's root word is offered
+   * - ``root_ready``
+     - out
+     - clk
+     - the block accepts a step in this cycle
+   * - ``root_enable[63:0]``
+     - in
+     - clk
+     - root enables of the step (parent indices 512 to 575)
+   * - ``root_select[15:0]``
+     - in
+     - clk
+     - select lines of the step, one per mux line number
+   * - ``root_step[31:0]``
+     - in
+     - clk
+     - step number
+   * - ``out_valid``
+     - out
+     - clk
+     - an output beat is offered
+   * - ``out_ready``
+     - in
+     - clk
+     - the receiver takes the beat in this cycle
+   * - ``out_enable[127:0]``
+     - out
+     - clk
+     - derived enables ``128 * out_beat`` to ``128 * out_beat + 127``
+   * - ``out_beat[1:0]``
+     - out
+     - clk
+     - beat index, 0 to 3
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[13:0]``
+     - in, out, in
+     - axi_clk
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     - axi_clk
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     - axi_clk
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[13:0]``
+     - in, out, in
+     - axi_clk
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     - axi_clk
+     - read data channel
+   * - ``scan_en``
+     - in
+     - shift
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in[7:0]``
+     - in
+     - shift
+     - chain inputs (chains 0 to 6 on ``clk``, chain 7 on ``axi_clk``)
+   * - ``scan_out[7:0]``
+     - out
+     - shift
+     - chain outputs; held low until the chains are stitched
+
+Clocks and resets
+-----------------
+
+``axi_clk`` is divided from the core clock outside the block and enters on
+its own pin. Every rising edge of ``axi_clk`` coincides with a rising edge of
+``clk``. We assume that the two pins see their coinciding edges at most 20 ps
+apart, either way. The constraints carry this offset as uncertainty between
+the clocks, so every path between the domains is timed and none needs a
+synchronizer.
+
+Each AXI cycle spans two core cycles. The first core cycle of an AXI cycle is
+the one that starts on a shared edge. The core acts on a command from the AXI
+side once, in that first cycle. An event from the core (a memory access done)
+is held until a rising edge of ``axi_clk`` has taken it.
+
+Both resets are asserted asynchronously and released through a
+synchronizer. The block applies each reset in two stages, a cycle apart. The
+first stage clears the port flops (``root_ready``, ``out_valid``, the AXI
+ready and response valid outputs) and the second resets the logic behind
+them. The ready outputs stay low until that logic has left reset.
+
+.. list-table:: Reset timing, in edges of the domain's own clock
+   :header-rows: 1
+
+   * - event
+     - edge after the reset pin changes
+   * - ports stop accepting (ready and valid outputs low)
+     - at most the 3rd rising edge after assertion
+   * - logic loads its reset values
+     - at most the 4th rising edge after assertion
+   * - logic leaves reset
+     - at most the 6th rising edge after release
+   * - minimum assertion time
+     - 6 cycles of the domain's clock
+
+Between assertion and the edge at which the ports stop, a transfer can still
+complete. The logic behind the port then drops it with the rest of its state.
+
+Root input
+----------
+
+A step is accepted in the cycle in which ``root_valid`` and ``root_ready`` are
+both high (cycle 0). The root word is held by the sender while
+``root_valid`` waits. ``root_ready`` is high for at most one cycle per step
+while running, and at most one step is in flight.
+
+- Accepted in cycle 0, the next step can be accepted in cycle ``SLOTS + 4``
+  (68) at the earliest, so a sustained stream takes 68 cycles a step.
+- ``root_ready`` is low while the sequencer is stopped, in the cycles of a
+  step, and while the core is in reset.
+- The next step is accepted only when the previous step's result has been
+  copied to the output snapshot. Output backpressure therefore stops the
+  sequencer between steps, never inside one.
+
+Enable output
+-------------
+
+A step's 512 enables leave in four beats, beat 0 first. Beat ``i`` carries
+derived enables ``128 * i`` to ``128 * i + 127`` (bit ``j`` of
+``out_enable`` is enable ``128 * i + j``). A beat is taken in the cycle in
+which ``out_valid`` and ``out_ready`` are both high. While ``out_ready`` is
+low, ``out_valid``, ``out_beat`` and ``out_enable`` hold.
+
+Without backpressure, beat 0 of the step accepted in cycle 0 leaves in cycle
+``SLOTS + 4`` (68) and beat 3 in cycle ``SLOTS + 7`` (71), so the latency from
+acceptance to the last beat is 71 cycles against the specified 75.
+
+Nodes
+-----
+
+Node ``n`` (0 to 511) sits in lane ``n % LANES`` and slot ``n / LANES``. All
+lanes walk their slots in lockstep, one a cycle, so the nodes of one slot
+number form one row of the enable array. At 10 lanes, slots 51 of lanes 2 to
+9 hold no node: they are evaluated as invalid, whatever their descriptors
+say.
+
+A parent index is 10 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parent index
+     - value read
+   * - 0 to 511, in an earlier row
+     - that node's output in this step
+   * - 0 to 511, the node itself, or a later row
+     - that node's output in the previous step
+   * - 0 to 511, the same row in another lane
+     - that node's output in the previous step, and the order error is set
+   * - 512 to 575
+     - root enable ``index - 512`` of this step
+   * - 576 to 1023
+     - 0
+
+A node's output in the previous step is what the enable array holds. After a
+core reset the array holds 0, so the first step reads 0 there.
+
+Descriptor word (28 bits, descriptor memory)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [27:26]
+     - type: 0 divider, 1 gate, 2 invert, 3 mux
+   * - [25:16]
+     - parent A
+   * - [15:6]
+     - parent B
+   * - [5:2]
+     - level, 0 to 15
+   * - [1]
+     - valid
+   * - [0]
+     - hold
+
+An invalid node outputs 0, keeps its state and raises no error. A held node
+outputs 0 and keeps its state. The order checks below apply to held nodes as
+to others.
+
+State word (64 bits, state memory)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - count
+   * - [31:16]
+     - high
+   * - [47:32]
+     - low
+   * - [51:48]
+     - select line (0 to 15)
+   * - [52]
+     - current select
+   * - [53]
+     - pending select
+   * - [55:54]
+     - switchover phase (3 reads as 2)
+   * - [63:56]
+     - kept as written
+
+Only dividers and muxes change their state. Every field that the table
+below does not change keeps its value, and bits [63:56] are never changed by
+the block.
+
+Node functions
+~~~~~~~~~~~~~~
+
+``A`` and ``B`` are the parents' values as read above. ``line`` is bit
+``select line`` of ``root_select`` of this step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - type
+     - output
+     - state update
+   * - divider
+     - ``A and (count < high)``
+     - when ``A``: count becomes 0 if ``count + 1 >= high + low`` (17-bit sum)
+       or ``count`` is 0xFFFF, else ``count + 1``
+   * - gate
+     - ``A and B``
+     - none
+   * - invert
+     - ``not A``
+     - none
+   * - mux
+     - phases 0 and 1: ``B`` if current else ``A``; phase 2: 0
+     - see below
+
+A divider with ``high`` = 0 never fires. With ``high + low`` above 0xFFFF
+the count wraps after 0xFFFF, so the period is at most 65,536 enables of A.
+
+The mux follows ``line`` and behaves as a glitch-free clock mux. The old
+parent is the one that ``current`` names (A for 0, B for 1).
+
+- Phase 0 (idle). If ``line`` differs from ``current``, ``pending`` takes
+  ``line`` and the phase becomes 1. The output still follows the old parent
+  in that step.
+- Phase 1. If ``line`` equals ``current``, the phase returns to 0.
+  Otherwise, if the old parent is 1 in this step, the phase becomes 2 (that
+  enable passes to the output).
+- Phase 2. The output is 0. ``pending`` first takes this step's ``line``.
+  If the parent that this new ``pending`` names is 1 in this step (that
+  enable is absorbed), ``current`` takes the new ``pending`` and the phase
+  returns to 0. Otherwise the phase stays 2.
+
+Order checks
+~~~~~~~~~~~~
+
+Each lane checks its valid slots in every step and sets the sticky order
+error in two cases:
+
+- a parent that the node's type reads (A for divider and invert, A and B for
+  gate and mux) lies in the same row in another lane;
+- the level of a valid slot is below the level of the lane's previous valid
+  slot in the same step.
+
+``ERROR_INFO`` holds the lane and slot of the first error after it was last
+cleared. Where lanes find errors in the same cycle, the lowest lane is
+recorded. The step is evaluated as usual.
+
+Sequencer
+---------
+
+The sequencer accepts steps while ``CONTROL.run`` is set and ``STATUS.break``
+is clear, or once for each single-step command. Run, stop, single step and
+the breakpoint change only the next value of ``root_ready``: a step offered in
+a cycle in which ``root_ready`` is high is accepted, whatever the commands of
+that cycle.
+
+- Stop. Clearing ``run`` stops the sequencer after the step in flight, whose
+  output is still delivered.
+- Single step. Writing 1 to ``CONTROL.step`` while ``run`` is clear lets
+  exactly one more step be accepted. With ``run`` set the command is
+  ignored. It is honoured whether ``STATUS.break`` is set or not.
+- Breakpoint. With ``CONTROL.break_enable`` set, accepting a step whose
+  number equals ``BREAK_STEP`` sets ``STATUS.break``. No further step is
+  accepted under ``run`` until software clears it, so the sequencer stops
+  after step ``BREAK_STEP``.
+- Sequence check. From the second step after each start, an accepted step
+  number that is not the previous one plus 1 (modulo 2^32) sets the sticky
+  sequence error. The step is still run. A start is any change from stopped
+  to accepting.
+
+The sequencer is stopped once the last accepted step has written its state
+back and no step is due. ``STATUS.busy`` is clear exactly when it is
+stopped. Only then do the memory windows reach the SRAMs. Leaving the
+stopped state waits for any memory access in progress to finish, locks the
+windows out, reads slot 0 of every lane's memories again and then raises
+``root_ready``.
+
+Control port
+------------
+
+The control port is an AXI4-Lite slave with 14-bit byte addresses and 32-bit
+data. Address bits [1:0] are ignored. It serves one transfer at a time. A
+write is taken when both its address and data are offered, and
+``s_axi_awready`` and ``s_axi_wready`` rise together. The ready outputs rise
+in the cycle after the request is seen, and each response follows within a
+bounded number of cycles.
+
+Arbitration. Only an access that can be accepted now takes part. A write
+wins over a read that arrives in the same cycle, so a read of the address
+being written returns the new value. A window access cannot be accepted
+while the core is in reset and waits, so a register access on the other
+channel goes ahead of it.
+
+Responses are OKAY (0) or SLVERR (2).
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x0000
+     - ``CONTROL``
+     - RW
+     - [0] run, [1] step (write 1 for a single step, reads 0), [2] break_enable
+   * - 0x0004
+     - ``STATUS``
+     - RO, W1C
+     - [0] busy, [1] order error, [2] sequence error, [3] break, [4]
+       state invalid, [5] core in reset
+   * - 0x0008
+     - ``LANE_COUNT``
+     - RO
+     - [7:0] ``LANES``, [15:8] ``SLOTS``
+   * - 0x000C
+     - ``BREAK_STEP``
+     - RW
+     - step number of the breakpoint
+   * - 0x0010
+     - ``LAST_STEP``
+     - RO
+     - number of the last accepted step
+   * - 0x0014
+     - ``STEP_COUNT``
+     - RO
+     - steps accepted since the core reset, modulo 2^32
+   * - 0x0018
+     - ``ERROR_INFO``
+     - RO
+     - first order error: [5:0] slot, [11:8] lane, [31] valid
+   * - 0x001C
+     - ``STALL_COUNT``
+     - RO
+     - cycles with ``out_valid`` high and ``out_ready`` low since the core
+       reset, modulo 2^32
+   * - 0x1000 + lane x 0x100 + slot x 4
+     - descriptor window
+     - RW
+     - [27:0] the slot's descriptor word, [31:28] read 0
+   * - 0x2000 + lane x 0x200 + slot x 8 + half x 4
+     - state window
+     - RW
+     - half 0: state bits [31:0]; half 1: bits [63:32]
+
+Register writes honour ``s_axi_wstrb`` byte by byte. Other addresses below
+0x1000 read 0, ignore writes and answer OKAY. A window access to a lane at or
+above ``LANES``, or a slot at or above ``SLOTS``, answers SLVERR and does
+nothing; so does any address from 0x3000 up not taken by a lane.
+
+STATUS bits [3:1] and [4] are sticky and cleared by writing 1. Clearing
+``STATUS.order error`` also clears ``ERROR_INFO``. Writing 1 to a bit that
+is being set in the same cycle leaves it set. ``STATUS.state invalid`` is set
+while the core is in reset and after an AXI reset, so software reloads the
+state memory before it runs again.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+A window access reaches the SRAMs only while the sequencer is stopped, and
+answers SLVERR, doing nothing, otherwise. A descriptor write needs all four
+strobes, since the descriptor SRAM has no write mask; with fewer it answers
+SLVERR and writes nothing. A state write changes the bytes of its half that
+``s_axi_wstrb`` selects, through the state SRAM's bit mask.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - read and write in the same cycle, any addresses
+     - the write is served first
+   * - window access while running, or while a stop waits for the step in
+       flight
+     - SLVERR, nothing done
+   * - window access and a start (``run`` set or single step) at once
+     - an access that the core took before the start completes; the start
+       then waits for it. A later one answers SLVERR
+   * - window access while the core is in reset
+     - not accepted until the core leaves reset; register accesses go ahead
+   * - window access accepted, then the core reset asserts
+     - completes with SLVERR
+   * - window access in the first cycle after the core reset ends
+     - served as usual (the sequencer is stopped after a core reset)
+   * - any access while the AXI domain is in reset
+     - not accepted; an access outstanding at the reset is dropped
+   * - window access on the core side when the AXI reset asserts
+     - the SRAM access completes and its response is discarded
+   * - access in the first cycle after the AXI reset ends
+     - accepted and served as usual
+   * - W1C of a sticky bit in the cycle it is set again
+     - the bit stays set
+   * - single step while ``run`` is set
+     - ignored
+
+Resets of one domain alone
+--------------------------
+
+Core alone (``rst_n``):
+
+- The step in flight and any output beats not yet taken are dropped.
+  ``root_ready`` and ``out_valid`` are low while the core is in reset.
+- The enable array, snapshot and pipeline registers return to 0. The state
+  SRAMs keep whatever the step had written.
+- The AXI side sees the core reset through its own synchronizer. It clears
+  ``run`` and any single-step command and sets ``STATUS.state invalid``.
+  ``STATUS.core in reset`` is set meanwhile.
+- Register accesses are served throughout. Window accesses wait as above.
+- The sticky errors, ``ERROR_INFO``, ``LAST_STEP``, ``STEP_COUNT`` and
+  ``STALL_COUNT`` return to 0.
+
+AXI alone (``axi_rst_n``):
+
+- The register file returns to its reset values: ``run`` is cleared, so the
+  sequencer stops after the step in flight, whose output is still
+  delivered. ``BREAK_STEP`` and ``break_enable`` return to 0.
+- The AXI port accepts nothing while in reset. An access outstanding at the
+  reset is dropped. A core-side memory access completes and its result is
+  discarded; core events waiting for the AXI side are cleared while the AXI
+  domain is in reset.
+- The core keeps its phase reference through an AXI reset, because the
+  ``axi_clk`` toggle that gives it is reset only by the core reset.
+
+Reset values
+~~~~~~~~~~~~
+
+All outputs are 0 in reset. ``CONTROL``, ``BREAK_STEP`` and the core's
+counters are 0. ``STATUS`` after both resets reads 0x10 (state invalid).
+
+Scan
+----
+
+In the ``shift`` mode the tester drives ``clk`` and ``axi_clk`` at 100 MHz in
+phase, with ``scan_en`` high. Chains 0 to 6 hold the ``clk`` flops and chain
+7 the ``axi_clk`` flops. The flops of the reset synchronizers stay off the
+chains. The chains are stitched by location in the layout flow, so the RTL
+ties ``scan_out`` low.
