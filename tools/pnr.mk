@@ -1,0 +1,5 @@
+# LAYOUT TOOLS
+# Place and route runs in laypnr, which takes OpenROAD's commands. It draws no
+# pictures, so openroad reads the DEF for those.
+PNR_RUN = laypnr -no_splash -exit
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit

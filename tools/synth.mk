@@ -1,0 +1,33 @@
+# SYNTHESIS
+SYNTH_DIR ?= build/syn
+SYNTH_SOURCES := $(sort $(wildcard rtl/*.v))
+SYNTH_INPUTS := $(SYNTH_SOURCES) constraints/func.sdc tools/synth.tcl
+
+.PHONY: synth synth-trials equiv
+
+synth: $(SYNTH_DIR)/dceg.v
+
+$(SYNTH_DIR)/dceg.v: $(SYNTH_INPUTS)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -h "FLOW-040\|FLOW-042\|SDC-00" $(SYNTH_DIR)/synth.log || true
+
+# Trial sizes beside the RTL's own LANES, with the parameter set on the command line
+synth-trials: $(SYNTH_DIR)/lanes8/dceg.v $(SYNTH_DIR)/lanes9/dceg.v $(SYNTH_DIR)/lanes10/dceg.v
+
+$(SYNTH_DIR)/lanes%/dceg.v: $(SYNTH_INPUTS)
+	mkdir -p $(SYNTH_DIR)/lanes$*
+	gatesyn tools/synth.tcl $(SYNTH_DIR)/lanes$* LANES=$* > $(SYNTH_DIR)/lanes$*/synth.log 2>&1 || (tail -n 20 $(SYNTH_DIR)/lanes$*/synth.log; exit 1)
+
+# EQUIVALENCE
+# EQUIV_NETLIST is the netlist to prove, by default the synthesized one, and
+# EQUIV_PARAMETERS the parameters it was built with (LANES=10). Only exit 0
+# passes; the work folder holds the job, the report and the log.
+EQUIV_NETLIST ?= $(SYNTH_DIR)/dceg.v
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_PARAMETERS ?=
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv/$(subst /,_,$(basename $(EQUIV_NETLIST)))
+EQUIV_WALL ?= 3600
+
+equiv: $(SYNTH_DIR)/dceg.v
+	tclsh tools/eqcheck.tcl $(EQUIV_NETLIST) $(EQUIV_DIR) -hints $(EQUIV_HINTS) -wall $(EQUIV_WALL) $(EQUIV_PARAMETERS)
