@@ -1,0 +1,49 @@
+# OUTLINE
+# The core is sized from the first synthesis at 8 lanes (runs/synthesis.rst):
+# (2,376.6 x 1.25 + 2,574.9) / 0.52 = 10,664 um2 at 1.6:1. It is given in rows
+# and sites so that it lands on the grid.
+set core_rows 302                       ;# 81.54 um
+set core_sites 2419                     ;# 130.626 um
+set row_height 0.270
+set site_width 0.054
+set core_margin 2.160                   ;# keeps rows and SRAM pins on M4 tracks in step
+
+# MACROS
+set ram_master fakeram7_64x28
+set regfile_master fakeregfile_64x64
+set control_corner_width 21.6           ;# south edge kept free of SRAMs at the southwest corner
+set channel_width 6.48                  ;# pin channel between a lane's two SRAMs
+set min_channel_width 3.24
+set macro_halo 1.08                     ;# rows kept off each macro
+set min_row_width 14.0                  ;# shorter row pieces beside macros get no tap
+
+# LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_layers {M8 M9}
+
+# SCAN
+set sync_pattern {^u_rst_(core|axi|core_axi)[./]}
+set core_chains 7                       ;# chains 0 to 6 on clk, chain 7 on axi_clk
+
+# PLACED UTILIZATION BOUNDS
+set utilization_min 0.44
+set utilization_max 0.60
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_tree_skew 30                  ;# ps, flops only
+set gate_distance_max 5.0               ;# um from a clock gate to the centre of its flops
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_gap 1.5                 ;# um from the SRAM's pin edge
+set sram_lead 36                        ;# ps ahead of the flop median at SS, about 22 at FF
+set sram_lead_tolerance 3
+set sram_tap_reach 40                   ;# um from the buffer to a tap's driver
+set sram_wire_delay 0.3                 ;# ps a um, first estimate only
+set sram_buffer_delay 15
+set sram_rounds 8
+set sram_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set axi_delay_buffer BUFx4_ASAP7_75t_L
+set axi_mean_tolerance 8                ;# ps below the core mean at SS
+set hold_margin 5

@@ -1,0 +1,498 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$ram_master.lef
+read_lef $platform_dir/lef/$regfile_master.lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# The DEF keeps no core outline, and the rows cut around the SRAMs no longer
+# span it, so the core is the die less the flow's margin.
+set margin [expr {round($core_margin * $dbu)}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
+set failures 0
+
+proc result {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [format %.2f [expr {double($value) / $dbu}]]
+}
+
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# UTILIZATION
+# Placed cells, taps included, and macros over the core. The outline starts
+# at 52% with a quarter of the cell area held for repair, the clock tree and
+# hold buffers, so the placed design lies near 46%. Below the lower bound the
+# outline is too large for the netlist, above the upper one the tree and hold
+# buffers will not fit.
+set cell_area 0.0
+set unplaced 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+set macro_area 0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+result utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+  [format "%.1f%% of a %.1f x %.1f um core (bounds %.0f%% to %.0f%%), cells %.0f um2, macros %.0f um2" \
+    [expr {100 * $utilization}] [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+    [expr {100 * $utilization_min}] [expr {100 * $utilization_max}] \
+    [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
+result placed [expr {$unplaced == 0}] "$unplaced of [llength $cells] cells unplaced"
+
+# MACROS
+set lane_side {}
+foreach inst $macros {
+  if {![regexp {lane[^0-9]*([0-9]+)} [$inst getName] -> lane]} {
+    result macro_lane 0 "[$inst getName] has no lane number"
+    continue
+  }
+  dict lappend lane_side [scan $lane %d] $inst
+}
+set lane_count [dict size $lane_side]
+set north_count [expr {($lane_count + 1) / 2}]
+set row [expr {round($row_height * $dbu)}]
+set site [expr {round($site_width * $dbu)}]
+set flush [expr {8 * $row}]
+set bad_orient {}
+set bad_edge {}
+set bad_grid {}
+set bad_overlap {}
+foreach lane [lsort -integer [dict keys $lane_side]] {
+  foreach inst [dict get $lane_side $lane] {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      lappend bad_orient "$name [$inst getOrient]"
+    }
+    if {$lane < $north_count} {
+      set edge_ok [expr {[$core yMax] - [$box yMax] < $flush && [$box yMax] <= [$core yMax]}]
+    } else {
+      set edge_ok [expr {[$box yMin] == [$core yMin]}]
+    }
+    if {!$edge_ok} {
+      lappend bad_edge "lane $lane $name"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] ||
+        [$box yMax] > [$core yMax] || ([$box xMin] - [$core xMin]) % $site || ([$box yMin] - [$core yMin]) % $row} {
+      lappend bad_grid $name
+    }
+    foreach other $macros {
+      if {$other ne $inst && [overlaps $box [$other getBBox]]} {
+        lappend bad_overlap $name
+      }
+    }
+  }
+}
+result macro_count [expr {[llength $macros] == 2 * $lane_count && $lane_count >= 8}] \
+  "[llength $macros] SRAMs in $lane_count lanes"
+result macro_orientation [expr {[llength $bad_orient] == 0}] \
+  "R0, MY, MX or R180 only; [llength $bad_orient] others [lrange $bad_orient 0 3]"
+result macro_edge [expr {[llength $bad_edge] == 0}] \
+  "lanes 0 to [expr {$north_count - 1}] flush north, the rest flush south; [llength $bad_edge] off [lrange $bad_edge 0 3]"
+result macro_legal [expr {[llength $bad_grid] + [llength $bad_overlap] == 0}] \
+  "inside the core and on the grid, no overlap; [llength $bad_grid] off grid, [llength $bad_overlap] overlapping"
+
+# KEEP-OUTS
+# Every SRAM has a soft blockage against its pin edge (the lane's channel),
+# and no cell stands within the halo of any SRAM.
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend soft [$blockage getBBox]
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set no_channel {}
+set in_halo 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set pin_east [expr {[$inst getOrient] in {MY R180}}]
+  set edge [expr {$pin_east ? [$box xMax] : [$box xMin]}]
+  set found 0
+  foreach blockage $soft {
+    if {($pin_east ? [$blockage xMin] : [$blockage xMax]) == $edge &&
+        [$blockage yMin] < [$box yMax] && [$box yMin] < [$blockage yMax]} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend no_channel [$inst getName]
+  }
+  set x1 [expr {[$box xMin] - $halo}]
+  set y1 [expr {[$box yMin] - $halo}]
+  set x2 [expr {[$box xMax] + $halo}]
+  set y2 [expr {[$box yMax] + $halo}]
+  foreach cell $cells {
+    set c [$cell getBBox]
+    if {[$c xMin] < $x2 && $x1 < [$c xMax] && [$c yMin] < $y2 && $y1 < [$c yMax]} {
+      incr in_halo
+    }
+  }
+}
+result channels [expr {[llength $no_channel] == 0}] \
+  "soft blockage against each pin edge; [llength $no_channel] SRAMs without [lrange $no_channel 0 3]"
+result halos [expr {$in_halo == 0}] "no cell within [um $halo] um of an SRAM; $in_halo found"
+
+# ROWS
+set short_rows 0
+foreach r [$block getRows] {
+  if {[[$r getBBox] dx] < round($min_row_width * $dbu)} {
+    incr short_rows
+  }
+}
+result rows [expr {$short_rows == 0}] "row pieces of $min_row_width um or more; $short_rows shorter"
+
+# PINS
+# root_ ports on the west edge, out_ ports on the east edge, and the control,
+# scan, clock and reset ports on the south edge within the control corner,
+# the clocks nearest the corner.
+set corner_end [expr {[$core xMin] + round($control_corner_width * $dbu)}]
+set misplaced {}
+set clock_x {}
+set other_south_x {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend misplaced "$name (no pin)"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set west [expr {[$box xMin] == [$die xMin]}]
+  set east [expr {[$box xMax] == [$die xMax]}]
+  set south [expr {[$box yMin] == [$die yMin] && $x < $corner_end}]
+  switch -regexp -- $name {
+    {^root_} { set ok $west }
+    {^out_} { set ok $east }
+    {^(clk|axi_clk)$} { set ok $south; lappend clock_x $x }
+    {^(s_axi_|scan_|rst_n$|axi_rst_n$)} { set ok $south; lappend other_south_x $x }
+    default { set ok 0 }
+  }
+  if {!$ok} {
+    lappend misplaced $name
+  }
+}
+result pin_sides [expr {[llength $misplaced] == 0}] \
+  "root_ west, out_ east, control, scan, clocks and resets south in the first [format %.1f $control_corner_width] um; [llength $misplaced] misplaced [lrange $misplaced 0 3]"
+set clocks_first [expr {[llength $clock_x] == 2 && [tcl::mathfunc::max {*}$clock_x] < [tcl::mathfunc::min {*}$other_south_x]}]
+result clock_pins $clocks_first "clk and axi_clk nearest the southwest corner"
+
+# LAYERS
+# Signals on M7 at most, M8 and M9 carry supply only, and M7 has a VDD and a
+# VSS strap over every SRAM.
+set top_signal [[$tech findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]
+set high_signal {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getSWires]] > 0} {
+    lappend high_signal [$net getName]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
+        lappend high_signal [$bterm getName]
+      }
+    }
+  }
+}
+
+# Routed signal wires are read from the DEF's own NETS section.
+set def [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $def line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets && [regexp {(ROUTED|NEW) (M8|M9) } $line]} {
+    lappend high_signal "a wire on [lindex [regexp -inline {M[89]} $line] 0]"
+  }
+}
+close $def
+result signal_layers [expr {$top_signal <= 7 && [llength $high_signal] == 0}] \
+  "signals on $signal_layers; [llength $high_signal] above [lrange $high_signal 0 3]"
+
+set supply_layers {}
+set m7_straps {VDD {} VSS {}}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    result supply_$name 0 "no $name net"
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      dict set supply_layers $layer 1
+      if {$layer eq "M7"} {
+        dict lappend m7_straps $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set mesh_ok 1
+foreach layer $power_layers {
+  if {![dict exists $supply_layers $layer]} {
+    set mesh_ok 0
+  }
+}
+result power_layers $mesh_ok "supply straps on [lsort [dict keys $supply_layers]]"
+set uncovered {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach name {VDD VSS} {
+    set over 0
+    foreach strap [dict get $m7_straps $name] {
+      lassign $strap x1 y1 x2 y2
+      set cover [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+      if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $cover >= $dbu} {
+        set over 1
+      }
+    }
+    if {!$over} {
+      lappend uncovered "[$inst getName] $name"
+    }
+  }
+}
+result sram_straps [expr {[llength $uncovered] == 0}] \
+  "a VDD and a VSS M7 strap reaching 1 um or more over every SRAM; [llength $uncovered] missing [lrange $uncovered 0 3]"
+
+# SCAN CHAINS
+# Chains are traced from the scan_in ports through buffers and inverters to
+# each SI pin, and from each QN on to the next SI or to scan_out.
+proc single_input {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1 && ![[$inst getMaster] isBlock]}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Scan loads of a net: SI pins and ports, seen through repeaters.
+proc scan_loads {net} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend loads [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads [list flop $inst]
+    } elseif {[single_input $inst]} {
+      set out [output_iterm $inst]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend loads {*}[scan_loads [$out getNet]]
+      }
+    }
+  }
+  return $loads
+}
+
+# Clock port of a flop, traced back through repeaters and clock gates.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set clock_input [$driver findITerm CLK]
+    if {$clock_input eq "NULL"} {
+      set clock_input [$driver findITerm A]
+    }
+    if {$clock_input eq "NULL"} {
+      return ""
+    }
+    set net [$clock_input getNet]
+  }
+  return ""
+}
+
+set chain_count [expr {$core_chains + 1}]
+set on_chain [dict create]
+set chain_lengths {}
+set chain_faults {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set expected [expr {$index < $core_chains ? "clk" : "axi_clk"}]
+  set length 0
+  set clocks {}
+  set last NULL
+  set ended ""
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set ended "fans out to [llength $loads] scan loads [lmap l $loads {expr {[lindex $l 0] eq "port" ? [lindex $l 1] : [[lindex $l 1] getName]}}] from [$net getName]"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      set ended $object
+      break
+    }
+    if {[dict exists $on_chain [$object getName]]} {
+      set ended "loops at [$object getName]"
+      break
+    }
+    dict set on_chain [$object getName] $index
+    dict set clocks [clock_port $object] 1
+    set last $object
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  lappend chain_lengths $length
+  if {$ended ne "scan_out\[$index\]"} {
+    lappend chain_faults "chain $index ends at '$ended'"
+  }
+  if {[dict keys $clocks] ne [list $expected]} {
+    lappend chain_faults "chain $index clocked by [dict keys $clocks]"
+  }
+  if {$last ne "NULL"} {
+    set data [[$last findITerm D] getNet]
+    foreach iterm [expr {$data eq "NULL" ? {} : [$data getITerms]}] {
+      if {[$iterm isOutputSignal] && [regexp $sync_pattern [[$iterm getInst] getName]]} {
+        lappend chain_faults "chain $index ends behind synchronizer [[$iterm getInst] getName]"
+      }
+    }
+  }
+}
+result scan_chains [expr {[llength $chain_faults] == 0}] \
+  "$chain_count chains, 0 to [expr {$core_chains - 1}] on clk and $core_chains on axi_clk, each from scan_in to scan_out; [lrange $chain_faults 0 3]"
+
+set core_lengths [lrange $chain_lengths 0 [expr {$core_chains - 1}]]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+result chain_lengths [expr {$spread <= 1}] "lengths $chain_lengths, clk chains within one flop ($spread)"
+
+set off_chain {}
+set plain_flops {}
+set enable_faults 0
+set scan_enable [$block findBTerm scan_en]
+set enable_loads {}
+proc enable_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      lappend pins [$inst getName]
+    } elseif {[single_input $inst]} {
+      set out [output_iterm $inst]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend pins {*}[enable_pins [$out getNet]]
+      }
+    }
+  }
+  return $pins
+}
+if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL"} {
+  foreach name [enable_pins [$scan_enable getNet]] {
+    dict set enable_loads $name 1
+  }
+}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[regexp $sync_pattern $name]} {
+    continue
+  }
+  if {[regexp {^DFF|^ASYNC} $master]} {
+    lappend plain_flops $name
+  }
+  if {[$inst findITerm SI] ne "NULL" && ![dict exists $on_chain $name]} {
+    lappend off_chain $name
+  }
+  if {[$inst findITerm SE] ne "NULL" && ![dict exists $enable_loads $name]} {
+    incr enable_faults
+  }
+}
+result scan_coverage [expr {[llength $off_chain] + [llength $plain_flops] == 0}] \
+  "[dict size $on_chain] scan flops on chains; [llength $off_chain] off a chain, [llength $plain_flops] flops outside the synchronizers without scan"
+result scan_enable [expr {$enable_faults == 0 && [dict size $enable_loads] > 0}] \
+  "scan_en reaches [dict size $enable_loads] SE pins of flops and clock gates; $enable_faults SE pins not on it"
+
+# SUMMARY
+if {$failures > 0} {
+  puts "CHECK FAIL: $failures checks failed on $::env(CHECK_DEF)"
+  exit 1
+}
+puts "CHECK PASS: $::env(CHECK_DEF)"
