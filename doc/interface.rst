@@ -111,7 +111,7 @@ through a few gates at most.
    * - ``scan_out[7:0]``
      - out
      - shift
-     - chain outputs; held low until the chains are stitched
+     - chain outputs; low while ``scan_en`` is low
 
 Clocks and resets
 -----------------
@@ -256,7 +256,7 @@ State word (64 bits, state memory)
    * - [53]
      - pending select
    * - [55:54]
-     - switchover phase (3 reads as 2)
+     - switchover phase (3 reads as 2 and is written back as 2 or 0)
    * - [63:56]
      - kept as written
 
@@ -424,8 +424,9 @@ Address map
      - RW
      - half 0: state bits [31:0]; half 1: bits [63:32]
 
-Register writes honour ``s_axi_wstrb`` byte by byte. Other addresses below
-0x1000 read 0, ignore writes and answer OKAY. A window access to a lane at or
+Register writes honour ``s_axi_wstrb`` byte by byte. Writes to read-only
+registers are ignored and answer OKAY. Other addresses below 0x1000 read 0,
+ignore writes and answer OKAY. A window access to a lane at or
 above ``LANES``, or a slot at or above ``SLOTS``, answers SLVERR and does
 nothing; so does any address from 0x3000 up not taken by a lane.
 
@@ -461,7 +462,9 @@ SLVERR and writes nothing. A state write changes the bytes of its half that
    * - window access while the core is in reset
      - not accepted until the core leaves reset; register accesses go ahead
    * - window access accepted, then the core reset asserts
-     - completes with SLVERR
+     - SLVERR, unless the core had finished the access before its logic
+       entered reset; it then answers OKAY with the read data or the write
+       done
    * - window access in the first cycle after the core reset ends
      - served as usual (the sequencer is stopped after a core reset)
    * - any access while the AXI domain is in reset
@@ -502,6 +505,9 @@ AXI alone (``axi_rst_n``):
   domain is in reset.
 - The core keeps its phase reference through an AXI reset, because the
   ``axi_clk`` toggle that gives it is reset only by the core reset.
+- The status kept in the core is not touched: the sticky order and
+  sequence errors, ``STATUS.break``, ``ERROR_INFO``, ``LAST_STEP``,
+  ``STEP_COUNT`` and ``STALL_COUNT`` keep their values and go on counting.
 
 Reset values
 ~~~~~~~~~~~~
@@ -516,4 +522,5 @@ In the ``shift`` mode the tester drives ``clk`` and ``axi_clk`` at 100 MHz in
 phase, with ``scan_en`` high. Chains 0 to 6 hold the ``clk`` flops and chain
 7 the ``axi_clk`` flops. The flops of the reset synchronizers stay off the
 chains. The chains are stitched by location in the layout flow, so the RTL
-ties ``scan_out`` low.
+ties ``scan_out`` low. In the netlist each chain output is gated by
+``scan_en``, so ``scan_out`` stays low in functional operation.

@@ -1,0 +1,286 @@
+Specification of dceg
+=====================
+
+The derived-clock enable generator (``dceg``) computes, for every emulation
+step, the 512 derived design-clock enables of one processor quadrant from the
+quadrant's 64 root enables. It walks a compiled forest of divider, gate,
+invert and two-input mux nodes, level by level. The emulator chip carries
+four copies, one per quadrant. The block is implemented flat in ASAP7 at
+850 MHz, in one sign-off level named ``dceg``.
+
+What the block shows at its ports and registers is specified in
+:doc:`interface`. This note covers the structure, the floorplan and clocking,
+and derives the main sizes and margins.
+
+Structure
+---------
+
+The 512 nodes are spread over ``LANES`` evaluation lanes of ``SLOTS =
+ceil(512 / LANES)`` slots each. Node ``n`` lives in lane ``n % LANES``, slot
+``n / LANES``. All lanes walk their slots in lockstep, one slot a cycle, so
+the nodes evaluated in one cycle form one row of the enable array. The
+compiler orders the nodes by level, so a parent in an earlier row has
+already produced this step's value when its child is evaluated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - unit
+     - contents
+     - clock
+   * - ``dceg_lane`` (one a lane)
+     - pipeline stages D to W, descriptor and state SRAM wrappers, order
+       check
+     - clk
+   * - ``dceg_array``
+     - 512 enable flops with one clock gate a row, two 576:1 read ports a
+       lane, last-output register
+     - clk
+   * - ``dceg_root_in``
+     - root register (64 enables, 16 select lines, 32-bit step number)
+     - clk
+   * - ``dceg_seq``
+     - step sequencer: run, stop, single step, breakpoint, slot counter,
+       pipeline valids, snapshot and accept control, step-number check
+     - clk
+   * - ``dceg_out``
+     - 512-flop snapshot, beat counter, 128-bit output register
+     - clk
+   * - ``dceg_mem_access``
+     - descriptor and state memory access for the control port
+     - clk
+   * - ``dceg_axi``
+     - AXI4-Lite slave and register file
+     - axi_clk
+   * - wrappers
+     - ``sram_sp_64x28`` (fakeram7_64x28), ``sram_1r1w_64x64``
+       (fakeregfile_64x64), ``clock_gate`` (ICG with test enable),
+       ``reset_sync``
+     -
+
+Each lane owns a single-port 64 x 28 descriptor SRAM and a 1R1W 64 x 64
+state SRAM. At 8 lanes the block holds 16 macros.
+
+Pipeline
+--------
+
+A step is accepted in cycle 0 and its root word is registered at the end of
+that cycle. Slot ``s`` passes five stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - stage
+     - cycle
+     - work
+   * - D
+     - ``s - 1``
+     - descriptor SRAM read (slot 0 is fetched while the sequencer waits)
+   * - R
+     - ``s``
+     - descriptor word registered, state SRAM read issued
+   * - P
+     - ``s + 1``
+     - both parents pre-read through the lane's two 576:1 ports, select line
+       picked, the node reduced to a 4-bit truth table of (A, B)
+   * - E
+     - ``s + 2``
+     - a parent in row ``s - 1`` taken from the last-output register
+       (bypass, off for slot 0); output looked up in the truth table and
+       written to the array row and the last-output register
+   * - W
+     - ``s + 3``
+     - next state from the registered A, B and state, written back
+
+The one-cycle loop that the requirements fix runs from the last-output
+register through the lane select, the bypass mux and the 4:1 truth-table
+mux back to that register. The 576:1 ports have stage P to themselves.
+
+State is written back in cycle ``s + 3`` and read again for the next step in
+cycle ``s + SLOTS + 4``, so there is no read-after-write hazard at any lane
+count.
+
+The snapshot takes the array at the end of cycle ``SLOTS + 2`` (66), the
+output register takes beat 0 at the end of cycle 67, and beats 0 to 3 leave
+in cycles 68 to 71. The next step is accepted in cycle 68 at the earliest,
+once the previous result is in the snapshot.
+
+Main sizes
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - cycles a step
+     - 68
+     - ``SLOTS + 4`` with ``SLOTS`` = 64
+   * - step rate
+     - 12.5 M steps/s
+     - 850 MHz / 68
+   * - latency
+     - 71 cycles (limit 75)
+     - cycle 0 to beat 3 in cycle ``SLOTS + 7``
+   * - array read ports
+     - 2 x ``LANES``, 576:1 each
+     - 512 derived plus 64 root enables
+   * - SRAM inputs
+     - 1,424 at 8 lanes
+     - (36 + 142) a lane: descriptor 6 + 1 + 1 + 28, regfile 2 x 6 + 2 + 64 + 64
+   * - size
+     - 15,000 synthesized cells, about 19,000 placed, 16 macros
+     - first synthesis at 8 lanes, plus 25% for repair, tree and hold buffers
+
+The requirements estimated about 48,000 placed cells. The first synthesis
+counted about 15,000 at 8 lanes and 18,600 at 10, so the planned size is
+corrected to the measured one. We keep 8 lanes, because 20 SRAMs do not fit
+the outline that the sizing rule gives at 10 lanes, and the gain would close
+under a sixth of the gap. The run record of the first synthesis has the
+counts and the reasoning.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 850 MHz (1,176 ps) and ``axi_clk`` at 425 MHz (2,352 ps).
+The AXI clock is divided outside the block from the core clock and enters
+on its own pin, in phase with ``clk``. We assume the coinciding edges of the
+two pins to be at most 20 ps apart. The constraints add this offset to the
+uncertainty of every path between the clocks, which are timed as related
+clocks with no synchronizer between them.
+
+Each AXI cycle covers two core cycles. An ``axi_clk`` toggle flop, sampled
+in ``clk``, gives the core a phase bit that marks the first core cycle of
+each AXI cycle. The core acts on AXI commands once, in that cycle, and holds
+its own events until an ``axi_clk`` edge has taken them. The toggle flop is
+reset only by the core reset, so the phase stays known through a reset of
+the AXI domain alone.
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-flop ``reset_sync``. The core reset has a second synchronizer on
+``axi_clk``. Two plain flops follow each synchronizer, because a running
+flop that sampled the asynchronous assertion directly could see it on one
+edge and its neighbour on the next. The reset is then applied in two
+stages, the port flops first and the logic behind them one cycle later, so
+no port accepts a transfer while its logic is in reset. All other flops use
+synchronous reset, because no ASAP7 scan flop has an asynchronous one, and
+every functional clock gate is forced open while its domain is in reset.
+
+Modes are ``func`` and ``shift``. In ``shift`` the tester drives both clocks
+at 100 MHz in phase, with ``scan_en`` high. Chains 0 to 6 hold the ``clk``
+flops and chain 7 the ``axi_clk`` flops. The flops of the three reset
+synchronizers stay off the chains, because they have asynchronous resets.
+The clock gates take ``scan_en`` as test enable.
+
+Boundary conditions
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - input and output delay, root interface
+     - 470 ps against ``clk``, both directions
+   * - input and output delay, enable output
+     - 650 ps against ``clk``, both directions
+   * - input and output delay, control port
+     - 1,060 ps against ``axi_clk``
+   * - delays counted from
+     - the mean clock arrival at the block's registers
+   * - input drivers
+     - BUFx2_ASAP7_75t_R for data inputs, BUFx4_ASAP7_75t_R for clocks
+   * - output load
+     - 3 fF on every output
+   * - uncertainty
+     - 35 ps setup, 10 ps hold, plus 20 ps between the clocks
+   * - on-chip variation
+     - 5% early and late on cells and nets, 10% on the SRAM macros (typical
+       view only)
+   * - setup corner
+     - SS, 0.63 V, 100 C
+   * - hold corners
+     - SS and FF
+
+The SRAM Liberty views exist at one typical corner only, so every SRAM
+figure is an estimate. Read data leaves 218 ps after the clock, and every
+input needs 50 ps of setup and 50 ps of hold.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is high, at a starting
+utilization of 52%. It is sized from the first synthesis: the standard-cell
+area with every flop counted as a scan flop (SDFHx1, 0.365 um2), plus 25%
+for repair, clock tree and hold buffers, plus the macro area, divided by
+0.52. At 8 lanes that is (2,374 x 1.25 + 2,575) / 0.52 = 10,658 um2, so
+the core is 130.6 x 81.5 um (2,419 sites by 302 rows), inside a die with a
+2.16 um margin. The outline is fixed at RTL freeze.
+
+- The SRAMs of the first half of the lanes stand in a row along the north
+  edge and those of the other half along the south edge, east of the
+  control-port corner. Each lane's regfile (8.36 x 28 um) and descriptor RAM
+  (14.63 x 6 um) stand side by side, flush with the edge and unrotated, with
+  their M4 pins facing a channel of their own. The channel leaves room for
+  one or two hold buffers an SRAM input.
+- The enable array and its read ports fill the middle band, with each
+  lane's datapath between its SRAMs and the array.
+- The root register sits at the west end of the band beside the root pins.
+  The snapshot abuts the array on its east side, and the output register
+  sits at the east edge beside the output pins.
+- The AXI slave, register file and memory-access unit sit at the southwest
+  corner, beside the clock, reset, AXI and scan pins.
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 also over every SRAM to
+reach its M4 supply pins), M7 straps with at least one VDD/VSS pair over
+every SRAM, and an M8/M9 mesh that feeds the block. Vias from M6 to M7 use a
+cut pitch of 0.078 um and from M8 to M9 0.114 um. The M7 tracks taken by
+power are counted in the routing budget.
+
+For IR analysis we take 2.0 mW for each descriptor RAM and 3.5 mW for each
+regfile, which are estimates on abstract models. The block is fed from the
+chip's bumps over it. We assume bumps at a 40 um pitch in both directions
+for each rail, the VSS grid offset from the VDD grid by half a pitch. The
+static drop limit is 3% of the supply on each rail, and the block's share of
+that limit is the whole 3%, since it is implemented flat.
+
+Clock tree
+~~~~~~~~~~
+
+Both clocks enter at the southwest corner, and the core tree must reach the
+far corner within its insertion budget. Clock buffers are LVT, with wires
+estimated on M5. Each row's clock gate stands beside its flops, and gated
+branches are balanced against free ones. The SRAM clock pins are taken off
+the net before the tree is built and hung on the register tree afterwards,
+20 to 40 ps ahead of the flop median.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - insertion delay, ``clk``
+     - at most 350 ps
+   * - insertion delay, ``axi_clk``
+     - at most 420 ps, built to the mean arrival of the core tree
+   * - skew in each domain, SRAM pins included
+     - at most 80 ps: flops within 20 ps of their median, SRAMs 20 to 40 ps
+       early
+   * - hold buffers
+     - under 8% of the standard-cell area
+   * - SLVT cells
+     - at most 32% of the cells (synthesis uses RVT and LVT, SLVT only by
+       repair)
+
+The early SRAM clock halves the hold work at the SRAM inputs without
+removing it at FF, where an input launched from a median flop misses its
+50 ps hold by a few ps. One or two hold buffers an SRAM input are budgeted
+in the pin channels.
