@@ -4,6 +4,9 @@ THREADS ?= 8
 NETLIST ?= build/syn/dceg.v
 SDC ?= constraints/func.sdc
 PLACED = $(FLOW_DIR)/6_place_repair
+FINAL = $(FLOW_DIR)/11_final
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .DEFAULT_GOAL := all
 
 include tools/synth.mk
@@ -11,9 +14,10 @@ include tools/pnr.mk
 
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: all place floorplan pdn scan_swap global_place scan_stitch check_floorplan early picture ci FORCE
+.PHONY: all place floorplan pdn scan_swap global_place scan_stitch check_floorplan early picture ci FORCE \
+  cts global_route route eco final gds clock_report check_targets bump_sources signoff
 
-all: place check_floorplan
+all: place check_floorplan gds
 
 # LAYOUT STAGES
 # Each stage names its script first, then every other file that it reads.
@@ -24,6 +28,11 @@ FLOW_COMMON = flow/setup.tcl flow/settings.tcl
 4_place_INPUTS = flow/place.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/3_scan_swap.odb
 5_scan_stitch_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/4_place.odb
 6_place_repair_INPUTS = flow/place_repair.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/5_scan_stitch.odb
+7_cts_INPUTS = flow/cts.tcl flow/clock_sinks.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/6_place_repair.odb
+8_global_route_INPUTS = flow/global_route.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/7_cts.odb
+9_route_INPUTS = flow/route.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/8_global_route.odb
+10_eco_INPUTS = flow/eco.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/9_route.odb
+11_final_INPUTS = flow/finish.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/10_eco.odb
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -31,6 +40,25 @@ scan_swap: $(FLOW_DIR)/3_scan_swap.odb
 global_place: $(FLOW_DIR)/4_place.odb
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
 place: $(PLACED).odb
+cts: $(FLOW_DIR)/7_cts.odb
+global_route: $(FLOW_DIR)/8_global_route.odb
+route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
+final: $(FINAL).odb
+gds: $(FINAL).gds
+
+# GDS
+# Cells keep their own layouts as instances. The SRAMs have none and stay
+# empty cells.
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL).gds: $(FINAL).def flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $(FINAL).def --top dceg --out $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
 
 # A stage runs again only when the content of its inputs changes: the sum
 # file keeps its date while the sums stay the same.
@@ -62,11 +90,46 @@ check_floorplan: $(PLACED).def
 early: $(PLACED).def
 	signoff run signoff/dceg.toml --early $(PLACED).def
 
+# ROUTED CHECKS
+# Both read the final database with the router's extraction at SS and FF.
+REPORT_ENV = RESULTS_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) REPORT_STAGE=11_final
+
+clock_report: $(FINAL).odb
+	$(REPORT_ENV) REPORT_FILE=$(FLOW_DIR)/clock_report.rst $(PNR_RUN) scripts/clock_report.tcl \
+	  > $(FLOW_DIR)/logs/clock_report.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/clock_report.log; exit 1; }
+	@sed -n '/^Clock sink groups/,$$p' $(FLOW_DIR)/clock_report.rst | tail -n 2
+
+check_targets: $(FINAL).odb
+	$(REPORT_ENV) $(PNR_RUN) scripts/check_targets.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/check_targets.rpt | grep -E "^(PASS|FAIL|CHECK)|rror"; \
+	  exit $${PIPESTATUS[0]}
+
+# Feed points of sign-off's static drop analysis, for [power] in signoff/dceg.toml
+bump_sources: $(FINAL).def
+	@BUMP_DEF=$(FINAL).def $(PNR_RUN) scripts/bump_sources.tcl 2>&1 | grep -E "^sources|rror"
+
+# SIGN-OFF
+# Rebuilds everything from synthesis to GDS, then runs sign-off and the own
+# checks, and fails if any of them fails.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
+signoff: $(SYNTH_DIR)/dceg.v $(FINAL).gds
+	@status=0; \
+	signoff run signoff/dceg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory clock_report || status=1; \
+	$(MAKE) --no-print-directory check_targets || status=1; \
+	exit $$status
+
 # PICTURE
-picture: doc/layout_placed.png
+picture: doc/layout_placed.png doc/layout_routed.png
 
 doc/layout_placed.png: $(PLACED).def flow/picture.tcl
 	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl
 
+doc/layout_routed.png: $(FINAL).def flow/picture.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl
+
 # CONTINUOUS INTEGRATION
-ci: place check_floorplan early
+ci:
+	bash scripts/ci.sh

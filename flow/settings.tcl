@@ -30,20 +30,34 @@ set core_chains 7                       ;# chains 0 to 6 on clk, chain 7 on axi_
 set utilization_min 0.44
 set utilization_max 0.60
 
+# PORTS
+set scan_out_gate AND2x2_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_tree_skew 30                  ;# ps, flops only
+set clock_tree_skew 15                  ;# ps, flops only
 set gate_distance_max 5.0               ;# um from a clock gate to the centre of its flops
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer BUFx16f_ASAP7_75t_L ;# drives 25 fF a pin
+set sram_feed_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_gap 1.5                 ;# um from the SRAM's pin edge
-set sram_lead 36                        ;# ps ahead of the flop median at SS, about 22 at FF
-set sram_lead_tolerance 3
-set sram_tap_reach 40                   ;# um from the buffer to a tap's driver
-set sram_wire_delay 0.3                 ;# ps a um, first estimate only
-set sram_buffer_delay 15
+set sram_lead 35                        ;# ps ahead of the flop median at SS
+set sram_lead_tolerance 2
+set sram_tap_reach 60                   ;# um from the buffer to a load of the tap
+set sram_wire_delay 0.3                 ;# ps a um from a tap to the buffer
 set sram_rounds 8
-set sram_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set sram_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set axi_delay_buffer BUFx4_ASAP7_75t_L
 set axi_mean_tolerance 8                ;# ps below the core mean at SS
 set hold_margin 5
+
+# ROUTING
+# The horizontal layers M4 and M6 carry the array's read ports and the grid's
+# M6 straps, while M5 and M7 run at half their load, so the upper layers keep
+# more of their global-route capacity than the pin layers. M6 is the only
+# horizontal layer over the regfiles, and nets between neighbouring south lanes
+# cross there, so it keeps all of it.
+set route_adjustments {M2-M3 0.25 M4-M5 0.10 M6 0.0 M7 0.10}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

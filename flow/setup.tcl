@@ -49,6 +49,13 @@ proc load_constraints {} {
   if {$misses > 0} {
     error "$misses constraints in $::env(SDC) match no object"
   }
+
+  # The scan outputs pass an AND with scan_en, and the free scan_en would
+  # time a path from that port to them that neither mode has: it is constant
+  # in func and only shifts in shift.
+  if {[llength [get_cells -quiet scan_out_gate_*]] > 0} {
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+  }
 }
 
 proc set_parasitics {} {

@@ -1,0 +1,14 @@
+run,date,commit,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
+layout_bringup,2026-12-21,00a6a6c,place,8,,,,,,,,placement failed on taps under partial channel blockages (DPL-0033) and the north RAMs lacked a VDD strap of M7 (see layout_bringup.rst)
+layout_planned_outline,2026-12-21,00a6a6c,place,8,19290,2627,147.3,0.0,-7.3,,,planned 167.2 x 104.5 um core gives 29.8% placed utilization and fails the floorplan check (see layout_outline.rst)
+layout_synth_outline,2026-12-21,00a6a6c,place,8,18131,2558,106.6,0.0,-9.1,,,130.6 x 81.5 um core from the first synthesis gives 48.2% and passes the floorplan check (see layout_outline.rst)
+layout_ten_lanes,2026-12-21,00a6a6c,floorplan,10,,,,,,,,141.7 x 88.6 um core for 10 lanes leaves a 0.92 um pin channel in the south row and the floorplan stops (see layout_outline.rst)
+check_floorplan_perturbed,2026-12-21,00a6a6c,check,8,18131,2558,,,,,,perturbed placed DEF fails 8 of 18 checks as intended (see check_floorplan.rst)
+early_placed,2026-12-21,00a6a6c,early,8,18131,2558,,,,,,early sign-off on the placed DEF gives PARTIAL with all 5 judged steps passing once signoff/dceg.toml names the port drivers and budgets (see early_placed.rst)
+synth_lanes8,2026-12-21,00a6a6c,synth,8,15012,2180,4.0,0.0,,,,"LANES=8 kept: standard cells and area without the 16 macros; clk slack by the synthesis estimate at SS (see synthesis.rst)"
+synth_lanes9,2026-12-21,00a6a6c,synth,9,17436,2465,2.6,0.0,,,,"trial size with LANES=9 on the command line; 18 macros"
+synth_lanes10,2026-12-21,00a6a6c,synth,10,18634,2618,9.5,0.0,,,,"23,292 placed cells estimated with 20 macros; not taken, since 20 SRAMs do not fit the outline of the sizing rule (see synthesis.rst)"
+equiv_synth_lanes8,2026-12-21,00a6a6c,equiv,8,,,,,,,,"synthesized netlist proved equal to the RTL in 9 s (10 lanes: 11 s)"
+equiv_placed_lanes8,2026-12-21,00a6a6c,equiv,8,,,,,,,,"build/flow/6_place_repair.v of 06:27 with scan stitched proved equal to the RTL of 06:09 in 9 s (scan_en at 0, scan_out off)"
+equiv_one_gate_changed,2026-12-21,00a6a6c,equiv,8,,,,,,,,"synthesized netlist with one AND2 made OR2 fails the proof in 45 s as intended"
+equiv_placed_stale,2026-12-21,00a6a6c,equiv,8,,,,,,,,"build/flow/6_place_repair.v of 06:37 comes from a netlist older than the RTL of 06:31 and fails the proof in 142 s, as it should"
