@@ -134,19 +134,25 @@ first stage clears the port flops (``root_ready``, ``out_valid``, the AXI
 ready and response valid outputs) and the second resets the logic behind
 them. The ready outputs stay low until that logic has left reset.
 
-.. list-table:: Reset timing, in edges of the domain's own clock
+.. list-table:: Reset timing, in rising edges of the domain's own clock
    :header-rows: 1
 
    * - event
-     - edge after the reset pin changes
+     - edge, counted from the reset pin's change
    * - ports stop accepting (ready and valid outputs low)
-     - at most the 3rd rising edge after assertion
+     - 3rd edge after assertion
    * - logic loads its reset values
-     - at most the 4th rising edge after assertion
-   * - logic leaves reset
-     - at most the 6th rising edge after release
+     - 4th edge after assertion
+   * - logic leaves reset, ports may accept again
+     - 6th edge after release
    * - minimum assertion time
      - 6 cycles of the domain's clock
+
+The AXI side sees the core reset through its own synchronizer, counted in
+``axi_clk`` edges: ``run`` is cleared and ``STATUS.core in reset`` and
+``STATUS.state invalid`` are set from the 4th ``axi_clk`` edge after
+``rst_n`` falls, and window accesses are accepted again from the 6th
+``axi_clk`` edge after it rises.
 
 Between assertion and the edge at which the ports stop, a transfer can still
 complete. The logic behind the port then drops it with the rest of its state.

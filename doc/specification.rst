@@ -248,7 +248,11 @@ power are counted in the routing budget.
 For IR analysis we take 2.0 mW for each descriptor RAM and 3.5 mW for each
 regfile, which are estimates on abstract models. The block is fed from the
 chip's bumps over it. We assume bumps at a 40 um pitch in both directions
-for each rail, the VSS grid offset from the VDD grid by half a pitch. The
+for each rail, the VDD grid offset from the VSS grid by half a pitch. The
+M9 straps are laid under the bump columns, three straps 6.4 um apart under
+each, so the block must be placed with its first VSS bump 7.44 um east and
+20.74 um north of the core's lower left corner. This phase puts bump rows of
+both rails over each SRAM row; another phase was not analysed. The
 static drop limit is 3% of the supply on each rail, and the block's share of
 that limit is the whole 3%, since it is implemented flat.
 

@@ -39,6 +39,8 @@ module dceg_tb;
   logic axi_clk = 0;
   logic rst_n = 1;
   logic axi_rst_n = 1;
+  logic rst_n_pin = 1;
+  logic axi_rst_n_pin = 1;
 
   logic root_valid = 0;
   wire root_ready;
@@ -76,8 +78,8 @@ module dceg_tb;
   dceg dut (
     .clk(clk),
     .axi_clk(axi_clk),
-    .rst_n(rst_n),
-    .axi_rst_n(axi_rst_n),
+    .rst_n(rst_n_pin),
+    .axi_rst_n(axi_rst_n_pin),
     .root_valid(root_valid),
     .root_ready(root_ready),
     .root_enable(root_enable),
@@ -108,6 +110,21 @@ module dceg_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // RESET PINS
+  // Test methods set rst_n and axi_rst_n, and these processes copy them to the
+  // pins. Verilator does not update logic derived from a variable that only
+  // class methods write (a reset net behind a gate drops its asynchronous
+  // edge), so the pins are written by module processes.
+  initial forever begin
+    wait (rst_n_pin !== rst_n);
+    rst_n_pin = rst_n;
+  end
+
+  initial forever begin
+    wait (axi_rst_n_pin !== axi_rst_n);
+    axi_rst_n_pin = axi_rst_n;
+  end
 
   // RUN SETTINGS
   real period_ns = 1.176;
@@ -141,6 +158,8 @@ module dceg_tb;
   int core_release_edges = 0;
   int axi_reset_edges = 0;
   int axi_release_edges = 0;
+  int core_axi_reset_edges = 0;          // axi_clk edges, as the AXI side sees rst_n
+  int core_axi_release_edges = 0;
   bit core_alive = 0;
   bit axi_alive = 0;
 
@@ -473,6 +492,14 @@ module dceg_tb;
     end
     if (axi_reset_edges == 5)
       axi_alive = 1;
+    if (!rst_n) begin
+      core_axi_reset_edges++;
+      core_axi_release_edges = 0;
+    end else begin
+      core_axi_reset_edges = 0;
+      if (core_axi_release_edges < 1000000)
+        core_axi_release_edges++;
+    end
 
     if (!axi_rst_n && axi_reset_edges >= 4) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
@@ -1169,18 +1196,75 @@ module dceg_tb;
     // fraction of a period after a point that precedes a shared edge: below
     // 0.25 the first edge after release is shared.
     task power_on(real core_fraction, real axi_fraction);
+      bit [31:0] first_read;
       #(period_ns / 4);
       rst_n = 0;
       axi_rst_n = 0;
       wait_cycles(12);
       axi_point();
+      s_axi_araddr = LANE_COUNT;
+      s_axi_arvalid = 1;
       fork
         #(core_fraction * period_ns) rst_n = 1;
         #(axi_fraction * period_ns) axi_rst_n = 1;
       join
+      read_held(axi_release_edges, "the AXI reset", first_read);
       wait_core_ready();
       read_lane_count();
+      if (first_read != {16'd0, 8'(slots), 8'(lanes)})
+        fail($sformatf("LANE_COUNT read across the AXI reset release gave %h", first_read));
       check_reset_values();
+    endtask
+
+    // EXACT RESET LATENCY
+    // A read held on the port across a reset release is taken at the 6th
+    // axi_clk edge after the release, the first at which the logic behind the
+    // port has left reset. The edge count is passed by reference because the
+    // monitor advances it.
+    task read_held(ref int release_edges, input string reset_name, output bit [31:0] data);
+      int waited;
+      waited = 0;
+      s_axi_rready = 1;
+      while (s_axi_arready !== 1'b1) begin
+        axi_point();
+        waited++;
+        if (waited > 20)
+          fail($sformatf("read held across the release of %s never accepted", reset_name));
+      end
+      if (release_edges != 6)
+        fail($sformatf("read held across the release of %s accepted at axi_clk edge %0d after it, 6 expected",
+                       reset_name, release_edges));
+      axi_point();
+      s_axi_arvalid = 0;
+      s_axi_araddr = 14'($urandom);
+      waited = 0;
+      while (s_axi_rvalid !== 1'b1) begin
+        axi_point();
+        waited++;
+        if (waited > 40)
+          fail($sformatf("no response to the read held across the release of %s", reset_name));
+      end
+      if (s_axi_rresp !== 2'(OKAY))
+        fail($sformatf("read held across the release of %s answered %0d", reset_name, s_axi_rresp));
+      data = s_axi_rdata;
+      axi_point();
+    endtask
+
+    // Presents a register read at the coming axi_clk edge, which accepts it
+    task read_at_edge(bit [13:0] address, output bit [31:0] data);
+      s_axi_rready = 1;
+      s_axi_araddr = address;
+      s_axi_arvalid = 1;
+      axi_point();
+      if (s_axi_arready !== 1'b1)
+        fail($sformatf("read of %h not accepted at the first edge", address));
+      axi_point();
+      s_axi_arvalid = 0;
+      s_axi_araddr = 14'($urandom);
+      if (s_axi_rvalid !== 1'b1)
+        fail($sformatf("no response to the read of %h", address));
+      data = s_axi_rdata;
+      axi_point();
     endtask
 
     task clear_state_invalid();
@@ -1720,6 +1804,49 @@ module dceg_tb;
           write_expect(descriptor_address(lane, slot), $urandom, 4'hF, OKAY);
           read_expect(descriptor_address(lane, slot), {4'd0, model.descriptor[lane][slot]}, OKAY);
         end
+        wait_core_ready();
+        check_status(0);
+      end
+
+      // AXI side of the core reset, at exact axi_clk edges
+      // It applies the reset at the 4th edge after rst_n falls (run cleared,
+      // state invalid set) and lifts it at the 6th edge after rst_n rises.
+      for (int round = 0; round < 4; round++) begin
+        int lane;
+        int slot;
+        int half;
+        /*verilator unroll_disable*/
+        if (round % 2) begin
+          start_run();
+          wait_root_ready();
+        end else begin
+          clear_state_invalid();
+        end
+        axi_point();
+        #((0.07 + 0.6 * round) * period_ns);
+        rst_n = 0;
+        while (core_axi_reset_edges < 3)
+          axi_point();
+        if (round % 2) begin
+          read_at_edge(CONTROL, value);
+          if (value[0] !== 1'b0)
+            fail($sformatf("CONTROL read %h at the 4th axi_clk edge of a core reset", value));
+        end else begin
+          read_at_edge(STATUS, value);
+          if (value[CORE_RESET:STATE_INVALID] !== 2'b11)
+            fail($sformatf("STATUS read %h at the 4th axi_clk edge of a core reset", value));
+        end
+        pick_known(lane, slot, half);
+        wait_cycles(6);
+        axi_point();
+        s_axi_araddr = state_address(lane, slot, half);
+        s_axi_arvalid = 1;
+        #((round % 2 ? 0.41 : 0.1) * period_ns);
+        rst_n = 1;
+        read_held(core_axi_release_edges, "the core reset", value);
+        if (value != model.read_state(lane, slot, half))
+          fail($sformatf("window read held across the core reset gave %h, %h expected", value,
+                         model.read_state(lane, slot, half)));
         wait_core_ready();
         check_status(0);
       end
