@@ -3,3 +3,6 @@
 # pictures, so openroad reads the DEF for those.
 PNR_RUN = laypnr -no_splash -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# HOOKS
+export PNR_CTS_HOOK := tools/pnr_cts.tcl
