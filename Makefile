@@ -11,6 +11,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
+include views.mk
 
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -28,10 +30,10 @@ FLOW_COMMON = flow/setup.tcl flow/settings.tcl
 4_place_INPUTS = flow/place.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/3_scan_swap.odb
 5_scan_stitch_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/4_place.odb
 6_place_repair_INPUTS = flow/place_repair.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/5_scan_stitch.odb
-7_cts_INPUTS = flow/cts.tcl flow/clock_sinks.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/6_place_repair.odb
+7_cts_INPUTS = flow/cts.tcl flow/clock_sinks.tcl $(PNR_CTS_HOOK) $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/6_place_repair.odb
 8_global_route_INPUTS = flow/global_route.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/7_cts.odb
 9_route_INPUTS = flow/route.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/8_global_route.odb
-10_eco_INPUTS = flow/eco.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/9_route.odb
+10_eco_INPUTS = flow/eco.tcl flow/clock_sinks.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/9_route.odb
 11_final_INPUTS = flow/finish.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/10_eco.odb
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -106,7 +108,7 @@ check_targets: $(FINAL).odb
 
 # Feed points of sign-off's static drop analysis, for [power] in signoff/dceg.toml
 bump_sources: $(FINAL).def
-	@BUMP_DEF=$(FINAL).def $(PNR_RUN) scripts/bump_sources.tcl 2>&1 | grep -E "^sources|rror"
+	@BUMP_DEF=$(FINAL).def $(PNR_RUN) scripts/bump_sources.tcl 2>&1 | grep -E "^(sources|# V)|rror"
 
 # SIGN-OFF
 # Rebuilds everything from synthesis to GDS, then runs sign-off and the own

@@ -24,7 +24,8 @@ proc port_location {bterm} {
 
 # SCAN OUTPUTS
 # The RTL ties scan_out low and the chains end on it, so each scan output
-# passes an AND with scan_en and stays low outside shift, as in the RTL.
+# passes an AND with scan_en and stays low outside shift, as in the RTL. A
+# buffer then drives the port.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set gate_master [[ord::get_db] findMaster $scan_out_gate]
 foreach bterm [$block getBTerms] {
@@ -41,6 +42,8 @@ foreach bterm [$block getBTerms] {
   [$gate findITerm Y] connect $port_net
   $gate setLocation {*}[port_location $bterm]
   $gate setPlacementStatus PLACED
+  insert_buffer -buffer_cell $port_buffer -net [get_nets scan_out_gated_$index] \
+    -buffer_name scan_out_buffer -net_name scan_out_port
 }
 
 # PORT BUFFERS
@@ -100,13 +103,18 @@ foreach clock_port {clk axi_clk} {
 puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
 # TREES
-# The skew bound stops the tree builder from spending skew on timing.
+# Options that only the router's own tree builder takes (a skew bound, so
+# that it spends no skew on timing) come from the tool layer's hook.
+set tree_options {}
+if {[info exists ::env(PNR_CTS_HOOK)]} {
+  source $::env(PNR_CTS_HOOK)
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_tree_skew -useful_skew 0 -apply_ndr none
+  -apply_ndr none {*}$tree_options
 estimate_parasitics -placement
 
-# Clock tree nets of a domain, with the driver's output pin, behind buffers
-# only: gated branches are never a tap.
+# Clock tree nets of a domain behind buffers only, so that a gated branch is
+# never a tap.
 proc tree_nets {clock_port} {
   global block
   set nets {}
@@ -183,10 +191,6 @@ dict for {name pins} $srams {
   dict set sram_drivers $name [$block findInst [get_full_name $driver]]
 }
 estimate_parasitics -placement
-
-proc flop_median_ss {clock_port} {
-  return [median [lmap pin [clock_flop_pins $clock_port] {pin_arrival $pin ss}]]
-}
 
 proc sram_arrival {name scene} {
   global srams

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
 load_design 9_route
 set ::clock_tree_built 1
@@ -39,7 +40,97 @@ puts "Routed timing before the ECO:\n$before_report"
 
 set report [open $results_dir/10_eco.rpt w]
 puts $report "before\n$before_report"
+
+# SRAM CLOCK TRIM
+# Routed wires move each SRAM clock a few ps from the tree's estimate. The
+# buffers of an SRAM that has left its window at SS take the next threshold
+# voltage of the same footprint, which needs no new wires: RVT where the
+# SRAM is too early, SLVT where it is too late.
+set flavors {SL L R}
+proc swap_flavor {inst step} {
+  global flavors
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavor]} {
+    return 0
+  }
+  set index [expr {[lsearch $flavors $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $flavors]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $stem[lindex $flavors $index]]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $kept
+  return 1
+}
+
+# Buffers that clock one SRAM, the feed buffer first.
+proc sram_clock_buffers {name} {
+  global block
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match sram_clock* [$net getName]]} {
+      continue
+    }
+    set buffers {}
+    while {$net ne "NULL" && [string match sram_clock* [$net getName]]} {
+      set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+      if {$driver eq ""} {
+        break
+      }
+      set buffers [linsert $buffers 0 $driver]
+      set net [[$driver findITerm A] getNet]
+    }
+    return $buffers
+  }
+  return {}
+}
+
+set trimmed 0
+foreach clock {clk axi_clk} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set swaps 0
+    dict for {name offsets} [dict get [clock_figures $clock ss] srams] {
+      lassign $offsets earliest latest lead_latest lead_earliest
+      if {$lead_earliest > $sram_lead_max} {
+        set step 1
+      } elseif {$lead_latest < $sram_lead_min} {
+        set step -1
+      } else {
+        continue
+      }
+      foreach buffer [sram_clock_buffers $name] {
+        if {[swap_flavor $buffer $step]} {
+          incr swaps
+          break
+        }
+      }
+    }
+    incr trimmed $swaps
+    if {$swaps == 0} {
+      break
+    }
+  }
+}
+foreach clock {clk axi_clk} {
+  set leads {}
+  dict for {name offsets} [dict get [clock_figures $clock ss] srams] {
+    lappend leads {*}[lrange $offsets 2 3]
+  }
+  if {[llength $leads] > 0} {
+    set line [format "SRAM clock trim: %d buffers changed threshold voltage, %s SRAMs %.1f to %.1f ps ahead at SS" \
+      $trimmed $clock [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    puts $line
+    puts $report $line
+  }
+}
+
 set hold_cells {}
+set rerouted 0
 if {![misses]} {
   puts "ECO: no setup or hold miss, nothing changed"
 } else {
@@ -93,6 +184,7 @@ if {![misses]} {
     }
   }
   puts "ECO: [llength $hold_cells] cells added, [dict size $touched] nets routed again"
+  set rerouted 1
   global_connect
   global_route -end_incremental
   lassign [split $signal_layers -] bottom_layer top_layer
@@ -105,9 +197,9 @@ close $list_file
 
 save_stage 10_eco
 
-if {[llength $hold_cells] > 0 || [misses]} {
+if {$rerouted} {
   extract_routed 10_eco
-  puts $report "after\n[slack_summary]"
 }
+puts $report "after\n[slack_summary]"
 close $report
 puts [exec cat $results_dir/10_eco.rpt]

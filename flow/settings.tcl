@@ -30,6 +30,14 @@ set core_chains 7                       ;# chains 0 to 6 on clk, chain 7 on axi_
 set utilization_min 0.44
 set utilization_max 0.60
 
+# POWER GRID AND BUMPS
+# The chip's bumps of each rail stand 40 um apart both ways, VDD half a pitch
+# from VSS, in a phase that puts bump rows of both rails into each SRAM row.
+set bump_pitch 40.0
+set bump_origin {7.44 20.74}            ;# first VSS bump from the core's lower left corner, um
+set bump_straps 3                       ;# M9 straps under each bump column
+set bump_strap_pitch 6.4
+
 # PORTS
 set scan_out_gate AND2x2_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
@@ -44,7 +52,9 @@ set sram_feed_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_gap 1.5                 ;# um from the SRAM's pin edge
 set sram_lead 35                        ;# ps ahead of the flop median at SS
 set sram_lead_tolerance 2
-set sram_tap_reach 60                   ;# um from the buffer to a load of the tap
+set sram_lead_min 22                    ;# ps at SS after routing
+set sram_lead_max 38
+set sram_tap_reach 60                   ;# um from the SRAM's buffer to a load of the tap
 set sram_wire_delay 0.3                 ;# ps a um from a tap to the buffer
 set sram_rounds 8
 set sram_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}

@@ -51,6 +51,6 @@ if {$misses > 0} {
 read_spef $views_dir/dceg.$view.spef
 
 # TIMING MODEL
-write_timing_model -corner $view -library_name dceg_$view -cell_name dceg $views_dir/dceg.$view.lib
+write_timing_model -library_name dceg_$view -cell_name dceg $views_dir/dceg.$view.lib
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1

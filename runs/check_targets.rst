@@ -60,5 +60,5 @@ With the specification's bounds the same database passed all 11 lines.
      - at most 45%
      - 49.5%
 
-Not shown failing: a missing hold-cell list or SPEF, which stops the script
-with an error rather than a FAIL line.
+Not shown failing: a run with no hold-cell list, which gives a FAIL line,
+and one with no SPEF, which stops the script with an error.

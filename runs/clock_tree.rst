@@ -30,17 +30,29 @@ it, and estimated a tap from its load nearest the buffer, which counts the
 wire of long trunks. Rounds still swung between 14 and 38 ps of error,
 because resizing a heavy SRAM buffer moved the flops on its tap by up to
 10 ps. The SRAM now gets a BUFx16f beside its pins, fed by a small BUFx4 from
-the tap. The small input leaves the tap's flops where the tree put them, and
-the feed buffer's size trims the last few ps. Each SRAM ends on the tap that
-measured best.
+the tap, and the feed buffer's size trims the last few ps. Each SRAM ends on
+the tap that measured best.
+
+Once the input ports had buffers of their own, the same scheme spread the
+flops to -16.4/+30.7 ps, all of it in the SRAM step (the flops stood at
+-4.2/+4.8 ps right after the tree). The feed buffers stood beside the SRAMs,
+so every tap took up to 60 um of new wire and its whole subtree came late.
+The feed buffer now stands beside the tap's load nearest the SRAM, and the
+long wire belongs to the SRAM's own net.
+
+Routing moves each SRAM clock by a few ps from the placement estimate, so
+the ECO stage gives the buffers of an SRAM outside 22 to 38 ps at SS the next
+threshold voltage of the same footprint (RVT if too early, SLVT if too late),
+which needs no new wires. On the signed-off database it changed 5 buffers.
 
 Flop spread
 -----------
 
 With a skew bound of 30 ps, setup repair after the tree spent the bound on
 data paths, and the flops ended at -28.8/+21.2 ps around their median,
-beyond the 20 ps of the plan. The bound is now 15 ps, and every cell and net
-of the clock network is kept (``set_dont_touch``) through repair.
+beyond the 20 ps that the specification allows. The bound is now 15 ps, and
+every cell and net of the clock network is kept (``set_dont_touch``) through
+repair.
 
 .. list-table::
    :header-rows: 1
@@ -64,28 +76,36 @@ of the clock network is kept (``set_dont_touch``) through repair.
      - 15.3 to 26.4
      - 68.4 / 37.3
    * - two stages, bound 15 ps, tree kept
-     - BUFx4 feeding BUFx16f
+     - BUFx4 beside the SRAM feeding BUFx16f
      - -14.3 / +11.5
      - 31.0 to 36.8
      - 12.6 to 17.8
      - 48.3 / 25.2
-   * - current netlist
-     - BUFx4 feeding BUFx16f
-     - -9.1 / +8.1
-     - 28.9 to 38.9 (routed)
-     - 12.1 to 16.9 (routed)
-     - 45.9 / 23.9
+   * - current netlist, port buffers
+     - as above
+     - -16.4 / +30.7
+     - not taken
+     - not taken
+     - 84.6 / 41.4
+   * - feed beside the tap, routed, ECO trim
+     - BUFx4 beside the tap feeding BUFx16f
+     - -6.2 / +7.7
+     - 24.7 to 36.9
+     - 14.2 to 19.6
+     - 44.6 / 26.4
 
 The ``axi_clk`` tree is built alone at about 150 ps and then gets four
-BUFx4 at its root, which brings its mean arrival to 264 ps against 259 ps for
-``clk``. Insertion at SS is 268 ps for ``clk`` and 266 ps for ``axi_clk``,
-against 350 and 420 ps.
+BUFx4 at its root, which brings its mean flop arrival to 255 ps against
+262 ps for ``clk`` after routing. Insertion at SS is 269 ps for ``clk`` and
+257 ps for ``axi_clk``, against 350 and 420 ps. The last row comes from
+``build/flow/clock_report.rst`` on the extracted routed database that passed
+sign-off.
 
-At FF every SRAM lead shrinks to about 0.45 of its SS value, so a lead held
-inside 20 to 40 ps at SS comes out at 12 to 17 ps at FF. That is the case the
-plan foresaw, and the hold buffers at the SRAM inputs cover it: hold is met
-at FF after routing (+5.3 ps), with 978 hold cells in all, 3.1% of the
-standard-cell area.
+At FF every SRAM lead shrinks to about half of its SS value, so a lead held
+inside 20 to 40 ps at SS comes out at 14 to 20 ps at FF. The specification's
+clock-tree section expects this, and the hold buffers at the SRAM inputs
+cover it: hold is met at FF after routing (+7.0 ps in sign-off), with 814
+hold cells in all, 2.5% of the standard-cell area.
 
-Not checked here: the tree at the typical corner, where sign-off judges the
-clock-pin slew.
+Sign-off judges the clock-pin slew at the typical corner, which it passed at
+23 ps. The SRAM offsets at the typical corner were not reported.

@@ -13,34 +13,51 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # BUMPS OVER THE MESH
-# The chip's bumps of each rail stand 40 um apart both ways, VSS half a pitch
-# from VDD, and the M9 straps run under the bump columns and the M8 straps
-# under the bump rows. Each rail is fed where its own M9 and M8 straps cross.
-lassign [lrange $power_layers end-1 end] row_layer column_layer
+# The bumps of each rail stand on a grid of the bump pitch, VDD half a pitch
+# from VSS both ways, from the origin that the grid was built for. A bump
+# feeds every strap of its rail under it, at the bump's centre line.
+set die [$block getDieArea]
+set core_llx [expr {[$die xMin] / double($dbu) + $core_margin}]
+set core_lly [expr {[$die yMin] / double($dbu) + $core_margin}]
+set core_urx [expr {[$die xMax] / double($dbu) - $core_margin}]
+set core_ury [expr {[$die yMax] / double($dbu) - $core_margin}]
+set column_layer [lindex $power_layers end]
+set half [expr {$bump_pitch / 2}]
+set reach [expr {($bump_straps - 1) * $bump_strap_pitch / 2 + 1.0}]
+lassign $bump_origin origin_x origin_y
+set origins [dict create VSS [list $origin_x $origin_y] VDD [list [expr {$origin_x + $half}] [expr {$origin_y - $half}]]]
+
 foreach name {VDD VSS} {
-  set columns {}
-  set rows {}
+  set straps {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      set layer [[$box getTechLayer] getName]
-      if {$layer eq $column_layer && [$box getDY] > [$box getDX]} {
-        lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      } elseif {$layer eq $row_layer && [$box getDX] > [$box getDY]} {
-        lappend rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $column_layer && [$box getDY] > [$box getDX]} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
+  lassign [dict get $origins $name] x0 y0
+  set x0 [expr {$x0 - floor($x0 / $bump_pitch) * $bump_pitch}]
+  set y0 [expr {$y0 - floor($y0 / $bump_pitch) * $bump_pitch}]
   set points {}
-  foreach x [lsort -real -unique $columns] {
-    foreach y [lsort -real -unique $rows] {
-      lappend points [format {["%s", %.3f, %.3f]} $column_layer $x $y]
+  set bumps 0
+  for {set x [expr {$core_llx + $x0}]} {$x <= $core_urx} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$core_lly + $y0}]} {$y <= $core_ury} {set y [expr {$y + $bump_pitch}]} {
+      set under {}
+      foreach strap $straps {
+        lassign $strap sx sy1 sy2
+        if {abs($sx - $x) <= $reach && $y >= $sy1 && $y <= $sy2} {
+          lappend under [format {["%s", %.3f, %.3f]} $column_layer $sx $y]
+        }
+      }
+      if {[llength $under] == 0} {
+        error "the $name bump at [format {%.2f %.2f} $x $y] has no $column_layer strap of its own under it"
+      }
+      lappend points {*}[lsort -unique $under]
+      incr bumps
     }
   }
-  if {[llength $points] == 0} {
-    error "$name has no crossing of $column_layer and $row_layer straps"
-  }
+  puts "# $name: $bumps bumps"
   puts "sources.$name = \[[join $points {, }]\]"
 }

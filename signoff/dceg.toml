@@ -8,11 +8,12 @@ gds = "build/flow/11_final.gds"
 
 # POWER
 # Feed points at the chip's bumps over the block, 40 um apart both ways and
-# VSS half a pitch from VDD, where each rail's M9 and M8 straps cross. They are
-# printed from the routed DEF by scripts/bump_sources.tcl (make bump_sources).
+# VDD half a pitch from VSS, one on each M9 strap of the rail under a bump.
+# They are printed from the routed DEF by scripts/bump_sources.tcl
+# (make bump_sources) and pasted here.
 [power]
-sources.VDD = [["M9", 30.160, 30.160], ["M9", 30.160, 70.160], ["M9", 70.160, 30.160], ["M9", 70.160, 70.160], ["M9", 110.160, 30.160], ["M9", 110.160, 70.160]]
-sources.VSS = [["M9", 10.160, 10.160], ["M9", 10.160, 50.160], ["M9", 50.160, 10.160], ["M9", 50.160, 50.160], ["M9", 90.160, 10.160], ["M9", 90.160, 50.160], ["M9", 130.160, 10.160], ["M9", 130.160, 50.160]]
+sources.VDD = [["M9", 23.200, 2.900], ["M9", 29.600, 2.900], ["M9", 36.000, 2.900], ["M9", 23.200, 42.900], ["M9", 29.600, 42.900], ["M9", 36.000, 42.900], ["M9", 23.200, 82.900], ["M9", 29.600, 82.900], ["M9", 36.000, 82.900], ["M9", 63.200, 2.900], ["M9", 69.600, 2.900], ["M9", 76.000, 2.900], ["M9", 63.200, 42.900], ["M9", 69.600, 42.900], ["M9", 76.000, 42.900], ["M9", 63.200, 82.900], ["M9", 69.600, 82.900], ["M9", 76.000, 82.900], ["M9", 103.200, 2.900], ["M9", 109.600, 2.900], ["M9", 116.000, 2.900], ["M9", 103.200, 42.900], ["M9", 109.600, 42.900], ["M9", 116.000, 42.900], ["M9", 103.200, 82.900], ["M9", 109.600, 82.900], ["M9", 116.000, 82.900]]
+sources.VSS = [["M9", 16.000, 22.900], ["M9", 3.200, 22.900], ["M9", 9.600, 22.900], ["M9", 16.000, 62.900], ["M9", 3.200, 62.900], ["M9", 9.600, 62.900], ["M9", 43.200, 22.900], ["M9", 49.600, 22.900], ["M9", 56.000, 22.900], ["M9", 43.200, 62.900], ["M9", 49.600, 62.900], ["M9", 56.000, 62.900], ["M9", 83.200, 22.900], ["M9", 89.600, 22.900], ["M9", 96.000, 22.900], ["M9", 83.200, 62.900], ["M9", 89.600, 62.900], ["M9", 96.000, 62.900], ["M9", 123.200, 22.900], ["M9", 129.600, 22.900], ["M9", 123.200, 62.900], ["M9", 129.600, 62.900]]
 
 # MODES
 [[mode]]
