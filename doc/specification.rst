@@ -239,11 +239,16 @@ Signals route on M1 to M7. M8 and M9 carry power only.
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 and M6 straps (M5 also over every SRAM to
-reach its M4 supply pins), M7 straps with at least one VDD/VSS pair over
-every SRAM, and an M8/M9 mesh that feeds the block. Vias from M6 to M7 use a
-cut pitch of 0.078 um and from M8 to M9 0.114 um. The M7 tracks taken by
-power are counted in the routing budget.
+The grid has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, with
+extra M5 straps every 2.16 um over each SRAM to reach its M4 supply rails.
+M7 carries straps of 0.608 um, the widest its width rules allow, every
+2.7 um for each rail, so every SRAM has several VDD/VSS pairs over it. A
+dense M8 mesh (2 um straps every 6 um) and M9 straps under the bump columns
+feed the block. M9 straps are at most 2 um wide, so each bump column has
+three of them, 6.4 um apart. Vias from M6 to M7 use a cut pitch of 0.078 um
+and from M8 to M9 0.114 um. The M7 straps take close to half of the M7
+tracks, which the routing budget counts; signals then use M7 for under 4%
+of their wire.
 
 For IR analysis we take 2.0 mW for each descriptor RAM and 3.5 mW for each
 regfile, which are estimates on abstract models. The block is fed from the

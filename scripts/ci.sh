@@ -23,7 +23,7 @@ step() {
 }
 
 # FUNCTION
-step bench signoff run signoff/dceg.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_function
+step bench signoff run signoff/dceg.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
 
 # LAYOUT THROUGH PLACEMENT
 step place make place THREADS="$threads"
