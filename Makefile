@@ -121,6 +121,9 @@ signoff: $(SYNTH_DIR)/dceg.v $(FINAL).gds
 	signoff run signoff/dceg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory check_targets || status=1; \
+	$(MAKE) --no-print-directory scan_sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory views check_views || status=1; \
 	exit $$status
 
 # PICTURE
