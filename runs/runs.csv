@@ -1,25 +1,26 @@
 run,date,commit,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
-layout_bringup,2026-12-21,00a6a6c,place,8,,,,,,,,placement failed on taps under partial channel blockages (DPL-0033) and the north RAMs lacked a VDD strap of M7 (see layout_bringup.rst)
-layout_planned_outline,2026-12-21,00a6a6c,place,8,19290,2627,147.3,0.0,-7.3,,,planned 167.2 x 104.5 um core gives 29.8% placed utilization and fails the floorplan check (see layout_outline.rst)
-layout_synth_outline,2026-12-21,00a6a6c,place,8,18131,2558,106.6,0.0,-9.1,,,130.6 x 81.5 um core from the first synthesis gives 48.2% and passes the floorplan check (see layout_outline.rst)
-layout_ten_lanes,2026-12-21,00a6a6c,floorplan,10,,,,,,,,141.7 x 88.6 um core for 10 lanes leaves a 0.92 um pin channel in the south row and the floorplan stops (see layout_outline.rst)
-check_floorplan_perturbed,2026-12-21,00a6a6c,check,8,18131,2558,,,,,,perturbed placed DEF fails 8 of 18 checks as intended (see check_floorplan.rst)
-early_placed,2026-12-21,00a6a6c,early,8,18131,2558,,,,,,early sign-off on the placed DEF gives PARTIAL with all 5 judged steps passing once signoff/dceg.toml names the port drivers and budgets (see early_placed.rst)
-synth_lanes8,2026-12-21,00a6a6c,synth,8,15012,2180,4.0,0.0,,,,"LANES=8 kept: standard cells and area without the 16 macros; clk slack by the synthesis estimate at SS (see synthesis.rst)"
-synth_lanes9,2026-12-21,00a6a6c,synth,9,17436,2465,2.6,0.0,,,,"trial size with LANES=9 on the command line; 18 macros"
-synth_lanes10,2026-12-21,00a6a6c,synth,10,18634,2618,9.5,0.0,,,,"23,292 placed cells estimated with 20 macros; not taken, since 20 SRAMs do not fit the outline of the sizing rule (see synthesis.rst)"
-equiv_synth_lanes8,2026-12-21,00a6a6c,equiv,8,,,,,,,,"synthesized netlist proved equal to the RTL in 9 s (10 lanes: 11 s)"
-equiv_placed_lanes8,2026-12-21,00a6a6c,equiv,8,,,,,,,,"build/flow/6_place_repair.v of 06:27 with scan stitched proved equal to the RTL of 06:09 in 9 s (scan_en at 0, scan_out off)"
-equiv_one_gate_changed,2026-12-21,00a6a6c,equiv,8,,,,,,,,"synthesized netlist with one AND2 made OR2 fails the proof in 45 s as intended"
-equiv_placed_stale,2026-12-21,00a6a6c,equiv,8,,,,,,,,"build/flow/6_place_repair.v of 06:37 comes from a netlist older than the RTL of 06:31 and fails the proof in 142 s, as it should"
-cts_sram_taps,2026-12-21,00a6a6c,cts,8,,,163.3,0.0,7.1,,,"SRAM clocks hung on the register tree by a feed buffer beside the tap and a BUFx16f beside the SRAM; flops -4.6/+9.0 ps on placement estimates, SRAMs 27-38 ps ahead at SS after routing (see clock_tree.rst)"
-global_route_adjust,2026-12-21,00a6a6c,global_route,8,,,,,,0,,"overflow 63 with 0.25 on M2-M7, 0 with 0.25 on M2-M3, 0.10 on M4-M5 and M7 and none on M6 (see global_route.rst)"
-routed_first,2026-12-21,00a6a6c,final,8,17729,2645.5,48.1,0.0,5.3,0,0,"first routed GDS; slacks from the router's extraction, SS setup and FF hold (see signoff_routed.rst)"
-signoff_run1,2026-12-21,00a6a6c,signoff,8,17729,2645.5,53.6,0.0,6.1,0,0,"FAIL: structure, electrical (169 inputs without buffer), gatesim (scan_out high), power and ir not run, mutants, record"
-check_targets_tightened,2026-12-21,00a6a6c,check,8,17729,2645.5,,,,,,"every own target check fails with bounds tightened on the command line and make stops (see check_targets.rst)"
-signoff_run2,2026-12-21,00a6a6c,signoff,8,17775,2653.6,45.9,0.0,7.3,0,0,"FAIL: structure, electrical (scan_out behind AND gates), ir 8.58%"
-ir_grid_replay,2026-12-21,00a6a6c,ir,8,,,,,,,,"sign-off's ir scripts replayed on grid variants: 8.58% to 2.71% VDD and 2.61% VSS (see power_grid.rst)"
-signoff_run3,2026-12-21,00a6a6c,signoff,8,17681,2643.7,147.4,0.0,5.8,0,0,"FAIL: ir VSS 3.01%, mutants (bench run core_reset seed 6 fails on the RTL)"
-signoff_run4,2026-12-21,00a6a6c,signoff,8,17699,2643.1,78.0,0.0,7.5,0,43,"FAIL: drc M7.W.2 on 0.8 um M7 straps; ir 2.78% passes (see power_grid.rst)"
-routed_final,2026-12-21,00a6a6c,final,8,17834,2655.3,36.9,0.0,6.4,0,0,"grid with dense M8, three M9 straps a bump column and M7 pairs of 0.608 um every 2.7 um; slacks from the router's extraction, SS setup and FF hold; 814 hold cells (2.5%)"
-signoff_run5,2026-12-21,00a6a6c,signoff,8,17834,2655.3,43.4,0.0,7.0,0,0,"SIGNOFF PASS, 28 checks; ir 2.50%; own clock report and 11 target checks pass (see signoff_routed.rst)"
+layout_bringup,2026-12-21,uncommitted,place,8,,,,,,,,placement failed on taps under partial channel blockages (DPL-0033) and the north RAMs lacked a VDD strap of M7 (see layout_bringup.rst)
+layout_planned_outline,2026-12-21,uncommitted,place,8,19290,2627,147.3,0.0,-7.3,,,planned 167.2 x 104.5 um core gives 29.8% placed utilization and fails the floorplan check (see layout_outline.rst)
+layout_synth_outline,2026-12-21,uncommitted,place,8,18131,2558,106.6,0.0,-9.1,,,130.6 x 81.5 um core from the first synthesis gives 48.2% and passes the floorplan check (see layout_outline.rst)
+layout_ten_lanes,2026-12-21,uncommitted,floorplan,10,,,,,,,,141.7 x 88.6 um core for 10 lanes leaves a 0.92 um pin channel in the south row and the floorplan stops (see layout_outline.rst)
+check_floorplan_perturbed,2026-12-21,uncommitted,check,8,18131,2558,,,,,,perturbed placed DEF fails 8 of 18 checks as intended (see check_floorplan.rst)
+early_placed,2026-12-21,uncommitted,early,8,18131,2558,,,,,,early sign-off on the placed DEF gives PARTIAL with all 5 judged steps passing once signoff/dceg.toml names the port drivers and budgets (see early_placed.rst)
+synth_lanes8,2026-12-21,uncommitted,synth,8,15012,2180,4.0,0.0,,,,"LANES=8 kept: standard cells and area without the 16 macros; clk slack by the synthesis estimate at SS (see synthesis.rst)"
+synth_lanes9,2026-12-21,uncommitted,synth,9,17436,2465,2.6,0.0,,,,"trial size with LANES=9 on the command line; 18 macros"
+synth_lanes10,2026-12-21,uncommitted,synth,10,18634,2618,9.5,0.0,,,,"23,292 placed cells estimated with 20 macros; not taken, since 20 SRAMs do not fit the outline of the sizing rule (see synthesis.rst)"
+equiv_synth_lanes8,2026-12-21,uncommitted,equiv,8,,,,,,,,"synthesized netlist proved equal to the RTL in 9 s (10 lanes: 11 s)"
+equiv_placed_lanes8,2026-12-21,uncommitted,equiv,8,,,,,,,,"build/flow/6_place_repair.v of 06:27 with scan stitched proved equal to the RTL of 06:09 in 9 s (scan_en at 0, scan_out off)"
+equiv_one_gate_changed,2026-12-21,uncommitted,equiv,8,,,,,,,,"synthesized netlist with one AND2 made OR2 fails the proof in 45 s as intended"
+equiv_placed_stale,2026-12-21,uncommitted,equiv,8,,,,,,,,"build/flow/6_place_repair.v of 06:37 comes from a netlist older than the RTL of 06:31 and fails the proof in 142 s, as it should"
+cts_sram_taps,2026-12-21,uncommitted,cts,8,,,163.3,0.0,7.1,,,"SRAM clocks hung on the register tree by a feed buffer beside the tap and a BUFx16f beside the SRAM; flops -4.6/+9.0 ps on placement estimates, SRAMs 27-38 ps ahead at SS after routing (see clock_tree.rst)"
+global_route_adjust,2026-12-21,uncommitted,global_route,8,,,,,,0,,"overflow 63 with 0.25 on M2-M7, 0 with 0.25 on M2-M3, 0.10 on M4-M5 and M7 and none on M6 (see global_route.rst)"
+routed_first,2026-12-21,uncommitted,final,8,17729,2645.5,48.1,0.0,5.3,0,0,"first routed GDS; slacks from the router's extraction, SS setup and FF hold (see signoff_routed.rst)"
+signoff_run1,2026-12-21,uncommitted,signoff,8,17729,2645.5,53.6,0.0,6.1,0,0,"FAIL: structure, electrical (169 inputs without buffer), gatesim (scan_out high), power and ir not run, mutants, record"
+check_targets_tightened,2026-12-21,uncommitted,check,8,17729,2645.5,,,,,,"every own target check fails with bounds tightened on the command line and make stops (see check_targets.rst)"
+signoff_run2,2026-12-21,uncommitted,signoff,8,17775,2653.6,45.9,0.0,7.3,0,0,"FAIL: structure, electrical (scan_out behind AND gates), ir 8.58%"
+ir_grid_replay,2026-12-21,uncommitted,ir,8,,,,,,,,"sign-off's ir scripts replayed on grid variants: 8.58% to 2.71% VDD and 2.61% VSS (see power_grid.rst)"
+signoff_run3,2026-12-21,uncommitted,signoff,8,17681,2643.7,147.4,0.0,5.8,0,0,"FAIL: ir VSS 3.01%, mutants (bench run core_reset seed 6 fails on the RTL)"
+signoff_run4,2026-12-21,uncommitted,signoff,8,17699,2643.1,78.0,0.0,7.5,0,43,"FAIL: drc M7.W.2 on 0.8 um M7 straps; ir 2.78% passes (see power_grid.rst)"
+routed_final,2026-12-21,uncommitted,final,8,17834,2655.3,36.9,0.0,6.4,0,0,"grid with dense M8, three M9 straps a bump column and M7 pairs of 0.608 um every 2.7 um; slacks from the router's extraction, SS setup and FF hold; 814 hold cells (2.5%)"
+signoff_run5,2026-12-21,uncommitted,signoff,8,17834,2655.3,43.4,0.0,7.0,0,0,"SIGNOFF PASS, 28 checks; ir 2.50%; own clock report and 11 target checks pass (see signoff_routed.rst)"
+signoff_clean_rebuild,2026-12-21,36b97d4,signoff,8,17834,2655,43.4,0.0,7.0,0,0,"make signoff from a fresh clone: SIGNOFF PASS (29 passed), own checks, scan shift, reset X check and views pass; IR 2.50% (see signoff_routed.rst)"

@@ -107,3 +107,21 @@ M8 mesh.
      - mutants, ir
      - drc (M7.W.2)
      - none
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run in a fresh clone of commit 36b97d4, with an
+empty build folder: synthesis, the whole flow to GDS, sign-off, the own
+clock report and target checks, the scan shift, the reset X check and the
+views. Every result reproduced the fifth run's (the ``record`` check found
+all 20 recorded figures within 2%), and make ended with status 0::
+
+   PASS  slack        42 of 42 items passed, 198 s
+   PASS  ir           2 of 2 items passed, 858 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dceg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   CHECK every target met
+   SCAN SHIFT PASS: 8 chains of 136 to 358 flops, at least 256 bits checked at each output
+   RESET XCHECK PASS: outputs known from the 3rd edge of each reset, 15669 cycles checked, 12 beats
+   PASS views: 0 checks failed
