@@ -37,14 +37,15 @@ First review
      - M7 straps with a VDD/VSS pair over every SRAM, M6-M7 cut pitch
        0.078 um, M8-M9 0.114 um, feed points at bumps on a 40 um pitch.
      - grid check in ``flow/pdn.tcl``; sign-off ``ir`` with bump feed points
-       (full run)
+       (2.50%)
    * - R3
      - high
      - SRAM clocks 30 to 50 ps early plus about 84 ps of flop skew with
        gated branches exceeds the 80 ps skew target.
      - Flops within 20 ps of their median, SRAMs 20 to 40 ps early, row
        gates beside their rows, gated branches balanced.
-     - per-sink-group clock report at SS and FF (clock-tree stage)
+     - per-sink-group clock report at SS and FF (``make clock_report``);
+       skew check (``make check_targets``)
    * - R4
      - medium
      - At FF a 30 ps early SRAM clock shrinks to about 18 ps, and an SRAM
@@ -52,7 +53,8 @@ First review
        3 ps. 1,424 inputs are exposed.
      - One or two hold buffers an SRAM input, with room for them in the pin
        channels, and the offset checked at FF as well as SS.
-     - hold at FF in sign-off; hold-buffer area script (clock-tree stage)
+     - hold at FF in sign-off; hold-buffer area check
+       (``make check_targets``)
    * - R5
      - high
      - A single-step bit held for one ``axi_clk`` cycle is seen at two
@@ -88,7 +90,7 @@ First review
      - Functional clock gates forced open in reset; array and snapshot
        reset to 0.
      - ``directed`` (toggle node in the first step after reset);
-       four-state reset check (netlist stage)
+       four-state reset check of the netlists (``make xcheck``)
    * - R9
      - medium
      - A child in the same row as its parent in another lane reads the
