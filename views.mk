@@ -9,7 +9,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_FINAL = $(FLOW_DIR)/11_final
 VIEWS_WORK = $(VIEWS_DIR)/work
 
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/dceg.,lef v gds func.sdc shift.sdc) \
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/dceg.,lef v gds func.sdc shift.sdc clocks.rst) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dceg.$(corner).lib $(VIEWS_DIR)/dceg.$(corner).spef)
 VIEW_ENV = RESULTS_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEW_THREADS)
 
@@ -46,6 +46,12 @@ $(VIEWS_DIR)/dceg.v: $(VIEWS_FINAL).odb
 $(VIEWS_DIR)/dceg.gds: $(VIEWS_FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The per-sink-group clock report goes with the views.
+$(VIEWS_DIR)/dceg.clocks.rst: $(VIEWS_FINAL).odb scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory clock_report
+	cp $(FLOW_DIR)/clock_report.rst $@
 
 $(VIEWS_DIR)/dceg.%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)

@@ -92,7 +92,7 @@ RTL, and the early sign-off on the placed DEF.
 | `make check_targets`, `make clock_report` | own target checks and the per-sink-group clock report on the routed design |
 | `make equiv` | equivalence of a netlist (`EQUIV_NETLIST=`) with the RTL |
 | `make scan_sim`, `make xcheck` | scan shift through every chain and the four-state reset check on the routed netlist |
-| `make views` | hand-off views in `build/views`: abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, GDS, constraints |
+| `make views` | hand-off views in `build/views`: abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, GDS, constraints and the per-sink-group clock report |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the own scripts |
 | `make ci` | the continuous-integration steps above |
 
