@@ -8,6 +8,7 @@
     "rtl/dceg_root_in.v",
     "rtl/dceg_array.v",
     "rtl/dceg_lane.v",
+    "rtl/dceg_read_tap.v",
     "rtl/dceg_seq.v",
     "rtl/dceg_out.v",
     "rtl/dceg_mem_access.v",

@@ -6,6 +6,7 @@ rtl/clock_gate.v
 rtl/sram_sp_64x28.v
 rtl/sram_1r1w_64x64.v
 rtl/dceg_lane.v
+rtl/dceg_read_tap.v
 rtl/dceg_array.v
 rtl/dceg_root_in.v
 rtl/dceg_seq.v
