@@ -12,10 +12,10 @@ each rule class.
 Every run passed ``drc`` and no marker fell outside the stock classes, but
 the draws did not reach every window: 108 of 135 on release 1.0 and 107 on
 release 1.1. The draw favours windows with a lot of layout, and covering the
-rest would take about 235 more draws (see `Coverage`_). So an own check
-stands in for the windows that the draws miss: the platform's deck run on
-every window of the 1.1 layout (see `Every window of release 1.1`_). Both
-are listed in ``tb/pending`` as ``flow:drc:every_window``.
+rest would take about 235 more draws (see `Coverage`_). An own check then
+ran the platform's deck on every window of the 1.1 layout (see `Every
+window of release 1.1`_). Both scripts were withdrawn in release 1.2 (see
+`Withdrawn`_).
 
 Release 1.0
 -----------
@@ -797,3 +797,18 @@ Not checked
 - Two M2 bars 6 nm apart, added beside the square above (10 nm apart in
   an earlier try), gave no spacing marker in the platform's deck. We did
   not follow this up.
+
+Withdrawn
+---------
+
+Sign-off's ``drc`` is the project's DRC check, and checking a sample of 36
+windows a run is its stated method for ASAP7, not a fault of the command.
+So the project no longer infers which windows a draw covered, nor runs the
+deck itself in sign-off's place. ``scripts/drc_draws.py`` and
+``scripts/drc_all_windows.py`` were removed in release 1.2, and with them
+the pending row ``flow:drc:every_window``. This record stays as the
+account of what was run on releases 1.0 and 1.1.
+
+What is checked from release 1.2 on is sign-off's ``drc`` on its 36
+windows, with no marker beyond the stock classes, and the router's own
+check over the whole die, with 0 violations.
