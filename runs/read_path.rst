@@ -118,11 +118,11 @@ Proofs:
 
 - The synthesized 1.1 netlist equals the 1.1 RTL (``make equiv``, exit 0,
   registers free, ``scan_en`` held at 0, scan outputs not compared).
-- The synthesized 1.1 netlist against the 1.0 RTL, compared from the end of
-  a reset held 16 ticks on both reset ports (``tools/eqcheck.tcl
-  -after_reset 16 -rtl``), ended with no answer after 1,945 s: the checker
-  found no relation between the tap flops and ``op_lane``. An open tool
-  stands in for that step (below).
+- The synthesized 1.1 netlist against the 1.0 RTL, compared by the
+  equivalence checker from the end of a reset held 16 ticks on both reset
+  ports (the options are in ``tools/README.rst``), ended with no answer
+  after 1,945 s: the checker found no relation between the tap flops and
+  ``op_lane``. An open tool stands in for that step (below).
 
 - The 1.1 RTL equals the 1.0 RTL at every port, cycle for cycle, once both
   reset ports have been held low for 6 ``axi_clk`` cycles (``make
@@ -356,7 +356,8 @@ against a share of the raw capacity, so the reserve does not lower it. Under
 100% would need fewer nets across the south regfiles, for example regfiles
 that do not stand back to back, or the control corner moved off the south
 row, which the frozen outline and SRAM placement do not allow. The best
-figure (117%, run H) stays open in ``tb/pending``.
+figure (117%, run H) stays open in ``signoff/pending`` as
+``global_route_tightest_area`` (``tb/pending`` until release 1.1).
 
 Before and after
 ----------------
