@@ -324,6 +324,12 @@ Only dividers and muxes change their state. Every field that the table
 below does not change keeps its value, and bits [63:56] are never changed by
 the block.
 
+No reset clears the state memory, and its content at power-on is unknown.
+Software therefore writes the state word of every valid divider and mux
+before the first step that evaluates it, and again whenever it writes a
+descriptor that turns a slot into a divider or a mux. A node whose state
+word was not written starts from whatever the word holds.
+
 Node functions
 ~~~~~~~~~~~~~~
 
