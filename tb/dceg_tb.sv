@@ -310,12 +310,32 @@ module dceg_tb;
   longint fetch_descriptor_1 [MAX_LANES];
   longint fetch_state_0 [MAX_LANES];
   longint fetch_starts [$];
+  longint last_refetch = -1;
   bit stopped_seen = 1;
 
   longint walk_reads_checked = 0;
   longint stage_writes_checked = 0;
   longint windows_checked = 0;
   longint starts_checked = 0;
+  longint starts_cancelled = 0;
+  int halves_adopted = 0;
+  bit [2:0] cancel_cycles = '0;          // bit k: run cleared in cycle r - 3 + k
+
+  // START CONDITIONS AS THE CORE SEES THEM
+  // A CONTROL write acts from the first core cycle after the axi_clk edge that
+  // takes it, and a reset of either domain clears run at its 4th axi_clk edge.
+  // A step command given while run is clear stays due until a step is
+  // accepted.
+  typedef struct {
+    longint at;
+    bit run;
+    bit step;
+  } run_event_t;
+
+  run_event_t run_events [$];
+  bit core_run = 0;
+  bit core_credit = 0;
+  bit wanted_history [HISTORY];
 
   function automatic bit quiet(longint at);
     return quiet_from >= 0 && at >= quiet_from && at <= quiet_until;
@@ -450,6 +470,7 @@ module dceg_tb;
   function automatic void fetch_seen(longint at);
     if (fetch_starts.size() == 0 || fetch_starts[$] != at)
       fetch_starts.push_back(at);
+    last_refetch = at;
   endfunction
 
   function automatic void descriptor_access(fakeram7_64x28_pins::access_t entry);
@@ -587,8 +608,23 @@ module dceg_tb;
           if (fetch_descriptor_0[lane] != start || fetch_descriptor_1[lane] != start + 1 || fetch_state_0[lane] != start)
             fail($sformatf("refetch from cycle %0d incomplete in lane %0d (descriptor slot 0 in %0d, slot 1 in %0d, state slot 0 in %0d)",
                            start, lane, fetch_descriptor_0[lane], fetch_descriptor_1[lane], fetch_state_0[lane]));
-        if (ready_history[(start + 2) % HISTORY] || !ready_history[(start + 3) % HISTORY])
-          fail($sformatf("root_ready not raised exactly in cycle %0d, 3 cycles after the refetch", start + 3));
+        if (wanted_history[(start + 2) % HISTORY]) begin
+          if (ready_history[(start + 2) % HISTORY] || !ready_history[(start + 3) % HISTORY])
+            fail($sformatf("root_ready not raised exactly in cycle %0d, 3 cycles after the refetch", start + 3));
+        end else begin
+          int cleared;
+          cleared = -1;
+          for (int k = 0; k < 3; k++)
+            if (wanted_history[(start + k - 1) % HISTORY] && !wanted_history[(start + k) % HISTORY])
+              cleared = k;
+          if (ready_history[(start + 2) % HISTORY] || ready_history[(start + 3) % HISTORY])
+            fail($sformatf("root_ready raised in cycle %0d after the refetch from cycle %0d, with run clear from %s",
+                           ready_history[(start + 2) % HISTORY] ? start + 2 : start + 3, start,
+                           cleared < 0 ? "before the refetch" : $sformatf("cycle %0d", start + cleared)));
+          if (cleared >= 0)
+            cancel_cycles[cleared] = 1;
+          starts_cancelled++;
+        end
         starts_checked++;
       end
     end
@@ -778,8 +814,10 @@ module dceg_tb;
       if (out_enable !== '0 || out_beat !== 2'd0)
         fail("enable output not 0 in core reset");
     end
-    if (core_reset_edges == 4)
+    if (core_reset_edges == 4) begin
       core_reset_effects();
+      core_credit = 0;
+    end
     if (scan_out !== 8'd0 && core_alive)
       fail("scan_out not low");
 
@@ -846,8 +884,18 @@ module dceg_tb;
       if (ready_low_expected)
         fail("root_ready high while the sequencer should be stopped");
     end
-    if (core_alive && root_valid && root_ready === 1'b1)
+    while (run_events.size() > 0 && run_events[0].at < cycle) begin
+      run_event_t entry;
+      entry = run_events.pop_front();
+      if (entry.step && !entry.run && !core_run)
+        core_credit = 1;
+      core_run = entry.run;
+    end
+    wanted_history[cycle % HISTORY] = core_run || core_credit;
+    if (core_alive && root_valid && root_ready === 1'b1) begin
       accept_step();
+      core_credit = 0;
+    end
 
     // a start after a stop begins with the refetch, 3 cycles before root_ready
     if (sram_checking && root_ready === 1'b1 && !ready_history[(cycle - 1) % HISTORY] && rst_n && !quiet(cycle)
@@ -929,6 +977,8 @@ module dceg_tb;
       if (s_axi_bresp !== 2'd0 || s_axi_rresp !== 2'd0 || s_axi_rdata !== 32'd0)
         fail("control port output not 0 in AXI reset");
     end
+    if (axi_reset_edges == 4 || core_axi_reset_edges == 4)
+      run_events.push_back('{edge_number($realtime), 1'b0, 1'b0});
     if (axi_reset_edges == 4)
       axi_reset_effects();
     if (axi_reset_edges == 1) begin
@@ -944,6 +994,8 @@ module dceg_tb;
       window_seen(previous_araddr, 0, '0, '0, !axi_rst_n || !previous_axi_rst_n);
       counter_seen(previous_araddr);
     end
+    if (axi_alive && s_axi_awready === 1'b1 && previous_awaddr[13:2] == CONTROL[13:2] && previous_wstrb[0])
+      run_events.push_back('{edge_number($realtime), previous_wdata[0], previous_wdata[1]});
     previous_awaddr = s_axi_awaddr;
     previous_wdata = s_axi_wdata;
     previous_wstrb = s_axi_wstrb;
@@ -1327,15 +1379,19 @@ module dceg_tb;
     endtask
 
     // SEQUENCER CONTROL
-    task start_run();
+    task prepare_start();
+      adopt_unknown_state();
       ready_low_expected = 0;
       sequence_checked = 0;
+    endtask
+
+    task start_run();
+      prepare_start();
       write_control(1, 0, control_break_enable);
     endtask
 
     task single_step();
-      ready_low_expected = 0;
-      sequence_checked = 0;
+      prepare_start();
       write_control(control_run, 1, control_break_enable);
     endtask
 
@@ -1355,6 +1411,16 @@ module dceg_tb;
 
     task stop_run();
       write_control(0, 0, control_break_enable);
+      wait_stopped();
+    endtask
+
+    task stop_at_break();
+      write_expect(BREAK_STEP, next_step_number, 4'hF, OKAY);
+      write_control(0, 0, 1);
+      start_run();
+      run_steps(1);
+      if (!expected_break)
+        fail("no breakpoint on the step offered");
       wait_stopped();
     endtask
 
@@ -1546,6 +1612,37 @@ module dceg_tb;
               if (!state_known[lane][slot][half]
                   || model.state[lane][slot][half*32 +: 32] != target_state[lane][slot][half*32 +: 32])
                 write_expect(state_address(lane, slot, half), target_state[lane][slot][half*32 +: 32], 4'hF, OKAY);
+    endtask
+
+    task load_state(int lane, int slot, bit [63:0] value);
+      write_expect(state_address(lane, slot, 0), value[31:0], 4'hF, OKAY);
+      write_expect(state_address(lane, slot, 1), value[63:32], 4'hF, OKAY);
+    endtask
+
+    // Software loads the state of every valid divider and mux before a start.
+    // Where a test leaves one unloaded on purpose, both halves are read back
+    // and taken into the model, so that no step is predicted from a word the
+    // block was never seen to hold.
+    task adopt_unknown_state();
+      for (int lane = 0; lane < lanes; lane++) begin
+        /*verilator unroll_disable*/
+        for (int slot = 0; slot < slots; slot++) begin
+          /*verilator unroll_disable*/
+          if (model.exists(lane, slot) && model.descriptor[lane][slot][1] && keeps_state(model.descriptor[lane][slot])
+              && state_known[lane][slot] != 2'b11) begin
+            for (int half = 0; half < 2; half++) begin
+              bit [31:0] value;
+              if (!state_known[lane][slot][half]) begin
+                read_word(state_address(lane, slot, half), value);
+                model.state[lane][slot][half*32 +: 32] = value;
+                state_known[lane][slot][half] = 1;
+                halves_adopted++;
+              end
+            end
+            state_before[lane][slot] = model.state[lane][slot];
+          end
+        end
+      end
     endtask
 
     // A random state half that the block is known to hold
@@ -1740,6 +1837,42 @@ module dceg_tb;
       if (s_axi_rvalid !== 1'b1)
         fail($sformatf("no response to the read of %h", address));
       data = s_axi_rdata;
+      axi_point();
+    endtask
+
+    // Presents a register write at the coming axi_clk edge, so that the slave
+    // takes it at the edge after. A reset_edge of 2 to 6 asserts the AXI reset
+    // so that its 4th edge comes that many clk edges after the one that takes
+    // the write. At 2 the ports stop at the edge that takes the write, so no
+    // response follows.
+    task timed_write(bit [13:0] address, bit [31:0] data, bit [3:0] strobe, int reset_edge, output longint taken);
+      int fall_point;
+      if (reset_edge != 0 && (reset_edge < 2 || reset_edge > 6 || reset_edge % 2 != 0))
+        fail($sformatf("AXI reset %0d edges after a write cannot be placed", reset_edge));
+      fall_point = reset_edge == 0 ? 2 : reset_edge / 2 - 2;
+      axi_point();
+      if (fall_point < 0) begin
+        axi_rst_n = 0;
+        axi_point();
+      end
+      taken = cycle + 3;
+      s_axi_bready = 1;
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      for (int point = 0; point < 2; point++) begin
+        if (point == fall_point)
+          axi_rst_n = 0;
+        axi_point();
+        if (point == 0 && s_axi_awready !== 1'b1)
+          fail($sformatf("write to %h not accepted at the first edge", address));
+      end
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      if (s_axi_bvalid === 1'b1 && s_axi_bresp === 2'(OKAY))
+        mirror_write(address, data, strobe, OKAY);
       axi_point();
     endtask
 
@@ -2287,6 +2420,8 @@ module dceg_tb;
         end else begin
           write_expect(descriptor_address(lane, slot), $urandom, 4'hF, OKAY);
           read_expect(descriptor_address(lane, slot), {4'd0, model.descriptor[lane][slot]}, OKAY);
+          if (keeps_state(model.descriptor[lane][slot]))
+            load_state(lane, slot, random_state(model.descriptor[lane][slot][27:26]));
         end
         wait_core_ready();
         check_status(0);
@@ -2671,6 +2806,70 @@ module dceg_tb;
         check_counters();
       end
 
+      // run cleared by an AXI reset during the refetch
+      // The port takes the next write three AXI cycles after the one that
+      // starts the block, when root_ready has already risen, so no CONTROL
+      // write can clear run during the refetch. The AXI reset clears it at its
+      // 4th edge, which is placed from the start latencies measured first (a
+      // start by run and one by a breakpoint clear) so that run is clear from
+      // cycle r - 3 + k in round k. In round 3 root_ready still rises and takes
+      // the step offered.
+      begin
+        int latency [2];
+        longint taken;
+        for (int kind = 0; kind < 2; kind++) begin
+          /*verilator unroll_disable*/
+          if (kind == 1)
+            stop_at_break();
+          prepare_start();
+          timed_write(kind ? STATUS : CONTROL, kind ? 32'h0000_0008 : 32'h0000_0001, kind ? 4'h1 : 4'hF, 0, taken);
+          wait_root_ready();
+          wait_cycles(2);
+          latency[kind] = int'(last_refetch - taken);
+          stop_run();
+        end
+        $display("refetch %0d cycles after the edge that sets run, %0d after the one that clears a breakpoint",
+                 latency[0], latency[1]);
+        cancel_cycles = '0;
+        for (int k = 0; k < 4; k++) begin
+          int kind;
+          int count;
+          /*verilator unroll_disable*/
+          kind = -1;
+          for (int option = 1; option >= 0; option--)
+            if ((latency[option] + k) % 2 == 1 && latency[option] + k >= 3 && latency[option] + k <= 7)
+              kind = option;
+          if (kind < 0)
+            fail($sformatf("start latencies %0d and %0d let no AXI reset clear run from cycle r - %0d",
+                           latency[0], latency[1], 3 - k));
+          if (kind == 1)
+            stop_at_break();
+          prepare_start();
+          offer_steps(1);
+          count = accepted_count;
+          timed_write(kind ? STATUS : CONTROL, kind ? 32'h0000_0008 : 32'h0000_0001, kind ? 4'h1 : 4'hF,
+                      latency[kind] + k - 1, taken);
+          wait_cycles(12);
+          axi_point();
+          #(0.1 * period_ns);
+          axi_rst_n = 1;
+          while (axi_release_edges < 6)
+            step_point();
+          write_expect(STATUS, 32'h0000_001E, 4'h1, OKAY);
+          wait_stopped();
+          wait_outputs();
+          expect_no_accept(step_cycles);
+          if (accepted_count != count + (k == 3))
+            fail($sformatf("%0d steps accepted with run cleared from cycle r - %0d", accepted_count - count, 3 - k));
+          withdraw_steps();
+          check_status(0);
+          read_known_state();
+        end
+        if (cancel_cycles != 3'b111)
+          fail($sformatf("starts stopped by a clear of run in cycles %b of r - 1 to r - 3, all three needed",
+                         cancel_cycles));
+      end
+
       // read-back immediately before run
       for (int round = 0; round < 2; round++) begin
         /*verilator unroll_disable*/
@@ -2692,8 +2891,7 @@ module dceg_tb;
           word[1:0] = 2'b10;
           write_expect(descriptor_address(lane, 0), {4'd0, word}, 4'hF, OKAY);
           target_state[lane][0] = random_state(word[27:26]);
-          write_expect(state_address(lane, 0, 0), target_state[lane][0][31:0], 4'hF, OKAY);
-          write_expect(state_address(lane, 0, 1), target_state[lane][0][63:32], 4'hF, OKAY);
+          load_state(lane, 0, target_state[lane][0]);
         end
         start_run();
         run_steps(2);
@@ -2707,8 +2905,7 @@ module dceg_tb;
         int half;
         /*verilator unroll_disable*/
         pick_known(lane, slot, half);
-        ready_low_expected = 0;
-        sequence_checked = 0;
+        prepare_start();
         fork
           write_control(1, 0, 0);
           begin
@@ -2754,8 +2951,7 @@ module dceg_tb;
       end
       check_status(0);
       write_control(1, 0, 1);
-      sequence_checked = 0;
-      ready_low_expected = 0;
+      prepare_start();
       write_expect(STATUS, 32'h0000_0008, 4'h1, OKAY);
       wait_accepts(accepted_count + 3);
       write_control(0, 0, 0);
@@ -2880,8 +3076,7 @@ module dceg_tb;
 
     task write_empty(int lane, int slot, bit [27:0] word, bit [63:0] value);
       write_expect(descriptor_address(lane, slot), {4'($urandom), word}, 4'hF, OKAY);
-      write_expect(state_address(lane, slot, 0), value[31:0], 4'hF, OKAY);
-      write_expect(state_address(lane, slot, 1), value[63:32], 4'hF, OKAY);
+      load_state(lane, slot, value);
     endtask
 
     task case_step(int index);
@@ -2921,6 +3116,8 @@ module dceg_tb;
     task test_directed();
       bit [31:0] info;
       bit m1_outputs [9] = '{1, 0, 1, 1, 1, 0, 0, 0, 1};
+      bit reload_outputs [4][3] = '{'{1, 1, 0}, '{0, 1, 1}, '{1, 1, 0}, '{0, 0, 0}};   // nodes 2, 5 and 176
+      int reload_nodes [5] = '{2, 3, 5, 176, 505};
       power_on(0.41, 0.41);
       if (lanes != 10)
         fail($sformatf("the directed cases are laid out for 10 lanes, the block has %0d", lanes));
@@ -2937,6 +3134,55 @@ module dceg_tb;
         expect_output(3, i == 0 ? 1'b0 : (i % 2 == 1) && case_root[i][0], "slot 0 reading the last row");
         expect_output(1, 1'b1, "invert of a reserved parent");
         expect_output(7, 1'b0, "divider of a reserved parent");
+      end
+
+      // descriptors rewritten into dividers and muxes, with and without their state
+      load_case("state_reload");
+      if (state_known[lane_of(3)][slot_of(3)] != 2'b00 || state_known[lane_of(505)][slot_of(505)] != 2'b00)
+        fail("state of node 3 or 505 loaded before the state_reload case");
+      for (int i = 0; i < 4; i++) begin
+        /*verilator unroll_disable*/
+        if (i == 1) begin
+          rewrite_node(2, {MUX, 10'd516, 10'd517, 4'd0, 2'b10});
+          load_state(lane_of(2), slot_of(2), state_word(3, 4, 2, 1, 0, 1, 2));
+          rewrite_node(5, {DIVIDER, 10'd512, 10'd0, 4'd0, 2'b10});
+          load_state(lane_of(5), slot_of(5), state_word(2, 3, 1, 2, 0, 1, 1));
+          rewrite_node(176, {MUX, 10'd518, 10'd519, 4'd0, 2'b10});
+          load_state(lane_of(176), slot_of(176), state_word(0, 0, 0, 2, 1, 0, 1));
+        end
+        if (i == 2) begin
+          rewrite_node(2, {DIVIDER, 10'd512, 10'd0, 4'd0, 2'b10});
+          rewrite_node(5, {MUX, 10'd513, 10'd514, 4'd0, 2'b10});
+          rewrite_node(3, {MUX, 10'd518, 10'd519, 4'd0, 2'b10});
+          rewrite_node(505, {DIVIDER, 10'd512, 10'd0, 4'd0, 2'b10});
+        end
+        case_step(i);
+        expect_output(2, reload_outputs[i][0], "node 2 in slot 0");
+        expect_output(5, reload_outputs[i][1], "node 5 in slot 0");
+        expect_output(176, reload_outputs[i][2], "node 176");
+        case (i)
+          1: begin
+            expect_state(lane_of(2), slot_of(2), MUX_MASK, 64'h0030_0000_0000_0000, "mux loaded in phase 2 in slot 0");
+            expect_state(lane_of(5), slot_of(5), DIVIDER_MASK, 64'h0003, "divider loaded in slot 0");
+            expect_state(lane_of(176), slot_of(176), MUX_MASK, 64'h0090_0000_0000_0000, "mux loaded in phase 1");
+          end
+          2: begin
+            expect_state(lane_of(2), slot_of(2), DIVIDER_MASK, 64'h0004, "divider on the count of a mux word");
+            expect_state(lane_of(5), slot_of(5), MUX_MASK, 64'h00A0_0000_0000_0000, "mux on the fields of a divider word");
+          end
+          3: begin
+            expect_state(lane_of(2), slot_of(2), DIVIDER_MASK, 64'h0005, "divider on the count of a mux word");
+            expect_state(lane_of(5), slot_of(5), MUX_MASK, 64'h0030_0000_0000_0000, "mux on the fields of a divider word");
+          end
+          default: ;
+        endcase
+        foreach (reload_nodes[node]) begin
+          /*verilator unroll_disable*/
+          for (int half = 0; half < 2; half++)
+            if (state_known[lane_of(reload_nodes[node])][slot_of(reload_nodes[node])][half])
+              read_expect(state_address(lane_of(reload_nodes[node]), slot_of(reload_nodes[node]), half),
+                          model.read_state(lane_of(reload_nodes[node]), slot_of(reload_nodes[node]), half), OKAY);
+        end
       end
 
       // order checks
@@ -3141,6 +3387,14 @@ module dceg_tb;
       check_memories(1, 1);
     endtask
 
+    function bit [63:0] state_word(int count, int high, int low, int line, bit current, bit pending, int phase);
+      return {8'd0, 2'(phase), pending, current, 4'(line), 16'(low), 16'(high), 16'(count)};
+    endfunction
+
+    task rewrite_node(int node, bit [27:0] word);
+      write_expect(descriptor_address(lane_of(node), slot_of(node)), {4'd0, word}, 4'hF, OKAY);
+    endtask
+
   endclass
 
   // MAIN
@@ -3177,9 +3431,10 @@ module dceg_tb;
 
     wait_cycles(20);
     $display("steps %0d, dropped %0d, beats %0d, cycles %0d", accepted_count, dropped_count, beats_taken, cycle);
-    $display("SRAM accesses checked: %0d walk reads, %0d stage W writes, %0d window accesses, %0d refetches",
-             walk_reads_checked, stage_writes_checked, windows_checked, starts_checked);
+    $display("SRAM accesses checked: %0d walk reads, %0d stage W writes, %0d window accesses, %0d refetches (%0d stopped by a clear of run)",
+             walk_reads_checked, stage_writes_checked, windows_checked, starts_checked, starts_cancelled);
     $display("counter reads checked at edges %b after an accept (bit 0 for the accept edge)", counter_offsets);
+    $display("state halves read back before a start: %0d", halves_adopted);
     $display("BENCH PASS");
     $finish;
   end

@@ -172,3 +172,23 @@ write("empty_positions", nodes([
     (510, desc(INV, ROOT + 7, 0, 15), None, "invert of root 7"),
     (511, desc(GATE, 502, 509, 15), None, "gate of nodes 502 and 509 in the row before"),
 ]) + empty, [(rng.getrandbits(16), fill({})) for _ in range(2)])
+
+# STATE RELOAD
+# Nodes 2, 3 and 5 sit in slot 0, whose state a start reads ahead. The run
+# rewrites nodes 2, 5 and 176 with their state loaded after step 0, then nodes
+# 2, 3, 5 and 505 without it after step 1. The case follows toggle_bypass,
+# where nodes 3 and 505 are stateless too, so their state words still hold
+# whatever the block powered up with.
+plan = [  # root enables 0 to 7, select lines 0 to 2
+    ({0: 1, 1: 1, 2: 0, 3: 0, 4: 1, 5: 1, 6: 1, 7: 0}, {0: 0, 1: 1, 2: 0}),
+    ({0: 1, 1: 0, 2: 1, 4: 1, 5: 1, 6: 0, 7: 1}, {0: 0, 1: 1, 2: 0}),
+    ({0: 1, 1: 1, 2: 0, 4: 0, 5: 1, 6: 1, 7: 1}, {0: 0, 1: 0, 2: 1}),
+    ({0: 1, 1: 0, 2: 1, 6: 0, 7: 0}, {0: 0, 1: 0, 2: 1}),
+]
+write("state_reload", nodes([
+    (2, desc(DIV, ROOT, 0, 0), state(high=1, low=1), "divider of root 0"),
+    (3, desc(INV, ROOT + 3, 0, 0), None, "invert of root 3, state not loaded"),
+    (5, desc(MUX, ROOT + 1, ROOT + 2, 0), state(line=0), "mux of roots 1 and 2 on line 0"),
+    (176, desc(INV, ROOT + 6, 0, 0), None, "invert of root 6"),
+    (505, desc(GATE, ROOT + 4, ROOT + 5, 0), None, "gate of roots 4 and 5, state not loaded"),
+]), [(select(lines), fill(enables)) for enables, lines in plan])
