@@ -8,7 +8,9 @@ change from 8 to 10 lanes was reviewed in the same way, as were the
 read-back path of release 1.1 and the SRAM arrangement that release 1.0
 built, each from the requirements and the changed plan alone. Every finding
 below was reproduced on the plan and is fixed in the specification, except
-where the fix column says that no change was needed. The last column names
+where the fix column says that no change was needed. The last table
+holds findings on the testbench of release 1.2, which came from its runs
+and not from a review. The last column names
 the testbench run (``+test=NAME`` of ``tb/dceg_tb.sv``) or the flow run that
 shows it.
 
@@ -368,3 +370,55 @@ the 1.1 layout, and none needed a change beyond the lane columns of U2.
        corner, and the ``out_`` ports stand between 26.6 and 60.3 um up the
        east edge.
      - floorplan check ``pin_sides``
+
+Testbench findings of release 1.2
+---------------------------------
+
+These findings did not come from a review of the plan. B1 came from runs of
+the testbench from random start states, B2 from a reading of the testbench
+against the interface specification, and B3 from a probe run made while
+fixing B2. Each was worked through against the interface specification
+and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - medium
+     - ``core_reset`` with seed 20 from a random start: a random rewrite
+       made lane 3 slot 11 a valid mux without a state load, and the
+       testbench predicted the mux from a state of 0 while the state SRAM
+       held its power-on content. No document fixed that content.
+     - No change to the design. The interface specification states that no
+       reset clears the state memory and that software loads the state
+       word of every divider and mux it writes. The testbench loads state
+       after such a rewrite and, before each start, reads back any divider
+       or mux state that it has not written or read.
+     - ``+test=core_reset +seed=20``; ``+test=directed``, case
+       ``state_reload`` (``runs/core_reset_trace.rst``)
+   * - B2
+     - low
+     - ``run`` cleared in cycle ``r - 3``, ``r - 2`` or ``r - 1`` of a
+       start: the specification keeps ``root_ready`` low and stops the
+       sequencer again, but the testbench required ``root_ready`` three
+       cycles after every refetch and would have failed a correct block.
+     - No change to the design. The start check follows ``run`` as the
+       core sees it: ``root_ready`` rises exactly in ``r``, or stays low
+       and the sequencer stops.
+     - ``+test=control``, section with the AXI reset clearing ``run`` from
+       each of ``r - 3`` to ``r`` (``runs/start_check.rst``)
+   * - B3
+     - low
+     - A ``CONTROL`` write that clears ``run`` is taken three AXI cycles
+       after the write that set it, when ``root_ready`` has already risen,
+       so software cannot cancel a start through the control port.
+     - No change needed. Only the AXI reset clears ``run`` inside a
+       refetch, and the check of B2 covers a block whose port would let a
+       write arrive in time.
+     - probe run in ``runs/start_check.rst``
