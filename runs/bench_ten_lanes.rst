@@ -176,4 +176,5 @@ Not done
   after every refetch unless the block is quiet then. The specification
   lets software clear ``run`` during those three cycles, and the check
   would then report a correct block as failing. No directed case or seed
-  clears ``run`` there, so no run has failed on it.
+  clears ``run`` there, so no run has failed on it. The check was corrected in
+  release 1.2 (``runs/start_check.rst``).
