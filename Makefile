@@ -17,7 +17,7 @@ include views.mk
 .SECONDARY:
 .DELETE_ON_ERROR:
 .PHONY: all place floorplan pdn scan_swap global_place scan_stitch check_floorplan route_usage prove_release early picture ci FORCE \
-  cts global_route route eco final gds clock_report check_targets bump_sources signoff
+  cts global_route route eco final gds clock_report check_targets bump_sources signoff regression_builds
 
 all: place check_floorplan gds
 
@@ -122,6 +122,25 @@ bump_sources: $(FINAL).def
 # The RTL against release 1.0's, every port compared from the end of a reset.
 prove_release:
 	bash scripts/prove_release.sh build/prove_release
+
+# BENCH REGRESSION
+# Verilator builds the bench once, as sign-off's bench check does, and each run
+# of tools/sim.mk's regression draws every register and memory from its start.
+VERILATOR_BENCH = $(REGRESSION_DIR)/verilator/dceg_tb
+BENCH_FILES = $(subst $$FLOW_HOME,$(FLOW_HOME),$(shell cat $(REGRESSION_FILES) 2>/dev/null))
+
+regression_builds: $(VERILATOR_BENCH)
+
+$(VERILATOR_BENCH): $(REGRESSION_FILES) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps --top-module dceg_tb -f $(REGRESSION_FILES) \
+	  --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -j $(REGRESSION_JOBS) \
+	  --Mdir $(@D)/obj -o $(abspath $@) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+REGRESSION_MORE = --simulator verilator '$(VERILATOR_BENCH) {start_text} +test={test} +seed={seed} +period_ns=$(REGRESSION_PERIOD_NS)' \
+  --start-text verilator 0 '+verilator+rand+reset+0' \
+  --start-text verilator '*' '+verilator+rand+reset+2 +verilator+seed+{start}' \
+  --fail-pattern verilator '%(Error|Fatal)' --skip-pattern verilator '^- '
 
 # SIGN-OFF
 # Rebuilds everything from synthesis to GDS, then runs sign-off and the own

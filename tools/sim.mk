@@ -17,7 +17,7 @@ SIM_RUN = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --bu
 # netlist in which the LVT and SLVT cells bear the RVT name of the same function.
 RVT_NAMES = sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /'
 
-.PHONY: scan_sim xcheck xcheck_final xcheck_synth
+.PHONY: scan_sim xcheck xcheck_final xcheck_synth regression
 
 # SCAN SHIFT
 # The chain table holds each chain's flop count and its inversion (one per
@@ -67,3 +67,30 @@ xcheck_final xcheck_synth: tb/netlist_reset_tb.sv $(SRAM_MODELS)
 	grep -E "^RESET XCHECK" $(SIM_DIR)/$@/sim.log || tail -n 20 $(SIM_DIR)/$@/sim.log; \
 	echo "$(XCHECK_NETLIST) took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	test $$status -eq 0 && grep -q "^RESET XCHECK PASS" $(SIM_DIR)/$@/sim.log
+
+# BENCH REGRESSION
+# Every test, seed and start of the RTL bench, in the simulator and in the
+# runs that the Makefile adds in REGRESSION_MORE. Start 0 is all zeros, start
+# N draws every register and memory word from seed N, and start x runs in four
+# states from unknown values. Passing logs are deleted, failing ones kept.
+REGRESSION_FILES ?= tb/dceg.f
+REGRESSION_TESTS ?= workload random stall axi core_reset axi_reset phase control directed
+REGRESSION_SEEDS ?= 1-20
+REGRESSION_STARTS ?= 0 1 2
+REGRESSION_JOBS ?= 6
+REGRESSION_TIMEOUT ?= 120
+REGRESSION_DIR ?= build/regression
+REGRESSION_SELECT ?= simulator verilator
+REGRESSION_PERIOD_NS ?= 1.176
+REGRESSION_RUN = poppy sim -f $(REGRESSION_FILES) --top dceg_tb --timescale 1ns/1ps --threads 1 --build-threads 1
+
+regression: regression_builds
+	$(PYTHON) scripts/regression.py --out $(REGRESSION_DIR) --label $(REGRESSION_DIR) \
+	  -j $(REGRESSION_JOBS) --timeout $(REGRESSION_TIMEOUT) --select $(REGRESSION_SELECT) \
+	  --tests $(REGRESSION_TESTS) --seeds $(REGRESSION_SEEDS) --starts $(REGRESSION_STARTS) \
+	  --simulator simulator '$(REGRESSION_RUN) {start_text} +test={test} +seed={seed} +period_ns=$(REGRESSION_PERIOD_NS)' \
+	  --start-text simulator 0 '--two-state=0 --two-state-module dceg' \
+	  --start-text simulator x '' \
+	  --start-text simulator '*' '--two-state=random:{start} --two-state-module dceg' \
+	  --fail-pattern simulator '^(ERROR|FATAL)' \
+	  $(REGRESSION_MORE)
