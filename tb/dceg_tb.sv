@@ -263,7 +263,11 @@ module dceg_tb;
   // read, a stage W write, a refetch read at a start or a window access, in
   // its own cycle. The write pins may move only while the lane's pipeline
   // clock gate is open. Units are matched to lanes by one window read each
-  // at power-on, since the models do not know their lane.
+  // at power-on, since the models do not know their lane. Records around a
+  // core reset are not matched to a step or an access. No SRAM may be
+  // enabled in a cycle that the core logic spends in reset, though. Such a
+  // cycle ends at the 5th clk edge after rst_n falls or later, and at the 6th
+  // edge after it rises or earlier.
   localparam int HISTORY = 256;
   localparam bit [63:0] DIVIDER_MASK = 64'h0000_0000_0000_FFFF;
   localparam bit [63:0] MUX_MASK = 64'h00F0_0000_0000_0000;
@@ -285,6 +289,8 @@ module dceg_tb;
 
   bit sram_checking = 0;
   realtime edge_time [HISTORY];
+  bit logic_held = 0;                    // core logic holds its reset values
+  bit reset_cycle [HISTORY];             // the cycle ending at this edge was spent in reset
   bit ready_history [HISTORY];
   longint quiet_from = -1;
   longint quiet_until = -1;
@@ -473,15 +479,22 @@ module dceg_tb;
     last_refetch = at;
   endfunction
 
+  function automatic void enabled_in_reset(longint at, string sram, int unit, bit [5:0] address);
+    if (reset_cycle[at % HISTORY])
+      fail($sformatf("%s SRAM unit %0d (lane %0d) enabled in cycle %0d (slot %0d) with the core logic in reset", sram,
+                     unit, sram == "descriptor" ? descriptor_lane[unit] : state_lane[unit], at, address));
+  endfunction
+
   function automatic void descriptor_access(fakeram7_64x28_pins::access_t entry);
     longint at;
     int lane;
     int r;
     at = edge_of(entry.stamp);
-    if (quiet(at))
-      return;
     if (entry.unit < 0 || entry.unit >= 64)
       fail($sformatf("descriptor SRAM unit %0d out of range", entry.unit));
+    enabled_in_reset(at, "descriptor", entry.unit, entry.address);
+    if (quiet(at))
+      return;
     lane = descriptor_lane[entry.unit];
     r = step_at(at, 1, slots);
     if (lane >= 0 && r >= 0 && !entry.write) begin
@@ -517,10 +530,12 @@ module dceg_tb;
     int lane;
     int r;
     at = edge_of(entry.stamp);
-    if (quiet(at))
-      return;
     if (entry.unit < 0 || entry.unit >= 64)
       fail($sformatf("state SRAM unit %0d out of range", entry.unit));
+    if (entry.kind != fakeregfile_64x64_pins::WRITE_PINS_MOVED)
+      enabled_in_reset(at, "state", entry.unit, entry.address);
+    if (quiet(at))
+      return;
     lane = state_lane[entry.unit];
     case (entry.kind)
       fakeregfile_64x64_pins::READ: begin
@@ -804,6 +819,11 @@ module dceg_tb;
       sram_reset(cycle);
     if (core_release_edges == 1)
       quiet_until = cycle + 8;
+    reset_cycle[cycle % HISTORY] = logic_held;
+    if (core_reset_edges == 4)
+      logic_held = 1;
+    if (core_release_edges == 6)
+      logic_held = 0;
 
     // ports in reset
     if (!rst_n && core_reset_edges >= 4) begin
@@ -3118,6 +3138,7 @@ module dceg_tb;
       bit m1_outputs [9] = '{1, 0, 1, 1, 1, 0, 0, 0, 1};
       bit reload_outputs [4][3] = '{'{1, 1, 0}, '{0, 1, 1}, '{1, 1, 0}, '{0, 0, 0}};   // nodes 2, 5 and 176
       int reload_nodes [5] = '{2, 3, 5, 176, 505};
+      int edge_rows [3] = '{1, 50, 51};
       power_on(0.41, 0.41);
       if (lanes != 10)
         fail($sformatf("the directed cases are laid out for 10 lanes, the block has %0d", lanes));
@@ -3250,6 +3271,57 @@ module dceg_tb;
           check_status(0);
           read_expect(ERROR_INFO, expected_error_info, OKAY);
           write_expect(descriptor_address(lane, slot - 1), 32'd0, 4'hF, OKAY);
+          write_expect(descriptor_address(lane, slot), 32'd0, 4'hF, OKAY);
+        end
+      end
+
+      // same-row parents at both ends of rows 1, 50 and 51
+      // The row range is a pair of compares in every lane, so each is tried
+      // with the lowest and the highest other node of the row. The first
+      // nodes of rows 50 and 51 set every index bit from 1 to 8, and row 1
+      // clears the high ones. Level 15 keeps the node clear of a level fall.
+      foreach (edge_rows[row]) begin
+        /*verilator unroll_disable*/
+        for (int lane = 0; lane < lanes; lane++) begin
+          int slot;
+          int first;
+          int last;
+          /*verilator unroll_disable*/
+          slot = edge_rows[row];
+          if (!model.exists(lane, slot))
+            continue;
+          first = -1;
+          for (int other = 0; other < lanes; other++)
+            if (other != lane && model.exists(other, slot)) begin
+              if (first < 0)
+                first = other;
+              last = other;
+            end
+          for (int parent = 0; parent < 2; parent++) begin
+            /*verilator unroll_disable*/
+            for (int side = 0; side < 2; side++) begin
+              bit [27:0] word;
+              bit [9:0] index;
+              bit [31:0] status;
+              /*verilator unroll_disable*/
+              if (side == 1 && last == first)
+                continue;
+              index = 10'(model.node_of(side == 0 ? first : last, slot));
+              word = parent == 0 ? {INVERT, index, 10'd512, 4'd15, 2'b10} : {MUX, 10'd513, index, 4'd15, 2'b11};
+              write_expect(descriptor_address(lane, slot), {4'd0, word}, 4'hF, OKAY);
+              write_expect(STATUS, 32'h0000_0002, 4'h1, OKAY);
+              case_step(0);
+              if (expected_error_info != {1'b1, 19'd0, 4'(lane), 2'd0, 6'(slot)})
+                fail($sformatf("model records %h for parent %s at node %0d in lane %0d slot %0d", expected_error_info,
+                               parent == 0 ? "A" : "B", index, lane, slot));
+              read_word(STATUS, status);
+              if (!status[ORDER_ERROR])
+                fail($sformatf("no order error for same-row parent %s (node %0d) in lane %0d slot %0d", parent == 0 ? "A" : "B",
+                               index, lane, slot));
+              check_status(0);
+              read_expect(ERROR_INFO, expected_error_info, OKAY);
+            end
+          end
           write_expect(descriptor_address(lane, slot), 32'd0, 4'hF, OKAY);
         end
       end
