@@ -339,11 +339,336 @@ Not checked
   00f0000000000000 expected``. It fails in the same way on the RTL of
   release 1.0 and passes from a zero start and in Verilator (zero and random
   starts). The written bits change with the start state, so that state
-  reaches this write. We have not traced it. It is the run that did not
-  pass in the table above.
+  reaches this write. It has since been traced to the bench, which
+  predicted a rewritten mux from a state word that it had never written or
+  read, and fixed there (``runs/core_reset_trace.rst``). It is the run that
+  did not pass in the table above.
 - Only the default and the seed-2 draws were run. Other seeds may draw more
   of the 30 tap load enables into the control draw, which is two mutants
   above its bar.
 
 ``tb/pending`` is unchanged. Both items pass in both draws, and a row under
 which nothing fails has to be removed, so none of the survivors is listed.
+
+Release 1.2
+-----------
+
+On the release 1.2 bench (commit 18aba5e) two mutants of the ``--seed 2``
+and ``--seed 3`` draws changed behaviour that the interface specification
+rules on and still passed every bench run:
+
+- 20 of the seed-2 draw, ``rtl/dceg_lane.v:157``: in lane 3,
+  ``index_b[2]`` stuck at 0 in ``index_b >= row_base``. A parent B in the
+  same row whose index has bit 2 set then looks like a node of an earlier
+  row, so the order error is lost (node 500 reads as 496 in row 50). The
+  section "each lane alone" of the ``directed`` run draws the other lane at
+  random, and in Verilator it never drew one of those nodes for lane 3.
+- 109 of the seed-3 draw, ``rtl/dceg_mem_access.v:91``: the reset value of
+  ``u_mem.state_wen_q`` inverted. It enables lane 1's state SRAM in every
+  cycle of a core reset, with a mask of 0, so nothing is written. The bench
+  did not match SRAM records in a window around a core reset.
+
+Bench changes
+~~~~~~~~~~~~~
+
+The interface specification lists the cycles in which each SRAM may be
+enabled ("SRAM activity") and allows no other. While the core logic is in
+reset none of them can occur, because the step in flight is dropped,
+``run`` is cleared and window accesses wait ("Resets of one domain
+alone"). The bench now fails any descriptor or state SRAM enable in a cycle
+that ends between the 5th ``clk`` edge after ``rst_n`` falls and the 6th
+edge after it rises, which is the span given in "Clocks and resets". Moves
+of the write pins stay allowed there, as "Pipeline clock gate" states.
+
+The ``directed`` run has a new section after "each lane alone". In rows 1,
+50 and 51 every lane with a node gets a parent A and then a parent B at the
+lowest and at the highest other node of the row, and each step must raise
+the order error in that lane and slot. The first nodes of rows 50 and 51
+(500 and 510) set every index bit from 1 to 8, and row 1 keeps the high
+bits clear. The section adds 84 steps, so the run takes 188 steps and
+80,942 cycles where it took 104 and 71,986.
+
+Each new check was first seen to fail on a hand-made copy of the RTL in the
+build folder. The messages are the same as in the sign-off runs below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - copy
+     - run
+     - message
+   * - 109, lane 1's ``state_wen_q`` reset to 1
+     - ``phase`` seed 8 and ``core_reset`` seed 6, simulator
+     - ``state SRAM unit 1 (lane 1) enabled in cycle 7355 (slot 0) with the
+       core logic in reset`` (phase), the same at cycle 6171 (core_reset)
+   * - 20, lane 3's ``index_b & 10'h3FB`` in the row-start compare
+     - ``directed`` seed 10, Verilator
+     - ``no order error for same-row parent B (node 500) in lane 3 slot
+       50``
+
+In the simulator the copy of 20 already fails in "each lane alone"
+(``STATUS 00000000, 00000002 expected``), because the simulator draws
+other random lanes than Verilator. Sign-off runs the bench in Verilator.
+The report does not name the lane of 109. We took lane 1 from its failing
+message.
+
+With the change (commit b92cf15) every test of the bench passed with seeds 1
+to 20 from a zero start and random starts 1 and 2, in the simulator and in
+Verilator (``make regression REGRESSION_JOBS=6``, 1080 runs, all pass).
+This covers the ten bench runs of ``design.json``. Sign-off's bench and
+coverage checks passed
+(``signoff run signoff/dceg.toml --only lock,design,bench,coverage -j 4
+--out /var/cache/wtmut_cov1``)::
+
+   PASS  bench        14 of 14 items passed, 61 s
+   PASS  coverage     3 of 3 items passed, 61 s
+   lines     100 % (at least 90), 466 of 466 covered
+   branches  100 % (at least 90), 219 of 219 covered
+
+The ``directed`` run took 0.82 s in that check's Verilator build, against
+the limit of 40 s.
+
+Draws
+~~~~~
+
+We ran the three draws on commit 18aba5e and again on commit b92cf15, in
+the worktree, one after the other. On 18aba5e the bench file was put back
+to its state at that commit for the three runs::
+
+   signoff run signoff/dceg.toml --only mutants -j 4 --out /var/cache/mut14_default
+   signoff run signoff/dceg.toml --only mutants -j 4 --seed 2 --out /var/cache/mut14_seed2
+   signoff run signoff/dceg.toml --only mutants -j 4 --seed 3 --out /var/cache/mut14_seed3
+   signoff run signoff/dceg.toml --only mutants -j 4 --seed 3 --out /var/cache/mut14_seed3_quiet
+
+The runs on 18aba5e went to ``/var/cache/mut14_before_default``,
+``_before_seed2`` and ``_before_seed3``. All passed. The items of
+``report.json`` on b92cf15, for the default draw, the seed-2 draw and the
+seed-3 draw of ``mut14_seed3_quiet``::
+
+   PASS  mutants      2 of 2 items passed, 83 s
+   all      100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+   PASS  mutants      2 of 2 items passed, 168 s
+   all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control  80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+   PASS  mutants      2 of 2 items passed, 78 s
+   all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 12 12 38
+
+   * - draw
+     - all, 18aba5e
+     - all, b92cf15
+     - control, 18aba5e
+     - control, b92cf15
+     - survivors at b92cf15
+   * - default
+     - 30 of 30
+     - 30 of 30
+     - 20 of 20
+     - 20 of 20
+     - none
+   * - ``--seed 2``
+     - 28 of 30
+     - 29 of 30
+     - 16 of 20
+     - 16 of 20
+     - 23, 92, 94, 100, 108
+   * - ``--seed 3``
+     - 29 of 30
+     - 29 of 30
+     - 17 of 20
+     - 18 of 20
+     - 31, 104, 108
+
+Mutant 20 now fails ``directed`` and mutant 109 fails ``phase``, with the
+messages above. The bars are 26 of 30 and 14 of 20, so every draw meets
+them.
+
+The first seed-3 run on b92cf15 (``/var/cache/mut14_seed3``) ran while
+lockstep runs used two more cores. It caught as many (29 of 30 and 18 of
+20) but left another survivor in the all draw: 17 (``rtl/dceg_seq.v:168``,
+``u_seq.hold_count[4]`` stuck at 1 in ``hold_count != 7'd0``), and 31 was
+not drawn. The check proves 17 equivalent in about 10 s on a quiet machine
+(``proofs/proof17.log`` of ``mut14_before_seed3``: ``Property proved. Time
+= 10.23 sec``), and under load its proof ran out of time, so 31 was not
+drawn in its place. We count the ``mut14_seed3_quiet`` run, made while no
+other run was going.
+
+Survivors
+~~~~~~~~~
+
+None of the survivors changes a port, a register read or an SRAM access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - survivor
+     - what it changes and why it survives
+     - could catch it
+     - listed as
+   * - seed 2, 23, ``rtl/dceg_seq.v:144``: reset value of ``u_seq.count`` 2
+       instead of 0
+     - A start sets the count to 0 before the refetch and step states use
+       it. From each core reset to the next start it only moves idle SRAM
+       address pins (descriptor slot 3 instead of 1, state read slot 2
+       instead of 0).
+     - a rule on idle addresses, which the interface leaves free
+     - weakness
+   * - seed 2, 92, 94, 100, ``rtl/dceg_read_tap.v:37``: load enable
+       inverted for ``state_q`` of lane 1 (92) and ``match_q`` of lanes 4
+       (94) and 8 (100)
+     - The tap loads in every cycle but the start. Its inputs come from the
+       AXI side's captured address, which moves only at an ``axi_clk``
+       edge, and a start never ends on one, so the tap holds the right
+       value one edge later, a cycle before ``read_q`` takes the chain.
+     - nothing outside the tap
+     - weakness
+   * - seed 3, 104, 108, the same line: load enable inverted for
+       ``half_q`` of lanes 8 and 7
+     - As for 92. The half select follows the same captured address.
+     - nothing outside the tap
+     - weakness
+   * - seed 2, 108, ``rtl/dceg_lane.v:148``: ``a_is_node`` stuck at 1 in
+       lane 2
+     - Roots 512 to 519 then fall in row 51, where lane 2 has no node. The
+       only trace is in the stage E and W registers after the last row,
+       which reach the state SRAM's write data while ``wen`` is low, in
+       cycles where the write-pin rule allows a move.
+     - nothing at the ports
+     - weakness
+   * - seed 3, 31, ``rtl/dceg_lane.v:223``: ``logic_reset`` stuck at 0 for
+       ``e_phase`` of lane 8
+     - See below.
+     - a rule on write data while ``wen`` is low, which the interface
+       does not make
+     - weakness
+
+Mutant 31 leaves lane 8's ``e_phase`` out of the core reset. The pipeline
+clock gate is open during reset, so the register takes the phase bits of
+whatever the state SRAM last read, where the unchanged RTL loads 0. After
+reset the gate closes and the value is held until the first step. At the
+first open edge of that step ``w_phase`` takes it, while ``w_valid`` takes
+the reset ``e_valid`` of 0, so the state SRAM is not written. At the next
+edge ``w_phase`` takes the phase of slot 0 and the stale value is gone. For
+one cycle the write data pins carry a mux phase computed from the stale
+value with ``wen`` low, and that cycle is cycle 2 of a step, in which the
+pins may move. Only phases 2 and 3 show, because with ``w_line`` and
+``w_current`` both 0 phase 1 returns to 0. No write, read or port sees the
+value, so no bench can catch the mutant under the present interface.
+
+Lockstep comparison
+~~~~~~~~~~~~~~~~~~~
+
+The comparison of release 1.1 was rebuilt in the build folder
+(``build/lockstep``, not committed). A wrapper named ``dceg`` takes the
+place of the block under the unchanged bench. It holds the unchanged RTL
+with its top renamed, which drives the ports and the bench's SRAM records,
+and a copy with the mutation in which every module is renamed and the SRAM
+models keep their behaviour without pin records. Both copies draw their
+random start from their own instance names, so at time 0 the wrapper copies
+every variable of the unchanged copy into the mutated one (1,906 registers
+and SRAM words, listed from the VCD header of one run). From the first
+release of ``rst_n`` on, at each rising ``clk`` edge, it compares every
+output, ``read_q`` and the pins of all 20 SRAMs as they stand before the
+edge. An enable that differs, or an address, mask or masked write data that
+differs while enabled, counts as an access difference. Any other pin
+difference counts as idle.
+
+Each mutant ran the ten bench runs and 23 more with other seeds (random 11
+to 14, axi 15 to 17, core_reset 18 to 20, axi_reset 21 to 23, phase 24 to
+26, control 27 to 29, stall 30 and 31, workload 32, directed 33), each from
+random starts 1 and 2, in the simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - mutant
+     - runs passed
+     - port differences
+     - SRAM access differences
+     - idle SRAM pin differences
+   * - 23 (seed 2)
+     - 66 of 66
+     - 0
+     - 0
+     - every run, descriptor address 3 for 1 and state read address 2 for
+       0, from each core reset to the next start
+   * - 92, 94, 100 (seed 2)
+     - 66 of 66 each
+     - 0
+     - 0
+     - none, and ``read_q`` equal in every cycle
+   * - 104, 108 (seed 3)
+     - 66 of 66 each
+     - 0
+     - 0
+     - none, and ``read_q`` equal in every cycle
+   * - 108 (seed 2)
+     - 66 of 66
+     - 0
+     - 0
+     - 12 runs, lane 2 state write data (mux bits [55:52]) with ``wen`` low
+   * - 31 (seed 3)
+     - 66 of 66
+     - 0
+     - 0
+     - 16 runs (every core_reset and phase run), lane 8 state write data
+       bit 55 with ``wen`` low, at 65 single edges in all
+   * - 17 (first seed-3 run)
+     - 66 of 66
+     - 0
+     - 0
+     - none
+   * - none
+     - 66 of 66
+     - 0
+     - 0
+     - none
+
+"Runs passed" is the bench's verdict on the unchanged copy. Sign-off's own
+runs of every survivor passed the bench alone in Verilator. The comparison
+was seen to fail on two faults that the bench catches, over the ten bench
+runs from random start 1. The bench alone ran on each fault in the
+``workload`` run from the same start. A tap whose match stays 0 in lane 3
+gave port differences in all ten, and the bench alone failed with ``read of
+2618 gave
+00000000, 42fb0a35 expected``. Lane 5's descriptor ``ce`` stuck at 1 gave
+SRAM access differences in all ten, and the bench alone failed with
+``descriptor SRAM unit 5 enabled in cycle 45 (slot 1) with no window access
+to match``.
+
+Mutant 17 is redundant logic. ``hold_state`` stays in the step state only
+while ``count`` is below 55, and ``hold_count`` is then ``count + 1``. A
+step enters that state with a count of 1 at its accept, so ``hold_count``
+is never 0 there and the compare that the mutant breaks is always true.
+
+Not checked
+~~~~~~~~~~~
+
+- The lockstep runs used random starts 1 and 2 in the simulator. The zero
+  start, the four-state start and Verilator were not compared. The bench
+  regression did not run the four-state start either.
+- Pins were compared at rising ``clk`` edges only. A pin that moves and
+  returns between two edges is not seen.
+- The mutated copies were made by hand from the report's descriptions.
+  ``logic_reset`` stuck at 0 was written as the reset branch taking the
+  normal next value, and the lane of 109 comes from its failing message.
+  We did not compare the copies with the check's own mutated netlist.
+- Whether mutant 17 is proved or survives depends on the load of the
+  machine, since its proof takes about as long as the check allows.
+- The eight mutants that the default draw set aside were not looked at.
+- Only the three draws above were run.
+- The lockstep scripts are not in the repository. They call the simulator
+  by its own command line.
+
+``signoff/pending`` is unchanged. Both items pass in every draw, so no
+survivor is listed there.
