@@ -353,7 +353,7 @@ which nothing fails has to be removed, so none of the survivors is listed.
 Release 1.2
 -----------
 
-On the release 1.2 bench (commit 18aba5e) two mutants of the ``--seed 2``
+On the bench of commit 18aba5e two mutants of the ``--seed 2``
 and ``--seed 3`` draws changed behaviour that the interface specification
 rules on and still passed every bench run:
 
@@ -655,8 +655,9 @@ Not checked
 ~~~~~~~~~~~
 
 - The lockstep runs used random starts 1 and 2 in the simulator. The zero
-  start, the four-state start and Verilator were not compared. The bench
-  regression did not run the four-state start either.
+  start, the four-state start and Verilator were not compared. From a
+  four-state start the bench fails at its first window read
+  (``runs/regression.rst``).
 - Pins were compared at rising ``clk`` edges only. A pin that moves and
   returns between two edges is not seen.
 - The mutated copies were made by hand from the report's descriptions.
@@ -665,7 +666,8 @@ Not checked
   We did not compare the copies with the check's own mutated netlist.
 - Whether mutant 17 is proved or survives depends on the load of the
   machine, since its proof takes about as long as the check allows.
-- The eight mutants that the default draw set aside were not looked at.
+- Mutant 8 of the default draw, which the check set aside by its rule
+  and redrew, was not looked at.
 - Only the three draws above were run.
 - The lockstep scripts are not in the repository. They call the simulator
   by its own command line.

@@ -61,3 +61,5 @@ seeds_1_1,2026-12-21,51b791a,global_route,10,,,,,,0,,"PLACE_SEED 2 to 7 on the 1
 seeds_1_0_reserve,2026-12-21,uncommitted,global_route,10,,,,,,1-4,,"702a169 with the seed option and 10% M2 to M7 held back, seeds 1 to 7: seeds 2, 5 and 6 overflow by 1, 4 and 2 tracks (see read_path.rst)"
 signoff_record_1_1,2026-12-21,3f644e8,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,"signoff run --record from a fresh clone wrote runs/signoff.csv: SIGNOFF PASS (28 passed) (see release_1_1.rst)"
 release_1_1,2026-12-21,0a9a746,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,"make signoff --release from a fresh clone: SIGNOFF PASS (29 passed, release, record 20 of 20), every own check, the views and the proof against 1.0 pass; CI 5 of 5 (see release_1_1.rst)"
+regression_1d04dab,2026-12-21,1d04dab,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-40, both simulators, starts 0 1 2: 2131 of 2160 pass, 29 core_reset random-start failures from the bench (see regression.rst)"
+regression_b92cf15,2026-12-21,b92cf15,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-40, both simulators, starts 0 1 2: 2160 of 2160 pass; start x 0 of 45 (see regression.rst)"
