@@ -63,3 +63,4 @@ signoff_record_1_1,2026-12-21,3f644e8,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,
 release_1_1,2026-12-21,0a9a746,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,"make signoff --release from a fresh clone: SIGNOFF PASS (29 passed, release, record 20 of 20), every own check, the views and the proof against 1.0 pass; CI 5 of 5 (see release_1_1.rst)"
 regression_1d04dab,2026-12-21,1d04dab,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-40, both simulators, starts 0 1 2: 2131 of 2160 pass, 29 core_reset random-start failures from the bench (see regression.rst)"
 regression_b92cf15,2026-12-21,b92cf15,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-40, both simulators, starts 0 1 2: 2160 of 2160 pass; start x 0 of 45 (see regression.rst)"
+release_1_2,2026-12-21,57dfe8c,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,"make signoff --release from a fresh clone: SIGNOFF PASS (29 passed, release, record 20 of 20), every own check, the views and the proof against 1.0 pass; figures and final DEF equal to release 1.1 (see release_1_2.rst)"

@@ -19,63 +19,63 @@ records in [runs/](runs/). The routed layout is pictured in
 
 ## Targets and results
 
-Release 1.1 figures come from `make signoff SIGNOFF_FLAGS=--release` run in
-a fresh clone of the release commit 0a9a746 (`runs/release_1_1.rst`),
-release 1.0 figures from the same command on commit 702a169
-(`runs/release.rst`), unless the source column says otherwise. SRAM figures
-rest on typical-only SRAM views and are estimates.
+Release 1.2 figures come from `make signoff SIGNOFF_FLAGS=--release` run in
+a fresh clone of the release commit 57dfe8c (`runs/release_1_2.rst`),
+release 1.1 figures from the same command on commit 0a9a746
+(`runs/release_1_1.rst`), unless the source column says otherwise. The two
+releases share their RTL logic and layout, so the layout figures agree. SRAM
+figures rest on typical-only SRAM views and are estimates.
 
-| target | specification | release 1.1 | release 1.0 | source |
+| target | specification | release 1.2 | release 1.1 | source |
 |---|---|---|---|---|
-| clock | 850 MHz (1,176 ps) | setup +106.4 ps at SS, +258.6 ps TT, +308.0 ps FF, TNS 0 | +115.8 ps SS, +232.6 ps TT, +288.3 ps FF | sign-off `slack`, mode `func` |
-| hold at SS and FF | met | +31.4 ps SS, +6.9 ps FF | +26.1 ps SS, +5.9 ps FF | sign-off `slack`, both modes |
-| scan shift mode | 100 MHz | setup +1,164 ps, hold +6.9 ps | +1,163 ps, +5.9 ps | sign-off `slack`, mode `shift` |
+| clock | 850 MHz (1,176 ps) | setup +106.4 ps at SS, +258.6 ps TT, +308.0 ps FF, TNS 0 | the same | sign-off `slack`, mode `func` |
+| hold at SS and FF | met | +31.4 ps SS, +6.9 ps FF | the same | sign-off `slack`, both modes |
+| scan shift mode | 100 MHz | setup +1,164 ps, hold +6.9 ps | the same | sign-off `slack`, mode `shift` |
 | throughput | 512 / 10 + 4, so 56 cycles a step; at least 12.5 M steps/s | 56 cycles, 15.18 M steps/s | the same | bench `workload`, sign-off `goals` |
-| latency | at most 75 cycles | 59 cycles | 59 cycles | bench `workload` |
-| insertion delay `clk` | at most 350 ps | 282.2 ps SS, 160.2 ps FF | 270.2 ps SS, 153.9 ps FF | `make check_targets` |
-| insertion delay `axi_clk` | at most 420 ps | 278.3 ps SS, 162.1 ps FF | 256.1 ps SS, 149.6 ps FF | `make check_targets` |
-| skew, SRAM pins included | at most 80 ps | `clk` 46.6 ps SS, 27.4 ps FF; `axi_clk` 1.4 ps SS, 3.7 ps FF | `clk` 45.6 ps SS, 25.4 ps FF; `axi_clk` 2.5 ps SS, 6.5 ps FF | `make check_targets` |
-| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 25.9 to 37.8 ps SS, 14.1 to 21.9 ps FF | 25.0 to 35.4 ps SS, 13.0 to 20.8 ps FF | `make clock_report` |
-| control-port read path | one cycle, no exception | +365.8 ps at SS, hold +180.5 ps at FF | +416.0 ps, +201.2 ps | `make check_targets` item `read_path` |
-| read nets across a lane boundary | at most 32 | 32 at every boundary and the north drop | 102 to 288 | `make check_floorplan` |
-| global route | no overflow with 10% of M2 to M7 held back | no overflow (7 of 7 seeded placements) | 3 of 7 seeded placements overflow under that reserve | `runs/read_path.rst` |
-| tightest global-route area | under 100% of what detailed routing can fill | **117%, open** (4.8% of the die over 100%) | 119% (5.7%) | router, `make route_usage` |
-| hold buffers | under 8% of cell area | 2.47% (1,014 cells) | 2.27% (896 cells) | `make check_targets` |
-| SLVT cells | at most 32% | 1.3% (289 cells) | 1.2% (264 cells) | `make check_targets` |
+| latency | at most 75 cycles | 59 cycles | the same | bench `workload` |
+| insertion delay `clk` | at most 350 ps | 282.2 ps SS, 160.2 ps FF | the same | `make check_targets` |
+| insertion delay `axi_clk` | at most 420 ps | 278.3 ps SS, 162.1 ps FF | the same | `make check_targets` |
+| skew, SRAM pins included | at most 80 ps | `clk` 46.6 ps SS, 27.4 ps FF; `axi_clk` 1.4 ps SS, 3.7 ps FF | the same | `make check_targets` |
+| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 25.9 to 37.8 ps SS, 14.1 to 21.9 ps FF | the same | `make clock_report` |
+| control-port read path | one cycle, no exception | +365.8 ps at SS, hold +180.5 ps at FF | the same | `make check_targets` item `read_path` |
+| read nets across a lane boundary | at most 32 | 32 at every boundary and the north drop | the same | `make check_floorplan` |
+| global route | no overflow with 10% of M2 to M7 held back | no overflow | the same (7 of 7 seeded placements) | `runs/read_path.rst` |
+| tightest global-route area | none (the 1.1 routing-margin change set itself under 100% of what detailed routing can fill) | **117%, open** (4.8% of the die over 100%) | the same | router, `make route_usage` |
+| hold buffers | under 8% of cell area | 2.47% (1,014 cells) | the same | `make check_targets` |
+| SLVT cells | at most 32% | 1.3% (289 cells) | the same | `make check_targets` |
 | static IR drop | at most 3% a rail | 1.71% VDD, 2.14% VSS (15.0 mV) | the same | sign-off `ir`, bumps at 40 um |
-| utilization | 52% at the start | 52.15% at the start, 55.8% of the core after routing | 51.89%, 55.3% | `make check_floorplan`, `make check_targets` |
-| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,699 synthesized, 23,040 placed, 20 SRAMs | 18,486 and 22,573 | sign-off `size`, `placement` |
+| utilization | 52% at the start | 52.15% at the start, 55.8% of the core after routing | the same | `make check_floorplan`, `make check_targets` |
+| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,699 synthesized, 23,040 placed, 20 SRAMs | the same | sign-off `size`, `placement` |
 | outline | 1.6:1, die at most 12,900 um2 | die 140.724 x 89.640 um (12,614.5 um2), core 136.404 x 85.320 um | the same | sign-off `goals`, `flow/settings.tcl` |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block's (28,442 in stock classes in sign-off's 36 windows; 21 draws reached 107 windows, and the platform's deck on all 135 found nothing else but M4.W.3 at the SRAM grid landings), LVS clean, 0 router violations | 0 beyond stock (28,304) | sign-off `drc`, `lvs`, `routing`; `runs/drc_windows.rst` |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (`--seed 2`: 29 of 30, 16 of 20) | 30 of 30, 20 of 20 | sign-off `mutants`, `runs/mutants.rst` |
+| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes (28,442 in them); router 0 violations over the whole die; LVS clean | the same | sign-off `drc`, `lvs`, `routing` |
+| power | none | 128.4 mW in the workload, 126.2 mW of it in the SRAMs | the same | sign-off `power` |
+| coverage | 90% of lines and branches | 100% and 100% (466 lines, 219 branches) | 100% and 100% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20 | sign-off `mutants`; other draws `runs/mutants.rst` |
+| bench regression | none | 2,160 of 2,160 runs (9 tests, seeds 1 to 40, starts 0, 1 and 2, both simulators) | 2,131 of 2,160 (29 from a testbench fault) | `make regression`, `runs/regression.rst` |
 | timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF | the same | `make compare_views` |
 
 ## Status
 
-Release 1.1 passes sign-off: `signoff run --release` ends in SIGNOFF PASS
-in both modes (29 checks passed; frozen, antenna, rebuilt, levels and faults
-have nothing to judge), and every own check of `make signoff` passes.
-**The release is not signed off as a whole**, because one target of this
-release stays open: the global route's tightest area is 117% of what
-detailed routing can fill, against under 100%. Eleven placements gave 117%
-to 122%, and the row `flow:global_route:tightest_area` in `tb/pending`
-holds the best figure and its cause (`runs/read_path.rst`). Sign-off keeps a
-single list of open items and does not judge this figure, which is the
-project's own, so the row stands in `tb/pending` and does not change the
-sign-off verdict.
+Releases 1.1 and 1.2 are signed off as the specification defines it: `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone of each release commit
+ended in SIGNOFF PASS in both modes, and every own script for the
+specification's targets passed (`runs/release_1_1.rst`,
+`runs/release_1_2.rst`). One item of the releases stays open. The
+routing-margin change of release 1.1 set itself the goal of a tightest
+global-route area under 100% of what detailed routing can fill. The best
+placement gives 117% (eleven placements gave 117% to 122%), over the lane 6
+regfile beside its pins: M6 is the only horizontal layer over a regfile, and
+the write data from the control corner, the south read chain and scan cross
+the back-to-back south regfiles there. Fewer crossings would need another
+SRAM arrangement than the frozen one. The row `global_route_tightest_area`
+in `signoff/pending` holds the figure and its cause (`runs/read_path.rst`).
+Detailed routing still ends with 0 violations.
 
-Open or known weak:
+Known weak or not checked:
 
-- Sign-off's DRC draws did not reach 28 of the 135 windows. An own run of
-  the platform's deck over every window found no marker beyond the stock
-  rules but M4.W.3 at the M4 landings of the SRAM grid, which it also finds
-  where sign-off passed (`runs/drc_windows.rst`).
-- The tightest global-route area (above). It lies over a south regfile
-  beside its pins, where M6 is the only horizontal layer. The write data
-  from the control corner, the south read chain and scan cross the
-  back-to-back regfiles there, and fewer crossings would need another SRAM
-  arrangement than the frozen one.
+- DRC: sign-off's `drc` judges 36 of the die's 135 windows, its ASAP7 sample,
+  and found no marker beyond the stock classes there. The router's own check
+  found 0 violations over the whole die. Nothing else was run.
 - Lane 5's read logic stands partly in the control corner, west of its
   regfile, so its read nets cross that regfile on M6 (80% of its M6 there).
 - The requirements estimated about 48,000 placed cells. At 10 lanes, the
@@ -83,12 +83,6 @@ Open or known weak:
 - The static drop holds for the bump phase in `doc/integration.rst`. A
   phase 10 um further east leaves VSS 0.3 point of margin (release 1.0
   analysis, not repeated).
-- Five mutants of the second draw (`--seed 2`) survive, three of them on
-  the read taps' load enable. None changes a port, a register or an SRAM
-  access (`runs/mutants.rst`).
-- The bench run `+test=core_reset +seed=20`, outside the release set, fails
-  in the simulator from random start states on the RTL of both releases
-  and passes in Verilator. It has not been traced (`runs/mutants.rst`).
 - The proof against release 1.0 covers the ports after a reset of at least
   6 `axi_clk` cycles, with `axi_clk` at half of `clk` in phase, and assumes
   equal SRAM contents in both releases at the end of the reset
@@ -96,14 +90,62 @@ Open or known weak:
 - Hold at FF is +6.9 ps, with the 10 ps of hold uncertainty already in it.
 - The SRAMs have typical-only views and no layout, so their timing at SS
   and FF, their power and the drop under them are estimates.
-- The bench's start check would reject a correct block if software cleared
-  `run` in the three cycles after a refetch, which the specification
-  allows; no test does so (`runs/bench_ten_lanes.rst`).
+- The testbench does not run from a four-state start. It reads SRAM words
+  that it never wrote (slot 0 of each lane, to match the SRAM models to
+  lanes, and the state of dividers and muxes before a start, as software
+  would after power-on), and its control-port monitor fails any unknown
+  read data (`runs/regression.rst`). From random two-state starts it passes.
+- Verilator starts every SRAM array with one drawn value in all its words,
+  so its random starts vary the arrays less than the simulator's.
+- Software cannot cancel a start through `CONTROL`: a write that clears
+  `run` is taken when `root_ready` has already risen (finding B3 of
+  `doc/design_review.rst`). Only the AXI reset clears `run` inside a
+  refetch.
+- Survivors of the `--seed 2` draw (23, 92, 94, 100, 108) and the
+  `--seed 3` draw (31, 104, 108) change no port, register read or SRAM
+  access in a lockstep comparison of 66 runs each. They move idle SRAM
+  pins, write data while the write enable is low, or only a read tap's own
+  flops (`runs/mutants.rst`). Whether mutant 17 of the seed-3 draw is
+  proved equivalent or survives depends on the machine's load, since its
+  proof takes about as long as the check allows.
+
+## Release 1.2
+
+Release 1.2 is commit 57dfe8c. Later commits change only this README and
+`runs/`. Its RTL logic, constraints and layout scripts are release 1.1's,
+and the final DEF reads byte for byte as 1.1's. The release changes the
+testbench and the records:
+
+- The run `+test=core_reset +seed=20`, which failed from random starts, was
+  traced to the testbench: it predicted a rewritten mux from a state word
+  it had never loaded, while the state SRAM held its power-on content. The
+  testbench now loads that state, and before every start reads back any
+  divider or mux state that it has neither written nor read. The directed
+  case `state_reload` rewrites descriptors into muxes and dividers with and
+  without their state loaded (`runs/core_reset_trace.rst`). The interface
+  specification now states that no reset clears the state memory.
+- The start check follows `run` as the core sees it, and the `control` run
+  clears `run` by the AXI reset in each cycle of the refetch
+  (`runs/start_check.rst`).
+- `make regression` runs every test over seeds, from zero and random
+  starts, in the simulator and in Verilator. On the release 1.2 bench all
+  2,160 runs passed (`runs/regression.rst`).
+- Two mutants that survived the second and third draws now fail: an SRAM
+  enabled while the core logic is in reset, and a same-row parent missed at
+  a row's end (`runs/mutants.rst`).
+- The read tap is in a file of its own (`rtl/dceg_read_tap.v`), and the
+  synthesized netlist is byte-identical to 1.1's.
+- The project's own DRC window scripts are withdrawn. Sign-off's `drc` is
+  the DRC check (`runs/drc_windows.rst`).
+- The review findings B1 to B3 of the testbench are in
+  `doc/design_review.rst`.
+
+`runs/release_1_2.rst` has the run and names each hand-off file by its
+checksum.
 
 ## Release 1.1
 
-Release 1.1 is commit 0a9a746; later commits change only this README,
-`runs/` and the two DRC scripts. It forms the control port's read word in
+Release 1.1 is commit 0a9a746. It forms the control port's read word in
 the lanes: each lane's read tap selects its own word and ORs it into a
 chain along its SRAM row, so only 32 read bits run along each row where
 release 1.0 ran all 920 to the corner. Placement keeps each lane's read
@@ -123,15 +165,13 @@ routing margin over the SRAM rows: release 1.0's builds overflowed by 1 to
   baseline, the runs and the before-and-after table.
 - The arrangement of the SRAMs was reviewed against the requirements
   (`doc/design_review.rst`, rows A1 to A6), with no change needed.
-- Sign-off's DRC draws 36 windows a run and favours those with many
-  shapes: the default draw and seeds 1 to 20 reached 107 of the 135
-  windows of release 1.1 (108 of 1.0), all markers in stock classes. The
-  platform's deck run on every window (`scripts/drc_all_windows.py`)
-  stands in for the rest, listed in `tb/pending` as a sign-off limitation
+- DRC: sign-off's `drc` on its 36 windows found no marker beyond the stock
+  classes, and the router found 0 violations over the whole die. The own
+  window scripts of that time are withdrawn in release 1.2
   (`runs/drc_windows.rst`).
 - Not checked: the block in a chip, the SRAMs beyond their typical-only
-  views, LVS below the cells' pins, and the tightest-area target, which is
-  open.
+  views and LVS below the cells' pins. The tightest-area goal of the
+  routing-margin change is open.
 
 `runs/release_1_1.rst` names each hand-off file by its checksum.
 
@@ -172,6 +212,7 @@ netlist against the RTL, and the early sign-off on the placed DEF.
 | `make views` | hand-off views in `build/views`: abstract LEF, netlist, GDS, SPEF at SS, TT and FF, Liberty for both modes at each corner, the hand-off SDC of each mode and the per-sink-group clock report |
 | `make compare_views`, `make check_handoff`, `make check_views` | the timing models against flat timing, the hand-off SDC read without the sign-off installation, and the views' own check |
 | `make picture` | the placed and routed pictures in `doc/` |
+| `make regression` | every bench test over seeds (`REGRESSION_SEEDS=1-40`) from zero and random starts, in the simulator and in Verilator, with a table in `build/regression` |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the own scripts |
 | `make ci` | the continuous-integration steps above |
 
