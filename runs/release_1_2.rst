@@ -55,6 +55,12 @@ The final DEF has the same MD5 as release 1.1's (49720df5...), and so has
 the synthesized netlist (e5b743c1...). The default mutant draw of this run
 caught 30 of 30 and 20 of 20.
 
+Continuous integration (``.ci/run`` in another fresh clone of 57dfe8c, with
+an empty ``HOME``) passed all five steps in 182 s::
+
+   failed steps: none
+   5 passed, 0 failed
+
 ``signoff/pending`` holds one row of the project's own, which sign-off reads
 and does not judge: the global route's tightest area of 117%, against the
 goal of under 100% that the release 1.1 routing-margin change set itself
