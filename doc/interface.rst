@@ -101,6 +101,10 @@ through a few gates at most.
      - out, in, out, out
      - axi_clk
      - read data channel
+   * - ``irq``
+     - out
+     - axi_clk
+     - interrupt, active high, from release 1.3 (see Interrupt)
    * - ``scan_en``
      - in
      - shift
@@ -487,6 +491,12 @@ Address map
      - RO
      - cycles with ``out_valid`` high and ``out_ready`` low since the core
        reset, modulo 2^32
+   * - 0x0020
+     - ``IRQ_ENABLE``
+     - RW
+     - [1] order error, [2] sequence error, [3] break, [4] state invalid:
+       enables of the interrupt sources; [0] and [31:5] read 0 (from
+       release 1.3)
    * - 0x1000 + lane x 0x100 + slot x 4
      - descriptor window
      - RW
@@ -497,8 +507,9 @@ Address map
      - half 0: state bits [31:0]; half 1: bits [63:32]; slots 0 to 63
 
 Register writes honour ``s_axi_wstrb`` byte by byte. Writes to read-only
-registers are ignored and answer OKAY. Other addresses below 0x1000 read 0,
-ignore writes and answer OKAY. Every slot of a lane (0 to 63) answers,
+registers are ignored and answer OKAY. Other addresses below 0x1000 (0x0024
+to 0x0FFF) read 0, ignore writes and answer OKAY. In release 1.2, 0x0020 does
+the same. Every slot of a lane (0 to 63) answers,
 the empty positions included. A window access to a lane at or above
 ``LANES`` (descriptor addresses 0x1A00 to 0x1FFF, state addresses 0x3400 to
 0x3FFF) answers SLVERR and does nothing.
@@ -508,6 +519,74 @@ STATUS bits [3:1] and [4] are sticky and cleared by writing 1. Clearing
 is being set in the same cycle leaves it set. ``STATUS.state invalid`` is set
 while the core is in reset and after an AXI reset, so software reloads the
 state memory before it runs again.
+
+A register write takes effect at the rising edge of ``axi_clk`` at which
+``s_axi_bvalid`` rises, and a register read returns the register as it is
+just before the edge at which ``s_axi_rvalid`` rises.
+
+Interrupt
+~~~~~~~~~
+
+From release 1.3 the block raises ``irq`` when an enabled status bit needs
+software. ``irq`` is a level output driven by a flop on ``axi_clk``. Software
+enables the sources in ``IRQ_ENABLE``, reads ``STATUS`` to find the cause and
+clears it there by writing 1, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``IRQ_ENABLE`` bit
+     - source
+   * - [1]
+     - ``STATUS.order error``
+   * - [2]
+     - ``STATUS.sequence error``
+   * - [3]
+     - ``STATUS.break`` while ``STATUS.busy`` is clear
+   * - [4]
+     - ``STATUS.state invalid`` while ``STATUS.core in reset`` is clear
+
+``STATUS.break`` is set when the breakpoint step is accepted, about 26
+``axi_clk`` cycles before the sequencer stops, and a window access answers
+SLVERR until then. The break source therefore waits for ``busy`` to clear.
+``STATUS.state invalid`` cannot be cleared while the core reset holds it, so
+its source waits for the core reset to end. ``STATUS.busy`` and
+``STATUS.core in reset`` are not sources of their own.
+
+The rule is stated at edges. From rising edge k of ``axi_clk`` on, ``irq``
+is 1 exactly when some source was active with its enable set just before
+edge k, each value taken as a read whose data is loaded at edge k would see
+it. Bits kept in the core (busy and the three sticky bits) can change at the
+``clk`` edge in the middle of an ``axi_clk`` cycle, so ``irq`` follows them
+at the next ``axi_clk`` edge. A change of ``IRQ_ENABLE`` acts from the edge
+after the one at which the write takes effect.
+
+``IRQ_ENABLE`` honours ``s_axi_wstrb[0]``. A write without byte 0 changes
+nothing and answers OKAY. The AXI reset clears the register; the core reset
+does not.
+
+Where requests meet:
+
+- A source bit set again in the cycle of its W1C stays set, so ``irq``
+  stays high.
+- An ``IRQ_ENABLE`` write in the cycle in which a source sets: the source
+  acts from the edge after it is set and the enable from the edge after the
+  write takes effect, so ``irq`` rises at the later of the two.
+- A read of 0x0020 and a write of 0x0020 offered in one cycle: the write is
+  served first, and the read returns the written bits [4:1].
+- An AXI reset alone with ``irq`` high: ``irq`` is 0 from the edge at which
+  the ports stop accepting, and stays 0 after the reset, because
+  ``IRQ_ENABLE`` is cleared.
+- A core reset alone with ``irq`` high: the core reset clears the sticky
+  errors and the break bit, so their sources end as ``STATUS`` shows it.
+  ``STATUS.state invalid`` is set but is no source while ``STATUS.core in
+  reset`` is set. With bit 4 enabled, ``irq`` rises at the edge after
+  ``STATUS.core in reset`` clears and falls after a W1C of ``STATUS`` bit 4.
+  A W1C of bit 4 during the core reset has no effect.
+- An access in the first cycle after a reset ends is served as for any other
+  register. After an AXI reset, 0x0020 reads 0.
+- ``s_axi_rdata`` is 0 during an AXI reset, also right after a read of
+  0x0020.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -654,6 +733,7 @@ Core alone (``rst_n``):
   ``run`` and any single-step command and sets ``STATUS.state invalid``.
   ``STATUS.core in reset`` is set meanwhile.
 - Register accesses are served throughout. Window accesses wait as above.
+  ``IRQ_ENABLE`` keeps its value.
 - The sticky errors, ``ERROR_INFO``, ``LAST_STEP``, ``STEP_COUNT`` and
   ``STALL_COUNT`` return to 0.
 
@@ -662,6 +742,8 @@ AXI alone (``axi_rst_n``):
 - The register file returns to its reset values: ``run`` is cleared, so the
   sequencer stops after the step in flight, whose output is still
   delivered. ``BREAK_STEP`` and ``break_enable`` return to 0.
+  ``IRQ_ENABLE`` returns to 0 and ``irq`` is 0 from the edge at which the
+  ports stop accepting.
 - The AXI port accepts nothing while in reset. An access outstanding at the
   reset is dropped. A core-side memory access completes and its result is
   discarded; core events waiting for the AXI side are cleared while the AXI
@@ -675,8 +757,8 @@ AXI alone (``axi_rst_n``):
 Reset values
 ~~~~~~~~~~~~
 
-All outputs are 0 in reset. ``CONTROL``, ``BREAK_STEP`` and the core's
-counters are 0. ``STATUS`` after both resets reads 0x10 (state invalid).
+All outputs are 0 in reset, ``irq`` included. ``CONTROL``, ``BREAK_STEP``,
+``IRQ_ENABLE`` and the core's counters are 0. ``STATUS`` after both resets reads 0x10 (state invalid).
 
 Scan
 ----
