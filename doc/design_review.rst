@@ -5,8 +5,9 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by reviewers who had no part in it. A second review of the plan later
 worked more cases through the resets, the control port and the mux, and the
 change from 8 to 10 lanes was reviewed in the same way, as were the
-read-back path of release 1.1 and the SRAM arrangement that release 1.0
-built, each from the requirements and the changed plan alone. Every finding
+read-back path of release 1.1, the SRAM arrangement that release 1.0
+built and the interrupt ECO of release 1.3, each from the requirements and
+the changed plan alone. Every finding
 below was reproduced on the plan and is fixed in the specification, except
 where the fix column says that no change was needed. The last table
 holds findings on the testbench of release 1.2, which came from its runs
@@ -422,3 +423,74 @@ and the RTL.
        refetch, and the check of B2 covers a block whose port would let a
        write arrive in time.
      - probe run in ``runs/start_check.rst``
+
+Interrupt ECO (release 1.3)
+---------------------------
+
+The interrupt output and ``IRQ_ENABLE`` were reviewed from the requirements
+and the plan, with the release 1.2 AXI unit and the interface specification
+as the frozen design. The review found the address decode at 0x0020, a read
+and a write in one cycle, ``IRQ_ENABLE`` across each reset, the output
+budget, the core status bits into the new flop, chain 7 in the ``shift``
+mode and the room in the control corner sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - ``IRQ_ENABLE`` = 0x10 and ``rst_n`` held low: ``state invalid`` is
+       set and ``irq`` rises, but a W1C of bit 4 has no effect while the
+       core reset holds the bit, so the level interrupt cannot be cleared
+       until the reset ends.
+     - Bit 4 is a source only while ``STATUS.core in reset`` is clear, so
+       ``irq`` rises after the core reset ends, when a W1C works.
+     - ``+test=interrupt``, core reset held 50 AXI cycles with bit 4
+       enabled and a W1C inside it
+   * - E2
+     - high (partly refuted)
+     - A second sign-off configuration was said to need a locked limits
+       file of its own, and ``irq`` gets no budget from the locked port
+       rows (``root_*``, ``out_*``, ``s_axi_*``).
+     - The lock part does not hold: ``signoff/dceg_irq.toml`` includes the
+       locked ``signoff/dceg.limits.toml``. The budget part holds: the
+       configuration states the budget of ``irq``, 1,060 ps against
+       ``axi_clk`` in ``func``.
+     - sign-off ``lock`` and ``constrained`` on ``signoff/dceg_irq.toml``,
+       and the port budget of ``irq`` in its timing report
+   * - E3
+     - medium
+     - ``BREAK_STEP`` = B: ``STATUS.break`` is set when step B is
+       accepted, so ``irq`` would rise about 26 AXI cycles before ``busy``
+       falls, and a handler's window read would answer SLVERR.
+     - The break source is ``STATUS.break`` with ``STATUS.busy`` clear.
+     - ``+test=interrupt``, breakpoint section: ``irq`` low until ``busy``
+       falls, and a window read in the next AXI cycle answers OKAY
+   * - E4
+     - medium
+     - The read word can only join the routed netlist at the D inputs of
+       ``rdata_q[4:1]``, which also carry the hold and reset terms. An
+       ungated word gives 0x1E at the end of a write to 0x0020 and puts it
+       on ``s_axi_rdata`` during an AXI reset after a read of 0x0020.
+     - The read word is the enable bits gated by an accepted read of
+       0x0020 outside the AXI reset, ORed at the D inputs of
+       ``rdata_q[4:1]`` in the patched RTL and in the ECO alike.
+     - equivalence of the ECO netlist with the patched RTL (sign-off
+       ``equiv`` and ``rtl``, ``make eco_equiv``); ``make eco_xcheck``;
+       ``+test=interrupt``, ``s_axi_rdata`` in an AXI reset after a read of
+       0x0020
+   * - E5
+     - low
+     - "``irq`` follows the register one ``axi_clk`` cycle after it
+       changes" is off by one ``clk`` cycle for the bits kept in the core,
+       which can change at the middle ``clk`` edge of an AXI cycle.
+     - The rule is stated at edges: from ``axi_clk`` edge k on, ``irq``
+       shows the enabled sources as a read at edge k would see them.
+     - the testbench's check of ``irq`` at every ``axi_clk`` edge against
+       its model, in every test
