@@ -174,3 +174,20 @@ doc/layout_routed.png: $(FINAL).def flow/picture.tcl
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
+
+# RELEASE 1.3 INTERRUPT ECO
+# The frozen design's files stay as they are. The ECO's changes are patches
+# that apply, in this order and without offset or fuzz, to a copy under
+# build/eco/src. design.json in the copy names its files from the project's
+# root, so that sign-off can judge the copy from here.
+ECO_DIR ?= build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = eco/rtl.patch eco/constraints.patch eco/bench.patch
+ECO_FROZEN = rtl tb tests constraints models design.json
+ECO_FROZEN_FILES = $(shell find $(ECO_FROZEN) -type f 2>/dev/null | sort)
+
+.PHONY: eco_copy
+eco_copy: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_PATCHES) $(ECO_FROZEN_FILES) scripts/eco_copy.sh
+	bash scripts/eco_copy.sh $(ECO_SRC) $@ $(ECO_PATCHES)
