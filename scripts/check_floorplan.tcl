@@ -75,11 +75,19 @@ set cell_area [area_of $cells]
 set macro_area [area_of $macros]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-result utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
-  [format "%.1f%% of a %.1f x %.1f um core placed (bounds %.0f%% to %.0f%%), cells %.0f um2, macros %.0f um2" \
+set utilization_text [format "%.1f%% of a %.1f x %.1f um core placed (bounds %.0f%% to %.0f%%), cells %.0f um2, macros %.0f um2" \
     [expr {100 * $utilization}] [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
     [expr {100 * $utilization_min}] [expr {100 * $utilization_max}] \
     [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
+
+# A routed DEF holds fill, tree and repair cells, and the bounds are those of
+# placement, so its utilization is printed and not judged.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {$routed} {
+  puts "NOT JUDGED utilization on a routed DEF: $utilization_text"
+} else {
+  result utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] $utilization_text
+}
 result placed [expr {$unplaced == 0}] "$unplaced of [llength $cells] cells unplaced"
 
 # Starting utilization, from the COMPONENTS of the scan-swapped DEF and the
@@ -288,6 +296,7 @@ set corner_end [expr {[$core xMin] + round($control_corner_width * $dbu)}]
 set misplaced {}
 set clock_x {}
 set other_south_x {}
+set control_x {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -309,7 +318,13 @@ foreach bterm [$block getBTerms] {
     {^out_} { set ok $east }
     {^(clk|axi_clk)$} { set ok $south; lappend clock_x $x }
     {^(s_axi_|scan_|rst_n$|axi_rst_n$)} { set ok $south; lappend other_south_x $x }
+    {^irq$} { set ok $south; lappend other_south_x $x }
     default { set ok 0 }
+  }
+  if {[string match s_axi_* $name]} {
+    lappend control_x $x
+  } elseif {$name eq "irq"} {
+    set irq_x $x
   }
   if {!$ok} {
     lappend misplaced $name
@@ -319,6 +334,19 @@ result pin_sides [expr {[llength $misplaced] == 0}] \
   "root_ west, out_ east, control, scan, clocks and resets south in the first [format %.1f $control_corner_width] um; [llength $misplaced] misplaced [lrange $misplaced 0 3]"
 set clocks_first [expr {[llength $clock_x] == 2 && [tcl::mathfunc::max {*}$clock_x] < [tcl::mathfunc::min {*}$other_south_x]}]
 result clock_pins $clocks_first "clk and axi_clk nearest the southwest corner"
+
+# From release 1.3 the interrupt pin stands among the control port's pins.
+if {[info exists irq_x] || ([info exists ::env(CHECK_IRQ)] && $::env(CHECK_IRQ))} {
+  if {![info exists irq_x]} {
+    result irq_pin 0 "no pin irq"
+  } else {
+    set control_min [tcl::mathfunc::min {*}$control_x]
+    set control_max [tcl::mathfunc::max {*}$control_x]
+    result irq_pin [expr {$irq_x > $control_min && $irq_x < $control_max && "irq" ni $misplaced}] \
+      [format "irq on the south edge at x = %.3f um, s_axi_ pins from %.3f to %.3f um" \
+        [expr {$irq_x / double($dbu)}] [expr {$control_min / double($dbu)}] [expr {$control_max / double($dbu)}]]
+  }
+}
 
 # LAYERS
 # Signals on M7 at most, M8 and M9 carry supply only, and M7 has a VDD and a
@@ -444,7 +472,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend loads [list flop $inst]
-    } elseif {[single_input $inst]} {
+    } elseif {[single_input $inst] || [string match scan_out_gate_* [$inst getName]]} {
       set out [output_iterm $inst]
       if {$out ne "NULL" && [$out getNet] ne "NULL"} {
         lappend loads {*}[scan_loads [$out getNet]]
