@@ -11,6 +11,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_FINAL = $(FLOW_DIR)/11_final
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_LIBRARIES = scripts/view_libraries.tcl flow/settings.tcl
+VIEW_SDC_DIR ?= constraints
 
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dceg.$(corner).spef)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/dceg.$(mode).sdc)
@@ -41,7 +42,7 @@ $(VIEWS_DIR)/dceg.%.spef: $(VIEWS_FINAL).odb flow/views.tcl $(VIEW_LIBRARIES)
 # The project's constraints source sign-off's helper for the port budgets.
 # The hand-off copy names the reference pins that the helper chooses on the
 # routed block instead, and is checked to give the same constraints.
-$(VIEWS_DIR)/dceg.%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl $(VIEW_LIBRARIES) $(VIEWS_FINAL).odb $(VIEW_SPEFS)
+$(VIEWS_DIR)/dceg.%.sdc: $(VIEW_SDC_DIR)/%.sdc scripts/handoff_sdc.tcl $(VIEW_LIBRARIES) $(VIEWS_FINAL).odb $(VIEW_SPEFS)
 	@mkdir -p $(VIEWS_WORK)
 	$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC=$< $(PNR_RUN) scripts/handoff_sdc.tcl > $(VIEWS_WORK)/handoff_$*.log 2>&1 \
 	  $(call VIEW_LOG_TAIL,$(VIEWS_WORK)/handoff_$*.log)
