@@ -182,7 +182,7 @@ ci:
 # root, so that sign-off can judge the copy from here.
 ECO_DIR ?= build/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch eco/constraints.patch eco/bench.patch
+ECO_PATCHES = eco/rtl.patch eco/constraints.patch eco/bench.patch eco/reset_check.patch
 ECO_FROZEN = rtl tb tests constraints models design.json
 ECO_FROZEN_FILES = $(shell find $(ECO_FROZEN) -type f 2>/dev/null | sort)
 
