@@ -416,3 +416,110 @@ removing it at FF, where an input launched from a median flop can miss its
 50 ps hold by a few ps. One or two hold buffers an SRAM input were budgeted
 in the pin channels. The routed block needed far fewer, so the channel
 width follows the routing, as the floorplan above says.
+
+Interrupt ECO (release 1.3)
+---------------------------
+
+Release 1.3 adds the ``irq`` output and ``IRQ_ENABLE`` of the interface
+specification as a functional ECO on the routed release 1.2 database. The
+frozen design stays as it is: its RTL, constraints and flow scripts are not
+edited, so make still rebuilds the 1.2 database. The change is a set of
+patches in ``eco/`` (RTL, constraints, testbench and cases, the reset check)
+that ``make eco_copy`` applies to a copy, and the copy is what synthesis,
+the testbench and sign-off of ``signoff/dceg_irq.toml`` read.
+
+Logic
+~~~~~
+
+A module of its own, ``dceg_irq`` (instance ``u_axi.u_irq``), holds the
+four enable flops, the address hit and the ``irq`` flop. Its read word,
+gated by an accepted read of 0x0020 outside the AXI reset, is ORed at the D
+inputs of ``u_axi.rdata_q[4:1]`` in the RTL and in the layout alike. Every
+input of the module is a register output of the frozen netlist (the
+accepted access in ``u_axi``, the reset stages, ``state invalid`` and the
+sequencer's state, sticky errors and break flop), so the ECO taps register
+nets only. ``irq`` leaves its flop through an inverter and an output buffer,
+as the other control-port outputs do, because the scan flops have only an
+inverted output.
+
+Method
+~~~~~~
+
+- The interrupt logic is synthesized alone with the frozen synthesis
+  settings, from a top (``eco/dceg_irq_cells.v``) whose inputs are the
+  inverted outputs of the frozen flops, so that synthesis absorbs the
+  inversions. It gives 39 cells: five flops and 34 gates, four of which
+  join the old D nets of ``rdata_q[4:1]`` to the read word.
+- ``eco/eco.tcl`` starts from ``10_eco.odb``, the routed 1.2 database before
+  fill, and finds every object by query. It adds the port and its pin, the
+  cells and the output buffer, joins them to the register nets by instance
+  name, swaps the new flops to scan flops, clocks them from an ungated
+  ``axi_clk`` leaf and stitches them into chain 7.
+- Each new cell starts at the mean of the cells it connects to, and
+  legalization moves only the new cells, every other cell being locked.
+- Nets whose pins changed lose their wires, and incremental global routing
+  and detailed routing route them. Repair runs only if a path misses, with
+  every other cell and net held. Fill, supply connection, the final DEF,
+  netlist and parasitics follow, and the GDS is merged from the DEF.
+- The stage fails if an old cell moved or changed size, a cell was removed,
+  a pin of the start or the outline changed, chains 0 to 6 differ from the
+  stitch, or an added cell or changed wire lies outside the control corner.
+
+Pin, chain and clock
+~~~~~~~~~~~~~~~~~~~~
+
+- ``irq`` is on M5, 0.024 x 0.084 um like the control port's pins, on a
+  free track of the south edge at x = 14.700 um from the die's corner,
+  0.096 um from the next pin and just before ``s_axi_rdata[15]`` in the
+  edge's order.
+- Chain 7 holds the ``axi_clk`` flops and grows from 136 to 141 flops. The
+  new flops stand between ``u_axi.slverr_q`` and ``u_axi.state[1]``, the
+  link of the chain that passes closest to them, and take their scan enable
+  from the net of the flop after the link. No flop of another clock joins
+  the chain.
+- The five flops hang on ``clknet_leaf_2_axi_clk``, the leaf of
+  ``u_axi.rdata_q``, which grows from 13 to 18 sinks.
+
+Budgets
+~~~~~~~
+
+- ``irq`` takes the control port's output budget: 1,060 ps against
+  ``axi_clk`` from the mean clock arrival. With the 2,352 ps period and
+  35 ps of setup uncertainty, 2,352 - 1,060 - 35 = 1,257 ps remain for the
+  flop's clock-to-output, the inverter, the output buffer and the wire to
+  the pin.
+- The core's status flops launch at the ``clk`` edge in the middle of an
+  AXI cycle, so their paths into the ``irq`` flop have 1,176 - 55 =
+  1,121 ps, as the ``STATUS`` read has. The AXI flops into the enable and
+  ``irq`` flops have a whole period less 35 ps, 2,317 ps.
+- The new chain-7 links are shift-mode paths at 100 MHz and need hold only.
+
+ECO bounds
+~~~~~~~~~~
+
+The bounds of ``signoff/dceg_irq.toml`` follow from the logic above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - cells moved, resized or removed
+     - 0
+     - the start holds no fill, and every old cell is locked
+   * - cells added
+     - at most 60
+     - the 39 cells of the interrupt logic and the output buffer make 40,
+       and repair on the new nets may add up to half as many again
+   * - nets rerouted
+     - at most 114
+     - 76 nets get new or changed pins: 40 new nets and 36 old ones (29
+       register outputs into the logic, four ``rdata_q`` D nets, the clock
+       leaf, the broken link of chain 7 and its scan enable net); repair
+       and the neighbours that detailed routing moves may add up to half as
+       many again
+   * - control corner
+     - every added cell and changed wire
+     - the core's southwest corner, 21.6 um wide (the control-port corner)
+       and half the core high, and the space between it and the die's edges
