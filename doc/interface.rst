@@ -520,6 +520,14 @@ is being set in the same cycle leaves it set. ``STATUS.state invalid`` is set
 while the core is in reset and after an AXI reset, so software reloads the
 state memory before it runs again.
 
+The cycle of a W1C is exact. Bits [3:1] are kept in the core, which clears
+them in the ``clk`` cycle that follows the ``axi_clk`` edge at which
+``s_axi_bvalid`` rises. A bit set at the end of that ``clk`` cycle stays
+set. A bit set at that ``axi_clk`` edge or earlier is cleared, even though a
+read loaded at that edge does not show it yet. Bit 4 is cleared at the edge
+at which ``s_axi_bvalid`` rises, and stays set if the core is in reset at
+that edge.
+
 A register write takes effect at the rising edge of ``axi_clk`` at which
 ``s_axi_bvalid`` rises, and a register read returns the register as it is
 just before the edge at which ``s_axi_rvalid`` rises.
@@ -567,8 +575,12 @@ does not.
 
 Where requests meet:
 
-- A source bit set again in the cycle of its W1C stays set, so ``irq``
-  stays high.
+- A source bit set again in the cycle of its W1C, as ``STATUS`` defines
+  that cycle, stays set, so ``irq`` stays high. A bit that the core sets
+  at the edge at which the W1C's ``s_axi_bvalid`` rises is cleared in the
+  next ``clk`` cycle. ``irq`` samples it at neither edge, so that event
+  raises no interrupt, as it leaves no trace in ``STATUS`` (the behaviour of
+  release 1.2, which the ECO keeps).
 - An ``IRQ_ENABLE`` write in the cycle in which a source sets: the source
   acts from the edge after it is set and the enable from the edge after the
   write takes effect, so ``irq`` rises at the later of the two.
