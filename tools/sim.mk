@@ -49,6 +49,7 @@ scan_sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_shift_tb.sv $(SRAM_MODELS)
 XCHECK_FINAL ?= $(FLOW_DIR)/11_final.v
 XCHECK_SYNTH ?= $(SYNTH_DIR)/dceg.v
 XCHECK_SEED ?= 1
+XCHECK_BENCH ?= tb/netlist_reset_tb.sv
 
 xcheck: xcheck_final xcheck_synth
 
@@ -57,11 +58,11 @@ xcheck_final: $(XCHECK_FINAL)
 xcheck_synth: XCHECK_NETLIST = $(XCHECK_SYNTH)
 xcheck_synth: $(XCHECK_SYNTH)
 
-xcheck_final xcheck_synth: tb/netlist_reset_tb.sv $(SRAM_MODELS)
+xcheck_final xcheck_synth: $(XCHECK_BENCH) $(SRAM_MODELS)
 	@mkdir -p $(SIM_DIR)/$@
 	$(RVT_NAMES) $(XCHECK_NETLIST) > $(SIM_DIR)/$@/netlist.v
 	@start=$$(date +%s); \
-	$(SIM_RUN) --top netlist_reset_tb $(CELL_MODELS) $(SRAM_MODELS) $(SIM_DIR)/$@/netlist.v tb/netlist_reset_tb.sv \
+	$(SIM_RUN) --top netlist_reset_tb $(CELL_MODELS) $(SRAM_MODELS) $(SIM_DIR)/$@/netlist.v $(XCHECK_BENCH) \
 	  +seed=$(XCHECK_SEED) > $(SIM_DIR)/$@/sim.log 2>&1; \
 	status=$$?; \
 	grep -E "^RESET XCHECK" $(SIM_DIR)/$@/sim.log || tail -n 20 $(SIM_DIR)/$@/sim.log; \
@@ -94,3 +95,25 @@ regression: regression_builds
 	  --start-text simulator '*' '--two-state=random:{start} --two-state-module dceg' \
 	  --fail-pattern simulator '^(ERROR|FATAL)' \
 	  $(REGRESSION_MORE)
+
+# ECO BENCH REGRESSION
+# The same runs on the release 1.3 copy that eco_copy writes, with the
+# interrupt test. They read a snapshot of the copy, because eco_copy deletes
+# and rewrites the copy whenever a patch changes. The file list is rewritten
+# to name the snapshot from the project's root, and the bench finds its cases
+# through +cases, which rides on the period because that is the last word of
+# both command lines.
+ECO_REGRESSION_DIR ?= build/eco/regression
+ECO_REGRESSION_SRC = $(ECO_REGRESSION_DIR)/src
+ECO_REGRESSION_FILES = $(ECO_REGRESSION_DIR)/dceg.f
+
+.PHONY: eco_regression
+eco_regression:
+	@$(MAKE) --no-print-directory eco_copy
+	rm -rf $(ECO_REGRESSION_SRC)
+	mkdir -p $(ECO_REGRESSION_DIR)
+	cp -r $(ECO_SRC) $(ECO_REGRESSION_SRC)
+	sed -E 's#^(rtl|tb|models)/#$(ECO_REGRESSION_SRC)/\1/#' $(ECO_REGRESSION_SRC)/tb/dceg.f > $(ECO_REGRESSION_FILES)
+	$(MAKE) --no-print-directory regression REGRESSION_FILES=$(ECO_REGRESSION_FILES) \
+	  REGRESSION_DIR=$(ECO_REGRESSION_DIR) REGRESSION_TESTS="$(REGRESSION_TESTS) interrupt" \
+	  REGRESSION_PERIOD_NS="$(REGRESSION_PERIOD_NS) +cases=$(ECO_REGRESSION_SRC)/tests/cases/"
