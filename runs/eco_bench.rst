@@ -262,6 +262,11 @@ patch less two comment and dead-code edits:
      - 18 of 20
      - 103, 107
 
+The ``--seed 2`` and ``--seed 3`` draws were run again on the committed
+patch (commit 5b95ffc, ``--out build/signoff/eco_final_mutants_seed2`` and
+``_seed3``) and gave the same counts and survivors. The default draw runs in
+every full sign-off.
+
 Four mutants fell in ``rtl/dceg_irq.v`` (10 and 107 of the default draw,
 10 of seed 2 and 7 of seed 3), and all four were caught. The check names
 ``interrupt`` as the failing run of eight mutants, among them
