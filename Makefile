@@ -144,7 +144,8 @@ REGRESSION_MORE = --simulator verilator '$(VERILATOR_BENCH) {start_text} +test={
 
 # SIGN-OFF
 # Rebuilds everything from synthesis to GDS, then runs sign-off and the own
-# checks, and fails if any of them fails.
+# checks of release 1.2, then those of release 1.3's ECO'd block, and fails
+# if any of them fails.
 SIGNOFF_JOBS ?= 8
 VIEW_JOBS ?= 4
 SIGNOFF_FLAGS ?=
@@ -160,6 +161,7 @@ signoff: $(SYNTH_DIR)/dceg.v $(FINAL).gds
 	$(MAKE) --no-print-directory -j 2 check_handoff || status=1; \
 	$(MAKE) --no-print-directory check_views || status=1; \
 	$(MAKE) --no-print-directory prove_release || status=1; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 
 # PICTURE
@@ -191,3 +193,136 @@ eco_copy: $(ECO_DIR)/design.json
 
 $(ECO_DIR)/design.json: $(ECO_PATCHES) $(ECO_FROZEN_FILES) scripts/eco_copy.sh
 	bash scripts/eco_copy.sh $(ECO_SRC) $@ $(ECO_PATCHES)
+
+# RELEASE 1.3 PROOF
+# The patched RTL against release 1.2 at every port of 1.2 (irq aside), from
+# the end of a reset, for any traffic that offers no write to 0x0020.
+.PHONY: prove_eco
+prove_eco: $(ECO_DIR)/design.json
+	bash scripts/prove_eco.sh build/prove_eco --rtl $(ECO_SRC)/rtl
+
+# RELEASE 1.3 ECO LAYOUT
+# The routed release 1.2 database before fill takes the interrupt logic, the
+# irq port and pin and five more flops on scan chain 7, and is filled again.
+# Like the layout stages, it runs again only when the sums of its inputs change.
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_LAYOUT = $(ECO_FLOW)/12_irq
+# The frozen flow's folder, kept apart from FLOW_DIR, which the checks of the
+# ECO'd block set to their own folder
+ECO_START_DIR ?= build/flow
+include tools/eco.mk
+
+$(ECO_SRC)/rtl/dceg_irq.v $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc: $(ECO_DIR)/design.json ;
+
+12_irq_INPUTS = eco/eco.tcl eco/eco_paths.tcl eco/eco_timing.tcl $(FLOW_COMMON) $(ECO_CELLS) \
+  $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc $(ECO_START_DIR)/10_eco.odb $(ECO_START_DIR)/5_scan_chains.rpt
+ECO_ENV = RESULTS_DIR=$(ECO_FLOW) THREADS=$(THREADS)
+
+.PHONY: eco_layout eco_picture eco_scan_sim
+eco_layout: $(ECO_LAYOUT).odb $(ECO_LAYOUT).gds
+eco_picture: doc/eco_corner_before.png doc/eco_corner_after.png
+
+$(ECO_FLOW)/12_irq.sum: $(12_irq_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(12_irq_INPUTS) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+# The stage, then the timing of each mode as sign-off reads it
+$(ECO_LAYOUT).odb: $(ECO_FLOW)/12_irq.sum
+	@mkdir -p $(ECO_FLOW)/logs
+	@echo "layout stage 12_irq"
+	@start=$$(date +%s); \
+	$(ECO_ENV) SDC=$(ECO_SRC)/constraints/func.sdc ECO_START=$(ECO_START_DIR)/10_eco.odb ECO_CELLS=$(ECO_CELLS) \
+	  ECO_CHAINS=$(ECO_START_DIR)/5_scan_chains.rpt $(PNR_RUN) eco/eco.tcl > $(ECO_FLOW)/logs/12_irq.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/logs/12_irq.log; rm -f $@; exit 1; }; \
+	for mode in func shift; do \
+	  $(ECO_ENV) SDC=$(ECO_SRC)/constraints/$$mode.sdc ECO_MODE=$$mode $(PNR_RUN) eco/eco_timing.tcl \
+	    > $(ECO_FLOW)/logs/12_irq_$$mode.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/12_irq_$$mode.log; rm -f $@; exit 1; }; \
+	done; \
+	echo "layout stage 12_irq took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW)/logs/12_irq.log
+	@sed -n '/^changes/,$$p' $(ECO_FLOW)/12_irq.rpt
+
+$(ECO_LAYOUT).def $(ECO_LAYOUT).v $(ECO_LAYOUT).spef $(ECO_FLOW)/12_irq_scan_chains.rpt: $(ECO_LAYOUT).odb ;
+
+$(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $(ECO_LAYOUT).def --top dceg --out $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
+
+# The control corner before and after, the new cells highlighted. Highlights
+# need the picture session's window, which is drawn off screen.
+doc/eco_corner_before.png: $(FINAL).def eco/picture_corner.tcl flow/settings.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) -gui eco/picture_corner.tcl
+
+doc/eco_corner_after.png: $(ECO_LAYOUT).def eco/picture_corner.tcl flow/settings.tcl
+	PICTURE_DEF=$(ECO_LAYOUT).def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) -gui eco/picture_corner.tcl
+
+# Scan shift through every chain of the ECO'd netlist, chain 7 with its five
+# new flops. The netlist and chain report are made here, so the inner make
+# takes them as they are.
+eco_scan_sim: $(ECO_LAYOUT).v $(ECO_FLOW)/12_irq_scan_chains.rpt
+	$(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(ECO_LAYOUT).v \
+	  SCAN_CHAINS=$(ECO_FLOW)/12_irq_scan_chains.rpt SIM_DIR=$(ECO_FLOW)/sim \
+	  -o $(ECO_LAYOUT).v -o $(ECO_FLOW)/12_irq_scan_chains.rpt
+
+# RELEASE 1.3 CHECKS
+# The view scripts and the routed checks read the final database as
+# 11_final in their results folder, so the ECO'd block is given to them as
+# links of that name to the ECO stage's files. The inner make takes the links
+# as they are and never rebuilds them as a flow stage.
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_HOLD_LISTS = $(addprefix $(ECO_FINAL_DIR)/,7_cts_hold_cells.txt 8_global_route_hold_cells.txt 10_eco_hold_cells.txt)
+ECO_FINAL_FILES = $(addprefix $(ECO_FINAL_DIR)/11_final.,odb def v gds spef) $(ECO_HOLD_LISTS)
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FINAL_DIR) XCHECK_SYNTH=$(ECO_DIR)/syn/dceg.v \
+  VIEWS_DIR=$(ECO_DIR)/views VIEW_SDC_DIR=$(ECO_SRC)/constraints SDC=$(ECO_SRC)/constraints/func.sdc \
+  SIM_DIR=$(ECO_DIR)/sim $(addprefix -o ,$(ECO_FINAL_FILES))
+
+.PHONY: eco_final eco_checks eco_clock_report eco_check_targets eco_check_floorplan eco_xcheck eco_views
+
+eco_final: $(ECO_FINAL_FILES)
+
+$(ECO_FINAL_DIR)/11_final.%: $(ECO_LAYOUT).%
+	@mkdir -p $(@D)/logs
+	ln -sfn $$(realpath -m --relative-to=$(@D) $<) $@
+
+# The ECO adds no hold buffer, so the hold lists are those of the frozen flow.
+$(ECO_HOLD_LISTS): $(ECO_FINAL_DIR)/%: $(ECO_START_DIR)/%
+	@mkdir -p $(@D)
+	ln -sfn $$(realpath -m --relative-to=$(@D) $<) $@
+
+eco_clock_report eco_check_targets: eco_%: $(ECO_FINAL_FILES)
+	$(ECO_MAKE) $*
+
+eco_check_floorplan: $(ECO_LAYOUT).def $(ECO_START_DIR)/3_scan_swap.def
+	CHECK_ROUTED=1 CHECK_IRQ=1 CHECK_DEF=$(ECO_LAYOUT).def START_DEF=$(ECO_START_DIR)/3_scan_swap.def \
+	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_FLOW)/check_floorplan.rpt | grep -E "^(PASS|FAIL|CHECK|NOT)"; \
+	  exit $${PIPESTATUS[0]}
+
+eco_xcheck: $(ECO_FINAL_FILES) $(ECO_DIR)/syn/dceg.v
+	$(ECO_MAKE) XCHECK_BENCH=$(ECO_SRC)/tb/netlist_reset_tb.sv xcheck
+
+eco_views: $(ECO_FINAL_FILES)
+	$(ECO_MAKE) -j $(VIEW_JOBS) views compare_views
+	$(ECO_MAKE) -j 2 check_handoff
+	$(ECO_MAKE) check_views
+
+# Sign-off of the ECO'd block and every own check of release 1.3. make
+# signoff runs both configurations, release 1.2's first.
+.PHONY: eco_signoff
+eco_signoff: eco_synth eco_layout
+	@status=0; \
+	signoff run signoff/dceg_irq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco_checks || status=1; \
+	exit $$status
+
+eco_checks: $(ECO_FINAL_FILES)
+	@status=0; \
+	$(MAKE) --no-print-directory eco_clock_report || status=1; \
+	$(MAKE) --no-print-directory eco_check_targets || status=1; \
+	$(MAKE) --no-print-directory eco_check_floorplan || status=1; \
+	$(MAKE) --no-print-directory eco_scan_sim || status=1; \
+	$(MAKE) --no-print-directory eco_xcheck || status=1; \
+	$(MAKE) --no-print-directory eco_equiv EQUIV_NETLIST=$(ECO_LAYOUT).v EQUIV_HINTS= || status=1; \
+	$(MAKE) --no-print-directory eco_views || status=1; \
+	$(MAKE) --no-print-directory prove_eco || status=1; \
+	exit $$status
