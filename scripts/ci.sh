@@ -31,6 +31,12 @@ step floorplan_check make check_floorplan THREADS="$threads"
 step equivalence make equiv EQUIV_NETLIST=build/flow/6_place_repair.v
 step early make early
 
+# RELEASE 1.3 COPY
+# The ECO's patches applied to a copy of the frozen files, and its bench run
+# from there.
+step eco_copy make eco_copy
+step eco_bench signoff run signoff/dceg_irq.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_eco_function
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
