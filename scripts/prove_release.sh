@@ -9,9 +9,11 @@ rtl_new=$root/rtl
 reset_cycles=6  # the interface's shortest reset, in axi_clk cycles
 time_limit=1800
 reference=702a169
+new_name="the checked-out RTL"
+release_name=""
 
 usage() {
-    echo "usage: scripts/prove_release.sh [WORK_DIR] [--rtl-1.0 DIR] [--rtl-1.1 DIR] [--reset-cycles N] [--time-limit SECONDS]" >&2
+    echo "usage: scripts/prove_release.sh [WORK_DIR] [--rtl-1.0 DIR] [--rtl DIR] [--release NAME] [--reset-cycles N] [--time-limit SECONDS]" >&2
     exit 2
 }
 
@@ -19,7 +21,8 @@ usage() {
 while [ $# -gt 0 ]; do
     case $1 in
         --rtl-1.0) [ $# -ge 2 ] || usage; rtl_old=$2; shift 2 ;;
-        --rtl-1.1) [ $# -ge 2 ] || usage; rtl_new=$2; shift 2 ;;
+        --rtl|--rtl-1.1) [ $# -ge 2 ] || usage; rtl_new=$2; new_name="the RTL"; shift 2 ;;
+        --release) [ $# -ge 2 ] || usage; release_name=$2; shift 2 ;;
         --reset-cycles) [ $# -ge 2 ] || usage; reset_cycles=$2; shift 2 ;;
         --time-limit) [ $# -ge 2 ] || usage; time_limit=$2; shift 2 ;;
         -h|--help) usage ;;
@@ -29,6 +32,7 @@ while [ $# -gt 0 ]; do
 done
 
 start=$(date +%s)
+[ -n "$release_name" ] && new_name="release $release_name"
 
 summary() {
     local verdict=$1
@@ -117,10 +121,10 @@ status=$?
 
 if grep -q "Networks are NOT EQUIVALENT" abc.log; then
     cycle=$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' abc.log | tail -1)
-    summary COUNTEREXAMPLE "releases 1.0 ($old_label) and 1.1 ($new_label) differ in axi_clk cycle ${cycle:-?} after the reset, see abc.log"
+    summary COUNTEREXAMPLE "release 1.0 ($old_label) and $new_name ($new_label) differ in axi_clk cycle ${cycle:-?} after the reset, see abc.log"
     exit 1
 fi
 grep -q "No output failed in $(( steps - 1 )) frames" abc.log || undecided "reset window not checked, see abc.log"
 [ $status -eq 0 ] && grep -q "Networks are equivalent" abc.log || undecided "no proof (exit $status), see abc.log"
-summary PROVED "releases 1.0 ($old_label) and 1.1 ($new_label) equal after a reset of $reset_cycles axi_clk cycles, $compared ports compared"
+summary PROVED "release 1.0 ($old_label) and $new_name ($new_label) equal after a reset of $reset_cycles axi_clk cycles, $compared ports compared"
 exit 0
