@@ -51,6 +51,10 @@ edge. The abstract (``dceg.lef``) is ``CLASS BLOCK`` and declares no
      - M5
      - ``s_axi_*``
      - 8.16 to 23.76 um
+   * - south
+     - M5
+     - ``irq`` (release 1.3)
+     - 14.700 um, among the ``s_axi_*`` pins
 
 Each signal pin is 0.024 um wide and reaches 0.084 um into the die. Pins
 stand at least two tracks apart. The pin placer orders them along each edge
@@ -250,6 +254,10 @@ input, a BUFx4_ASAP7_75t_R driving each clock and 3 fF on each output.
      - ``axi_clk``
      - 1,060 ps
      - 3,000 ps
+   * - ``irq`` (release 1.3)
+     - ``axi_clk``
+     - 1,060 ps
+     - 3,000 ps
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 353 ps (the ports carry nothing)
@@ -310,6 +318,9 @@ input reaches a flop through its own buffer and a few gates at most. The registe
    * - ``s_axi_bresp[1]``, ``s_axi_rresp[1]``
      - out
      - ``u_axi.slverr_q`` (both); bit 0 of each is tied to 0
+   * - ``irq`` (release 1.3)
+     - out
+     - ``u_axi.u_irq.irq_q``
    * - ``rst_n``
      - in
      - reset synchronizers ``u_rst_core`` (``clk``) and ``u_rst_core_axi``
@@ -326,6 +337,14 @@ input reaches a flop through its own buffer and a few gates at most. The registe
    * - ``scan_en``
      - in
      - scan enable of every scan flop and test enable of every clock gate
+
+From release 1.3 ``irq`` leaves ``u_axi.u_irq.irq_q`` through an inverter
+and its own output buffer (``output_irq``), as the control port's outputs
+do. On the ECO'd block its path at SS starts 282.5 ps after the ``axi_clk``
+edge and reaches the pin at 446.1 ps, which leaves 1,074.1 ps of the
+1,257 ps that the budget gives. Hold at the pin is +121.1 ps at SS and
++54.6 ps at FF against the early delay of 0 (``eco/eco_timing.tcl`` in the
+func mode, as sign-off reads it).
 
 Resets
 ------
@@ -424,7 +443,11 @@ and are estimates:
 How the views were made
 -----------------------
 
-``make views`` writes every view from the routed database. Each SPEF view
+``make views`` writes every view from the routed database. For release 1.3,
+``make eco_views`` writes the same views of the ECO'd block into
+``build/eco/views``, from the ECO stage's database and the patched copy's
+constraints. The release 1.2 views stay those of the block without
+``irq``. Each SPEF view
 and timing model is written in a session of its own, at one corner and in
 one mode, so that no figure of another corner can reach it. Only the
 hand-off SDC is written with all three corners loaded, so that its

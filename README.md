@@ -196,7 +196,10 @@ the commit that added their scripts.
 The test command is `make ci` (what `.ci/run` calls). It runs the lock,
 design, bench, coverage and mutant checks of sign-off, the flow through
 placement with the floorplan check, the equivalence proof of the placed
-netlist against the RTL, and the early sign-off on the placed DEF.
+netlist against the RTL, and the early sign-off on the placed DEF. For
+release 1.3 it then applies the ECO's patches to a copy and runs the lock,
+design and bench checks of `signoff/dceg_irq.toml` on it. `.ci/run` stops
+with a message when `FLOW_HOME` does not name the flow's installation.
 
 | target | result |
 |---|---|
@@ -213,7 +216,12 @@ netlist against the RTL, and the early sign-off on the placed DEF.
 | `make compare_views`, `make check_handoff`, `make check_views` | the timing models against flat timing, the hand-off SDC read without the sign-off installation, and the views' own check |
 | `make picture` | the placed and routed pictures in `doc/` |
 | `make regression` | every bench test over seeds (`REGRESSION_SEEDS=1-40`) from zero and random starts, in the simulator and in Verilator, with a table in `build/regression` |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the own scripts |
+| `make eco_copy` | the frozen files with the patches of `eco/` applied, in `build/eco/src` |
+| `make eco_synth`, `make eco_equiv` | synthesis of the patched copy, and a netlist (`EQUIV_NETLIST=`) proved equal to the patched RTL |
+| `make eco_layout` | the interrupt ECO on the routed release 1.2 database, with its GDS, in `build/eco/flow` |
+| `make eco_checks` | the own checks of release 1.3 on the ECO'd block: targets, clock report, floorplan, scan shift, reset check, equivalence, views and `make prove_eco` |
+| `make eco_regression`, `make eco_picture` | the bench regression of the patched copy, and the control corner before and after the ECO |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the own scripts, for release 1.2's block and then for the ECO'd block |
 | `make ci` | the continuous-integration steps above |
 
 `build/` holds every result and is never committed; make it a link to a
