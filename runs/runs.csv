@@ -64,3 +64,6 @@ release_1_1,2026-12-21,0a9a746,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,"make s
 regression_1d04dab,2026-12-21,1d04dab,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-40, both simulators, starts 0 1 2: 2131 of 2160 pass, 29 core_reset random-start failures from the bench (see regression.rst)"
 regression_b92cf15,2026-12-21,b92cf15,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-40, both simulators, starts 0 1 2: 2160 of 2160 pass; start x 0 of 45 (see regression.rst)"
 release_1_2,2026-12-21,57dfe8c,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,"make signoff --release from a fresh clone: SIGNOFF PASS (29 passed, release, record 20 of 20), every own check, the views and the proof against 1.0 pass; figures and final DEF equal to release 1.1 (see release_1_2.rst)"
+eco_irq_layout,2026-12-21,49da2f4,eco,10,23080,3241.2,106.4,0.0,7.4,,0,"make eco_layout on the routed 1.2 database: 40 cells added, 0 moved or removed, 78 nets rerouted, frozen 15 of 15 (see eco_interrupt.rst)"
+eco_regression_5b95ffc,2026-12-21,5b95ffc,bench,10,,,,,,,,"make eco_regression, 10 tests with interrupt, seeds 1-20, starts 0 1 2, both simulators: 1200 of 1200 pass (see eco_bench.rst)"
+release_1_3,2026-12-21,1c85056,signoff,10,23080,3241.2,106.4,0.0,7.4,0,0,"make signoff --release from a fresh clone: SIGNOFF PASS for dceg (29 passed, final DEF equal to 1.2) and dceg_irq (30 passed, frozen 15 of 15, record 20 of 20), every own check of both blocks, the views and both proofs pass (see release_1_3.rst)"

@@ -19,48 +19,60 @@ records in [runs/](runs/). The routed layout is pictured in
 
 ## Targets and results
 
-Release 1.2 figures come from `make signoff SIGNOFF_FLAGS=--release` run in
-a fresh clone of the release commit 57dfe8c (`runs/release_1_2.rst`),
-release 1.1 figures from the same command on commit 0a9a746
-(`runs/release_1_1.rst`), unless the source column says otherwise. The two
-releases share their RTL logic and layout, so the layout figures agree. SRAM
+Release 1.3 is release 1.2's routed block with the interrupt output `irq`
+and `IRQ_ENABLE` added as a functional ECO. Its figures come from
+`make signoff SIGNOFF_FLAGS=--release` run in a fresh clone of the release
+commit 1c85056, which signs off both configurations in one run
+(`runs/release_1_3.rst`): `signoff/dceg.toml` judges release 1.2's block,
+rebuilt by the frozen flow, and `signoff/dceg_irq.toml` the ECO'd block.
+The release 1.3 column comes from `dceg_irq` and the release 1.2 column
+from `dceg` of the same run, unless the source column says otherwise.
+Release 1.1 gave the same figures as 1.2 (`runs/release_1_1.rst`). SRAM
 figures rest on typical-only SRAM views and are estimates.
 
-| target | specification | release 1.2 | release 1.1 | source |
+| target | specification | release 1.3 (ECO'd block) | release 1.2 | source |
 |---|---|---|---|---|
-| clock | 850 MHz (1,176 ps) | setup +106.4 ps at SS, +258.6 ps TT, +308.0 ps FF, TNS 0 | the same | sign-off `slack`, mode `func` |
-| hold at SS and FF | met | +31.4 ps SS, +6.9 ps FF | the same | sign-off `slack`, both modes |
-| scan shift mode | 100 MHz | setup +1,164 ps, hold +6.9 ps | the same | sign-off `slack`, mode `shift` |
+| clock | 850 MHz (1,176 ps) | setup +106.4 ps at SS, +258.5 ps TT, +308.5 ps FF, TNS 0 | +106.4 ps SS, +258.6 ps TT, +308.0 ps FF | sign-off `slack`, mode `func` |
+| hold at SS and FF | met | +31.5 ps SS, +7.4 ps FF | +31.4 ps SS, +6.9 ps FF | sign-off `slack`, both modes |
+| scan shift mode | 100 MHz | setup +1,164 ps, hold +7.4 ps | setup +1,164 ps, hold +6.9 ps | sign-off `slack`, mode `shift` |
+| `irq` output budget | 1,060 ps against `axi_clk` | +1,074.1 ps setup at SS; hold +121.1 ps SS, +54.6 ps FF | no `irq` | `make eco_layout` (`eco/eco_timing.tcl`, mode `func`); sign-off `slack` with the port budget |
 | throughput | 512 / 10 + 4, so 56 cycles a step; at least 12.5 M steps/s | 56 cycles, 15.18 M steps/s | the same | bench `workload`, sign-off `goals` |
 | latency | at most 75 cycles | 59 cycles | the same | bench `workload` |
-| insertion delay `clk` | at most 350 ps | 282.2 ps SS, 160.2 ps FF | the same | `make check_targets` |
-| insertion delay `axi_clk` | at most 420 ps | 278.3 ps SS, 162.1 ps FF | the same | `make check_targets` |
-| skew, SRAM pins included | at most 80 ps | `clk` 46.6 ps SS, 27.4 ps FF; `axi_clk` 1.4 ps SS, 3.7 ps FF | the same | `make check_targets` |
-| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 25.9 to 37.8 ps SS, 14.1 to 21.9 ps FF | the same | `make clock_report` |
-| control-port read path | one cycle, no exception | +365.8 ps at SS, hold +180.5 ps at FF | the same | `make check_targets` item `read_path` |
-| read nets across a lane boundary | at most 32 | 32 at every boundary and the north drop | the same | `make check_floorplan` |
-| global route | no overflow with 10% of M2 to M7 held back | no overflow | the same (7 of 7 seeded placements) | `runs/read_path.rst` |
-| tightest global-route area | none (the 1.1 routing-margin change set itself under 100% of what detailed routing can fill) | **117%, open** (4.8% of the die over 100%) | the same | router, `make route_usage` |
-| hold buffers | under 8% of cell area | 2.47% (1,014 cells) | the same | `make check_targets` |
-| SLVT cells | at most 32% | 1.3% (289 cells) | the same | `make check_targets` |
+| insertion delay `clk` | at most 350 ps | 282.2 ps SS, 160.2 ps FF | the same | `make eco_check_targets`, `make check_targets` |
+| insertion delay `axi_clk` | at most 420 ps | 282.5 ps SS, 165.1 ps FF | 278.3 ps SS, 162.1 ps FF | `make eco_check_targets`, `make check_targets` |
+| skew, SRAM pins included | at most 80 ps | `clk` 46.6 ps SS, 27.4 ps FF; `axi_clk` 5.6 ps SS, 6.6 ps FF | `clk` the same; `axi_clk` 1.4 ps SS, 3.7 ps FF | `make eco_check_targets`, `make check_targets` |
+| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 25.9 to 37.9 ps SS, 14.1 to 21.9 ps FF | 25.9 to 37.8 ps SS, 14.1 to 21.9 ps FF | `make eco_clock_report`, `make clock_report` |
+| control-port read path | one cycle, no exception | +366.1 ps at SS, hold +180.3 ps at FF | +365.8 ps at SS, hold +180.5 ps at FF | `make eco_check_targets` item `read_path` |
+| read nets across a lane boundary | at most 32 | 32 at every boundary and the north drop | the same | `make eco_check_floorplan`, `make check_floorplan` |
+| ECO cells and nets | within the bounds derived in the specification | 40 cells added (at most 60); 0 moved, resized or removed; 78 nets rerouted (at most 114), all in the control corner | no ECO | sign-off `frozen` and `goals` of `dceg_irq`; `make eco_layout` |
+| frozen design | outline, existing pins and cells unchanged | 15 of 15 items: ports, netlist, clock tree, logic, placement, pins, pin order, outline, wires from V6 up | final DEF identical to 1.2's | sign-off `frozen`; MD5 of `build/flow/11_final.def` |
+| `irq` pin | south edge, among the control port's pins | M5 at x = 14.700 um, between the `s_axi_` pins (8.172 to 23.724 um) | no `irq` | `make eco_check_floorplan` |
+| global route | no overflow with 10% of M2 to M7 held back | 1.2's global route, no overflow; the ECO's incremental global route prints no overflow figure, and detailed routing ended with 0 violations | no overflow | `runs/read_path.rst`, `make eco_layout` |
+| tightest global-route area | none (the 1.1 routing-margin change set itself under 100% of what detailed routing can fill) | **117%, open**, as 1.2 | **117%, open** (4.8% of the die over 100%) | router, `make route_usage` |
+| hold buffers | under 8% of cell area | 2.47% (1,014 cells) | the same | `make eco_check_targets`, `make check_targets` |
+| SLVT cells | at most 32% | 1.3% (289 cells) | the same | `make eco_check_targets`, `make check_targets` |
 | static IR drop | at most 3% a rail | 1.71% VDD, 2.14% VSS (15.0 mV) | the same | sign-off `ir`, bumps at 40 um |
-| utilization | 52% at the start | 52.15% at the start, 55.8% of the core after routing | the same | `make check_floorplan`, `make check_targets` |
-| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,699 synthesized, 23,040 placed, 20 SRAMs | the same | sign-off `size`, `placement` |
+| utilization | 52% at the start | 52.15% at the start, 55.9% of the core after routing | 52.15%, 55.8% | `make eco_check_floorplan`, `make eco_check_targets` |
+| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,882 synthesized, 23,080 placed, 20 SRAMs | 18,699 synthesized, 23,040 placed | sign-off `size`, `placement` |
 | outline | 1.6:1, die at most 12,900 um2 | die 140.724 x 89.640 um (12,614.5 um2), core 136.404 x 85.320 um | the same | sign-off `goals`, `flow/settings.tcl` |
-| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes (28,442 in them); router 0 violations over the whole die; LVS clean | the same | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes (28,464 in them); router 0 violations; LVS clean | the same, 28,442 stock-class markers | sign-off `drc`, `lvs`, `routing` |
 | power | none | 128.4 mW in the workload, 126.2 mW of it in the SRAMs | the same | sign-off `power` |
-| coverage | 90% of lines and branches | 100% and 100% (466 lines, 219 branches) | 100% and 100% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20 | sign-off `mutants`; other draws `runs/mutants.rst` |
-| bench regression | none | 2,160 of 2,160 runs (9 tests, seeds 1 to 40, starts 0, 1 and 2, both simulators) | 2,131 of 2,160 (29 from a testbench fault) | `make regression`, `runs/regression.rst` |
-| timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF | the same | `make compare_views` |
+| coverage | 90% of lines and branches | 100% and 100% (481 lines, 229 branches) | 100% and 100% (466 lines, 219 branches) | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 30 of 30, 18 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20 | sign-off `mutants`; other draws `runs/eco_bench.rst`, `runs/mutants.rst` |
+| bench regression | none | 1,200 of 1,200 runs (10 tests with `interrupt`, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 2,160 of 2,160 (9 tests, seeds 1 to 40) | `make eco_regression`, `make regression`; `runs/eco_bench.rst`, `runs/regression.rst` |
+| equivalence | netlist equal to the RTL | ECO'd netlist equal to the patched RTL; patched RTL equal to 1.2 at every 1.2 port without writes to 0x0020 (143 ports) | netlist equal to the RTL; RTL equal to 1.0's | sign-off `equiv` and `rtl`, `make eco_equiv`, `make prove_eco`, `make prove_release` |
+| timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, `irq` included | every arc within 5 ps | `make eco_views`, `make compare_views` |
 
 ## Status
 
-Releases 1.1 and 1.2 are signed off as the specification defines it: `make
-signoff SIGNOFF_FLAGS=--release` in a fresh clone of each release commit
-ended in SIGNOFF PASS in both modes, and every own script for the
+Releases 1.1, 1.2 and 1.3 are signed off as the specification defines it:
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of each release
+commit ended in SIGNOFF PASS in both modes, and every own script for the
 specification's targets passed (`runs/release_1_1.rst`,
-`runs/release_1_2.rst`). One item of the releases stays open. The
+`runs/release_1_2.rst`, `runs/release_1_3.rst`). For release 1.3 that run
+signed off both configurations, `dceg` on the rebuilt 1.2 block, whose final
+DEF equals 1.2's, and `dceg_irq` on the ECO'd block with `frozen` passing.
+One item of the releases stays open. The
 routing-margin change of release 1.1 set itself the goal of a tightest
 global-route area under 100% of what detailed routing can fill. The best
 placement gives 117% (eleven placements gave 117% to 122%), over the lane 6
@@ -72,6 +84,26 @@ in `signoff/pending` holds the figure and its cause (`runs/read_path.rst`).
 Detailed routing still ends with 0 violations.
 
 Known weak or not checked:
+
+- A W1C of a sticky `STATUS` bit clears a bit that the core sets at the
+  `axi_clk` edge at which the write's `s_axi_bvalid` rises, although no read
+  could have shown it, so that error raises no `irq` and leaves no trace.
+  This is release 1.2's behaviour, kept by the ECO and now stated in the
+  interface specification (`runs/eco_bench.rst`).
+- The bench cannot always tell at which `clk` edge a bit kept in the core
+  changes. There it compares `irq` with each `STATUS` read and allows one
+  change while the source is unknown (523 of about 182,000 `axi_clk` edges
+  of the sign-off runs). Its windows for the order error, sequence error,
+  break and busy are the design's, which the specification does not state.
+- The proof of release 1.3 against 1.2 assumes that no cycle offers a write
+  to 0x0020, slightly more than "no write is taken". Its counterexamples on
+  bad inputs are frame numbers without a named trace (`runs/eco_proofs.rst`).
+- The interrupt logic was synthesized alone without port budgets, so its
+  gates were chosen for area. Every new path has hundreds of ps to spare;
+  the tightest new hold is 16.6 ps at FF, on the chain-7 link into
+  `u_axi.u_irq.enable_q[1]`.
+- `make eco_copy` deletes and rewrites `build/eco/src` whenever a patch
+  changes, so two make runs that reach it at the same time can collide.
 
 - DRC: sign-off's `drc` judges 36 of the die's 135 windows, its ASAP7 sample,
   and found no marker beyond the stock classes there. The router's own check
@@ -108,6 +140,31 @@ Known weak or not checked:
   flops (`runs/mutants.rst`). Whether mutant 17 of the seed-3 draw is
   proved equivalent or survives depends on the machine's load, since its
   proof takes about as long as the check allows.
+
+## Release 1.3
+
+Release 1.3 is commit 1c85056. Later commits change only this README and
+`runs/`. It adds the level interrupt `irq` and `IRQ_ENABLE` at 0x0020
+(`doc/interface.rst`) as a functional ECO on the routed release 1.2
+database, which make still rebuilds from the frozen RTL, constraints and
+flow:
+
+- The RTL, constraint, testbench and reset-check changes are the patches in
+  `eco/`, applied exactly to a copy by `make eco_copy`. Synthesis of the
+  copy is the ECO's reference netlist.
+- `eco/eco.tcl` adds the port and pin, 40 cells and five flops on chain 7
+  to `build/flow/10_eco.odb` without moving any cell, routes the 76 changed
+  nets incrementally and fills again (`runs/eco_interrupt.rst`).
+- The bench checks `irq` at every `axi_clk` edge in every test, and the new
+  test `interrupt` covers the sources, the meeting requests and the review
+  rows E1 to E5 (`runs/eco_bench.rst`, `doc/design_review.rst`).
+- The patched RTL is proved equal to release 1.2 at every 1.2 port when
+  nothing writes 0x0020, and the ECO'd netlist equal to the patched RTL
+  (`runs/eco_proofs.rst`).
+- `signoff/dceg_irq.toml` signs off the ECO'd block with the locked limits,
+  the `irq` budget, a `[frozen]` table and the ECO's bounds.
+
+<img src="doc/eco_corner_after.png" width="320" alt="control corner after the ECO, the new cells highlighted">
 
 ## Release 1.2
 
