@@ -153,3 +153,11 @@ Continuous integration
    === eco_bench passed in 21 s
    failed steps: none
    7 passed, 0 failed
+
+On this machine, ``.ci/run`` with ``FLOW_HOME`` unset and with
+``FLOW_HOME=/nonexistent`` stopped with exit 1 before any step::
+
+   FLOW_HOME must name the flow's installation (its Makefile and platforms/asap7); it is '/nonexistent'
+
+A further clone of c06e135, which changes only the README and ``runs/``,
+passed the same seven steps in 184 s.
