@@ -9,6 +9,17 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .DEFAULT_GOAL := all
 
+# SPEED GRADES
+# The constraints read GRADE, the speed grade in MHz. Synthesis and every
+# layout stage work at the faster grade, and the one layout is signed off at
+# both. GRADE chooses the grade of the routed checks and reports.
+GRADES = 850 1000
+LAYOUT_GRADE = 1000
+GRADE ?= $(LAYOUT_GRADE)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is '$(GRADE)': the speed grades are $(GRADES))
+endif
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -17,14 +28,14 @@ include views.mk
 .SECONDARY:
 .DELETE_ON_ERROR:
 .PHONY: all place floorplan pdn scan_swap global_place scan_stitch check_floorplan route_usage prove_release early picture ci FORCE \
-  cts global_route route eco final gds clock_report check_targets bump_sources signoff regression_builds
+  cts global_route route eco final gds clock_report check_targets bump_sources signoff regression_builds grade_timing
 
 all: place check_floorplan gds
 
 # LAYOUT STAGES
 # Each stage names its script first, then every other file that it reads.
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl
-1_floorplan_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(SDC)
+1_floorplan_INPUTS = flow/floorplan.tcl flow/pins_1_3.tsv $(FLOW_COMMON) $(NETLIST) $(SDC)
 2_pdn_INPUTS = flow/pdn.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/1_floorplan.odb
 3_scan_swap_INPUTS = flow/scan_swap.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/2_pdn.odb
 4_place_INPUTS = flow/place.tcl flow/lane_columns.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/3_scan_swap.odb
@@ -62,19 +73,19 @@ $(FINAL).gds: $(FINAL).def flow/gds_merge.py
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
 	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
 
-# A stage runs again only when the content of its inputs changes: the sum
-# file keeps its date while the sums stay the same.
+# A stage runs again only when the content of its inputs or the layout's
+# grade changes: the sum file keeps its date while the sums stay the same.
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.sum: $$($$*_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $($*_INPUTS) > $@.$$$$; \
+	@{ sha256sum $($*_INPUTS); echo "GRADE $(LAYOUT_GRADE)"; } > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "layout stage $*"
 	@start=$$(date +%s); \
-	RESULTS_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) \
+	GRADE=$(LAYOUT_GRADE) RESULTS_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) \
 	  $(PNR_RUN) $(firstword $($*_INPUTS)) > $(FLOW_DIR)/logs/$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/$*.log; rm -f $@; exit 1; }; \
 	echo "layout stage $* took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/$*.log
@@ -85,41 +96,70 @@ FORCE:
 
 # CHECKS
 check_floorplan: $(PLACED).def $(FLOW_DIR)/3_scan_swap.def
-	CHECK_DEF=$(PLACED).def START_DEF=$(FLOW_DIR)/3_scan_swap.def $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
+	GRADE=$(LAYOUT_GRADE) CHECK_DEF=$(PLACED).def START_DEF=$(FLOW_DIR)/3_scan_swap.def $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_DIR)/check_floorplan.rpt | grep -E "^(PASS|FAIL|CHECK)"; \
 	  exit $${PIPESTATUS[0]}
 
 # Global-route usage at the lane boundaries and over the regfiles, with the
 # nets on the tightest edges by group
 route_usage: $(FLOW_DIR)/8_global_route.odb scripts/route_usage.tcl
-	RESULTS_DIR=$(FLOW_DIR) THREADS=$(THREADS) REPORT_STAGE=8_global_route USAGE_HOOK=$(PNR_ROUTE_USAGE_HOOK) \
+	GRADE=$(LAYOUT_GRADE) RESULTS_DIR=$(FLOW_DIR) THREADS=$(THREADS) REPORT_STAGE=8_global_route USAGE_HOOK=$(PNR_ROUTE_USAGE_HOOK) \
 	  USAGE_REPORT=$(FLOW_DIR)/route_usage.rst $(PNR_RUN) scripts/route_usage.tcl \
 	  > $(FLOW_DIR)/logs/route_usage.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/route_usage.log; exit 1; }
 	@sed -n '/^Global route$$/,/^Overflow/p' $(FLOW_DIR)/route_usage.rst
 
+# The placed design judged early at each grade
+EARLY_CONFIGS = signoff/dceg.toml signoff/dceg_1g.toml
+
 early: $(PLACED).def
-	signoff run signoff/dceg.toml --early $(PLACED).def
+	@status=0; for config in $(EARLY_CONFIGS); do \
+	  signoff run $$config --early $(PLACED).def --out build/signoff/early_$$(basename $$config .toml) || status=1; \
+	done; exit $$status
 
 # ROUTED CHECKS
-# Both read the final database with the router's extraction at SS and FF.
-REPORT_ENV = RESULTS_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) REPORT_STAGE=11_final
+# Both read the final database with the router's extraction at SS and FF, at
+# the grade that GRADE names, and write reports named after it.
+REPORT_ENV = GRADE=$(GRADE) RESULTS_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) REPORT_STAGE=11_final
 
 clock_report: $(FINAL).odb
-	$(REPORT_ENV) REPORT_FILE=$(FLOW_DIR)/clock_report.rst $(PNR_RUN) scripts/clock_report.tcl \
-	  > $(FLOW_DIR)/logs/clock_report.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/clock_report.log; exit 1; }
-	@sed -n '/^Clock sink groups/,$$p' $(FLOW_DIR)/clock_report.rst | tail -n 2
+	@mkdir -p $(FLOW_DIR)/logs
+	$(REPORT_ENV) REPORT_FILE=$(FLOW_DIR)/clock_report_$(GRADE).rst $(PNR_RUN) scripts/clock_report.tcl \
+	  > $(FLOW_DIR)/logs/clock_report_$(GRADE).log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/clock_report_$(GRADE).log; exit 1; }
+	@sed -n '/^Clock sink groups/,$$p' $(FLOW_DIR)/clock_report_$(GRADE).rst | tail -n 2
 
 check_targets: $(FINAL).odb
 	$(REPORT_ENV) $(PNR_RUN) scripts/check_targets.tcl 2>&1 \
-	  | tee $(FLOW_DIR)/check_targets.rpt | grep -E "^(PASS|FAIL|CHECK)|rror"; \
+	  | tee $(FLOW_DIR)/check_targets_$(GRADE).rpt | grep -E "^(PASS|FAIL|CHECK)|rror"; \
 	  exit $${PIPESTATUS[0]}
+
+# SETUP BY PATH GROUP
+# One database timed at GRADE, with WNS, TNS and failing endpoints for each
+# path group and the worst paths' make-up. TIMING_STAGE names the stage:
+# placed stages are timed on the router's placement estimate, the routed
+# global route on its global routes, and later ones on their extraction.
+# TIMING_DIR and TIMING_STAGE can point at another build, such as a release's.
+TIMING_DIR ?= $(FLOW_DIR)
+TIMING_STAGE ?= 11_final
+TIMING_PARASITICS = $(strip $(if $(filter 4_place 5_scan_stitch 6_place_repair 7_cts,$(TIMING_STAGE)),placement,\
+  $(if $(filter 8_global_route,$(TIMING_STAGE)),global_routing,$(TIMING_DIR)/$(TIMING_STAGE).spef)))
+TIMING_TREE = $(if $(filter 4_place 5_scan_stitch 6_place_repair,$(TIMING_STAGE)),0,1)
+
+grade_timing: $(TIMING_DIR)/$(TIMING_STAGE).odb
+	@mkdir -p $(TIMING_DIR)/logs
+	GRADE=$(GRADE) SDC=$(SDC) RESULTS_DIR=$(TIMING_DIR) THREADS=$(THREADS) REPORT_DB=$< \
+	  REPORT_PARASITICS=$(TIMING_PARASITICS) REPORT_TREE_BUILT=$(TIMING_TREE) \
+	  REPORT_FILE=$(TIMING_DIR)/grade_timing_$(TIMING_STAGE)_$(GRADE).rst $(PNR_RUN) scripts/grade_timing.tcl \
+	  > $(TIMING_DIR)/logs/grade_timing_$(TIMING_STAGE)_$(GRADE).log 2>&1 \
+	  || { tail -n 20 $(TIMING_DIR)/logs/grade_timing_$(TIMING_STAGE)_$(GRADE).log; exit 1; }
+	@sed -n '/^- ss/p;/^   \* - /{N;N;N;p}' $(TIMING_DIR)/grade_timing_$(TIMING_STAGE)_$(GRADE).rst | paste - - - - | awk 'NF' | head -n 20
 
 # Feed points of sign-off's static drop analysis, for [power] in signoff/dceg.toml
 bump_sources: $(FINAL).def
 	@BUMP_DEF=$(FINAL).def $(PNR_RUN) scripts/bump_sources.tcl 2>&1 | grep -E "^(sources|# V)|rror"
 
 # RELEASE PROOF
-# The RTL against release 1.0's, every port compared from the end of a reset.
+# The RTL against release 1.3's patched RTL, built from git, every port
+# compared from the end of a reset.
 prove_release:
 	bash scripts/prove_release.sh build/prove_release
 
@@ -143,25 +183,31 @@ REGRESSION_MORE = --simulator verilator '$(VERILATOR_BENCH) {start_text} +test={
   --fail-pattern verilator '%(Error|Fatal)' --skip-pattern verilator '^- '
 
 # SIGN-OFF
-# Rebuilds everything from synthesis to GDS, then runs sign-off and the own
-# checks of release 1.2, then those of release 1.3's ECO'd block, and fails
-# if any of them fails.
+# Rebuilds everything from synthesis to GDS, then signs the one layout off at
+# 850 MHz (signoff/dceg.toml) and at 1,000 MHz (signoff/dceg_1g.toml), runs
+# the own checks whose figures follow the grade at each grade and the others
+# once, and fails if any of them fails.
 SIGNOFF_JOBS ?= 8
 VIEW_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_DIR)/dceg.v $(FINAL).gds
 	@status=0; \
-	signoff run signoff/dceg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory clock_report || status=1; \
-	$(MAKE) --no-print-directory check_targets || status=1; \
+	for config in signoff/dceg.toml signoff/dceg_1g.toml; do \
+	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory clock_report GRADE=$$grade || status=1; \
+	  $(MAKE) --no-print-directory check_targets GRADE=$$grade || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check_floorplan_routed || status=1; \
 	$(MAKE) --no-print-directory scan_sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL).v EQUIV_HINTS= || status=1; \
 	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views compare_views || status=1; \
 	$(MAKE) --no-print-directory -j 2 check_handoff || status=1; \
 	$(MAKE) --no-print-directory check_views || status=1; \
 	$(MAKE) --no-print-directory prove_release || status=1; \
-	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 
 # PICTURE
@@ -177,152 +223,33 @@ doc/layout_routed.png: $(FINAL).def flow/picture.tcl
 ci:
 	bash scripts/ci.sh
 
-# RELEASE 1.3 INTERRUPT ECO
-# The frozen design's files stay as they are. The ECO's changes are patches
-# that apply, in this order and without offset or fuzz, to a copy under
-# build/eco/src. design.json in the copy names its files from the project's
-# root, so that sign-off can judge the copy from here.
-ECO_DIR ?= build/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch eco/constraints.patch eco/bench.patch eco/reset_check.patch
-ECO_FROZEN = rtl tb tests constraints models design.json
-ECO_FROZEN_FILES = $(shell find $(ECO_FROZEN) -type f 2>/dev/null | sort)
+# PIN TABLE
+# The pins of a routed DEF as a table. flow/pins_1_3.tsv was printed from the
+# final DEF of release 1.3 (build/eco/flow/12_irq.def, made by make eco_layout
+# in a clone of 1c85056); the floorplan places the pins from it.
+PIN_DEF ?= build/release_1_3/12_irq.def
+PIN_TABLE ?= flow/pins_1_3.tsv
 
-.PHONY: eco_copy
-eco_copy: $(ECO_DIR)/design.json
+.PHONY: pin_table
+pin_table:
+	PIN_DEF=$(PIN_DEF) PIN_TABLE=$(PIN_TABLE) \
+	  PIN_SOURCE="the release 1.3 final DEF (make eco_layout at commit 1c85056, MD5 $$(md5sum < $(PIN_DEF) | cut -c1-16))" \
+	  $(PNR_RUN) scripts/pin_table.tcl
 
-$(ECO_DIR)/design.json: $(ECO_PATCHES) $(ECO_FROZEN_FILES) scripts/eco_copy.sh
-	bash scripts/eco_copy.sh $(ECO_SRC) $@ $(ECO_PATCHES)
+# DESIGN FILE OF THE 1 GHZ GRADE
+# Sign-off runs the bench with the first clock's period of the design file,
+# so dceg_1g has a copy of design.json with the periods of 1,000 MHz. It is
+# generated, committed, and checked by make ci to be up to date.
+design_1g.json: design.json
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  periods = {"clk": 1.0, "axi_clk": 2.0}; \
+	  [c.update(period_ns=periods[c["port"]], target_ns=periods[c["port"]]) for c in d["clocks"]]; \
+	  d["generated"] = "by make design_1g.json from design.json, with the clock periods of the 1,000 MHz grade"; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2); open(sys.argv[2], "a").write("\n")' $< $@
 
-# RELEASE 1.3 PROOF
-# The patched RTL against release 1.2 at every port of 1.2 (irq aside), from
-# the end of a reset, for any traffic that offers no write to 0x0020.
-.PHONY: prove_eco
-prove_eco: $(ECO_DIR)/design.json
-	bash scripts/prove_eco.sh build/prove_eco --rtl $(ECO_SRC)/rtl
-
-# RELEASE 1.3 ECO LAYOUT
-# The routed release 1.2 database before fill takes the interrupt logic, the
-# irq port and pin and five more flops on scan chain 7, and is filled again.
-# Like the layout stages, it runs again only when the sums of its inputs change.
-ECO_FLOW = $(ECO_DIR)/flow
-ECO_LAYOUT = $(ECO_FLOW)/12_irq
-# The frozen flow's folder, kept apart from FLOW_DIR, which the checks of the
-# ECO'd block set to their own folder
-ECO_START_DIR ?= build/flow
-include tools/eco.mk
-
-$(ECO_SRC)/rtl/dceg_irq.v $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc: $(ECO_DIR)/design.json ;
-
-12_irq_INPUTS = eco/eco.tcl eco/eco_paths.tcl eco/eco_timing.tcl $(FLOW_COMMON) $(ECO_CELLS) \
-  $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc $(ECO_START_DIR)/10_eco.odb $(ECO_START_DIR)/5_scan_chains.rpt
-ECO_ENV = RESULTS_DIR=$(ECO_FLOW) THREADS=$(THREADS)
-
-.PHONY: eco_layout eco_picture eco_scan_sim
-eco_layout: $(ECO_LAYOUT).odb $(ECO_LAYOUT).gds
-eco_picture: doc/eco_corner_before.png doc/eco_corner_after.png
-
-$(ECO_FLOW)/12_irq.sum: $(12_irq_INPUTS) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(12_irq_INPUTS) > $@.$$$$; \
-	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
-
-# The stage, then the timing of each mode as sign-off reads it
-$(ECO_LAYOUT).odb: $(ECO_FLOW)/12_irq.sum
-	@mkdir -p $(ECO_FLOW)/logs
-	@echo "layout stage 12_irq"
-	@start=$$(date +%s); \
-	$(ECO_ENV) SDC=$(ECO_SRC)/constraints/func.sdc ECO_START=$(ECO_START_DIR)/10_eco.odb ECO_CELLS=$(ECO_CELLS) \
-	  ECO_CHAINS=$(ECO_START_DIR)/5_scan_chains.rpt $(PNR_RUN) eco/eco.tcl > $(ECO_FLOW)/logs/12_irq.log 2>&1 \
-	  || { tail -n 20 $(ECO_FLOW)/logs/12_irq.log; rm -f $@; exit 1; }; \
-	for mode in func shift; do \
-	  $(ECO_ENV) SDC=$(ECO_SRC)/constraints/$$mode.sdc ECO_MODE=$$mode $(PNR_RUN) eco/eco_timing.tcl \
-	    > $(ECO_FLOW)/logs/12_irq_$$mode.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/12_irq_$$mode.log; rm -f $@; exit 1; }; \
-	done; \
-	echo "layout stage 12_irq took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW)/logs/12_irq.log
-	@sed -n '/^changes/,$$p' $(ECO_FLOW)/12_irq.rpt
-
-$(ECO_LAYOUT).def $(ECO_LAYOUT).v $(ECO_LAYOUT).spef $(ECO_FLOW)/12_irq_scan_chains.rpt: $(ECO_LAYOUT).odb ;
-
-$(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds_merge.py
-	$(PYTHON) flow/gds_merge.py --def $(ECO_LAYOUT).def --top dceg --out $@ \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
-	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
-
-# The control corner before and after, the new cells highlighted. Highlights
-# need the picture session's window, which is drawn off screen.
-doc/eco_corner_before.png: $(FINAL).def eco/picture_corner.tcl flow/settings.tcl
-	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) -gui eco/picture_corner.tcl
-
-doc/eco_corner_after.png: $(ECO_LAYOUT).def eco/picture_corner.tcl flow/settings.tcl
-	PICTURE_DEF=$(ECO_LAYOUT).def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) -gui eco/picture_corner.tcl
-
-# Scan shift through every chain of the ECO'd netlist, chain 7 with its five
-# new flops. The netlist and chain report are made here, so the inner make
-# takes them as they are.
-eco_scan_sim: $(ECO_LAYOUT).v $(ECO_FLOW)/12_irq_scan_chains.rpt
-	$(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(ECO_LAYOUT).v \
-	  SCAN_CHAINS=$(ECO_FLOW)/12_irq_scan_chains.rpt SIM_DIR=$(ECO_FLOW)/sim \
-	  -o $(ECO_LAYOUT).v -o $(ECO_FLOW)/12_irq_scan_chains.rpt
-
-# RELEASE 1.3 CHECKS
-# The view scripts and the routed checks read the final database as
-# 11_final in their results folder, so the ECO'd block is given to them as
-# links of that name to the ECO stage's files. The inner make takes the links
-# as they are and never rebuilds them as a flow stage.
-ECO_FINAL_DIR = $(ECO_DIR)/final
-ECO_HOLD_LISTS = $(addprefix $(ECO_FINAL_DIR)/,7_cts_hold_cells.txt 8_global_route_hold_cells.txt 10_eco_hold_cells.txt)
-ECO_FINAL_FILES = $(addprefix $(ECO_FINAL_DIR)/11_final.,odb def v gds spef) $(ECO_HOLD_LISTS)
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FINAL_DIR) XCHECK_SYNTH=$(ECO_DIR)/syn/dceg.v \
-  VIEWS_DIR=$(ECO_DIR)/views VIEW_SDC_DIR=$(ECO_SRC)/constraints SDC=$(ECO_SRC)/constraints/func.sdc \
-  SIM_DIR=$(ECO_DIR)/sim $(addprefix -o ,$(ECO_FINAL_FILES))
-
-.PHONY: eco_final eco_checks eco_clock_report eco_check_targets eco_check_floorplan eco_xcheck eco_views
-
-eco_final: $(ECO_FINAL_FILES)
-
-$(ECO_FINAL_DIR)/11_final.%: $(ECO_LAYOUT).%
-	@mkdir -p $(@D)/logs
-	ln -sfn $$(realpath -m --relative-to=$(@D) $<) $@
-
-# The ECO adds no hold buffer, so the hold lists are those of the frozen flow.
-$(ECO_HOLD_LISTS): $(ECO_FINAL_DIR)/%: $(ECO_START_DIR)/%
-	@mkdir -p $(@D)
-	ln -sfn $$(realpath -m --relative-to=$(@D) $<) $@
-
-eco_clock_report eco_check_targets: eco_%: $(ECO_FINAL_FILES)
-	$(ECO_MAKE) $*
-
-eco_check_floorplan: $(ECO_LAYOUT).def $(ECO_START_DIR)/3_scan_swap.def
-	CHECK_ROUTED=1 CHECK_IRQ=1 CHECK_DEF=$(ECO_LAYOUT).def START_DEF=$(ECO_START_DIR)/3_scan_swap.def \
-	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_FLOW)/check_floorplan.rpt | grep -E "^(PASS|FAIL|CHECK|NOT)"; \
-	  exit $${PIPESTATUS[0]}
-
-eco_xcheck: $(ECO_FINAL_FILES) $(ECO_DIR)/syn/dceg.v
-	$(ECO_MAKE) XCHECK_BENCH=$(ECO_SRC)/tb/netlist_reset_tb.sv xcheck
-
-eco_views: $(ECO_FINAL_FILES)
-	$(ECO_MAKE) -j $(VIEW_JOBS) views compare_views
-	$(ECO_MAKE) -j 2 check_handoff
-	$(ECO_MAKE) check_views
-
-# Sign-off of the ECO'd block and every own check of release 1.3. make
-# signoff runs both configurations, release 1.2's first.
-.PHONY: eco_signoff
-eco_signoff: eco_synth eco_layout
-	@status=0; \
-	signoff run signoff/dceg_irq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco_checks || status=1; \
-	exit $$status
-
-eco_checks: $(ECO_FINAL_FILES)
-	@status=0; \
-	$(MAKE) --no-print-directory eco_clock_report || status=1; \
-	$(MAKE) --no-print-directory eco_check_targets || status=1; \
-	$(MAKE) --no-print-directory eco_check_floorplan || status=1; \
-	$(MAKE) --no-print-directory eco_scan_sim || status=1; \
-	$(MAKE) --no-print-directory eco_xcheck || status=1; \
-	$(MAKE) --no-print-directory eco_equiv EQUIV_NETLIST=$(ECO_LAYOUT).v EQUIV_HINTS= || status=1; \
-	$(MAKE) --no-print-directory eco_views || status=1; \
-	$(MAKE) --no-print-directory prove_eco || status=1; \
-	exit $$status
+.PHONY: check_design_1g
+check_design_1g:
+	@$(PYTHON) -c 'import json, sys; a = json.load(open("design.json")); b = json.load(open("design_1g.json")); \
+	  b.pop("generated", None); [c.update(period_ns=None, target_ns=None) for c in a["clocks"] + b["clocks"]]; \
+	  sys.exit(0 if a == b else "design_1g.json differs from design.json beyond the clock periods: run make design_1g.json")'
+	@echo "design_1g.json agrees with design.json beyond the clock periods"

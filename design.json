@@ -12,6 +12,7 @@
     "rtl/dceg_seq.v",
     "rtl/dceg_out.v",
     "rtl/dceg_mem_access.v",
+    "rtl/dceg_irq.v",
     "rtl/dceg_axi.v",
     "rtl/dceg.v"
   ],
@@ -62,7 +63,8 @@
       "+test=axi_reset +seed=7",
       "+test=phase +seed=8",
       "+test=control +seed=9",
-      "+test=directed +seed=10"
+      "+test=directed +seed=10",
+      "+test=interrupt +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,3 +1,21 @@
+# SPEED GRADE
+# GRADE names the speed grade in MHz, 850 or 1000, as a Tcl global or as the
+# environment variable of that name; reading stops without it. The tester's
+# clocks run at 100 MHz at both grades, so the grade gives only the core period
+# of the functional mode, which bounds the resets' arrival below.
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} else {
+    error "GRADE is not set: give the speed grade, 850 or 1000 (MHz)"
+}
+switch -exact -- $grade {
+    850 { set core_period 1176 }
+    1000 { set core_period 1000 }
+    default { error "GRADE is '$grade': the speed grades are 850 and 1000 (MHz)" }
+}
+
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # CLOCKS
@@ -51,7 +69,7 @@ set core_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] s
 set core_inputs [get_ports [list root_* out_* {*}$core_scan_in] -filter "direction == input"]
 set core_outputs [get_ports [list root_* out_* {*}$core_scan_out] -filter "direction == output"]
 set axi_inputs [get_ports {s_axi_* scan_in[7]} -filter "direction == input"]
-set axi_outputs [get_ports {s_axi_* scan_out[7]} -filter "direction == output"]
+set axi_outputs [get_ports {s_axi_* irq scan_out[7]} -filter "direction == output"]
 
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -68,5 +86,5 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # reset synchronizers, so they get no input delay. Their arrival keeps the
 # bound of the functional mode (one core period), and the hold check is
 # dropped because the synchronizers take the release.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

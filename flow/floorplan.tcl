@@ -317,25 +317,42 @@ foreach inst $macros {
 # PINS
 # Root inputs enter on the west edge and enables leave on the east edge. The
 # control, scan, clock and reset pins share the south edge at the southwest
-# corner, clocks nearest the corner.
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_name $port]
+# corner, clocks nearest the corner, and irq stands among the control port's
+# pins. Every pin keeps the layer, size and place that release 1.3 gave it,
+# so that the block takes the same slot in the quadrant at both grades: the
+# table flow/pins_1_3.tsv holds them in database units.
+set pin_table [open [file join [file dirname [info script]] pins_1_3.tsv]]
+set placed_pins 0
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
   }
-  return $names
+  set fields [split $line \t]
+  if {[llength $fields] != 7} {
+    error "pin table line not understood: $line"
+  }
+  lassign $fields name layer_name direction x_min y_min x_max y_max
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "the pin table names $name, which the netlist has not"
+  }
+  if {[$bterm getIoType] ne $direction} {
+    error "$name is [$bterm getIoType] in the netlist and $direction in the pin table"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer_name] $x_min $y_min $x_max $y_max
+  $bpin setPlacementStatus PLACED
+  incr placed_pins
 }
-set x0 $core_llx
-set_io_pin_constraint -pin_names [port_names root_*] -region left:*
-set_io_pin_constraint -pin_names [port_names out_*] -region right:*
-set_io_pin_constraint -pin_names {clk axi_clk} \
-  -region bottom:[expr {$x0 + 0.5}]-[expr {$x0 + 1.5}]
-set_io_pin_constraint -pin_names {rst_n axi_rst_n} \
-  -region bottom:[expr {$x0 + 1.5}]-[expr {$x0 + 2.5}]
-set_io_pin_constraint -pin_names [port_names scan_*] \
-  -region bottom:[expr {$x0 + 2.5}]-[expr {$x0 + 6.0}]
-set_io_pin_constraint -pin_names [port_names s_axi_*] \
-  -region bottom:[expr {$x0 + 6.0}]-[expr {$x0 + $control_corner_width}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no place in the pin table"
+  }
+}
+puts "placed $placed_pins pins from the release 1.3 table"
 
 save_stage 1_floorplan

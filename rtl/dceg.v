@@ -38,6 +38,7 @@ module dceg #(
     input s_axi_rready,
     output [31:0] s_axi_rdata,
     output [1:0] s_axi_rresp,
+    output irq,
 
     // scan
     input scan_en,
@@ -408,6 +409,7 @@ module dceg #(
         .s_axi_rready(s_axi_rready),
         .s_axi_rdata(s_axi_rdata),
         .s_axi_rresp(s_axi_rresp),
+        .irq(irq),
         .axi_toggle(axi_toggle),
         .control_run(control_run),
         .control_break_enable(control_break_enable),

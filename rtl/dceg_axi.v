@@ -31,6 +31,7 @@ module dceg_axi #(
     input s_axi_rready,
     output [31:0] s_axi_rdata,
     output [1:0] s_axi_rresp,
+    output irq,
 
     // phase reference for the core
     output axi_toggle,
@@ -235,6 +236,23 @@ module dceg_axi #(
     // REGISTER READ
     wire [31:0] status_word = {26'd0, core_reset, state_invalid, break_hit, sequence_error, order_error, busy};
 
+    // INTERRUPT
+    wire [4:1] irq_read_word;
+
+    dceg_irq u_irq (
+        .axi_clk(axi_clk),
+        .port_reset(port_reset),
+        .logic_reset(logic_reset),
+        .execute(execute),
+        .write(write_q),
+        .address(addr_q),
+        .strobe(strb_q[0]),
+        .write_data(data_q[4:1]),
+        .status(status_word[5:0]),
+        .read_word(irq_read_word),
+        .irq(irq)
+    );
+
     reg [31:0] register_value;
 
     always @(*) begin
@@ -323,19 +341,30 @@ module dceg_axi #(
         end
     end
 
-    always @(posedge axi_clk) begin
-        if (logic_reset) begin
-            slverr_q <= 1'b0;
-            rdata_q <= 32'd0;
-        end else if (respond_now) begin
-            slverr_q <= respond_error;
+    // The read word of IRQ_ENABLE joins the read data at the register's
+    // inputs. It is 0 except in the cycle that loads a read of 0x0020.
+    reg [31:0] rdata_next;
+
+    always @(*) begin
+        rdata_next = rdata_q;
+        if (logic_reset)
+            rdata_next = 32'd0;
+        else if (respond_now) begin
             if (write_q | respond_error)
-                rdata_q <= 32'd0;
+                rdata_next = 32'd0;
             else if (state == STATE_WAIT)
-                rdata_q <= mem_read_data;
+                rdata_next = mem_read_data;
             else
-                rdata_q <= register_block ? register_value : 32'd0;
+                rdata_next = register_block ? register_value : 32'd0;
         end
+    end
+
+    always @(posedge axi_clk) begin
+        if (logic_reset)
+            slverr_q <= 1'b0;
+        else if (respond_now)
+            slverr_q <= respond_error;
+        rdata_q <= rdata_next | {27'd0, irq_read_word, 1'b0};
     end
 
     // Responses are OKAY (0) or SLVERR (2), so bit 0 is tied low.

@@ -23,19 +23,16 @@ step() {
 }
 
 # FUNCTION
+step design_1g make check_design_1g
 step bench signoff run signoff/dceg.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
 
 # LAYOUT THROUGH PLACEMENT
+# The layout is built at the 1,000 MHz grade, and the placed design is judged
+# early at both grades.
 step place make place THREADS="$threads"
 step floorplan_check make check_floorplan THREADS="$threads"
 step equivalence make equiv EQUIV_NETLIST=build/flow/6_place_repair.v
 step early make early
-
-# RELEASE 1.3 COPY
-# The ECO's patches applied to a copy of the frozen files, and its bench run
-# from there.
-step eco_copy make eco_copy
-step eco_bench signoff run signoff/dceg_irq.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_eco_function
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -69,3 +69,13 @@ min = 12.5
 [[goal]]
 figure = "die_area_um2"
 max = 12900
+
+[[goal]]
+figure = "die_width_um"
+min = 140.724
+max = 140.724
+
+[[goal]]
+figure = "die_height_um"
+min = 89.64
+max = 89.64

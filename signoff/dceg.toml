@@ -21,13 +21,17 @@ sources.VDD = [["M9", 23.885, 3.160], ["M9", 29.599, 3.160], ["M9", 35.313, 3.16
 sources.VSS = [["M9", 15.314, 23.160], ["M9", 3.886, 23.160], ["M9", 9.600, 23.160], ["M9", 15.314, 63.160], ["M9", 3.886, 63.160], ["M9", 9.600, 63.160], ["M9", 43.884, 23.160], ["M9", 49.598, 23.160], ["M9", 55.312, 23.160], ["M9", 43.884, 63.160], ["M9", 49.598, 63.160], ["M9", 55.312, 63.160], ["M9", 83.882, 23.160], ["M9", 89.596, 23.160], ["M9", 95.310, 23.160], ["M9", 83.882, 63.160], ["M9", 89.596, 63.160], ["M9", 95.310, 63.160], ["M9", 123.880, 23.160], ["M9", 129.594, 23.160], ["M9", 135.308, 23.160], ["M9", 123.880, 63.160], ["M9", 129.594, 63.160], ["M9", 135.308, 63.160]]
 
 # MODES
+# The constraints derive both periods and every figure that follows them from
+# GRADE; this configuration judges the layout at 850 MHz.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "850" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "850" }
 
 # PORTS
 # Drivers, loads and the budgets that the locked limits leave open come from
@@ -43,8 +47,15 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.353]
-output_ns = [0.0, 0.353]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# irq takes the control port's budget, which the locked limits name by its
+# prefix only.
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 1.060]
 
 [[timing.port]]
 name = "*"

@@ -12,6 +12,7 @@ rtl/dceg_root_in.v
 rtl/dceg_seq.v
 rtl/dceg_out.v
 rtl/dceg_mem_access.v
+rtl/dceg_irq.v
 rtl/dceg_axi.v
 rtl/dceg.v
 tb/dceg_model.sv

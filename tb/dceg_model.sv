@@ -247,6 +247,17 @@ package dceg_model_pkg;
       return enables[index*128 +: 128];
     endfunction
 
+    // INTERRUPT
+    // Bits 1 to 4 of IRQ_ENABLE gate the order error, the sequence error, the
+    // break while not busy and state invalid while the core is not in reset.
+    function bit [4:1] interrupt_sources(bit [5:0] status);
+      return {status[4] & !status[5], status[3] & !status[0], status[2], status[1]};
+    endfunction
+
+    function bit interrupt(bit [4:1] enable, bit [5:0] status);
+      return |(enable & interrupt_sources(status));
+    endfunction
+
   endclass
 
 endpackage

@@ -18,6 +18,7 @@ module dceg_tb;
   localparam bit [13:0] STEP_COUNT = 14'h0014;
   localparam bit [13:0] ERROR_INFO = 14'h0018;
   localparam bit [13:0] STALL_COUNT = 14'h001C;
+  localparam bit [13:0] IRQ_ENABLE = 14'h0020;
 
   localparam int BUSY = 0;
   localparam int ORDER_ERROR = 1;
@@ -71,6 +72,7 @@ module dceg_tb;
   logic s_axi_rready = 1;
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
+  wire irq;
 
   logic scan_en = 0;
   logic [7:0] scan_in = '0;
@@ -107,6 +109,7 @@ module dceg_tb;
     .s_axi_rready(s_axi_rready),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
+    .irq(irq),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -130,6 +133,7 @@ module dceg_tb;
   // RUN SETTINGS
   real period_ns = 1.176;
   string test_name = "workload";
+  string cases_dir = "tests/cases/";
   int seed = 1;
   longint watchdog_cycles = 200000;
 
@@ -700,6 +704,501 @@ module dceg_tb;
     counter_read_edge = -1;
   endfunction
 
+  // INTERRUPT
+  // The model keeps, for every STATUS bit that feeds irq and for IRQ_ENABLE,
+  // the values that a register read can return, as {may be 1, may be 0}. A
+  // bit held in the core changes at a clk edge somewhere from first to last,
+  // so a read at an axi_clk edge up to first returns the value before, one
+  // after last the value after, and one in between either. irq after an
+  // axi_clk edge must equal the enabled sources as a read at that edge sees
+  // them. Where the model allows both values, irq is only checked against
+  // the reads of STATUS that the tests make.
+  localparam bit [1:0] ONE = 2'b10;
+  localparam bit [1:0] ZERO = 2'b01;
+  localparam bit [1:0] EITHER = 2'b11;
+  localparam int SET_EDGES = 4;          // a step sets its sticky bits within two AXI cycles of its cause
+  localparam int STOP_EDGES = 4;         // busy falls within two AXI cycles of the last write-back
+
+  typedef struct {
+    bit [1:0] earlier;
+    bit [1:0] later;
+    longint first;
+    longint last;
+    int id;
+    bit mixed;                           // may change more than once inside the window
+  } core_bit_t;
+
+  core_bit_t core_bits [4];              // busy, order error, sequence error, break
+  bit [1:0] invalid_bit = EITHER;        // state invalid, after the last axi_clk edge
+  bit [1:0] core_reset_bit = EITHER;     // core in reset
+  bit [1:0] enable_bits [5] = '{EITHER, EITHER, EITHER, EITHER, EITHER};   // IRQ_ENABLE, bits 1 to 4
+  int invalid_id = 0;
+  int core_reset_id = 0;
+  bit busy_starting = 0;                 // a start command waits for root_ready
+
+  // irq against the model
+  bit irq_checking = 0;
+  bit [1:0] irq_expected = EITHER;       // for the value after the last axi_clk edge
+  bit [4:1] irq_unknown_sources = '0;    // enabled sources the model cannot tell there
+  bit [4:1] irq_known_terms = '0;
+  bit irq_sample = 0;
+  bit irq_history [HISTORY];             // irq after each axi_clk edge
+  bit span_last_sample = 0;
+  bit [4:1] span_known_terms = '0;
+  bit span_open = 0;
+  int span_changes = 0;
+  bit [4:1] span_sources = '0;
+  bit span_mixed = 0;
+  bit irq_mixed = 0;                     // an unknown source may move more than once
+  bit span_terms_moved = 0;
+  longint irq_edges_checked = 0;
+  longint irq_edges_unknown = 0;
+  longint irq_reads_checked = 0;
+  longint irq_high_edges = 0;
+  bit axi_logic_reset = 1;               // the AXI side's logic holds its reset values
+  bit axi_reset_reached = 0;
+
+  // reads of STATUS and IRQ_ENABLE in flight
+  bit status_read_open = 0;
+  bit enable_read_open = 0;
+  longint register_read_edge = -1;
+  bit [1:0] read_status_model [6];
+  int read_core_ids [4];
+  int read_invalid_id = 0;
+  int read_core_reset_id = 0;
+  bit [1:0] read_enable [5];
+  bit read_irq_forced = 0;
+  bit read_irq_taken = 0;
+  bit read_irq = 0;
+
+  // handshake edges, for the tests' timed transfers
+  longint last_write_edge = -1;
+  longint core_release_edge = -1;        // first axi_clk edge after rst_n rises
+
+  function automatic bit [1:0] tri_and(bit [1:0] a, bit [1:0] b);
+    return {a[1] & b[1], a[0] | b[0]};
+  endfunction
+
+  function automatic bit [1:0] tri_or(bit [1:0] a, bit [1:0] b);
+    return {a[1] | b[1], a[0] & b[0]};
+  endfunction
+
+  function automatic bit [1:0] tri_not(bit [1:0] a);
+    return {a[0], a[1]};
+  endfunction
+
+  function automatic bit [1:0] tri_of(bit value);
+    return value ? ONE : ZERO;
+  endfunction
+
+  function automatic string tri_text(bit [1:0] a);
+    return a == ONE ? "1" : a == ZERO ? "0" : "x";
+  endfunction
+
+  function automatic bit [1:0] core_bit_seen(int index, longint at);
+    if (at <= core_bits[index].first)
+      return core_bits[index].earlier;
+    if (at > core_bits[index].last)
+      return core_bits[index].later;
+    return core_bits[index].earlier | core_bits[index].later;
+  endfunction
+
+  // A change that follows the last one is exact. One that overlaps it leaves
+  // both values possible, unless it is a reset, which decides the result.
+  function automatic void core_bit_change(int index, longint first, longint last, bit [1:0] value, bit decides);
+    if (core_bits[index].last < first) begin
+      core_bits[index].earlier = core_bits[index].later;
+      core_bits[index].later = value;
+      core_bits[index].first = first;
+      core_bits[index].last = last;
+      core_bits[index].mixed = value == EITHER;
+    end else if (decides) begin
+      core_bits[index].earlier = core_bits[index].earlier | core_bits[index].later;
+      core_bits[index].later = value;
+      if (first < core_bits[index].first)
+        core_bits[index].first = first;
+      core_bits[index].last = last;
+      core_bits[index].mixed = core_bits[index].mixed || value == EITHER;
+    end else if (core_bits[index].later != value) begin
+      core_bits[index].earlier = core_bits[index].earlier | core_bits[index].later;
+      core_bits[index].later = core_bits[index].later | value;
+      if (last > core_bits[index].last)
+        core_bits[index].last = last;
+      core_bits[index].mixed = 1;
+    end
+    core_bits[index].id++;
+  endfunction
+
+  function automatic bit core_bit_steady(int index, bit [1:0] value, longint at);
+    return core_bits[index].later == value && core_bits[index].last < at;
+  endfunction
+
+  function automatic bit [31:0] enable_word();
+    bit [31:0] word;
+    word = '0;
+    for (int i = 1; i <= 4; i++)
+      word[i] = enable_bits[i] == ONE;
+    return word;
+  endfunction
+
+  // Sources as a read at the given edge sees them
+  function automatic void sources_seen(longint at, output bit [1:0] sources [5]);
+    sources[0] = ZERO;
+    sources[1] = core_bit_seen(ORDER_ERROR, at);
+    sources[2] = core_bit_seen(SEQUENCE_ERROR, at);
+    sources[3] = tri_and(core_bit_seen(BREAK, at), tri_not(core_bit_seen(BUSY, at)));
+    sources[4] = tri_and(invalid_bit, tri_not(core_reset_bit));
+  endfunction
+
+  // STEP EFFECTS
+  // A step sets the sequence error and the break at its accept, and the
+  // order error when stage E reaches the first faulty slot (cycle slot + 2).
+  function automatic void step_status(longint at, bit dropped, bit break_hit);
+    if (dropped) begin
+      for (int i = ORDER_ERROR; i <= BREAK; i++)
+        core_bit_change(i, at, at + step_cycles, EITHER, 0);
+      return;
+    end
+    if (model.order_error)
+      core_bit_change(ORDER_ERROR, at + model.error_slot + 2, at + model.error_slot + 2 + SET_EDGES, ONE, 0);
+    if (model.sequence_error)
+      core_bit_change(SEQUENCE_ERROR, at, at + SET_EDGES, ONE, 0);
+    if (break_hit)
+      core_bit_change(BREAK, at, at + SET_EDGES, ONE, 0);
+    core_bit_change(BUSY, at, at, ONE, 1);
+    busy_starting = 0;
+  endfunction
+
+  // The sequencer stops after the step in flight has written its state back
+  // (cycle SLOTS + 2) unless run is set with the break clear, or a single
+  // step is due.
+  function automatic void stop_status(longint at);
+    bit [1:0] stop;
+    if (core_credit)
+      stop = ZERO;
+    else if (!core_run)
+      stop = ONE;
+    else
+      stop = core_bits[BREAK].later;
+    if (stop == ONE)
+      core_bit_change(BUSY, at, at + STOP_EDGES, ZERO, 1);
+    else if (stop == EITHER)
+      core_bit_change(BUSY, at, at + STOP_EDGES, EITHER, 1);
+  endfunction
+
+  function automatic void core_status_reset(longint at);
+    for (int i = BUSY; i <= BREAK; i++)
+      core_bit_change(i, at, at, ZERO, 1);
+    busy_starting = 0;
+  endfunction
+
+  // CONTROL PORT EFFECTS
+  // Writes take effect at the axi_clk edge that ends their ACCEPT cycle, and
+  // the core acts on a W1C in the first core cycle after it. A write taken
+  // after axi_rst_n falls may be dropped.
+  function automatic void register_write(longint at, bit [13:0] address, bit [31:0] data, bit [3:0] strobe);
+    bit cut;
+    if (address >= 14'h1000 || !strobe[0])
+      return;
+    cut = !axi_rst_n;
+    case (address[11:2])
+      IRQ_ENABLE[11:2]:
+        for (int i = 1; i <= 4; i++)
+          enable_bits[i] = cut ? enable_bits[i] | tri_of(data[i]) : tri_of(data[i]);
+      STATUS[11:2]: begin
+        for (int i = ORDER_ERROR; i <= BREAK; i++)
+          if (data[i]) begin
+            if (cut || (core_bits[i].earlier != core_bits[i].later && core_bits[i].last >= at - 1)) begin
+              core_bits[i].earlier = core_bits[i].earlier | core_bits[i].later;
+              core_bits[i].later = EITHER;
+              if (core_bits[i].last < at + 1)
+                core_bits[i].last = at + 1;
+              core_bits[i].mixed = 1;
+              core_bits[i].id++;
+            end else begin
+              core_bit_change(i, at + 1, at + 1, ZERO, 0);
+            end
+          end
+        if (data[BREAK] && core_run && !core_bit_steady(BUSY, ONE, at)) begin
+          core_bit_change(BUSY, at, at, EITHER, 1);
+          busy_starting = 1;
+        end
+        // The bit is held while core in reset reads 1.
+        if (data[STATE_INVALID]) begin
+          if (cut || core_reset_bit == EITHER)
+            invalid_bit = invalid_bit | ZERO;
+          else if (core_reset_bit == ZERO)
+            invalid_bit = ZERO;
+          invalid_id++;
+        end
+      end
+      CONTROL[11:2]: begin
+        if (data[0] || data[1]) begin
+          if (!core_bit_steady(BUSY, ONE, at)) begin
+            core_bit_change(BUSY, at, at, EITHER, 1);
+            busy_starting = 1;
+          end
+        end else begin
+          busy_starting = 0;
+          if (core_bit_steady(BUSY, ONE, at) && !(have_last_accept && at <= last_accept_cycle + slots + 2))
+            core_bit_change(BUSY, at, at, EITHER, 1);
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // AXI-side STATUS bits and IRQ_ENABLE at the resets, after the edge
+  function automatic void axi_side_edge();
+    bit [1:0] previous;
+    if (axi_reset_edges == 4) begin
+      for (int i = 1; i <= 4; i++)
+        enable_bits[i] = ZERO;
+      invalid_bit = ONE;
+      invalid_id++;
+      if (core_bit_steady(BUSY, ONE, edge_number($realtime))
+          && !(have_last_accept && cycle <= last_accept_cycle + slots + 2))
+        core_bit_change(BUSY, edge_number($realtime), edge_number($realtime), EITHER, 1);
+    end
+    if (core_axi_reset_edges == 4) begin
+      invalid_bit = ONE;
+      invalid_id++;
+    end
+
+    // Core in reset, through the AXI side's synchronizer. A read at the 6th
+    // edge after rst_n rises finds it clear, since window accesses are taken
+    // again there. A read at the 4th edge after rst_n falls may find it set
+    // or not, and from the 5th it is set.
+    previous = core_reset_bit;
+    if (axi_logic_reset)
+      core_reset_bit = EITHER;
+    else if (core_axi_reset_edges >= 4)
+      core_reset_bit = axi_release_edges >= 10 ? ONE : previous;
+    else if (core_axi_reset_edges == 3)
+      core_reset_bit = previous | ONE;
+    else if (core_axi_reset_edges == 0 && core_axi_release_edges >= 5)
+      core_reset_bit = ZERO;
+    if (core_reset_bit != previous)
+      core_reset_id++;
+  endfunction
+
+  // IRQ AT EACH AXI_CLK EDGE
+  function automatic void interrupt_edge();
+    longint at;
+    bit [1:0] sources [5];
+    bit [1:0] expected;
+    bit [4:1] unknown;
+    bit [4:1] known_terms;
+    bit forced;
+    bit mixed;
+    at = edge_number($realtime);
+    if (core_axi_release_edges == 1)
+      core_release_edge = at;
+
+    // check the value after the previous edge
+    irq_sample = irq === 1'b1;
+    if (irq_checking) begin
+      if ($isunknown(irq))
+        fail("irq unknown after the AXI reset");
+      if (irq_expected != EITHER) begin
+        irq_edges_checked++;
+        if (irq_sample != irq_expected[1])
+          fail($sformatf("irq %0d after axi_clk edge %0d, %s expected (IRQ_ENABLE %s%s%s%s, sources %s)", irq_sample,
+                         at - 2, tri_text(irq_expected), tri_text(enable_bits[4]), tri_text(enable_bits[3]),
+                         tri_text(enable_bits[2]), tri_text(enable_bits[1]), irq_terms_text(at - 2)));
+        if (span_open) begin
+          span_changes += irq_sample != span_last_sample;
+          if (span_sources != 0 && (span_sources & (span_sources - 1)) == 0 && !span_terms_moved && !span_mixed
+              && span_changes > 1)
+            fail($sformatf("irq changed %0d times while source %0d alone was unknown, up to axi_clk edge %0d",
+                           span_changes, $clog2(span_sources) + 1, at - 2));
+          span_open = 0;
+        end
+      end else begin
+        irq_edges_unknown++;
+        if (!span_open) begin
+          span_open = 1;
+          span_changes = 0;
+          span_sources = '0;
+          span_terms_moved = 0;
+          span_mixed = 0;
+          span_known_terms = irq_known_terms;
+        end else begin
+          span_changes += irq_sample != span_last_sample;
+        end
+        span_sources |= irq_unknown_sources;
+        span_mixed |= irq_mixed;
+        if (irq_known_terms != span_known_terms)
+          span_terms_moved = 1;
+      end
+      irq_high_edges += irq_sample;
+    end
+    span_last_sample = irq_sample;
+    irq_history[(at - 2) % HISTORY] = irq_sample;
+    if (read_irq_taken == 0 && register_read_edge == at - 2) begin
+      read_irq = irq_sample;
+      read_irq_taken = 1;
+    end
+
+    // expected value after this edge
+    sources_seen(at, sources);
+    expected = ZERO;
+    unknown = '0;
+    known_terms = '0;
+    mixed = 0;
+    for (int i = 1; i <= 4; i++) begin
+      bit [1:0] term;
+      term = tri_and(enable_bits[i], sources[i]);
+      expected = tri_or(expected, term);
+      unknown[i] = term == EITHER;
+      known_terms[i] = term == ONE;
+    end
+    if (unknown[1] && core_bits[ORDER_ERROR].mixed || unknown[2] && core_bits[SEQUENCE_ERROR].mixed || unknown[4]
+        || unknown[3] && (core_bits[BREAK].mixed || core_bits[BUSY].mixed
+                          || (core_bit_seen(BREAK, at) == EITHER && core_bit_seen(BUSY, at) == EITHER)))
+      mixed = 1;
+    // The read data register holds 0 from the 4th edge of an AXI reset until
+    // the logic leaves reset, whatever read was answered before.
+    if (axi_logic_reset && axi_rst_n && axi_alive && s_axi_rdata !== 32'd0)
+      fail($sformatf("s_axi_rdata %h at axi_clk edge %0d after the AXI reset, before the logic left it", s_axi_rdata,
+                     axi_release_edges));
+    if (axi_reset_edges == 3)
+      axi_reset_reached = 1;
+    forced = axi_reset_edges >= 3 || (axi_reset_reached && axi_release_edges <= 6);
+    if (axi_reset_edges == 4)
+      axi_logic_reset = 1;
+    if (axi_reset_edges == 0 && axi_release_edges == 6) begin
+      axi_logic_reset = 0;
+      axi_reset_reached = 0;
+    end
+    if (axi_reset_edges == 3)
+      irq_checking = 1;
+    irq_expected = forced ? ZERO : expected;
+    irq_unknown_sources = forced ? '0 : unknown;
+    irq_known_terms = forced ? '0 : known_terms;
+    irq_mixed = !forced && mixed;
+  endfunction
+
+  function automatic string irq_terms_text(longint at);
+    return $sformatf("order %s, sequence %s, break %s, busy %s, invalid %s, core reset %s",
+                     tri_text(core_bit_seen(ORDER_ERROR, at)), tri_text(core_bit_seen(SEQUENCE_ERROR, at)),
+                     tri_text(core_bit_seen(BREAK, at)), tri_text(core_bit_seen(BUSY, at)), tri_text(invalid_bit),
+                     tri_text(core_reset_bit));
+  endfunction
+
+  // READS OF STATUS AND IRQ_ENABLE
+  // A read returns the registers as they are just before the edge that takes
+  // it, which is also what irq after that edge shows. The answer is compared
+  // with the model at that edge, irq is checked against the answer, and a bit
+  // the model could not tell is taken from it where nothing moved it since.
+  function automatic void status_answered(bit [31:0] data);
+    bit [4:1] enable;
+    bit enable_known_all;
+    for (int b = BUSY; b <= CORE_RESET; b++)
+      if (!(data[b] ? read_status_model[b][1] : read_status_model[b][0]))
+        fail($sformatf("STATUS read at axi_clk edge %0d gave %h, bit %0d cannot be %0d there", register_read_edge, data,
+                       b, data[b]));
+    enable_known_all = 1;
+    for (int i = 1; i <= 4; i++) begin
+      enable[i] = read_enable[i] == ONE;
+      if (read_enable[i] == EITHER)
+        enable_known_all = 0;
+    end
+    if (enable_known_all && read_irq_taken && !read_irq_forced) begin
+      irq_reads_checked++;
+      if (read_irq != model.interrupt(enable, data[5:0]))
+        fail($sformatf("irq %0d after axi_clk edge %0d, where STATUS read %h with IRQ_ENABLE %h", read_irq,
+                       register_read_edge, data, {enable, 1'b0}));
+    end
+
+    for (int i = BUSY; i <= BREAK; i++)
+      if (core_bits[i].id == read_core_ids[i]) begin
+        bit [1:0] seen;
+        seen = tri_of(data[i]);
+        if (register_read_edge > core_bits[i].last) begin
+          if (core_bits[i].later == EITHER) begin
+            core_bits[i].later = seen;
+            core_bits[i].id++;
+          end
+        end else if (register_read_edge > core_bits[i].first && core_bits[i].earlier != EITHER
+                     && core_bits[i].later != EITHER && core_bits[i].earlier != core_bits[i].later) begin
+          if (seen == core_bits[i].later)
+            core_bits[i].last = register_read_edge - 1;
+          else
+            core_bits[i].first = register_read_edge;
+          core_bits[i].id++;
+        end
+      end
+    if (invalid_id == read_invalid_id && invalid_bit == EITHER) begin
+      invalid_bit = tri_of(data[STATE_INVALID]);
+      invalid_id++;
+    end
+    if (core_reset_id == read_core_reset_id && core_reset_bit == EITHER) begin
+      core_reset_bit = tri_of(data[CORE_RESET]);
+      core_reset_id++;
+    end
+  endfunction
+
+  function automatic void enable_answered(bit [31:0] data);
+    bit [31:0] expected;
+    bit [31:0] mask;
+    expected = '0;
+    mask = 32'hFFFF_FFFF;
+    for (int i = 1; i <= 4; i++) begin
+      expected[i] = read_enable[i] == ONE;
+      mask[i] = read_enable[i] != EITHER;
+    end
+    if ((data & mask) !== expected)
+      fail($sformatf("IRQ_ENABLE read at axi_clk edge %0d gave %h, %h expected (mask %h)", register_read_edge, data,
+                     expected, mask));
+  endfunction
+
+  function automatic void interrupt_transfers();
+    longint at;
+    at = edge_number($realtime);
+    if (axi_reset_edges == 1) begin
+      status_read_open = 0;
+      enable_read_open = 0;
+    end
+
+    // answers
+    if (axi_alive && axi_rst_n && s_axi_rvalid === 1'b1 && s_axi_rready && (status_read_open || enable_read_open)) begin
+      if (s_axi_rresp === 2'(OKAY)) begin
+        if (status_read_open)
+          status_answered(s_axi_rdata);
+        if (enable_read_open)
+          enable_answered(s_axi_rdata);
+      end
+      status_read_open = 0;
+      enable_read_open = 0;
+    end
+
+    // transfers taken at this edge
+    if (axi_alive && s_axi_arready === 1'b1) begin
+      if (previous_araddr < 14'h1000 && (previous_araddr[11:2] == STATUS[11:2]
+                                         || previous_araddr[11:2] == IRQ_ENABLE[11:2])) begin
+        status_read_open = previous_araddr[11:2] == STATUS[11:2];
+        enable_read_open = !status_read_open;
+        register_read_edge = at;
+        read_irq_taken = 0;
+        read_irq_forced = axi_reset_edges >= 3;
+        for (int i = BUSY; i <= BREAK; i++) begin
+          read_status_model[i] = core_bit_seen(i, at);
+          read_core_ids[i] = core_bits[i].id;
+        end
+        read_status_model[STATE_INVALID] = invalid_bit;
+        read_status_model[CORE_RESET] = core_reset_bit;
+        read_invalid_id = invalid_id;
+        read_core_reset_id = core_reset_id;
+        read_enable = enable_bits;
+      end
+    end
+    if (axi_alive && s_axi_awready === 1'b1) begin
+      last_write_edge = at;
+      register_write(at, previous_awaddr, previous_wdata, previous_wstrb);
+    end
+  endfunction
+
   // CORE RESET EFFECTS
   function automatic void core_reset_effects();
     beats.delete();
@@ -741,6 +1240,7 @@ module dceg_tb;
     dropped = !rst_n;
     state_before = model.state;
     model.step(word.enable, word.select, word.step, sequence_checked && !dropped);
+    step_status(cycle, dropped, control_break_enable && word.step == control_break_step);
 
     if (dropped) begin
       dropped_count++;
@@ -836,6 +1336,7 @@ module dceg_tb;
     end
     if (core_reset_edges == 4) begin
       core_reset_effects();
+      core_status_reset(cycle);
       core_credit = 0;
     end
     if (scan_out !== 8'd0 && core_alive)
@@ -916,6 +1417,15 @@ module dceg_tb;
       accept_step();
       core_credit = 0;
     end
+
+    // busy as the interrupt model sees it
+    // root_ready rises only once the sequencer has left the stopped state.
+    if (core_alive && rst_n && root_ready === 1'b1 && busy_starting) begin
+      core_bit_change(BUSY, cycle - 1, cycle - 1, ONE, 1);
+      busy_starting = 0;
+    end
+    if (core_alive && rst_n && have_last_accept && cycle == last_accept_cycle + slots + 2)
+      stop_status(cycle);
 
     // a start after a stop begins with the refetch, 3 cycles before root_ready
     if (sram_checking && root_ready === 1'b1 && !ready_history[(cycle - 1) % HISTORY] && rst_n && !quiet(cycle)
@@ -1016,6 +1526,9 @@ module dceg_tb;
     end
     if (axi_alive && s_axi_awready === 1'b1 && previous_awaddr[13:2] == CONTROL[13:2] && previous_wstrb[0])
       run_events.push_back('{edge_number($realtime), previous_wdata[0], previous_wdata[1]});
+    interrupt_edge();
+    interrupt_transfers();
+    axi_side_edge();
     previous_awaddr = s_axi_awaddr;
     previous_wdata = s_axi_wdata;
     previous_wstrb = s_axi_wstrb;
@@ -1750,6 +2263,10 @@ module dceg_tb;
       check_counters();
     endtask
 
+    // Every test but the interrupt test runs with all four interrupt sources
+    // enabled, so that irq follows the status that the test drives.
+    bit enable_after_power_on = 1;
+
     // POWER-ON RESET
     // The reset pins fall just after time 0, so that the block sees an
     // asserting edge from whatever state it starts in. They are released a
@@ -1775,6 +2292,8 @@ module dceg_tb;
         fail($sformatf("LANE_COUNT read across the AXI reset release gave %h", first_read));
       find_srams();
       check_reset_values();
+      if (enable_after_power_on)
+        write_expect(IRQ_ENABLE, 32'h0000_001E, 4'hF, OKAY);
     endtask
 
     // One read of each SRAM names its lane; the check runs from here on.
@@ -2122,7 +2641,7 @@ module dceg_tb;
         /*verilator unroll_disable*/
         address = i < 4 ? 14'h020 + 14'(i * 4) : 14'($urandom_range(16'hFFF, 16'h020));
         write_expect(address, $urandom, 4'hF, OKAY);
-        read_expect(address, 32'd0, OKAY);
+        read_expect(address, address[11:2] == IRQ_ENABLE[11:2] ? enable_word() : 32'd0, OKAY);
       end
       read_expect(14'h0FFC, 32'd0, OKAY);
       read_expect(CONTROL, 32'd0, OKAY);
@@ -3067,9 +3586,9 @@ module dceg_tb;
       end
       for (int i = 0; i < 64; i++)
         case_root[i] = '0;
-      $readmemh({"tests/cases/", name, ".desc.hex"}, case_descriptor);
-      $readmemh({"tests/cases/", name, ".state.hex"}, case_state);
-      $readmemh({"tests/cases/", name, ".root.hex"}, case_root);
+      $readmemh({cases_dir, name, ".desc.hex"}, case_descriptor);
+      $readmemh({cases_dir, name, ".state.hex"}, case_state);
+      $readmemh({cases_dir, name, ".root.hex"}, case_root);
       for (int lane = 0; lane < MAX_LANES; lane++) begin
         /*verilator unroll_disable*/
         for (int slot = 0; slot < MAX_SLOTS; slot++) begin
@@ -3467,6 +3986,549 @@ module dceg_tb;
       write_expect(descriptor_address(lane_of(node), slot_of(node)), {4'd0, word}, 4'hF, OKAY);
     endtask
 
+    // INTERRUPT
+    task expect_irq(bit value, string label);
+      axi_point();
+      if (irq !== value)
+        fail($sformatf("%s: irq %b, %0d expected", label, irq, value));
+    endtask
+
+    task write_enable(bit [4:1] bits);
+      write_expect(IRQ_ENABLE, {27'd0, bits, 1'b0}, 4'hF, OKAY);
+    endtask
+
+    // Presents a register write so that the slave takes it at the given
+    // axi_clk edge, and waits for its answer.
+    task write_at(longint at, bit [13:0] address, bit [31:0] data, bit [3:0] strobe);
+      int waited;
+      while (cycle < at - 3)
+        axi_point();
+      if (cycle != at - 3)
+        fail($sformatf("write to %h cannot be placed at edge %0d from cycle %0d", address, at, cycle));
+      s_axi_bready = 1;
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      axi_point();
+      axi_point();
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      if (last_write_edge != at)
+        fail($sformatf("write to %h taken at edge %0d, %0d planned", address, last_write_edge, at));
+      waited = 0;
+      while (s_axi_bvalid !== 1'b1) begin
+        axi_point();
+        if (++waited > 20)
+          fail($sformatf("no response to the write to %h", address));
+      end
+      if (s_axi_bresp !== 2'(OKAY))
+        fail($sformatf("write to %h at edge %0d answered %0d", address, at, s_axi_bresp));
+      mirror_write(address, data, strobe, OKAY);
+      axi_point();
+    endtask
+
+    // First axi_clk edge from the given one after which irq was high, as
+    // the monitor recorded it
+    function longint irq_rise_after(longint from, longint to);
+      for (longint at = from; at <= to; at += 2)
+        if (irq_history[at % HISTORY])
+          return at;
+      return -1;
+    endfunction
+
+    // Transfers held across the release of an AXI reset
+    task read_across_axi_reset(bit [13:0] address, output bit [31:0] data);
+      axi_point();
+      axi_rst_n = 0;
+      wait_cycles(14);
+      axi_point();
+      s_axi_araddr = address;
+      s_axi_arvalid = 1;
+      #(0.41 * period_ns);
+      axi_rst_n = 1;
+      read_held(axi_release_edges, "the AXI reset", data);
+    endtask
+
+    task write_across_axi_reset(bit [13:0] address, bit [31:0] data);
+      int waited;
+      axi_point();
+      axi_rst_n = 0;
+      wait_cycles(14);
+      axi_point();
+      s_axi_bready = 1;
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      #(0.1 * period_ns);
+      axi_rst_n = 1;
+      waited = 0;
+      while (s_axi_awready !== 1'b1) begin
+        axi_point();
+        if (++waited > 20)
+          fail("write held across the AXI reset release never accepted");
+      end
+      if (axi_release_edges != 6)
+        fail($sformatf("write held across the AXI reset release accepted at edge %0d after it, 6 expected",
+                       axi_release_edges));
+      axi_point();
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      waited = 0;
+      while (s_axi_bvalid !== 1'b1) begin
+        axi_point();
+        if (++waited > 20)
+          fail("no response to the write held across the AXI reset release");
+      end
+      if (s_axi_bresp !== 2'(OKAY))
+        fail("write held across the AXI reset release not answered OKAY");
+      axi_point();
+    endtask
+
+    // One stream of wrong step numbers, its first accept moved by the given
+    // number of clk cycles, and a W1C of the sequence error at each of ten
+    // points from three AXI cycles before an accept to six after it
+    task w1c_sweep(int delay, output int gaps [10], output bit parity);
+      longint predicted;
+      longint at;
+      start_run();
+      wait_root_ready();
+      wait_cycles(delay);
+      for (int i = 0; i < 24; i++) begin
+        next_step_number = next_step_number + 2;
+        offer_steps(1);
+      end
+      wait_accepts(accepted_count + 2);
+      parity = last_accept_cycle % 2;
+      for (int trial = 0; trial < 10; trial++) begin
+        /*verilator unroll_disable*/
+        predicted = last_accept_cycle + step_cycles;
+        at = predicted + 2 * (trial - 3);
+        if ((at - last_write_edge) % 2 != 0)
+          at--;
+        write_at(at, STATUS, 32'h0000_0004, 4'h1);
+        while (cycle < at + 84)
+          axi_point();
+        if (last_accept_cycle != predicted + step_cycles)
+          fail($sformatf("stream accepted a step in cycle %0d, %0d expected", last_accept_cycle, predicted + step_cycles));
+        gaps[trial] = 0;
+        for (longint edge_at = at + 2; edge_at < at + 82 && !irq_history[edge_at % HISTORY]; edge_at += 2)
+          gaps[trial]++;
+      end
+      stop_run();
+      withdraw_steps();
+    endtask
+
+    task test_interrupt();
+      bit [31:0] value;
+      bit [27:0] fault_word;
+      int fault_lane;
+      int fault_slot;
+      int lane;
+      int slot;
+      int half;
+      longint accept;
+      longint rise;
+      enable_after_power_on = 0;
+      power_on(0.1, 0.41);
+      if (lanes != 10)
+        fail($sformatf("the interrupt case is laid out for 10 lanes, the block has %0d", lanes));
+      next_step_number = 1;
+
+      // IRQ_ENABLE
+      // State invalid is set after power-on, so bit 4 drives irq here.
+      read_expect(IRQ_ENABLE, 32'd0, OKAY);
+      expect_irq(0, "after power-on");
+      write_expect(IRQ_ENABLE, 32'hFFFF_FFFF, 4'hE, OKAY);
+      read_expect(IRQ_ENABLE, 32'd0, OKAY);
+      expect_irq(0, "write without byte 0");
+      write_expect(IRQ_ENABLE, 32'hFFFF_FFE1, 4'hF, OKAY);
+      read_expect(IRQ_ENABLE, 32'd0, OKAY);
+      write_expect(IRQ_ENABLE | 14'h3, 32'hFFFF_FFFF, 4'h1, OKAY);
+      read_expect(IRQ_ENABLE, 32'h0000_001E, OKAY);
+      expect_irq(1, "state invalid enabled");
+      read_expect(LANE_COUNT, {16'd0, 8'(slots), 8'(lanes)}, OKAY);
+      read_expect(CONTROL, 32'd0, OKAY);
+      check_status(0);
+      for (int i = 0; i < 16; i++) begin
+        bit [31:0] data;
+        bit [3:0] strobe;
+        /*verilator unroll_disable*/
+        data = $urandom;
+        strobe = i == 0 ? 4'hE : 4'($urandom);
+        write_expect(IRQ_ENABLE | 14'($urandom_range(3)), data, strobe, OKAY);
+        read_expect(IRQ_ENABLE | 14'($urandom_range(3)), enable_word(), OKAY);
+        read_expect(i % 2 ? BREAK_STEP : LANE_COUNT, i % 2 ? control_break_step : {16'd0, 8'(slots), 8'(lanes)}, OKAY);
+        write_expect(BREAK_STEP, $urandom, 4'hF, OKAY);
+      end
+      for (int i = 1; i < 8; i++) begin
+        /*verilator unroll_disable*/
+        write_expect(IRQ_ENABLE + 14'(i * 4), 32'hFFFF_FFFF, 4'hF, OKAY);
+        read_expect(IRQ_ENABLE + 14'(i * 4), 32'd0, OKAY);
+      end
+
+      // STATE INVALID ALONE
+      write_enable(4'b1000);
+      expect_irq(1, "state invalid enabled alone");
+      write_enable(4'b0111);
+      expect_irq(0, "state invalid set but not enabled");
+      write_enable(4'b1000);
+      expect_irq(1, "state invalid enabled again");
+      write_expect(STATUS, 32'h0000_0010, 4'h0, OKAY);
+      expect_irq(1, "W1C without byte 0");
+      write_expect(STATUS, 32'h0000_0010, 4'h1, OKAY);
+      expect_irq(0, "state invalid cleared");
+      write_expect(IRQ_ENABLE, 32'h0000_001E, 4'h1, OKAY);
+      check_status(0);
+      expect_irq(0, "every source enabled, none set");
+
+      // ORDER ERROR ALONE
+      load_case("interrupt_sources");
+      fault_lane = lane_of(453);
+      fault_slot = slot_of(453);
+      fault_word = model.descriptor[fault_lane][fault_slot];
+      write_enable(4'b0001);
+      case_step(0);
+      if (!expected_order_error || expected_error_info[11:8] != 4'(fault_lane))
+        fail("the interrupt case raised no order error in the model");
+      expect_irq(1, "order error enabled alone");
+      check_status(0);
+      write_enable(4'b1110);
+      expect_irq(0, "order error set but not enabled");
+      write_enable(4'b0001);
+      expect_irq(1, "order error enabled again");
+      write_expect(STATUS, 32'h0000_0002, 4'h1, OKAY);
+      expect_irq(0, "order error cleared");
+      write_expect(descriptor_address(fault_lane, fault_slot), {4'd0, fault_word[27:2], 2'b00}, 4'hF, OKAY);
+      case_step(1);
+      expect_irq(0, "no order error");
+
+      // SEQUENCE ERROR ALONE
+      write_enable(4'b0010);
+      start_run();
+      run_steps(2);
+      next_step_number = next_step_number + 5;
+      run_steps(1);
+      stop_run();
+      if (!expected_sequence_error)
+        fail("no sequence error in the model");
+      expect_irq(1, "sequence error enabled alone");
+      check_status(0);
+      write_enable(4'b1101);
+      expect_irq(0, "sequence error set but not enabled");
+      write_enable(4'b0010);
+      expect_irq(1, "sequence error enabled again");
+      write_expect(STATUS, 32'h0000_0004, 4'h1, OKAY);
+      expect_irq(0, "sequence error cleared");
+
+      // BREAK WHILE BUSY
+      // Step B sets the break when it is accepted, while the sequencer still
+      // runs it. irq must wait until busy falls, and a window read presented
+      // in the AXI cycle after irq rises must find the sequencer stopped.
+      write_enable(4'b0100);
+      write_expect(BREAK_STEP, next_step_number + 1, 4'hF, OKAY);
+      write_control(0, 0, 1);
+      start_run();
+      offer_steps(3);
+      while (!expected_break)
+        step_point();
+      ready_low_expected = 1;
+      accept = last_accept_cycle;
+      wait_cycles(16);
+      read_expect(state_address(0, 0, 0), 32'd0, SLVERR);
+      if (irq !== 1'b0)
+        fail("irq high while step B still runs");
+      while (irq !== 1'b1) begin
+        axi_point();
+        if (cycle > accept + 4 * step_cycles)
+          fail("irq never rose after the breakpoint");
+      end
+      rise = cycle - 1;
+      pick_known(lane, slot, half);
+      s_axi_rready = 1;
+      s_axi_araddr = state_address(lane, slot, half);
+      s_axi_arvalid = 1;
+      axi_point();
+      if (s_axi_arready !== 1'b1)
+        fail("window read after irq rose not accepted at the first edge");
+      axi_point();
+      s_axi_arvalid = 0;
+      while (s_axi_rvalid !== 1'b1)
+        axi_point();
+      if (s_axi_rresp !== 2'(OKAY) || s_axi_rdata !== model.read_state(lane, slot, half))
+        fail($sformatf("window read in the AXI cycle after irq rose (edge %0d, %0d cycles after the accept) answered %0d with %h",
+                       rise, rise - accept, s_axi_rresp, s_axi_rdata));
+      axi_point();
+      $display("breakpoint: irq rose after axi_clk edge %0d, %0d clk cycles after step B was accepted", rise,
+               rise - accept);
+      write_control(0, 0, 1);
+      withdraw_steps();
+      check_status(0);
+      write_enable(4'b1011);
+      expect_irq(0, "break set but not enabled");
+      write_enable(4'b0100);
+      expect_irq(1, "break enabled again");
+      write_expect(STATUS, 32'h0000_0008, 4'h1, OKAY);
+      expect_irq(0, "break cleared");
+
+      // BREAK ON SINGLE STEPS
+      // A single step is taken with the break set, and busy hides it while
+      // the step runs.
+      write_expect(BREAK_STEP, next_step_number, 4'hF, OKAY);
+      take_single_step();
+      wait_stopped();
+      expect_irq(1, "break of a single step");
+      single_step();
+      offer_steps(1);
+      wait_accept_after(cycle);
+      ready_low_expected = 1;
+      accept = last_accept_cycle;
+      wait_cycles(20);
+      if (irq !== 1'b0)
+        fail("irq high while a single step runs with the break set");
+      wait_outputs();
+      wait_stopped();
+      expect_irq(1, "break after the single step");
+      write_expect(STATUS, 32'h0000_0008, 4'h1, OKAY);
+      write_control(0, 0, 0);
+      expect_irq(0, "break cleared after single steps");
+
+      // READ AND WRITE OF IRQ_ENABLE PRESENTED TOGETHER
+      for (int i = 0; i < 4; i++) begin
+        bit [31:0] data;
+        bit [31:0] read_data;
+        int write_response;
+        int read_response;
+        longint write_done;
+        longint read_done;
+        /*verilator unroll_disable*/
+        data = $urandom;
+        fork
+          begin
+            axi_write(IRQ_ENABLE, data, 4'hF, 0, write_response);
+            write_done = axi_cycle;
+          end
+          begin
+            axi_read(IRQ_ENABLE, 0, read_data, read_response);
+            read_done = axi_cycle;
+          end
+        join
+        if (write_response != OKAY || read_response != OKAY || write_done >= read_done)
+          fail("read and write of IRQ_ENABLE together not served write first");
+        if (read_data != (data & 32'h0000_001E))
+          fail($sformatf("read of IRQ_ENABLE with a write of %h gave %h", data, read_data));
+      end
+
+      // W1C IN THE CYCLE OF A NEW SEQUENCE ERROR
+      // Every step of a stream has a wrong number, so each sets the sequence
+      // error again at a fixed point after its accept. The W1C moves by one
+      // AXI cycle per trial and irq is watched after it. An earlier W1C leaves
+      // a gap that shrinks by one edge per trial, and a later one clears the
+      // bit until the next step. The core acts on a W1C in the first core
+      // cycle after its ACCEPT edge, so only a set in that core cycle can meet
+      // it. That needs a set at the middle of an AXI cycle, which one of the
+      // two accept parities gives. There the W1C must leave no gap.
+      begin
+        int gaps [2][10];
+        bit parity [2];
+        int zeros;
+        write_enable(4'b0010);
+        zeros = 0;
+        for (int run = 0; run < 2; run++) begin
+          int cleared;
+          /*verilator unroll_disable*/
+          w1c_sweep(run, gaps[run], parity[run]);
+          $display("W1C of the sequence error, steps accepted at clk parity %0d: gaps of %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d axi_clk edges",
+                   parity[run], gaps[run][0], gaps[run][1], gaps[run][2], gaps[run][3], gaps[run][4], gaps[run][5],
+                   gaps[run][6], gaps[run][7], gaps[run][8], gaps[run][9]);
+          cleared = -1;
+          for (int trial = 9; trial >= 0; trial--)
+            if (gaps[run][trial] >= 16)
+              cleared = trial;
+          if (cleared < 3)
+            fail($sformatf("W1C sweep at parity %0d: no trial before the one that clears the bit for good", parity[run]));
+          for (int trial = cleared; trial < 10; trial++)
+            if (gaps[run][trial] < 16)
+              fail($sformatf("W1C sweep at parity %0d: trial %0d after the set left a gap of %0d", parity[run], trial,
+                             gaps[run][trial]));
+          if (gaps[run][cleared - 1] == 0) begin
+            zeros++;
+            if (gaps[run][cleared - 2] != 1)
+              fail($sformatf("W1C sweep at parity %0d: a gap of %0d before the W1C that met the set", parity[run],
+                             gaps[run][cleared - 2]));
+          end
+          for (int trial = 0; trial < cleared - 1; trial++)
+            if (gaps[run][trial] != gaps[run][trial + 1] + 1 && !(trial == cleared - 2 && gaps[run][trial + 1] == 0))
+              fail($sformatf("W1C sweep at parity %0d: gaps %0d and %0d of trials %0d and %0d", parity[run],
+                             gaps[run][trial], gaps[run][trial + 1], trial, trial + 1));
+        end
+        if (parity[0] == parity[1])
+          fail("both W1C sweeps accepted their steps at one clk parity");
+        if (zeros != 1)
+          fail($sformatf("%0d W1C sweeps met the set of the sequence error in its cycle, 1 expected", zeros));
+        write_expect(STATUS, 32'h0000_0004, 4'h1, OKAY);
+        expect_irq(0, "sequence error cleared after the stream");
+      end
+
+      // CORE RESET WITH IRQ HIGH
+      // A core reset clears the order error and the break, and core in reset
+      // keeps state invalid from irq until the reset ends.
+      write_expect(descriptor_address(fault_lane, fault_slot), {4'd0, fault_word}, 4'hF, OKAY);
+      write_expect(BREAK_STEP, next_step_number, 4'hF, OKAY);
+      write_control(0, 0, 1);
+      take_single_step();
+      wait_stopped();
+      write_enable(4'b0101);
+      expect_irq(1, "order error and break before a core reset");
+      core_reset_pulse(0.3, 20, 0.1);
+      if (irq !== 1'b0)
+        fail("irq high during a core reset with order error and break enabled");
+      wait_core_ready();
+      expect_irq(0, "after a core reset, state invalid not enabled");
+      write_enable(4'b1101);
+      expect_irq(1, "state invalid after a core reset");
+      resolve_state();
+      clear_state_invalid();
+      expect_irq(0, "state invalid cleared after a core reset");
+
+      // CORE RESET HELD WITH STATE INVALID ENABLED
+      // 50 AXI cycles with a W1C of bit 4 inside. irq stays low until a read
+      // would find core in reset clear, from the 6th axi_clk edge after rst_n
+      // rises.
+      write_enable(4'b1000);
+      axi_point();
+      #(0.2 * period_ns);
+      rst_n = 0;
+      wait_cycles(40);
+      write_expect(STATUS, 32'h0000_0010, 4'h1, OKAY);
+      while (core_axi_reset_edges < 50) begin
+        axi_point();
+        if (irq !== 1'b0)
+          fail("irq high inside the core reset with state invalid enabled");
+      end
+      #(0.1 * period_ns);
+      rst_n = 1;
+      while (core_axi_release_edges < 10)
+        axi_point();
+      rise = irq_rise_after(core_release_edge - 2, core_release_edge + 16);
+      if (rise != core_release_edge + 10)
+        fail($sformatf("irq rose after axi_clk edge %0d, %0d after the core reset release, %0d expected", rise,
+                       rise - core_release_edge, 10));
+      wait_core_ready();
+      expect_irq(1, "state invalid after the held core reset");
+      write_expect(STATUS, 32'h0000_0010, 4'h1, OKAY);
+      expect_irq(0, "state invalid cleared after the held core reset");
+      resolve_state();
+
+      // IRQ_ENABLE WRITTEN AS THE CORE RESET ENDS
+      // Bit 4 becomes a source at the 5th axi_clk edge after rst_n rises, so
+      // that a read at the 6th finds core in reset clear, and a write of
+      // IRQ_ENABLE takes effect at its ACCEPT edge. irq rises one AXI cycle
+      // after the later of the two edges.
+      for (int offset = -2; offset <= 2; offset++) begin
+        longint at;
+        longint cleared;
+        /*verilator unroll_disable*/
+        write_enable(4'b0000);
+        axi_point();
+        #(0.6 * period_ns);
+        rst_n = 0;
+        wait_cycles(14);
+        axi_point();
+        #(0.1 * period_ns);
+        rst_n = 1;
+        cleared = cycle + 1 + 8;
+        at = cleared + 2 * offset;
+        write_at(at, IRQ_ENABLE, 32'h0000_0010, 4'h1);
+        if (offset < 0)
+          read_at_edge(IRQ_ENABLE, value);
+        while (cycle < cleared + 12)
+          axi_point();
+        rise = irq_rise_after(at - 8, cleared + 10);
+        if (rise != (at > cleared ? at : cleared) + 2)
+          fail($sformatf("IRQ_ENABLE written %0d AXI cycles from the end of the core reset: irq rose after edge %0d, %0d expected",
+                         offset, rise, (at > cleared ? at : cleared) + 2));
+        wait_core_ready();
+        write_expect(STATUS, 32'h0000_0010, 4'h1, OKAY);
+        expect_irq(0, "state invalid cleared");
+        resolve_state();
+      end
+
+      // AXI RESET WITH IRQ HIGH
+      // The order error outlives the AXI reset, and the reset sets state
+      // invalid, but irq stays low until a source is enabled again.
+      write_enable(4'b0001);
+      take_single_step();
+      wait_stopped();
+      expect_irq(1, "order error before an AXI reset");
+      axi_point();
+      axi_reset_pulse(0.3, 16, 0.41);
+      while (axi_release_edges < 6)
+        step_point();
+      if (irq !== 1'b0)
+        fail("irq high after an AXI reset");
+      read_expect(IRQ_ENABLE, 32'd0, OKAY);
+      wait_cycles(40);
+      if (irq_rise_after(cycle - 61, cycle - 1) >= 0)
+        fail("irq rose after an AXI reset with no source enabled");
+      write_enable(4'b0001);
+      expect_irq(1, "order error enabled after an AXI reset");
+      write_expect(STATUS, 32'h0000_0002, 4'h1, OKAY);
+      expect_irq(0, "order error cleared after an AXI reset");
+      write_enable(4'b1000);
+      expect_irq(1, "state invalid of the AXI reset enabled");
+      write_expect(STATUS, 32'h0000_0010, 4'h1, OKAY);
+      expect_irq(0, "state invalid cleared after the AXI reset");
+
+      // FIRST ACCESS AFTER AN AXI RESET
+      write_enable(4'b1111);
+      read_across_axi_reset(IRQ_ENABLE, value);
+      if (value != 32'd0)
+        fail($sformatf("IRQ_ENABLE read in the first cycle after an AXI reset gave %h", value));
+      write_across_axi_reset(IRQ_ENABLE, 32'h0000_0010);
+      read_expect(IRQ_ENABLE, 32'h0000_0010, OKAY);
+      expect_irq(1, "IRQ_ENABLE written in the first cycle after an AXI reset");
+      write_expect(STATUS, 32'h0000_0010, 4'h1, OKAY);
+      expect_irq(0, "state invalid cleared after the AXI reset");
+
+      // READ DATA IN AN AXI RESET AFTER A READ OF IRQ_ENABLE
+      write_enable(4'b1111);
+      axi_point();
+      s_axi_rready = 0;
+      s_axi_araddr = IRQ_ENABLE;
+      s_axi_arvalid = 1;
+      while (s_axi_arready !== 1'b1)
+        axi_point();
+      axi_point();
+      s_axi_arvalid = 0;
+      while (s_axi_rvalid !== 1'b1)
+        axi_point();
+      if (s_axi_rdata !== 32'h0000_001E)
+        fail($sformatf("read of IRQ_ENABLE waiting for rready gave %h", s_axi_rdata));
+      #(0.3 * period_ns);
+      axi_rst_n = 0;
+      while (axi_reset_edges < 12) begin
+        axi_point();
+        if (axi_reset_edges >= 4 && s_axi_rdata !== 32'd0)
+          fail($sformatf("s_axi_rdata %h at AXI reset edge %0d after a read of IRQ_ENABLE", s_axi_rdata,
+                         axi_reset_edges));
+      end
+      axi_point();
+      #(0.1 * period_ns);
+      axi_rst_n = 1;
+      s_axi_rready = 1;
+      while (axi_release_edges < 6)
+        step_point();
+      read_expect(IRQ_ENABLE, 32'd0, OKAY);
+      write_expect(STATUS, 32'h0000_0010, 4'h1, OKAY);
+
+      check_status(0);
+      check_counters();
+    endtask
+
   endclass
 
   // MAIN
@@ -3475,8 +4537,11 @@ module dceg_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", cases_dir));
     void'($urandom(seed));
     model = new(8);
+    for (int i = BUSY; i <= BREAK; i++)
+      core_bits[i] = '{EITHER, EITHER, 0, 0, 0, 1};
     for (int lane = 0; lane < MAX_LANES; lane++) begin
       /*verilator unroll_disable*/
       for (int slot = 0; slot < MAX_SLOTS; slot++) begin
@@ -3498,6 +4563,7 @@ module dceg_tb;
       "phase": tests.test_phase();
       "control": tests.test_control();
       "directed": tests.test_directed();
+      "interrupt": tests.test_interrupt();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3507,6 +4573,8 @@ module dceg_tb;
              walk_reads_checked, stage_writes_checked, windows_checked, starts_checked, starts_cancelled);
     $display("counter reads checked at edges %b after an accept (bit 0 for the accept edge)", counter_offsets);
     $display("state halves read back before a start: %0d", halves_adopted);
+    $display("irq checked after %0d axi_clk edges and at %0d STATUS reads, high after %0d of them, unknown after %0d",
+             irq_edges_checked, irq_reads_checked, irq_high_edges, irq_edges_unknown);
     $display("BENCH PASS");
     $finish;
   end

@@ -192,3 +192,16 @@ write("state_reload", nodes([
     (176, desc(INV, ROOT + 6, 0, 0), None, "invert of root 6"),
     (505, desc(GATE, ROOT + 4, ROOT + 5, 0), None, "gate of roots 4 and 5, state not loaded"),
 ]), [(select(lines), fill(enables)) for enables, lines in plan])
+
+# INTERRUPT SOURCES
+# Node 453 reads node 451 of its own row, so every step that evaluates it sets
+# the order error in lane 3 at slot 45, late in the step. The run turns it off
+# and on by rewriting its valid bit.
+write("interrupt_sources", nodes([
+    (0, desc(INV, 0, RESERVED, 0), None, "invert of itself"),
+    (11, desc(GATE, 0, ROOT, 1), None, "gate of node 0 in the row before and root 0"),
+    (451, desc(INV, ROOT + 1, 0, 3), None, "invert of root 1"),
+    (453, desc(INV, 451, 0, 3), None, "invert of node 451 in the same row"),
+    (500, desc(DIV, ROOT + 2, 0, 4), state(high=2, low=1), "divider of root 2"),
+    (511, desc(GATE, 500, ROOT + 3, 15), None, "gate of node 500 in the row before and root 3"),
+]), [(rng.getrandbits(16), fill({})) for _ in range(8)])

@@ -1,0 +1,88 @@
+kind = "block"
+kit = "asap7"
+cells = 47000
+related_clocks = [["clk", "axi_clk"]]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+# SRAM power scaled from 850 MHz to 1,000 MHz
+[power]
+macro_mw.fakeram7_64x28 = 2.36
+macro_mw.fakeregfile_64x64 = 4.12
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.000
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 2.000
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+# PORTS
+# Each interface keeps its share of the period at 850 MHz.
+[[timing.port]]
+name = "root_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_pct = [0.0, 55.3]
+output_pct = [0.0, 55.3]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_pct = [0.0, 45.1]
+output_pct = [0.0, 45.1]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_pct = [0.0, 45.1]
+
+# THROUGHPUT AND LATENCY
+[[goal]]
+figure = "bench_cycles_per_step"
+max = 56
+
+[[goal]]
+figure = "bench_step_latency_cycles"
+max = 75
+
+[[goal]]
+figure = "steps_per_us"
+value = "1000 / (period_ns * bench_cycles_per_step)"
+min = 17.8
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 12900
+
+[[goal]]
+figure = "die_width_um"
+min = 140.724
+max = 140.724
+
+[[goal]]
+figure = "die_height_um"
+min = 89.64
+max = 89.64
