@@ -75,7 +75,7 @@ xcheck_final xcheck_synth: $(XCHECK_BENCH) $(SRAM_MODELS)
 # N draws every register and memory word from seed N, and start x runs in four
 # states from unknown values. Passing logs are deleted, failing ones kept.
 REGRESSION_FILES ?= tb/dceg.f
-REGRESSION_TESTS ?= workload random stall axi core_reset axi_reset phase control directed
+REGRESSION_TESTS ?= workload random stall axi core_reset axi_reset phase control directed interrupt
 REGRESSION_SEEDS ?= 1-20
 REGRESSION_STARTS ?= 0 1 2
 REGRESSION_JOBS ?= 6
@@ -95,25 +95,3 @@ regression: regression_builds
 	  --start-text simulator '*' '--two-state=random:{start} --two-state-module dceg' \
 	  --fail-pattern simulator '^(ERROR|FATAL)' \
 	  $(REGRESSION_MORE)
-
-# ECO BENCH REGRESSION
-# The same runs on the release 1.3 copy that eco_copy writes, with the
-# interrupt test. They read a snapshot of the copy, because eco_copy deletes
-# and rewrites the copy whenever a patch changes. The file list is rewritten
-# to name the snapshot from the project's root, and the bench finds its cases
-# through +cases, which rides on the period because that is the last word of
-# both command lines.
-ECO_REGRESSION_DIR ?= build/eco/regression
-ECO_REGRESSION_SRC = $(ECO_REGRESSION_DIR)/src
-ECO_REGRESSION_FILES = $(ECO_REGRESSION_DIR)/dceg.f
-
-.PHONY: eco_regression
-eco_regression:
-	@$(MAKE) --no-print-directory eco_copy
-	rm -rf $(ECO_REGRESSION_SRC)
-	mkdir -p $(ECO_REGRESSION_DIR)
-	cp -r $(ECO_SRC) $(ECO_REGRESSION_SRC)
-	sed -E 's#^(rtl|tb|models)/#$(ECO_REGRESSION_SRC)/\1/#' $(ECO_REGRESSION_SRC)/tb/dceg.f > $(ECO_REGRESSION_FILES)
-	$(MAKE) --no-print-directory regression REGRESSION_FILES=$(ECO_REGRESSION_FILES) \
-	  REGRESSION_DIR=$(ECO_REGRESSION_DIR) REGRESSION_TESTS="$(REGRESSION_TESTS) interrupt" \
-	  REGRESSION_PERIOD_NS="$(REGRESSION_PERIOD_NS) +cases=$(ECO_REGRESSION_SRC)/tests/cases/"
