@@ -25,7 +25,8 @@ Runs
 
 We ran from a clone of the release 1.0 commit (702a169). Its ``build/`` points
 at the release 1.0 build, which the runs only read. Each run wrote its own
-``--out`` folder under ``/var/cache/drc``. Every report lists the same inputs:
+``--out`` folder outside the clone, under a folder written ``OUT`` in the
+commands below. Every report lists the same inputs:
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,8 @@ machine during these runs, so the wall times are only a guide.
 
 .. code-block:: sh
 
-   signoff run signoff/dceg.toml --only drc -j 4 --out /var/cache/drc/r10_default
-   signoff run signoff/dceg.toml --only drc -j 4 --seed N --out /var/cache/drc/r10_seedN   # N = 1 .. 20
+   signoff run signoff/dceg.toml --only drc -j 4 --out OUT/r10_default
+   signoff run signoff/dceg.toml --only drc -j 4 --seed N --out OUT/r10_seedN   # N = 1 .. 20
 
 .. list-table::
    :header-rows: 1
@@ -656,8 +657,8 @@ The same draws ran on the release 1.1 database, in the fresh clone of
 commit 0a9a746 that made the release run (``runs/release_1_1.rst``), three
 at a time with 4 threads each::
 
-   signoff run signoff/dceg.toml --only drc -j 4 --out /var/cache/drc/r11_default
-   signoff run signoff/dceg.toml --only drc -j 4 --seed N --out /var/cache/drc/r11_seedN   # N = 1 .. 20
+   signoff run signoff/dceg.toml --only drc -j 4 --out OUT/r11_default
+   signoff run signoff/dceg.toml --only drc -j 4 --seed N --out OUT/r11_seedN   # N = 1 .. 20
 
 Every run passed ``drc`` with ``drc_violations`` 0. ``scripts/drc_draws.py``
 placed all 756 windows as for release 1.0 and gave (indices cut short)::
@@ -732,7 +733,7 @@ ran on ``build/flow/11_final.gds`` of the working tree, whose DEF equals the
 release's byte for byte, with 10 jobs; the 135 windows took 69 minutes
 while the draws above ran beside it::
 
-   python3 scripts/drc_all_windows.py --gds build/flow/11_final.gds --out /var/cache/drcall11b --jobs 10 --drawn 0,1,2,...  # the 107 drawn windows
+   python3 scripts/drc_all_windows.py --gds build/flow/11_final.gds --out OUT/drcall11b --jobs 10 --drawn 0,1,2,...  # the 107 drawn windows
 
    135 windows of 15 x 9, each with a 15.0 um border, markers counted in the window that holds their centre; 107 drawn by sign-off
      rule                     all  undrawn  kind

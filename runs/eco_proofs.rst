@@ -144,9 +144,9 @@ allowed traffic. ``--any-writes`` drops the constraint.
 Result
 ~~~~~~
 
-``make prove_eco`` printed::
+``make prove_eco`` printed (paths relative to the repository)::
 
-   prove_eco: PROVED: release 1.2 (57dfe8c) and the patched RTL (build/eco/src/rtl) equal after a reset of 6 axi_clk cycles, with no write offered to 0x0020, 143 ports compared (501 s, /var/cache/dceg-build14/prove_eco)
+   prove_eco: PROVED: release 1.2 (57dfe8c) and the patched RTL (build/eco/src/rtl) equal after a reset of 6 axi_clk cycles, with no write offered to 0x0020, 143 ports compared (501 s, build/prove_eco)
 
 An earlier run of the script with its default arguments gave the same
 verdict in 500 s.
@@ -229,19 +229,20 @@ missing file and a proof that ends without an answer.
      - 2
      - 0 s
 
-The commands and their last lines were::
+The commands and their last lines were (paths relative to the
+repository)::
 
    bash scripts/prove_eco.sh build/prove_eco/demo_any_writes --any-writes
    Property DISPROVED in frame 9 using interpolation.  Time =     0.57 sec
    Networks are NOT EQUIVALENT.  Time =   531.03 sec
    Output 1 of miter "(null)" was asserted in frame 9.
-   prove_eco: COUNTEREXAMPLE: release 1.2 (57dfe8c) and the patched RTL (/work/main/build/eco/src/rtl) differ in axi_clk cycle 9 after the reset, with any traffic, see abc.log (546 s, /var/cache/dceg-build14/prove_eco/demo_any_writes)
+   prove_eco: COUNTEREXAMPLE: release 1.2 (57dfe8c) and the patched RTL (build/eco/src/rtl) differ in axi_clk cycle 9 after the reset, with any traffic, see abc.log (546 s, build/prove_eco/demo_any_writes)
 
    bash scripts/prove_eco.sh build/prove_eco/demo_rdata_hold --rtl build/prove_eco/faults/rdata_hold/rtl
    Property DISPROVED in frame 7 using interpolation.  Time =     0.47 sec
    Networks are NOT EQUIVALENT.  Time =   563.12 sec
    Output 1 of miter "(null)" was asserted in frame 7.
-   prove_eco: COUNTEREXAMPLE: release 1.2 (57dfe8c) and the patched RTL (build/prove_eco/faults/rdata_hold/rtl) differ in axi_clk cycle 7 after the reset, with no write offered to 0x0020, see abc.log (578 s, /var/cache/dceg-build14/prove_eco/demo_rdata_hold)
+   prove_eco: COUNTEREXAMPLE: release 1.2 (57dfe8c) and the patched RTL (build/prove_eco/faults/rdata_hold/rtl) differ in axi_clk cycle 7 after the reset, with no write offered to 0x0020, see abc.log (578 s, build/prove_eco/demo_rdata_hold)
 
 ABC reports the counterexample only as a frame of the folded model, with
 no port names. Its kind follows from the two results together. A run
@@ -272,9 +273,9 @@ messages whatever the release. It now names it "the checked-out RTL", or
 taken), or "release NAME" with ``--release NAME``. Its checks, files and
 exit codes are unchanged. The call of ``make prove_release``, with the
 work folder ``build/prove_eco/prove_release``, printed on the release 1.2
-RTL::
+RTL (paths relative to the repository)::
 
-   prove_release: PROVED: release 1.0 (702a169) and the checked-out RTL (/work/main/rtl) equal after a reset of 6 axi_clk cycles, 143 ports compared (469 s, /var/cache/dceg-build14/prove_eco/prove_release)
+   prove_release: PROVED: release 1.0 (702a169) and the checked-out RTL (rtl) equal after a reset of 6 axi_clk cycles, 143 ports compared (469 s, build/prove_eco/prove_release)
 
 The work folder still holds ``release_1.1/`` and ``ports_1.1.txt``,
 because ``scripts/prove_release.ys`` names them.

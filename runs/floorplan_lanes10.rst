@@ -101,7 +101,9 @@ of the SRAM rows, for example::
 
    comment: capacity:28 usage:28 congestion:1
    bbox = (57.0000, 30.7800) - (57.5700, 31.3500) on Layer -
-   [INFO GRT-9011] Tightest area (41.0, 70.7) (43.3, 73.0) um: 118% of what detailed routing can fill
+
+The router put its tightest area at (41.0, 70.7) to (43.3, 73.0) um, at
+118% of what detailed routing can fill.
 
 Those edges lie where the nets of a lane's channel leave it and turn toward
 the lane's datapath (x = 57 um above the lane 6 regfile, x = 41 to 43 um

@@ -9,7 +9,9 @@ flat adjustment of 0.25 on M2 to M7, stopped at an overflow of 63 tracks on
    M5              270415         41175           15.23%             0 /  0 /  0
    M6              180535         68668           38.04%             1 /  0 / 28
    M7              164675         23240           14.11%             0 /  0 /  0
-   [INFO GRT-9010] 60 gcell edges exceed the adjusted capacity by 63 tracks; all have free tracks.
+
+The router's summary line gave the same 60 gcell edges over the adjusted
+capacity by 63 tracks, each of them with free tracks left.
 
 The congestion report puts the edges in two columns of the middle band, at
 x = 42 to 48 um (above and beside the lane 4 regfile) and at x = 78 um, on

@@ -149,10 +149,11 @@ row. ``read_q`` takes the OR of the two chain ends. The unit's own
 ``op_lane``, ``op_state`` and ``op_half`` registers are gone.
 
 We ran both draws on commit 9117a7d, in a fresh clone with an empty build
-folder, one after the other on 2026-12-21::
+folder, one after the other on 2026-12-21. Each wrote its report into a
+folder outside the clone, written ``OUT`` here::
 
-   signoff run signoff/dceg.toml --only mutants -j 4 --out /var/cache/mut11_default
-   signoff run signoff/dceg.toml --only mutants -j 4 --seed 2 --out /var/cache/mut11_seed2
+   signoff run signoff/dceg.toml --only mutants -j 4 --out OUT/mut11_default
+   signoff run signoff/dceg.toml --only mutants -j 4 --seed 2 --out OUT/mut11_seed2
 
 Both passed, and every bench run passed with no mutant on. The items of
 ``report.json``, default draw first::
@@ -307,7 +308,7 @@ of 2618 gave 00000000, 42fb0a35 expected``. Lane 5's descriptor ``ce``
 stuck at 1 gave SRAM access differences, and the bench alone failed with
 ``descriptor SRAM unit 5 enabled in cycle 45 (slot 1) with no window access
 to match``. The two copies and the scripts that build them are kept outside
-the repository (``/var/cache/mut11/probe``).
+the repository.
 
 Against release 1.0
 ~~~~~~~~~~~~~~~~~~~
@@ -419,7 +420,7 @@ Verilator (``make regression REGRESSION_JOBS=6``, 1080 runs, all pass).
 This covers the ten bench runs of ``design.json``. Sign-off's bench and
 coverage checks passed
 (``signoff run signoff/dceg.toml --only lock,design,bench,coverage -j 4
---out /var/cache/wtmut_cov1``)::
+--out OUT/wtmut_cov1``, with ``OUT`` a folder outside the repository)::
 
    PASS  bench        14 of 14 items passed, 61 s
    PASS  coverage     3 of 3 items passed, 61 s
@@ -436,12 +437,12 @@ We ran the three draws on commit 18aba5e and again on commit b92cf15, in
 the worktree, one after the other. On 18aba5e the bench file was put back
 to its state at that commit for the three runs::
 
-   signoff run signoff/dceg.toml --only mutants -j 4 --out /var/cache/mut14_default
-   signoff run signoff/dceg.toml --only mutants -j 4 --seed 2 --out /var/cache/mut14_seed2
-   signoff run signoff/dceg.toml --only mutants -j 4 --seed 3 --out /var/cache/mut14_seed3
-   signoff run signoff/dceg.toml --only mutants -j 4 --seed 3 --out /var/cache/mut14_seed3_quiet
+   signoff run signoff/dceg.toml --only mutants -j 4 --out OUT/mut14_default
+   signoff run signoff/dceg.toml --only mutants -j 4 --seed 2 --out OUT/mut14_seed2
+   signoff run signoff/dceg.toml --only mutants -j 4 --seed 3 --out OUT/mut14_seed3
+   signoff run signoff/dceg.toml --only mutants -j 4 --seed 3 --out OUT/mut14_seed3_quiet
 
-The runs on 18aba5e went to ``/var/cache/mut14_before_default``,
+The runs on 18aba5e went to ``OUT/mut14_before_default``,
 ``_before_seed2`` and ``_before_seed3``. All passed. The items of
 ``report.json`` on b92cf15, for the default draw, the seed-2 draw and the
 seed-3 draw of ``mut14_seed3_quiet``::
@@ -491,7 +492,7 @@ Mutant 20 now fails ``directed`` and mutant 109 fails ``phase``, with the
 messages above. The bars are 26 of 30 and 14 of 20, so every draw meets
 them.
 
-The first seed-3 run on b92cf15 (``/var/cache/mut14_seed3``) ran while
+The first seed-3 run on b92cf15 (``OUT/mut14_seed3``) ran while
 lockstep runs used two more cores. It caught as many (29 of 30 and 18 of
 20) but left another survivor in the all draw: 17 (``rtl/dceg_seq.v:168``,
 ``u_seq.hold_count[4]`` stuck at 1 in ``hold_count != 7'd0``), and 31 was

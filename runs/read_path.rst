@@ -18,9 +18,9 @@ route: its guides and gcell grid, and the stage's log for the router's own
 tightest-area line. It was run on release 1.0's ``8_global_route.odb``,
 built from commit ac8a1ee, whose layout inputs equal those of 702a169. An
 edge's capacity is what blockages and layer adjustments leave, and a tight
-edge is routed to 85% of it or more. The router's line::
-
-   [INFO GRT-9011] Tightest area (59.3, 25.1) (61.6, 27.4) um: 119% of what detailed routing can fill; 5.7% of the die is above 100%.
+edge is routed to 85% of it or more. The router's own line put the tightest
+area at (59.3, 25.1) to (61.6, 27.4) um, at 119% of what detailed routing
+can fill, with 5.7% of the die above 100%.
 
 That area lies over lane 6's regfile, just inside its pin edge. Only M5, M6
 and M7 are open over a regfile, M5 and M7 mostly under the SRAM straps, and

@@ -19,7 +19,8 @@ This is synthesis, the flow to GDS, ``signoff run signoff/dceg.toml -j 8
 --release``, the own clock report and target checks, scan shift, the reset
 check from X, ``make -j 4 views compare_views``, ``check_handoff``,
 ``check_views`` and the proof against release 1.0. Make ended with status 0
-after 853 s. Sign-off's report has ``"release": true``::
+after 853 s. Sign-off's report has ``"release": true``. Paths in the lines
+below are given relative to the clone::
 
    PASS  drc          3 of 3 items passed, 292 s
    PASS  mutants      2 of 2 items passed, 296 s
@@ -37,7 +38,7 @@ after 853 s. Sign-off's report has ``"release": true``::
    PASS func handoff: 0 checks failed
    PASS shift handoff: 0 checks failed
    PASS views: 0 checks failed
-   prove_release: PROVED: releases 1.0 (702a169) and 1.1 (/work/rel11/rtl) equal after a reset of 6 axi_clk cycles, 143 ports compared (412 s, /var/cache/rel11/prove_release)
+   prove_release: PROVED: releases 1.0 (702a169) and 1.1 (rtl) equal after a reset of 6 axi_clk cycles, 143 ports compared (412 s, build/prove_release)
 
 Every figure of sign-off's report equals that of the run on the working tree
 before the commit (the README's targets table), and the final DEF and the

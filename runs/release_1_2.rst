@@ -20,7 +20,8 @@ This is synthesis, the flow to GDS, ``signoff run signoff/dceg.toml -j 8
 --release``, the own clock report and target checks, scan shift, the reset
 check from X, ``make -j 4 views compare_views``, ``check_handoff``,
 ``check_views`` and the proof against release 1.0. Make ended with status 0
-after 1,122 s. Sign-off's report has ``"release": true``::
+after 1,122 s. Sign-off's report has ``"release": true``. Paths in the
+lines below are given relative to the clone::
 
    PASS  bench        14 of 14 items passed, 317 s
    PASS  gatesim      20 of 20 items passed, 349 s
@@ -40,7 +41,7 @@ after 1,122 s. Sign-off's report has ``"release": true``::
    PASS func handoff: 0 checks failed
    PASS shift handoff: 0 checks failed
    PASS views: 0 checks failed
-   prove_release: PROVED: releases 1.0 (702a169) and 1.1 (/work/rel12/rtl) equal after a reset of 6 axi_clk cycles, 143 ports compared (509 s, /var/cache/rel12/prove_release)
+   prove_release: PROVED: releases 1.0 (702a169) and 1.1 (rtl) equal after a reset of 6 axi_clk cycles, 143 ports compared (509 s, build/prove_release)
 
 The proof's message names the working tree's RTL as 1.1, since the script
 compares release 1.0 with the checkout it runs in. Here that is the RTL of

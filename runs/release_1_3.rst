@@ -22,7 +22,9 @@ signoff/dceg.toml -j 8 --release`` with release 1.2's own checks and the
 proof against release 1.0, then the patched copy, its synthesis, the ECO
 stage, ``signoff run signoff/dceg_irq.toml -j 8 --release`` and the own
 checks of the ECO'd block (``make eco_checks``). Make ended with status 0
-after 2,041 s. Both sign-off reports have ``"release": true``::
+after 2,041 s. Both sign-off reports have ``"release": true``. Paths in the
+lines below are given relative to the clone, and one line is left out (see
+after them)::
 
    SIGNOFF PASS dceg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    CHECK every target met
@@ -30,7 +32,7 @@ after 2,041 s. Both sign-off reports have ``"release": true``::
    RESET XCHECK PASS: outputs known from the 3rd edge of each reset, 15873 cycles checked, 12 beats
    PASS compare: every arc of all 24 groups of mode, corner and arc kind within 5 ps
    PASS views: 0 checks failed
-   prove_release: PROVED: release 1.0 (702a169) and the checked-out RTL (/work/rel13/rtl) equal after a reset of 6 axi_clk cycles, 143 ports compared (476 s, /var/cache/rel13/prove_release)
+   prove_release: PROVED: release 1.0 (702a169) and the checked-out RTL (rtl) equal after a reset of 6 axi_clk cycles, 143 ports compared (476 s, build/prove_release)
    eco_copy: eco/rtl.patch applied
    eco_copy: eco/constraints.patch applied
    eco_copy: eco/bench.patch applied
@@ -44,10 +46,14 @@ after 2,041 s. Both sign-off reports have ``"release": true``::
    CHECK PASS: build/eco/flow/12_irq.def
    SCAN SHIFT PASS: 8 chains of 141 to 394 flops, at least 256 bits checked at each output
    RESET XCHECK PASS: outputs known from the 3rd edge of each reset, 15899 cycles checked, 12 beats
-   eqcheck.tcl: exit 0 after 7 s (equivalent)
    PASS compare: every arc of all 24 groups of mode, corner and arc kind within 5 ps
    PASS views: 0 checks failed
-   prove_eco: PROVED: release 1.2 (57dfe8c) and the patched RTL (build/eco/src/rtl) equal after a reset of 6 axi_clk cycles, with no write offered to 0x0020, 143 ports compared (496 s, /var/cache/rel13/prove_eco)
+   prove_eco: PROVED: release 1.2 (57dfe8c) and the patched RTL (build/eco/src/rtl) equal after a reset of 6 axi_clk cycles, with no write offered to 0x0020, 143 ports compared (496 s, build/prove_eco)
+
+The line left out is that of the equivalence checker on the ECO'd netlist
+against the patched RTL (``make eco_equiv``), which ended with exit 0 after
+7 s, equivalent. It names the checker's own script, which stays in
+``tools/``.
 
 The reset check and the scan shift each ran on the routed and on the
 synthesized netlist of their block, and the second ``RESET XCHECK`` line of
