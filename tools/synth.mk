@@ -8,7 +8,7 @@ SYNTH_INPUTS := $(SYNTH_SOURCES) constraints/func.sdc tools/synth.tcl $(SYNTH_DI
 synth: $(SYNTH_DIR)/dceg.v
 
 # Synthesis reads the constraints at SYNTH_GRADE, 850 MHz. Synthesized at
-# 1,000 MHz, the netlist grew by 1,036 cells and 20% of wire length, and its
+# 1,000 MHz, the netlist grew by 996 cells and 20% of wire length, and its
 # global route overflowed at the lane 6 regfile's channel mouth; the 850 MHz
 # netlist met 1,000 MHz after the layout's own repair (runs/grade_closure.rst).
 # The grade file keeps its date while the grade stays the same.
