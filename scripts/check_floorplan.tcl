@@ -348,6 +348,54 @@ if {[info exists irq_x] || ([info exists ::env(CHECK_IRQ)] && $::env(CHECK_IRQ))
   }
 }
 
+# PIN POSITIONS
+# Every pin keeps the layer and box that release 1.3 gave it, from the table
+# that scripts/pin_table.tcl printed from the 1.3 final DEF (CHECK_PIN_TABLE
+# names another table, for a test of this check).
+set pin_table_path [expr {[info exists ::env(CHECK_PIN_TABLE)] ? $::env(CHECK_PIN_TABLE) \
+  : [file join [file dirname [info script]] .. flow pins_1_3.tsv]}]
+set pin_table [open $pin_table_path]
+set listed [dict create]
+set unread 0
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  if {[llength $fields] != 7} {
+    incr unread
+    continue
+  }
+  dict set listed [lindex $fields 0] [lrange $fields 1 end]
+}
+close $pin_table
+set moved {}
+set unlisted {}
+set seen 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![dict exists $listed $name]} {
+    lappend unlisted $name
+    continue
+  }
+  incr seen
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$bterm getIoType] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $shapes] != 1 || [lindex $shapes 0] ne [dict get $listed $name]} {
+    lappend moved $name
+  }
+}
+set missing [expr {[dict size $listed] - $seen}]
+result pin_positions [expr {$unread == 0 && [llength $moved] == 0 && [llength $unlisted] == 0 && $missing == 0}] \
+  "[dict size $listed] pins of [file tail $pin_table_path] on their layer and box; [llength $moved] moved [lrange $moved 0 3], [llength $unlisted] not in the table [lrange $unlisted 0 3], $missing in the table without a port, $unread lines not understood"
+
 # LAYERS
 # Signals on M7 at most, M8 and M9 carry supply only, and M7 has a VDD and a
 # VSS strap over every SRAM.
