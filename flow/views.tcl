@@ -35,8 +35,9 @@ if {$view ne "model"} {
 
 # TIMING MODEL
 # One corner and one mode a session, so that no figure of another corner can
-# reach the model. The constraints are the hand-off file of the mode without
-# its drivers, since the model would count the clock driver into every arc.
+# reach the model. The constraints are the mode's hand-off file of the first
+# grade without its drivers, since the model would count the clock driver
+# into every arc. The period enters no arc, so the model serves every grade.
 set mode $::env(VIEW_MODE)
 read_kit_libraries $corner
 read_db $results_dir/11_final.odb

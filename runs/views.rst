@@ -11,6 +11,14 @@ timing model to the flat timing of the block, ``check_handoff`` reads each
 hand-off SDC without the sign-off installation, and ``check_views`` checks
 all views against each other.
 
+From release 2.0 the one layout is signed off at two speed grades, 850 MHz
+(``clk`` 1,176 ps, ``axi_clk`` 2,352 ps) and 1,000 MHz (1,000 and 2,000 ps).
+The constraints take the grade from ``GRADE``. The views and their checks
+take the grades from ``VIEW_GRADES`` (``850 1000``), and make stops when
+that list is empty or lacks a grade of the Makefile's ``GRADES``. Only the
+hand-off SDC, its check and the comparison differ by grade (see "Two speed
+grades" below).
+
 The scripts were first run on a copy of the routed 8-lane database (in
 ``build/h2``, through a small makefile that included only ``tools/pnr.mk``,
 ``views.mk`` and the Makefile's ``clock_report`` recipe). Sections marked
@@ -41,19 +49,22 @@ Views
    * - ``dceg.SS.spef``, ``dceg.TT.spef``, ``dceg.FF.spef``
      - routed parasitics
      - extraction, one session a corner (``flow/views.tcl``)
-   * - ``dceg.func.sdc``, ``dceg.shift.sdc``
-     - constraints of each mode as plain SDC, with the reference pins of
-       the port budgets named
-     - ``scripts/handoff_sdc.tcl``
+   * - ``dceg.MODE.GRADE.sdc`` (four: ``dceg.func.850.sdc``,
+       ``dceg.func.1000.sdc``, ``dceg.shift.850.sdc``,
+       ``dceg.shift.1000.sdc``)
+     - constraints of each mode at each grade as plain SDC, with the grade's
+       numbers and the reference pins of the port budgets named
+     - ``scripts/handoff_sdc.tcl``, one session a mode and grade
    * - ``dceg.MODE.CORNER.lib`` (six)
-     - timing model of each mode at SS, TT and FF
+     - timing model of each mode at SS, TT and FF, for both grades
      - ``write_timing_model``, one session a mode and corner
        (``flow/views.tcl``)
    * - ``dceg.clocks.rst``
      - per-sink-group clock report
-     - ``make clock_report``
+     - ``scripts/clock_report.tcl`` at the first grade, written in the
+       views' own folder
    * - ``dceg.compare.rst``
-     - timing models against flat timing
+     - timing models against flat timing at each grade
      - ``make compare_views`` (``scripts/compare_views.tcl``)
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
@@ -291,10 +302,16 @@ on their own and exits 1 on any miss:
 - the LEF's signal pins and the pins of all six Liberty files equal the port
   bits of the netlist, with the same directions, and the LEF has VDD and VSS
 - the LEF's size equals the die of ``$(FLOW_DIR)/11_final.def``
-- each hand-off SDC begins with a note that names its generator, holds only
-  plain SDC commands with no Tcl variable outside braces, names no
-  ``/opt/signoff``, creates both clocks, keeps its drivers, and puts every
-  reference pin on an instance of the netlist
+- the GDS has the single top cell ``dceg``, which covers the die, and the
+  clock report has its flop groups of ``clk`` and ``axi_clk``
+- each hand-off SDC begins with a note that names its generator, its mode
+  and its grade, holds only plain SDC commands with no Tcl variable outside
+  braces and no ``GRADE``, names no ``/opt/signoff``, creates both clocks,
+  keeps its drivers, and puts every reference pin on an instance of the
+  netlist
+- the clock periods and reset bound of each hand-off SDC equal those of the
+  project's constraints read at its grade, and the two grades' files of a
+  mode differ
 - every Liberty file is library ``dceg_MODE_CORNER`` with cell ``dceg``, has
   ``clk`` and ``axi_clk`` as clock pins and setup arcs on the root, enable
   output and control-port inputs
@@ -304,8 +321,8 @@ on their own and exits 1 on any miss:
   mode
 - every SPEF file is of ``dceg`` and covers each net of the netlist with
   two or more pins
-- the compare report covers every mode, corner and arc kind, passes, and is
-  newer than every model
+- the compare report covers every grade, mode, corner and arc kind, passes,
+  and is newer than every model and hand-off SDC
 
 On the 8-lane test run every item passed but the compare verdict::
 
@@ -396,3 +413,191 @@ all 24 groups of mode, corner and arc kind::
    PASS views: 0 checks failed
 
 Both hand-off SDC files passed ``check_handoff`` (0 checks failed each).
+
+Two speed grades
+----------------
+
+For release 2.0 the views serve both grades. The scripts were changed as
+follows, and we tried them on the routed release 1.3 block (the ECO'd
+layout with the ``irq`` port) before the 2.0 layout exists.
+
+- ``scripts/handoff_sdc.tcl`` runs once a mode and grade, with ``GRADE`` in
+  its environment, and stops at once without it. Both readings of the
+  project's file, the session's own and the resolver's, see the same grade,
+  so the copy ``dceg.MODE.GRADE.sdc`` holds that grade's numbers and no
+  ``GRADE``. Its note names the mode, the grade and the two periods. The
+  grade's section of the project's file writes nothing, and its label is
+  dropped from the copy. The proof is unchanged: the copy, read as a mode
+  of its own, writes out the same constraints line for line as the project's
+  file read at that grade (``work/MODE.GRADE.project.sdc``).
+- One set of timing models serves both grades. A model's arcs are times
+  against its clock pins, and neither the period nor the port delays nor
+  the reset bound enter them. The models are written from the first grade's
+  copy, without drivers as before.
+- The clock report is written once, at the first grade, since insertion
+  delay, skew and the hold slack of same-edge paths do not follow the
+  period. ``views.mk`` now runs ``scripts/clock_report.tcl`` itself into
+  the views' work folder, because the Makefile's ``clock_report`` names its
+  report after ``GRADE`` and writes it into ``$(FLOW_DIR)``.
+- ``compare_views`` times every mode and corner at each grade, each side
+  under that grade's hand-off SDC, and the report has a grade column
+  (48 groups).
+- ``check_handoff`` has a target a mode and grade
+  (``check_handoff_func_1000`` and so on). Two items are new. The session
+  must hold no ``GRADE``, which ``env -i`` ensures. The constraints that the
+  session read, written out again, must equal the project's write-out at
+  that grade, sorted, with numbers to 0.01 ps, and without
+  ``set_driving_cell`` and ``set_timing_derate`` (see the failing runs below
+  for why).
+- ``check_views`` takes ``--grades`` and checks the items listed under
+  "Checks" for every grade.
+
+Runs on the release 1.3 block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The links in ``build/eco/final`` name the 1.3 block's files as
+``11_final.*``. With the project's Makefile, ``-o`` on those links does not
+stop make from resolving ``11_final.odb`` through the stage pattern rules.
+The first runs through it rewrote ``build/eco/final/1_floorplan.sum`` that
+way, and a dry run showed that synthesis would follow once its inputs
+change. The
+runs below therefore used a small makefile in ``build/h2_views`` that sets
+``GRADES = 850 1000``, ``.SECONDARY`` and ``.DELETE_ON_ERROR`` and includes
+only ``tools/pnr.mk`` and ``views.mk``::
+
+   make -f build/h2_views/test.mk -j 4 views compare_views check_handoff check_views \
+     FLOW_DIR=build/eco/final VIEWS_DIR=build/h2_views
+
+From an empty folder this took 64 s, and every target passed::
+
+   build/h2_views/dceg.func.1000.sdc: 90 lines, 1170 constraints as written out, the same as constraints/func.sdc at GRADE 1000
+   build/h2_views/dceg.shift.850.sdc: 59 lines, 1170 constraints as written out, the same as constraints/shift.sdc at GRADE 850
+   PASS func 1000 same as project: 956 constraints beside drivers and derates, the same as func.1000.project.sdc
+   PASS func 1000 handoff: 0 checks failed
+   PASS compare: every arc of all 48 groups of grade, mode, corner and arc kind within 5 ps
+   PASS func 1000 sdc grade: axi_clk 2000, clk 1000 ps; reset bound 1000 ps
+   PASS shift 850 1000 sdc apart: 1 commands of 1000 not in 850, first: set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n axi_rst_n}]
+   PASS views: 0 checks failed
+
+All four hand-off SDC files passed ``check_handoff``, and ``check_views``
+passed all 80 items. The worst difference of the comparison is +1.2 ps
+(850 MHz, functional, FF, setup at ``scan_in[5]``). Arc by arc, the
+differences at 1,000 MHz equal those at 850 MHz to within 0.01 ps, while
+the slacks themselves move with the period.
+
+.. list-table:: Worst slack at SS with the SPEF view, printed by check_handoff and not judged (release 1.3 block)
+   :header-rows: 1
+
+   * - mode
+     - grade (MHz)
+     - setup (ps)
+     - hold (ps)
+   * - func
+     - 850
+     - +101.4
+     - +32.4
+   * - func
+     - 1000
+     - -74.6
+     - +32.4
+   * - shift
+     - 850
+     - +1164.1
+     - +39.4
+   * - shift
+     - 1000
+     - +988.1
+     - +39.4
+
+The 1.3 layout was made for 850 MHz, so its functional setup slack at
+1,000 MHz says nothing about the 2.0 layout. The shift mode's worst setup
+path is bounded by the reset's ``set_max_delay``, which is one core
+period, so it moves by the 176 ps between the periods.
+
+We also held the new views to those of release 1.3 (``build/eco/views``).
+The abstract, the SPEF files, the clock report and all six models are
+identical byte for byte. The models written from the 1,000 MHz copies
+(scratch sessions in ``build/h2_views/grade_models``) are identical byte
+for byte to those written from the 850 MHz copies, which confirms that one
+set serves both grades on this block. A clock report written at 1,000 MHz
+was identical to the one at 850 MHz. The 850 MHz hand-off SDC differs from
+release 1.3's only in the port budgets, which the constraints now derive
+from the period (470.4, 650.328 and 1,060.752 ps in place of 470, 650 and
+1,060 ps). The helper chose the same reference pins at both grades.
+
+Failing runs
+~~~~~~~~~~~~
+
+The first ``check_handoff`` run failed its new item in all four sessions::
+
+   FAIL shift 850 same as project: first difference, project: set_clock_uncertainty -rise_from [get_clocks {axi_clk}] -rise_to [get_clocks {clk}]  -hold 30.0000; copy: set_clock_uncertainty -rise_from [get_clocks {clk}] -rise_to [get_clocks {axi_clk}]  -hold 30.0000
+
+The two writers order the constraints differently. The layout tool's
+session also had three corners loaded, so its ``set_driving_cell`` lines
+name the library and its SRAM derates stand once a corner. We now sort both
+lists and leave drivers and derates out, since neither follows the grade
+and the copy's own session compares them in full. The next run failed only
+at 850 MHz in the functional mode, on rounding::
+
+   FAIL func 850 same as project: 111 of the project's not read, first: set_input_delay 1060.7520 -clock [get_clocks {axi_clk}] ...; 111 not the project's, first: set_input_delay 1060.7521 -clock [get_clocks {axi_clk}] ...
+
+Numbers are now compared to 0.01 ps, and all four passed. The first
+``check_views`` run passed every item and then stopped with a
+``TypeError``, since a local name hid the function that prints the figures.
+It exited 1, and it passed once the name was changed.
+
+Each new or changed check was then run on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - run
+     - result
+   * - the 850 MHz functional copy in place of the 1,000 MHz one
+       (``build/h2_views/bad_grade``)
+     - ``make -k check_handoff`` with ``-o`` on the four SDC files
+     - ``FAIL func 1000 same as project: 376 of the project's not read,
+       first: create_clock -name axi_clk -period 2000.00 ...``, the other
+       three passed
+   * - the same folder
+     - ``check_views.py --grades 850 1000``
+     - ``FAIL`` on ``func 1000 sdc note``, ``func 1000 sdc grade`` (``axi_clk
+       2352, clk 1176 ps; reset bound 1176 ps, the project's constraints at
+       1000 give axi_clk 2000, clk 1000 ps; reset bound 1000 ps``), ``func
+       850 1000 sdc apart`` and ``compare current``
+   * - a GDS whose top cell is ``dceg_top``, a clock report cut to its
+       title, a 1,000 MHz shift copy whose reset bound reads
+       ``$::env(GRADE)`` in an ``expr``, and a compare report of the
+       850 MHz tables only (``build/h2_views/bad_files``)
+     - ``check_views.py --grades 850 1000``
+     - ``FAIL`` on ``gds top cell``, ``clock report``, ``shift 1000 sdc
+       plain``, ``shift 1000 sdc grade`` and ``compare groups`` (24 groups of
+       1,000 MHz not covered)
+   * - one 1,000 MHz functional SS arc (``out_valid``, late) 12 ps short in
+       the model table (``build/h2_views/bad_compare``)
+     - ``make compare_views`` with ``-o`` on the 24 tables
+     - ``FAIL compare: 1 of 48 groups ...``, the arc listed under grade 1000
+   * - no ``GRADE``
+     - ``scripts/handoff_sdc.tcl`` with the make recipe's environment less
+       ``GRADE``
+     - stopped: ``GRADE is not set: the copy is written for one speed
+       grade``, no copy written
+   * - ``GRADE=1000`` in the clean session
+     - the ``check_handoff_func_1000`` command with ``GRADE`` added to
+       ``env -i``
+     - ``FAIL func 1000 no grade given: GRADE is set``
+   * - ``VIEW_GRADES=850``, ``VIEW_GRADES=``, and ``VIEW_GRADES=1000`` with the
+       project's Makefile
+     - ``make -n views``
+     - make stopped on ``VIEW_GRADES is '850' and lacks grade 1000``,
+       ``VIEW_GRADES is empty`` and ``lacks grade 850``
+
+Not checked here
+~~~~~~~~~~~~~~~~
+
+- The views of the 2.0 layout, which is not yet routed. The same targets
+  will run on ``build/flow``.
+- Sign-off's own figures at 1,000 MHz for these copies.
+- The project's Makefile on the ``build/eco/final`` links, for the reason
+  above.

@@ -345,6 +345,31 @@ def unbraced(line):
         line = shorter
 
 
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
+
+
+def grade_figures(path):
+    """Clock periods and reset bounds of an SDC file, in ps.
+
+    write_sdc runs a command on over continued lines, which are joined."""
+    text = re.sub(r"\\\n", " ", path.read_text())
+    periods = {}
+    bounds = []
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "create_clock":
+            name = re.search(r"-name\s+\{?([^\s}]+)", line)
+            period = re.search(r"-period\s+(\S+)", line)
+            if name and period:
+                periods[name.group(1)] = float(period.group(1))
+        elif words[0] == "set_max_delay":
+            outside = re.sub(r"\[[^\]]*\]", " ", unbraced(line)).split()
+            bounds += [float(word) for word in outside if NUMBER.fullmatch(word)]
+    return periods, sorted(bounds)
+
+
 # COMPARE REPORT
 def read_compare(path):
     """Rows of the first table, and the verdict line."""
@@ -359,11 +384,20 @@ def read_compare(path):
     return rows, verdicts
 
 
+# GDS
+def gds_top_cells(path):
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    return [(cell.name, cell.dbbox()) for cell in layout.top_cells()]
+
+
 def check(args):
     views = Path(args.views)
-    needed = [views / "dceg.v", views / "dceg.lef", Path(args.definition), views / "dceg.compare.rst"]
+    needed = [views / "dceg.v", views / "dceg.lef", views / "dceg.gds", views / "dceg.clocks.rst",
+              Path(args.definition), views / "dceg.compare.rst"]
     needed += [views / f"dceg.{corner}.spef" for corner in args.corners]
-    needed += [views / f"dceg.{mode}.sdc" for mode in args.modes]
+    needed += [views / f"dceg.{mode}.{grade}.sdc" for grade in args.grades for mode in args.modes]
     needed += [views / f"dceg.{mode}.{corner}.lib" for mode in args.modes for corner in args.corners]
     missing = [str(path) for path in needed if not path.is_file()]
     result("files", not missing, f"missing {listed(missing)}" if missing else f"{len(needed)} files present")
@@ -383,32 +417,76 @@ def check(args):
     result("lef size", same, f"SIZE {size[0]:.3f} BY {size[1]:.3f} um, die {die[0]:.3f} x {die[1]:.3f} um"
            if size else "no SIZE")
 
+    # GDS AND CLOCK REPORT
+    tops = gds_top_cells(views / "dceg.gds")
+    boxes = [box for name, box in tops if name == "dceg"]
+    covers = bool(boxes) and boxes[0].width() >= die[0] - 0.0005 and boxes[0].height() >= die[1] - 0.0005
+    result("gds top cell", len(tops) == 1 and covers,
+           f"top cells {listed(name for name, box in tops)}"
+           + (f", dceg {boxes[0].width():.3f} x {boxes[0].height():.3f} um over the die" if boxes else ""))
+    clock_text = (views / "dceg.clocks.rst").read_text()
+    groups = re.findall(r"^   \* - (clk|axi_clk) flops \((\d+)\)$", clock_text, re.M)
+    result("clock report", clock_text.startswith("Clock sink groups of dceg") and len(groups) == 2,
+           f"flop groups {listed(f'{clock} ({count})' for clock, count in groups) or 'none'}")
+
     # HAND-OFF SDC
     # Plain SDC commands only, so that the file reads without the project's
-    # scripts, with the reference pins on registers of the netlist.
+    # scripts, with the reference pins on registers of the netlist. Each
+    # grade's file carries its grade's clocks and reset bound, as the
+    # project's constraints gave them at that grade (written out beside the
+    # views by the copy's own session).
+    command_sets = {}
+    for grade in args.grades:
+        for mode in args.modes:
+            name = f"{mode} {grade}"
+            path = views / f"dceg.{mode}.{grade}.sdc"
+            _, commands = read_sdc(path)
+            command_sets[mode, grade] = [line for word, line in commands]
+            note = [line for line in path.read_text().splitlines()[:20] if line.startswith("#")]
+            generator = any("scripts/handoff_sdc.tcl" in line for line in note)
+            stated = any(f" {mode} mode at the {grade} MHz speed grade" in line for line in note[:1])
+            result(f"{name} sdc note", generator and stated,
+                   f"the note names scripts/handoff_sdc.tcl and the {grade} MHz grade" if generator and stated
+                   else f"the note at the top of {path.name} names "
+                   f"{'the generator' if generator else 'no generator'} and "
+                   f"{'its grade' if stated else 'not the ' + mode + ' mode at the ' + grade + ' MHz grade'}")
+            foreign = [line for word, line in commands
+                       if word not in SDC_COMMANDS or "$" in unbraced(line) or "GRADE" in line]
+            named = [line for line in path.read_text().splitlines() if "/opt/signoff" in line]
+            result(f"{name} sdc plain", commands and not foreign and not named,
+                   f"{len(named)} lines name /opt/signoff; first other than a plain command: "
+                   f"{(foreign or [''])[0][:80]}" if foreign or named
+                   else f"{len(commands)} plain SDC commands, none naming /opt/signoff or GRADE")
+            clocks = {match for word, line in commands if word == "create_clock"
+                      for match in re.findall(r"-name (\S+)", line)}
+            drivers = sum(1 for word, line in commands if word == "set_driving_cell")
+            result(f"{name} sdc clocks and drivers", set(CLOCKS) <= clocks and drivers > 0,
+                   f"clocks {listed(clocks)}, {drivers} set_driving_cell lines")
+            references = {match.strip("{}") for word, line in commands
+                          for match in re.findall(r"-reference_pin \[get_pins (\{[^}]*\}|[^\s\]]+)\]", line)}
+            strangers = [pin for pin in references if pin.rsplit("/", 1)[0] not in instances]
+            result(f"{name} sdc reference pins", references and not strangers,
+                   f"not in the netlist: {listed(strangers)}" if strangers
+                   else f"{len(references)} reference pins on instances of the netlist: {listed(references)}")
+            project = views / "work" / f"{mode}.{grade}.project.sdc"
+            if not project.is_file():
+                result(f"{name} sdc grade", False, f"no {project} to compare with")
+                continue
+            found, wanted = grade_figures(path), grade_figures(project)
+            text = ", ".join(f"{clock} {period:g}" for clock, period in sorted(found[0].items()))
+            text += f" ps; reset bound {listed(f'{bound:g}' for bound in found[1]) or 'none'} ps"
+            result(f"{name} sdc grade", found == wanted and len(found[0]) == len(CLOCKS) and found[1],
+                   text if found == wanted else f"{text}, the project's constraints at {grade} give "
+                   + ", ".join(f"{clock} {period:g}" for clock, period in sorted(wanted[0].items()))
+                   + f" ps; reset bound {listed(f'{bound:g}' for bound in wanted[1]) or 'none'} ps")
+
+    # One grade's file copied over another's is caught here too.
     for mode in args.modes:
-        path = views / f"dceg.{mode}.sdc"
-        comments, commands = read_sdc(path)
-        generator = any("scripts/handoff_sdc.tcl" in line for line in comments[:3])
-        result(f"{mode} sdc note", generator, "the note names scripts/handoff_sdc.tcl" if generator
-               else f"no note naming its generator at the top of {path.name}")
-        foreign = [line for word, line in commands if word not in SDC_COMMANDS or "$" in unbraced(line)]
-        named = [line for line in path.read_text().splitlines() if "/opt/signoff" in line]
-        result(f"{mode} sdc plain", commands and not foreign and not named,
-               f"{len(named)} lines name /opt/signoff; first other than a plain command: "
-               f"{(foreign or [''])[0][:80]}" if foreign or named
-               else f"{len(commands)} plain SDC commands, none naming /opt/signoff")
-        clocks = {match for word, line in commands if word == "create_clock"
-                  for match in re.findall(r"-name (\S+)", line)}
-        drivers = sum(1 for word, line in commands if word == "set_driving_cell")
-        result(f"{mode} sdc clocks and drivers", set(CLOCKS) <= clocks and drivers > 0,
-               f"clocks {listed(clocks)}, {drivers} set_driving_cell lines")
-        references = {match.strip("{}") for word, line in commands
-                      for match in re.findall(r"-reference_pin \[get_pins (\{[^}]*\}|[^\s\]]+)\]", line)}
-        strangers = [pin for pin in references if pin.rsplit("/", 1)[0] not in instances]
-        result(f"{mode} sdc reference pins", references and not strangers,
-               f"not in the netlist: {listed(strangers)}" if strangers
-               else f"{len(references)} reference pins on instances of the netlist: {listed(references)}")
+        for first, second in zip(args.grades, args.grades[1:]):
+            differing = [line for line in command_sets[mode, second] if line not in command_sets[mode, first]]
+            result(f"{mode} {first} {second} sdc apart", bool(differing),
+                   f"{len(differing)} commands of {second} not in {first}, first: {differing[0][:80]}" if differing
+                   else f"dceg.{mode}.{first}.sdc and dceg.{mode}.{second}.sdc hold the same commands")
 
     # LIBERTY AGAINST NETLIST
     libraries = {}
@@ -483,27 +561,29 @@ def check(args):
         result(f"{corner} spef nets", design == "dceg" and not uncovered, detail)
 
     # MODELS AGAINST FLAT TIMING
-    # The report of compare_views must cover every mode, corner and arc kind,
-    # pass, and be newer than every model.
+    # The report of compare_views must cover every grade, mode, corner and arc
+    # kind, pass, and be newer than every model and hand-off SDC.
     report = views / "dceg.compare.rst"
     rows, verdicts = read_compare(report)
-    groups_seen = {(row[0], row[1], row[2]) for row in rows if len(row) >= 7}
-    expected = {(mode, corner, kind) for mode in args.modes for corner in args.corners for kind in ARC_KINDS}
+    rows = [row for row in rows if len(row) >= 8]
+    groups_seen = {(row[0], row[1], row[2], row[3]) for row in rows}
+    expected = {(grade, mode, corner, kind) for grade in args.grades for mode in args.modes
+                for corner in args.corners for kind in ARC_KINDS}
     absent = sorted(" ".join(group) for group in expected - groups_seen)
     result("compare groups", not absent and len(verdicts) == 1,
            f"{len(verdicts)} verdict lines; groups not covered: {listed(absent)}" if absent or len(verdicts) != 1
-           else f"all {len(expected)} groups of mode, corner and arc kind covered")
-    beyond = [row for row in rows if len(row) >= 7 and row[6] != "within"]
+           else f"all {len(expected)} groups of grade, mode, corner and arc kind covered")
+    beyond = [row for row in rows if row[7] != "within"]
     passed = len(verdicts) == 1 and verdicts[0].startswith("PASS") and not beyond
-    worst = max((row for row in rows if len(row) >= 7 and row[4] != "none"),
-                key=lambda row: abs(float(row[4])), default=None)
+    worst = max((row for row in rows if row[5] != "none"), key=lambda row: abs(float(row[5])), default=None)
     detail = verdicts[0] if len(verdicts) == 1 else "no single verdict line"
     if worst:
-        detail += f"; worst {worst[4]} ps, {worst[0]} {worst[1]} {worst[2]} at {worst[5]}"
+        detail += f"; worst {worst[5]} ps, {worst[0]} {worst[1]} {worst[2]} {worst[3]} at {worst[6]}"
     result("compare verdict", passed, detail)
-    stale = [path.name for path in needed if path.suffix == ".lib" and path.stat().st_mtime > report.stat().st_mtime]
-    result("compare current", not stale, f"models newer than the report: {listed(stale)}" if stale
-           else "the report is newer than every model")
+    stale = [path.name for path in needed
+             if path.suffix in (".lib", ".sdc") and path.stat().st_mtime > report.stat().st_mtime]
+    result("compare current", not stale, f"views newer than the report: {listed(stale)}" if stale
+           else "the report is newer than every model and hand-off SDC")
 
     if args.figures:
         figures(libraries, ports)
@@ -551,11 +631,12 @@ def main():
     parser.add_argument("--def", dest="definition", default="build/flow/11_final.def")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--modes", nargs="+", default=list(MODES))
+    parser.add_argument("--grades", nargs="+", required=True, help="speed grades in MHz")
     parser.add_argument("--figures", action="store_true")
     args = parser.parse_args()
     try:
         check(args)
-    except (OSError, ValueError, KeyError, AssertionError, IndexError) as error:
+    except (OSError, ValueError, KeyError, AssertionError, IndexError, ImportError) as error:
         result("read", False, f"{type(error).__name__}: {error}")
     print(f"{'FAIL' if failures else 'PASS'} views: {failures} checks failed")
     sys.exit(1 if failures else 0)

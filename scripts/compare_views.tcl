@@ -24,16 +24,16 @@ proc read_rows {path} {
 }
 
 # REPORT
-# Gathers the tables of every mode and corner into the views folder. A group
-# fails where an arc differs by more than the bound or exists on one side
-# only, and every such arc is listed.
+# Gathers the tables of every grade, mode and corner into the views folder. A
+# group fails where an arc differs by more than the bound or exists on one
+# side only, and every such arc is listed.
 if {$side eq "report"} {
   set bound $::env(COMPARE_BOUND)
   set rows {}
   set outliers {}
   set failures 0
   foreach path $::env(COMPARE_TABLES) {
-    lassign [split [file rootname [file tail $path]] .] mode corner
+    lassign [split [file rootname [file tail $path]] .] mode grade corner
     set worst [dict create]
     set counts [dict create]
     set beyond [dict create]
@@ -43,12 +43,12 @@ if {$side eq "report"} {
       dict incr counts $kind
       if {$difference eq "none"} {
         dict incr one_sided $kind
-        lappend outliers [list $mode $corner $kind $port $clock $flat $model "one side only"]
+        lappend outliers [list $grade $mode $corner $kind $port $clock $flat $model "one side only"]
         continue
       }
       if {abs($difference) > $bound} {
         dict incr beyond $kind
-        lappend outliers [list $mode $corner $kind $port $clock $flat $model [format %+.1f $difference]]
+        lappend outliers [list $grade $mode $corner $kind $port $clock $flat $model [format %+.1f $difference]]
       }
       if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
         dict set worst $kind [list $difference $port $clock]
@@ -57,7 +57,7 @@ if {$side eq "report"} {
     dict for {kind details} $kinds {
       set label [lindex $details 3]
       if {![dict exists $counts $kind]} {
-        lappend rows [list $mode $corner $label 0 "none" "" "no arcs"]
+        lappend rows [list $grade $mode $corner $label 0 "none" "" "no arcs"]
         incr failures
         continue
       }
@@ -79,7 +79,7 @@ if {$side eq "report"} {
         incr failures
       }
       set result [expr {[llength $faults] > 0 ? [join $faults ", "] : "within"}]
-      lappend rows [list $mode $corner $label [dict get $counts $kind] $figure $where $result]
+      lappend rows [list $grade $mode $corner $label [dict get $counts $kind] $figure $where $result]
     }
   }
 
@@ -100,24 +100,25 @@ if {$side eq "report"} {
   puts $out ""
   puts $out "Port slacks of each timing model (dceg.MODE.CORNER.lib, instanced in a"
   puts $out "wrapper over the abstract) against those of the routed block with its SPEF"
-  puts $out "at the same corner. Both sides take the clocks, case analysis, false paths,"
-  puts $out "derates, drivers and loads of the mode's hand-off constraints, and every"
-  puts $out "port is timed at 0 ps from each clock, without uncertainty. A difference"
-  puts $out "is the model's arc minus the flat one, in ps, and the bound is $bound ps"
-  puts $out "either way."
+  puts $out "at the same corner, at each speed grade. Both sides take the clocks, case"
+  puts $out "analysis, false paths, derates, drivers and loads of the grade's hand-off"
+  puts $out "constraints of the mode (dceg.MODE.GRADE.sdc), and every port is timed at"
+  puts $out "0 ps from each clock, without uncertainty. One set of models serves every"
+  puts $out "grade. A difference is the model's arc minus the flat one, in ps, and the"
+  puts $out "bound is $bound ps either way."
   puts $out ""
-  list_table $out {mode corner "arc kind" arcs "worst difference (ps)" "at port (clock)" result} $rows
+  list_table $out {grade mode corner "arc kind" arcs "worst difference (ps)" "at port (clock)" result} $rows
   if {[llength $outliers] > 0} {
     puts $out "Arcs beyond the bound"
     puts $out "---------------------"
     puts $out ""
-    set listed [lmap row $outliers {lset row 2 [dict get $kind_labels [lindex $row 2]]}]
-    list_table $out {mode corner "arc kind" port clock "flat slack (ps)" "model slack (ps)" "difference (ps)"} $listed
+    set listed [lmap row $outliers {lset row 3 [dict get $kind_labels [lindex $row 3]]}]
+    list_table $out {grade mode corner "arc kind" port clock "flat slack (ps)" "model slack (ps)" "difference (ps)"} $listed
   }
   if {$failures > 0} {
-    puts $out "FAIL compare: $failures of [llength $rows] groups of mode, corner and arc kind have arcs beyond $bound ps or on one side only"
+    puts $out "FAIL compare: $failures of [llength $rows] groups of grade, mode, corner and arc kind have arcs beyond $bound ps or on one side only"
   } else {
-    puts $out "PASS compare: every arc of all [llength $rows] groups of mode, corner and arc kind within $bound ps"
+    puts $out "PASS compare: every arc of all [llength $rows] groups of grade, mode, corner and arc kind within $bound ps"
   }
   close $out
   puts [exec cat $views_dir/dceg.compare.rst]
@@ -126,16 +127,19 @@ if {$side eq "report"} {
 
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
+set grade $::env(VIEW_GRADE)
+set handoff_sdc $views_dir/dceg.$mode.$grade.sdc
+set table $compare_dir/$mode.$grade.$corner
 set_thread_count $::env(THREADS)
 
 # CONSTRAINTS
 # Clocks, case analysis, false paths, derates, drivers and loads come from
-# the hand-off file on both sides. Port delays and uncertainty are left out,
-# so that each slack holds only the block's own arcs, and so is the reset's
-# set_max_delay, whose bound ignores the clock latency that the model's
-# recovery arc must carry. The model's clock-to-output arcs carry no derate
-# of their own, and the cell derate leaves its setup and hold arcs alone, so
-# the derates apply to the wrapper as they would at the top.
+# the grade's hand-off file on both sides. Port delays and uncertainty are
+# left out, so that each slack holds only the block's own arcs, and so is the
+# reset's set_max_delay, whose bound ignores the clock latency that the
+# model's recovery arc must carry. The model's clock-to-output arcs carry no
+# derate of their own, and the cell derate leaves its setup and hold arcs
+# alone, so the derates apply to the wrapper as they would at the top.
 proc apply_handoff {path skip} {
   set file [open $path]
   foreach line [split [read $file] \n] {
@@ -184,11 +188,11 @@ read_kit_libraries $corner
 if {$side eq "flat"} {
   read_db $results_dir/11_final.odb
   read_spef $views_dir/dceg.$corner.spef
-  apply_handoff $views_dir/dceg.$mode.sdc $skip
+  apply_handoff $handoff_sdc $skip
 
   # A load set by the SDC is only seen once the SPEF is read again.
   read_spef $views_dir/dceg.$corner.spef
-  port_slacks $compare_dir/$mode.$corner.flat.tsv
+  port_slacks $table.flat.tsv
   exit
 }
 
@@ -210,7 +214,7 @@ set names [lmap {line direction range name} $declarations {set name}]
 if {[llength $names] != [llength [regexp -all -inline {[^\s,]+} $port_list]]} {
   error "[llength $names] port declarations for the port list of dceg in $views_dir/dceg.v"
 }
-set wrapper [open $compare_dir/$mode.$corner.wrapper.v w]
+set wrapper [open $table.wrapper.v w]
 puts $wrapper "module dceg_model ([join $names {, }]);"
 foreach {line direction range name} $declarations {
   puts $wrapper "  $direction $range $name;"
@@ -222,23 +226,23 @@ close $wrapper
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $views_dir/dceg.lef
 read_liberty $views_dir/dceg.$mode.$corner.lib
-read_verilog $compare_dir/$mode.$corner.wrapper.v
+read_verilog $table.wrapper.v
 link_design dceg_model
-apply_handoff $views_dir/dceg.$mode.sdc $skip
-port_slacks $compare_dir/$mode.$corner.model.tsv
+apply_handoff $handoff_sdc $skip
+port_slacks $table.model.tsv
 
 # DIFFERENCES
 set flat [dict create]
-foreach row [read_rows $compare_dir/$mode.$corner.flat.tsv] {
+foreach row [read_rows $table.flat.tsv] {
   lassign [split $row \t] port clock kind slack
   dict set flat [list $port $clock $kind] $slack
 }
 set model [dict create]
-foreach row [read_rows $compare_dir/$mode.$corner.model.tsv] {
+foreach row [read_rows $table.model.tsv] {
   lassign [split $row \t] port clock kind slack
   dict set model [list $port $clock $kind] $slack
 }
-set out [open $compare_dir/$mode.$corner.tsv w]
+set out [open $table.tsv w]
 foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
   lassign $key port clock kind
   set flat_slack [expr {[dict exists $flat $key] ? [dict get $flat $key] : "none"}]

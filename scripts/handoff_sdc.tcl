@@ -5,7 +5,12 @@ set views_dir $::env(VIEWS_DIR)
 set work_dir $views_dir/work
 set mode $::env(VIEW_MODE)
 set project_sdc $::env(VIEW_SDC)
-set handoff_sdc $views_dir/dceg.$mode.sdc
+if {![info exists ::env(GRADE)]} {
+  error "GRADE is not set: the copy is written for one speed grade"
+}
+set grade $::env(GRADE)
+set handoff_sdc $views_dir/dceg.$mode.$grade.sdc
+set work_name $mode.$grade
 set_thread_count $::env(THREADS)
 
 # ROUTED BLOCK AT EVERY CORNER
@@ -20,15 +25,16 @@ foreach corner $corners {
 }
 
 # PROJECT CONSTRAINTS
-# Read as sign-off reads them: the trees are built and scan_en keeps the
-# mode's constant.
-unset -nocomplain ::env(SCAN_ENABLE_FREE) ::scan_enable_free
+# Read as sign-off reads them at the grade that GRADE names: the trees are
+# built and scan_en keeps the mode's constant.
+unset -nocomplain ::env(SCAN_ENABLE_FREE) ::scan_enable_free ::GRADE
 set ::clock_tree_built 1
 tee -variable messages [list read_sdc $project_sdc]
 if {[regexp -line {^\[WARNING STA-\d+\] .*$} $messages warning]} {
   error "$project_sdc does not read cleanly: $warning"
 }
-write_sdc $work_dir/$mode.project.sdc
+write_sdc $work_dir/$work_name.project.sdc
+set periods [lmap clock {clk axi_clk} {format "%s %g ps" $clock [get_property [get_clocks $clock] period]}]
 
 # RESOLVER
 # The project's file runs again in an interpreter of its own, in which each
@@ -36,6 +42,7 @@ write_sdc $work_dir/$mode.project.sdc
 # stands for itself. Variables and conditions run as Tcl, with the trees
 # built, so that the copy holds the commands that sign-off runs.
 set resolver [interp create]
+$resolver eval [list set ::GRADE $grade]
 $resolver eval {
   set ::clock_tree_built 1
   set ::emitted {}
@@ -145,9 +152,25 @@ if {$chunk ne ""} {
   error "$project_sdc ends inside a command"
 }
 
-# Blank lines are kept single, and none lead.
-set kept {}
+# A section label with nothing of its own below it (the grade's section)
+# is dropped. Blank lines are kept single, and none lead.
+set label {^#[^a-z]*[A-Z][^a-z]*$}
+set labelled {}
 foreach line $body {
+  if {[regexp $label $line]} {
+    set end [llength $labelled]
+    while {$end > 0 && [regexp "^\$|$label" [lindex $labelled $end-1]]} {
+      incr end -1
+    }
+    set first [lsearch -start $end -regexp $labelled $label]
+    if {$first >= 0} {
+      set labelled [lrange $labelled 0 $first-1]
+    }
+  }
+  lappend labelled $line
+}
+set kept {}
+foreach line $labelled {
   if {$line ne "" || ([llength $kept] > 0 && [lindex $kept end] ne "")} {
     lappend kept $line
   }
@@ -155,11 +178,12 @@ foreach line $body {
 
 # NOTE AND FILE
 set note [list \
-  "Constraints of dceg in the $mode mode, for the routed block as handed off." \
-  "Written by scripts/handoff_sdc.tcl from $project_sdc and the routed" \
-  "database $results_dir/11_final.odb, with its parasitics at SS, TT and FF." \
-  "The clocks are propagated, and each line is one SDC command, so the file" \
-  "reads without the project's scripts."]
+  "Constraints of dceg in the $mode mode at the $grade MHz speed grade" \
+  "([join $periods {, }]), for the routed block as handed off." \
+  "Written by scripts/handoff_sdc.tcl from $project_sdc read with GRADE $grade" \
+  "and the routed database $results_dir/11_final.odb, with its parasitics at" \
+  "SS, TT and FF. The clocks are propagated, and each line is one SDC command" \
+  "with the grade's numbers, so the file reads without the project's scripts."]
 if {[dict size $reference_pins] > 0} {
   lappend note "Port budgets count from the clock pin of the register nearest the mean" \
     "clock arrival at every corner, as sign-off's helper chose it:"
@@ -167,8 +191,8 @@ if {[dict size $reference_pins] > 0} {
     lappend note [format "  %-8s %s" $clock $pin]
   }
 }
-lappend note "The timing models of this mode are written from this file without its" \
-  "set_driving_cell lines."
+lappend note "The timing models of this mode serve every grade. They are written from" \
+  "the first grade's file without its set_driving_cell lines."
 
 set out [open $handoff_sdc.tmp w]
 foreach line $note {
@@ -189,7 +213,7 @@ set warnings [lsearch -all -inline -not $warnings {*STA-3451*}]
 if {[llength $warnings] > 0} {
   error "the copy does not read cleanly: [lindex $warnings 0]"
 }
-write_sdc -mode handoff $work_dir/$mode.handoff.sdc
+write_sdc -mode handoff $work_dir/$work_name.handoff.sdc
 
 proc constraint_lines {path} {
   set file [open $path]
@@ -197,14 +221,14 @@ proc constraint_lines {path} {
   close $file
   return $lines
 }
-set project_lines [constraint_lines $work_dir/$mode.project.sdc]
-set handoff_lines [constraint_lines $work_dir/$mode.handoff.sdc]
+set project_lines [constraint_lines $work_dir/$work_name.project.sdc]
+set handoff_lines [constraint_lines $work_dir/$work_name.handoff.sdc]
 if {$project_lines ne $handoff_lines} {
   foreach project $project_lines handoff $handoff_lines {
     if {$project ne $handoff} {
-      error "the copy differs from $project_sdc:\n  project: $project\n  copy:    $handoff"
+      error "the copy differs from $project_sdc at GRADE $grade:\n  project: $project\n  copy:    $handoff"
     }
   }
 }
 file rename -force $handoff_sdc.tmp $handoff_sdc
-puts "$handoff_sdc: [llength $kept] lines, [llength $project_lines] constraints as written out, the same as $project_sdc"
+puts "$handoff_sdc: [llength $kept] lines, [llength $project_lines] constraints as written out, the same as $project_sdc at GRADE $grade"
