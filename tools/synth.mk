@@ -40,4 +40,4 @@ EQUIV_DIR ?= $(SYNTH_DIR)/equiv/$(subst /,_,$(basename $(EQUIV_NETLIST)))
 EQUIV_WALL ?= 3600
 
 equiv: $(SYNTH_DIR)/dceg.v
-	tclsh tools/eqcheck.tcl $(EQUIV_NETLIST) $(EQUIV_DIR) -hints $(EQUIV_HINTS) -wall $(EQUIV_WALL) $(EQUIV_PARAMETERS)
+	tclsh tools/eqcheck.tcl $(EQUIV_NETLIST) $(EQUIV_DIR) $(if $(EQUIV_HINTS),-hints $(EQUIV_HINTS)) -wall $(EQUIV_WALL) $(EQUIV_PARAMETERS)
