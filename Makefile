@@ -100,6 +100,14 @@ check_floorplan: $(PLACED).def $(FLOW_DIR)/3_scan_swap.def
 	  | tee $(FLOW_DIR)/check_floorplan.rpt | grep -E "^(PASS|FAIL|CHECK)"; \
 	  exit $${PIPESTATUS[0]}
 
+# The routed design held to the same floorplan, pins and chains; utilization
+# is printed, not judged, since the tree, hold buffers and fill are in it.
+.PHONY: check_floorplan_routed
+check_floorplan_routed: $(FINAL).def $(FLOW_DIR)/3_scan_swap.def
+	GRADE=$(LAYOUT_GRADE) CHECK_ROUTED=1 CHECK_IRQ=1 CHECK_DEF=$(FINAL).def START_DEF=$(FLOW_DIR)/3_scan_swap.def \
+	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan_routed.rpt | grep -E "^(PASS|FAIL|CHECK|NOT)"; \
+	  exit $${PIPESTATUS[0]}
+
 # Global-route usage at the lane boundaries and over the regfiles, with the
 # nets on the tightest edges by group
 route_usage: $(FLOW_DIR)/8_global_route.odb scripts/route_usage.tcl
@@ -203,7 +211,7 @@ signoff: $(SYNTH_DIR)/dceg.v $(FINAL).gds
 	$(MAKE) --no-print-directory check_floorplan_routed || status=1; \
 	$(MAKE) --no-print-directory scan_sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL).v EQUIV_HINTS= || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views compare_views || status=1; \
 	$(MAKE) --no-print-directory -j 2 check_handoff || status=1; \
 	$(MAKE) --no-print-directory check_views || status=1; \

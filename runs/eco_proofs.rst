@@ -269,8 +269,8 @@ Label of the release proof
 
 ``scripts/prove_release.sh`` named the checked-out RTL "1.1" in its
 messages whatever the release. It now names it "the checked-out RTL", or
-"the RTL" when a folder is given with ``--rtl`` (``--rtl-1.1`` is still
-taken), or "release NAME" with ``--release NAME``. Its checks, files and
+"the RTL" when a folder is given with ``--rtl`` (``--rtl-1.1`` was still
+taken then; release 2.0 dropped it), or "release NAME" with ``--release NAME``. Its checks, files and
 exit codes are unchanged. The call of ``make prove_release``, with the
 work folder ``build/prove_eco/prove_release``, printed on the release 1.2
 RTL (paths relative to the repository)::

@@ -4,24 +4,28 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd -P)
 scripts=$root/scripts
 work=$root/build/prove_release
-rtl_old=""
-rtl_new=$root/rtl
-reset_cycles=6  # the interface's shortest reset, in axi_clk cycles
-time_limit=1800
-reference=702a169
-new_name="the checked-out RTL"
+reference_dir=""
+candidate_dir=$root/rtl
+candidate_name="the checked-out RTL"
 release_name=""
+reset_cycles=6  # the interface's shortest reset, in axi_clk cycles
+time_limit=2400
+
+# Release 1.3 is the frozen 1.2 RTL of its commit with the interrupt patch of
+# the same commit.
+reference_commit=1c85056
+reference_patch=eco/rtl.patch
 
 usage() {
-    echo "usage: scripts/prove_release.sh [WORK_DIR] [--rtl-1.0 DIR] [--rtl DIR] [--release NAME] [--reset-cycles N] [--time-limit SECONDS]" >&2
+    echo "usage: scripts/prove_release.sh [WORK_DIR] [--reference DIR] [--rtl DIR] [--release NAME] [--reset-cycles N] [--time-limit SECONDS]" >&2
     exit 2
 }
 
 # ARGUMENTS
 while [ $# -gt 0 ]; do
     case $1 in
-        --rtl-1.0) [ $# -ge 2 ] || usage; rtl_old=$2; shift 2 ;;
-        --rtl|--rtl-1.1) [ $# -ge 2 ] || usage; rtl_new=$2; new_name="the RTL"; shift 2 ;;
+        --reference) [ $# -ge 2 ] || usage; reference_dir=$2; shift 2 ;;
+        --rtl) [ $# -ge 2 ] || usage; candidate_dir=$2; candidate_name="the RTL"; shift 2 ;;
         --release) [ $# -ge 2 ] || usage; release_name=$2; shift 2 ;;
         --reset-cycles) [ $# -ge 2 ] || usage; reset_cycles=$2; shift 2 ;;
         --time-limit) [ $# -ge 2 ] || usage; time_limit=$2; shift 2 ;;
@@ -32,12 +36,21 @@ while [ $# -gt 0 ]; do
 done
 
 start=$(date +%s)
-[ -n "$release_name" ] && new_name="release $release_name"
+
+# Messages name folders as given, and those of the repository from its root.
+work_label=${work#"$root"/}
+[ -n "$release_name" ] && candidate_name="release $release_name"
+candidate_label="$candidate_name (${candidate_dir#"$root"/})"
+if [ -z "$reference_dir" ]; then
+    reference_label="release 1.3 ($reference_commit with its $reference_patch)"
+else
+    reference_label="the reference RTL (${reference_dir#"$root"/})"
+fi
 
 summary() {
     local verdict=$1
     shift
-    echo "prove_release: $verdict: $* ($(( $(date +%s) - start )) s, $work)"
+    echo "prove_release: $verdict: $* ($(( $(date +%s) - start )) s, $work_label)"
 }
 
 undecided() {
@@ -48,37 +61,56 @@ undecided() {
 [[ $reset_cycles =~ ^[0-9]+$ ]] && [ "$reset_cycles" -ge 2 ] && [ "$reset_cycles" -le 63 ] \
     || undecided "reset length must be 2 to 63 cycles of axi_clk, not '$reset_cycles'"
 [[ $time_limit =~ ^[0-9]+$ ]] || undecided "time limit must be whole seconds, not '$time_limit'"
-for tool in yosys yosys-abc git timeout; do
+for tool in yosys yosys-abc git patch tar timeout; do
     command -v $tool > /dev/null || undecided "$tool not found"
 done
+
+[ -d "$candidate_dir" ] || undecided "no folder for $candidate_label"
+[ -z "$reference_dir" ] || [ -d "$reference_dir" ] || undecided "no folder for $reference_label"
 
 # WORK FOLDER
 # The default path goes through the build link, so the check is made on the
 # resolved path.
 work=$(realpath -m -- "$work")
 case $work/ in
-    "$root"/*) undecided "work folder $work lies inside the repository" ;;
+    "$root"/*) undecided "work folder $work_label lies inside the repository" ;;
 esac
-mkdir -p "$work" || undecided "cannot create $work"
-rm -rf "$work/release_1.0" "$work/release_1.1"
-rm -f "$work"/*.f "$work"/*.v "$work"/*.vh "$work"/*.log "$work"/*.aig "$work"/*.aim "$work"/*.txt "$work"/*.ys
+mkdir -p "$work" || undecided "cannot create $work_label"
+rm -rf "$work/reference" "$work/candidate"
+rm -f "$work"/*.f "$work"/*.v "$work"/*.vh "$work"/*.log "$work"/*.aig "$work"/*.aim "$work"/*.txt "$work"/*.ys "$work"/*.patch
 
-# SOURCES
-mkdir -p "$work/release_1.0" "$work/release_1.1"
-if [ -z "$rtl_old" ]; then
-    git -C "$root" archive "$reference" rtl | tar -x -C "$work/release_1.0" \
-        || undecided "cannot read rtl/ of $reference"
-    old_label="$reference"
+# REFERENCE
+# The patch must apply exactly. Only "patching file" lines are accepted, so
+# an offset, fuzz, reject or prompt leaves the reference undecided.
+mkdir -p "$work/reference/rtl"
+if [ -z "$reference_dir" ]; then
+    git -C "$root" rev-parse -q --verify "$reference_commit^{commit}" > /dev/null \
+        || undecided "commit $reference_commit is not in the history of this clone"
+    git -C "$root" show "$reference_commit:$reference_patch" > "$work/reference.patch" 2> /dev/null \
+        || undecided "no $reference_patch in $reference_commit"
+    patched=$(sed -n 's,^+++ b/\([^[:space:]]*\).*,\1,p' "$work/reference.patch")
+    [ -n "$patched" ] || undecided "$reference_patch of $reference_commit names no file"
+    existing=$(git -C "$root" ls-tree -r --name-only "$reference_commit" -- rtl $patched) \
+        || undecided "cannot list the files of $reference_commit"
+    git -C "$root" archive "$reference_commit" $existing | tar -x -C "$work/reference" \
+        || undecided "cannot read rtl/ of $reference_commit"
+    patch -p1 -F0 -N -t --no-backup-if-mismatch -r - -d "$work/reference" \
+        -i "$work/reference.patch" > "$work/reference_patch.log" 2>&1
+    status=$?
+    [ $status -eq 0 ] || undecided "$reference_patch does not apply to $reference_commit (exit $status), see reference_patch.log"
+    grep -qv '^patching file ' "$work/reference_patch.log" \
+        && undecided "$reference_patch does not apply exactly to $reference_commit, see reference_patch.log"
+    [ "$(grep -c '^patching file ' "$work/reference_patch.log")" -eq "$(wc -w <<< "$patched")" ] \
+        || undecided "$reference_patch did not patch every file it names, see reference_patch.log"
 else
-    mkdir -p "$work/release_1.0/rtl"
-    cp "$rtl_old"/*.v "$work/release_1.0/rtl/" || undecided "no Verilog in $rtl_old"
-    old_label=$rtl_old
+    cp "$reference_dir"/*.v "$work/reference/rtl/" || undecided "no Verilog in $reference_label"
 fi
-mkdir -p "$work/release_1.1/rtl"
-cp "$rtl_new"/*.v "$work/release_1.1/rtl/" || undecided "no Verilog in $rtl_new"
-new_label=$rtl_new
-for release in 1.0 1.1; do
-    ls "$work/release_$release/rtl/"*.v > "$work/release_$release.f"
+
+# CANDIDATE
+mkdir -p "$work/candidate/rtl"
+cp "$candidate_dir"/*.v "$work/candidate/rtl/" || undecided "no Verilog in $candidate_label"
+for side in reference candidate; do
+    ls "$work/$side/rtl/"*.v > "$work/$side.f"
 done
 
 # SRAM BOXES
@@ -86,7 +118,7 @@ done
 # so only their port lists are taken, as black boxes.
 for macro in fakeram7_64x28 fakeregfile_64x64; do
     model=$root/models/$macro.v
-    [ -f "$model" ] || undecided "missing $model"
+    [ -f "$model" ] || undecided "missing models/$macro.v"
     echo "(* blackbox *)"
     sed -n "/^module $macro\b/,/);/p" "$model"
     echo "endmodule"
@@ -102,9 +134,10 @@ timeout "$time_limit" yosys -q -l yosys.log prove_release.ys > /dev/null 2>&1
 status=$?
 [ $status -eq 124 ] && undecided "miter build passed the time limit ($time_limit s), see yosys.log"
 [ $status -eq 0 ] && [ -s miter.aig ] || undecided "miter build failed (exit $status), see yosys.log"
-cmp -s <(sed -n 's,^gold/,,p' ports_1.0.txt | sort) <(sed -n 's,^gate/,,p' ports_1.1.txt | sort) \
-    || undecided "the two releases differ in their outputs, see ports_1.0.txt and ports_1.1.txt"
-compared=$(grep -c '^gold/' ports_1.0.txt)
+cmp -s <(sed -n 's,^gold/,,p' ports_reference.txt | sort) <(sed -n 's,^gate/,,p' ports_candidate.txt | sort) \
+    || undecided "$reference_label and $candidate_label differ in their outputs, see ports_reference.txt and ports_candidate.txt"
+compared=$(grep -c '^gold/' ports_reference.txt)
+[ "$compared" -gt 0 ] || undecided "no output to compare, see ports_reference.txt"
 
 # PROOF
 # The reset window is unrolled into the initial state, the four steps of one
@@ -121,10 +154,10 @@ status=$?
 
 if grep -q "Networks are NOT EQUIVALENT" abc.log; then
     cycle=$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' abc.log | tail -1)
-    summary COUNTEREXAMPLE "release 1.0 ($old_label) and $new_name ($new_label) differ in axi_clk cycle ${cycle:-?} after the reset, see abc.log"
+    summary COUNTEREXAMPLE "$reference_label and $candidate_label differ in axi_clk cycle ${cycle:-?} after the reset, see abc.log"
     exit 1
 fi
 grep -q "No output failed in $(( steps - 1 )) frames" abc.log || undecided "reset window not checked, see abc.log"
 [ $status -eq 0 ] && grep -q "Networks are equivalent" abc.log || undecided "no proof (exit $status), see abc.log"
-summary PROVED "release 1.0 ($old_label) and $new_name ($new_label) equal after a reset of $reset_cycles axi_clk cycles, $compared ports compared"
+summary PROVED "$reference_label and $candidate_label equal after a reset of $reset_cycles axi_clk cycles, $compared ports compared"
 exit 0

@@ -1,13 +1,13 @@
-# RELEASE 1.0
-read_slang --threads 4 --top dceg -f release_1.0.f sram_boxes.v prove_release_cells.v
+# REFERENCE
+read_slang --threads 4 --top dceg -f reference.f sram_boxes.v prove_release_cells.v
 hierarchy -top dceg
 select -assert-count 10 dceg/t:fakeram7_64x28
 select -assert-count 10 dceg/t:fakeregfile_64x64
 rename dceg gold
 design -stash gold
 
-# RELEASE 1.1
-read_slang --threads 4 --top dceg -f release_1.1.f sram_boxes.v prove_release_cells.v
+# CANDIDATE
+read_slang --threads 4 --top dceg -f candidate.f sram_boxes.v prove_release_cells.v
 hierarchy -top dceg
 select -assert-count 10 dceg/t:fakeram7_64x28
 select -assert-count 10 dceg/t:fakeregfile_64x64
@@ -15,16 +15,16 @@ rename dceg gate
 design -stash gate
 
 # SRAM CUT
-# Each macro instance is replaced by ports of the same name in both
-# releases. Its read data becomes a shared input and every other pin a
+# Each macro instance is replaced by ports of the same name on both
+# sides. Its read data becomes a shared input and every other pin a
 # compared output.
 read_slang --threads 4 sram_boxes.v
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
 expose -shared -evert gold/t:fakeram7_64x28 gold/t:fakeregfile_64x64 gate/t:fakeram7_64x28 gate/t:fakeregfile_64x64
 select -assert-none gold/t:fakeram7_64x28 gold/t:fakeregfile_64x64 gate/t:fakeram7_64x28 gate/t:fakeregfile_64x64
-tee -o ports_1.0.txt select -list gold/o:*
-tee -o ports_1.1.txt select -list gate/o:*
+tee -o ports_reference.txt select -list gold/o:*
+tee -o ports_candidate.txt select -list gate/o:*
 
 # MITER
 miter -equiv -flatten gold gate miter
@@ -52,5 +52,5 @@ aigmap
 opt_clean
 stat
 
-# Each flop and latch of either release starts from a free value of its own.
+# Each flop and latch of either side starts from a free value of its own.
 write_aiger -zinit -map miter.aim miter.aig

@@ -1,4 +1,4 @@
-// Behavioural model of the kit's clock gate, used only by the release proof.
+// Behavioural model of the kit's clock gate, used only by the formal proofs of the RTL.
 module ICGx1_ASAP7_75t_R (
     input CLK,
     input ENA,

@@ -1,4 +1,4 @@
-// Clocks, reset and mismatch output around the miter of two releases of dceg.
+// Clocks, reset and mismatch output around the miter of two RTL versions of dceg.
 module prove_release_top #(
     parameter AXI_CYCLES = `RESET_AXI_CYCLES
 ) (
