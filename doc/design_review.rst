@@ -6,12 +6,12 @@ alone, by reviewers who had no part in it. A second review of the plan later
 worked more cases through the resets, the control port and the mux, and the
 change from 8 to 10 lanes was reviewed in the same way, as were the
 read-back path of release 1.1, the SRAM arrangement that release 1.0
-built and the interrupt ECO of release 1.3, each from the requirements and
-the changed plan alone. Every finding
-below was reproduced on the plan and is fixed in the specification, except
-where the fix column says that no change was needed. The last table
-holds findings on the testbench of release 1.2, which came from its runs
-and not from a review. The last column names
+built, the interrupt ECO of release 1.3 and the 1 GHz speed grade of
+release 2.0, each from the requirements and the changed plan alone. Every
+finding below was reproduced on the plan and is fixed in the
+specification, except where the fix column says that no change was needed.
+One table holds findings on the testbench of release 1.2, which came from
+its runs and not from a review. The last column names
 the testbench run (``+test=NAME`` of ``tb/dceg_tb.sv``) or the flow run that
 shows it.
 
@@ -434,6 +434,17 @@ and a write in one cycle, ``IRQ_ENABLE`` across each reset, the output
 budget, the core status bits into the new flop, chain 7 in the ``shift``
 mode and the room in the control corner sound.
 
+The table is kept as the history of release 1.3. From release 2.0 the
+interrupt logic is in the RTL, and the ECO stage and the configuration
+``dceg_irq`` have left the mainline, so the make targets ``eco_equiv`` and
+``eco_xcheck`` and the configuration that E2 and E4 name exist only in
+commit 1c85056. The fixes of E1, E3 and E5 stand in the RTL and are still
+covered by ``+test=interrupt`` of the release 1.3 testbench, which the 2.0
+lock holds. E2 is answered in release 2.0 by F4. The read word of E4 is
+covered by ``make equiv`` (the netlist against the RTL), ``make
+prove_release`` and ``+test=interrupt`` (``s_axi_rdata`` in an AXI reset
+after a read of 0x0020).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 36 30 20
@@ -494,3 +505,81 @@ mode and the room in the control corner sound.
        shows the enabled sources as a read at edge k would see them.
      - the testbench's check of ``irq`` at every ``axi_clk`` edge against
        its model, in every test
+
+Speed grade at 1 GHz (release 2.0)
+----------------------------------
+
+The speed grade (one layout signed off at 850 MHz and at 1,000 MHz, the
+interrupt folded into the RTL, port budgets as shares of the period) was
+reviewed from the requirements, the whole plan and both limits files. The
+review found these sound: the paths between the clocks at one core period,
+hold at both grades, the port shares at 850 MHz (470.4, 650.3 and
+1,060.8 ps, each at least the specification's delay) and at 1,000 MHz
+(400, 553 and 902 ps), the SRAM power scaled to 2.36 and 4.12 mW with about
+151 mW and a drop of about 2.5%, the throughput (17.86 M steps/s against
+17.8) and the insertion budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - medium
+     - A work list of "paths with less than 176 ps at 850 MHz" fits only
+       paths within ``clk``. A path within ``axi_clk`` loses 352 ps, so one
+       with +250 ps at 850 MHz misses by 102 ps at 1 GHz and is left off.
+       An output path loses only 79 ps, so one with +120 ps is worked on
+       for nothing.
+     - The work list comes from a timing run of the released 1.3 routed
+       database with the 1 GHz constraints, by path group. The
+       specification lists what each group loses.
+     - ``make grade_timing`` (``scripts/grade_timing.tcl``) on the released
+       1.3 routed database at ``GRADE=1000``, by path group, recorded in
+       ``runs/grade_baseline.rst`` before any layout change
+   * - F2
+     - medium (no change)
+     - ``cells`` = 47,000 is the planned size in sign-off's terms, and the
+       synthesized netlist may hold 1.5 times that, 70,500 cells, 3.8
+       times the measured 18,634.
+     - None. The ceiling is twice the planned size because synthesis
+       settings alone move the count by half, as at every level of the
+       project. Padding is excluded by rule and by the proof that 2.0
+       equals 1.3 at every port.
+     - sign-off ``size`` at both grades; ``make prove_release`` (the 2.0
+       RTL equal to release 1.3's patched RTL at every port after a reset)
+   * - F3
+     - medium
+     - Both limits files bounded only the die area (at most 12,900 um2),
+       so a 2.0 die grown to 142.1 x 90.7 um, or reshaped to 1.75:1, would
+       pass and no longer fit the quadrant slot.
+     - Both limits files fix ``die_width_um`` at 140.724 and
+       ``die_height_um`` at 89.64. The floorplan places every pin from a
+       committed table of the 1.3 pins.
+     - sign-off ``goals`` at both grades; ``make check_floorplan``, which
+       holds every pin to its 1.3 position from ``flow/pins_1_3.tsv``
+       (printed by ``scripts/pin_table.tcl`` from the 1.3 final DEF)
+   * - F4
+     - medium
+     - The constraints that the 1.3 lock held carry 1,176 and 2,352 ps and
+       no ``irq``. Kept, they fail the period of ``dceg_1g``, and edited,
+       they fail ``lock``.
+     - The 2.0 lock holds the SRAM models, both limits files and release
+       1.3's testbench, model and cases. Constraints, RTL and flow are
+       unlocked. The SDC derives every period-bound figure from ``GRADE``,
+       the reset bound of one core period included.
+     - sign-off ``lock``, ``sdc`` and ``constrained`` at both grades
+   * - F5
+     - low
+     - The SRAM clock lead was named as a source of time, but the flow
+       already sets 35 ps in the 20 to 40 ps window, so it offers 3 to
+       5 ps against the 70 ps needed, each ps paid for in hold at the SRAM
+       outputs (+6.9 ps at FF).
+     - Dropped from the sources. The time comes from cell choice, sizing
+       and placement.
+     - ``make clock_report`` at ``GRADE=850`` and ``GRADE=1000`` (each
+       sink group at SS and FF)

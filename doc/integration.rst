@@ -3,22 +3,32 @@ Integration of dceg
 
 ``dceg`` is the derived-clock enable generator of one processor quadrant. The
 chip carries four instances of the same hard block, one for each quadrant,
-each a flat ASAP7 layout with 20 SRAM macros that runs its core at 850 MHz
-and its control port at 425 MHz. What the block does at its ports is
-specified in :doc:`interface`, and its structure in :doc:`specification`.
+each a flat ASAP7 layout with 20 SRAM macros. From release 2.0 the one
+layout comes in two speed grades. Its core runs at 850 MHz or at 1,000 MHz,
+and its control port at half the core clock. What the block does at its
+ports is specified in :doc:`interface`, and its structure and speed grades
+in :doc:`specification`.
 
-Figures of the routed block come from the clean rebuild that the README
-names. Everything else follows from the project's constraints, settings and
-scripts.
+Release 2.0 keeps the outline, pins, SRAM arrangement and power grid of
+release 1.3. Its layout is built anew at 1,000 MHz, and the figures of the
+routed block in these notes come from the sign-off runs of that layout at
+both grades and its own checks (``runs/grade_closure.rst``, and the
+specification, section Speed grades), unless marked as release 1.3's. Everything else
+follows from the project's constraints, settings and scripts.
 
 Outline and pins
 ----------------
 
 The block is a rectangle 1.6 times as wide as it is high, 140.724 x
-89.640 um, with its origin at the lower left corner. Its rows
-and macros keep 2.16 um off every die edge, and its pins stand on the die
-edge. The abstract (``dceg.lef``) is ``CLASS BLOCK`` and declares no
-``SYMMETRY``.
+89.640 um, with its origin at the lower left corner. Its rows and macros
+keep 2.16 um off every die edge, and its pins stand on the die edge. The
+abstract (``dceg.lef``) is ``CLASS BLOCK`` and declares no ``SYMMETRY``.
+
+The outline and every pin are those of release 1.3, ``irq`` included, so a
+2.0 instance takes the slot and the wiring of a 1.3 instance at either
+grade. The floorplan places each pin from ``flow/pins_1_3.tsv``, a table
+printed from the release 1.3 final DEF, and ``make check_floorplan`` holds
+each pin to that position.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +63,8 @@ edge. The abstract (``dceg.lef``) is ``CLASS BLOCK`` and declares no
      - 8.16 to 23.76 um
    * - south
      - M5
-     - ``irq`` (release 1.3)
-     - 14.700 um, among the ``s_axi_*`` pins
+     - ``irq``
+     - 14.700 um, among the ``s_axi_*`` pins, where release 1.3 put it
 
 Each signal pin is 0.024 um wide and reaches 0.084 um into the die. Pins
 stand at least two tracks apart. The pin placer orders them along each edge
@@ -134,9 +144,10 @@ Power
 -----
 
 The block has one supply, VDD, with VSS as its return. It is fed from the
-chip's bumps over it, and its static drop was analysed with these bumps as
-the only feed points (``[power]`` in ``signoff/dceg.toml``, printed by
-``make bump_sources`` from ``scripts/bump_sources.tcl``).
+chip's bumps over it, and its static drop is analysed with these bumps as
+the only feed points (``[power]`` in ``signoff/dceg.toml`` and
+``signoff/dceg_1g.toml``, printed by ``make bump_sources`` from
+``scripts/bump_sources.tcl``).
 
 .. list-table:: Bump grid that the drop result assumes
    :header-rows: 1
@@ -166,8 +177,9 @@ point of margin there (runs/power_grid.rst). The M8 and M9 meshes are laid
 from ``bump_pitch`` and ``bump_origin`` in ``flow/settings.tcl``, so a
 different phase needs a new layout: ``bump_origin`` set to the new phase,
 the flow run again from the power grid onwards, ``make bump_sources``
-pasted into ``signoff/dceg.toml`` and sign-off's drop analysis run again. ``scripts/bump_sources.tcl`` stops on any bump that has no strap
-of its own rail under it. An instance at one of the four orientations above
+pasted into both sign-off configurations and sign-off's drop analysis run
+again. ``scripts/bump_sources.tcl`` stops on any bump that has no strap of
+its own rail under it. An instance at one of the four orientations above
 needs no new layout as long as the chip's bumps meet it at the same phase in
 its own coordinates.
 
@@ -175,13 +187,20 @@ its own coordinates.
    :header-rows: 1
 
    * - figure
-     - value
+     - 850 MHz (``dceg``)
+     - 1,000 MHz (``dceg_1g``)
    * - total power
-     - 128.4 mW, of which 126.2 mW in the SRAMs
+     - 128.5 mW, of which 126.2 mW in the SRAMs
+     - 150.7 mW, of which 148.1 mW in the SRAMs
    * - current through VDD, returned through VSS
-     - 183 mA at 0.70 V
+     - 183.5 mA at 0.70 V
+     - 215.3 mA at 0.70 V
    * - static drop, VDD and VSS
      - 1.71% and 2.14% of the supply (12.0 and 15.0 mV), against 3%
+     - 2.01% and 2.51% (14.0 and 17.6 mV), against 3%
+
+The 1,000 MHz figures take the SRAM power of that grade's limits (2.36 mW a
+descriptor RAM, 4.12 mW a regfile) and the workload's activity at 1 ns.
 
 The block takes the whole 3% drop limit of the specification for itself,
 since it is flat. Any drop in the chip's supply before the bumps adds to
@@ -190,14 +209,31 @@ it.
 Clocks
 ------
 
-``clk`` (850 MHz, 1,176 ps) and ``axi_clk`` (425 MHz, 2,352 ps) enter on the
-south edge at the southwest corner. ``axi_clk`` is divided from ``clk``
-outside the block and must be in phase with it: every rising edge of
-``axi_clk`` coincides with a rising edge of ``clk``. The constraints allow
-the coinciding edges to reach the two pins up to 20 ps apart either way, and
-carry that offset as uncertainty between the clocks (55 ps setup, 30 ps
-hold). The chip's tree must hold the two pins to that offset at every
-corner.
+``clk`` and ``axi_clk`` enter on the south edge at the southwest corner.
+``axi_clk`` is divided from ``clk`` outside the block and must be in phase
+with it, at either grade. Every rising edge of ``axi_clk`` coincides with a
+rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - sign-off level
+     - ``clk``
+     - ``axi_clk``
+   * - 850 MHz
+     - ``dceg``
+     - 1,176 ps
+     - 2,352 ps
+   * - 1,000 MHz
+     - ``dceg_1g``
+     - 1,000 ps
+     - 2,000 ps
+
+The constraints allow the coinciding edges to reach the two pins up to
+20 ps apart either way, and carry that offset as uncertainty between the
+clocks (55 ps setup, 30 ps hold) at both grades. The chip's tree must hold
+the two pins to that offset at every corner.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the chip's tree should treat each clock pin as a sink with the insertion
@@ -205,70 +241,80 @@ delay below. The timing models carry the spread of the tree as their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
 ``dceg.clocks.rst`` gives the arrival at each sink group.
 
-.. list-table:: Insertion delay from the clock pin (routed block)
+.. list-table:: Insertion delay from the clock pin (release 2.0 routed block, the same at both grades)
    :header-rows: 1
 
    * - clock
-     - mean register arrival, SS
+     - flop median arrival, SS
      - latest sink, SS
-     - mean register arrival, FF
+     - flop median arrival, FF
      - latest sink, FF
    * - ``clk``
-     - 273.5 ps
-     - 282.2 ps
-     - 154.6 ps
-     - 160.2 ps
+     - 264.4 ps
+     - 276.3 ps
+     - 153.3 ps
+     - 160.8 ps
    * - ``axi_clk``
+     - 276.0 ps
      - 277.7 ps
-     - 278.3 ps
-     - 159.8 ps
-     - 162.1 ps
+     - 158.7 ps
+     - 161.1 ps
+
+``dceg.clocks.rst`` of the views gives the arrival of every sink group;
+the arrivals do not depend on the grade.
 
 In the shift mode the tester drives both clocks at 100 MHz, in phase, over
-the same pins.
+the same pins, at both grades.
 
 Port budgets and registers
 --------------------------
 
 Each budget is the external delay on the far side of the port, against the
-mean clock arrival at the block's registers. The early delay is 0 on every
-port. The block was signed off with a BUFx2_ASAP7_75t_R driving each data
-input, a BUFx4_ASAP7_75t_R driving each clock and 3 fF on each output.
+mean clock arrival at the block's registers. Each interface keeps the same
+share of its clock's period at both grades, which the specification derives
+from its delays at 850 MHz. The early delay is 0 on every port. The block
+is signed off with a BUFx2_ASAP7_75t_R driving each data input, a
+BUFx4_ASAP7_75t_R driving each clock and 3 fF on each output.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - input and output delay, func
+     - func, 850 MHz
+     - func, 1,000 MHz
      - shift
    * - ``root_*``
      - ``clk``
-     - 470 ps
+     - 470.4 ps
+     - 400 ps
      - 3,000 ps
    * - ``out_*``
      - ``clk``
-     - 650 ps
+     - 650.3 ps
+     - 553 ps
      - 3,000 ps
-   * - ``s_axi_*``
+   * - ``s_axi_*``, ``irq``
      - ``axi_clk``
-     - 1,060 ps
+     - 1,060.8 ps
+     - 902 ps
      - 3,000 ps
-   * - ``irq`` (release 1.3)
-     - ``axi_clk``
-     - 1,060 ps
-     - 3,000 ps
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` (the ports carry nothing in
+       func)
      - ``clk``
-     - 353 ps (the ports carry nothing)
+     - 353 ps
+     - 300 ps
      - 3,000 ps
-   * - ``scan_in[7]``, ``scan_out[7]``
+   * - ``scan_in[7]``, ``scan_out[7]`` (the ports carry nothing in func)
      - ``axi_clk``
-     - 706 ps (the ports carry nothing)
+     - 706 ps
+     - 600 ps
      - 3,000 ps
-   * - ``rst_n``, ``axi_rst_n``
+   * - ``rst_n``, ``axi_rst_n``: arrival, not counting clock latency; no
+       hold check
      - none
-     - arrival within 1,176 ps, not counting clock latency; no hold check
+     - within 1,176 ps
+     - within 1,000 ps
      - as func
 
 Every output is driven by a flop through a buffer of its own, and every
@@ -318,7 +364,7 @@ input reaches a flop through its own buffer and a few gates at most. The registe
    * - ``s_axi_bresp[1]``, ``s_axi_rresp[1]``
      - out
      - ``u_axi.slverr_q`` (both); bit 0 of each is tied to 0
-   * - ``irq`` (release 1.3)
+   * - ``irq``
      - out
      - ``u_axi.u_irq.irq_q``
    * - ``rst_n``
@@ -337,14 +383,6 @@ input reaches a flop through its own buffer and a few gates at most. The registe
    * - ``scan_en``
      - in
      - scan enable of every scan flop and test enable of every clock gate
-
-From release 1.3 ``irq`` leaves ``u_axi.u_irq.irq_q`` through an inverter
-and its own output buffer (``output_irq``), as the control port's outputs
-do. On the ECO'd block its path at SS starts 282.5 ps after the ``axi_clk``
-edge and reaches the pin at 446.1 ps, which leaves 1,074.1 ps of the
-1,257 ps that the budget gives. Hold at the pin is +121.1 ps at SS and
-+54.6 ps at FF against the early delay of 0 (``eco/eco_timing.tcl`` in the
-func mode, as sign-off reads it).
 
 Resets
 ------
@@ -382,29 +420,30 @@ gate is held open through its test enable.
      - length (flops)
    * - 0 to 6
      - ``clk``
-     - 389 (chain 0) or 390
+     - 393 or 394 in release 2.0
    * - 7
      - ``axi_clk``
-     - 136
+     - 141 in release 2.0 (the five interrupt flops included)
 
 The chains are stitched by location after the first placement, so their
-order and lengths come from the layout's chain report. SDFHx1 has only an
-inverted output, so each stage inverts and a chain of odd length returns its
-input inverted. The flops of the reset synchronizers are on no chain.
+order and lengths come from the layout's chain report, and the 2.0 layout
+has its own. SDFHx1 has only an inverted output, so each stage inverts and
+a chain of odd length returns its input inverted. The flops of the reset synchronizers are on no chain.
 ``scan_out`` is low while ``scan_en`` is low.
 
-In an open-timer session with ``dceg.shift.sdc`` the registers behind clock
-gates show as unconstrained, because the timer passes no edge through a
-clock gate whose test enable is held at 1. Sign-off times them, and so do
+In an open-timer session with a ``shift`` hand-off SDC the registers behind
+clock gates show as unconstrained, because the timer passes no edge through
+a clock gate whose test enable is held at 1. Sign-off times them, and so do
 the shift-mode timing models.
 
 Timing views
 ------------
 
 The Liberty models ``dceg.MODE.CORNER.lib`` exist for both modes at SS, TT
-and FF. Each was written with one corner loaded, from the mode's hand-off
-SDC without its drivers, so the top applies its own drivers. When the models
-are used:
+and FF. A model's arcs are times against its clock pins, which the period
+does not enter, so one set serves both grades. Each was written with one
+corner loaded, from the mode's 850 MHz hand-off SDC without its drivers, so
+the top applies its own drivers. When the models are used:
 
 - Apply the block's cell derates (5% early and late) to the instance, as a
   global ``set_timing_derate -cell_delay`` does. The setup and hold arcs
@@ -418,13 +457,17 @@ are used:
 - ``s_axi_wready`` and ``s_axi_rresp[1]`` repeat ``s_axi_awready`` and
   ``s_axi_bresp[1]``, and each of the four has a buffer of its own, so no
   port's model depends on another port's load. ``dceg.compare.rst`` gives
-  the worst difference of each kind of arc against the flat timing, every
-  one within 5 ps on the routed block.
+  the worst difference of each kind of arc against the flat timing at each
+  grade. Every one was within 5 ps on the routed block of release 2.0, at
+  both grades.
 
-``dceg.func.sdc`` and ``dceg.shift.sdc`` time the block by itself with the
-netlist and SPEF views and the kit's libraries. They are plain SDC, with the
-reference pins of the port budgets named, and need none of the project's
-scripts.
+The hand-off SDC is written for each grade and mode: ``dceg.func.850.sdc``,
+``dceg.shift.850.sdc``, ``dceg.func.1000.sdc`` and ``dceg.shift.1000.sdc``.
+Each holds one grade's periods and budgets and times the block by itself
+with the netlist and SPEF views and the kit's libraries. They are plain
+SDC, with the reference pins of the port budgets named, and need none of
+the project's scripts. The two ``shift`` files differ only in the bound on
+the reset arrival, one core period of their grade.
 
 Estimates
 ---------
@@ -443,16 +486,12 @@ and are estimates:
 How the views were made
 -----------------------
 
-``make views`` writes every view from the routed database. For release 1.3,
-``make eco_views`` writes the same views of the ECO'd block into
-``build/eco/views``, from the ECO stage's database and the patched copy's
-constraints. The release 1.2 views stay those of the block without
-``irq``. Each SPEF view
-and timing model is written in a session of its own, at one corner and in
-one mode, so that no figure of another corner can reach it. Only the
-hand-off SDC is written with all three corners loaded, so that its
-reference pins hold at each. ``runs/views.rst`` records the checks on the
-views.
+``make views`` writes every view from the routed database. One LEF, GDS,
+netlist and SPEF set serves both grades. Each SPEF view and timing model is
+written in a session of its own, at one corner and in one mode, so that no
+figure of another corner can reach it. Only the hand-off SDC is written
+with all three corners loaded, so that its reference pins hold at each.
+``runs/views.rst`` records the checks on the views.
 
 .. list-table::
    :header-rows: 1
@@ -466,16 +505,20 @@ views.
    * - ``dceg.SS.spef``, ``dceg.TT.spef``, ``dceg.FF.spef``
      - extraction of the routed database, one session a corner; ASAP7 has
        one set of extraction rules, so the three hold the same parasitics
-   * - ``dceg.func.sdc``, ``dceg.shift.sdc``
-     - ``scripts/handoff_sdc.tcl``: the project's constraints of the mode,
-       with the reference pins that sign-off's helper chooses on the routed
-       block at SS, TT and FF written by name, and checked to give the same
+   * - ``dceg.MODE.GRADE.sdc`` (``dceg.func.850.sdc`` to
+       ``dceg.shift.1000.sdc``)
+     - ``scripts/handoff_sdc.tcl``, once for each grade and mode: the
+       project's constraints of the mode read with ``GRADE`` set, with the
+       reference pins that sign-off's helper chooses on the routed block at
+       SS, TT and FF written by name, and checked to give the same
        constraints as the project's file
    * - ``dceg.MODE.CORNER.lib``
      - ``write_timing_model``, one session a mode and corner, from the
-       hand-off SDC without its ``set_driving_cell`` lines
+       mode's 850 MHz hand-off SDC without its ``set_driving_cell`` lines
    * - ``dceg.clocks.rst``
-     - ``make clock_report``, on the routed database with its extraction
+     - ``scripts/clock_report.tcl``, as ``make clock_report`` runs it, on the
+       routed database with its extraction, once at 850 MHz, since its
+       arrivals, skews and same-edge hold slacks do not follow the period
    * - ``dceg.compare.rst``
      - ``make compare_views``: port slacks of each model against the flat
-       timing of the routed block at the same mode and corner
+       timing of the routed block at the same mode and corner, at each grade

@@ -32,11 +32,13 @@ through a few gates at most.
    * - ``clk``
      - in
      -
-     - core clock, 850 MHz (1,176 ps)
+     - core clock, 850 MHz (1,176 ps) or 1,000 MHz (1,000 ps) by speed
+       grade
    * - ``axi_clk``
      - in
      -
-     - control-port clock, 425 MHz (2,352 ps), in phase with ``clk``
+     - control-port clock, half the core clock (2,352 or 2,000 ps), in
+       phase with ``clk``
    * - ``rst_n``
      - in
      - async
@@ -153,11 +155,54 @@ them. The ready outputs stay low until that logic has left reset.
    * - minimum assertion time
      - 6 cycles of the domain's clock
 
-The AXI side sees the core reset through its own synchronizer, counted in
-``axi_clk`` edges: ``run`` is cleared and ``STATUS.core in reset`` and
-``STATUS.state invalid`` are set from the 4th ``axi_clk`` edge after
-``rst_n`` falls, and window accesses are accepted again from the 6th
-``axi_clk`` edge after it rises.
+The control port sees the core reset through a synchronizer of its own on
+``axi_clk``, so its effects there are counted in ``axi_clk`` edges from the
+change of ``rst_n``. ``STATUS.core in reset`` reads the last of the flops
+that follow that synchronizer, so it changes one edge before the registers
+that this flop resets. A register read returns the value just before the
+edge at which its ``s_axi_rvalid`` rises, so the first read that shows a
+change has ``s_axi_rvalid`` rising one edge after the change.
+
+.. list-table:: Control port at each reset, in rising edges of ``axi_clk`` counted from the reset pin's change
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - event
+     - edge of the change
+     - first read that shows it (``s_axi_rvalid`` rises)
+   * - ``rst_n`` falls: ``STATUS.core in reset`` set
+     - 3rd
+     - 4th
+   * - ``rst_n`` falls: ``STATUS.state invalid`` set, ``CONTROL.run``
+       cleared
+     - 4th
+     - 5th
+   * - ``rst_n`` rises: ``STATUS.core in reset`` cleared
+     - 5th
+     - 6th
+   * - ``axi_rst_n`` falls: ``STATUS.state invalid`` set, ``CONTROL.run``
+       and ``IRQ_ENABLE`` cleared
+     - 4th
+     - the first read after the reset (7th edge after ``axi_rst_n`` rises
+       at the earliest)
+
+A read whose ``s_axi_rvalid`` rises at the 4th edge after ``rst_n`` falls
+therefore returns ``STATUS.core in reset`` set and ``STATUS.state invalid``
+as it was before the reset. A read whose ``s_axi_rvalid`` rises from the
+5th edge after ``rst_n`` falls to the 5th edge after it rises returns both
+set.
+``STATUS.core in reset`` does not change in an AXI reset alone, because its
+synchronizer takes only ``rst_n``.
+
+The end of either reset leaves ``STATUS.state invalid`` set, and only a
+W1C of bit 4 clears it. After a core reset the W1C takes effect only if its
+``s_axi_bvalid`` rises at the 6th edge after ``rst_n`` rises or later, and
+one whose ``s_axi_bvalid`` rises earlier leaves the bit set. Register
+accesses are served throughout a core reset, but no ready output rises for a window access
+(``s_axi_awready`` and ``s_axi_wready``, or ``s_axi_arready``) at the edges
+from the 4th after ``rst_n`` falls to the 5th after it rises. Such an
+access waits, and its ready outputs can rise from the 6th ``axi_clk`` edge
+after ``rst_n`` rises.
 
 Between assertion and the edge at which the ports stop, a transfer can still
 complete. The logic behind the port then drops it with the rest of its state.
@@ -172,7 +217,7 @@ while running, and at most one step is in flight.
 
 - Accepted in cycle 0, the next step can be accepted in cycle ``SLOTS + 4``
   (56) at the earliest, so a sustained stream takes 56 cycles a step, or
-  15.2 M steps/s at 850 MHz.
+  15.2 M steps/s at 850 MHz and 17.86 M steps/s at 1,000 MHz.
 - ``root_ready`` is low while the sequencer is stopped, in the cycles of a
   step, and while the core is in reset.
 - The next step is accepted only when the previous step's result has been
@@ -525,8 +570,8 @@ them in the ``clk`` cycle that follows the ``axi_clk`` edge at which
 ``s_axi_bvalid`` rises. A bit set at the end of that ``clk`` cycle stays
 set. A bit set at that ``axi_clk`` edge or earlier is cleared, even though a
 read loaded at that edge does not show it yet. Bit 4 is cleared at the edge
-at which ``s_axi_bvalid`` rises, and stays set if the core is in reset at
-that edge.
+at which ``s_axi_bvalid`` rises, unless ``STATUS.core in reset`` is set just
+before that edge (see Clocks and resets for the edges of a core reset).
 
 A register write takes effect at the rising edge of ``axi_clk`` at which
 ``s_axi_bvalid`` rises, and a register read returns the register as it is
@@ -579,8 +624,8 @@ Where requests meet:
   that cycle, stays set, so ``irq`` stays high. A bit that the core sets
   at the edge at which the W1C's ``s_axi_bvalid`` rises is cleared in the
   next ``clk`` cycle. ``irq`` samples it at neither edge, so that event
-  raises no interrupt, as it leaves no trace in ``STATUS`` (the behaviour of
-  release 1.2, which the ECO keeps).
+  raises no interrupt, as it leaves no trace in ``STATUS`` (as in release
+  1.2).
 - An ``IRQ_ENABLE`` write in the cycle in which a source sets: the source
   acts from the edge after it is set and the enable from the edge after the
   write takes effect, so ``irq`` rises at the later of the two.
@@ -592,9 +637,11 @@ Where requests meet:
 - A core reset alone with ``irq`` high: the core reset clears the sticky
   errors and the break bit, so their sources end as ``STATUS`` shows it.
   ``STATUS.state invalid`` is set but is no source while ``STATUS.core in
-  reset`` is set. With bit 4 enabled, ``irq`` rises at the edge after
-  ``STATUS.core in reset`` clears and falls after a W1C of ``STATUS`` bit 4.
-  A W1C of bit 4 during the core reset has no effect.
+  reset`` is set. With bit 4 enabled, ``irq`` rises at the 6th ``axi_clk``
+  edge after ``rst_n`` rises, the edge after ``STATUS.core in reset``
+  clears, and falls after a W1C of ``STATUS`` bit 4. A W1C of bit 4 during
+  the core reset, up to one whose ``s_axi_bvalid`` rises at the 5th edge
+  after ``rst_n`` rises, leaves the bit set.
 - An access in the first cycle after a reset ends is served as for any other
   register. After an AXI reset, 0x0020 reads 0.
 - ``s_axi_rdata`` is 0 during an AXI reset, also right after a read of

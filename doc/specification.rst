@@ -5,8 +5,9 @@ The derived-clock enable generator (``dceg``) computes, for every emulation
 step, the 512 derived design-clock enables of one processor quadrant from the
 quadrant's 64 root enables. It walks a compiled forest of divider, gate,
 invert and two-input mux nodes, level by level. The emulator chip carries
-four copies, one per quadrant. The block is implemented flat in ASAP7 at
-850 MHz, in one sign-off level named ``dceg``.
+four copies, one per quadrant. The block is implemented flat in ASAP7. From
+release 2.0 one layout is signed off at two speed grades, 850 MHz (level
+``dceg``) and 1,000 MHz (level ``dceg_1g``).
 
 What the block shows at its ports and registers is specified in
 :doc:`interface`. This note covers the structure, the floorplan and clocking,
@@ -147,9 +148,12 @@ Main sizes
    * - cycles a step
      - 56 (limit 56)
      - ``SLOTS + 4`` with ``SLOTS`` = 52
-   * - step rate
+   * - step rate, 850 MHz
      - 15.2 M steps/s (target 12.5)
      - 850 MHz / 56
+   * - step rate, 1,000 MHz
+     - 17.86 M steps/s (target 17.8)
+     - 1,000 MHz / 56
    * - latency
      - 59 cycles (limit 75)
      - cycle 0 to beat 3 in cycle ``SLOTS + 7``
@@ -181,9 +185,10 @@ the synthesis counts.
 Clocks and resets
 -----------------
 
-``clk`` runs at 850 MHz (1,176 ps) and ``axi_clk`` at 425 MHz (2,352 ps).
-The AXI clock is divided outside the block from the core clock and enters
-on its own pin, in phase with ``clk``. We assume the coinciding edges of the
+``clk`` runs at 850 MHz (1,176 ps) or, in the faster grade, at 1,000 MHz
+(1,000 ps), and ``axi_clk`` at half that rate (see Speed grades). The AXI
+clock is divided outside the block from the core clock and enters on its
+own pin, in phase with ``clk``. We assume the coinciding edges of the
 two pins to be at most 20 ps apart. The constraints add this offset to the
 uncertainty of every path between the clocks, which are timed as related
 clocks with no synchronizer between them.
@@ -220,11 +225,12 @@ Boundary conditions
    * - item
      - value
    * - input and output delay, root interface
-     - 470 ps against ``clk``, both directions
+     - 40.0% of the ``clk`` period, both directions (the specification's
+       470 ps at 850 MHz)
    * - input and output delay, enable output
-     - 650 ps against ``clk``, both directions
-   * - input and output delay, control port
-     - 1,060 ps against ``axi_clk``
+     - 55.3% of the ``clk`` period, both directions (650 ps)
+   * - input and output delay, control port and ``irq``
+     - 45.1% of the ``axi_clk`` period (1,060 ps)
    * - delays counted from
      - the mean clock arrival at the block's registers
    * - input drivers
@@ -369,11 +375,12 @@ The M7 to M8 vias have at most 4 by 4 cuts, because the kit's deck flags
 every M7 to M8 cut that does not end flush with its M8 shape. M7 power takes
 18.6% of the core, and the rest of M7 is left to signals.
 
-For IR analysis we take 2.0 mW for each descriptor RAM and 3.5 mW for each
-regfile, which are estimates on abstract models and come on top of the
-SRAMs' own Liberty power. The block is fed from the chip's bumps over it, at
-a 40 um pitch in both directions for each rail, the VDD grid offset from the
-VSS grid by half a pitch. The M8 and M9 meshes have a seventh of the bump
+For IR analysis at 850 MHz we take 2.0 mW for each descriptor RAM and
+3.5 mW for each regfile, which are estimates on abstract models and come on
+top of the SRAMs' own Liberty power. The 1,000 MHz figures are given under
+Speed grades. The block is fed from the chip's bumps over it, at a 40 um
+pitch in both directions for each rail, the VDD grid offset from the VSS
+grid by half a pitch. The M8 and M9 meshes have a seventh of the bump
 pitch and start from the bump origin, so each bump stands over three straps
 of its own rail. The block must be placed with its first VSS bump 7.44 um
 east and 21.0 um north of the core's lower left corner. This phase puts a
@@ -417,15 +424,310 @@ removing it at FF, where an input launched from a median flop can miss its
 in the pin channels. The routed block needed far fewer, so the channel
 width follows the routing, as the floorplan above says.
 
+Speed grades
+------------
+
+Release 2.0 signs off one layout at two speed grades. The 850 MHz grade is
+the specification's clock and is judged by ``signoff/dceg.toml`` (level
+``dceg``). The 1,000 MHz grade is a faster bin of the chip and is judged by
+``signoff/dceg_1g.toml`` (level ``dceg_1g``). The chip's clock generator,
+the step sequencer next door and the processor array all run from the chip
+clock, so at the faster grade each interface keeps the share of the period
+that it has at 850 MHz. The function, the clock names, the modes and the
+port prefixes are the same at both grades.
+
+The constraints read the grade from ``GRADE`` (850 or 1000) and derive both
+periods and every figure that follows the period from it. Synthesis and
+every layout stage run at the 1,000 MHz grade, and each sign-off
+configuration sets the grade in its modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 850 MHz (``dceg``)
+     - 1,000 MHz (``dceg_1g``)
+   * - ``clk`` period
+     - 1,176 ps
+     - 1,000 ps
+   * - ``axi_clk`` period
+     - 2,352 ps
+     - 2,000 ps
+   * - ``shift`` mode, both clocks
+     - 100 MHz (10,000 ps)
+     - 100 MHz (10,000 ps)
+   * - uncertainty
+     - 35 ps setup, 10 ps hold, 20 ps more between the clocks
+     - the same
+
+``axi_clk`` stays ``clk`` divided by two, in phase, at both grades. The
+step rate target at 1,000 MHz is 17.8 M steps/s (Main sizes gives both
+rates). Every other target of the specification holds unchanged at
+1,000 MHz, the latency of at most 75 cycles included.
+
+Port budgets
+~~~~~~~~~~~~
+
+The specification's delays at 850 MHz give each interface its share of its
+clock's period. We take 470 / 1,176 = 40.0% for the root input,
+650 / 1,176 = 55.3% for the enable output and 1,060 / 2,352 = 45.1% of
+``axi_clk`` for the control port and ``irq``. Each share is rounded up to a
+tenth of a percent, so at 850 MHz it gives at least the specification's
+delay. The scan ports take 30% of their clock's period, rounded up to a
+whole ps, and carry nothing in ``func``. The reset pins are bounded by one
+core period, without clock latency.
+
+.. list-table:: External delays in ``func``, from the mean clock arrival at the registers
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - share
+     - 850 MHz
+     - 1,000 MHz
+   * - ``root_*``
+     - ``clk``
+     - 40.0%
+     - 470.4 ps
+     - 400 ps
+   * - ``out_*``
+     - ``clk``
+     - 55.3%
+     - 650.3 ps
+     - 553 ps
+   * - ``s_axi_*``, ``irq``
+     - ``axi_clk``
+     - 45.1%
+     - 1,060.8 ps
+     - 902 ps
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 30%
+     - 353 ps
+     - 300 ps
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``axi_clk``
+     - 30%
+     - 706 ps
+     - 600 ps
+   * - ``rst_n``, ``axi_rst_n`` (arrival bound)
+     - none
+     - one ``clk`` period
+     - 1,176 ps
+     - 1,000 ps
+
+In ``shift`` every port keeps 3,000 ps at both grades.
+
+SRAM power and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM power that the specification gives for IR analysis scales with
+the clock. At 1,000 MHz we take the 850 MHz figures times 1000 / 850,
+rounded up to 10 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 850 MHz
+     - 1,000 MHz
+   * - descriptor RAM (``fakeram7_64x28``)
+     - 2.0 mW
+     - 2.36 mW
+   * - regfile (``fakeregfile_64x64``)
+     - 3.5 mW
+     - 4.12 mW
+   * - block power in the workload
+     - 128.4 mW (release 1.3); 128.5 mW (release 2.0)
+     - about 151 mW expected; 150.7 mW (release 2.0)
+   * - static drop, VSS
+     - 2.14% (release 1.3 and 2.0)
+     - about 2.5% expected; 2.51% (release 2.0)
+
+The 1,000 MHz power scales the SRAMs' Liberty power and the logic by the
+clock and adds the scaled SRAM figures. The drop follows the current on the
+same grid, 2.14% x 151 / 128.4, about 2.5%, under the 3% limit, so the grid
+of release 1.3 stays. Sign-off of the 2.0 layout gave 150.7 mW and 2.51%
+on VSS (2.01% on VDD) at 1,000 MHz. These figures rest on the SRAMs' abstract and
+typical-only views and are estimates.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die (140.724 x 89.640 um), the core, the SRAM arrangement and every pin
+position of release 1.3 stay, ``irq`` included, so the faster part takes the
+same slot in the quadrant. Both limits files fix ``die_width_um`` and
+``die_height_um``. The floorplan places every pin from
+``flow/pins_1_3.tsv``, which ``scripts/pin_table.tcl`` printed from the
+release 1.3 final DEF, and ``make check_floorplan`` holds each pin to that
+position. Cell placement, the clock tree and layer use inside the core may
+change. A change to the SRAM places needs a reason from a report.
+
+1 GHz work list and closure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the worst path at SS has +106 ps at 850 MHz, so at 1,000 ps
+it would miss by about 70 ps. It runs from a state SRAM's read port (about 240 ps of clock
+to output on the typical-only model with its 10% derate) through the
+divider's 17-bit compare into the next count, about 780 ps of RVT cells in
+15 levels. Each path group loses a different amount at the faster grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - time lost from 850 to 1,000 MHz
+   * - within ``clk``, and between ``clk`` and ``axi_clk``
+     - 176 ps (one core period)
+   * - within ``axi_clk``
+     - 352 ps
+   * - control port and ``irq``
+     - 193.2 ps (2,352 - 1,060.8 = 1,291.2 ps left inside the block at
+       850 MHz, 2,000 - 902 = 1,098 ps at 1,000 MHz)
+   * - root input
+     - 105.6 ps
+   * - enable output
+     - 78.7 ps
+
+A slack threshold at 850 MHz therefore does not give the work list. We time
+the released 1.3 routed database with the 1,000 MHz constraints, by path
+group, before any layout change (``make grade_timing``, recorded in
+``runs/grade_baseline.rst``), and work the failing groups in this order:
+
+- LVT and SLVT cells on the failing paths (SLVT is 1.3% of the cells
+  against the limit of 32%),
+- sizing, and placement of each lane's state logic against its regfile,
+- RTL only for a path that cells and placement cannot close. Such a change
+  keeps 56 cycles a step and a latency of 59, has its reason in a path
+  report, and is covered by the proof against release 1.3.
+
+The SRAM clock lead is not a source of time. The flow already sets it at
+35 ps in its 20 to 40 ps window, so it could give a few ps at most, each
+paid for in hold at the SRAM outputs.
+
+Faster cells shorten short paths as well. In release 1.3 hold at FF is
++6.9 ps before the ECO and +7.4 ps after it, and hold buffers take 2.47% of
+the cell area against 8%. The paths from
+the SRAM outputs and the scan links are the ones to watch.
+
+The tables below take their figures from the baseline run and from the
+sign-off runs of the 2.0 layout at each grade (``signoff run`` of
+``signoff/dceg.toml`` and ``signoff/dceg_1g.toml`` on the layout built
+from the inputs of commit 0f61d76, unchanged up to bebc993, with ``make check_targets`` at each grade for the clock tree, hold
+buffers and SLVT).
+
+The baseline (``make grade_timing`` on the release 1.3 database, the
+router's extraction, ``runs/grade_baseline.rst``) gave two failing groups,
+and no interface among them. The scan ports of the functional mode kept
++317.6 ps and the reset inputs +988.1 ps.
+
+.. list-table:: Baseline of the released 1.3 database at 1,000 MHz (SS, ``func``)
+   :header-rows: 1
+
+   * - path group
+     - WNS
+     - TNS
+     - failing endpoints
+   * - within ``clk``
+     - -80.3 ps
+     - -2,126.3 ps
+     - 79
+   * - between ``clk`` and ``axi_clk``
+     - -69.0 ps (``axi_clk`` to ``clk``), +219.8 ps (``clk`` to ``axi_clk``)
+     - -185.2 ps
+     - 4
+   * - within ``axi_clk``
+     - +1,409.7 ps
+     - 0
+     - 0
+   * - control port and ``irq``
+     - +644.3 ps (inputs), +831.5 ps (outputs), +880.1 ps (``irq``)
+     - 0
+     - 0
+   * - root input
+     - +123.9 ps (+363.8 ps at ``root_ready``)
+     - 0
+     - 0
+   * - enable output
+     - +81.8 ps (input ``out_ready``), +109.7 ps (outputs)
+     - 0
+     - 0
+
+What closed it (``runs/grade_closure.rst``): cell choice alone. The netlist
+is synthesized with the constraints at 850 MHz, and every layout stage
+reads them at 1,000 MHz, so the layout's repair gives the failing paths
+faster cells: after placement it moved 4,984 cells to LVT or SLVT and sized
+others, and SLVT ended at 3.0% of the cells. The lane 1 regfile's path to
+its next count went from -80.3 to +142.6 ps with 11 SLVT and 3 LVT cells of
+its 20, and the descriptor address from -69.0 to +168.2 ps. No SRAM moved,
+no placement rule changed and no RTL changed for timing. Synthesis at
+1,000 MHz was tried first and dropped: it gave 996 more cells and 20% more
+wire, and global routing overflowed by 5 tracks at lane 6's channel mouth,
+the edge that the routing margin of release 1.1 had found tight.
+
+.. list-table:: Release 2.0 layout against its targets
+   :header-rows: 1
+
+   * - figure
+     - target
+     - 850 MHz (``dceg``)
+     - 1,000 MHz (``dceg_1g``)
+   * - setup WNS at SS, ``func``
+     - at least 0
+     - +118.1 ps
+     - +39.4 ps
+   * - hold WNS at FF, both modes
+     - at least 0
+     - +6.6 ps
+     - +6.6 ps
+   * - insertion delay ``clk``, SS
+     - at most 350 ps
+     - 276.3 ps
+     - 276.3 ps (the same tree)
+   * - insertion delay ``axi_clk``, SS
+     - at most 420 ps
+     - 277.7 ps
+     - 277.7 ps (the same tree)
+   * - skew with the SRAM pins, SS and FF
+     - at most 80 ps
+     - ``clk`` 49.6 ps SS, 30.2 ps FF; ``axi_clk`` 3.1 ps SS, 3.6 ps FF
+     - the same tree and figures
+   * - static drop, VSS
+     - at most 3%
+     - 2.14% (VDD 1.71%)
+     - 2.51% (VDD 2.01%)
+   * - block power in the workload
+     - none
+     - 128.5 mW
+     - 150.7 mW
+   * - hold buffers, share of cell area
+     - under 8%
+     - 2.41% (1,004 cells)
+     - the same layout
+   * - SLVT cells
+     - at most 32%
+     - 3.0% (710 of 23,610)
+     - the same layout
+
 Interrupt ECO (release 1.3)
 ---------------------------
 
-Release 1.3 adds the ``irq`` output and ``IRQ_ENABLE`` of the interface
+This section records how release 1.3 was built. From release 2.0 the
+interrupt logic is part of the RTL (``rtl/dceg_irq.v``, instantiated in
+``dceg_axi``, with its read word ORed at the inputs of ``rdata_q[4:1]`` as
+below), and the constraint of ``irq``, the testbench, its model and the
+reset check carry it as the 1.3 patches did. The ECO stage, its patches and
+scripts in ``eco/`` and the configuration ``signoff/dceg_irq.toml`` have
+left the mainline. Release 1.3 is rebuilt from its commit 1c85056, and the
+files named below are those of that commit. The 2.0 RTL is proved equal to
+1.3's patched RTL at every port after a reset (``make prove_release``).
+
+Release 1.3 added the ``irq`` output and ``IRQ_ENABLE`` of the interface
 specification as a functional ECO on the routed release 1.2 database. The
-frozen design stays as it is: its RTL, constraints and flow scripts are not
-edited, so make still rebuilds the 1.2 database. The change is a set of
+frozen design stayed as it was: its RTL, constraints and flow scripts were
+not edited, so make still rebuilt the 1.2 database. The change was a set of
 patches in ``eco/`` (RTL, constraints, testbench and cases, the reset check)
-that ``make eco_copy`` applies to a copy, and the copy is what synthesis,
+that ``make eco_copy`` applied to a copy, and the copy was what synthesis,
 the testbench and sign-off of ``signoff/dceg_irq.toml`` read.
 
 Logic

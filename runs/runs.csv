@@ -67,3 +67,11 @@ release_1_2,2026-12-21,57dfe8c,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,"make s
 eco_irq_layout,2026-12-21,49da2f4,eco,10,23080,3241.2,106.4,0.0,7.4,,0,"make eco_layout on the routed 1.2 database: 40 cells added, 0 moved or removed, 78 nets rerouted, frozen 15 of 15 (see eco_interrupt.rst)"
 eco_regression_5b95ffc,2026-12-21,5b95ffc,bench,10,,,,,,,,"make eco_regression, 10 tests with interrupt, seeds 1-20, starts 0 1 2, both simulators: 1200 of 1200 pass (see eco_bench.rst)"
 release_1_3,2026-12-21,1c85056,signoff,10,23080,3241.2,106.4,0.0,7.4,0,0,"make signoff --release from a fresh clone: SIGNOFF PASS for dceg (29 passed, final DEF equal to 1.2) and dceg_irq (30 passed, frozen 15 of 15, record 20 of 20), every own check of both blocks, the views and both proofs pass (see release_1_3.rst)"
+grade_baseline_1_3,2026-12-22,c688c2c,route,10,23080,3241.2,-80.3,-2311.5,6.4,0,0,"make grade_timing GRADE=1000 on the release 1.3 routed database with the 2.0 constraints: within clk 79 failing (-80.3 ps), axi_clk to clk 4 failing (-69.0 ps), every interface passes (see grade_baseline.rst)"
+grade_s1_synth_1000,2026-12-22,uncommitted,global_route,10,,,38.4,0.0,5.1,5,,"synthesis at GRADE 1000 (19,918 cells), layout at 1000: wire length +20%, global route after repair overflowed by 5 tracks at lane 6's channel mouth; stopped (see grade_closure.rst)"
+grade_s2_synth_850,2026-12-22,uncommitted,route,10,23610,3288.5,36.1,0.0,5.7,0,0,"synthesis at GRADE 850, layout and repair at 1000: 4,984 cells to a faster flavour at placement, SLVT 3.0%, router setup +36.1 ps at SS; sign-off timing at 1 GHz +39.4 ps setup, +6.6 ps hold (see grade_closure.rst)"
+prove_release_2_0,2026-12-22,uncommitted,proof,10,,,,,,,,"make prove_release: the 2.0 RTL equal to release 1.3's patched RTL (1c85056 with eco/rtl.patch) at 144 ports after a reset, PROVED in 331 s (fresh clone 324 s); a faulty copy gave a counterexample in axi_clk cycle 7 (see prove_release.rst)"
+signoff_2_0_1g,2026-12-22,0f61d76,signoff,10,23610,3288.5,39.4,0.0,6.6,0,0,"signoff run signoff/dceg_1g.toml --record on the S2 layout: SIGNOFF PASS (28 passed), power 150.7 mW, drop 2.51% VSS, 17.86 M steps/s"
+signoff_2_0_850,2026-12-22,0f61d76,signoff,10,23610,3288.5,118.1,0.0,6.6,0,0,"signoff run signoff/dceg.toml --record on the same layout: SIGNOFF PASS (28 passed), power 128.5 mW, drop 2.14% VSS"
+mutants_2_0,2026-12-22,0f61d76,bench,10,,,,,,,,"signoff run signoff/dceg.toml --only mutants: default draw 30/30 and 20/20 (in the full run), --seed 2 29/30 and 16/20, --seed 3 30/30 and 18/20"
+regression_2_0,2026-12-22,0f61d76,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-20, 10 tests with interrupt, both simulators, starts 0 1 2: 1200 of 1200 pass in 701 s"
