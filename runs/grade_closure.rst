@@ -161,3 +161,18 @@ insertion 276.3 ps (``clk``) and 277.7 ps (``axi_clk``) at SS; skew
 
 Decision: S2 is the layout of release 2.0. No third attempt was needed, no
 SRAM moved and no RTL changed for timing.
+
+The constraints without a grade
+-------------------------------
+
+Both SDC files stop with a message when ``GRADE`` is missing or names no
+grade. Each was read in the router on the S2 database by a short script
+(``read_sdc`` inside ``catch``, printing the message), at commit 2cb1f64::
+
+   GRADE unset, func.sdc:  Error: func.sdc, 21 GRADE is not set: give the speed grade, 850 or 1000 (MHz)
+   GRADE unset, shift.sdc: Error: shift.sdc, 12 GRADE is not set: give the speed grade, 850 or 1000 (MHz)
+   GRADE=900, func.sdc:    Error: func.sdc, 26 GRADE is '900': the speed grades are 850 and 1000 (MHz)
+   GRADE=900, shift.sdc:   Error: shift.sdc, 17 GRADE is '900': the speed grades are 850 and 1000 (MHz)
+   GRADE=1000, both:       read without error
+
+The Makefile stops in the same way on ``GRADE=900`` before any tool runs.

@@ -4,7 +4,8 @@
 enables of one processor quadrant of the emulator chip from its 64 root
 enables, by walking a compiled forest of divider, gate, invert and mux nodes.
 Ten lanes, each with a descriptor SRAM and a state SRAM, evaluate one row of
-the forest a cycle, so a step takes 56 cycles at 850 MHz (15.2 M steps/s).
+the forest a cycle, so a step takes 56 cycles: 15.2 M steps/s at 850 MHz and
+17.86 M steps/s in the 1,000 MHz speed grade. One layout serves both grades.
 The block is implemented flat in ASAP7 and handed to chip integration as
 GDS, LEF, Liberty, netlist, SPEF and SDC.
 
@@ -19,152 +20,180 @@ records in [runs/](runs/). The routed layout is pictured in
 
 ## Targets and results
 
-Release 1.3 is release 1.2's routed block with the interrupt output `irq`
-and `IRQ_ENABLE` added as a functional ECO. Its figures come from
-`make signoff SIGNOFF_FLAGS=--release` run in a fresh clone of the release
-commit 1c85056, which signs off both configurations in one run
-(`runs/release_1_3.rst`): `signoff/dceg.toml` judges release 1.2's block,
-rebuilt by the frozen flow, and `signoff/dceg_irq.toml` the ECO'd block.
-The release 1.3 column comes from `dceg_irq` and the release 1.2 column
-from `dceg` of the same run, unless the source column says otherwise.
-Release 1.1 gave the same figures as 1.2 (`runs/release_1_1.rst`). SRAM
-figures rest on typical-only SRAM views and are estimates.
+Release 2.0 signs off one layout at two speed grades: 850 MHz, the
+specification's clock (configuration `signoff/dceg.toml`, level `dceg`),
+and 1,000 MHz (`signoff/dceg_1g.toml`, level `dceg_1g`, with the locked
+limits of that grade). The interrupt of release 1.3 is in the RTL. The
+2.0 figures come from `signoff run ... --record` of both configurations on
+the layout built from the inputs of commit 0f61d76 and from the own checks
+on that build (`runs/grade_closure.rst`, `runs/signoff.csv`); the release
+run of the release commit repeats them (`runs/release_2_0.rst`). The
+release 1.3 column is that release's own run (`runs/release_1_3.rst`) of
+its ECO'd block. SRAM figures rest on typical-only SRAM views and are
+estimates.
 
-| target | specification | release 1.3 (ECO'd block) | release 1.2 | source |
-|---|---|---|---|---|
-| clock | 850 MHz (1,176 ps) | setup +106.4 ps at SS, +258.5 ps TT, +308.5 ps FF, TNS 0 | +106.4 ps SS, +258.6 ps TT, +308.0 ps FF | sign-off `slack`, mode `func` |
-| hold at SS and FF | met | +31.5 ps SS, +7.4 ps FF | +31.4 ps SS, +6.9 ps FF | sign-off `slack`, both modes |
-| scan shift mode | 100 MHz | setup +1,164 ps, hold +7.4 ps | setup +1,164 ps, hold +6.9 ps | sign-off `slack`, mode `shift` |
-| `irq` output budget | 1,060 ps against `axi_clk` | +1,074.1 ps setup at SS; hold +121.1 ps SS, +54.6 ps FF | no `irq` | `make eco_layout` (`eco/eco_timing.tcl`, mode `func`); sign-off `slack` with the port budget |
-| throughput | 512 / 10 + 4, so 56 cycles a step; at least 12.5 M steps/s | 56 cycles, 15.18 M steps/s | the same | bench `workload`, sign-off `goals` |
-| latency | at most 75 cycles | 59 cycles | the same | bench `workload` |
-| insertion delay `clk` | at most 350 ps | 282.2 ps SS, 160.2 ps FF | the same | `make eco_check_targets`, `make check_targets` |
-| insertion delay `axi_clk` | at most 420 ps | 282.5 ps SS, 165.1 ps FF | 278.3 ps SS, 162.1 ps FF | `make eco_check_targets`, `make check_targets` |
-| skew, SRAM pins included | at most 80 ps | `clk` 46.6 ps SS, 27.4 ps FF; `axi_clk` 5.6 ps SS, 6.6 ps FF | `clk` the same; `axi_clk` 1.4 ps SS, 3.7 ps FF | `make eco_check_targets`, `make check_targets` |
-| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 25.9 to 37.9 ps SS, 14.1 to 21.9 ps FF | 25.9 to 37.8 ps SS, 14.1 to 21.9 ps FF | `make eco_clock_report`, `make clock_report` |
-| control-port read path | one cycle, no exception | +366.1 ps at SS, hold +180.3 ps at FF | +365.8 ps at SS, hold +180.5 ps at FF | `make eco_check_targets` item `read_path` |
-| read nets across a lane boundary | at most 32 | 32 at every boundary and the north drop | the same | `make eco_check_floorplan`, `make check_floorplan` |
-| ECO cells and nets | within the bounds derived in the specification | 40 cells added (at most 60); 0 moved, resized or removed; 78 nets rerouted (at most 114), all in the control corner | no ECO | sign-off `frozen` and `goals` of `dceg_irq`; `make eco_layout` |
-| frozen design | outline, existing pins and cells unchanged | 15 of 15 items: ports, netlist, clock tree, logic, placement, pins, pin order, outline, wires from V6 up | final DEF identical to 1.2's | sign-off `frozen`; MD5 of `build/flow/11_final.def` |
-| `irq` pin | south edge, among the control port's pins | M5 at x = 14.700 um, between the `s_axi_` pins (8.172 to 23.724 um) | no `irq` | `make eco_check_floorplan` |
-| global route | no overflow with 10% of M2 to M7 held back | 1.2's global route, no overflow; the ECO's incremental global route prints no overflow figure, and detailed routing ended with 0 violations | no overflow | `runs/read_path.rst`, `make eco_layout` |
-| tightest global-route area | none (the 1.1 routing-margin change set itself under 100% of what detailed routing can fill) | **117%, open**, as 1.2 | **117%, open** (4.8% of the die over 100%) | router, `make route_usage` |
-| hold buffers | under 8% of cell area | 2.47% (1,014 cells) | the same | `make eco_check_targets`, `make check_targets` |
-| SLVT cells | at most 32% | 1.3% (289 cells) | the same | `make eco_check_targets`, `make check_targets` |
-| static IR drop | at most 3% a rail | 1.71% VDD, 2.14% VSS (15.0 mV) | the same | sign-off `ir`, bumps at 40 um |
-| utilization | 52% at the start | 52.15% at the start, 55.9% of the core after routing | 52.15%, 55.8% | `make eco_check_floorplan`, `make eco_check_targets` |
-| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,882 synthesized, 23,080 placed, 20 SRAMs | 18,699 synthesized, 23,040 placed | sign-off `size`, `placement` |
-| outline | 1.6:1, die at most 12,900 um2 | die 140.724 x 89.640 um (12,614.5 um2), core 136.404 x 85.320 um | the same | sign-off `goals`, `flow/settings.tcl` |
-| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes (28,464 in them); router 0 violations; LVS clean | the same, 28,442 stock-class markers | sign-off `drc`, `lvs`, `routing` |
-| power | none | 128.4 mW in the workload, 126.2 mW of it in the SRAMs | the same | sign-off `power` |
-| coverage | 90% of lines and branches | 100% and 100% (481 lines, 229 branches) | 100% and 100% (466 lines, 219 branches) | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 30 of 30, 18 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20 | sign-off `mutants`; other draws `runs/eco_bench.rst`, `runs/mutants.rst` |
-| bench regression | none | 1,200 of 1,200 runs (10 tests with `interrupt`, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 2,160 of 2,160 (9 tests, seeds 1 to 40) | `make eco_regression`, `make regression`; `runs/eco_bench.rst`, `runs/regression.rst` |
-| equivalence | netlist equal to the RTL | ECO'd netlist equal to the patched RTL; patched RTL equal to 1.2 at every 1.2 port without writes to 0x0020 (143 ports) | netlist equal to the RTL; RTL equal to 1.0's | sign-off `equiv` and `rtl`, `make eco_equiv`, `make prove_eco`, `make prove_release` |
-| timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, `irq` included | every arc within 5 ps | `make eco_views`, `make compare_views` |
+| target | specification (1 GHz grade where it differs) | 2.0 at 1,000 MHz (`dceg_1g`) | 2.0 at 850 MHz (`dceg`) | release 1.3 (850 MHz) | source |
+|---|---|---|---|---|---|
+| clock | 850 MHz (1,176 ps); 1,000 MHz | setup +39.4 ps at SS, +157.1 ps TT, +220.9 ps FF, TNS 0 | +118.1 ps SS, +235.7 ps TT, +299.6 ps FF | +106.4 ps SS | sign-off `slack`, mode `func` |
+| hold at SS and FF, both modes | met | +6.6 ps (FF) | the same | +7.4 ps (FF) | sign-off `slack` |
+| scan shift mode | 100 MHz at both grades | met | met | met | sign-off `slack`, mode `shift` |
+| port budgets | root 470 ps, output 650 ps, control port and `irq` 1,060 ps; at 1 GHz 40.0%, 55.3% and 45.1% of the interface's clock (400, 553, 902 ps) | met; worst port path `out_ready` +39.4 ps | met | met | sign-off `sdc`, `slack`; `make grade_timing` |
+| throughput | 56 cycles a step; at least 12.5 M steps/s; at least 17.8 M steps/s at 1 GHz | 56 cycles, 17.86 M steps/s | 56 cycles, 15.18 M steps/s | 56 cycles, 15.18 M steps/s | bench `workload`, sign-off `goals` |
+| latency | at most 75 cycles | 59 cycles | 59 cycles | 59 cycles | bench `workload` |
+| insertion delay `clk` | at most 350 ps | 276.3 ps SS, 160.8 ps FF | the same tree | 282.2 ps SS | `make check_targets GRADE=...` |
+| insertion delay `axi_clk` | at most 420 ps | 277.7 ps SS, 161.1 ps FF | the same tree | 282.5 ps SS | `make check_targets` |
+| skew, SRAM pins included | at most 80 ps | `clk` 49.6 ps SS, 30.2 ps FF; `axi_clk` 3.1 ps SS, 3.6 ps FF | the same tree | `clk` 46.6 ps SS | `make check_targets` |
+| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 23.3 to 37.7 ps SS, 13.0 to 22.2 ps FF | the same tree | 25.9 to 37.9 ps SS | `make clock_report GRADE=...` |
+| control-port read path | one cycle, no exception | +219.8 ps at SS, hold +177.1 ps at FF | +395.8 ps at SS | +366.1 ps at SS | `make check_targets` item `read_path` |
+| hold buffers | under 8% of cell area | 2.41% (1,004 cells) | the same layout | 2.47% | `make check_targets` |
+| SLVT cells | at most 32% | 3.0% (710 of 23,610) | the same layout | 1.3% | `make check_targets` |
+| static IR drop | at most 3% a rail | 2.01% VDD, 2.51% VSS (17.6 mV), SRAMs at 2.36 and 4.12 mW | 1.71% VDD, 2.14% VSS | 1.71%, 2.14% | sign-off `ir`, bumps at 40 um |
+| power | none | 150.7 mW in the workload, 148.1 mW of it in the SRAMs | 128.5 mW | 128.4 mW | sign-off `power` |
+| outline | die 140.724 x 89.640 um (fixed in both limits files) | die 140.724 x 89.640 um, core 136.404 x 85.320 um | the same | the same | sign-off `goals`, `flow/settings.tcl` |
+| pins | release 1.3's positions | all 378 pins on their 1.3 layer and box, `irq` at x = 14.700 um | the same | `irq` added by the ECO | `make check_floorplan` item `pin_positions` |
+| SRAM places | release 1.3's, unless a report gives a reason | unchanged | the same | | `flow/floorplan.tcl`, `make check_floorplan` |
+| read nets across a lane boundary | at most 32 | 32 at every boundary and the north drop | the same | the same | `make check_floorplan` |
+| global route | no overflow with 10% of M2 to M7 held back | no overflow | the same | no overflow | router, `runs/grade_closure.rst` |
+| tightest global-route area | none (the 1.1 routing-margin change set itself under 100%) | **119%, open** (3.6% of the die over 100%) | the same | **117%, open** | router; `signoff/pending` |
+| utilization | 52% at the start | 52.53% at the start, 56.3% of the core after routing | the same | 52.15%, 55.9% | `make check_floorplan`, `make check_targets` |
+| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,922 synthesized (18,902 in sign-off's count), 23,610 placed, 20 SRAMs | the same | 18,882 synthesized, 23,080 placed | sign-off `size`, `make check_targets` |
+| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; LVS clean | the same | the same | sign-off `drc`, `lvs`, `routing` |
+| coverage | 90% of lines and branches | 100% and 100% (481 lines, 229 branches) | the same | the same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 30 of 30, 18 of 20 | the same RTL and bench | the same | sign-off `mutants`; `runs/mutants.rst` |
+| bench regression | none | 1,200 of 1,200 runs (10 tests, seeds 1 to 20, starts 0, 1 and 2, both simulators) | | 1,200 of 1,200 | `make regression`, `runs/regression.rst` |
+| equivalence | netlist equal to the RTL | routed netlist equal to the RTL; the 2.0 RTL equal to release 1.3's patched RTL at all 144 ports after a reset | the same | ECO'd netlist equal to the patched RTL | sign-off `equiv` and `rtl`, `make equiv`, `make prove_release` |
+| timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, at both grades | the same | every arc within 5 ps | `make compare_views` |
 
 ## Status
 
-Releases 1.1, 1.2 and 1.3 are signed off as the specification defines it:
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of each release
-commit ended in SIGNOFF PASS in both modes, and every own script for the
-specification's targets passed (`runs/release_1_1.rst`,
-`runs/release_1_2.rst`, `runs/release_1_3.rst`). For release 1.3 that run
-signed off both configurations, `dceg` on the rebuilt 1.2 block, whose final
-DEF equals 1.2's, and `dceg_irq` on the ECO'd block with `frozen` passing.
-One item of the releases stays open. The
-routing-margin change of release 1.1 set itself the goal of a tightest
-global-route area under 100% of what detailed routing can fill. The best
-placement gives 117% (eleven placements gave 117% to 122%), over the lane 6
-regfile beside its pins: M6 is the only horizontal layer over a regfile, and
-the write data from the control corner, the south read chain and scan cross
-the back-to-back south regfiles there. Fewer crossings would need another
-SRAM arrangement than the frozen one. The row `global_route_tightest_area`
-in `signoff/pending` holds the figure and its cause (`runs/read_path.rst`).
-Detailed routing still ends with 0 violations.
+Release 2.0 is signed off at both grades: `signoff run` of
+`signoff/dceg.toml` and `signoff/dceg_1g.toml` on the one layout ended in
+SIGNOFF PASS (28 checks each), and every own check passed at each grade
+where its figure follows the grade (`runs/release_2_0.rst` records the
+release run). The 1 GHz grade closed on the second layout run, by cell choice:
+the netlist is synthesized with the 850 MHz constraints and the layout's
+repair, run at 1,000 MHz, gave the failing paths LVT and SLVT cells.
+Synthesis at 1,000 MHz was tried first and overflowed global routing
+(`runs/grade_closure.rst`). No SRAM moved and no RTL changed for timing.
+
+One item stays open from release 1.1: the routing-margin change set itself
+the goal of a tightest global-route area under 100% of what detailed
+routing can fill. The 2.0 build gives 119% over lane 5's regfile, with 3.6%
+of the die over 100% (release 1.3: 117% and 4.8%). M6 is the only
+horizontal layer over a regfile, and the write data from the control
+corner, the south read chain and scan cross the back-to-back south regfiles
+there; fewer crossings would need another SRAM arrangement than the one the
+grade keeps. The row `global_route_tightest_area` in `signoff/pending` holds
+it. Detailed routing ends with 0 violations.
 
 Known weak or not checked:
 
+- Hold at FF is +6.6 ps at both grades, with the 10 ps of hold uncertainty
+  already in it (`s_axi_wdata[4]` into `u_axi.data_q[4]`), against
+  release 1.3's +7.4 ps. Flat timing in a chip may read
+  hold inside a block a few ps worse.
+- The worst setup path at 1,000 MHz is the input `out_ready` into the
+  output stage's stall register, +39.4 ps at SS; within `clk` the
+  sequencer's step-count compare has +36.1 ps by the router's extraction.
 - A W1C of a sticky `STATUS` bit clears a bit that the core sets at the
   `axi_clk` edge at which the write's `s_axi_bvalid` rises, although no read
   could have shown it, so that error raises no `irq` and leaves no trace.
-  This is release 1.2's behaviour, kept by the ECO and now stated in the
-  interface specification (`runs/eco_bench.rst`).
+  This is release 1.2's behaviour, specified in `doc/interface.rst`.
 - The bench cannot always tell at which `clk` edge a bit kept in the core
   changes. There it compares `irq` with each `STATUS` read and allows one
-  change while the source is unknown (523 of about 182,000 `axi_clk` edges
-  of the sign-off runs). Its windows for the order error, sequence error,
-  break and busy are the design's, which the specification does not state.
-- The proof of release 1.3 against 1.2 assumes that no cycle offers a write
-  to 0x0020, slightly more than "no write is taken". Its counterexamples on
-  bad inputs are frame numbers without a named trace (`runs/eco_proofs.rst`).
-- The interrupt logic was synthesized alone without port budgets, so its
-  gates were chosen for area. Every new path has hundreds of ps to spare;
-  the tightest new hold is 16.6 ps at FF, on the chain-7 link into
-  `u_axi.u_irq.enable_q[1]`.
-- `make eco_copy` deletes and rewrites `build/eco/src` whenever a patch
-  changes, so two make runs that reach it at the same time can collide.
-
+  change while the source is unknown. Its windows for the order error,
+  sequence error, break and busy are the design's, which the specification
+  does not state. The bench is locked as release 1.3 left it.
+- The bench allows `STATUS.core in reset` and `STATUS.state invalid` to
+  show at either of two edges after `rst_n` falls; the interface
+  specification now states the exact edge of each (3rd and 4th), and the
+  locked bench does not hold the RTL to it.
+- The release proof covers the ports after a reset of at least 6 `axi_clk`
+  cycles, with `axi_clk` at half of `clk` in phase, and assumes equal SRAM
+  contents in both releases at the end of the reset
+  (`runs/prove_release.rst`). Its counterexamples name a cycle, not a port.
 - DRC: sign-off's `drc` judges 36 of the die's 135 windows, its ASAP7 sample,
   and found no marker beyond the stock classes there. The router's own check
   found 0 violations over the whole die. Nothing else was run.
-- Lane 5's read logic stands partly in the control corner, west of its
-  regfile, so its read nets cross that regfile on M6 (80% of its M6 there).
 - The requirements estimated about 48,000 placed cells. At 10 lanes, the
-  largest size they accept, the block has 23,040.
+  largest size they accept, the block has 23,610.
 - The static drop holds for the bump phase in `doc/integration.rst`. A
-  phase 10 um further east leaves VSS 0.3 point of margin (release 1.0
-  analysis, not repeated).
-- The proof against release 1.0 covers the ports after a reset of at least
-  6 `axi_clk` cycles, with `axi_clk` at half of `clk` in phase, and assumes
-  equal SRAM contents in both releases at the end of the reset
-  (`runs/prove_release.rst`).
-- Hold at FF is +6.9 ps, with the 10 ps of hold uncertainty already in it.
+  phase 10 um further east leaves VSS 0.3 point of margin at 850 MHz
+  (release 1.0 analysis, not repeated at 1,000 MHz, where VSS has 0.49
+  point left at the chosen phase).
 - The SRAMs have typical-only views and no layout, so their timing at SS
   and FF, their power and the drop under them are estimates.
 - The testbench does not run from a four-state start. It reads SRAM words
-  that it never wrote (slot 0 of each lane, to match the SRAM models to
-  lanes, and the state of dividers and muxes before a start, as software
-  would after power-on), and its control-port monitor fails any unknown
-  read data (`runs/regression.rst`). From random two-state starts it passes.
+  that it never wrote, and its control-port monitor fails any unknown read
+  data (`runs/regression.rst`). From random two-state starts it passes.
 - Verilator starts every SRAM array with one drawn value in all its words,
   so its random starts vary the arrays less than the simulator's.
+- The regression runs at the 850 MHz period. The bench runs at the
+  1,000 MHz period only in sign-off's `dceg_1g` runs (bench, gate-level
+  simulation, power).
 - Software cannot cancel a start through `CONTROL`: a write that clears
   `run` is taken when `root_ready` has already risen (finding B3 of
   `doc/design_review.rst`). Only the AXI reset clears `run` inside a
   refetch.
-- Survivors of the `--seed 2` draw (23, 92, 94, 100, 108) and the
-  `--seed 3` draw (31, 104, 108) change no port, register read or SRAM
-  access in a lockstep comparison of 66 runs each. They move idle SRAM
-  pins, write data while the write enable is low, or only a read tap's own
-  flops (`runs/mutants.rst`). Whether mutant 17 of the seed-3 draw is
-  proved equivalent or survives depends on the machine's load, since its
-  proof takes about as long as the check allows.
+- Mutant survivors: `--seed 2` leaves 24, 92, 94, 100 and 108, and
+  `--seed 3` leaves 103 and 107 (`runs/mutants.rst`). They sit in a read
+  tap's load condition, the sequencer's count in reset and one lane's node
+  decode. The bench is locked for release 2.0, so no test was added for
+  them.
+
+## Release 2.0
+
+Release 2.0 is the 1,000 MHz speed grade and the interrupt folded into the
+mainline:
+
+- The RTL, constraint, testbench, model, case and reset-check patches of
+  release 1.3 are the files themselves. The ECO stage, `eco/`,
+  `signoff/dceg_irq.toml`, the `eco_*` targets and the CI step of the copy
+  are gone. The lock holds the SRAM models, both limits files, and release
+  1.3's testbench, model and cases, which pass unchanged.
+- `constraints/func.sdc` and `shift.sdc` read `GRADE` (850 or 1000) and
+  derive both periods, every port budget as a share of the interface's
+  clock, the scan budgets and the reset bound from it. Read without
+  `GRADE`, or with another value, they stop with a message
+  (`runs/grade_closure.rst`).
+- `make prove_release` proves the RTL equal to release 1.3's patched RTL,
+  built from git, at every port after a reset (`runs/prove_release.rst`).
+- The work list at 1 GHz came from the released 1.3 database timed with the
+  1 GHz constraints by path group (`make grade_timing`,
+  `runs/grade_baseline.rst`): 79 endpoints within `clk` and 4 from
+  `axi_clk` to `clk` failed, every interface passed. Cell choice closed
+  both (`runs/grade_closure.rst`).
+- The floorplan places every pin from `flow/pins_1_3.tsv`, printed by
+  `scripts/pin_table.tcl` from the release 1.3 final DEF, and the floorplan
+  check holds every pin to it. The die and the SRAM places are 1.3's.
+- `make signoff` builds the layout once and runs `signoff run` on both
+  configurations, the own checks that follow the grade at each grade, and
+  the others once. The views hold one LEF, GDS, netlist, SPEF and Liberty
+  set and the hand-off SDC of each grade and mode (`runs/views.rst`).
+- Records of the 1.3 review fixed on the way: run records name paths from
+  the repository, `doc/interface.rst` gives the exact edges of
+  `STATUS.core in reset` and `STATUS.state invalid`, the release proof's
+  work files are named for their role, and its time limit is 2,400 s.
+- Review rows F1 to F5 are in `doc/design_review.rst`.
+
+<img src="doc/layout_routed.png" width="480" alt="routed dceg release 2.0">
 
 ## Release 1.3
 
-Release 1.3 is commit 1c85056. Later commits change only this README and
-`runs/`. It adds the level interrupt `irq` and `IRQ_ENABLE` at 0x0020
-(`doc/interface.rst`) as a functional ECO on the routed release 1.2
-database, which make still rebuilds from the frozen RTL, constraints and
-flow:
+Release 1.3 is commit 1c85056. Later commits up to 4df27dc change only this
+README and `runs/`. It added the level interrupt `irq` and `IRQ_ENABLE` at
+0x0020 (`doc/interface.rst`) as a functional ECO on the routed release 1.2
+database: 40 cells added, none moved, 78 nets rerouted, signed off as
+`dceg_irq` with a `[frozen]` table (`runs/eco_interrupt.rst`,
+`runs/eco_bench.rst`, `runs/eco_proofs.rst`). To rebuild it:
 
-- The RTL, constraint, testbench and reset-check changes are the patches in
-  `eco/`, applied exactly to a copy by `make eco_copy`. Synthesis of the
-  copy is the ECO's reference netlist.
-- `eco/eco.tcl` adds the port and pin, 40 cells and five flops on chain 7
-  to `build/flow/10_eco.odb` without moving any cell, routes the 76 changed
-  nets incrementally and fills again (`runs/eco_interrupt.rst`).
-- The bench checks `irq` at every `axi_clk` edge in every test, and the new
-  test `interrupt` covers the sources, the meeting requests and the review
-  rows E1 to E5 (`runs/eco_bench.rst`, `doc/design_review.rst`).
-- The patched RTL is proved equal to release 1.2 at every 1.2 port when
-  nothing writes 0x0020, and the ECO'd netlist equal to the patched RTL
-  (`runs/eco_proofs.rst`).
-- `signoff/dceg_irq.toml` signs off the ECO'd block with the locked limits,
-  the `irq` budget, a `[frozen]` table and the ECO's bounds.
+    git clone REPOSITORY dceg-1.3 && cd dceg-1.3 && git checkout 1c85056
+    mkdir -p /roomy/disk/dceg-1.3 && ln -s /roomy/disk/dceg-1.3 build
+    make signoff SIGNOFF_FLAGS=--release
 
-<img src="doc/eco_corner_after.png" width="320" alt="control corner after the ECO, the new cells highlighted">
+Its ECO'd block and views are then in `build/eco/flow` and
+`build/eco/views`, and `runs/release_1_3.rst` of that commit names them by
+their checksums.
 
 ## Release 1.2
 
