@@ -279,35 +279,37 @@ the commit that added their scripts.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs the lock,
-design, bench, coverage and mutant checks of sign-off, the flow through
-placement with the floorplan check, the equivalence proof of the placed
-netlist against the RTL, and the early sign-off on the placed DEF. For
-release 1.3 it then applies the ECO's patches to a copy and runs the lock,
-design and bench checks of `signoff/dceg_irq.toml` on it. `.ci/run` stops
-with a message when `FLOW_HOME` does not name the flow's installation.
+The test command is `make ci` (what `.ci/run` calls). It checks that
+`design_1g.json` agrees with `design.json` beyond the clock periods, runs
+the lock, design, bench, coverage and mutant checks of `signoff/dceg.toml`,
+the flow through placement at 1,000 MHz with the floorplan check, the
+equivalence proof of the placed netlist against the RTL, and the early
+sign-off of the placed DEF at both grades. `.ci/run` stops with a message
+when `FLOW_HOME` does not name the flow's installation.
+
+Synthesis reads the constraints at 850 MHz and every layout stage at
+1,000 MHz (`SYNTH_GRADE`, `LAYOUT_GRADE`). The routed checks take `GRADE`
+(850 or 1000, default 1000) and name their reports after it.
 
 | target | result |
 |---|---|
 | `make synth` | synthesized netlist `build/syn/dceg.v` |
-| `make place` | floorplan, power grid, scan swap, placement, scan stitch, repair |
-| `make gds` | clock tree, routing, ECO, fill, final DEF, GDS and netlist |
-| `make check_floorplan` | the placed design held to the floorplan and scan targets, with the read-net cut count |
+| `make place` | floorplan with the pins of `flow/pins_1_3.tsv`, power grid, scan swap, placement, scan stitch, repair |
+| `make gds` | clock tree, routing, hold ECO, fill, final DEF, GDS and netlist |
+| `make check_floorplan`, `make check_floorplan_routed` | the placed (or routed) design held to the floorplan, the 1.3 pin positions and the scan targets, with the read-net cut count |
 | `make route_usage` | global-route usage at the lane boundaries and over the regfiles, and the nets on tight edges |
-| `make prove_release` | the RTL proved equal to release 1.0's at every port after a reset |
-| `make check_targets`, `make clock_report` | own target checks and the per-sink-group clock report on the routed design |
+| `make grade_timing` | setup by path group at `GRADE` for a stage (`TIMING_STAGE`) of a build (`TIMING_DIR`), with the worst paths' make-up |
+| `make prove_release` | the RTL proved equal to release 1.3's patched RTL, built from git, at every port after a reset |
+| `make check_targets`, `make clock_report` | own target checks and the per-sink-group clock report on the routed design, at `GRADE` |
 | `make equiv` | equivalence of a netlist (`EQUIV_NETLIST=`) with the RTL |
 | `make scan_sim`, `make xcheck` | scan shift through every chain and the four-state reset check on the routed netlist |
-| `make views` | hand-off views in `build/views`: abstract LEF, netlist, GDS, SPEF at SS, TT and FF, Liberty for both modes at each corner, the hand-off SDC of each mode and the per-sink-group clock report |
-| `make compare_views`, `make check_handoff`, `make check_views` | the timing models against flat timing, the hand-off SDC read without the sign-off installation, and the views' own check |
+| `make views` | hand-off views in `build/views`: abstract LEF, netlist, GDS, SPEF at SS, TT and FF, Liberty for both modes at each corner (one set for both grades), the hand-off SDC of each mode at each grade (`dceg.MODE.850.sdc`, `dceg.MODE.1000.sdc`) and the per-sink-group clock report |
+| `make compare_views`, `make check_handoff`, `make check_views` | the timing models against flat timing at both grades, each hand-off SDC read without the sign-off installation or `GRADE` and held to the project's constraints at its grade, and the views' own check; the grades come from `VIEW_GRADES` (850 1000) |
 | `make picture` | the placed and routed pictures in `doc/` |
-| `make regression` | every bench test over seeds (`REGRESSION_SEEDS=1-40`) from zero and random starts, in the simulator and in Verilator, with a table in `build/regression` |
-| `make eco_copy` | the frozen files with the patches of `eco/` applied, in `build/eco/src` |
-| `make eco_synth`, `make eco_equiv` | synthesis of the patched copy, and a netlist (`EQUIV_NETLIST=`) proved equal to the patched RTL |
-| `make eco_layout` | the interrupt ECO on the routed release 1.2 database, with its GDS, in `build/eco/flow` |
-| `make eco_checks` | the own checks of release 1.3 on the ECO'd block: targets, clock report, floorplan, scan shift, reset check, equivalence, views and `make prove_eco` |
-| `make eco_regression`, `make eco_picture` | the bench regression of the patched copy, and the control corner before and after the ECO |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the own scripts, for release 1.2's block and then for the ECO'd block |
+| `make regression` | every bench test over seeds (`REGRESSION_SEEDS=1-20`) from zero and random starts, in the simulator and in Verilator, with a table in `build/regression` |
+| `make design_1g.json`, `make check_design_1g` | the design file of the 1 GHz configuration, generated from `design.json` with that grade's clock periods, and its check |
+| `make pin_table` | the pin table printed from a routed DEF (`PIN_DEF=`), as `flow/pins_1_3.tsv` was from the release 1.3 DEF |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` on both configurations and the own scripts |
 | `make ci` | the continuous-integration steps above |
 
 `build/` holds every result and is never committed; make it a link to a
