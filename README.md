@@ -24,12 +24,12 @@ Release 2.0 signs off one layout at two speed grades: 850 MHz, the
 specification's clock (configuration `signoff/dceg.toml`, level `dceg`),
 and 1,000 MHz (`signoff/dceg_1g.toml`, level `dceg_1g`, with the locked
 limits of that grade). The interrupt of release 1.3 is in the RTL. The
-2.0 figures come from `signoff run ... --record` of both configurations on
-the layout built from the inputs of commit 0f61d76 and from the own checks
-on that build (`runs/grade_closure.rst`, `runs/signoff.csv`); the release
-run of the release commit repeats them (`runs/release_2_0.rst`). The
-release 1.3 column is that release's own run (`runs/release_1_3.rst`) of
-its ECO'd block. SRAM figures rest on typical-only SRAM views and are
+2.0 figures come from `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of the release commit 26c8738 (`runs/release_2_0.rst`), which built
+the same netlist and final DEF as the working build recorded in
+`runs/signoff.csv`; the bench regression and the other mutant draws ran on
+the working tree of the same RTL and bench. The release 1.3 column is that
+release's own run (`runs/release_1_3.rst`) of its ECO'd block. SRAM figures rest on typical-only SRAM views and are
 estimates.
 
 | target | specification (1 GHz grade where it differs) | 2.0 at 1,000 MHz (`dceg_1g`) | 2.0 at 850 MHz (`dceg`) | release 1.3 (850 MHz) | source |
@@ -66,11 +66,11 @@ estimates.
 
 ## Status
 
-Release 2.0 is signed off at both grades: `signoff run` of
-`signoff/dceg.toml` and `signoff/dceg_1g.toml` on the one layout ended in
-SIGNOFF PASS (28 checks each), and every own check passed at each grade
-where its figure follows the grade (`runs/release_2_0.rst` records the
-release run). The 1 GHz grade closed on the second layout run, by cell choice:
+Release 2.0 is signed off at both grades: `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of 26c8738 ended in SIGNOFF PASS
+for `dceg` and for `dceg_1g` on the one layout (29 checks each, record 20
+of 20), and every own check passed, at each grade where its figure follows
+the grade (`runs/release_2_0.rst`). The 1 GHz grade closed on the second layout run, by cell choice:
 the netlist is synthesized with the 850 MHz constraints and the layout's
 repair, run at 1,000 MHz, gave the failing paths LVT and SLVT cells.
 Synthesis at 1,000 MHz was tried first and overflowed global routing
@@ -143,8 +143,10 @@ Known weak or not checked:
 
 ## Release 2.0
 
-Release 2.0 is the 1,000 MHz speed grade and the interrupt folded into the
-mainline:
+Release 2.0 is commit 26c8738: the 1,000 MHz speed grade and the interrupt
+folded into the mainline. Later commits change only this README, `runs/`
+and the lockstep comparison of mutant survivors (`tests/lockstep/`, its make
+include in `tools/` and the Makefile's last section).
 
 - The RTL, constraint, testbench, model, case and reset-check patches of
   release 1.3 are the files themselves. The ECO stage, `eco/`,
