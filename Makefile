@@ -261,3 +261,6 @@ check_design_1g:
 	  b.pop("generated", None); [c.update(period_ns=None, target_ns=None) for c in a["clocks"] + b["clocks"]]; \
 	  sys.exit(0 if a == b else "design_1g.json differs from design.json beyond the clock periods: run make design_1g.json")'
 	@echo "design_1g.json agrees with design.json beyond the clock periods"
+
+# LOCKSTEP COMPARISON OF MUTANT SURVIVORS
+include tools/lockstep.mk

@@ -665,13 +665,284 @@ Not checked
   ``logic_reset`` stuck at 0 was written as the reset branch taking the
   normal next value, and the lane of 109 comes from its failing message.
   We did not compare the copies with the check's own mutated netlist.
+  Release 2.0 below runs that netlist itself, and its results for the same
+  faults agree with the table above.
 - Whether mutant 17 is proved or survives depends on the load of the
   machine, since its proof takes about as long as the check allows.
 - Mutant 8 of the default draw, which the check set aside by its rule
   and redrew, was not looked at.
 - Only the three draws above were run.
 - The lockstep scripts are not in the repository. They call the simulator
-  by its own command line.
+  by its own command line. From release 2.0 the comparison is committed
+  (``make lockstep``).
 
 ``signoff/pending`` is unchanged. Both items pass in every draw, so no
 survivor is listed there.
+
+Release 2.0
+-----------
+
+Release 2.0 puts the interrupt into the RTL (``rtl/dceg_irq.v``) and locks
+the bench (``tb/dceg_tb.sv``, ``tb/dceg_model.sv``, ``tests/cases/``). The
+three draws ran on that RTL and bench as
+``signoff run signoff/dceg.toml --only mutants``, once with the default
+draw and once each with ``--seed 2`` and ``--seed 3``. The items of their
+``report.json``, default draw first::
+
+   all      100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+   all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control  80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+   all      100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - draw
+     - all
+     - control
+     - survivors
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``--seed 2``
+     - 29 of 30
+     - 16 of 20
+     - 24, 92, 94, 100, 108
+   * - ``--seed 3``
+     - 30 of 30
+     - 18 of 20
+     - 103, 107
+
+Every draw meets the bars of 26 of 30 and 14 of 20. In the seed-3 draw,
+``hold_count[4]`` stuck at 1 (17 of release 1.2, now 18) was proved
+equivalent this time, and the ``e_phase`` fault of lane 8 (31 of release
+1.2) was not drawn.
+
+Survivors
+~~~~~~~~~
+
+Every survivor survived release 1.2 too, some under another number (23 of
+the seed-2 draw is now 24, and 104 and 108 of the seed-3 draw are 103 and
+107). The reasons given there still hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - survivor
+     - change
+     - what differs in the comparison below
+   * - seed 2, 24
+     - ``rtl/dceg_seq.v:144``: bit 1 of the reset constant of
+       ``u_seq.count`` inverted, so the count resets to 2
+     - ``u_seq.count``, ``desc_addr_q``, ``state_addr_q`` and ``p_slot_q``
+       in every run, and every lane's idle descriptor address (3 for 1) and
+       idle state read address (2 for 0)
+   * - seed 2, 92, 94, 100
+     - ``rtl/dceg_read_tap.v:37``: ``load`` inverted for ``state_q`` of lane
+       1 (92) and ``match_q`` of lanes 4 (94) and 8 (100)
+     - only that tap flop. ``u_mem.read_q`` and ``u_axi.rdata_q`` never
+       differ.
+   * - seed 3, 103, 107
+     - the same line, for ``half_q`` of lanes 8 (103) and 7 (107)
+     - only that tap flop, as for 92
+   * - seed 2, 108
+     - ``rtl/dceg_lane.v:148``: ``a_is_node`` of lane 2 stuck at 1
+     - ``e_a_bypass`` and ``w_a`` of lane 2 in 26 runs, and in 12 of them
+       the lane's state write data with ``wen`` low (bits 55 to 52, such as
+       ``0060000000002051`` for ``00a0000000002051`` in ``random`` seed 3)
+
+Lockstep comparison
+~~~~~~~~~~~~~~~~~~~
+
+The comparison is now committed in ``tests/lockstep/`` and runs as
+``make lockstep`` (``tests/lockstep/README.rst``). It takes the mutated copy
+from the check itself: ``mutated.v`` of the draw's report, with the mutant
+turned on by the check's plusarg ``+signoff_mutant=N``. No copy is made by
+hand. A wrapper named ``dceg`` holds the unchanged RTL, which drives the
+ports and the bench's SRAM records, and that netlist, whose SRAM models keep
+no records. At time 0 the wrapper copies all 570 registers and the words of
+all 20 SRAMs of the unchanged copy into the mutated one. The netlist has no
+register names, so the script pairs its registers with the flip-flops of the
+check's ``rtl.json`` by order, and stops unless width, reset kind and clocks
+agree. From the first release of ``rst_n``, at every rising ``clk`` edge,
+it compares every output, every register pair and the pins of all 20 SRAMs.
+An enable that differs, or an address, mask or masked write data that
+differs while enabled, is an access difference, and any other pin
+difference is idle. The edges of every SRAM clock pin are counted in both
+copies and compared once a cycle.
+
+Each survivor and the netlist with no mutant on ran the 11 bench runs of
+``design.json`` and 25 more (random 11 to 14, axi 15 to 17, core_reset 18
+to 20, axi_reset 21 to 23, phase 24 to 26, control 27 to 29, stall 30 and
+31, workload 32, directed 33, interrupt 34 and 35), each from random starts
+1 and 2, in the simulator::
+
+   make lockstep LOCKSTEP_REPORT=build/signoff/mutants_seed2/mutants LOCKSTEP_MUTANTS="none 24 92 94 100 108"
+   make lockstep LOCKSTEP_REPORT=build/signoff/mutants_seed3/mutants LOCKSTEP_MUTANTS="none 103 107"
+
+Both ended with ``LOCKSTEP PASS``, the first after 432 runs in 1,423 s and
+the second after 216 runs in 624 s, six at a time. Each row below covers
+2,270,176 compared ``clk`` edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 11 11 18 33
+
+   * - mutant
+     - runs passed
+     - port differences
+     - SRAM access differences
+     - idle SRAM pin differences
+     - register differences
+   * - seed 2, 24
+     - 72 of 72
+     - 0
+     - 0
+     - 72 runs, 1,060,354 edges
+     - 72 runs, 1,068,366 edges
+   * - seed 2, 92
+     - 72 of 72
+     - 0
+     - 0
+     - 0
+     - 72 runs, 304,452 edges, ``g_lane[1].u_tap.state_q`` only
+   * - seed 2, 94
+     - 72 of 72
+     - 0
+     - 0
+     - 0
+     - 72 runs, 25,370 edges, ``g_lane[4].u_tap.match_q`` only
+   * - seed 2, 100
+     - 72 of 72
+     - 0
+     - 0
+     - 0
+     - 72 runs, 12,948 edges, ``g_lane[8].u_tap.match_q`` only
+   * - seed 2, 108
+     - 72 of 72
+     - 0
+     - 0
+     - 12 runs, 31,662 edges
+     - 26 runs, 189,264 edges
+   * - seed 2, none
+     - 72 of 72
+     - 0
+     - 0
+     - 0
+     - 0
+   * - seed 3, 103
+     - 72 of 72
+     - 0
+     - 0
+     - 0
+     - 72 runs, 537,906 edges, ``g_lane[8].u_tap.half_q`` only
+   * - seed 3, 107
+     - 72 of 72
+     - 0
+     - 0
+     - 0
+     - 72 runs, 537,906 edges, ``g_lane[7].u_tap.half_q`` only
+   * - seed 3, none
+     - 72 of 72
+     - 0
+     - 0
+     - 0
+     - 0
+
+"Runs passed" is the bench's verdict on the unchanged copy. The SRAM words
+were also equal at the end of every run, and no run differed at its first
+edge. Over these runs no survivor changes a port or an SRAM access.
+
+Failing runs
+~~~~~~~~~~~~
+
+The comparison was seen to fail on five mutants of the same reports that
+the check caught, each over the 11 bench runs from random start 1::
+
+   make lockstep LOCKSTEP_REPORT=build/signoff/mutants_seed2/mutants LOCKSTEP_MUTANTS="9 12 97" \
+     LOCKSTEP_RUNS=design LOCKSTEP_STARTS=1 LOCKSTEP_DIR=build/lockstep/faults_seed2 LOCKSTEP_NAME=faults_seed2
+   make lockstep LOCKSTEP_REPORT=build/signoff/mutants_seed3/mutants LOCKSTEP_MUTANTS="3 12" \
+     LOCKSTEP_RUNS=design LOCKSTEP_STARTS=1 LOCKSTEP_DIR=build/lockstep/faults_seed3 LOCKSTEP_NAME=faults_seed3
+
+Both ended with ``LOCKSTEP FAIL`` in every run and make stopped. The check
+caught each of the five in ``phase`` seed 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 14 14 26
+
+   * - mutant
+     - change
+     - port differences
+     - SRAM access differences
+     - first difference in ``phase`` seed 8
+   * - seed 2, 9
+     - ``u_axi.addr_q[2]`` inverted in the load of lane 0's ``half_q``
+     - 11 runs, 11,172 edges
+     - 0
+     - edge 66: ``s_axi_rdata f2e67613 for 742af21d``
+   * - seed 2, 12
+     - lane 9's descriptor SRAM clock pin stuck at 1
+     - 11 runs, 134,672 edges
+     - 11 runs, 32,820 edges
+     - a missing clock edge at lane 9's descriptor SRAM from edge 16
+   * - seed 2, 97
+     - ``chosen & request_state`` stuck at 1 for ``u_mem.state_wen_q``
+     - 8 runs, 83,718 edges
+     - 11 runs, 214,271 edges
+     - edge 291: lane 6 state SRAM ``wen 1`` for ``wen 0``
+   * - seed 3, 3
+     - bit 1 of lane 3's tap word stuck at 1 in the row chain
+     - 11 runs, 61,951 edges
+     - 0
+     - edge 66: ``s_axi_rdata 742af21f for 742af21d``
+   * - seed 3, 12
+     - lane 0's descriptor ``ce`` stuck at 0
+     - 11 runs, 137,711 edges
+     - 11 runs, 35,059 edges
+     - edge 53: lane 0 descriptor SRAM ``ce 0`` for ``ce 1``
+
+The harness's own checks were each seen to fail once on a bad input:
+
+- With the copy at time 0 removed from the generated file, the netlist with
+  no mutant on began ``workload`` seed 1 with ``385 registers and 1280 SRAM
+  words`` apart and differed on ``s_axi_rdata`` at 200 edges, and the run
+  failed.
+- With two 4-bit registers of lane 0 (``e_a_lane`` and ``e_b_lane``)
+  swapped in a copy of ``rtl.json``, the pairs were accepted, but the
+  netlist with no mutant on differed on both at 7,765 edges, and the run
+  failed.
+- With one ``always`` block taken out of a copy of ``mutated.v``, the script
+  stopped with ``569 registers in the netlist, 570 in rtl.json``, and with a
+  missing report folder it stopped on the missing ``mutated.v``.
+
+Not checked
+~~~~~~~~~~~
+
+- The comparison ran from random starts 1 and 2 in the simulator. The zero
+  start (``LOCKSTEP_STARTS=0``), the four-state start and Verilator were not
+  run. The check itself runs the bench in Verilator.
+- Ports, registers and SRAM pins are compared at rising ``clk`` edges only,
+  and SRAM clock edges once a cycle. A pin that moves and returns between
+  two edges is not seen.
+- The register pairs rest on the order in which the check writes its
+  netlist. Width, reset kind and clocks are checked, and the pair with no
+  mutant on showed no difference in any of its 144 runs. A change of the
+  check's netlist writer could break the order.
+- The clock gates' latches are not copied, since their state lies in the
+  cell model's primitive. ``clk`` starts low, so they are transparent from
+  time 0 and follow the copied registers.
+- The bench alone was not run on the five failing mutants here. That they
+  are caught rests on the check's ``mutants.csv``.
+- The default draw has no survivor and was not compared. The mutants that
+  the check proved equivalent or set aside were not compared.
+- Only the three draws above were run.
+
+``signoff/pending`` is unchanged. Both items pass in every draw.

@@ -139,7 +139,13 @@ Known weak or not checked:
   `--seed 3` leaves 103 and 107 (`runs/mutants.rst`). They sit in a read
   tap's load condition, the sequencer's count in reset and one lane's node
   decode. The bench is locked for release 2.0, so no test was added for
-  them.
+  them. `make lockstep` runs each survivor of sign-off's own mutated
+  netlist beside the unchanged RTL under the bench, 72 runs each from
+  random starts 1 and 2 in the simulator (`runs/mutants.rst`, section
+  Release 2.0). None changed a port or an SRAM access. Mutant 24 moves idle
+  SRAM addresses, 108 moves lane 2's state write data while `wen` is low in
+  12 of the runs, and the read-tap survivors change only their own flop.
+  The zero and four-state starts and Verilator were not compared.
 
 ## Release 2.0
 
