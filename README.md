@@ -152,7 +152,7 @@ Known weak or not checked:
 Release 2.0 is commit 26c8738: the 1,000 MHz speed grade and the interrupt
 folded into the mainline. Later commits change only this README, `runs/`
 and the lockstep comparison of mutant survivors (`tests/lockstep/`, its make
-include in `tools/` and the Makefile's last section).
+include and notes in `tools/`, and the Makefile's last section).
 
 - The RTL, constraint, testbench, model, case and reset-check patches of
   release 1.3 are the files themselves. The ECO stage, `eco/`,
