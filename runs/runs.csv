@@ -77,3 +77,4 @@ mutants_2_0,2026-12-22,0f61d76,bench,10,,,,,,,,"signoff run signoff/dceg.toml --
 regression_2_0,2026-12-22,0f61d76,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-20, 10 tests with interrupt, both simulators, starts 0 1 2: 1200 of 1200 pass in 701 s"
 release_2_0,2026-12-22,26c8738,signoff,10,23610,3288.5,39.4,0.0,6.6,0,0,"make signoff --release from a fresh clone in 1,883 s: SIGNOFF PASS for dceg (29 passed, setup +118.1 ps) and dceg_1g (29 passed, setup +39.4 ps), record 20 of 20 each, every own check at both grades, the views and the proof against 1.3 pass; final DEF equal to the working build (see release_2_0.rst)"
 lockstep_2_0,2026-12-22,26c8738,bench,10,,,,,,,,"make lockstep on the survivors of --seed 2 (24 92 94 100 108) and --seed 3 (103 107) and the netlist with no mutant: 72 runs each, LOCKSTEP PASS, 0 port and 0 SRAM access differences; five caught mutants gave LOCKSTEP FAIL in all 55 runs (see mutants.rst)"
+regression_2_0_1g,2026-12-22,26c8738,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-20 REGRESSION_PERIOD_NS=1.0 (the 1,000 MHz periods), 10 tests, both simulators, starts 0 1 2: 1200 of 1200 pass in 682 s"

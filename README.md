@@ -60,7 +60,7 @@ estimates.
 | DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; LVS clean | the same | the same | sign-off `drc`, `lvs`, `routing` |
 | coverage | 90% of lines and branches | 100% and 100% (481 lines, 229 branches) | the same | the same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 30 of 30, 18 of 20 | the same RTL and bench | the same | sign-off `mutants`; `runs/mutants.rst` |
-| bench regression | none | 1,200 of 1,200 runs (10 tests, seeds 1 to 20, starts 0, 1 and 2, both simulators) | | 1,200 of 1,200 | `make regression`, `runs/regression.rst` |
+| bench regression | none | 1,200 of 1,200 runs at the 1 ns period (10 tests, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,200 of 1,200 at 1.176 ns | 1,200 of 1,200 | `make regression`, `runs/regression.rst` |
 | equivalence | netlist equal to the RTL | routed netlist equal to the RTL; the 2.0 RTL equal to release 1.3's patched RTL at all 144 ports after a reset | the same | ECO'd netlist equal to the patched RTL | sign-off `equiv` and `rtl`, `make equiv`, `make prove_release` |
 | timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, at both grades | the same | every arc within 5 ps | `make compare_views` |
 
@@ -128,9 +128,10 @@ Known weak or not checked:
   data (`runs/regression.rst`). From random two-state starts it passes.
 - Verilator starts every SRAM array with one drawn value in all its words,
   so its random starts vary the arrays less than the simulator's.
-- The regression runs at the 850 MHz period. The bench runs at the
-  1,000 MHz period only in sign-off's `dceg_1g` runs (bench, gate-level
-  simulation, power).
+- `make regression` runs at the 850 MHz period by default. It was also
+  run once at the 1,000 MHz period (`REGRESSION_PERIOD_NS=1.0`): 1,200 of
+  1,200 passed (`runs/runs.csv`, row `regression_2_0_1g`). Sign-off's
+  `dceg_1g` runs the bench, gate-level simulation and power at 1 ns.
 - Software cannot cancel a start through `CONTROL`: a write that clears
   `run` is taken when `root_ready` has already risen (finding B3 of
   `doc/design_review.rst`). Only the AXI reset clears `run` inside a
