@@ -84,8 +84,15 @@ rm -f "$work"/*.f "$work"/*.v "$work"/*.vh "$work"/*.log "$work"/*.aig "$work"/*
 # an offset, fuzz, reject or prompt leaves the reference undecided.
 mkdir -p "$work/reference/rtl"
 if [ -z "$reference_dir" ]; then
-    git -C "$root" rev-parse -q --verify "$reference_commit^{commit}" > /dev/null \
-        || undecided "commit $reference_commit is not in the history of this clone"
+    # A shallow clone lacks the release commit: that is a fault of the
+    # checkout, not an open question about the design.
+    if ! git -C "$root" rev-parse -q --verify "$reference_commit^{commit}" > /dev/null; then
+        if [ "$(git -C "$root" rev-parse --is-shallow-repository 2> /dev/null)" = true ]; then
+            summary FAIL "this clone is shallow and the proof needs the history of release 1.3 (commit $reference_commit): run git fetch --unshallow, or clone without --depth"
+            exit 1
+        fi
+        undecided "commit $reference_commit is not in the history of this clone"
+    fi
     git -C "$root" show "$reference_commit:$reference_patch" > "$work/reference.patch" 2> /dev/null \
         || undecided "no $reference_patch in $reference_commit"
     patched=$(sed -n 's,^+++ b/\([^[:space:]]*\).*,\1,p' "$work/reference.patch")

@@ -324,6 +324,10 @@ Synthesis reads the constraints at 850 MHz and every layout stage at
 `build/` holds every result and is never committed; make it a link to a
 roomy disk. A stage runs again only when the content of its inputs changes.
 
+`make prove_release` builds release 1.3's RTL from git, so it needs the
+history back to commit 1c85056. In a shallow clone it fails with a message
+saying so (`git fetch --unshallow` mends it), and so does `make signoff`.
+
 ## Tools
 
 The project needs the sign-off command `signoff` (1.6d), OpenROAD for
