@@ -27,7 +27,7 @@ include views.mk
 
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: all place floorplan pdn scan_swap global_place scan_stitch check_floorplan route_usage prove_release early picture ci FORCE \
+.PHONY: all place floorplan pdn scan_swap global_place spares scan_stitch check_floorplan route_usage prove_release early picture ci FORCE \
   cts global_route route eco final gds clock_report check_targets bump_sources signoff regression_builds grade_timing
 
 all: place check_floorplan gds
@@ -39,7 +39,8 @@ FLOW_COMMON = flow/setup.tcl flow/settings.tcl
 2_pdn_INPUTS = flow/pdn.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/1_floorplan.odb
 3_scan_swap_INPUTS = flow/scan_swap.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/2_pdn.odb
 4_place_INPUTS = flow/place.tcl flow/lane_columns.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/3_scan_swap.odb
-5_scan_stitch_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/4_place.odb
+4_spares_INPUTS = flow/spares.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/4_place.odb
+5_scan_stitch_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/4_spares.odb
 6_place_repair_INPUTS = flow/place_repair.tcl flow/lane_columns.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/5_scan_stitch.odb
 7_cts_INPUTS = flow/cts.tcl flow/clock_sinks.tcl $(PNR_CTS_HOOK) $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/6_place_repair.odb
 8_global_route_INPUTS = flow/global_route.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/7_cts.odb
@@ -51,6 +52,7 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 scan_swap: $(FLOW_DIR)/3_scan_swap.odb
 global_place: $(FLOW_DIR)/4_place.odb
+spares: $(FLOW_DIR)/4_spares.odb
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
 place: $(PLACED).odb
 cts: $(FLOW_DIR)/7_cts.odb
@@ -218,14 +220,26 @@ signoff: $(SYNTH_DIR)/dceg.v $(FINAL).gds
 	$(MAKE) --no-print-directory prove_release || status=1; \
 	exit $$status
 
-# PICTURE
-picture: doc/layout_placed.png doc/layout_routed.png
+# PICTURES
+picture: doc/layout_placed.png doc/layout_routed.png doc/layout_spares.png
 
 doc/layout_placed.png: $(PLACED).def flow/picture_floorplan.tcl flow/settings.tcl
 	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture_floorplan.tcl
 
 doc/layout_routed.png: $(FINAL).def flow/picture.tcl
 	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl
+
+doc/layout_spares.png: $(FINAL).def flow/picture_spares.tcl flow/settings.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture_spares.tcl
+
+# SPARE GROUPS
+# The table of the integration notes, printed from the routed database.
+.PHONY: spare_table
+spare_table: doc/spare_groups.rst
+
+doc/spare_groups.rst: $(FINAL).odb scripts/spare_table.tcl flow/settings.tcl
+	TABLE_DB=$(FINAL).odb TABLE_FILE=$@ TABLE_SOURCE="the routed database, 11_final.odb" \
+	  $(PNR_RUN) scripts/spare_table.tcl 2>&1 | grep -E "^spare_table|rror"
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_design 4_place
+load_design 4_spares
 load_constraints
 set_parasitics
 

@@ -34,6 +34,32 @@ set start_utilization 0.52              ;# at the start of placement, within a p
 set utilization_min 0.44
 set utilization_max 0.60
 
+# SPARES
+# One group at each point of a grid of about 12 um over the rows. The control
+# corner (grid columns and rows from the southwest corner) gets two groups a
+# grid cell, and its AXI part takes axi_clk spare flops. The mix is for a
+# compare or enable term, a mux select and a sticky bit, with one LVT NAND2
+# and inverter for a fix on a 1 GHz path.
+set spare_pitch 12.0                    ;# um, target
+set control_corner_cells {2 4}          ;# columns and rows of the grid
+set axi_part_cells {1 2}
+set spare_mix {
+  inv_r  INVx1_ASAP7_75t_R    inv_l  INVx1_ASAP7_75t_L
+  nand_r NAND2xp5_ASAP7_75t_R nand_l NAND2xp5_ASAP7_75t_L
+  nor_a  NOR2xp33_ASAP7_75t_R nor_b  NOR2xp33_ASAP7_75t_R
+  aoi    AOI22xp5_ASAP7_75t_R oai    OAI22xp5_ASAP7_75t_R
+  xor    XOR2xp5_ASAP7_75t_R  buf    BUFx2_ASAP7_75t_R
+  flop   SDFHx1_ASAP7_75t_R
+}
+set spare_ties {tie_lo TIELOx1_ASAP7_75t_R tie_hi TIEHIx1_ASAP7_75t_R}
+set spare_rows {
+  {inv_r inv_l nand_r nand_l nor_a nor_b}
+  {flop tie_lo tie_hi}
+  {aoi oai xor buf}
+}
+set spare_tie_high {nand_r nand_l}      ;# a low input would fix a NAND's output
+set spare_register_reach 9.0            ;# um from any register to its nearest group
+
 # POWER GRID AND BUMPS
 # The chip's bumps of each rail stand 40 um apart both ways, VDD half a pitch
 # from VSS. This phase puts a bump row of each rail over each SRAM row, gives
@@ -79,5 +105,7 @@ set hold_margin 5
 # Every signal layer keeps at least a tenth of its global-route capacity back
 # for detailed routing and later changes. The pin layers M2 and M3 keep more.
 set route_adjustments {M2-M3 0.25 M4-M7 0.10}
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R}
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
