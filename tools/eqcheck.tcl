@@ -7,13 +7,14 @@ proc fail {text} {
 
 # ARGUMENTS
 if {[llength $argv] < 2} {
-    fail "usage: tclsh tools/eqcheck.tcl NETLIST WORK_DIR ?-hints DIR? ?-wall SECONDS? ?-rtl DIR? ?-after_reset CYCLES? ?NAME=VALUE ..?"
+    fail "usage: tclsh tools/eqcheck.tcl NETLIST WORK_DIR ?-hints DIR? ?-wall SECONDS? ?-threads N? ?-rtl DIR? ?-after_reset CYCLES? ?NAME=VALUE ..?"
 }
 set root [file dirname [file dirname [file normalize [info script]]]]
 set netlist [file normalize [lindex $argv 0]]
 set work [lindex $argv 1]
 set hints ""
 set wall 3600
+set threads 4
 set rtl_dir rtl
 set reset_cycles 0
 set parameters {}
@@ -23,6 +24,7 @@ while {[llength $words]} {
     switch -- $word {
         -hints { set words [lassign $words hints]; set hints [file normalize $hints] }
         -wall { set words [lassign $words wall] }
+        -threads { set words [lassign $words threads] }
         -rtl { set words [lassign $words rtl_dir]; set rtl_dir [file normalize $rtl_dir] }
         -after_reset { set words [lassign $words reset_cycles] }
         default { lappend parameters $word }
@@ -125,7 +127,7 @@ if {$hints ne ""} {
     file copy $hints $work/in/hints
     puts $job "hints: \['in/hints'\]"
 }
-puts $job "threads: 4"
+puts $job "threads: $threads"
 puts $job "budget_wall_s: $wall"
 puts $job "report_json: 'report.json'"
 puts $job "log_file: 'eqcheck.log'"

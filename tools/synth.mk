@@ -38,6 +38,12 @@ EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_PARAMETERS ?=
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv/$(subst /,_,$(basename $(EQUIV_NETLIST)))
 EQUIV_WALL ?= 3600
+EQUIV_THREADS ?= 4
 
+# The spare cells stay in the netlist that eqcheck reads, where they reach no
+# compare point. That holds only while their structural rules hold, so the
+# proof does not start until those pass.
 equiv: $(SYNTH_DIR)/dceg.v
-	tclsh tools/eqcheck.tcl $(EQUIV_NETLIST) $(EQUIV_DIR) $(if $(EQUIV_HINTS),-hints $(EQUIV_HINTS)) -wall $(EQUIV_WALL) $(EQUIV_PARAMETERS)
+	$(PYTHON) scripts/check_spare_netlist.py $(EQUIV_NETLIST) --report $(EQUIV_DIR)/spares.txt
+	tclsh tools/eqcheck.tcl $(EQUIV_NETLIST) $(EQUIV_DIR) $(if $(EQUIV_HINTS),-hints $(EQUIV_HINTS)) -wall $(EQUIV_WALL) \
+	  -threads $(EQUIV_THREADS) $(EQUIV_PARAMETERS)
