@@ -6,6 +6,7 @@ from collections import defaultdict
 from pathlib import Path
 
 SPARE = re.compile(r"spare_(x\d+_y\d+(?:_[we])?)_(\w+)$")
+SPARE_INSTANCE = re.compile(r"^\s*[A-Za-z_]\w*\s+\\?spare_\S*\s*\(", re.M)
 TIE_ROLES = ("tie_lo", "tie_hi")
 FLOP_ROLE = "flop"
 SCAN_OUT_GATE = re.compile(r"scan_out_gate_\d+$")
@@ -79,7 +80,7 @@ def statements(text):
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, text):
         self.widths = {}
         self.ports = {}
         self.instances = {}
@@ -87,7 +88,7 @@ class Netlist:
         self.drivers = defaultdict(list)
         self.assigns = []
         self.modules = 0
-        for words in statements(Path(path).read_text()):
+        for words in statements(text):
             if words and words[0] == "module":
                 self.modules += 1
                 if self.modules > 1:
@@ -329,6 +330,23 @@ def is_repeater(master, masters):
 
 
 # REPORT
+def report(path, groups, faults, flops, chained, repeated, lines):
+    cells = sum(len(roles) for roles in groups.values())
+    lines.append(f"spares: {cells} cells in {len(groups)} groups of {path}, "
+                 f"{flops} flops, {chained} of them in a scan chain, {repeated} scan loads behind repeaters")
+    for rule in ("loaded spare output", "tie outside its group", "spare flop output off the scan chain"):
+        found = faults.get(rule, [])
+        for text in found[:SHOWN]:
+            lines.append(f"FAIL {rule}: {text}")
+        if len(found) > SHOWN:
+            lines.append(f"FAIL {rule}: and {len(found) - SHOWN} more")
+        lines.append(f"{'FAIL' if found else 'PASS'} {rule}: {len(found)} found")
+    if flops > chained:
+        lines.append(f"NOTE {flops - chained} spare flops reach no scan input")
+    lines.append(f"spares: {'FAIL' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Structural rules of the spare cells of a routed netlist")
     parser.add_argument("netlist")
@@ -339,25 +357,15 @@ def main():
     lines = []
     status = 0
     try:
-        masters = read_lef(args.lef or default_lefs())
-        netlist = Netlist(args.netlist)
-        netlist.connect(masters)
-        groups, faults, flops, chained, repeated = check(netlist, masters)
-        cells = sum(len(roles) for roles in groups.values())
-        lines.append(f"spares: {cells} cells in {len(groups)} groups of {args.netlist}, "
-                     f"{flops} flops, {chained} of them in a scan chain, {repeated} scan loads behind repeaters")
-        for rule in ("loaded spare output", "tie outside its group", "spare flop output off the scan chain"):
-            found = faults.get(rule, [])
-            for text in found[:SHOWN]:
-                lines.append(f"FAIL {rule}: {text}")
-            if len(found) > SHOWN:
-                lines.append(f"FAIL {rule}: and {len(found) - SHOWN} more")
-            lines.append(f"{'FAIL' if found else 'PASS'} {rule}: {len(found)} found")
-        if flops > chained:
-            lines.append(f"NOTE {flops - chained} spare flops reach no scan input")
-        if faults:
-            status = 1
-        lines.append(f"spares: {'FAIL' if faults else 'PASS'}")
+        text = Path(args.netlist).read_text()
+        if SPARE_INSTANCE.search(text):
+            masters = read_lef(args.lef or default_lefs())
+            netlist = Netlist(args.netlist, text)
+            netlist.connect(masters)
+            status = report(args.netlist, *check(netlist, masters), lines)
+        else:
+            lines.append(f"spares: no spare cell in {args.netlist}, so no rule applies")
+            lines.append("spares: PASS")
     except (CannotCheck, OSError, ValueError, IndexError) as error:
         lines.append(f"spares: FAIL, the netlist could not be checked: {error}")
         status = 2
