@@ -98,16 +98,16 @@ FORCE:
 
 # CHECKS
 check_floorplan: $(PLACED).def $(FLOW_DIR)/3_scan_swap.def
-	GRADE=$(LAYOUT_GRADE) CHECK_DEF=$(PLACED).def START_DEF=$(FLOW_DIR)/3_scan_swap.def $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(FLOW_DIR)/check_floorplan.rpt | grep -E "^(PASS|FAIL|CHECK)"; \
+	GRADE=$(LAYOUT_GRADE) CHECK_DEF=$(PLACED).def CHECK_ODB=$(PLACED).odb START_DEF=$(FLOW_DIR)/3_scan_swap.def \
+	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.rpt | grep -E "^(PASS|FAIL|CHECK|NOT)"; \
 	  exit $${PIPESTATUS[0]}
 
 # The routed design held to the same floorplan, pins and chains; utilization
 # is printed, not judged, since the tree, hold buffers and fill are in it.
 .PHONY: check_floorplan_routed
 check_floorplan_routed: $(FINAL).def $(FLOW_DIR)/3_scan_swap.def
-	GRADE=$(LAYOUT_GRADE) CHECK_ROUTED=1 CHECK_IRQ=1 CHECK_DEF=$(FINAL).def START_DEF=$(FLOW_DIR)/3_scan_swap.def \
-	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan_routed.rpt | grep -E "^(PASS|FAIL|CHECK|NOT)"; \
+	GRADE=$(LAYOUT_GRADE) CHECK_ROUTED=1 CHECK_IRQ=1 CHECK_DEF=$(FINAL).def CHECK_ODB=$(FINAL).odb \
+	  START_DEF=$(FLOW_DIR)/3_scan_swap.def $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan_routed.rpt | grep -E "^(PASS|FAIL|CHECK|NOT)"; \
 	  exit $${PIPESTATUS[0]}
 
 # Global-route usage at the lane boundaries and over the regfiles, with the

@@ -1,5 +1,25 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
+# A DEF carries no dont_touch, so the spare cells' flags are taken from the
+# stage's database (CHECK_ODB) and the database is cleared before the DEF
+# is read.
+set spare_flags [dict create]
+set spare_flags_from ""
+if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
+  if {[file exists $::env(CHECK_ODB)]} {
+    read_db $::env(CHECK_ODB)
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        dict set spare_flags [$inst getName] [$inst isDoNotTouch]
+      }
+    }
+    ord::clear
+    set spare_flags_from "database $::env(CHECK_ODB)"
+  } else {
+    set spare_flags_from "the database $::env(CHECK_ODB) is missing"
+  }
+}
+
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -821,6 +841,521 @@ if {$drop_x eq ""} {
   result read_cut_drop [expr {$count <= $read_cut_limit}] \
     "$count read nets cross y = [um $centre_y] um west of x = [um $drop_x] um (at most $read_cut_limit)"
 }
+
+# SPARES
+# The grid divides the core evenly, with a point at the centre of each grid
+# cell and, in the control corner, at the centres of each cell's west and
+# east halves. A point without room moves its group within its own cell, or
+# within its own half cell in the corner.
+set grid_columns [expr {max(1, round([$core dx] / ($spare_pitch * $dbu)))}]
+set grid_rows [expr {max(1, round([$core dy] / ($spare_pitch * $dbu)))}]
+set pitch_x [expr {double([$core dx]) / $grid_columns}]
+set pitch_y [expr {double([$core dy]) / $grid_rows}]
+lassign $control_corner_cells corner_columns corner_rows
+lassign $axi_part_cells axi_columns axi_rows
+set points [dict create]
+for {set grid_y 0} {$grid_y < $grid_rows} {incr grid_y} {
+  set y [expr {[$core yMin] + ($grid_y + 0.5) * $pitch_y}]
+  for {set grid_x 0} {$grid_x < $grid_columns} {incr grid_x} {
+    set name [format spare_x%02d_y%02d $grid_x $grid_y]
+    if {$grid_x < $corner_columns && $grid_y < $corner_rows} {
+      set region [expr {$grid_x < $axi_columns && $grid_y < $axi_rows ? "axi" : "control"}]
+      foreach half {w e} offset {0.25 0.75} {
+        dict set points ${name}_$half \
+          [list [expr {[$core xMin] + ($grid_x + $offset) * $pitch_x}] $y $region [expr {$pitch_x / 4}]]
+      }
+    } else {
+      dict set points $name [list [expr {[$core xMin] + ($grid_x + 0.5) * $pitch_x}] $y core [expr {$pitch_x / 2}]]
+    }
+  }
+}
+
+# Spare cells by group and role
+set spare_cells [dict create]
+set stray_cells {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {[regexp {^(spare_x\d\d_y\d\d(?:_[we])?)_([a-z]+(?:_[a-z]+)?)$} $name -> group role]} {
+    dict set spare_cells $group $role $inst
+  } elseif {[string match spare_* $name]} {
+    lappend stray_cells $name
+  }
+}
+set spare_masters [dict create {*}$spare_mix {*}$spare_ties]
+set spare_count 0
+foreach group [dict keys $spare_cells] {
+  incr spare_count [dict size [dict get $spare_cells $group]]
+}
+
+# Group outline
+set footprint {}
+foreach roles $spare_rows {
+  set width 0
+  foreach role $roles {
+    set width [expr {$width + [[[ord::get_db] findMaster [dict get $spare_masters $role]] getWidth]}]
+  }
+  lappend footprint $width
+}
+set group_width [tcl::mathfunc::max {*}$footprint]
+
+# Keep-outs
+# A routed DEF may have lost the blockages, so they are then read from the
+# scan-swapped DEF.
+set keep_outs {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set blockages_from "the checked DEF"
+if {[llength $blockages] == 0 && (![info exists ::env(START_DEF)] || ![file exists $::env(START_DEF)])} {
+  set blockages_from "neither the checked DEF nor a scan-swapped DEF (START_DEF)"
+} elseif {[llength $blockages] == 0} {
+  set blockages_from "$::env(START_DEF), the checked DEF having none"
+  set scale 1.0
+  set def [open $::env(START_DEF)]
+  while {[gets $def line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      set scale [expr {double($dbu) / $units}]
+    } elseif {[regexp {^\s*- PLACEMENT .*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x1 y1 x2 y2]} {
+      lappend blockages [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $scale)}}]
+    } elseif {[regexp {^END BLOCKAGES} $line]} {
+      break
+    }
+  }
+  close $def
+}
+lappend keep_outs {*}$blockages
+
+set row_pieces [dict create]
+foreach r [$block getRows] {
+  set box [$r getBBox]
+  dict lappend row_pieces [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+
+# A group centred on x, y takes the row that holds y as its middle row and
+# fits when its outline clears every keep-out and each of its cell rows lies
+# on one row piece.
+proc group_fits {x y} {
+  global core row site footprint group_width keep_outs row_pieces
+  set bottom [expr {[$core yMin] + (int(floor(($y - [$core yMin]) / $row)) - [llength $footprint] / 2) * $row}]
+  set outline [list [expr {$x - $group_width / 2.0}] $bottom \
+    [expr {$x + $group_width / 2.0}] [expr {$bottom + [llength $footprint] * $row}]]
+  foreach box $keep_outs {
+    if {[boxes_overlap $outline $box]} {
+      return 0
+    }
+  }
+  foreach width $footprint {
+    set left [expr {[$core xMin] + int(floor(($x - $width / 2.0 - [$core xMin]) / $site)) * $site}]
+    set on_row 0
+    if {[dict exists $row_pieces $bottom]} {
+      foreach piece [dict get $row_pieces $bottom] {
+        lassign $piece piece_min piece_max
+        if {$left >= $piece_min && $left + $width <= $piece_max} {
+          set on_row 1
+          break
+        }
+      }
+    }
+    if {!$on_row} {
+      return 0
+    }
+    incr bottom $row
+  }
+  return 1
+}
+
+# Nearest place with room around a point, in steps of a row and of 0.54 um
+proc nearest_room {x y reach_x reach_y} {
+  global row site
+  set step [expr {10 * $site}]
+  set rows_each_way [expr {int(floor($reach_y / $row))}]
+  set steps_each_way [expr {int(floor($reach_x / $step))}]
+  set best {}
+  set best_distance Inf
+  for {set j -$rows_each_way} {$j <= $rows_each_way} {incr j} {
+    for {set k -$steps_each_way} {$k <= $steps_each_way} {incr k} {
+      set distance [expr {hypot($k * $step, $j * $row)}]
+      if {$distance < $best_distance && [group_fits [expr {$x + $k * $step}] [expr {$y + $j * $row}]]} {
+        set best [list [expr {$k * $step}] [expr {$j * $row}]]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Group centres, as the mean of their cells' centres
+set centres [dict create]
+dict for {group roles} $spare_cells {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [dict values $roles] {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  dict set centres $group [list [expr {$sum_x / [dict size $roles]}] [expr {$sum_y / [dict size $roles]}]]
+}
+
+# Grid
+proc first_few {items} {
+  expr {[llength $items] == 0 ? "" : " [lrange $items 0 3]"}
+}
+set reach_y [expr {$pitch_y / 2}]
+set unmatched {}
+set roomless {}
+set outside {}
+set moved {}
+set farthest 0.0
+set farthest_group ""
+dict for {name point} $points {
+  lassign $point x y region reach_x
+  if {![dict exists $centres $name]} {
+    set room [nearest_room $x $y $reach_x $reach_y]
+    if {$room eq {0 0}} {
+      lappend unmatched "$name (room at its point)"
+    } elseif {[llength $room] > 0} {
+      lappend unmatched "$name (room [um [lindex $room 0]], [um [lindex $room 1]] um off its point)"
+    } else {
+      lappend roomless $name
+    }
+    continue
+  }
+  lassign [dict get $centres $name] centre_x centre_y
+  set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_group $name
+  }
+  if {abs($centre_x - $x) > $reach_x || abs($centre_y - $y) > $reach_y} {
+    lappend outside "$name at [um [expr {$centre_x - $x}]], [um [expr {$centre_y - $y}]] um from its point"
+  }
+  if {![group_fits $x $y]} {
+    lappend moved [format "%s %.2f" $name [expr {$distance / $dbu}]]
+  }
+}
+set stray_groups [lmap group [dict keys $spare_cells] {expr {[dict exists $points $group] ? [continue] : $group}}]
+set off_grid [concat $stray_groups $stray_cells]
+puts "Spare points without room in their cell: $roomless"
+puts "Spare groups moved off a point without room, with the distance of their centre in um: $moved"
+result spare_grid [expr {[llength $unmatched] + [llength $outside] + [llength $off_grid] == 0 && [llength $blockages] > 0}] \
+  [format "%d x %d grid of %.2f x %.2f um, %d points, %d groups and %d points without room in their cell; %d groups moved off a point without room, the farthest centre %.2f um from its point (%s); keep-outs SRAMs with a %s um halo and %d blockages of %s; %d points with room and no group%s, %d centres outside their cell%s, %d groups or cells off the grid%s" \
+    $grid_columns $grid_rows [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] [dict size $points] \
+    [dict size $centres] [llength $roomless] [llength $moved] [expr {$farthest / $dbu}] $farthest_group \
+    [um $halo] [llength $blockages] $blockages_from [llength $unmatched] [first_few $unmatched] \
+    [llength $outside] [first_few $outside] [llength $off_grid] [first_few $off_grid]]
+
+# Mix
+set mix_faults {}
+set expected_roles [lsort [dict keys $spare_masters]]
+dict for {group roles} $spare_cells {
+  set present [dict keys $roles]
+  set lacking [lmap role $expected_roles {expr {$role in $present ? [continue] : $role}}]
+  set extra [lmap role $present {expr {$role in $expected_roles ? [continue] : $role}}]
+  if {[llength $lacking] + [llength $extra] > 0} {
+    lappend mix_faults "$group lacks {$lacking} has {$extra}"
+  }
+  dict for {role inst} $roles {
+    if {[dict exists $spare_masters $role] && [[$inst getMaster] getName] ne [dict get $spare_masters $role]} {
+      lappend mix_faults "[$inst getName] is [[$inst getMaster] getName]"
+    }
+  }
+}
+result spare_mix [expr {[llength $mix_faults] == 0 && [dict size $spare_cells] > 0}] \
+  "$spare_count cells in [dict size $spare_cells] groups of [llength $expected_roles] ($expected_roles); [llength $mix_faults] faults[first_few $mix_faults]"
+
+# Size
+set spare_area 0.0
+set standard_area 0.0
+set standard_count 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set standard_area [expr {$standard_area + $area}]
+  incr standard_count
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+puts [format "NOT JUDGED spare_size: %d groups, %d cells of %.1f um2, %.2f%% of the standard-cell area (%.1f um2) and %.2f%% of the %d placed cells (taps, fill and decaps left out of both)" \
+  [dict size $spare_cells] $spare_count [expr {$spare_area / $dbu / $dbu}] \
+  [expr {100 * $spare_area / max($standard_area, 1)}] [expr {$standard_area / $dbu / $dbu}] \
+  [expr {100.0 * $spare_count / max($standard_count, 1)}] $standard_count]
+
+# Ties
+set tie_faults {}
+dict for {group roles} $spare_cells {
+  set tie_net [dict create]
+  foreach role {tie_lo tie_hi} {
+    dict set tie_net $role NULL
+    if {[dict exists $roles $role]} {
+      set out [output_iterm [dict get $roles $role]]
+      if {$out ne "NULL"} {
+        dict set tie_net $role [$out getNet]
+      }
+    }
+    set net [dict get $tie_net $role]
+    if {$net eq "NULL"} {
+      lappend tie_faults "${group}_$role drives no net"
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match ${group}_* [[$iterm getInst] getName]]} {
+        lappend tie_faults "[$net getName] reaches [[$iterm getInst] getName]"
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend tie_faults "[$net getName] reaches a port"
+    }
+  }
+  dict for {role inst} $roles {
+    if {$role in {tie_lo tie_hi}} {
+      continue
+    }
+    set want [expr {$role in $spare_tie_high ? "tie_hi" : "tie_lo"}]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || ($role eq "flop" && $pin ne "D")} {
+        continue
+      }
+      if {[dict get $tie_net $want] eq "NULL" || [$iterm getNet] ne [dict get $tie_net $want]} {
+        set net [$iterm getNet]
+        lappend tie_faults "[$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not ${group}_$want"
+      }
+    }
+  }
+}
+result spare_ties [expr {[llength $tie_faults] == 0 && [dict size $spare_cells] > 0}] \
+  "inputs on their own group's ties ($spare_tie_high high, the rest and the flop's D low), no tie net outside its group; [llength $tie_faults] faults[first_few $tie_faults]"
+
+# Open outputs
+set loaded {}
+set combinational 0
+dict for {group roles} $spare_cells {
+  dict for {role inst} $roles {
+    if {$role in {tie_lo tie_hi flop}} {
+      continue
+    }
+    incr combinational
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        lappend loaded "[$inst getName] on [$net getName] with [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}] loads"
+      }
+    }
+  }
+}
+result spare_outputs [expr {[llength $loaded] == 0 && $combinational > 0}] \
+  "$combinational combinational spares with their outputs open; [llength $loaded] connected[first_few $loaded]"
+
+# Dont_touch flags
+# Without a database the list written at insertion stands in, which gives
+# the flags as set then and not as this stage holds them.
+if {$spare_flags_from eq ""} {
+  set list_path [file join [file dirname $::env(CHECK_DEF)] 4_spares.tsv]
+  if {[file exists $list_path]} {
+    set spare_list [open $list_path]
+    while {[gets $spare_list line] >= 0} {
+      if {[regexp {^dont_touch\t(\S+)$} $line -> name]} {
+        dict set spare_flags $name 1
+      }
+    }
+    close $spare_list
+    set spare_flags_from "list $list_path (as inserted, no database given)"
+  } else {
+    set spare_flags_from "no database was given and the list $list_path is missing"
+  }
+}
+set touch_faults {}
+set kept 0
+set flags_read [regexp {^(database|list) } $spare_flags_from]
+dict for {group roles} [expr {$flags_read ? $spare_cells : {}}] {
+  dict for {role inst} $roles {
+    set name [$inst getName]
+    set want [expr {$role ne "flop"}]
+    set have [expr {[dict exists $spare_flags $name] && [dict get $spare_flags $name]}]
+    if {[string match "database *" $spare_flags_from] && ![dict exists $spare_flags $name]} {
+      lappend touch_faults "$name not in the database"
+    } elseif {$have != $want} {
+      lappend touch_faults "$name [expr {$want ? "free" : "dont_touch"}]"
+    } elseif {$want} {
+      incr kept
+    }
+  }
+}
+result spare_dont_touch [expr {[llength $touch_faults] == 0 && $kept > 0 && $flags_read}] \
+  "$kept combinational and tie spares dont_touch, spare flops free, [expr {$flags_read ? "read from the $spare_flags_from" : "no flags read since $spare_flags_from"}]; [llength $touch_faults] faults[first_few $touch_faults]"
+
+# Flops and buffers by their Liberty
+proc lib_cell_of {master} {
+  lindex [get_lib_cells -quiet */[$master getName]] 0
+}
+set flop_masters [dict create]
+proc is_flop {master} {
+  global flop_masters
+  set name [$master getName]
+  if {![dict exists $flop_masters $name]} {
+    set lib_cell [lib_cell_of $master]
+    set roles [expr {$lib_cell eq "" ? {} : [lmap arc_set [$lib_cell timing_arc_sets] {$arc_set role}]}]
+    dict set flop_masters $name [expr {"Reg Clk to Q" in $roles}]
+  }
+  dict get $flop_masters $name
+}
+set buffer_masters [dict create]
+proc is_buffer {master} {
+  global buffer_masters
+  set name [$master getName]
+  if {![dict exists $buffer_masters $name]} {
+    set lib_cell [lib_cell_of $master]
+    dict set buffer_masters $name [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
+  }
+  dict get $buffer_masters $name
+}
+
+# Clock paths
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set buffers 0
+  while {$net ne "NULL" && $buffers < 64} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $buffers ""]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list "" $buffers "undriven [$net getName]"]
+    }
+    if {![is_buffer [$driver getMaster]]} {
+      return [list "" $buffers "[$driver getName] ([[$driver getMaster] getName])"]
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    incr buffers
+  }
+  return [list "" $buffers "no port"]
+}
+set clock_faults {}
+set spare_flops {}
+set levels {}
+dict for {group roles} $spare_cells {
+  if {![dict exists $roles flop] || ![dict exists $points $group]} {
+    continue
+  }
+  set inst [dict get $roles flop]
+  set want [expr {[lindex [dict get $points $group] 2] eq "axi" ? "axi_clk" : "clk"}]
+  lappend spare_flops [list $inst $want]
+  lassign [clock_source $inst] port buffers stop
+  if {$port ne $want} {
+    lappend clock_faults "[$inst getName] [expr {$port eq "" ? "stops at $stop" : "on $port"}], not $want"
+  } elseif {!$routed && $buffers > 0} {
+    lappend clock_faults "[$inst getName] $buffers buffers from $port before the tree"
+  }
+  lappend levels $buffers
+}
+if {$routed && [llength $levels] > 0} {
+  set path_text "reached from its port through [tcl::mathfunc::min {*}$levels] to [tcl::mathfunc::max {*}$levels] buffers and no clock gate"
+} else {
+  set path_text "on its port net"
+}
+result spare_clocks [expr {[llength $clock_faults] == 0 && [llength $spare_flops] > 0}] \
+  "[llength $spare_flops] spare flops, each on its region's clock ($path_text); [llength $clock_faults] faults[first_few $clock_faults]"
+
+# Chain loads
+proc scan_reach {net} {
+  set reached {}
+  foreach bterm [$net getBTerms] {
+    lappend reached [list [expr {[string match scan_out* [$bterm getName]] ? "scan" : "other"}] [$bterm getName]]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || [string match scan_out_gate_* [$inst getName]]} {
+      lappend reached [list scan "[$inst getName]/$pin"]
+    } elseif {[single_input $inst] && [output_iterm $inst] ne "NULL" && [[output_iterm $inst] getNet] ne "NULL"} {
+      lappend reached {*}[scan_reach [[output_iterm $inst] getNet]]
+    } else {
+      lappend reached [list other "[$inst getName]/$pin"]
+    }
+  }
+  return $reached
+}
+set chain_faults {}
+set repeated 0
+foreach entry $spare_flops {
+  lassign $entry inst want
+  set name [$inst getName]
+  if {![dict exists $on_chain $name]} {
+    lappend chain_faults "$name off every chain"
+  } elseif {([dict get $on_chain $name] < $core_chains ? "clk" : "axi_clk") ne $want} {
+    lappend chain_faults "$name on chain [dict get $on_chain $name]"
+  }
+  if {![dict exists $enable_loads $name]} {
+    lappend chain_faults "$name SE off scan_en"
+  }
+  set net [[$inst findITerm QN] getNet]
+  set reached [expr {$net eq "NULL" ? {} : [scan_reach $net]}]
+  set others [lmap load $reached {expr {[lindex $load 0] eq "other" ? [lindex $load 1] : [continue]}}]
+  if {[llength $reached] != 1 || [llength $others] > 0} {
+    lappend chain_faults "$name QN reaches [llength $reached] loads[first_few [lmap load $reached {lindex $load 1}]]"
+  } elseif {[llength [$net getBTerms]] == 0 &&
+            [lindex $reached 0 1] ni [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]} {
+    incr repeated
+  }
+}
+result spare_chain [expr {[llength $chain_faults] == 0 && [llength $spare_flops] > 0}] \
+  "[llength $spare_flops] spare flops on a chain of their clock, SE on scan_en, QN to one scan input or scan-out only ($repeated through repeaters); [llength $chain_faults] faults[first_few $chain_faults]"
+
+# Register reach
+set reach 0.0
+set reach_flop ""
+set registers 0
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]] || ![is_flop [$inst getMaster]]} {
+    continue
+  }
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest Inf
+  foreach centre [dict values $centres] {
+    set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+  }
+  if {$nearest > $reach} {
+    set reach $nearest
+    set reach_flop [$inst getName]
+  }
+}
+result spare_register_reach [expr {$registers > 0 && $reach <= $spare_register_reach * $dbu}] \
+  [format "%d registers, the farthest %.2f um from a group centre (%s), at most %.1f um" \
+    $registers [expr {$reach / $dbu}] $reach_flop $spare_register_reach]
 
 # SUMMARY
 if {$failures > 0} {
