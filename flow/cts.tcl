@@ -415,7 +415,7 @@ puts "Clock network kept: [llength $tree_cells] cells, [llength $tree_nets] nets
 set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 
 # Hold is repaired at SS and FF together. The cells that this adds are listed
 # for the hold-buffer area check.

@@ -26,7 +26,7 @@ puts "Global route overflow: [route_overflow $log]"
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 
 set before [dict create]
 foreach inst [$block getInsts] {

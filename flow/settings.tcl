@@ -100,6 +100,7 @@ set sram_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 set axi_delay_buffer BUFx4_ASAP7_75t_L
 set axi_mean_tolerance 8                ;# ps below the core mean at SS
 set hold_margin 5
+set setup_margin 20                     ;# ps, repair after the tree and on global routes
 
 # ROUTING
 # Every signal layer keeps at least a tenth of its global-route capacity back

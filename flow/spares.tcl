@@ -39,6 +39,15 @@ proc overlaps {a b} {
   return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
+# Taps and other fixed cells by their row
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$inst getBBox]
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
 # Row pieces by their lower edge
 set rows [dict create]
 foreach row [$block getRows] {
@@ -71,7 +80,7 @@ set group_rows [llength $spare_rows]
 # Places of a group's rows, centred on a point: a list of row lower edge,
 # first x and orientation, or nothing where the group would not fit.
 proc group_rows_at {x y} {
-  global core rows row_step site_step row_widths group_rows group_width keep_outs
+  global core rows fixed row_step site_step row_widths group_rows group_width keep_outs
   set centre_row [expr {([$core yMin] + (($y - [$core yMin]) / $row_step) * $row_step)}]
   set first_row [expr {$centre_row - ($group_rows / 2) * $row_step}]
   set outline [list [expr {$x - $group_width / 2}] $first_row \
@@ -91,15 +100,22 @@ proc group_rows_at {x y} {
       foreach piece [dict get $rows $row_y] {
         lassign $piece piece_min piece_max orient
         if {$left >= $piece_min && $left + $width <= $piece_max} {
-          lappend places [list $row_y $left $orient]
           set found 1
           break
+        }
+      }
+    }
+    if {$found && [dict exists $fixed $row_y]} {
+      foreach span [dict get $fixed $row_y] {
+        if {[lindex $span 0] < $left + $width && $left < [lindex $span 1]} {
+          set found 0
         }
       }
     }
     if {!$found} {
       return {}
     }
+    lappend places [list $row_y $left $orient]
   }
   return $places
 }
@@ -148,6 +164,10 @@ foreach clock {clk axi_clk} {
   dict set clock_nets $clock $net
 }
 
+# Each group is placed on legal sites clear of the taps and held FIRM, so
+# that detailed placement legalizes the other cells around it. Left movable,
+# spares drifted by up to 0.9 um, one group out of its grid cell.
+#
 # A point without room moves to the nearest place with room in its own grid
 # cell (half a cell each way around a control-corner point), in steps of a
 # row and of 0.54 um.
@@ -176,7 +196,6 @@ set groups {}
 set skipped {}
 set moved {}
 set combinational {}
-set tie_nets {}
 foreach point $points {
   lassign $point group grid_x grid_y region clock
   set reach_x [expr {round($pitch_x / ($region eq "core" ? 2 : 4))}]
@@ -190,9 +209,8 @@ foreach point $points {
   if {$x != $grid_x || $y != $grid_y} {
     lappend moved [list $group [um [expr {hypot($x - $grid_x, $y - $grid_y)}]]]
   }
-  set low [odb::dbNet_create $block ${group}_tie_lo]
-  set high [odb::dbNet_create $block ${group}_tie_hi]
-  lappend tie_nets $low $high
+  set low [odb::dbNet_create $block ${group}_low]
+  set high [odb::dbNet_create $block ${group}_high]
   foreach row_roles $spare_rows place $places {
     lassign $place row_y left orient
     foreach role $row_roles {
@@ -200,7 +218,7 @@ foreach point $points {
       set inst [odb::dbInst_create $block $master ${group}_$role]
       $inst setOrient $orient
       $inst setLocation $left $row_y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       set left [expr {$left + [$master getWidth]}]
       switch $role {
         tie_lo { [$inst findITerm L] connect $low }
@@ -239,9 +257,6 @@ foreach entry $moved {
 global_connect
 foreach inst $combinational {
   $inst setDoNotTouch 1
-}
-foreach net $tie_nets {
-  $net setDoNotTouch 1
 }
 
 # REPORT
