@@ -755,6 +755,8 @@ module dceg_tb;
   longint irq_edges_unknown = 0;
   longint irq_reads_checked = 0;
   longint irq_high_edges = 0;
+  int edge_reads_fall [3:5] = '{0, 0, 0};   // STATUS reads by rvalid edge after rst_n falls
+  int edge_reads_rise [5:6] = '{0, 0};      // and after it rises
   bit axi_logic_reset = 1;               // the AXI side's logic holds its reset values
   bit axi_reset_reached = 0;
 
@@ -965,15 +967,16 @@ module dceg_tb;
       invalid_id++;
     end
 
-    // Core in reset, through the AXI side's synchronizer. A read at the 6th
-    // edge after rst_n rises finds it clear, since window accesses are taken
-    // again there. A read at the 4th edge after rst_n falls may find it set
-    // or not, and from the 5th it is set.
+    // Core in reset, through the AXI side's synchronizer. It is set at the
+    // 3rd axi_clk edge after rst_n falls and cleared at the 5th after rst_n
+    // rises, so a read at the 4th or the 6th edge shows the change. Within 10
+    // edges of an AXI reset the resets overlap, which the interface does not
+    // time, and the model allows both values until a read shows one.
     previous = core_reset_bit;
     if (axi_logic_reset)
       core_reset_bit = EITHER;
-    else if (core_axi_reset_edges >= 4)
-      core_reset_bit = axi_release_edges >= 10 ? ONE : previous;
+    else if (core_axi_reset_edges >= 3 && axi_release_edges >= 10)
+      core_reset_bit = ONE;
     else if (core_axi_reset_edges == 3)
       core_reset_bit = previous | ONE;
     else if (core_axi_reset_edges == 0 && core_axi_release_edges >= 5)
@@ -1180,6 +1183,10 @@ module dceg_tb;
         status_read_open = previous_araddr[11:2] == STATUS[11:2];
         enable_read_open = !status_read_open;
         register_read_edge = at;
+        if (status_read_open && !rst_n && core_axi_reset_edges >= 3 && core_axi_reset_edges <= 5)
+          edge_reads_fall[core_axi_reset_edges]++;
+        if (status_read_open && rst_n && core_axi_release_edges >= 5 && core_axi_release_edges <= 6)
+          edge_reads_rise[core_axi_release_edges]++;
         read_irq_taken = 0;
         read_irq_forced = axi_reset_edges >= 3;
         for (int i = BUSY; i <= BREAK; i++) begin
@@ -2379,6 +2386,26 @@ module dceg_tb;
       axi_point();
     endtask
 
+    // Presents a register write at the coming axi_clk edge, which accepts it.
+    // The caller mirrors its effect.
+    task write_at_edge(bit [13:0] address, bit [31:0] data, bit [3:0] strobe);
+      s_axi_bready = 1;
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      axi_point();
+      if (s_axi_awready !== 1'b1)
+        fail($sformatf("write to %h not accepted at the first edge", address));
+      axi_point();
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== 2'(OKAY))
+        fail($sformatf("no OKAY response to the write to %h", address));
+      axi_point();
+    endtask
+
     // Presents a register write at the coming axi_clk edge, so that the slave
     // takes it at the edge after. A reset_edge of 2 to 6 asserts the AXI reset
     // so that its 4th edge comes that many clk edges after the one that takes
@@ -3007,6 +3034,76 @@ module dceg_tb;
                          model.read_state(lane, slot, half)));
         wait_core_ready();
         check_status(0);
+      end
+
+      // control port at each edge of the core reset table
+      // Every round reads STATUS or CONTROL with s_axi_rvalid at the 3rd, 4th
+      // or 5th axi_clk edge after rst_n falls, and then reads STATUS or
+      // writes 1 to its bit 4 with the response at the 5th or 6th edge after
+      // rst_n rises. State invalid is cleared first, so a read up to the 4th
+      // edge must still find it clear.
+      for (int round = 0; round < 20; round++) begin
+        int fall_edge;
+        int rise_edge;
+        bit fall_control;
+        bit rise_write;
+        real fall_at;
+        real rise_at;
+        /*verilator unroll_disable*/
+        fall_control = round % 5 >= 3;
+        fall_edge = fall_control ? round % 5 + 1 : round % 5 + 3;
+        rise_write = round % 4 >= 2;
+        rise_edge = round % 2 + 5;
+        fall_at = 0.1 + 0.6 * (round / 5);
+        case ((round / 4) % 4)
+          0: rise_at = 0.1;
+          1: rise_at = 0.41;
+          2: rise_at = 1.1;
+          default: rise_at = 1.6;
+        endcase
+        clear_state_invalid();
+        if (fall_control) begin
+          start_run();
+          wait_root_ready();
+        end
+
+        axi_point();
+        #(fall_at * period_ns);
+        rst_n = 0;
+        while (core_axi_reset_edges < fall_edge - 2)
+          axi_point();
+        if (fall_control) begin
+          read_at_edge(CONTROL, value);
+          if (value[0] !== (fall_edge < 5))
+            fail($sformatf("CONTROL read %h with s_axi_rvalid at axi_clk edge %0d after rst_n falls, run %0d expected",
+                           value, fall_edge, fall_edge < 5));
+        end else begin
+          read_at_edge(STATUS, value);
+          if (value[CORE_RESET] !== (fall_edge >= 4) || value[STATE_INVALID] !== (fall_edge >= 5))
+            fail($sformatf("STATUS read %h with s_axi_rvalid at axi_clk edge %0d after rst_n falls, core in reset %0d and state invalid %0d expected",
+                           value, fall_edge, fall_edge >= 4, fall_edge >= 5));
+        end
+
+        while (core_axi_reset_edges < 8)
+          axi_point();
+        #(rise_at * period_ns);
+        rst_n = 1;
+        while (core_axi_release_edges < rise_edge - 2)
+          axi_point();
+        if (rise_write) begin
+          // A W1C of bit 4 is ignored while core in reset reads 1.
+          write_at_edge(STATUS, 32'h0000_0010, 4'h1);
+          read_at_edge(STATUS, value);
+          if (value[STATE_INVALID] !== (rise_edge < 6))
+            fail($sformatf("STATUS read %h after a W1C of bit 4 with s_axi_bvalid at axi_clk edge %0d after rst_n rises, state invalid %0d expected",
+                           value, rise_edge, rise_edge < 6));
+        end else begin
+          read_at_edge(STATUS, value);
+          if (value[CORE_RESET] !== (rise_edge < 6) || value[STATE_INVALID] !== 1'b1)
+            fail($sformatf("STATUS read %h with s_axi_rvalid at axi_clk edge %0d after rst_n rises, core in reset %0d and state invalid 1 expected",
+                           value, rise_edge, rise_edge < 6));
+        end
+        wait_core_ready();
       end
 
       clear_state_invalid();
@@ -4575,6 +4672,8 @@ module dceg_tb;
     $display("state halves read back before a start: %0d", halves_adopted);
     $display("irq checked after %0d axi_clk edges and at %0d STATUS reads, high after %0d of them, unknown after %0d",
              irq_edges_checked, irq_reads_checked, irq_high_edges, irq_edges_unknown);
+    $display("STATUS reads at core reset edges: %0d, %0d, %0d at the 3rd, 4th, 5th after rst_n falls, %0d, %0d at the 5th, 6th after it rises",
+             edge_reads_fall[3], edge_reads_fall[4], edge_reads_fall[5], edge_reads_rise[5], edge_reads_rise[6]);
     $display("BENCH PASS");
     $finish;
   end
