@@ -709,6 +709,129 @@ the edge that the routing margin of release 1.1 had found tight.
      - 3.0% (710 of 23,610)
      - the same layout
 
+Spare cells and decoupling (release 2.1)
+----------------------------------------
+
+From release 2.1 the layout carries spare cell groups, so that a small
+logic fix found after the base layers are made can be done in metal only,
+and decoupling cells in the free sites of the rows. The function, the RTL,
+the pins, the die and the SRAM places are those of release 2.0, and the one
+layout is signed off again at both grades.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds the cells that the likely fixes of this logic need (a
+compare or enable term, a mux select, a sticky bit). One NAND2 and one
+inverter are LVT, because a fix on a 1 GHz path may need them and a
+metal-only change cannot alter a threshold voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - inputs tied to
+   * - ``inv_r``, ``inv_l``
+     - ``INVx1`` RVT, LVT
+     - low
+   * - ``nand_r``, ``nand_l``
+     - ``NAND2xp5`` RVT, LVT
+     - high
+   * - ``nor_a``, ``nor_b``
+     - ``NOR2xp33`` RVT
+     - low
+   * - ``aoi``, ``oai``
+     - ``AOI22xp5``, ``OAI22xp5`` RVT
+     - low
+   * - ``xor``
+     - ``XOR2xp5`` RVT
+     - low
+   * - ``buf``
+     - ``BUFx2`` RVT
+     - low
+   * - ``flop``
+     - ``SDFHx1`` RVT, the design's scan flop
+     - D low
+   * - ``tie_lo``, ``tie_hi``
+     - ``TIELOx1``, ``TIEHIx1`` RVT
+     - (the group's own ties)
+
+A group is 13 cells of 4.27 um of row width, 1.15 um2, in three rows.
+Every input is tied through a tie cell of its own group, high at a NAND
+(where a low input would fix its output) and low elsewhere, and every
+combinational output is left open. Combinational spares and the tie cells
+are ``dont_touch``, so that repair never sizes, removes or uses them. The
+supply connection skips ``dont_touch`` instances, so the supplies are
+connected first. The spare flop is not ``dont_touch``, because the tree
+builder stops on such a sink. It is an ordinary sink of an ungated branch of
+its region's clock, ``axi_clk`` in the AXI part of the control corner and
+``clk`` elsewhere, with scan enable on ``scan_en``, and it joins a chain of
+its clock by location. A fix that uses a spare flop then finds it clocked
+and scanned, and no chain mixes clocks. Every spare instance is named
+``spare_``, its group (``x`` column and ``y`` row of the grid, with ``_w``
+or ``_e`` for the two halves of a control-corner cell) and its role, such
+as ``spare_x03_y02_nand_l``.
+
+Spare places
+~~~~~~~~~~~~
+
+The grid divides the core evenly into 11 columns and 7 rows of 12.40 x
+12.19 um, and a group stands at the centre of each cell, so that no point of
+a cell is more than 8.7 um from it. The control corner (sequencer, AXI
+slave, register file, memory-access unit and interrupt) holds the first two
+columns and the first four rows from the southwest corner (24.8 x 48.8 um)
+and gets twice the density, a group at the centre of each half cell, since
+the fix foreseen below lies there. Its AXI part, where the ``axi_clk``
+registers sit, is the first column and the first two rows. Where a point
+lies on an SRAM, its halo of 1.08 um, a pin channel or a channel mouth (the
+floorplan's soft blockages), the group moves to the nearest place with room
+in its own cell, in steps of one row and 0.54 um, and a cell with no such
+place gets no group. The spares are inserted after global placement and
+before scan stitching (stage ``4_spares``, ``flow/spares.tcl``). Each group
+is put on legal sites clear of the taps and held ``FIRM``, and detailed
+placement legalizes the other cells around it. Left movable, the groups
+drifted by up to 0.9 um in later legalization, and one left its grid cell.
+The insertion step writes the list of groups and of ``dont_touch`` cells
+beside its database.
+
+Decoupling
+~~~~~~~~~~
+
+Decaps go in with the fillers after routing and the routed repair, since
+the repairs after the tree and after global routing and the ECO stage
+still need free sites to legalize hold buffers and larger cells. Every gap
+of a row that is wide enough for a decap takes the largest that fit,
+``DECAPx10`` down to ``DECAPx1``, all RVT for the lowest leakage, and
+fillers take the sites that are left. ASAP7 decaps carry M1 shapes only and
+signal routing starts at M2, so no wire has to make way for them. Decaps
+leave the netlist as fillers do, stay in the DEF and the GDS, and count in
+neither the placed cells nor the utilization.
+
+Checks
+~~~~~~
+
+``make check_floorplan`` (placed and routed) holds the spares to this
+section: a group for every grid point with room, the full mix, inputs on
+their own group's ties, open combinational outputs, ``dont_touch`` read
+from the stage's database, each spare flop on its region's clock, ungated,
+with its output driving only the next scan input or the scan-out gate, and
+chains of one clock each. It reports the group count and the largest
+distance from a register to its nearest group (at most 9 um). The
+equivalence check (``make equiv``) takes the ``spare_`` cells as additions
+and fails on a loaded combinational spare output, a tie cell driving outside
+its group, or a spare flop output reaching anything but its chain. The scan
+shift simulation runs through every chain, spares included.
+
+The next fix foreseen
+~~~~~~~~~~~~~~~~~~~~~
+
+A W1C of a sticky ``STATUS`` bit clears an event that the core raises in
+the last ``clk`` cycle before the clear, so that event leaves no trace and
+raises no ``irq``. This is the expected first metal-only change on 2.1: a
+few gates and up to three flops in the sequencer's part of the control
+corner. The integration notes say which groups and cells it would take.
+
 Interrupt ECO (release 1.3)
 ---------------------------
 

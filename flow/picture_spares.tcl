@@ -97,3 +97,7 @@ gui::show {
   save_image -width $::env(PICTURE_WIDTH) -area [list -2.0 -2.0 [expr {$die_x + 2.0}] [expr {$die_y + 4.0}]] \
     $::env(PICTURE_PNG)
 } false
+
+# Qt writes every blend of the cell fills, so the file is reduced to a small
+# palette.
+exec magick $::env(PICTURE_PNG) -strip -dither None -colors 64 PNG8:$::env(PICTURE_PNG)
