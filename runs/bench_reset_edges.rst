@@ -109,7 +109,8 @@ same read, which fails first, so their messages were not seen.
 Runs
 ----
 
-With the changed bench in the working tree on 8cc7c95::
+With the bench of commit 4c259fa in the working tree, before that commit,
+and the RTL, models and cases of 26c8738::
 
    signoff run signoff/dceg.toml --only lock,design,bench -j 4 --out build/bench21/so850
    PASS  lock         2 of 2 items passed, 0 s
@@ -127,7 +128,36 @@ With the changed bench in the working tree on 8cc7c95::
    branches  100 % (at least 90), 229 of 229 covered
 
 The bench regression passed 1,200 of 1,200 runs at each period
-(``runs/regression.rst``, section Release 2.1).
+(``runs/regression.rst``, section Release 2.1). The three mutant draws on
+commit 4c259fa (``runs/mutants.rst``, section Release 2.1) met both bars:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - draw
+     - all
+     - control
+     - survivors
+     - release 2.0
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - none
+     - 30 of 30, 20 of 20, none
+   * - ``--seed 2``
+     - 29 of 30
+     - 16 of 20
+     - 24, 92, 94, 100, 108
+     - the same
+   * - ``--seed 3``
+     - 29 of 30
+     - 18 of 20
+     - 18, 103, 107
+     - 30 of 30, 18 of 20, 103 and 107
+
+Survivor 18 is the redundant ``hold_count`` compare, which release 2.0's
+draw proved equivalent and whose proof was not decided in this one.
 
 The eleven runs of ``design.json`` in Verilator from a zero start, on the
 2.0 bench and on this one (``build/bench21/compare``), differ only in
@@ -156,8 +186,9 @@ Not checked
 - Overlapping core and AXI resets, which the interface does not time. The
   model still allows both values of core in reset there.
 - A W1C of bit 4 whose ``s_axi_bvalid`` rises at the 3rd or 4th edge after
-  the fall. State invalid is set at the 4th edge in either case, so the
-  result is the same.
+  the fall has no round of its own. The model gives the result of each
+  (cleared at the 3rd edge, ignored at the 4th, set at the 4th in both),
+  but we did not count whether any run placed one there.
 - The edges of the AXI reset in the same table were exact before and were
   not changed.
 - The gate-level runs of sign-off (``gatesim``) were not part of this work.

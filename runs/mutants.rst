@@ -946,3 +946,64 @@ Not checked
 - Only the three draws above were run.
 
 ``signoff/pending`` is unchanged. Both items pass in every draw.
+
+Release 2.1
+-----------
+
+From release 2.1 the bench is not locked. Its first change holds the core
+reset to the exact ``axi_clk`` edges of the interface specification
+(``runs/bench_reset_edges.rst``). The RTL is that of release 2.0. The three
+draws ran on commit 4c259fa, one after the other, with ``-j 4``::
+
+   signoff run signoff/dceg.toml --only mutants -j 4 --out build/bench21/mut_default
+   signoff run signoff/dceg.toml --only mutants --seed 2 -j 4 --out build/bench21/mut_seed2
+   signoff run signoff/dceg.toml --only mutants --seed 3 -j 4 --out build/bench21/mut_seed3
+
+The items of their ``report.json``, default draw first::
+
+   all      100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+   all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control  80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+   all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - draw
+     - all
+     - control
+     - survivors
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``--seed 2``
+     - 29 of 30
+     - 16 of 20
+     - 24, 92, 94, 100, 108
+   * - ``--seed 3``
+     - 29 of 30
+     - 18 of 20
+     - 18, 103, 107
+
+Every draw meets the bars of 26 of 30 and 14 of 20. The default and
+seed-2 draws and the control draw of seed 3 give the figures and survivors
+of release 2.0, so the reasons given there still hold.
+
+The new survivor 18 of the seed-3 draw is ``rtl/dceg_seq.v:168``,
+``u_seq.hold_count[4]`` stuck at 1 in ``hold_count != 7'd0``. It is the
+redundant compare described under release 1.2 (17 there). Release 2.0's
+draw proved it equivalent. In this draw its proof
+(``proofs/proof18.log`` of ``mut_seed3``) ended with ``Reached limit on the
+number of timeframes (8).``, the bench did not catch it, and the check
+counted it as a survivor. No test can catch a redundant compare. The draws
+ran while other runs kept the machine at a load of 10 to 13. The seed-3
+draw was not repeated on a quiet machine.
+
+Only these three draws were run. The lockstep comparison was not repeated
+for this bench. ``signoff/pending`` is unchanged.
