@@ -583,3 +583,66 @@ hold at both grades, the port shares at 850 MHz (470.4, 650.3 and
        and placement.
      - ``make clock_report`` at ``GRADE=850`` and ``GRADE=1000`` (each
        sink group at SS and FF)
+
+Spare cells and decoupling (release 2.1)
+----------------------------------------
+
+The spare groups and decaps of release 2.1 were reviewed from the
+requirements, the whole plan and both limits files. The review found these
+sound: the grid of about 12 um with every register within about 9 um of a
+group, twice the density in the control corner, the mix with one LVT NAND2
+and inverter, the spare flops as ordinary sinks of ungated branches on
+chains of their own clock, and the unchanged die, pins and SRAM places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - Decaps fill every free site before detailed routing. The
+       global-route stage then repairs (release 2.0: 486 hold buffers,
+       about 1,500 resizes) and legalizes, and the ECO stage repairs a
+       routed miss. With full rows ``detailed_placement`` stops (decaps
+       are ``CORE SPACER`` and movable), so hold at FF (+6.6 ps) cannot be
+       repaired.
+     - Decaps go in with the fillers after routing and every repair,
+       largest first, then fillers. ASAP7 decaps have M1 shapes only and
+       signal routing starts at M2.
+     - ``flow/finish.tcl`` after the routed repair of ``flow/eco.tcl``;
+       the routed build's repair counts (530 and 486 hold cells after the
+       tree and on global routes) and sign-off ``placement``, ``routing``,
+       ``drc`` and ``lvs`` on the filled GDS at both grades
+       (``runs/spares_2_1.rst``, ``runs/release_2_1.rst``)
+   * - G2
+     - medium
+     - The equivalence check's "no spare output has a load" fails every
+       correct build: each spare flop's output drives the next scan input,
+       and each group's tie cell drives its group. The floorplan check
+       reads a DEF, which carries no ``dont_touch``, so "combinational
+       spares ``dont_touch``" fails on all of them; and the supply
+       connection skips ``dont_touch`` instances.
+     - The load rule covers combinational spare outputs only, allows a
+       spare flop's output on the chain and a tie cell's loads in its own
+       group. ``dont_touch`` is read from the database or the insertion
+       step's list. Supplies are connected before ``dont_touch`` is set.
+     - ``make check_floorplan`` and ``make check_floorplan_routed`` (items
+       ``spare_*``, ``dont_touch`` from the stage's database), each seen
+       failing on a missing group, a loaded combinational spare and a spare
+       flop off its chain (``runs/check_spares.rst``); ``make equiv`` with
+       its spare rules, seen failing on a loaded combinational spare, a tie
+       driving outside its group and a spare flop output off the chain
+       (``runs/equiv_spares.rst``)
+   * - G3
+     - low
+     - About 1.15 um2 a group and 60 to 65 groups give about 75 um2, 2.1
+       to 2.3% of the 3,288.5 um2 of standard cells, not 1%.
+     - The plan states about 2% of the standard-cell area and 0.6 point
+       more core utilization.
+     - the spare count and area in the floorplan check's report (62
+       groups, 806 cells, 71.4 um2, 2.12% of the routed standard-cell area)

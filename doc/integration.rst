@@ -436,6 +436,81 @@ clock gates show as unconstrained, because the timer passes no edge through
 a clock gate whose test enable is held at 1. Sign-off times them, and so do
 the shift-mode timing models.
 
+Spare cells and decaps
+----------------------
+
+From release 2.1 the layout holds 62 spare groups for a later metal-only
+fix and decaps in the free sites of the rows. Each group holds 13 cells of
+1.15 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of a group
+     - inputs
+   * - ``inv_r`` and ``inv_l``: INVx1, RVT and LVT
+     - tied low
+   * - ``nand_r`` and ``nand_l``: NAND2xp5, RVT and LVT
+     - tied high
+   * - ``nor_a`` and ``nor_b``: NOR2xp33, RVT
+     - tied low
+   * - ``aoi``: AOI22xp5, ``oai``: OAI22xp5, ``xor``: XOR2xp5, ``buf``: BUFx2, all RVT
+     - tied low
+   * - ``flop``: SDFHx1, RVT, the design's scan flop
+     - D tied low, SE on ``scan_en``, on a scan chain of its clock
+   * - ``tie_lo``: TIELOx1 and ``tie_hi``: TIEHIx1, RVT
+     - (drive the group's nets ``GROUP_low`` and ``GROUP_high``)
+
+Instances are named ``GROUP_ROLE``, such as ``spare_x03_y02_nand_l``. The
+combinational outputs are open. The combinational cells and the ties are
+``dont_touch`` in the database, and no repair has sized or moved them. A
+spare flop is clocked by an ungated branch of ``clk``, or of ``axi_clk`` in
+the AXI part of the control corner, and sits on a chain of that clock, so a
+fix that uses it takes its output from the chain (the flop's ``QN`` and the
+next scan input) and rewires its D. A fix that uses a gate must rename it,
+or the equivalence check's spare rules fail on its loaded output.
+
+The groups stand at the points of an 11 x 7 grid of 12.40 x 12.19 um, two a
+grid cell in the control corner, moved into the nearest room of their cell
+where the point lies on an SRAM, its halo, a channel or a mouth. No register
+is more than 8.61 um from a group centre. The table below is printed from
+the routed database by ``make spare_table``, and the picture by ``make
+picture`` (green: core, magenta: control corner, cyan: its AXI part).
+
+.. image:: layout_spares.png
+   :width: 100%
+
+.. include:: spare_groups.rst
+
+The rows hold 15,575 decaps of 2,888.7 um2 (DECAPx10 to DECAPx1, RVT) in
+every gap wide enough for one, and fillers in the rest. They carry M1
+shapes only, stay in the DEF and the GDS, and are not in the netlist view.
+
+The next fix foreseen, the ``STATUS`` W1C of an event that the core raises
+in the last ``clk`` cycle before the clear (listed as a weak point since
+release 1.2), fits the control corner's spares. The three sticky bits are
+``u_seq.info_valid`` (order error), ``u_seq.sequence_q`` and
+``u_seq.break_q``, at x = 6.5 to 11.1 um and y = 22.1 to 29.4 um in the
+routed layout. The fix needs up to three ``clk`` flops, one a bit to hold
+that it was set in the cycle of the clear, and a few gates to keep the
+bit in that case. A query of the routed database gives these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - groups
+     - distance from the sticky bits
+   * - three ``clk`` flops
+     - ``spare_x00_y02_w``, ``spare_x00_y02_e``, ``spare_x01_y01_w``
+     - 3.0 to 10.4 um
+   * - gates (NAND2, NOR2, AOI22, inverters)
+     - the same three groups and ``spare_x00_y01_w``, ``spare_x00_y01_e``
+     - 2.9 to 4.1 um for the last two
+
+The flops of ``spare_x00_y01_w`` and ``spare_x00_y01_e`` are on ``axi_clk``
+and do not serve this fix. No fix is made in release 2.1.
+
 Timing views
 ------------
 

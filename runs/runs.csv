@@ -78,3 +78,7 @@ regression_2_0,2026-12-22,0f61d76,bench,10,,,,,,,,"make regression REGRESSION_SE
 release_2_0,2026-12-22,26c8738,signoff,10,23610,3288.5,39.4,0.0,6.6,0,0,"make signoff --release from a fresh clone in 1,883 s: SIGNOFF PASS for dceg (29 passed, setup +118.1 ps) and dceg_1g (29 passed, setup +39.4 ps), record 20 of 20 each, every own check at both grades, the views and the proof against 1.3 pass; final DEF equal to the working build (see release_2_0.rst)"
 lockstep_2_0,2026-12-22,26c8738,bench,10,,,,,,,,"make lockstep on the survivors of --seed 2 (24 92 94 100 108) and --seed 3 (103 107) and the netlist with no mutant: 72 runs each, LOCKSTEP PASS, 0 port and 0 SRAM access differences; five caught mutants gave LOCKSTEP FAIL in all 55 runs (see mutants.rst)"
 regression_2_0_1g,2026-12-22,26c8738,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-20 REGRESSION_PERIOD_NS=1.0 (the 1,000 MHz periods), 10 tests, both simulators, starts 0 1 2: 1200 of 1200 pass in 682 s"
+spares_a1,2026-12-22,2920fca,route,10,,,8.9,0.0,5.7,0,0,"first 2.1 build at 1 GHz (router's extraction): 62 movable spare groups, 15489 decaps; routed floorplan check failed (one group 15 nm outside its grid cell), sign-off parasitics failed (124 tie nets unrouted, dont_touch) and the netlist reader refused tie nets named as their cells; sign-off slack of dceg_1g +13.4 ps setup, +7.4 ps hold (see spares_2_1.rst)"
+spares_a2,2026-12-22,uncommitted,route,10,,,23.3,0.0,8.3,0,,"moved groups kept 1.08 um from their cell's edge: 60 groups, farthest register 9.10 um from a group (over 9 um), dropped (see spares_2_1.rst)"
+spares_a3,2026-12-22,uncommitted,route,10,,,1.9,0.0,8.7,0,,"groups placed legally and held FIRM: 62 groups, routed floorplan check passes; worst path lane 5 state regfile to e_count_next lost 8 ps from global route to routed (see spares_2_1.rst)"
+spares_a4,2026-12-22,8cc7c95,route,10,24533,3361.9,37.0,0.0,8.8,0,0,"repair after the tree and on global routes to a 20 ps setup margin, tie nets renamed and routed: 62 groups, 806 cells, 15575 decaps of 2888.7 um2; 2.40% hold buffers, 2.3% SLVT, tightest area 119%; sign-off dceg_1g 28 of 29 passed (setup +42.1 ps, hold +7.5 ps, 150.9 mW, drop 2.51%), record failed on cell area 3361.9 against 3288.5 (see spares_2_1.rst)"
