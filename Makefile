@@ -278,3 +278,6 @@ check_design_1g:
 
 # LOCKSTEP COMPARISON OF MUTANT SURVIVORS
 include tools/lockstep.mk
+
+# PROOFS OF MUTANT SURVIVORS
+include mutants.mk

@@ -1007,3 +1007,34 @@ draw was not repeated on a quiet machine.
 
 Only these three draws were run. The lockstep comparison was not repeated
 for this bench. ``signoff/pending`` is unchanged.
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every survivor of the release 2.0 draws was proved unable to change a port
+or an SRAM access after a reset (``make prove_mutants``, record in
+``runs/mutant_proofs.rst``). The proofs use the check's own ``mutated.v``,
+which the release 2.1 draws hold unchanged. Each mutant stays a survivor in
+its draw's count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - survivor
+     - proof
+     - result
+   * - seed 2, 92, 94, 100 and seed 3, 103, 107
+     - every port and SRAM pin
+     - proved, 785 to 943 s
+   * - seed 2, 24 and 108
+     - every port and SRAM enable, and address, mask and write data while
+       enabled
+     - proved, 1,272 s and 944 s. Idle pins differ, and the proof at every
+       pin fails (cycle 2 for 24, cycle 35 for 108)
+   * - seed 3 of release 2.1, 18
+     - every port and SRAM pin
+     - proved, 798 s
+
+The proof was seen to fail on the caught mutants 9 and 97 of the seed-2
+draw.

@@ -82,3 +82,9 @@ spares_a1,2026-12-22,2920fca,route,10,,,8.9,0.0,5.7,0,0,"first 2.1 build at 1 GH
 spares_a2,2026-12-22,uncommitted,route,10,,,23.3,0.0,8.3,0,,"moved groups kept 1.08 um from their cell's edge: 60 groups, farthest register 9.10 um from a group (over 9 um), dropped (see spares_2_1.rst)"
 spares_a3,2026-12-22,uncommitted,route,10,,,1.9,0.0,8.7,0,,"groups placed legally and held FIRM: 62 groups, routed floorplan check passes; worst path lane 5 state regfile to e_count_next lost 8 ps from global route to routed (see spares_2_1.rst)"
 spares_a4,2026-12-22,8cc7c95,route,10,24533,3361.9,37.0,0.0,8.8,0,0,"repair after the tree and on global routes to a 20 ps setup margin, tie nets renamed and routed: 62 groups, 806 cells, 15575 decaps of 2888.7 um2; 2.40% hold buffers, 2.3% SLVT, tightest area 119%; sign-off dceg_1g 28 of 29 passed (setup +42.1 ps, hold +7.5 ps, 150.9 mW, drop 2.51%), record failed on cell area 3361.9 against 3288.5 (see spares_2_1.rst)"
+signoff_2_1_850,2026-12-22,8cc7c95,signoff,10,24533,3361.9,147.4,0.0,7.5,0,0,"signoff run signoff/dceg.toml --record on the 2.1 build: SIGNOFF PASS (28 passed), power 128.6 mW, drop 2.14% VSS"
+signoff_2_1_1g,2026-12-22,8cc7c95,signoff,10,24533,3361.9,42.1,0.0,7.5,0,0,"signoff run signoff/dceg_1g.toml --record on the same layout: SIGNOFF PASS (28 passed), power 150.9 mW, drop 2.51% VSS, 17.86 M steps/s"
+bench_2_1,2026-12-22,4c259fa,bench,10,,,,,,,,"bench with the exact core-reset edges: lock, design and bench pass in both configurations; make regression 1200 of 1200 at 1.176 ns and 1200 of 1200 at 1.0 ns; coverage 100% and 100% (see bench_reset_edges.rst, regression.rst)"
+mutants_2_1,2026-12-22,3f18378,bench,10,,,,,,,,"signoff run --only mutants on the 2.1 bench: default 30/30 and 20/20, --seed 2 29/30 and 16/20 (24 92 94 100 108), --seed 3 29/30 and 18/20 (18 103 107) (see mutants.rst)"
+mutant_proofs_2_1,2026-12-22,30ebc7e,bench,10,,,,,,,,"make prove_mutants: 92 94 100 103 107 and 18 proved equal to the RTL at every port and SRAM pin, 24 and 108 at every SRAM access (their pin proofs fail on idle pins); mutants 9 and 97 give counterexamples (see mutant_proofs.rst)"
+release_2_1,2026-12-22,346a244,signoff,10,24533,3361.9,42.1,0.0,7.5,0,0,"make signoff --release from a fresh clone in 1,749 s: SIGNOFF PASS for dceg (29 passed, setup +147.4 ps) and dceg_1g (29 passed, setup +42.1 ps), record 20 of 20 each, every own check at both grades, the spare checks, the views and the proof against 1.3 pass; final DEF equal to the working build (see release_2_1.rst)"

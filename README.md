@@ -20,107 +20,117 @@ records in [runs/](runs/). The routed layout is pictured in
 
 ## Targets and results
 
-Release 2.0 signs off one layout at two speed grades: 850 MHz, the
+Release 2.1 adds 62 spare groups and 15,575 decaps to the layout of release
+2.0 and signs the one layout off again at two speed grades: 850 MHz, the
 specification's clock (configuration `signoff/dceg.toml`, level `dceg`),
 and 1,000 MHz (`signoff/dceg_1g.toml`, level `dceg_1g`, with the locked
-limits of that grade). The interrupt of release 1.3 is in the RTL. The
-2.0 figures come from `make signoff SIGNOFF_FLAGS=--release` in a fresh
-clone of the release commit 26c8738 (`runs/release_2_0.rst`), which built
-the same netlist and final DEF as the working build recorded in
+limits of that grade). The RTL, the pins, the die and the SRAM places are
+2.0's. The 2.1 figures come from `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of the release commit 346a244 (`runs/release_2_1.rst`), which
+built the same final DEF as the working build recorded in
 `runs/signoff.csv`; the bench regression and the other mutant draws ran on
-the working tree of the same RTL and bench. The release 1.3 column is that
-release's own run (`runs/release_1_3.rst`) of its ECO'd block. SRAM figures rest on typical-only SRAM views and are
-estimates.
+the working tree of the same RTL and bench. The 2.0 columns are that
+release's own run (`runs/release_2_0.rst`). SRAM figures rest on
+typical-only SRAM views and are estimates.
 
-| target | specification (1 GHz grade where it differs) | 2.0 at 1,000 MHz (`dceg_1g`) | 2.0 at 850 MHz (`dceg`) | release 1.3 (850 MHz) | source |
-|---|---|---|---|---|---|
-| clock | 850 MHz (1,176 ps); 1,000 MHz | setup +39.4 ps at SS, +157.1 ps TT, +220.9 ps FF, TNS 0 | +118.1 ps SS, +235.7 ps TT, +299.6 ps FF | +106.4 ps SS | sign-off `slack`, mode `func` |
-| hold at SS and FF, both modes | met | +6.6 ps (FF) | the same | +7.4 ps (FF) | sign-off `slack` |
-| scan shift mode | 100 MHz at both grades | met | met | met | sign-off `slack`, mode `shift` |
-| port budgets | root 470 ps, output 650 ps, control port and `irq` 1,060 ps; at 1 GHz 40.0%, 55.3% and 45.1% of the interface's clock (400, 553, 902 ps) | met; worst port path `out_ready` +39.4 ps | met | met | sign-off `sdc`, `slack`; `make grade_timing` |
-| throughput | 56 cycles a step; at least 12.5 M steps/s; at least 17.8 M steps/s at 1 GHz | 56 cycles, 17.86 M steps/s | 56 cycles, 15.18 M steps/s | 56 cycles, 15.18 M steps/s | bench `workload`, sign-off `goals` |
-| latency | at most 75 cycles | 59 cycles | 59 cycles | 59 cycles | bench `workload` |
-| insertion delay `clk` | at most 350 ps | 276.3 ps SS, 160.8 ps FF | the same tree | 282.2 ps SS | `make check_targets GRADE=...` |
-| insertion delay `axi_clk` | at most 420 ps | 277.7 ps SS, 161.1 ps FF | the same tree | 282.5 ps SS | `make check_targets` |
-| skew, SRAM pins included | at most 80 ps | `clk` 49.6 ps SS, 30.2 ps FF; `axi_clk` 3.1 ps SS, 3.6 ps FF | the same tree | `clk` 46.6 ps SS | `make check_targets` |
-| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 23.3 to 37.7 ps SS, 13.0 to 22.2 ps FF | the same tree | 25.9 to 37.9 ps SS | `make clock_report GRADE=...` |
-| control-port read path | one cycle, no exception | +219.8 ps at SS, hold +177.1 ps at FF | +395.8 ps at SS | +366.1 ps at SS | `make check_targets` item `read_path` |
-| hold buffers | under 8% of cell area | 2.41% (1,004 cells) | the same layout | 2.47% | `make check_targets` |
-| SLVT cells | at most 32% | 3.0% (710 of 23,610) | the same layout | 1.3% | `make check_targets` |
-| static IR drop | at most 3% a rail | 2.01% VDD, 2.51% VSS (17.6 mV), SRAMs at 2.36 and 4.12 mW | 1.71% VDD, 2.14% VSS | 1.71%, 2.14% | sign-off `ir`, bumps at 40 um |
-| power | none | 150.7 mW in the workload, 148.1 mW of it in the SRAMs | 128.5 mW | 128.4 mW | sign-off `power` |
-| outline | die 140.724 x 89.640 um (fixed in both limits files) | die 140.724 x 89.640 um, core 136.404 x 85.320 um | the same | the same | sign-off `goals`, `flow/settings.tcl` |
-| pins | release 1.3's positions | all 378 pins on their 1.3 layer and box, `irq` at x = 14.700 um | the same | `irq` added by the ECO | `make check_floorplan` item `pin_positions` |
-| SRAM places | release 1.3's, unless a report gives a reason | unchanged | the same | | `flow/floorplan.tcl`, `make check_floorplan` |
-| read nets across a lane boundary | at most 32 | 32 at every boundary and the north drop | the same | the same | `make check_floorplan` |
-| global route | no overflow with 10% of M2 to M7 held back | no overflow | the same | no overflow | router, `runs/grade_closure.rst` |
-| tightest global-route area | none (the 1.1 routing-margin change set itself under 100%) | **119%, open** (3.6% of the die over 100%) | the same | **117%, open** | router; `signoff/pending` |
-| utilization | 52% at the start | 52.53% at the start, 56.3% of the core after routing | the same | 52.15%, 55.9% | `make check_floorplan`, `make check_targets` |
-| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,922 synthesized (18,902 in sign-off's count), 23,610 placed, 20 SRAMs | the same | 18,882 synthesized, 23,080 placed | sign-off `size`, `make check_targets` |
-| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; LVS clean | the same | the same | sign-off `drc`, `lvs`, `routing` |
-| coverage | 90% of lines and branches | 100% and 100% (481 lines, 229 branches) | the same | the same | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 30 of 30, 18 of 20 | the same RTL and bench | the same | sign-off `mutants`; `runs/mutants.rst` |
-| bench regression | none | 1,200 of 1,200 runs at the 1 ns period (10 tests, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,200 of 1,200 at 1.176 ns | 1,200 of 1,200 | `make regression`, `runs/regression.rst` |
-| equivalence | netlist equal to the RTL | routed netlist equal to the RTL; the 2.0 RTL equal to release 1.3's patched RTL at all 144 ports after a reset | the same | ECO'd netlist equal to the patched RTL | sign-off `equiv` and `rtl`, `make equiv`, `make prove_release` |
-| timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, at both grades | the same | every arc within 5 ps | `make compare_views` |
+| target | specification (1 GHz grade where it differs) | 2.1 at 1,000 MHz (`dceg_1g`) | 2.1 at 850 MHz (`dceg`) | 2.0 at 1,000 MHz | 2.0 at 850 MHz | source |
+|---|---|---|---|---|---|---|
+| clock | 850 MHz (1,176 ps); 1,000 MHz | setup +42.1 ps at SS, +175.7 ps TT, +231.0 ps FF, TNS 0 | +147.4 ps SS, +254.4 ps TT, +309.7 ps FF | +39.4 ps SS | +118.1 ps SS | sign-off `slack`, mode `func` |
+| hold at SS and FF, both modes | met | +7.5 ps (FF) | the same | +6.6 ps (FF) | the same | sign-off `slack` |
+| scan shift mode | 100 MHz at both grades | met | met | met | met | sign-off `slack`, mode `shift` |
+| port budgets | root 470 ps, output 650 ps, control port and `irq` 1,060 ps; at 1 GHz 40.0%, 55.3% and 45.1% of the interface's clock (400, 553, 902 ps) | met | met | met | met | sign-off `sdc`, `slack`; `make grade_timing` |
+| throughput | 56 cycles a step; at least 12.5 M steps/s; at least 17.8 M steps/s at 1 GHz | 56 cycles, 17.86 M steps/s | 56 cycles, 15.18 M steps/s | 17.86 M steps/s | 15.18 M steps/s | bench `workload`, sign-off `goals` |
+| latency | at most 75 cycles | 59 cycles | 59 cycles | 59 cycles | 59 cycles | bench `workload` |
+| insertion delay `clk` | at most 350 ps | 282.3 ps SS, 165.0 ps FF | the same tree | 276.3 ps SS | the same tree | `make check_targets GRADE=...` |
+| insertion delay `axi_clk` | at most 420 ps | 291.0 ps SS, 166.8 ps FF | the same tree | 277.7 ps SS | the same tree | `make check_targets` |
+| skew, SRAM pins included | at most 80 ps | `clk` 46.4 ps SS, 27.4 ps FF; `axi_clk` 5.0 ps SS, 2.8 ps FF | the same tree | `clk` 49.6 ps SS | the same tree | `make check_targets` |
+| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 23.5 to 37.6 ps SS, 15.1 to 21.1 ps FF | the same tree | 23.3 to 37.7 ps SS | the same tree | `make clock_report GRADE=...` |
+| control-port read path | one cycle, no exception | +228.0 ps at SS, hold +181.6 ps at FF | +404.0 ps at SS | +219.8 ps | +395.8 ps | `make check_targets` item `read_path` |
+| hold buffers | under 8% of cell area | 2.40% (1,016 cells) | the same layout | 2.41% (1,004 cells) | the same layout | `make check_targets` |
+| SLVT cells | at most 32% | 2.3% (559 of 24,533) | the same layout | 3.0% (710 of 23,610) | the same layout | `make check_targets` |
+| static IR drop | at most 3% a rail | 2.01% VDD, 2.51% VSS (17.6 mV), SRAMs at 2.36 and 4.12 mW | 1.71% VDD, 2.14% VSS | 2.01%, 2.51% | 1.71%, 2.14% | sign-off `ir`, bumps at 40 um |
+| power | none | 150.9 mW in the workload, 148.1 mW of it in the SRAMs | 128.6 mW | 150.7 mW | 128.5 mW | sign-off `power` |
+| spare groups | about 60, every register within about 9 um of a group | 62 groups, 806 cells, 71.4 um2 (2.12% of the cell area, 3.29% of the placed cells); farthest register 8.61 um | the same layout | none | none | `make check_floorplan_routed` items `spare_*` |
+| decaps | in every gap wide enough for one | 15,575 cells, 2,888.7 um2 (DECAPx10 to DECAPx1, RVT) | the same layout | none | none | `flow/finish.tcl` report |
+| outline | die 140.724 x 89.640 um (fixed in both limits files) | die 140.724 x 89.640 um, core 136.404 x 85.320 um | the same | the same | the same | sign-off `goals`, `flow/settings.tcl` |
+| pins | release 1.3's positions | all 378 pins on their 1.3 layer and box | the same | the same | the same | `make check_floorplan` item `pin_positions` |
+| SRAM places | 2.0's | unchanged | the same | 1.3's | the same | `flow/floorplan.tcl`, `make check_floorplan` |
+| read nets across a lane boundary | at most 32 | 32 at every boundary and the north drop | the same | the same | the same | `make check_floorplan` |
+| global route | no overflow with 10% of M2 to M7 held back | no overflow | the same | no overflow | the same | router, `runs/spares_2_1.rst` |
+| tightest global-route area | none (the 1.1 routing-margin change set itself under 100%) | **119%, open** (3.5% of the die over 100%) | the same | **119%, open** (3.6%) | the same | router; `signoff/pending` |
+| utilization | 52% at the start | 52.27% at the start, 56.9% of the core after routing (decaps and fill left out) | the same | 52.53%, 56.3% | the same | `make check_floorplan`, `make check_targets` |
+| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,922 synthesized (18,889 in sign-off's count of the routed netlist), 24,533 placed, 20 SRAMs | the same | 23,610 placed | the same | sign-off `size`, `placement` |
+| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; LVS clean, decaps and fill in the GDS | the same | the same | the same | sign-off `drc`, `lvs`, `routing` |
+| coverage | 90% of lines and branches | 100% and 100% (481 lines, 229 branches) | the same | the same | the same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20; every survivor proved to change no port or SRAM access | the same RTL and bench | 30/30, 20/20; 29/30, 16/20; 30/30, 18/20 | the same | sign-off `mutants`; `runs/mutants.rst`, `runs/mutant_proofs.rst` |
+| bench regression | none | 1,200 of 1,200 runs at the 1 ns period (10 tests, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,200 of 1,200 at 1.176 ns | 1,200 of 1,200 | 1,200 of 1,200 | `make regression`, `runs/regression.rst` |
+| equivalence | netlist equal to the RTL | routed netlist with its spares equal to the RTL, spare rules met; the RTL equal to release 1.3's patched RTL at all 144 ports after a reset | the same | the same without spares | the same | sign-off `equiv` and `rtl`, `make equiv`, `make prove_release` |
+| timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, at both grades | the same | the same | the same | `make compare_views` |
 
 ## Status
 
-Release 2.0 is signed off at both grades: `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone of 26c8738 ended in SIGNOFF PASS
-for `dceg` and for `dceg_1g` on the one layout (29 checks each, record 20
-of 20), and every own check passed, at each grade where its figure follows
-the grade (`runs/release_2_0.rst`). The 1 GHz grade closed on the second layout run, by cell choice:
-the netlist is synthesized with the 850 MHz constraints and the layout's
-repair, run at 1,000 MHz, gave the failing paths LVT and SLVT cells.
-Synthesis at 1,000 MHz was tried first and overflowed global routing
-(`runs/grade_closure.rst`). No SRAM moved and no RTL changed for timing.
+Release 2.1 is signed off at both grades: `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of 346a244 ended in SIGNOFF PASS
+for `dceg` and for `dceg_1g` on the one layout, and every own check passed,
+at each grade where its figure follows the grade (`runs/release_2_1.rst`).
+The spares moved the worst 1 GHz path to a state regfile read into the
+next divider count, and the first build ended with +1.9 to +8.9 ps of setup
+by the router's extraction. The repairs after the tree and on global routes
+now leave a 20 ps margin, which gave +37.0 ps routed and +42.1 ps in
+sign-off (`runs/spares_2_1.rst`). No SRAM, pin or RTL changed.
 
 One item stays open from release 1.1: the routing-margin change set itself
 the goal of a tightest global-route area under 100% of what detailed
-routing can fill. The 2.0 build gives 119% over lane 5's regfile, with 3.6%
-of the die over 100% (release 1.3: 117% and 4.8%). M6 is the only
-horizontal layer over a regfile, and the write data from the control
-corner, the south read chain and scan cross the back-to-back south regfiles
-there; fewer crossings would need another SRAM arrangement than the one the
-grade keeps. The row `global_route_tightest_area` in `signoff/pending` holds
-it. Detailed routing ends with 0 violations.
+routing can fill. The 2.1 build gives 119% over lane 5's regfile, with 3.5%
+of the die over 100% (2.0: 119% and 3.6%). M6 is the only horizontal layer
+over a regfile, and the write data from the control corner, the south read
+chain and scan cross the back-to-back south regfiles there; fewer crossings
+would need another SRAM arrangement than the one the release keeps. The row
+`global_route_tightest_area` in `signoff/pending` holds it. Detailed
+routing ends with 0 violations.
 
 Known weak or not checked:
 
-- Hold at FF is +6.6 ps at both grades, with the 10 ps of hold uncertainty
-  already in it (`s_axi_wdata[4]` into `u_axi.data_q[4]`), against
-  release 1.3's +7.4 ps. Flat timing in a chip may read
-  hold inside a block a few ps worse.
-- The worst setup path at 1,000 MHz is the input `out_ready` into the
-  output stage's stall register, +39.4 ps at SS; within `clk` the
-  sequencer's step-count compare has +36.1 ps by the router's extraction.
+- Hold at FF is +7.5 ps at both grades, with the 10 ps of hold uncertainty
+  already in it (`scan_in[6]` into the scan input of
+  `g_lane[9].u_lane.w_count_next[1]`). Flat timing in a chip may read hold
+  inside a block a few ps worse.
+- The worst setup path at 1,000 MHz is within `clk`, the sequencer's
+  step-count compare into `u_seq.sequence_q`, +42.1 ps at SS; at 850 MHz
+  it is the input `out_ready`, +147.4 ps.
 - A W1C of a sticky `STATUS` bit clears a bit that the core sets at the
   `axi_clk` edge at which the write's `s_axi_bvalid` rises, although no read
   could have shown it, so that error raises no `irq` and leaves no trace.
-  This is release 1.2's behaviour, specified in `doc/interface.rst`.
+  This is release 1.2's behaviour, specified in `doc/interface.rst`, and
+  the fix foreseen for the spares (`doc/integration.rst`, section Spare
+  cells and decaps). No fix is made in 2.1.
 - The bench cannot always tell at which `clk` edge a bit kept in the core
   changes. There it compares `irq` with each `STATUS` read and allows one
   change while the source is unknown. Its windows for the order error,
   sequence error, break and busy are the design's, which the specification
-  does not state. The bench is locked as release 1.3 left it.
-- The bench allows `STATUS.core in reset` and `STATUS.state invalid` to
-  show at either of two edges after `rst_n` falls; the interface
-  specification now states the exact edge of each (3rd and 4th), and the
-  locked bench does not hold the RTL to it.
+  does not state. From 2.1 it holds `STATUS.core in reset`, `STATUS.state
+  invalid` and `CONTROL.run` to their exact edges in a core reset
+  (`runs/bench_reset_edges.rst`); overlapping core and AXI resets, which the
+  interface does not time, still allow either value.
 - The release proof covers the ports after a reset of at least 6 `axi_clk`
   cycles, with `axi_clk` at half of `clk` in phase, and assumes equal SRAM
   contents in both releases at the end of the reset
   (`runs/prove_release.rst`). Its counterexamples name a cycle, not a port.
+  It needs the git history back to release 1.3 and fails in a shallow
+  clone. It takes only ABC's final "NOT EQUIVALENT" as a counterexample, so
+  a difference that ABC's first bounded check finds (printed in lower case)
+  ends UNDECIDED instead; it never passes falsely
+  (`scripts/prove_mutant.sh` accepts both forms).
 - DRC: sign-off's `drc` judges 36 of the die's 135 windows, its ASAP7 sample,
   and found no marker beyond the stock classes there. The router's own check
   found 0 violations over the whole die. Nothing else was run.
 - The requirements estimated about 48,000 placed cells. At 10 lanes, the
-  largest size they accept, the block has 23,610.
+  largest size they accept, the block has 24,533 with its spares.
 - The static drop holds for the bump phase in `doc/integration.rst`. A
   phase 10 um further east leaves VSS 0.3 point of margin at 850 MHz
   (release 1.0 analysis, not repeated at 1,000 MHz, where VSS has 0.49
-  point left at the chosen phase).
+  point left at the chosen phase). The decaps are not in the netlist, so
+  sign-off's static drop and power do not see them.
 - The SRAMs have typical-only views and no layout, so their timing at SS
   and FF, their power and the drop under them are estimates.
 - The testbench does not run from a four-state start. It reads SRAM words
@@ -128,31 +138,65 @@ Known weak or not checked:
   data (`runs/regression.rst`). From random two-state starts it passes.
 - Verilator starts every SRAM array with one drawn value in all its words,
   so its random starts vary the arrays less than the simulator's.
-- `make regression` runs at the 850 MHz period by default. It was also
-  run once at the 1,000 MHz period (`REGRESSION_PERIOD_NS=1.0`): 1,200 of
-  1,200 passed (`runs/runs.csv`, row `regression_2_0_1g`). Sign-off's
-  `dceg_1g` runs the bench, gate-level simulation and power at 1 ns.
 - Software cannot cancel a start through `CONTROL`: a write that clears
   `run` is taken when `root_ready` has already risen (finding B3 of
   `doc/design_review.rst`). Only the AXI reset clears `run` inside a
   refetch.
 - Mutant survivors: `--seed 2` leaves 24, 92, 94, 100 and 108, and
-  `--seed 3` leaves 103 and 107 (`runs/mutants.rst`). They sit in a read
-  tap's load condition, the sequencer's count in reset and one lane's node
-  decode. The bench is locked for release 2.0, so no test was added for
-  them. `make lockstep` runs each survivor of sign-off's own mutated
-  netlist beside the unchanged RTL under the bench, 72 runs each from
-  random starts 1 and 2 in the simulator (`runs/mutants.rst`, section
-  Release 2.0). None changed a port or an SRAM access. Mutant 24 moves idle
-  SRAM addresses, 108 moves lane 2's state write data while `wen` is low in
-  12 of the runs, and the read-tap survivors change only their own flop.
-  The zero and four-state starts and Verilator were not compared.
+  `--seed 3` leaves 18, 103 and 107 (`runs/mutants.rst`). Each is proved to
+  change no port and no SRAM access after a reset (`runs/mutant_proofs.rst`,
+  `make prove_mutants`); 24 and 108 change idle SRAM pins, so their proof
+  compares SRAM pins only under their enables. Mutant 18 is redundant
+  logic that sign-off's own proof settled in 2.0 and left undecided under
+  load in 2.1.
+- The spare rules of the equivalence check follow a spare flop's output
+  through repeaters to any scan input, and the scan shift simulation shows
+  that the chains are whole. They do not check the spares' inputs, nor the
+  D, clock and scan enable pins of the spare flops, which the floorplan
+  check holds (`runs/equiv_spares.rst`, `runs/check_spares.rst`).
+
+## Release 2.1
+
+Release 2.1 is commit 346a244: spare groups and decaps in the 2.0 layout.
+Later commits change only this README and `runs/`, and add the mutant
+proofs (`scripts/prove_mutant*`, `mutants.mk`).
+
+- Spares (`flow/spares.tcl`, stage `4_spares`, after global placement and
+  before scan stitching): one group at each point of an 11 x 7 grid of
+  12.40 x 12.19 um, two a grid cell in the control corner, moved into the
+  nearest room of its cell off the SRAMs, halos, channels and mouths, and
+  held in place. Each group has two inverters and two NAND2 (one of each
+  LVT), two NOR2, AOI22, OAI22, XOR2, a buffer and a scan flop, with its
+  own tie cells. Combinational spares and ties are `dont_touch`, the spare
+  flops sit on an ungated branch of `clk`, or of `axi_clk` in the AXI
+  part, and on that clock's chains (401 or 402 and 145 flops, against 393
+  or 394 and 141).
+- Decaps (`flow/finish.tcl`): DECAPx10 to DECAPx1, RVT, in every gap wide
+  enough for one after routing and every repair, then fillers. They leave
+  the netlist and stay in the DEF and GDS.
+- Checks: `make check_floorplan` (placed and routed) holds the spares to
+  the plan and `make equiv` checks the spare rules before its proof; each
+  was seen failing on three bad inputs (`runs/check_spares.rst`,
+  `runs/equiv_spares.rst`). The scan shift and reset checks pass with the
+  spares.
+- Closure: the repairs after the tree and on global routes leave 20 ps of
+  setup margin (`runs/spares_2_1.rst`).
+- Bench: exact core-reset edges (`runs/bench_reset_edges.rst`). Every
+  mutant survivor has a proof (`runs/mutant_proofs.rst`).
+- Hand-off: `doc/integration.rst` gives the spare mix, a table of the groups
+  printed by `make spare_table` from the routed database, their picture
+  (`doc/layout_spares.png`), the decaps, and the groups that the foreseen
+  `STATUS` fix would take. Review rows G1 to G3 are in
+  `doc/design_review.rst`.
+- `make prove_release` fails with a message in a shallow clone.
+
+<img src="doc/layout_spares.png" width="480" alt="spare groups of dceg release 2.1 on the grid">
 
 ## Release 2.0
 
 Release 2.0 is commit 26c8738: the 1,000 MHz speed grade and the interrupt
-folded into the mainline. Later commits change only this README, `runs/`
-and the lockstep comparison of mutant survivors (`tests/lockstep/`, its make
+folded into the mainline. Later commits up to d61f093 change only this
+README, `runs/` and the lockstep comparison of mutant survivors (`tests/lockstep/`, its make
 include and notes in `tools/`, and the Makefile's last section).
 
 - The RTL, constraint, testbench, model, case and reset-check patches of
@@ -185,7 +229,8 @@ include and notes in `tools/`, and the Makefile's last section).
   work files are named for their role, and its time limit is 2,400 s.
 - Review rows F1 to F5 are in `doc/design_review.rst`.
 
-<img src="doc/layout_routed.png" width="480" alt="routed dceg release 2.0">
+To rebuild it, check out 26c8738 in a clone with its history and run `make
+signoff`, as for release 1.3 below.
 
 ## Release 1.3
 
@@ -303,18 +348,20 @@ Synthesis reads the constraints at 850 MHz and every layout stage at
 | target | result |
 |---|---|
 | `make synth` | synthesized netlist `build/syn/dceg.v` |
-| `make place` | floorplan with the pins of `flow/pins_1_3.tsv`, power grid, scan swap, placement, scan stitch, repair |
-| `make gds` | clock tree, routing, hold ECO, fill, final DEF, GDS and netlist |
-| `make check_floorplan`, `make check_floorplan_routed` | the placed (or routed) design held to the floorplan, the 1.3 pin positions and the scan targets, with the read-net cut count |
+| `make place` | floorplan with the pins of `flow/pins_1_3.tsv`, power grid, scan swap, placement, spare groups (`make spares`), scan stitch, repair |
+| `make gds` | clock tree, routing, hold ECO, decaps and fill, final DEF, GDS and netlist |
+| `make check_floorplan`, `make check_floorplan_routed` | the placed (or routed) design held to the floorplan, the 1.3 pin positions, the scan targets and the spare plan, with the read-net cut count |
+| `make spare_table` | the table of spare groups in `doc/spare_groups.rst`, printed from the routed database |
 | `make route_usage` | global-route usage at the lane boundaries and over the regfiles, and the nets on tight edges |
 | `make grade_timing` | setup by path group at `GRADE` for a stage (`TIMING_STAGE`) of a build (`TIMING_DIR`), with the worst paths' make-up |
 | `make prove_release` | the RTL proved equal to release 1.3's patched RTL, built from git, at every port after a reset |
 | `make check_targets`, `make clock_report` | own target checks and the per-sink-group clock report on the routed design, at `GRADE` |
-| `make equiv` | equivalence of a netlist (`EQUIV_NETLIST=`) with the RTL |
+| `make equiv` | the spare rules and the equivalence of a netlist (`EQUIV_NETLIST=`) with the RTL |
 | `make scan_sim`, `make xcheck` | scan shift through every chain and the four-state reset check on the routed netlist |
 | `make views` | hand-off views in `build/views`: abstract LEF, netlist, GDS, SPEF at SS, TT and FF, Liberty for both modes at each corner (one set for both grades), the hand-off SDC of each mode at each grade (`dceg.MODE.850.sdc`, `dceg.MODE.1000.sdc`) and the per-sink-group clock report |
 | `make compare_views`, `make check_handoff`, `make check_views` | the timing models against flat timing at both grades, each hand-off SDC read without the sign-off installation or `GRADE` and held to the project's constraints at its grade, and the views' own check; the grades come from `VIEW_GRADES` (850 1000) |
-| `make picture` | the placed and routed pictures in `doc/` |
+| `make picture` | the placed, routed and spare pictures in `doc/` |
+| `make prove_mutants` | a mutant of a sign-off draw (`MUTANT_REPORT=`, `MUTANTS=`) proved equal to the RTL after a reset at every SRAM pin or, with `MUTANT_COMPARE=access`, at every SRAM access (`runs/mutant_proofs.rst`) |
 | `make regression` | every bench test over seeds (`REGRESSION_SEEDS=1-20`) from zero and random starts, in the simulator and in Verilator, with a table in `build/regression` |
 | `make design_1g.json`, `make check_design_1g` | the design file of the 1 GHz configuration, generated from `design.json` with that grade's clock periods, and its check |
 | `make pin_table` | the pin table printed from a routed DEF (`PIN_DEF=`), as `flow/pins_1_3.tsv` was from the release 1.3 DEF |
