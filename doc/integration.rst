@@ -9,12 +9,12 @@ and its control port at half the core clock. What the block does at its
 ports is specified in :doc:`interface`, and its structure and speed grades
 in :doc:`specification`.
 
-Release 2.0 keeps the outline, pins, SRAM arrangement and power grid of
-release 1.3. Its layout is built anew at 1,000 MHz, and the figures of the
-routed block in these notes come from the sign-off runs of that layout at
-both grades and its own checks (``runs/grade_closure.rst``, and the
-specification, section Speed grades), unless marked as release 1.3's. Everything else
-follows from the project's constraints, settings and scripts.
+Release 2.1 keeps the outline, pins, SRAM arrangement and power grid of
+releases 1.3 and 2.0, and adds spare groups and decaps to the 2.0 layout.
+The figures of the routed block in these notes come from the release run
+of 2.1 at both grades and its own checks (``runs/release_2_1.rst``,
+``runs/spares_2_1.rst``), unless marked as another release's. Everything
+else follows from the project's constraints, settings and scripts.
 
 Outline and pins
 ----------------
@@ -25,8 +25,8 @@ keep 2.16 um off every die edge, and its pins stand on the die edge. The
 abstract (``dceg.lef``) is ``CLASS BLOCK`` and declares no ``SYMMETRY``.
 
 The outline and every pin are those of release 1.3, ``irq`` included, so a
-2.0 instance takes the slot and the wiring of a 1.3 instance at either
-grade. The floorplan places each pin from ``flow/pins_1_3.tsv``, a table
+2.1 instance takes the slot and the wiring of a 1.3 or 2.0 instance at
+either grade. The floorplan places each pin from ``flow/pins_1_3.tsv``, a table
 printed from the release 1.3 final DEF, and ``make check_floorplan`` holds
 each pin to that position.
 
@@ -190,14 +190,14 @@ its own coordinates.
      - 850 MHz (``dceg``)
      - 1,000 MHz (``dceg_1g``)
    * - total power
-     - 128.5 mW, of which 126.2 mW in the SRAMs
-     - 150.7 mW, of which 148.1 mW in the SRAMs
+     - 128.6 mW, of which 126.2 mW in the SRAMs
+     - 150.9 mW, of which 148.1 mW in the SRAMs
    * - current through VDD, returned through VSS
-     - 183.5 mA at 0.70 V
-     - 215.3 mA at 0.70 V
+     - 183.7 mA at 0.70 V
+     - 215.5 mA at 0.70 V
    * - static drop, VDD and VSS
      - 1.71% and 2.14% of the supply (12.0 and 15.0 mV), against 3%
-     - 2.01% and 2.51% (14.0 and 17.6 mV), against 3%
+     - 2.01% and 2.51% (14.1 and 17.6 mV), against 3%
 
 The 1,000 MHz figures take the SRAM power of that grade's limits (2.36 mW a
 descriptor RAM, 4.12 mW a regfile) and the workload's activity at 1 ns.
@@ -241,7 +241,7 @@ delay below. The timing models carry the spread of the tree as their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
 ``dceg.clocks.rst`` gives the arrival at each sink group.
 
-.. list-table:: Insertion delay from the clock pin (release 2.0 routed block, the same at both grades)
+.. list-table:: Insertion delay from the clock pin (release 2.1 routed block, the same at both grades)
    :header-rows: 1
 
    * - clock
@@ -250,15 +250,15 @@ delay below. The timing models carry the spread of the tree as their
      - flop median arrival, FF
      - latest sink, FF
    * - ``clk``
-     - 264.4 ps
-     - 276.3 ps
-     - 153.3 ps
-     - 160.8 ps
+     - 273.6 ps
+     - 282.3 ps
+     - 159.2 ps
+     - 165.0 ps
    * - ``axi_clk``
-     - 276.0 ps
-     - 277.7 ps
-     - 158.7 ps
-     - 161.1 ps
+     - 288.5 ps
+     - 291.0 ps
+     - 165.2 ps
+     - 166.8 ps
 
 ``dceg.clocks.rst`` of the views gives the arrival of every sink group;
 the arrivals do not depend on the grade.
@@ -420,14 +420,15 @@ gate is held open through its test enable.
      - length (flops)
    * - 0 to 6
      - ``clk``
-     - 393 or 394 in release 2.0
+     - 401 or 402 in release 2.1 (393 or 394 in 2.0)
    * - 7
      - ``axi_clk``
-     - 141 in release 2.0 (the five interrupt flops included)
+     - 145 in release 2.1 (141 in 2.0; the five interrupt flops included)
 
 The chains are stitched by location after the first placement, so their
-order and lengths come from the layout's chain report, and the 2.0 layout
-has its own. SDFHx1 has only an inverted output, so each stage inverts and
+order and lengths come from the layout's chain report, and each layout
+has its own. From release 2.1 each chain also holds the spare flops of its
+clock. SDFHx1 has only an inverted output, so each stage inverts and
 a chain of odd length returns its input inverted. The flops of the reset synchronizers are on no chain.
 ``scan_out`` is low while ``scan_en`` is low.
 
@@ -533,7 +534,7 @@ the top applies its own drivers. When the models are used:
   ``s_axi_bresp[1]``, and each of the four has a buffer of its own, so no
   port's model depends on another port's load. ``dceg.compare.rst`` gives
   the worst difference of each kind of arc against the flat timing at each
-  grade. Every one was within 5 ps on the routed block of release 2.0, at
+  grade. Every one was within 5 ps on the routed block of release 2.1, at
   both grades.
 
 The hand-off SDC is written for each grade and mode: ``dceg.func.850.sdc``,
