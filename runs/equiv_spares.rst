@@ -165,10 +165,11 @@ and are not committed.
 Not checked
 -----------
 
-- The release 2.1 layout has no ``scan_out_gate_N``. Its chains end on the
-  ``scan_out`` ports, which the rules accept as chain ends. The gate rule was
-  only tried on the edited copy above, and it takes the gate by its name and
-  an AND2 master without checking that its other input is ``scan_en``.
+- No spare flop of the release 2.1 layout ends a chain, so no spare output
+  reaches a ``scan_out_gate_N`` (the eight gates stand at the chain ends, on
+  other flops). The gate rule was only tried on the edited copy above, and
+  it takes the gate by its name and an AND2 master without checking that
+  its other input is ``scan_en``.
 - An ``SI`` pin is accepted on any scan flop. That it belongs to the next flop
   of the same chain, and that each chain shifts end to end, is left to the
   scan shift simulation.
