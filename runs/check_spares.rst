@@ -134,6 +134,13 @@ though neither was tried:
 also fails on the routed copy with the check of commit 05a02cf, so it does
 not come from the spare items. It was not looked into here.
 
+These figures are of the first 2.1 build (run A1 of ``runs/spares_2_1.rst``).
+Both changes were then tried there (runs A2 and A3). From commit 8cc7c95 each
+group is placed on legal sites at insertion and held ``FIRM``, and on that
+build and in the release run every item of the routed check passes,
+``spare_grid`` (farthest centre 6.00 um from its point) and every read cut
+(32 at each boundary) included (``runs/release_2_1.rst``).
+
 Deliberate faults
 -----------------
 
