@@ -142,6 +142,13 @@ gave the same figures as the 4-thread copy.
      -
      - 15,575, 2,888.7 um2
 
+On the routed A4 build the floorplan check counts 62 groups of 806 cells
+and 71.4 um2, 2.12% of the 3,361.9 um2 of standard cells and 3.29% of the
+24,533 placed cells (taps, fill and decaps left out of both), with the
+farthest register 8.61 um from a group centre. The chains hold 401 or 402
+flops on ``clk`` and 145 on ``axi_clk`` (2.0: 393 or 394 and 141), 58 and 4
+spare flops more.
+
 At A4 the tightest global-route area is 119% of what detailed routing can
 fill, at x = 25.1 to 27.4 um, y = 4.6 to 6.8 um over lane 5's regfile, with
 3.5% of the die over 100% and no overflow (2.0: 119% and 3.6%).

@@ -158,10 +158,10 @@ Known weak or not checked:
 ## Release 2.1
 
 Release 2.1 is commit 346a244: spare groups and decaps in the 2.0 layout.
-Later commits change only this README, `runs/` and `doc/` (texts and the
-pictures, redrawn from the same layout), and add the mutant proofs
-(`scripts/prove_mutant*`, `mutants.mk` and its include line in the
-Makefile).
+Later commits change only this README, `runs/`, `doc/` (texts and the
+pictures, redrawn from the same layout) and the step table of
+`tools/README.rst`, and add the mutant proofs (`scripts/prove_mutant*`,
+`mutants.mk` and its include line in the Makefile).
 
 - Spares (`flow/spares.tcl`, stage `4_spares`, after global placement and
   before scan stitching): one group at each point of an 11 x 7 grid of
