@@ -281,3 +281,24 @@ include tools/lockstep.mk
 
 # PROOFS OF MUTANT SURVIVORS
 include mutants.mk
+
+# RELEASE 2.2 STATUS CLEAR ECO
+# The frozen 2.1 design's files stay as they are. The ECO's changes are
+# patches that apply, in this order and without offset or fuzz, to a copy
+# under build/eco/src. build/eco/design.json and design_1g.json name the
+# copy's files from the project's root, so that sign-off judges the copy from
+# here.
+ECO_DIR ?= build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch eco/model.patch eco/reset_check.patch)
+ECO_FROZEN = rtl tb tests constraints models design.json design_1g.json
+ECO_FROZEN_FILES = $(shell find $(ECO_FROZEN) -type f 2>/dev/null | sort)
+
+.PHONY: eco_copy
+eco_copy: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json $(ECO_DIR)/design_1g.json: $(ECO_PATCHES) $(ECO_FROZEN_FILES) scripts/eco_copy.sh
+	bash scripts/eco_copy.sh $(ECO_SRC) $(ECO_DIR) $(ECO_PATCHES)
+	@touch $(ECO_DIR)/design.json $(ECO_DIR)/design_1g.json
+
+-include eco_proofs.mk

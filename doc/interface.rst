@@ -565,13 +565,80 @@ is being set in the same cycle leaves it set. ``STATUS.state invalid`` is set
 while the core is in reset and after an AXI reset, so software reloads the
 state memory before it runs again.
 
-The cycle of a W1C is exact. Bits [3:1] are kept in the core, which clears
-them in the ``clk`` cycle that follows the ``axi_clk`` edge at which
-``s_axi_bvalid`` rises. A bit set at the end of that ``clk`` cycle stays
-set. A bit set at that ``axi_clk`` edge or earlier is cleared, even though a
-read loaded at that edge does not show it yet. Bit 4 is cleared at the edge
-at which ``s_axi_bvalid`` rises, unless ``STATUS.core in reset`` is set just
-before that edge (see Clocks and resets for the edges of a core reset).
+The cycle of a W1C is exact. A ``STATUS`` write takes effect at the rising
+edge E of ``axi_clk`` at which its ``s_axi_bvalid`` rises, or, for a write
+whose response an AXI reset drops, at the edge at which it would have risen
+(below). Bits [3:1] are kept in the core, which acts on the clear in the
+``clk`` cycle that follows E (the clear's cycle, ending at the ``clk`` edge
+E + 1, half an ``axi_clk`` cycle later).
+
+From release 2.2 the rule is: a W1C clears a sticky bit [3:1] only if a read
+whose data is loaded at E would show it set, that is, only if the bit is set
+just before E. Release 2.1 (the layout judged at the levels ``dceg`` and
+``dceg_1g``) cleared also a bit that the core set at E itself, which no read
+could have shown; release 2.2 (the ECO'd layout, levels ``dceg_w1c`` and
+``dceg_w1c_1g``) keeps it. The cases, with W1C of the bit taking effect at E,
+``clk`` edges counted so that E - 1 is the ``clk`` edge in the middle of the
+``axi_clk`` cycle before E:
+
+.. list-table:: W1C of a sticky bit [3:1] taking effect at ``axi_clk`` edge E (release 2.2)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - the bit before and around E
+     - ``STATUS`` bit after the clear's cycle
+     - ``ERROR_INFO`` (order error, bit 1)
+     - interrupt source
+   * - clear before E, not set at E or E + 1
+     - clear
+     - 0 (no change)
+     - stays inactive
+   * - clear before E - 1, set by the core at E - 1
+     - cleared at E + 1 (a read loaded at E shows it set)
+     - 0 from E + 1
+     - active from E, inactive from the next ``axi_clk`` edge after E
+   * - clear before E, set by the core at E
+     - stays set (a read loaded at E does not show it; release 2.1
+       cleared it)
+     - keeps the lane and slot of the error recorded at E
+     - active from the next ``axi_clk`` edge after E (E + 2 in ``clk``
+       edges)
+   * - clear before E, set by the core at E + 1 (in the clear's cycle)
+     - stays set, as in every release
+     - the lane and slot of the error recorded at E + 1
+     - active from the next ``axi_clk`` edge after E + 1
+   * - set before E, not set again
+     - cleared at E + 1
+     - 0 from E + 1
+     - inactive from the next ``axi_clk`` edge after E + 1
+   * - set before E and set again by the core at E
+     - cleared at E + 1: the two events merge, as any sticky bit merges
+       events before its clear
+     - 0 from E + 1
+     - inactive from the next ``axi_clk`` edge after E + 1
+   * - set before E and set again at E + 1
+     - stays set
+     - the lane and slot of the error recorded at E + 1
+     - stays active
+
+The interrupt source of bit 3 is ``STATUS.break`` while ``STATUS.busy`` is
+clear (see Interrupt). The core sets the break bit when the breakpoint step
+is accepted, while ``busy`` is set, so where the table says a source is
+active from an edge, the break source is active from the first ``axi_clk``
+edge at which the bit is set and ``busy`` is clear, about 26 ``axi_clk``
+cycles later. Bit 4 (state invalid) lives in the control port and is
+unchanged: it is cleared at E, unless ``STATUS.core in reset`` is set just
+before E (see Clocks and resets for the edges of a core reset).
+
+A ``STATUS`` write whose response an AXI reset drops: a write whose
+``s_axi_awready`` and ``s_axi_wready`` handshake completes at the 3rd
+``axi_clk`` edge after ``axi_rst_n`` falls, the edge at which the ports stop
+accepting, takes effect at that edge although ``s_axi_bvalid`` does not
+rise. Its clear of bits [3:1] still reaches the core and follows the rule
+above with E the 3rd edge: a bit set just before that edge is cleared, and
+a bit that the core sets at that edge or later is kept. Its clear of bit 4
+is overridden one edge later, because the AXI reset sets ``STATUS.state
+invalid``. An AXI reset does not clear bits [3:1].
 
 A register write takes effect at the rising edge of ``axi_clk`` at which
 ``s_axi_bvalid`` rises, and a register read returns the register as it is
@@ -621,11 +688,12 @@ does not.
 Where requests meet:
 
 - A source bit set again in the cycle of its W1C, as ``STATUS`` defines
-  that cycle, stays set, so ``irq`` stays high. A bit that the core sets
-  at the edge at which the W1C's ``s_axi_bvalid`` rises is cleared in the
-  next ``clk`` cycle. ``irq`` samples it at neither edge, so that event
-  raises no interrupt, as it leaves no trace in ``STATUS`` (as in release
-  1.2).
+  that cycle, stays set, so ``irq`` stays high. From release 2.2 a bit that
+  the core sets at the edge E at which the W1C takes effect is kept, since
+  a read loaded at E would not show it, and its source raises ``irq`` from
+  the next ``axi_clk`` edge (the break source once ``busy`` is clear). In
+  release 2.1 that bit was cleared in the next ``clk`` cycle, and the event
+  raised no interrupt and left no trace in ``STATUS``.
 - An ``IRQ_ENABLE`` write in the cycle in which a source sets: the source
   acts from the edge after it is set and the enable from the edge after the
   write takes effect, so ``irq`` rises at the later of the two.
@@ -686,6 +754,13 @@ SLVERR and writes nothing. A state write changes the bytes of its half that
      - accepted and served as usual
    * - W1C of a sticky bit in the cycle it is set again
      - the bit stays set
+   * - W1C of a sticky bit [3:1] that the core sets at the edge at which
+       the write takes effect
+     - from release 2.2 the bit stays set (a read loaded at that edge would
+       not show it); release 2.1 cleared it. See ``STATUS`` for every case
+   * - ``STATUS`` write whose response an AXI reset drops
+     - takes effect at the 3rd ``axi_clk`` edge after ``axi_rst_n`` falls
+       and clears bits [3:1] that are set just before that edge
    * - single step while ``run`` is set
      - ignored
    * - window write to an empty position, then steps
