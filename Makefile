@@ -301,4 +301,40 @@ $(ECO_DIR)/design.json $(ECO_DIR)/design_1g.json: $(ECO_PATCHES) $(ECO_FROZEN_FI
 	bash scripts/eco_copy.sh $(ECO_SRC) $(ECO_DIR) $(ECO_PATCHES)
 	@touch $(ECO_DIR)/design.json $(ECO_DIR)/design_1g.json
 
+# ECO LAYOUT
+# The routed and filled 2.1 database takes the fix on its spares: only
+# connections and wires change. Like the layout stages, the step runs again
+# only when the sums of its inputs change. ECO_START_DIR is the frozen
+# flow's folder, kept apart from FLOW_DIR, which the checks of the ECO'd
+# layout set to their own folder.
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_LAYOUT = $(ECO_FLOW)/12_w1c
+ECO_START_DIR ?= build/flow
+12_w1c_INPUTS = eco/eco.tcl eco/eco_slack.tcl eco/spares_used.txt $(PNR_ECO_ROUTE_HOOK) $(FLOW_COMMON) constraints/func.sdc \
+  $(ECO_START_DIR)/11_final.odb $(ECO_START_DIR)/11_final.spef
+
+.PHONY: eco_layout
+eco_layout: $(ECO_LAYOUT).odb $(ECO_LAYOUT).gds
+
+$(ECO_FLOW)/12_w1c.sum: $(12_w1c_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(12_w1c_INPUTS); echo "GRADE $(LAYOUT_GRADE)"; } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(ECO_LAYOUT).odb: $(ECO_FLOW)/12_w1c.sum
+	@mkdir -p $(ECO_FLOW)/logs
+	@echo "layout stage 12_w1c"
+	@start=$$(date +%s); \
+	GRADE=$(LAYOUT_GRADE) RESULTS_DIR=$(ECO_FLOW) THREADS=$(THREADS) SDC=constraints/func.sdc \
+	  ECO_START=$(ECO_START_DIR)/11_final.odb $(PNR_RUN) eco/eco.tcl > $(ECO_FLOW)/logs/12_w1c.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/logs/12_w1c.log; rm -f $@; exit 1; }; \
+	echo "layout stage 12_w1c took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW)/logs/12_w1c.log
+
+$(ECO_LAYOUT).def $(ECO_LAYOUT).v $(ECO_LAYOUT).spef: $(ECO_LAYOUT).odb ;
+
+$(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $(ECO_LAYOUT).def --top dceg --out $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
+
 -include eco_proofs.mk
