@@ -18,6 +18,19 @@ findings in [doc/design_review.rst](doc/design_review.rst) and the run
 records in [runs/](runs/). The routed layout is pictured in
 [doc/layout_routed.png](doc/layout_routed.png).
 
+## Release 2.2 (in progress)
+
+Release 2.2 fixes the `STATUS` clear as a metal-only ECO on the spares of
+the routed 2.1 layout: a W1C clears a sticky bit only if a read loaded at
+the edge at which the write takes effect would show it set
+(doc/interface.rst, section `STATUS`). At the newest commit the RTL patch
+(eco/rtl.patch), the patched copy and its synthesis, the ECO script and its
+run (runs/eco_w1c.rst: 19 nets rerouted on M2 to M6, no cell changed,
+sign-off `frozen` 13 of 13 at `dceg_w1c_1g`) and the configurations of the
+levels `dceg_w1c` and `dceg_w1c_1g` are in. The bench and model patches,
+the proofs, the own checks on the ECO'd layout, the hand-off views and the
+release run are open, so the figures below are still those of release 2.1.
+
 ## Targets and results
 
 Release 2.1 adds 62 spare groups and 15,575 decaps to the layout of release
