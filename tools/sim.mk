@@ -95,3 +95,24 @@ regression: regression_builds
 	  --start-text simulator '*' '--two-state=random:{start} --two-state-module dceg' \
 	  --fail-pattern simulator '^(ERROR|FATAL)' \
 	  $(REGRESSION_MORE)
+
+# ECO BENCH REGRESSION
+# The regression of the release 2.2 patched copy, with the W1C test added.
+# make eco_copy may rewrite the copy while the runs read it, so the runs read
+# a snapshot in ECO_REGRESSION_DIR. The bench takes its cases from the
+# project's tests/cases/, which no patch changes, and the recipe stops where
+# the snapshot's differ. ECO_DIR on the command line puts the copy elsewhere.
+ECO_REGRESSION_DIR ?= build/eco_bench/regression
+ECO_REGRESSION_TESTS ?= $(REGRESSION_TESTS) w1c
+
+.PHONY: eco_regression
+
+eco_regression:
+	$(MAKE) --no-print-directory eco_copy
+	rm -rf $(ECO_REGRESSION_DIR)/src
+	mkdir -p $(ECO_REGRESSION_DIR)
+	cp -r $(ECO_SRC) $(ECO_REGRESSION_DIR)/src
+	diff -r -q tests/cases $(ECO_REGRESSION_DIR)/src/tests/cases
+	sed -E 's#^(rtl|tb|models)/#$(ECO_REGRESSION_DIR)/src/&#' $(ECO_REGRESSION_DIR)/src/tb/dceg.f > $(ECO_REGRESSION_DIR)/dceg.f
+	$(MAKE) --no-print-directory regression REGRESSION_FILES=$(ECO_REGRESSION_DIR)/dceg.f \
+	  REGRESSION_DIR=$(ECO_REGRESSION_DIR) REGRESSION_TESTS="$(ECO_REGRESSION_TESTS)"
