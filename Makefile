@@ -337,4 +337,4 @@ $(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds_merge.py
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
 	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
 
--include eco_proofs.mk
+include eco_proofs.mk

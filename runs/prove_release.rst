@@ -295,6 +295,50 @@ ABC gives no trace with port names. The changed gate drives only
 and its ``reference_patch.log`` held ``Hunk #1 succeeded at 40 (offset 2
 lines).`` and the same for hunk 2.
 
+Counterexamples of the first bounded check
+------------------------------------------
+
+``dprove`` begins with a bounded check of 20 frames. When that check finds
+the difference, ABC prints ``Networks are not equivalent.`` in lower case,
+and the upper-case ``NOT EQUIVALENT`` only after a later engine. The script
+took only the upper-case form, so a difference found in the first frames
+after the reset ended as UNDECIDED (``no proof``). It now takes both forms,
+as ``scripts/prove_mutant.sh`` does. Nothing else in the script changed.
+
+We showed it on a copy of ``rtl/`` with
+``tests/faults/slverr_reset_high.patch``, in which ``slverr_q`` of the
+control port resets to 1, so that ``s_axi_bresp`` and ``s_axi_rresp`` show
+SLVERR from the reset on. ``make prove_release_fault_slverr_reset_high``
+(``eco_proofs.mk``) applies the patch to the copy, runs the script on it
+with ``--rtl`` and passes only on a counterexample. The bounded check found
+the difference in the first frame (``Output 0 of miter "(null)" was asserted
+in frame 0``) and printed the lower-case form. The same copy was given to
+the script of commit 984cb54, run from a clone of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+     - exit
+     - time
+   * - before the change (984cb54)
+     - ``prove_release: UNDECIDED: no proof (exit 0), see abc.log``
+     - 2
+     - 15 s
+   * - after the change
+     - ``prove_release: COUNTEREXAMPLE: ... differ in axi_clk cycle 0 after
+       the reset``
+     - 1
+     - 25 s
+
+The second fault of that target, ``tests/faults/write_ready_on_read.patch``
+(``s_axi_awready`` and ``s_axi_wready`` also rise after a read is granted),
+lies beyond the bounded check. ``dprove`` found it by simulation after
+induction, with the upper-case form (``NOT EQUIVALENT after simulation``,
+frame 35), in 661 s. Both runs were made with ``make -j 4
+prove_eco_faults``, together with the two faults of ``runs/eco_proofs_2_2.rst``.
+
 What is not proved
 ------------------
 

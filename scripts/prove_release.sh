@@ -159,7 +159,9 @@ timeout "$left" yosys-abc -c "$abc_script" > abc.log 2>&1
 status=$?
 [ $status -eq 124 ] && undecided "proof passed the time limit ($time_limit s), see abc.log"
 
-if grep -q "Networks are NOT EQUIVALENT" abc.log; then
+# ABC reports a difference as "NOT EQUIVALENT" after a proof attempt and as
+# "not equivalent" when its first bounded check finds it.
+if grep -qi "Networks are not equivalent" abc.log; then
     cycle=$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' abc.log | tail -1)
     summary COUNTEREXAMPLE "$reference_label and $candidate_label differ in axi_clk cycle ${cycle:-?} after the reset, see abc.log"
     exit 1

@@ -3106,6 +3106,39 @@ module dceg_tb;
         wait_core_ready();
       end
 
+      // W1C of state invalid as the core reset asserts
+      // A W1C at the 3rd axi_clk edge after rst_n falls comes just before
+      // core in reset reads 1 and takes effect, and one at the 4th is ignored.
+      // The reset sets the bit at the 4th edge in both, so the read that
+      // follows and every read up to a W1C after the reset find it set.
+      // Rounds 0 and 1 start with the bit clear, rounds 2 and 3 with it set.
+      for (int round = 0; round < 4; round++) begin
+        int write_edge;
+        /*verilator unroll_disable*/
+        write_edge = 3 + round % 2;
+        if (round < 2)
+          clear_state_invalid();
+        axi_point();
+        #((0.1 + 0.6 * (round / 2)) * period_ns);
+        rst_n = 0;
+        while (core_axi_reset_edges < write_edge - 2)
+          axi_point();
+        write_at_edge(STATUS, 32'h0000_0010, 4'h1);
+        if (core_axi_reset_edges != write_edge + 1)
+          fail($sformatf("W1C of bit 4 meant for axi_clk edge %0d after rst_n falls was taken at edge %0d",
+                         write_edge, core_axi_reset_edges - 1));
+        read_at_edge(STATUS, value);
+        if (value[CORE_RESET:STATE_INVALID] !== 2'b11)
+          fail($sformatf("STATUS read %h after a W1C of bit 4 at axi_clk edge %0d after rst_n falls, core in reset and state invalid expected",
+                         value, write_edge));
+        while (core_axi_reset_edges < 10)
+          axi_point();
+        #((round % 2 ? 0.41 : 0.1) * period_ns);
+        rst_n = 1;
+        wait_core_ready();
+        check_status(0);
+      end
+
       clear_state_invalid();
       start_run();
       run_steps(3);

@@ -1,0 +1,656 @@
+--- a/tb/dceg_tb.sv
++++ b/tb/dceg_tb.sv
+@@ -36,6 +36,22 @@
+   localparam int FOREST_ERRORS = 2;
+   localparam int FOREST_SMALL = 3;
+ 
++  // W1C cases, by the edge at which the core sets the bit
++  localparam int SET_AT_E = 0;
++  localparam int SET_BEFORE_E = 1;       // at E - 1
++  localparam int SET_AFTER_E = 2;        // at E + 1, in the clear's cycle
++  localparam int FIRST_FAULT_LANE = 4;
++  localparam int FIRST_FAULT_SLOT = 6;
++  localparam int SECOND_FAULT_LANE = 7;
++  localparam int SECOND_FAULT_SLOT = 24;
++
++  typedef struct {
++    longint at;
++    int index;
++    int lane;
++    int slot;
++  } sticky_set_t;
++
+   // PORTS
+   logic clk = 0;
+   logic axi_clk = 0;
+@@ -743,6 +759,8 @@
+   bit [4:1] irq_known_terms = '0;
+   bit irq_sample = 0;
+   bit irq_history [HISTORY];             // irq after each axi_clk edge
++  localparam int IRQ_RECORD = 4096;
++  bit irq_record [IRQ_RECORD];           // the same over a longer span, for the W1C cases
+   bit span_last_sample = 0;
+   bit [4:1] span_known_terms = '0;
+   bit span_open = 0;
+@@ -921,6 +939,22 @@
+               core_bit_change(i, at + 1, at + 1, ZERO, 0);
+             end
+           end
++        // A later faulty slot of the step in flight sets the order error
++        // again after the clear: for certain if its window starts after the
++        // clear's edge, possibly if it only ends after it.
++        if (data[ORDER_ERROR] && have_last_accept) begin
++          longint refault_end;
++          bit refault_certain;
++          refault_end = -1;
++          refault_certain = 0;
++          for (int slot = 0; slot < slots; slot++)
++            if (model.slot_error_lane[slot] >= 0 && last_accept_cycle + slot + 2 + SET_EDGES >= at + 1) begin
++              refault_end = last_accept_cycle + slot + 2 + SET_EDGES;
++              refault_certain |= last_accept_cycle + slot + 2 >= at + 1;
++            end
++          if (refault_end >= 0)
++            core_bit_change(ORDER_ERROR, at + 1, refault_end, refault_certain ? ONE : EITHER, 1);
++        end
+         if (data[BREAK] && core_run && !core_bit_steady(BUSY, ONE, at)) begin
+           core_bit_change(BUSY, at, at, EITHER, 1);
+           busy_starting = 1;
+@@ -1082,6 +1116,13 @@
+     irq_mixed = !forced && mixed;
+   endfunction
+ 
++  always @(posedge axi_clk) begin : irq_recorder
++    longint at;
++    at = edge_number($realtime);
++    if (at >= 2)
++      irq_record[(at - 2) % IRQ_RECORD] = irq === 1'b1;
++  end
++
+   function automatic string irq_terms_text(longint at);
+     return $sformatf("order %s, sequence %s, break %s, busy %s, invalid %s, core reset %s",
+                      tri_text(core_bit_seen(ORDER_ERROR, at)), tri_text(core_bit_seen(SEQUENCE_ERROR, at)),
+@@ -4659,6 +4700,552 @@
+       check_counters();
+     endtask
+ 
++
++    // W1C OF THE STICKY BITS
++    // The interface gives no fixed edge at which the core sets a sticky bit,
++    // so the test first finds it for each bit from STATUS reads placed one
++    // clk edge apart after accepts of both clk parities. Each case then
++    // places a step and a W1C of the bit so that the core sets the bit at E,
++    // E - 1 or E + 1, with the bit clear or already set before E, and replays
++    // the model over every clk edge of the case. irq is compared after every
++    // axi_clk edge. The reads of STATUS and ERROR_INFO move by one AXI cycle
++    // from one run of a case to the next, so that together they cover every
++    // edge that the W1C leaves free.
++    int set_offset [4];                  // accept to set, in clk edges (order error: from accept + slot)
++    longint axi_parity;
++    longint replay_from;
++    sticky_set_t case_sets [$];
++    longint case_read_edges [$];
++    bit [13:0] case_read_addresses [$];
++    bit [31:0] case_read_values [$];
++    bit fault_on [2];
++    bit [63:0] status_offsets [4];       // bit n: a STATUS read at E + 6 + 2n
++    bit [63:0] info_offsets [4];         // the same for ERROR_INFO
++    int w1c_cases = 0;
++    int w1c_dropped = 0;
++    longint w1c_irq_edges = 0;
++    int w1c_reads = 0;
++
++    function string sticky_name(int index);
++      return index == ORDER_ERROR ? "order error" : index == SEQUENCE_ERROR ? "sequence error" : "break";
++    endfunction
++
++    function string set_name(int kind);
++      return kind == SET_AT_E ? "E" : kind == SET_BEFORE_E ? "E - 1" : "E + 1";
++    endfunction
++
++    function bit axi_edge_at(longint at);
++      return at % 2 == axi_parity;
++    endfunction
++
++    // A node whose parent A is the next lane's node in the same row
++    function bit [27:0] fault_word(int lane, int slot);
++      return {INVERT, 10'(model.node_of(lane + 1, slot)), 10'd0, 4'd0, 2'b10};
++    endfunction
++
++    task set_fault(int which, bit on);
++      int lane;
++      int slot;
++      lane = which ? SECOND_FAULT_LANE : FIRST_FAULT_LANE;
++      slot = which ? SECOND_FAULT_SLOT : FIRST_FAULT_SLOT;
++      if (fault_on[which] != on)
++        write_expect(descriptor_address(lane, slot), {4'd0, on ? fault_word(lane, slot) : 28'd0}, 4'hF, OKAY);
++      fault_on[which] = on;
++    endtask
++
++    // Presents a register read so that the slave takes it at the given edge
++    task read_at(longint at, bit [13:0] address, output bit [31:0] data);
++      while (cycle < at - 3)
++        axi_point();
++      if (cycle != at - 3)
++        fail($sformatf("read of %h cannot be placed at edge %0d from cycle %0d", address, at, cycle));
++      s_axi_rready = 1;
++      s_axi_araddr = address;
++      s_axi_arvalid = 1;
++      axi_point();
++      if (s_axi_arready !== 1'b1)
++        fail($sformatf("read of %h planned for edge %0d not accepted", address, at));
++      axi_point();
++      s_axi_arvalid = 0;
++      s_axi_araddr = 14'($urandom);
++      if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== 2'(OKAY))
++        fail($sformatf("no OKAY response to the read of %h at edge %0d", address, at));
++      data = s_axi_rdata;
++      axi_point();
++    endtask
++
++    task case_read(longint at, bit [13:0] address, output bit [31:0] data);
++      read_at(at, address, data);
++      case_read_edges.push_back(at);
++      case_read_addresses.push_back(address);
++      case_read_values.push_back(data);
++    endtask
++
++    // Offers a root word so that it is accepted at the given clk edge, while
++    // root_ready is high and waiting
++    task offer_at(longint at, bit [31:0] number);
++      while (cycle < at - 2)
++        step_point();
++      if (cycle != at - 2 || root_ready !== 1'b1)
++        fail($sformatf("step %h cannot be offered for edge %0d from cycle %0d (root_ready %b)", number, at, cycle,
++                       root_ready));
++      root_queue.push_back(random_root_word(number));
++    endtask
++
++    // Asserts the AXI reset so that the slave takes a STATUS write at the
++    // given edge, the 3rd axi_clk edge of the reset, where the ports stop and
++    // the response is dropped
++    task dropped_write_at(longint at, bit [31:0] data);
++      while (cycle < at - 5)
++        axi_point();
++      if (cycle != at - 5)
++        fail($sformatf("AXI reset for a W1C at edge %0d cannot be placed from cycle %0d", at, cycle));
++      axi_rst_n = 0;
++      axi_point();
++      s_axi_bready = 1;
++      s_axi_awaddr = STATUS;
++      s_axi_wdata = data;
++      s_axi_wstrb = 4'h1;
++      s_axi_awvalid = 1;
++      s_axi_wvalid = 1;
++      axi_point();
++      if (s_axi_awready !== 1'b1)
++        fail("W1C presented before the 3rd edge of an AXI reset not taken");
++      axi_point();
++      s_axi_awvalid = 0;
++      s_axi_wvalid = 0;
++      if (last_write_edge != at || axi_reset_edges != 3)
++        fail($sformatf("W1C taken at edge %0d, AXI reset edge %0d, planned for edge %0d, AXI reset edge 3",
++                       last_write_edge, axi_reset_edges, at));
++      if (s_axi_bvalid === 1'b1)
++        fail("response to a W1C taken at the 3rd edge of an AXI reset");
++    endtask
++
++    // Every case starts stopped, with the three bits cleared, only the bit
++    // under test enabled in IRQ_ENABLE and the faults that the case needs.
++    task w1c_clean(int index, bit set_before);
++      write_control(0, 0, index == BREAK);
++      set_fault(0, index == ORDER_ERROR && set_before);
++      set_fault(1, index == ORDER_ERROR);
++      write_expect(STATUS, 32'h0000_001E, 4'h1, OKAY);
++      write_enable(4'(1 << (index - 1)));
++      check_status(0);
++      replay_from = cycle;
++      case_sets.delete();
++      case_read_edges.delete();
++      case_read_addresses.delete();
++      case_read_values.delete();
++    endtask
++
++    // Brings the block to the case's step: a run that has taken one step for
++    // the sequence error, a single step command for the others. With
++    // set_before the core sets the bit before the case's step, in a step of
++    // its own (the order error in the same step, at the first fault).
++    task case_setup(int index, bit set_before, output bit [31:0] number, output longint earliest,
++                    output longint start_edge, output longint idle_from);
++      number = $urandom;
++      idle_from = replay_from;
++      if (index == SEQUENCE_ERROR) begin
++        start_run();
++        start_edge = last_write_edge;
++        root_queue.push_back(random_root_word(number));
++        wait_accepts(accepted_count + 1);
++        number = number + (set_before ? 32'd3 : 32'd1);
++        root_queue.push_back(random_root_word(number));
++        wait_accepts(accepted_count + 1);
++        if (model.sequence_error != set_before)
++          fail($sformatf("the model gives sequence error %0d for the step before the case", model.sequence_error));
++        if (set_before)
++          case_sets.push_back('{last_accept_cycle + set_offset[index], index, 0, 0});
++        number = number + 32'd5;
++        earliest = last_accept_cycle + step_cycles + 2;
++      end else begin
++        if (index == BREAK) begin
++          write_expect(BREAK_STEP, number, 4'hF, OKAY);
++          if (set_before) begin
++            single_step();
++            root_queue.push_back(random_root_word(number));
++            wait_accepts(accepted_count + 1);
++            ready_low_expected = 1;
++            case_sets.push_back('{last_accept_cycle + set_offset[index], index, 0, 0});
++            wait_outputs();
++            wait_stopped();
++            idle_from = register_read_edge;
++          end
++        end
++        single_step();
++        start_edge = last_write_edge;
++        wait_root_ready();
++        earliest = cycle + 3;
++      end
++    endtask
++
++    task case_finish(int index);
++      if (index == SEQUENCE_ERROR) begin
++        stop_run();
++      end else begin
++        wait_outputs();
++        wait_stopped();
++      end
++    endtask
++
++    // The core's sets in the step just accepted at the given edge
++    function void step_sets(int index, longint accept);
++      if (index == ORDER_ERROR) begin
++        for (int slot = 0; slot < slots; slot++)
++          if (model.slot_error_lane[slot] >= 0)
++            case_sets.push_back('{accept + slot + set_offset[index], index, model.slot_error_lane[slot], slot});
++      end else if (index == SEQUENCE_ERROR ? model.sequence_error : control_break_enable) begin
++        case_sets.push_back('{accept + set_offset[index], index, 0, 0});
++      end
++    endfunction
++
++    // Finds the edge at which the core sets one bit, from the accept (for
++    // the order error from the accept plus the faulty slot). A read at edge
++    // k shows the bit if the core set it at k - 1 or earlier.
++    task find_set_offset(int index);
++      bit shown [10];
++      int first;
++      for (int offset = 0; offset < 10; offset++) begin
++        bit [31:0] number;
++        bit [31:0] value;
++        longint earliest;
++        longint start_edge;
++        longint idle_from;
++        longint accept;
++        longint base;
++        int target;
++        /*verilator unroll_disable*/
++        w1c_clean(index, 0);
++        case_setup(index, 0, number, earliest, start_edge, idle_from);
++        base = index == ORDER_ERROR ? SECOND_FAULT_SLOT : 0;
++        accept = cycle + 6 - base - offset;
++        if (accept < earliest)
++          accept = earliest;
++        if (accept < cycle + 4)
++          accept = cycle + 4;
++        if (!axi_edge_at(accept + base + offset))
++          accept++;
++        target = accepted_count + 1;
++        fork
++          offer_at(accept, number);
++          read_at(accept + base + offset, STATUS, value);
++        join
++        wait_accepts(target);
++        if (last_accept_cycle != accept)
++          fail($sformatf("step accepted at edge %0d, %0d planned", last_accept_cycle, accept));
++        if (index != SEQUENCE_ERROR)
++          ready_low_expected = 1;
++        shown[offset] = value[index];
++        case_finish(index);
++      end
++      first = -1;
++      for (int offset = 9; offset >= 0; offset--)
++        if (shown[offset])
++          first = offset;
++      if (first < 1)
++        fail($sformatf("%s shown by a read %0d clk edges after its cause", sticky_name(index), first));
++      for (int offset = 0; offset < 10; offset++)
++        if (shown[offset] != (offset >= first))
++          fail($sformatf("%s shown by a read %0d clk edges after its cause but not by one %0d after",
++                         sticky_name(index), first, offset));
++      set_offset[index] = first - 1;
++      if (index == ORDER_ERROR)
++        $display("W1C test: the core sets the order error %0d clk edges after the accept plus the faulty slot", first - 1);
++      else
++        $display("W1C test: the core sets the %s %0d clk edges after the accept", sticky_name(index), first - 1);
++    endtask
++
++    // One case. The step is placed so that the core sets the bit at the
++    // chosen edge against E, and a STATUS read before E and the reads after
++    // it move by phase AXI cycles. With dropped, an AXI reset drops the
++    // W1C's response, and the bit is read after the reset.
++    task w1c_case(int index, bit set_before, int kind, int phase, bit dropped);
++      string label;
++      bit [31:0] number;
++      bit [31:0] value;
++      longint earliest;
++      longint start_edge;
++      longint idle_from;
++      longint accept;
++      longint edge_e;
++      longint base;
++      longint at;
++      longint enable_edge;
++      int target;
++      int shift;
++      int count;
++      int lead;
++      label = $sformatf("W1C of the %s with the bit %s before E, set by the core at %s%s", sticky_name(index),
++                        set_before ? "set" : "clear", set_name(kind),
++                        dropped ? ", response dropped by an AXI reset" : "");
++      w1c_clean(index, set_before);
++      case_setup(index, set_before, number, earliest, start_edge, idle_from);
++
++      // place the step and the W1C
++      base = (index == ORDER_ERROR ? SECOND_FAULT_SLOT : 0) + set_offset[index];
++      shift = kind == SET_AT_E ? 0 : kind == SET_BEFORE_E ? 1 : -1;
++      lead = 14 + 2 * (phase % 3);
++      accept = cycle + lead - base - shift;
++      if (accept < earliest)
++        accept = earliest;
++      if (accept < cycle + 4)
++        accept = cycle + 4;
++      if (!axi_edge_at(accept + base + shift))
++        accept++;
++      edge_e = accept + base + shift;
++      target = accepted_count + 1;
++      fork
++        offer_at(accept, number);
++        begin
++          case_read(edge_e - 8 - 2 * (phase % 3), STATUS, value);
++          if (dropped)
++            dropped_write_at(edge_e, 32'(1 << index));
++          else
++            write_at(edge_e, STATUS, 32'(1 << index), 4'h1);
++        end
++      join
++      wait_accepts(target);
++      if (last_accept_cycle != accept)
++        fail($sformatf("%s: step accepted at edge %0d, %0d planned", label, last_accept_cycle, accept));
++      if (index != SEQUENCE_ERROR)
++        ready_low_expected = 1;
++      if (index == ORDER_ERROR && set_before && model.slot_error_lane[FIRST_FAULT_SLOT] != FIRST_FAULT_LANE)
++        fail($sformatf("%s: the model has no fault in lane %0d slot %0d", label, FIRST_FAULT_LANE, FIRST_FAULT_SLOT));
++      step_sets(index, accept);
++
++      // reads after the W1C
++      enable_edge = -1;
++      if (!dropped) begin
++        bit idle_seen;
++        at = edge_e + 6 + 2 * (phase % 3);
++        count = 0;
++        idle_seen = 0;
++        while (at <= accept + step_cycles + 12 || (index == BREAK && !idle_seen)) begin
++          bit [13:0] address;
++          /*verilator unroll_disable*/
++          address = index == ORDER_ERROR && count % 2 == (phase < 3 ? 1 : 0) ? ERROR_INFO : STATUS;
++          case_read(at, address, value);
++          if (address == STATUS && !value[BUSY])
++            idle_seen = 1;
++          if (at > accept + 4 * step_cycles)
++            fail($sformatf("%s: busy still set %0d clk edges after the accept", label, at - accept));
++          at += 6;
++          count++;
++        end
++        if (index != ORDER_ERROR)
++          case_read(at, ERROR_INFO, value);
++        case_finish(index);
++      end else begin
++        wait_cycles(12);
++        axi_point();
++        #(0.41 * period_ns);
++        axi_rst_n = 1;
++        while (axi_release_edges < 6)
++          step_point();
++        wait_outputs();
++        wait_stopped();
++        axi_point();
++        case_read(cycle + 3, STATUS, value);
++        case_read(cycle + 3, ERROR_INFO, value);
++        write_enable(4'(1 << (index - 1)));
++        enable_edge = last_write_edge;
++        axi_point();
++        case_read(cycle + 3, STATUS, value);
++      end
++      case_check(label, index, edge_e, accept, start_edge, idle_from, dropped, enable_edge);
++      if (dropped)
++        w1c_dropped++;
++      else
++        w1c_cases++;
++    endtask
++
++    // Replays the model from the start of the case to its last read and
++    // compares every read and irq after every axi_clk edge. For the break,
++    // irq is held to the bit only while busy is known: clear before the
++    // start command and from the first read that finds it clear, set from
++    // the accept to the last read that finds it set.
++    task case_check(string label, int index, longint edge_e, longint accept, longint start_edge, longint idle_from,
++                    bit dropped, longint enable_edge);
++      bit [3:1] status_after [];
++      bit [31:0] info_after [];
++      longint last;
++      longint busy_last;
++      longint idle_first;
++      int changes;
++      bit previous;
++
++      // model at every clk edge
++      last = case_read_edges[case_read_edges.size() - 1];
++      if (last >= cycle - 2 || last - replay_from >= IRQ_RECORD)
++        fail($sformatf("%s: case ends at edge %0d, cycle %0d", label, last, cycle));
++      status_after = new[last - replay_from + 1];
++      info_after = new[last - replay_from + 1];
++      model.sticky_reset();
++      status_after[0] = '0;
++      info_after[0] = '0;
++      for (longint at = replay_from + 1; at <= last; at++) begin
++        bit [3:1] set;
++        bit [3:1] clear;
++        int lane;
++        int slot;
++        /*verilator unroll_disable*/
++        set = '0;
++        clear = '0;
++        clear[index] = at == edge_e + 1;
++        lane = 0;
++        slot = 0;
++        foreach (case_sets[i])
++          if (case_sets[i].at == at) begin
++            set[case_sets[i].index] = 1;
++            lane = case_sets[i].lane;
++            slot = case_sets[i].slot;
++          end
++        model.sticky_edge(axi_edge_at(at), set, lane, slot, clear);
++        status_after[at - replay_from] = model.sticky;
++        info_after[at - replay_from] = model.error_info;
++      end
++
++      // reads
++      busy_last = dropped ? edge_e - 2 : accept;
++      idle_first = -1;
++      foreach (case_read_edges[i]) begin
++        longint at;
++        longint prior;
++        at = case_read_edges[i];
++        prior = at - 1 - replay_from;
++        w1c_reads++;
++        if (case_read_addresses[i] == STATUS) begin
++          if (case_read_values[i][3:1] !== status_after[prior])
++            fail($sformatf("%s: STATUS read at axi_clk edge %0d (E %0s %0d) gave %h, bits [3:1] %b expected", label,
++                           at, at < edge_e ? "-" : "+", at < edge_e ? edge_e - at : at - edge_e, case_read_values[i],
++                           status_after[prior]));
++          if (at > accept && case_read_values[i][BUSY])
++            busy_last = at;
++          if (at > accept && !case_read_values[i][BUSY] && idle_first < 0)
++            idle_first = at;
++          if (at > edge_e && !dropped && (at - edge_e - 6) / 2 < 64)
++            status_offsets[index][(at - edge_e - 6) / 2] = 1;
++        end else begin
++          if (case_read_values[i] !== info_after[prior])
++            fail($sformatf("%s: ERROR_INFO read at axi_clk edge %0d (E %0s %0d) gave %h, %h expected", label, at,
++                           at < edge_e ? "-" : "+", at < edge_e ? edge_e - at : at - edge_e, case_read_values[i],
++                           info_after[prior]));
++          if (at > edge_e && !dropped && (at - edge_e - 6) / 2 < 64)
++            info_offsets[index][(at - edge_e - 6) / 2] = 1;
++        end
++      end
++      if (index == BREAK && idle_first < 0)
++        fail($sformatf("%s: no read found busy clear", label));
++
++      // irq after every axi_clk edge
++      changes = 0;
++      previous = 0;
++      for (longint at = replay_from + 2; at <= last; at++) begin
++        bit expected;
++        bit seen;
++        bit known;
++        /*verilator unroll_disable*/
++        if (!axi_edge_at(at))
++          continue;
++        seen = irq_record[at % IRQ_RECORD];
++        expected = status_after[at - 1 - replay_from][index];
++        known = 1;
++        if (dropped && at >= edge_e && at <= enable_edge)
++          expected = 0;
++        if (index == BREAK) begin
++          if (at <= start_edge)
++            known = at >= idle_from;
++          else if (at < accept + 2)
++            known = 0;
++          else if (at <= busy_last && !(dropped && at >= edge_e))
++            expected = 0;
++          else if (at < idle_first && !(dropped && at >= edge_e && at <= enable_edge)) begin
++            // busy falls somewhere here: irq may rise once, to the bit's value
++            known = 0;
++            if (seen != previous)
++              changes++;
++            if (changes > 1 || (seen && !expected))
++              fail($sformatf("%s: irq %0d after axi_clk edge %0d (E + %0d) while busy falls, break %0d", label, seen,
++                             at, at - edge_e, expected));
++          end
++        end
++        previous = seen;
++        if (!known)
++          continue;
++        w1c_irq_edges++;
++        if (seen != expected)
++          fail($sformatf("%s: irq %0d after axi_clk edge %0d (E %0s %0d), %0d expected", label, seen, at,
++                         at < edge_e ? "-" : "+", at < edge_e ? edge_e - at : at - edge_e, expected));
++      end
++
++      // the bench's expectations follow the case's result
++      expected_order_error = model.sticky[ORDER_ERROR];
++      expected_error_info = model.error_info;
++      expected_sequence_error = model.sticky[SEQUENCE_ERROR];
++      expected_break = model.sticky[BREAK];
++      status_unknown[BREAK:ORDER_ERROR] = '0;
++    endtask
++
++    task test_w1c();
++      power_on(0.1, 0.41);
++      if (lanes != 10)
++        fail($sformatf("the W1C cases are laid out for 10 lanes, the block has %0d", lanes));
++      axi_point();
++      axi_parity = (cycle + 1) % 2;
++
++      // invalid nodes but for the two faults
++      for (int lane = 0; lane < MAX_LANES; lane++) begin
++        /*verilator unroll_disable*/
++        for (int slot = 0; slot < MAX_SLOTS; slot++) begin
++          /*verilator unroll_disable*/
++          target_descriptor[lane][slot] = '0;
++          target_state[lane][slot] = model.state[lane][slot];
++        end
++      end
++      load_memories(0);
++      fault_on = '{0, 0};
++      clear_state_invalid();
++      for (int index = ORDER_ERROR; index <= BREAK; index++) begin
++        status_offsets[index] = '0;
++        info_offsets[index] = '0;
++      end
++
++      for (int index = ORDER_ERROR; index <= BREAK; index++)
++        find_set_offset(index);
++
++      for (int index = ORDER_ERROR; index <= BREAK; index++) begin
++        /*verilator unroll_disable*/
++        for (int set_before = 0; set_before < 2; set_before++) begin
++          /*verilator unroll_disable*/
++          for (int kind = SET_AT_E; kind <= SET_AFTER_E; kind++) begin
++            /*verilator unroll_disable*/
++            for (int phase = 0; phase < (index == ORDER_ERROR ? 6 : 3); phase++) begin
++              /*verilator unroll_disable*/
++              w1c_case(index, set_before[0], kind, phase, 0);
++            end
++            w1c_case(index, set_before[0], kind, $urandom_range(2), 1);
++          end
++        end
++      end
++
++      // every free edge from E + 6 on was read
++      for (int index = ORDER_ERROR; index <= BREAK; index++) begin
++        if (&status_offsets[index][15:0] !== 1'b1)
++          fail($sformatf("STATUS read after a W1C of the %s only at offsets %b (bit n: E + 6 + 2n)",
++                         sticky_name(index), status_offsets[index][15:0]));
++        if (index == ORDER_ERROR && &info_offsets[index][15:0] !== 1'b1)
++          fail($sformatf("ERROR_INFO read after a W1C of the order error only at offsets %b", info_offsets[index][15:0]));
++      end
++      $display("W1C cases: %0d, and %0d with the response dropped; irq compared after %0d axi_clk edges, %0d reads of STATUS and ERROR_INFO",
++               w1c_cases, w1c_dropped, w1c_irq_edges, w1c_reads);
++
++      write_expect(STATUS, 32'h0000_001E, 4'h1, OKAY);
++      write_enable(4'b1111);
++      check_status(0);
++      check_counters();
++    endtask
++
+   endclass
+ 
+   // MAIN
+@@ -4694,6 +5281,7 @@
+       "control": tests.test_control();
+       "directed": tests.test_directed();
+       "interrupt": tests.test_interrupt();
++      "w1c": tests.test_w1c();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
+--- a/design.json
++++ b/design.json
+@@ -64,7 +64,8 @@
+       "+test=phase +seed=8",
+       "+test=control +seed=9",
+       "+test=directed +seed=10",
+-      "+test=interrupt +seed=11"
++      "+test=interrupt +seed=11",
++      "+test=w1c +seed=12"
+     ]
+   },
+   "spec": "doc/specification.rst",
+--- a/design_1g.json
++++ b/design_1g.json
+@@ -64,7 +64,8 @@
+       "+test=phase +seed=8",
+       "+test=control +seed=9",
+       "+test=directed +seed=10",
+-      "+test=interrupt +seed=11"
++      "+test=interrupt +seed=11",
++      "+test=w1c +seed=12"
+     ]
+   },
+   "spec": "doc/specification.rst",

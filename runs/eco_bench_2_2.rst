@@ -1,0 +1,308 @@
+Release 2.2 bench: the STATUS clear rule
+========================================
+
+Release 2.2 keeps a sticky ``STATUS`` bit [3:1] that the core sets at the
+``axi_clk`` edge E at which its W1C takes effect. The bench and model
+changes are two patches that ``make eco_copy`` applies after
+``eco/rtl.patch``, exactly and in this order:
+
+- ``eco/bench.patch`` changes ``tb/dceg_tb.sv`` and adds the run
+  ``+test=w1c +seed=12`` to ``design.json`` and ``design_1g.json`` of the
+  copy. ``tests/cases/`` is unchanged.
+- ``eco/model.patch`` changes ``tb/dceg_model.sv``.
+
+Both were made with ``diff -u`` from two trees (``a/`` as frozen, ``b/``
+changed) in ``build/eco_bench/patch``, and both apply with ``patch -p1
+-F0``. The bench was written from the interface specification
+(``doc/interface.rst``): the ``STATUS`` paragraphs with the table "W1C of a
+sticky bit [3:1] taking effect at ``axi_clk`` edge E (release 2.2)", the
+paragraph on a ``STATUS`` write whose response an AXI reset drops, "Where
+requests meet" under Interrupt and the table "Requests that meet". The RTL
+was read only to build the bad inputs below.
+
+Model
+-----
+
+The model holds bits [3:1] and ``ERROR_INFO`` as the core does after each
+``clk`` edge (``sticky_edge``). A W1C that takes effect at E acts at
+``clk`` edge E + 1 and clears a bit only if it was set just before E, which
+the model keeps as the value at the last ``axi_clk`` edge. ``ERROR_INFO``
+takes the lane and slot of an error found at an edge where the bit is
+clear or is being cleared, and reads 0 after a clear with no new error. The
+model also records the lowest faulty lane of every slot of a step
+(``slot_error_lane``), because a W1C can meet a later fault of the same
+step.
+
+The W1C test
+------------
+
+The interface does not say at which ``clk`` edge the core sets each bit,
+so the test measures it first. For each bit it places a ``STATUS`` read at
+each of the edges 0 to 9 after the cause (the accept, or for the order
+error the accept plus the faulty slot), with accepts of both ``clk``
+parities, and requires the bit to show from one edge on. Both releases
+give the same offsets at both periods::
+
+   W1C test: the core sets the order error 2 clk edges after the accept plus the faulty slot
+   W1C test: the core sets the sequence error 1 clk edges after the accept
+   W1C test: the core sets the break 1 clk edges after the accept
+
+Each case then places the step's accept and the W1C so that the core sets
+the bit at E, at E - 1 or at E + 1 (the clear's cycle), with the bit clear
+or already set before E. The sequence error is set by a wrong step number
+in a run, the break by single steps onto ``BREAK_STEP`` and the order error
+by two faulty nodes (lane 4 slot 6 for the earlier set, lane 7 slot 24 for
+the case), all other nodes being invalid. Only the bit under test is
+enabled in ``IRQ_ENABLE``. After the case the model is replayed over every
+``clk`` edge and compared with:
+
+- ``irq`` after every ``axi_clk`` edge of the case. For the break, ``irq``
+  is held to the bit only where ``busy`` is known: clear before the start
+  command and from the first read that finds it clear, set from the accept
+  to the last read that finds it set. In between ``irq`` may change once,
+  to the bit's value.
+- A ``STATUS`` read 8 to 12 ``clk`` edges before E, and reads every three
+  AXI cycles from E + 6 until 12 edges after the step's last cycle
+  (``ERROR_INFO`` and ``STATUS`` in turn for the order error, ``STATUS``
+  and one ``ERROR_INFO`` otherwise). The reads start one AXI cycle later
+  from one run of a case to the next (three runs, six for the order
+  error), so together they cover every ``axi_clk`` edge from E + 6 on. The
+  test fails if any edge from E + 6 to E + 36 went unread. E + 2 and E + 4
+  are taken by the W1C's own response and are seen through ``irq`` only.
+- For each bit and each of the six cases, a W1C whose response an AXI
+  reset drops. The reset is placed so that the slave takes the write at
+  its 3rd edge, which is E. ``irq`` must be 0 from E until ``IRQ_ENABLE``
+  is written again, and ``STATUS`` and ``ERROR_INFO`` are read after the
+  reset.
+
+A seed-12 run holds 72 cases and 18 with the response dropped, compares
+``irq`` after 5,112 ``axi_clk`` edges and checks 780 reads. It takes 35,048
+``clk`` cycles, 3.5 s in the simulator and 0.5 s in Verilator.
+
+The bench's own interrupt model was not exact for one case that the test
+drives. It set the order error once a step, at the first faulty slot, so a
+W1C between two faults of one step left it clear while the second fault set
+the bit again. The first run failed there on the patched RTL::
+
+   BENCH FAIL: irq 1 after axi_clk edge 24273, 0 expected (IRQ_ENABLE 0001, sources order 0, sequence 0, break 0, busy 1, invalid 0, core reset 0)
+
+A W1C of the order error now takes every later fault of the step in flight
+into account: the bit is set again for certain where the fault's window
+starts after the clear, and is unknown until a read where it only ends
+after it. That model is the same for both releases. The 2.1 bench had the
+same gap, but none of its tests clears the order error inside a step with a
+later fault. The patched bench passed the ten tests of release 2.1 on the
+2.1 RTL, seeds 1 to 5 from starts 0, 1 and 2 in both simulators (300 of
+300, ``build/eco_bench/bench22_rtl21``).
+
+The 2.1 RTL fails the test
+--------------------------
+
+The patched bench was run against ``rtl/`` (release 2.1) in the
+simulator, with the file list of ``tb/dceg.f`` and the copy's bench and
+model (``build/eco_bench/fail21``). The first case in which the releases
+differ fails::
+
+   BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E: STATUS read at axi_clk edge 20225 (E + 6) gave 00000001, bits [3:1] 001 expected
+
+The run stops at its first failure, so copies of the bench in
+``build/eco_bench/fail21`` left out cases to show the others. Starting at
+the sequence error, at the break, with the dropped cases only, and with
+the read checks turned off (so that ``irq`` is compared first)::
+
+   BENCH FAIL: W1C of the sequence error with the bit clear before E, set by the core at E: STATUS read at axi_clk edge 20299 (E + 6) gave 00000001, bits [3:1] 010 expected
+   BENCH FAIL: W1C of the break with the bit clear before E, set by the core at E: STATUS read at axi_clk edge 20205 (E + 6) gave 00000001, bits [3:1] 100 expected
+   BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E, response dropped by an AXI reset: STATUS read at axi_clk edge 20263 (E + 44) gave 00000010, bits [3:1] 001 expected
+   BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E: irq 0 after axi_clk edge 20221 (E + 2), 1 expected
+
+A further copy left out only the cases with the bit clear before E and
+set at E, and passed on the 2.1 RTL (60 cases and 15 with the response
+dropped) at 1.176 ns and at 1 ns, as the specification expects: the releases differ only where the
+core sets a clear bit at E. The test's other
+checks were each seen to fail once on a bad input, in copies of the bench
+run on the patched RTL:
+
+- With one run of each case, the coverage check stopped with ``STATUS
+  read after a W1C of the order error only at offsets 0001000001000001``.
+- With the read at offset 5 inverted in the measurement, it stopped with
+  ``order error shown by a read 3 clk edges after its cause but not by one
+  5 after``.
+
+Regression
+----------
+
+``make eco_regression`` (ECO part of ``tools/sim.mk``) runs ``make
+eco_copy``, copies the patched copy to its own folder and runs the
+regression of ``tools/sim.mk`` on that snapshot with the ``w1c`` test
+added. The bench reads its cases from the project's ``tests/cases/``; no
+patch changes them, and the recipe stops where the snapshot's differ. We
+ran it with the copy in a folder of its own::
+
+   make eco_regression ECO_DIR=build/eco_bench/eco ECO_REGRESSION_DIR=build/eco_bench/reg_850 REGRESSION_JOBS=4
+   1320 runs in 600 s wall, 4 jobs: 1320 pass
+
+   make eco_regression ECO_DIR=build/eco_bench/eco ECO_REGRESSION_DIR=build/eco_bench/reg_1g REGRESSION_PERIOD_NS=1.0 REGRESSION_JOBS=4
+   1320 runs in 664 s wall, 4 jobs: 1320 pass
+
+That is 11 tests, seeds 1 to 20, starts 0, 1 and 2, in the simulator and
+in Verilator, 60 runs a test in each. ``w1c`` took 3.5 s on average in the
+simulator and 0.5 s in Verilator at 1.176 ns, and 3.9 s and 0.6 s at
+1 ns.
+
+Coverage and sign-off groups
+----------------------------
+
+::
+
+   signoff run signoff/dceg_w1c.toml -D eco=build/eco_bench/eco --only lock,design,bench,coverage -j 4 --out build/signoff/w1c_cov
+   PASS  lock, design (14 of 14), coverage (3 of 3), bench (16 of 16)
+   lines     100 % (at least 90), 486 of 486 covered
+   branches  100 % (at least 90), 229 of 229 covered
+
+   signoff run signoff/dceg_w1c_1g.toml -D eco=build/eco_bench/eco --only lock,design,bench -j 4 --out build/signoff/w1c_1g_bench
+   PASS  lock, design (14 of 14), bench (16 of 16)
+
+Both ran the twelve runs of the copy's design files, ``w1c`` included.
+
+Mutants
+-------
+
+The three draws ran one after the other on the patched copy, with nothing
+else heavy on the machine::
+
+   signoff run signoff/dceg_w1c.toml -D eco=build/eco_bench/eco --only mutants -j 4 --out build/signoff/w1c_mut_default
+   signoff run signoff/dceg_w1c.toml -D eco=build/eco_bench/eco --only mutants --seed 2 -j 4 --out build/signoff/w1c_mut_seed2
+   signoff run signoff/dceg_w1c.toml -D eco=build/eco_bench/eco --only mutants --seed 3 -j 4 --out build/signoff/w1c_mut_seed3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 22 36
+
+   * - draw
+     - all
+     - control
+     - survivors
+   * - default
+     - 30 of 30 (2 proved equivalent, 1 set aside)
+     - 20 of 20
+     - none
+   * - ``--seed 2``
+     - 29 of 30 (2 proved equivalent)
+     - 16 of 20 (1 proved equivalent)
+     - 26, 92, 94, 100, 107
+   * - ``--seed 3``
+     - 30 of 30 (2 proved equivalent)
+     - 18 of 20
+     - 103, 107
+
+Every draw meets the bars of 26 of 30 and 14 of 20. The survivors are the
+mutants that survived release 2.1 (``runs/mutants.rst``), under the
+numbers of this RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - survivor
+     - change
+     - release 2.1
+   * - seed 2, 26
+     - ``rtl/dceg_seq.v:144``, bit 1 of the reset constant of
+       ``u_seq.count``
+     - seed 2, 24
+   * - seed 2, 92, 94, 100
+     - ``rtl/dceg_read_tap.v:37``, ``load`` inverted for ``state_q`` of
+       lane 1 and ``match_q`` of lanes 4 and 8
+     - the same numbers
+   * - seed 2, 107
+     - ``rtl/dceg_lane.v:148``, ``a_is_node`` of lane 2 stuck at 1
+     - seed 2, 108
+   * - seed 3, 103, 107
+     - ``rtl/dceg_read_tap.v:37``, ``half_q`` of lanes 8 and 7
+     - the same numbers
+
+The redundant compare of release 2.1's seed-3 draw (18) was not left as a
+survivor this time. No draw placed a mutant in the three new flops or
+their gated clears. Mutants on the lines that the patch changed were
+drawn four times (``sequence_fault`` inverted, the kept term inverted or
+stuck at 1, ``info_kept`` stuck at 1) and all were caught.
+
+Release 2.1 proved each of these unable to change a port or an SRAM
+access after a reset (``runs/mutant_proofs.rst``), but that proof was made
+on the 2.1 RTL. We ran the same proofs on the mutated netlists of these
+draws, four at a time, while other work kept the machine at a load of 6 to
+7::
+
+   make -j 3 prove_mutants MUTANT_REPORT=build/signoff/w1c_mut_seed2/mutants MUTANTS="92 94 100" MUTANT_COMPARE=pins MUTANT_DIR=build/eco_bench/prove/seed2
+   make prove_mutants MUTANT_REPORT=build/signoff/w1c_mut_seed3/mutants MUTANTS="103" MUTANT_COMPARE=pins MUTANT_DIR=build/eco_bench/prove/seed3
+   prove_mutant: UNDECIDED: proof passed the time limit (3600 s), see abc.log
+
+All four ended undecided at the time limit of 3,600 s, where release 2.1's
+took 785 to 943 s. Bounded model checking found no difference in 23
+frames, which is no proof. The miters have six more latches than in 2.1,
+the three new flops in each copy, which have no reset. The proofs of 26
+and 107 of seed 2 (access) and 107 of seed 3 (pins) were started after
+them and stopped by us after six minutes, unfinished. So for this RTL the
+seven survivors are neither killed nor proved inert. They stay survivors
+in their draws' counts, which meet the bars, and no test, design or draw
+was changed for them.
+
+Mainline: W1C of bit 4 as the core reset asserts
+------------------------------------------------
+
+No directed W1C of ``STATUS`` bit 4 took effect at the 3rd or 4th
+``axi_clk`` edge after ``rst_n`` falls. ``core_reset`` in the mainline
+bench (``tb/dceg_tb.sv``, not a patch) now has four rounds that place the
+W1C there, with the bit clear and with it set before the reset. The
+specification makes the W1C at the 3rd edge take effect and the one at the
+4th be ignored, and the reset sets the bit at the 4th edge in both, so the
+read that follows (``s_axi_rvalid`` at the 6th or 7th edge) must find core
+in reset and state invalid set, and so must a read after the reset ends.
+The bench's interrupt model already followed both edges. On the 2.1 RTL::
+
+   make regression REGRESSION_TESTS=core_reset REGRESSION_DIR=build/eco_bench/main_core_reset REGRESSION_JOBS=4
+   120 runs in 48 s wall, 4 jobs: 120 pass
+
+   make regression REGRESSION_TESTS=core_reset REGRESSION_DIR=build/eco_bench/main_core_reset_1g REGRESSION_PERIOD_NS=1.0 REGRESSION_JOBS=4
+   120 runs in 50 s wall, 4 jobs: 120 pass
+
+``eco/bench.patch`` was made against this bench, so the copy has the
+rounds too. The rounds were seen to fail on a copy of the RTL in which the
+reset sets state invalid only at its first edge and a W1C in the same
+cycle wins (``build/eco_bench/bit4_bad``), with the rounds moved to the
+start of the test in a copy of the bench::
+
+   BENCH FAIL: STATUS read at axi_clk edge 6053 gave 00000020, bit 4 cannot be 0 there
+
+This is the read of round 1 (W1C at the 4th edge), judged by the bench's
+model of every ``STATUS`` read. In the bench as committed, an earlier check
+of the same test catches that RTL first. A copy in which only the W1C wins
+over the reset's set was not caught by the rounds, because the reset sets
+the bit again at the next edge and no read can land between, and it was
+caught by the later W1C at the end of the reset. So the rounds add the
+edges to the directed set, but no mutant was found that only they catch.
+
+Not checked and open
+--------------------
+
+- The ECO's netlists and layout do not exist yet, so gatesim and every
+  layout group were not run. The runs above judge the patched RTL only.
+- The mainline change was run on ``core_reset`` alone; the other tests of
+  the mainline bench are unchanged by it, and the full mainline regression
+  was not repeated.
+- The regression ran starts 0, 1 and 2. The four-state start from unknown
+  values was not run; ``interrupt`` from that start fails at cycle 55
+  (``unknown read response``) on both RTLs, as before this change.
+- The W1C test measures the set edges rather than taking them from the
+  specification, which gives none. A change of the set edges that moved
+  all cases alike would pass the test, though the other tests' windows
+  would still bound them.
+- ``STATUS`` and ``ERROR_INFO`` are read at E + 6 and later, and 8 to 12
+  edges before E; the edges between are seen through ``irq`` only.
+- No mutant of the draws lies in the new flops. Their function is covered
+  by the 2.1 RTL runs above, which behave as the gated clears removed.
+- The proofs of the seven survivors on this RTL are open: four undecided
+  at 3,600 s, three not finished. They should be run again on a quiet
+  machine with a longer ``MUTANT_TIME_LIMIT``, and if they stay undecided,
+  the survivors compared in lockstep (``make lockstep``) as in release
+  2.0.
