@@ -93,6 +93,7 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 	echo "layout stage $* took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/$*.log
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+$(FINAL).v $(FINAL).spef: $(FINAL).odb ;
 
 FORCE:
 
@@ -196,7 +197,8 @@ REGRESSION_MORE = --simulator verilator '$(VERILATOR_BENCH) {start_text} +test={
 # Rebuilds everything from synthesis to GDS, then signs the one layout off at
 # 850 MHz (signoff/dceg.toml) and at 1,000 MHz (signoff/dceg_1g.toml), runs
 # the own checks whose figures follow the grade at each grade and the others
-# once, and fails if any of them fails.
+# once, then does the same for release 2.2's ECO'd layout (eco_signoff), and
+# fails if any of them fails.
 SIGNOFF_JOBS ?= 8
 VIEW_JOBS ?= 4
 SIGNOFF_FLAGS ?=
@@ -218,6 +220,7 @@ signoff: $(SYNTH_DIR)/dceg.v $(FINAL).gds
 	$(MAKE) --no-print-directory -j 2 check_handoff || status=1; \
 	$(MAKE) --no-print-directory check_views || status=1; \
 	$(MAKE) --no-print-directory prove_release || status=1; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 
 # PICTURES
@@ -338,3 +341,83 @@ $(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds_merge.py
 	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
 
 include eco_proofs.mk
+
+# RELEASE 2.2 CHECKS
+# The routed checks and the view scripts read the final database as 11_final
+# in their results folder, so the ECO'd layout is given to them as links of
+# that name to the ECO stage's files. The ECO adds no cell, so the hold lists,
+# the scan chains and the floorplan's start are those of the frozen flow. The
+# inner make takes the links as they are and never rebuilds them as a stage.
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_FROZEN_LINKS = $(addprefix $(ECO_FINAL_DIR)/,7_cts_hold_cells.txt 8_global_route_hold_cells.txt \
+  10_eco_hold_cells.txt 5_scan_chains.rpt 3_scan_swap.def)
+ECO_FINAL_FILES = $(addprefix $(ECO_FINAL_DIR)/11_final.,odb def v gds spef) $(ECO_FROZEN_LINKS)
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views SIM_DIR=$(ECO_DIR)/sim \
+  XCHECK_SYNTH=$(ECO_SYNTH_DIR)/dceg.v XCHECK_BENCH=$(ECO_SRC)/tb/netlist_reset_tb.sv $(addprefix -o ,$(ECO_FINAL_FILES))
+ECO_CONFIGS = signoff/dceg_w1c.toml signoff/dceg_w1c_1g.toml
+
+.PHONY: eco_final eco_checks eco_signoff eco_check_floorplan eco_xcheck eco_views \
+  $(foreach grade,$(GRADES),eco_clock_report_$(grade) eco_check_targets_$(grade))
+
+eco_final: $(ECO_FINAL_FILES)
+
+$(ECO_FINAL_DIR)/11_final.%: $(ECO_LAYOUT).%
+	@mkdir -p $(@D)/logs
+	ln -sfn $$(realpath -m --relative-to=$(@D) $<) $@
+
+$(ECO_FROZEN_LINKS): $(ECO_FINAL_DIR)/%: $(ECO_START_DIR)/%
+	@mkdir -p $(@D)
+	ln -sfn $$(realpath -m --relative-to=$(@D) $<) $@
+
+define ECO_GRADE_CHECKS
+eco_clock_report_$(1) eco_check_targets_$(1): eco_%_$(1): $$(ECO_FINAL_FILES)
+	$$(ECO_MAKE) $$* GRADE=$(1)
+endef
+$(foreach grade,$(GRADES),$(eval $(call ECO_GRADE_CHECKS,$(grade))))
+
+# Floorplan, pins, chains and spares of the ECO'd layout, the used spares
+# judged by their own rules
+eco_check_floorplan: $(ECO_FINAL_FILES) $(ECO_SPARES_USED)
+	GRADE=$(LAYOUT_GRADE) CHECK_ROUTED=1 CHECK_IRQ=1 CHECK_DEF=$(ECO_FINAL_DIR)/11_final.def \
+	  CHECK_ODB=$(ECO_FINAL_DIR)/11_final.odb START_DEF=$(ECO_FINAL_DIR)/3_scan_swap.def \
+	  CHECK_SPARES_USED=$(ECO_SPARES_USED) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(ECO_FLOW)/check_floorplan_routed.rpt | grep -E "^(PASS|FAIL|CHECK|NOT)"; \
+	  exit $${PIPESTATUS[0]}
+
+eco_scan_sim: $(ECO_FINAL_FILES)
+	$(ECO_MAKE) scan_sim
+
+eco_xcheck: $(ECO_FINAL_FILES) $(ECO_SYNTH_DIR)/dceg.v $(ECO_DIR)/design.json
+	$(ECO_MAKE) xcheck
+
+eco_views: $(ECO_FINAL_FILES)
+	@status=0; \
+	$(ECO_MAKE) -j $(VIEW_JOBS) views compare_views || status=1; \
+	$(ECO_MAKE) -j 2 check_handoff || status=1; \
+	$(ECO_MAKE) check_views || status=1; \
+	exit $$status
+
+# Every own check of the ECO'd layout, at each grade where its figures follow
+# the grade
+eco_checks: $(ECO_FINAL_FILES)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory eco_clock_report_$$grade || status=1; \
+	  $(MAKE) --no-print-directory eco_check_targets_$$grade || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco_check_floorplan || status=1; \
+	$(MAKE) --no-print-directory eco_scan_sim || status=1; \
+	$(MAKE) --no-print-directory eco_xcheck || status=1; \
+	$(MAKE) --no-print-directory eco_equiv EQUIV_NETLIST=$(ECO_LAYOUT).v || status=1; \
+	$(MAKE) --no-print-directory eco_views || status=1; \
+	$(MAKE) --no-print-directory -j 2 prove_eco prove_eco_open || status=1; \
+	exit $$status
+
+# Sign-off of the ECO'd layout at both grades, then its own checks
+eco_signoff: eco_synth eco_layout
+	@status=0; \
+	for config in $(ECO_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco_checks || status=1; \
+	exit $$status
