@@ -646,3 +646,90 @@ chains of their own clock, and the unchanged die, pins and SRAM places.
        more core utilization.
      - the spare count and area in the floorplan check's report (62
        groups, 806 cells, 71.4 um2, 2.12% of the routed standard-cell area)
+
+STATUS clear ECO (release 2.2)
+------------------------------
+
+The fix of release 2.2 (a W1C clears a sticky bit only if a read at the
+write's edge would show it, built from three spare flops and spare gates
+of the control corner on the routed and filled 2.1 layout, with no cell
+added, moved or renamed) was reviewed from the requirements and the whole
+plan, with the 2.1 RTL, the interface specification and integration notes,
+the spare settings and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - medium
+     - The plan called the new paths short and quoted a slack between the
+       clocks from a build that was never released. The worst 1 GHz path
+       of the released 2.1 layout ends at ``u_seq.sequence_q`` (the step
+       number compare, +42.1 ps at SS), one of the three bits the ECO
+       rewires; a spare put into that cone can take the slack.
+     - The gated clear enters only the clear term of each bit's
+       next-state logic, and the compare path keeps its cells. The slack
+       at the D pins of the three bits and of ``ERROR_INFO``'s lane and
+       slot flops is reported from the released database at both grades,
+       at SS and FF, before and after the ECO.
+     - the endpoint table of ``make eco_layout`` (``12_w1c.rpt``,
+       ``runs/eco_w1c.rst``): setup at ``sequence_q`` 37.0 ps at 1 GHz
+       before and after; sign-off ``slack`` of ``dceg_w1c`` and
+       ``dceg_w1c_1g`` (``runs/release_2_2.rst``)
+   * - H2
+     - medium
+     - "``irq`` follows the kept bit at the next ``axi_clk`` edge" is
+       wrong for break: ``break_q`` is set in a step's first cycle, when
+       ``busy`` is 1, and the break source (break with ``busy`` clear)
+       rises about 26 AXI cycles later. A bench written from the plan
+       fails correct RTL.
+     - The interface specification states that each bit's interrupt
+       source follows it from the next edge, and for break once ``busy``
+       is clear.
+     - ``+test=w1c`` of the patched bench: ``irq`` after every
+       ``axi_clk`` edge of each break case, held to the bit where
+       ``busy`` is known (``runs/eco_bench_2_2.rst``)
+   * - H3
+     - low
+     - The rule was keyed to the edge at which ``s_axi_bvalid`` rises. A
+       ``STATUS`` write accepted just before ``axi_rst_n`` falls has its
+       clear registered at the edge at which the reset forces ``bvalid``
+       low, and the core still applies it: no ``bvalid`` edge exists, so
+       the rule would clear nothing while the logic clears.
+     - The rule is keyed to the edge at which the write takes effect, and
+       the interface specification states what a ``STATUS`` write whose
+       response an AXI reset drops does.
+     - ``+test=w1c``: for each bit and each of its six cases, a W1C whose
+       response an AXI reset drops, with the bit clear and set before the
+       edge (``runs/eco_bench_2_2.rst``)
+   * - H4
+     - low
+     - The integration notes said a fix that uses a spare gate must rename
+       it. Sign-off's frozen placement and base-layer checks count a
+       renamed cell as removed and added, so renamed gates fail the goals
+       of no cell added or removed.
+     - Used spares keep their names; ``eco/spares_used.txt`` tells the
+       spare checks which spares carry logic; the integration note is
+       corrected.
+     - sign-off ``frozen`` at ``dceg_w1c`` and ``dceg_w1c_1g`` (cells
+       added, removed, moved and resized 0); ``make eco_check_floorplan``
+       and the spare rules of ``make eco_equiv`` on the ECO'd layout with
+       the list (``runs/spare_checks_2_2.rst``)
+   * - H5
+     - low
+     - "Every layer that the ECO leaves untouched is kept" can only be
+       written after the run, so a stray wire on any layer would just drop
+       that layer from the list and no layer check could fail. The names
+       paragraph still said the levels stay ``dceg`` and ``dceg_1g``.
+     - The ECO's nets route on M2 to M6, and both configurations keep
+       V6, M7, V7, M8, V8 and M9 as layers, written before the first ECO
+       run (commit 984cb54, before the ECO script of f6da09c). The levels
+       ``dceg_w1c`` and ``dceg_w1c_1g`` are added to the names.
+     - sign-off ``frozen`` (layers) at both ECO levels; the ECO stage
+       fails on a rerouted wire on V6 or above (``runs/eco_w1c.rst``)

@@ -222,11 +222,11 @@ rising edge of ``clk``.
      - ``clk``
      - ``axi_clk``
    * - 850 MHz
-     - ``dceg``
+     - ``dceg``; 2.2: ``dceg_w1c``
      - 1,176 ps
      - 2,352 ps
    * - 1,000 MHz
-     - ``dceg_1g``
+     - ``dceg_1g``; 2.2: ``dceg_w1c_1g``
      - 1,000 ps
      - 2,000 ps
 

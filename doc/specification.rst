@@ -7,7 +7,9 @@ quadrant's 64 root enables. It walks a compiled forest of divider, gate,
 invert and two-input mux nodes, level by level. The emulator chip carries
 four copies, one per quadrant. The block is implemented flat in ASAP7. From
 release 2.0 one layout is signed off at two speed grades, 850 MHz (level
-``dceg``) and 1,000 MHz (level ``dceg_1g``).
+``dceg``) and 1,000 MHz (level ``dceg_1g``). Release 2.2 is a metal-only
+ECO of the 2.1 layout, signed off at the same grades as the levels
+``dceg_w1c`` and ``dceg_w1c_1g``.
 
 What the block shows at its ports and registers is specified in
 :doc:`interface`. This note covers the structure, the floorplan and clocking,
@@ -823,14 +825,169 @@ and fails on a loaded combinational spare output, a tie cell driving outside
 its group, or a spare flop output reaching anything but its chain. The scan
 shift simulation runs through every chain, spares included.
 
-The next fix foreseen
-~~~~~~~~~~~~~~~~~~~~~
+The first fix on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A W1C of a sticky ``STATUS`` bit clears an event that the core raises in
-the last ``clk`` cycle before the clear, so that event leaves no trace and
-raises no ``irq``. This is the expected first metal-only change on 2.1: a
-few gates and up to three flops in the sequencer's part of the control
-corner. The integration notes say which groups and cells it would take.
+Release 2.2 makes the first metal-only change on 2.1, the ``STATUS`` clear
+of the next section, on spares of the sequencer's part of the control
+corner.
+
+STATUS clear ECO (release 2.2)
+------------------------------
+
+Release 2.1 let a W1C of a sticky ``STATUS`` bit (order error [1],
+sequence error [2], break [3]) clear an event that the core raised in the
+last ``clk`` cycle before the clear, although no read could have shown it,
+so the event left no trace and raised no ``irq``. Release 2.2 applies the
+rule of the interface specification (section ``STATUS``): a W1C clears a
+sticky bit only if a read loaded at the ``axi_clk`` edge at which the write
+takes effect would show it set. The fix is a metal-only ECO on the routed
+and filled 2.1 database, made with spare cells alone.
+
+The frozen design stays as it is: the 2.1 RTL, constraints, flow scripts and
+synthesis script are locked and not edited, so make still rebuilds the 2.1
+database (final DEF MD5 269351e1b855e401). The change is a set of patches
+in ``eco/`` (RTL, testbench, reference model, reset check) that ``make
+eco_copy`` applies to a copy in ``build/eco/src``. Synthesis, the
+testbench and the ECO levels of sign-off read the copy.
+
+Logic
+~~~~~
+
+The patch changes ``dceg_seq`` only (``eco/rtl.patch``):
+
+- For each of ``info_valid`` (order error), ``sequence_q`` and ``break_q``
+  a ``clk`` flop without reset, ``order_shown``, ``sequence_shown`` and
+  ``break_shown``, holds the bit one ``clk`` cycle earlier. The clear acts
+  in the first ``clk`` cycle after the edge at which the write takes
+  effect, so the flop holds the bit's value just before that edge, which
+  is what a read loaded there shows.
+- Each clear is ANDed with its flop, and the gated clear enters only the
+  clear term of the bit's next-state logic:
+  ``sequence_q <= sequence_fault | (sequence_q & ~sequence_clear_shown)``,
+  and the same for ``break_q``. The set term and the compare behind it
+  keep their logic (review finding H1).
+- For the order error the gated clear also decides whether the lane and
+  slot of ``ERROR_INFO`` are kept:
+  ``info_kept = info_valid & ~order_clear_shown``.
+- The flops need no reset: in a core reset the bits are 0, so the flops
+  are 0 one ``clk`` cycle after the reset asserts, before the reset check
+  looks at the outputs.
+
+Synthesis of the copy (``make eco_synth``) gives 18,809 cells with 2,903
+registers, where the 2.1 RTL gives 18,922 cells with 2,900 registers. This
+netlist is the reference of the ECO's mapping; the layout keeps the 2.1
+cells. ``make prove_eco`` proves the patched
+RTL equal to the 2.1 RTL at every port after a reset, under the
+assumption that no write with any of ``STATUS`` bits [3:1] set takes
+effect; without the assumption (``make prove_eco_open``) the proof gives a
+counterexample (``runs/eco_proofs_2_2.rst``).
+
+Spares used
+~~~~~~~~~~~
+
+In both synthesized netlists the clear enters each bit's next-state gate
+through the QN of the AXI clear register, and each bit has an inverted
+output. Each bit takes one spare flop, one NOR2 and one inverter: the flop
+loads the bit, the NOR2 of the clear's QN and the flop's QN gives the gated
+clear, and the inverter gives its complement, which replaces the clear's QN
+at the one pin of the bit's clear term. The groups are those that the
+integration notes name for this fix, the flops from the three groups
+nearest the bits and the gates from the ``clk`` groups of the sequencer.
+``eco/spares_used.txt`` lists the nine cells and what each does; the spare
+checks read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - bit
+     - flop
+     - NOR2 and inverter
+     - pin of the clear term
+   * - order error
+     - ``spare_x00_y02_e_flop``
+     - ``spare_x00_y01_e_nor_a``, ``spare_x00_y01_e_inv_l``
+     - ``_21907_/A1``
+   * - sequence error
+     - ``spare_x00_y02_w_flop``
+     - ``spare_x00_y01_e_nor_b``, ``spare_x00_y01_e_inv_r``
+     - ``_26194_/A1``
+   * - break
+     - ``spare_x01_y01_w_flop``
+     - ``spare_x01_y01_w_nor_a``, ``spare_x01_y01_w_inv_l``
+     - ``_26236_/B3``
+
+A used spare keeps its name (review finding H4): sign-off's frozen checks
+would count a renamed cell as removed and added. The spare flops keep
+their scan input, scan enable and ungated ``clk`` leaf, and their output
+still drives the next scan input, so the chains do not change.
+
+Method
+~~~~~~
+
+- ``eco/eco.tcl`` starts from ``11_final.odb``, the routed and filled 2.1
+  database with its spares and decaps, and finds every object by query:
+  the three bits and their clear pins from the netlist's structure, the
+  spares by name from the list.
+- Before any change it reports the slack at the D pins of the three bits
+  and of ``ERROR_INFO``'s lane and slot flops at SS and FF at both grades,
+  and again after (``eco/eco_slack.tcl``, in sessions of its own).
+- Only connections and wires change. Used spares leave their tie nets; no
+  cell is added, removed, moved, resized or renamed, and fill and decaps
+  stay.
+- The nets whose pins changed lose their wires and are routed again,
+  first and with the layer range M2 to M6, by incremental global and
+  detailed routing. Every other net keeps its wires.
+- The stage fails if a cell was added, removed, moved or resized, if a
+  rerouted net lies outside the control corner or has wire on V6 or above,
+  or if the router reports a violation.
+
+Sign-off levels
+~~~~~~~~~~~~~~~
+
+The ECO'd layout is signed off at both grades, against the patched copy:
+``signoff/dceg_w1c.toml`` (level ``dceg_w1c``, 850 MHz, with the locked
+limits of ``dceg``) and ``signoff/dceg_w1c_1g.toml`` (level
+``dceg_w1c_1g``, 1,000 MHz, with those of ``dceg_1g``). Each has a
+``[frozen]`` table, written before the ECO's first run (review finding
+H5): the start is the 2.1 final DEF, and ports, pins, pin order, outline,
+placement, base layers and clock tree are kept, with V6, M7, V7, M8, V8
+and M9 as kept layers. No kind is excepted. ``make signoff`` judges all
+four levels, ``dceg`` and ``dceg_1g`` on the rebuilt 2.1 layout first.
+
+ECO bounds
+~~~~~~~~~~
+
+The goals of both configurations follow from the mapping above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - figure
+     - bound
+     - derivation
+   * - cells added, removed, moved or resized
+     - 0
+     - the change uses spares in place; fill and decaps stay
+   * - nets rerouted
+     - at most 20
+     - each bit changes five nets: the bit's output (a new load, the
+       flop's D), the clear's QN (a NOR2 input in place of the clear
+       term's pin), the spare flop's output (now also a NOR2 input), and
+       the two new nets from the NOR2 to the inverter and from the
+       inverter to the clear term; 3 x 5 = 15. Each spare group that gives
+       up a cell loses loads on its tie net, and the mapping may take
+       cells from up to five groups (a flop from each of three, the gates
+       from at most two more): 15 + 5 = 20. No other net may be routed
+       again.
+   * - layers
+     - V6 and above kept
+     - the touched nets route on M2 to M6 inside the control corner
+
+The run of ``make eco_layout`` reroutes 19 nets, the 15 of the bits and
+the tie nets of the four groups used (``runs/eco_w1c.rst``).
 
 Interrupt ECO (release 1.3)
 ---------------------------
