@@ -53,9 +53,14 @@ XCHECK_BENCH ?= tb/netlist_reset_tb.sv
 
 xcheck: xcheck_final xcheck_synth
 
+# Each run defines XCHECK_NETLIST_FINAL or XCHECK_NETLIST_SYNTH, so that a bench
+# can reach cells that the two netlists name differently (the release 2.2
+# shown flops). tb/netlist_reset_tb.sv reads neither.
 xcheck_final: XCHECK_NETLIST = $(XCHECK_FINAL)
+xcheck_final: XCHECK_KIND = FINAL
 xcheck_final: $(XCHECK_FINAL)
 xcheck_synth: XCHECK_NETLIST = $(XCHECK_SYNTH)
+xcheck_synth: XCHECK_KIND = SYNTH
 xcheck_synth: $(XCHECK_SYNTH)
 
 xcheck_final xcheck_synth: $(XCHECK_BENCH) $(SRAM_MODELS)
@@ -63,7 +68,7 @@ xcheck_final xcheck_synth: $(XCHECK_BENCH) $(SRAM_MODELS)
 	$(RVT_NAMES) $(XCHECK_NETLIST) > $(SIM_DIR)/$@/netlist.v
 	@start=$$(date +%s); \
 	$(SIM_RUN) --top netlist_reset_tb $(CELL_MODELS) $(SRAM_MODELS) $(SIM_DIR)/$@/netlist.v $(XCHECK_BENCH) \
-	  +seed=$(XCHECK_SEED) > $(SIM_DIR)/$@/sim.log 2>&1; \
+	  +define+XCHECK_NETLIST_$(XCHECK_KIND) +seed=$(XCHECK_SEED) > $(SIM_DIR)/$@/sim.log 2>&1; \
 	status=$$?; \
 	grep -E "^RESET XCHECK" $(SIM_DIR)/$@/sim.log || tail -n 20 $(SIM_DIR)/$@/sim.log; \
 	echo "$(XCHECK_NETLIST) took $$(( $$(date +%s) - start )) s, exit $$status"; \
