@@ -421,3 +421,13 @@ eco_signoff: eco_synth eco_layout
 	done; \
 	$(MAKE) --no-print-directory eco_checks || status=1; \
 	exit $$status
+
+# PICTURE OF THE ECO
+# The sequencer's part of the control corner after the ECO: used spares, the
+# three sticky bits and the new nets.
+.PHONY: eco_picture
+eco_picture: doc/layout_eco_2_2.png
+
+doc/layout_eco_2_2.png: $(ECO_LAYOUT).def eco/picture_corner.tcl eco/spares_used.txt flow/settings.tcl
+	PICTURE_DEF=$(ECO_LAYOUT).def PICTURE_USED=eco/spares_used.txt PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  $(PICTURE_RUN) -gui eco/picture_corner.tcl

@@ -1,0 +1,102 @@
+GDS of release 2.2 against release 2.1
+======================================
+
+The layers whose shapes changed between the 2.1 and 2.2 GDS, that is the
+masks that a metal-only respin of 2.1 makes, and the digests that a
+rebuild reproduces (``runs/gds_digest.rst``). Run on the working build of
+commit 7888fda, rebuilt from the committed files on a new machine:
+``make eco_layout`` built the 2.1 flow from synthesis to
+``build/flow/11_final.def`` (MD5 269351e1b855e401, the same as the 2.1
+release run) and the ECO'd layout ``build/eco/flow/12_w1c.def`` (MD5
+f47c62043bccaf73); ``make gds`` wrote ``build/flow/11_final.gds``.
+
+::
+
+   make gds_digest GDS_FILE=build/flow/11_final.gds
+   make gds_digest GDS_FILE=build/eco/flow/12_w1c.gds
+   make gds_layers GDS_FILE=build/flow/11_final.gds GDS_OTHER=build/eco/flow/12_w1c.gds
+
+Digests
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - digest (times zeroed)
+     - records, structures, references
+   * - 2.1, ``build/flow/11_final.gds``
+     - dc805e2536a44b9053a5646325045806
+     - 4,904,289, 264, 397,692
+   * - 2.2, ``build/eco/flow/12_w1c.gds``
+     - 6fca6a5da68a4c7f647e3e585cd1f42b
+     - 4,905,222, 264, 397,760
+
+The 2.1 digest is the one recorded on the earlier machine, so the GDS
+rebuilds to the same stream on a new machine. The 2.2 file has the same
+structures (the ECO adds no cell) and 68 more references; which records
+they are was not traced.
+
+Layers
+------
+
+``make gds_layers`` exits 1 when a layer differs, as it does here. Its
+whole output:
+
+::
+
+   gds_layers: build/flow/11_final.gds against build/eco/flow/12_w1c.gds, top cell dceg
+   layer/datatype   XOR polygons   XOR area (um2)   texts in one only
+       1/0                      0         0.000000                  0
+       1/251                    0         0.000000                  0
+       2/0                      0         0.000000                  0
+       3/251                    0         0.000000                  0
+       7/0                      0         0.000000                  0
+      10/0                      0         0.000000                  0
+      11/0                      0         0.000000                  0
+      12/0                      0         0.000000                  0
+      13/0                      0         0.000000                  0
+      16/0                      0         0.000000                  0
+      17/0                      0         0.000000                  0
+      18/0                      0         0.000000                  0
+      19/0                      0         0.000000                  0
+      19/251                    0         0.000000                  0
+      20/0                    170         0.289602                  0
+      20/251                    0         0.000000                  0
+      21/0                     44         0.014256                  0
+      25/0                     87         0.028188                  0
+      30/0                    178         0.862506                  0
+      31/0                      0         0.000000                  0
+      35/0                     36         0.015552                  0
+      40/0                     91         0.836016                  0
+      40/2                      0         0.000000                  0
+      40/251                    0         0.000000                  0
+      45/0                     29         0.016704                  0
+      50/0                     49         1.024800                  0
+      50/2                      0         0.000000                  0
+      50/251                    0         0.000000                  0
+      55/0                      2         0.001536                  0
+      60/0                      3         0.006080                  0
+      65/0                      0         0.000000                  0
+      70/0                      0         0.000000                  0
+      75/0                      0         0.000000                  0
+      80/0                      0         0.000000                  0
+      85/0                      0         0.000000                  0
+      88/0                      0         0.000000                  0
+      90/0                      0         0.000000                  0
+      90/2                      0         0.000000                  0
+      90/251                    0         0.000000                  0
+      97/0                      0         0.000000                  0
+      98/0                      0         0.000000                  0
+     100/0                      0         0.000000                  0
+     235/0                      0         0.000000                  0
+   gds_layers: DIFFERENT: 10 of 43 layers differ: 20/0 21/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0
+
+By the layer map of the platform's KLayout technology, the ten layers that
+differ are V1 (21/0), M2 (20/0), V2 (25/0), M3 (30/0), V3 (35/0), M4
+(40/0), V4 (45/0), M5 (50/0), V5 (55/0) and M6 (60/0). Every base layer
+(wells, fins, gates, active, local interconnect, V0 and M1), V6, M7 to M9
+and their vias, every pin and label layer and the boundary are the same.
+V1 differs where the rerouted nets reach the cells' M1 pins. The cells'
+own layouts are unchanged: the GDS keeps them as instances of the same 264
+structures. A respin of 2.1 into 2.2 makes the ten masks V1 to M6.
