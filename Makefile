@@ -377,10 +377,11 @@ $(foreach grade,$(GRADES),$(eval $(call ECO_GRADE_CHECKS,$(grade))))
 
 # Floorplan, pins, chains and spares of the ECO'd layout, the used spares
 # judged by their own rules
-eco_check_floorplan: $(ECO_FINAL_FILES) $(ECO_SPARES_USED)
+eco_check_floorplan: $(ECO_FINAL_FILES) $(ECO_SPARES_USED) $(ECO_START_DIR)/11_final.def
 	GRADE=$(LAYOUT_GRADE) CHECK_ROUTED=1 CHECK_IRQ=1 CHECK_DEF=$(ECO_FINAL_DIR)/11_final.def \
 	  CHECK_ODB=$(ECO_FINAL_DIR)/11_final.odb START_DEF=$(ECO_FINAL_DIR)/3_scan_swap.def \
-	  CHECK_SPARES_USED=$(ECO_SPARES_USED) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
+	  CHECK_SPARES_USED=$(ECO_SPARES_USED) CHECK_SPARES_START=$(ECO_START_DIR)/11_final.def \
+	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(ECO_FLOW)/check_floorplan_routed.rpt | grep -E "^(PASS|FAIL|CHECK|NOT)"; \
 	  exit $${PIPESTATUS[0]}
 
@@ -431,3 +432,13 @@ eco_picture: doc/layout_eco_2_2.png
 doc/layout_eco_2_2.png: $(ECO_LAYOUT).def eco/picture_corner.tcl eco/spares_used.txt flow/settings.tcl
 	PICTURE_DEF=$(ECO_LAYOUT).def PICTURE_USED=eco/spares_used.txt PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	  $(PICTURE_RUN) -gui eco/picture_corner.tcl
+
+# The spare table of the integration notes, printed from the ECO database
+# with the used spares marked
+.PHONY: eco_spare_table
+eco_spare_table: doc/spare_groups_2_2.rst
+
+doc/spare_groups_2_2.rst: $(ECO_LAYOUT).odb scripts/spare_table.tcl flow/settings.tcl $(ECO_SPARES_USED)
+	TABLE_DB=$(ECO_LAYOUT).odb TABLE_FILE=$@ TABLE_USED=$(ECO_SPARES_USED) \
+	  TABLE_SOURCE="the release 2.2 ECO database, 12_w1c.odb" \
+	  $(PNR_RUN) scripts/spare_table.tcl 2>&1 | grep -E "^spare_table|rror"

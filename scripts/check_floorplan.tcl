@@ -887,6 +887,38 @@ foreach group [dict keys $spare_cells] {
   incr spare_count [dict size [dict get $spare_cells $group]]
 }
 
+# Used spares
+# A metal-only fix lists the spares it takes in CHECK_SPARES_USED (instance,
+# a tab, its use). Those are held to the rules of a used spare below, and
+# every other spare keeps the rules of an unused one.
+set used_given [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""}]
+set used_spares [dict create]
+set used_faults {}
+if {$used_given} {
+  if {[catch {open $::env(CHECK_SPARES_USED)} used_file]} {
+    lappend used_faults "the list cannot be read"
+  } else {
+    while {[gets $used_file line] >= 0} {
+      if {[string trim $line] eq "" || [string match "#*" $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\t(.*\S)\s*$} $line -> name use]} {
+        lappend used_faults "line not understood '$line'"
+        continue
+      }
+      if {[dict exists $used_spares $name]} {
+        lappend used_faults "$name listed twice"
+      }
+      dict set used_spares $name $use
+    }
+    close $used_file
+  }
+}
+proc is_used {inst} {
+  global used_spares
+  dict exists $used_spares [$inst getName]
+}
+
 # Group outline
 set footprint {}
 foreach roles $spare_rows {
@@ -1077,6 +1109,99 @@ dict for {group roles} $spare_cells {
 result spare_mix [expr {[llength $mix_faults] == 0 && [dict size $spare_cells] > 0}] \
   "$spare_count cells in [dict size $spare_cells] groups of [llength $expected_roles] ($expected_roles); [llength $mix_faults] faults[first_few $mix_faults]"
 
+# List of used spares
+# Every name of the list must be a spare of this layout other than a tie
+# cell, since the ties stay with their group.
+if {$used_given} {
+  set used_found {}
+  dict for {name use} $used_spares {
+    if {![regexp {^(spare_x\d\d_y\d\d(?:_[we])?)_([a-z]+(?:_[a-z]+)?)$} $name -> group role] ||
+        ![dict exists $spare_cells $group $role]} {
+      lappend used_faults "$name is no spare of this layout"
+    } elseif {$role in {tie_lo tie_hi}} {
+      lappend used_faults "$name is a tie cell"
+    } else {
+      lappend used_found $name
+      puts "Used spare $name ([[[dict get $spare_cells $group $role] getMaster] getName]): $use"
+    }
+  }
+  if {[dict size $used_spares] == 0 && [llength $used_faults] == 0} {
+    lappend used_faults "the list names no spare"
+  }
+  result spare_used [expr {[llength $used_faults] == 0}] \
+    "[llength $used_found] spares used by $::env(CHECK_SPARES_USED)[expr {[llength $used_found] ? " ([join [lsort $used_found] {, }])" : ""}]; [llength $used_faults] faults[first_few $used_faults]"
+}
+
+# Places against the start of the fix
+# A metal-only fix leaves every spare, used or not, on the master, place and
+# orientation of the layout it started from. That is CHECK_SPARES_START, or
+# else 11_final.def in the folder of the scan-swapped DEF once its links are
+# followed, which is the frozen flow's folder.
+proc link_target {path} {
+  for {set depth 0} {$depth < 16 && [file exists $path] && [file type $path] eq "link"} {incr depth} {
+    set path [file join [file dirname $path] [file readlink $path]]
+  }
+  return $path
+}
+
+proc def_spares {path} {
+  global dbu
+  set spares [dict create]
+  set unread {}
+  set scale 1.0
+  set in_components 0
+  set def [open $path]
+  while {[gets $def line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      set scale [expr {double($dbu) / $units}]
+    } elseif {[regexp {^COMPONENTS } $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+(spare_\S+)} $line -> name]} {
+      if {[regexp {^\s*-\s+\S+\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> master x y orient]} {
+        dict set spares $name [list $master [expr {round($x * $scale)}] [expr {round($y * $scale)}] $orient]
+      } else {
+        lappend unread $name
+      }
+    }
+  }
+  close $def
+  return [list $spares $unread]
+}
+
+if {$used_given} {
+  if {[info exists ::env(CHECK_SPARES_START)] && $::env(CHECK_SPARES_START) ne ""} {
+    set start_layout $::env(CHECK_SPARES_START)
+  } elseif {[info exists ::env(START_DEF)] && [file exists $::env(START_DEF)]} {
+    set start_layout [file join [file dirname [link_target $::env(START_DEF)]] 11_final.def]
+  } else {
+    set start_layout ""
+  }
+  if {$start_layout eq "" || ![file exists $start_layout]} {
+    result spare_places 0 "no layout to compare with: neither CHECK_SPARES_START nor a 11_final.def beside START_DEF ('$start_layout')"
+  } else {
+    lassign [def_spares $start_layout] start_spares start_unread
+    lassign [def_spares $::env(CHECK_DEF)] now_spares now_unread
+    set place_faults [lmap name [concat $start_unread $now_unread] {string cat $name " not understood"}]
+    dict for {name place} $start_spares {
+      if {![dict exists $now_spares $name]} {
+        lappend place_faults "$name missing"
+      } elseif {[dict get $now_spares $name] ne $place} {
+        lappend place_faults "$name [dict get $now_spares $name], was $place"
+      }
+    }
+    dict for {name place} $now_spares {
+      if {![dict exists $start_spares $name]} {
+        lappend place_faults "$name added"
+      }
+    }
+    set moved_used [lmap fault $place_faults {expr {[dict exists $used_spares [lindex $fault 0]] ? $fault : [continue]}}]
+    result spare_places [expr {[llength $place_faults] == 0 && [dict size $start_spares] > 0}] \
+      "[dict size $now_spares] spares on the master, place and orientation of the [dict size $start_spares] in $start_layout; [llength $place_faults] faults ([llength $moved_used] of used spares)[first_few $place_faults]"
+  }
+}
+
 # Size
 set spare_area 0.0
 set standard_area 0.0
@@ -1099,6 +1224,16 @@ puts [format "NOT JUDGED spare_size: %d groups, %d cells of %.1f um2, %.2f%% of 
   [expr {100.0 * $spare_count / max($standard_count, 1)}] $standard_count]
 
 # Ties
+# A used spare takes no input from a tie cell. Of a used flop only D is
+# judged here, as SI, SE and the clock fall under the chain and clock rules.
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      return 1
+    }
+  }
+  return 0
+}
 set tie_faults {}
 dict for {group roles} $spare_cells {
   set tie_net [dict create]
@@ -1128,6 +1263,21 @@ dict for {group roles} $spare_cells {
     if {$role in {tie_lo tie_hi}} {
       continue
     }
+    if {[is_used $inst]} {
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || ($role eq "flop" && $pin ne "D")} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend tie_faults "used [$inst getName]/$pin on no net"
+        } elseif {[tie_driven $net]} {
+          lappend tie_faults "used [$inst getName]/$pin still on [$net getName]"
+        }
+      }
+      continue
+    }
     set want [expr {$role in $spare_tie_high ? "tie_hi" : "tie_lo"}]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
@@ -1141,15 +1291,32 @@ dict for {group roles} $spare_cells {
     }
   }
 }
+set used_text [expr {$used_given ? ", the used spares' inputs and flop's D on no tie" : ""}]
 result spare_ties [expr {[llength $tie_faults] == 0 && [dict size $spare_cells] > 0}] \
-  "inputs on their own group's ties ($spare_tie_high high, the rest and the flop's D low), no tie net outside its group; [llength $tie_faults] faults[first_few $tie_faults]"
+  "inputs on their own group's ties ($spare_tie_high high, the rest and the flop's D low), no tie net outside its group$used_text; [llength $tie_faults] faults[first_few $tie_faults]"
 
 # Open outputs
 set loaded {}
 set combinational 0
+set used_combinational 0
+set used_open {}
 dict for {group roles} $spare_cells {
   dict for {role inst} $roles {
     if {$role in {tie_lo tie_hi flop}} {
+      continue
+    }
+    if {[is_used $inst]} {
+      incr used_combinational
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+          incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        }
+      }
+      if {$loads == 0} {
+        lappend used_open [$inst getName]
+      }
       continue
     }
     incr combinational
@@ -1161,12 +1328,15 @@ dict for {group roles} $spare_cells {
     }
   }
 }
-result spare_outputs [expr {[llength $loaded] == 0 && $combinational > 0}] \
-  "$combinational combinational spares with their outputs open; [llength $loaded] connected[first_few $loaded]"
+set used_text [expr {$used_given ? ", $used_combinational used ones each driving a load, [llength $used_open] driving none[first_few $used_open]" : ""}]
+result spare_outputs [expr {[llength $loaded] + [llength $used_open] == 0 && $combinational > 0}] \
+  "$combinational combinational spares with their outputs open; [llength $loaded] connected[first_few $loaded]$used_text"
 
 # Dont_touch flags
-# Without a database the list written at insertion stands in, which gives
-# the flags as set then and not as this stage holds them.
+# A metal-only fix leaves the flags as they were, so a used spare is held to
+# the same rule as an unused one. Without a database the list written at
+# insertion stands in, which gives the flags as set then and not as this
+# stage holds them.
 if {$spare_flags_from eq ""} {
   set list_path [file join [file dirname $::env(CHECK_DEF)] 4_spares.tsv]
   if {[file exists $list_path]} {
@@ -1322,6 +1492,17 @@ foreach entry $spare_flops {
   set net [[$inst findITerm QN] getNet]
   set reached [expr {$net eq "NULL" ? {} : [scan_reach $net]}]
   set others [lmap load $reached {expr {[lindex $load 0] eq "other" ? [lindex $load 1] : [continue]}}]
+  # A used flop's QN also feeds its fix, beside exactly one scan load.
+  if {[is_used $inst]} {
+    set scan [lmap load $reached {expr {[lindex $load 0] eq "scan" ? [lindex $load 1] : [continue]}}]
+    if {[llength $scan] != 1} {
+      lappend chain_faults "used $name QN reaches [llength $scan] scan loads[first_few $scan]"
+    } elseif {[llength [$net getBTerms]] == 0 &&
+              [lindex $scan 0] ni [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]} {
+      incr repeated
+    }
+    continue
+  }
   if {[llength $reached] != 1 || [llength $others] > 0} {
     lappend chain_faults "$name QN reaches [llength $reached] loads[first_few [lmap load $reached {lindex $load 1}]]"
   } elseif {[llength [$net getBTerms]] == 0 &&
@@ -1329,8 +1510,9 @@ foreach entry $spare_flops {
     incr repeated
   }
 }
+set used_text [expr {$used_given ? ", a used one's QN to its fix and one scan input or scan-out" : ""}]
 result spare_chain [expr {[llength $chain_faults] == 0 && [llength $spare_flops] > 0}] \
-  "[llength $spare_flops] spare flops on a chain of their clock, SE on scan_en, QN to one scan input or scan-out only ($repeated through repeaters); [llength $chain_faults] faults[first_few $chain_faults]"
+  "[llength $spare_flops] spare flops on a chain of their clock, SE on scan_en, QN to one scan input or scan-out only$used_text ($repeated through repeaters); [llength $chain_faults] faults[first_few $chain_faults]"
 
 # Register reach
 set reach 0.0

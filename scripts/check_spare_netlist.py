@@ -11,6 +11,8 @@ TIE_ROLES = ("tie_lo", "tie_hi")
 FLOP_ROLE = "flop"
 SCAN_OUT_GATE = re.compile(r"scan_out_gate_\d+$")
 SCAN_OUT_PORT = re.compile(r"scan_out\[\d+\]$")
+SCAN_IN_PORT = re.compile(r"scan_in\[\d+\]$")
+TIE_MASTER = re.compile(r"TIE(LO|HI)")
 REPEATER = re.compile(r"(BUF|INV|HB\d|CKINV)")
 SHOWN = 20
 
@@ -237,8 +239,121 @@ class Netlist:
         return f"{load[1]}/{load[2]} ({self.instances[load[1]][0]})"
 
 
+# USED SPARES
+# The list that a metal-only fix keeps of the spares it took: instance, a
+# tab, then its use.
+def read_used(path):
+    used = {}
+    unread = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, tab, use = line.partition("\t")
+        if not tab or not re.fullmatch(r"\S+", name) or not use.strip():
+            unread.append(f"line {number} not understood: {line!r}")
+        elif name in used:
+            unread.append(f"{name} listed twice")
+        else:
+            used[name] = use.strip()
+    return used, unread
+
+
+# The cell that drives a net, seen back through repeaters and assigns, as a
+# driver entry of the netlist or the reason the trace stopped.
+def source_of(netlist, masters, net):
+    for _ in range(64):
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None, f"{len(drivers)} drivers on {net}"
+        driver = drivers[0]
+        if driver[0] == "assign":
+            if driver[1] is None:
+                return None, f"a constant on {net}"
+            net = driver[1]
+            continue
+        if driver[0] == "pin" and is_repeater(netlist.instances[driver[1]][0], masters):
+            inputs = [nets for pin, nets in netlist.instances[driver[1]][1]
+                      if masters[netlist.instances[driver[1]][0]].get(pin) == "input"]
+            if len(inputs) != 1 or len(inputs[0]) != 1 or inputs[0][0] is None:
+                return None, f"{driver[1]} has no input net"
+            net = inputs[0][0]
+            continue
+        return driver, ""
+    return None, f"more than 64 repeaters before {net}"
+
+
+def check_used(netlist, masters, groups, used, faults):
+    spares = {name: (group, role) for group, roles in groups.items() for role, name in roles.items()}
+    found = []
+    for name in used:
+        if name not in spares:
+            faults["used spare list"].append(f"{name} is no spare of the netlist")
+        elif spares[name][1] in TIE_ROLES:
+            faults["used spare list"].append(f"{name} is a tie cell, which stays with its group")
+        else:
+            found.append(name)
+
+    # A used spare keeps the cell of its role in the other groups.
+    role_masters = defaultdict(lambda: defaultdict(int))
+    for name, (group, role) in spares.items():
+        if name not in used:
+            role_masters[role][netlist.instances[name][0]] += 1
+    for name in found:
+        role = spares[name][1]
+        master = netlist.instances[name][0]
+        usual = max(role_masters[role], key=role_masters[role].get) if role_masters[role] else None
+        if master != usual:
+            faults["used spare cell"].append(f"{name} is {master}, the other {role} spares {usual}")
+
+    for name in found:
+        master, pins = netlist.instances[name]
+        role = spares[name][1]
+        connected = dict(pins)
+
+        # Inputs leave the ties; a flop keeps SI, SE and CLK.
+        for pin, direction in masters[master].items():
+            if direction != "input" or (role == FLOP_ROLE and pin in ("SI", "SE", "CLK")):
+                continue
+            nets = connected.get(pin, [])
+            if not nets or None in nets:
+                faults["used spare input on a tie"].append(f"{name}/{pin} is {'a constant' if nets else 'open'}")
+                continue
+            drivers = netlist.drivers.get(nets[0], [])
+            tie = [d for d in drivers if d[0] == "pin" and TIE_MASTER.match(netlist.instances[d[1]][0])]
+            if tie:
+                faults["used spare input on a tie"].append(f"{name}/{pin} on {nets[0]}, driven by {tie[0][1]}")
+            elif not drivers:
+                faults["used spare input on a tie"].append(f"{name}/{pin} on {nets[0]}, which nothing drives")
+
+        if role != FLOP_ROLE:
+            loads = sum(len(netlist.loads[net]) for _, net in netlist.outputs[name])
+            if loads == 0:
+                faults["used spare output open"].append(f"{name} ({master}) drives nothing")
+            continue
+
+        # The flop stays on its chain and its clock.
+        for pin, wanted, label in (("SI", None, "a scan flop or scan_in"), ("SE", "scan_en", "scan_en"),
+                                   ("CLK", ("clk", "axi_clk"), "clk or axi_clk")):
+            nets = connected.get(pin, [])
+            if len(nets) != 1 or nets[0] is None:
+                faults["used spare flop scan and clock"].append(f"{name}/{pin} is {'a constant' if nets else 'open'}")
+                continue
+            driver, stop = source_of(netlist, masters, nets[0])
+            if driver is None:
+                ok = False
+            elif pin == "SI":
+                ok = (driver[0] == "port" and SCAN_IN_PORT.match(driver[1])) or \
+                     (driver[0] == "pin" and "SE" in masters[netlist.instances[driver[1]][0]])
+            else:
+                ok = driver[0] == "port" and driver[1] in ((wanted,) if isinstance(wanted, str) else wanted)
+            if not ok:
+                faults["used spare flop scan and clock"].append(
+                    f"{name}/{pin} on {nets[0]} comes from {netlist.describe(driver) if driver else stop}, not {label}")
+    return found
+
+
 # RULES
-def check(netlist, masters):
+def check(netlist, masters, used=None):
     faults = defaultdict(list)
     groups = defaultdict(dict)
     for name in netlist.instances:
@@ -247,6 +362,8 @@ def check(netlist, masters):
             if not match:
                 raise CannotCheck(f"{name} names no group and role")
             groups[match.group(1)][match.group(2)] = name
+    used_names = set(used or ())
+    found = check_used(netlist, masters, groups, used, faults) if used is not None else []
 
     def group_of(load):
         if load[0] != "pin":
@@ -257,7 +374,7 @@ def check(netlist, masters):
     # Combinational spares drive nothing
     for group, roles in groups.items():
         for role, name in roles.items():
-            if role in TIE_ROLES or role == FLOP_ROLE:
+            if role in TIE_ROLES or role == FLOP_ROLE or name in used_names:
                 continue
             for pin, net in netlist.outputs[name]:
                 for load in netlist.loads[net]:
@@ -284,6 +401,7 @@ def check(netlist, masters):
             continue
         name = roles[FLOP_ROLE]
         ends = 0
+        off = []
         for pin, net in netlist.outputs[name]:
             pending = [(net, [f"{name}/{pin}"])]
             seen = set()
@@ -315,11 +433,16 @@ def check(netlist, masters):
                             for _, next_net in netlist.outputs[inst]:
                                 pending.append((next_net, path + [f"{inst} ({master})"]))
                             continue
-                    faults["spare flop output off the scan chain"].append(
-                        f"{' -> '.join(path)} reaches {netlist.describe(load)} on net {net}")
+                    off.append(f"{' -> '.join(path)} reaches {netlist.describe(load)} on net {net}")
+        # A used flop's output also feeds its fix, beside exactly one scan load.
+        if name in used_names:
+            if ends != 1:
+                faults["used spare flop scan and clock"].append(f"{name} reaches {ends} scan inputs")
+        elif off:
+            faults["spare flop output off the scan chain"].extend(off)
         chained += ends > 0
     flops = sum(FLOP_ROLE in roles for roles in groups.values())
-    return groups, faults, flops, chained, repeated
+    return groups, faults, flops, chained, repeated, found
 
 
 def is_repeater(master, masters):
@@ -330,11 +453,21 @@ def is_repeater(master, masters):
 
 
 # REPORT
-def report(path, groups, faults, flops, chained, repeated, lines):
+USED_RULES = ("used spare list", "used spare cell", "used spare input on a tie", "used spare output open",
+              "used spare flop scan and clock")
+
+
+def report(path, groups, faults, flops, chained, repeated, used_found, lines, used=None):
     cells = sum(len(roles) for roles in groups.values())
     lines.append(f"spares: {cells} cells in {len(groups)} groups of {path}, "
                  f"{flops} flops, {chained} of them in a scan chain, {repeated} scan loads behind repeaters")
-    for rule in ("loaded spare output", "tie outside its group", "spare flop output off the scan chain"):
+    rules = ("loaded spare output", "tie outside its group", "spare flop output off the scan chain")
+    if used is not None:
+        lines.append(f"spares: {len(used_found)} used by the list")
+        for name in sorted(used_found):
+            lines.append(f"used {name}: {used[name]}")
+        rules += USED_RULES
+    for rule in rules:
         found = faults.get(rule, [])
         for text in found[:SHOWN]:
             lines.append(f"FAIL {rule}: {text}")
@@ -343,8 +476,9 @@ def report(path, groups, faults, flops, chained, repeated, lines):
         lines.append(f"{'FAIL' if found else 'PASS'} {rule}: {len(found)} found")
     if flops > chained:
         lines.append(f"NOTE {flops - chained} spare flops reach no scan input")
-    lines.append(f"spares: {'FAIL' if faults else 'PASS'}")
-    return 1 if faults else 0
+    failed = any(faults.values())
+    lines.append(f"spares: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
 
 
 def main():
@@ -352,17 +486,30 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lef", action="append", help="cell and macro LEF (default: the ASAP7 platform's)")
     parser.add_argument("--report", help="a copy of the printed lines")
+    parser.add_argument("--used", help="list of the spares that a fix uses (instance, tab, use)")
     args = parser.parse_args()
 
     lines = []
     status = 0
     try:
         text = Path(args.netlist).read_text()
+        used = None
+        unread = []
+        if args.used:
+            used, unread = read_used(args.used)
         if SPARE_INSTANCE.search(text):
             masters = read_lef(args.lef or default_lefs())
             netlist = Netlist(args.netlist, text)
             netlist.connect(masters)
-            status = report(args.netlist, *check(netlist, masters), lines)
+            groups, faults, *rest = check(netlist, masters, used)
+            if unread:
+                faults["used spare list"][:0] = unread
+            if used is not None and not used and not unread:
+                faults["used spare list"].append(f"{args.used} names no spare")
+            status = report(args.netlist, groups, faults, *rest, lines, used)
+        elif used is not None:
+            lines.append(f"spares: FAIL, {args.used} names {len(used)} spares and {args.netlist} has none")
+            status = 1
         else:
             lines.append(f"spares: no spare cell in {args.netlist}, so no rule applies")
             lines.append("spares: PASS")
