@@ -391,11 +391,13 @@ eco_scan_sim: $(ECO_FINAL_FILES)
 eco_xcheck: $(ECO_FINAL_FILES) $(ECO_SYNTH_DIR)/dceg.v $(ECO_DIR)/design.json
 	$(ECO_MAKE) xcheck
 
-eco_views: $(ECO_FINAL_FILES)
+# The abstract keeps 2.1's size and pins; only obstructions may differ.
+eco_views: $(ECO_FINAL_FILES) $(VIEWS_DIR)/dceg.lef
 	@status=0; \
 	$(ECO_MAKE) -j $(VIEW_JOBS) views compare_views || status=1; \
 	$(ECO_MAKE) -j 2 check_handoff || status=1; \
 	$(ECO_MAKE) check_views || status=1; \
+	$(PYTHON) scripts/lef_compare.py $(VIEWS_DIR)/dceg.lef $(ECO_DIR)/views/dceg.lef || status=1; \
 	exit $$status
 
 # Every own check of the ECO'd layout, at each grade where its figures follow

@@ -11,6 +11,17 @@ in :doc:`specification`.
 
 Release 2.1 keeps the outline, pins, SRAM arrangement and power grid of
 releases 1.3 and 2.0, and adds spare groups and decaps to the 2.0 layout.
+Release 2.2 is a metal-only ECO of the 2.1 layout: nine spare cells of the
+control corner take the ``STATUS`` clear fix (section Spare cells and
+decaps), and no cell, pin or outline changes. Its clocks and port budgets
+are those of 2.1, and every view is written again from the ECO'd database.
+The 2.2 LEF has the size, every ``PIN`` block and the layers of the 2.1
+LEF (``scripts/lef_compare.py``, run by ``make eco_views``); its
+obstructions on M3, M4 and M5 differ around the control corner (38
+rectangles of 2.1 against 37 of 2.2), where the rerouted wires merge with
+other obstruction rectangles, so a chip that placed and wired 2.1 takes 2.2 in the same slot
+with the same wiring. The GDS differs from 2.1 on V1 to M6 only (section
+Layers changed from 2.1 to 2.2).
 The figures of the routed block in these notes come from the release run
 of 2.1 at both grades and its own checks (``runs/release_2_1.rst``,
 ``runs/spares_2_1.rst``), unless marked as another release's. Everything
@@ -468,8 +479,12 @@ combinational outputs are open. The combinational cells and the ties are
 spare flop is clocked by an ungated branch of ``clk``, or of ``axi_clk`` in
 the AXI part of the control corner, and sits on a chain of that clock, so a
 fix that uses it takes its output from the chain (the flop's ``QN`` and the
-next scan input) and rewires its D. A fix that uses a gate must rename it,
-or the equivalence check's spare rules fail on its loaded output.
+next scan input) and rewires its D. A fix that uses a spare keeps the
+cell's name, since a renamed cell counts as removed and added in
+sign-off's frozen checks, and lists it in ``eco/spares_used.txt``; the
+spare checks of the floorplan and the equivalence check read that list
+and hold a listed spare to the rules of a used one (off its tie nets,
+flops still on their chain and clock) instead of those of a free one.
 
 The groups stand at the points of an 11 x 7 grid of 12.40 x 12.19 um, two a
 grid cell in the control corner, moved into the nearest room of their cell
@@ -487,30 +502,106 @@ The rows hold 15,575 decaps of 2,888.7 um2 (DECAPx10 to DECAPx1, RVT) in
 every gap wide enough for one, and fillers in the rest. They carry M1
 shapes only, stay in the DEF and the GDS, and are not in the netlist view.
 
-The next fix foreseen, the ``STATUS`` W1C of an event that the core raises
-in the last ``clk`` cycle before the clear (listed as a weak point since
-release 1.2), fits the control corner's spares. The three sticky bits are
-``u_seq.info_valid`` (order error), ``u_seq.sequence_q`` and
-``u_seq.break_q``, at x = 6.5 to 11.1 um and y = 22.1 to 29.4 um in the
-routed layout. The fix needs up to three ``clk`` flops, one a bit to hold
-that it was set in the cycle of the clear, and a few gates to keep the
-bit in that case. A query of the routed database gives these groups:
+The ``STATUS`` clear fix of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 makes the fix listed here as foreseen since release 2.1 (the
+W1C of an event that the core raises in the last ``clk`` cycle before the
+clear) on these spares. The three sticky bits are ``u_seq.info_valid``
+(order error), ``u_seq.sequence_q`` and ``u_seq.break_q``. Each takes a
+spare flop that holds it one ``clk`` cycle earlier, a NOR2 that gates the
+clear with it and an inverter that feeds the gated clear into the bit's
+clear term (:doc:`specification`, section STATUS clear ECO). The groups
+are those named for the fix: the flops of ``spare_x00_y02_w``,
+``spare_x00_y02_e`` and ``spare_x01_y01_w``, and the gates of
+``spare_x00_y01_e`` (a group of the AXI part beside the bits, whose
+flop is on ``axi_clk`` but whose gates serve any clock) and
+``spare_x01_y01_w``.
+
+.. list-table:: Spares used in release 2.2 (``eco/spares_used.txt``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spare
+     - use
+   * - ``spare_x00_y02_e_flop``
+     - order error one ``clk`` cycle earlier (D on the bit's value; SI,
+       SE, clock and chain unchanged)
+   * - ``spare_x00_y01_e_nor_a``
+     - order error clear gated by that flop
+   * - ``spare_x00_y01_e_inv_l``
+     - its complement, into the clear term of ``u_seq.info_valid``
+   * - ``spare_x00_y02_w_flop``
+     - sequence error one ``clk`` cycle earlier
+   * - ``spare_x00_y01_e_nor_b``
+     - sequence error clear gated by that flop
+   * - ``spare_x00_y01_e_inv_r``
+     - its complement, into the clear term of ``u_seq.sequence_q``
+   * - ``spare_x01_y01_w_flop``
+     - break one ``clk`` cycle earlier
+   * - ``spare_x01_y01_w_nor_a``
+     - break clear gated by that flop
+   * - ``spare_x01_y01_w_inv_l``
+     - its complement, into the clear term of ``u_seq.break_q``
+
+Each used cell keeps its name, master, place and orientation. The groups
+keep their other cells and their ties, so 9 of the 806 spare cells are
+used and 797 remain free. The table of spare groups above is printed from the
+release 2.2 database with the used spares marked:
+
+.. include:: spare_groups_2_2.rst
+
+Layers changed from 2.1 to 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO rewires cells in place and reroutes 19 nets on M2 to M6 inside the
+control corner. ``make gds_layers`` compared the 2.1 and 2.2 GDS layer by
+layer (``scripts/gds_layers.py``, XOR of each layer's shapes under the top
+cell, on the GDS files of ``make gds`` and ``make eco_layout``;
+``runs/eco_gds_2_2.rst``). Shapes differ on ten layers,
+and a metal-only respin of 2.1 makes these masks:
 
 .. list-table::
    :header-rows: 1
 
-   * - use
-     - groups
-     - distance from the sticky bits
-   * - three ``clk`` flops
-     - ``spare_x00_y02_w``, ``spare_x00_y02_e``, ``spare_x01_y01_w``
-     - 3.0 to 10.4 um
-   * - gates (NAND2, NOR2, AOI22, inverters)
-     - the same three groups and ``spare_x00_y01_w``, ``spare_x00_y01_e``
-     - 2.9 to 4.1 um for the last two
+   * - layer (GDS layer/datatype)
+     - XOR shapes
+     - XOR area
+   * - V1 (21/0)
+     - 44
+     - 0.014 um2
+   * - M2 (20/0)
+     - 170
+     - 0.290 um2
+   * - V2 (25/0)
+     - 87
+     - 0.028 um2
+   * - M3 (30/0)
+     - 178
+     - 0.863 um2
+   * - V3 (35/0)
+     - 36
+     - 0.016 um2
+   * - M4 (40/0)
+     - 91
+     - 0.836 um2
+   * - V4 (45/0)
+     - 29
+     - 0.017 um2
+   * - M5 (50/0)
+     - 49
+     - 1.025 um2
+   * - V5 (55/0)
+     - 2
+     - 0.002 um2
+   * - M6 (60/0)
+     - 3
+     - 0.006 um2
 
-The flops of ``spare_x00_y01_w`` and ``spare_x00_y01_e`` are on ``axi_clk``
-and do not serve this fix. No fix is made in release 2.1.
+Every base layer (wells, fins, gates, active, the local interconnect, V0
+and M1), V6 to M9, the pin and label layers and the boundary are the same
+in both files; so are the cells' own layouts, which the GDS keeps as
+instances.
 
 Timing views
 ------------
