@@ -97,3 +97,12 @@ bench_core_reset_bit4,2026-12-22,ee7b573,bench,10,,,,,,,,"mainline bench: W1C of
 prove_eco_2_2,2026-12-22,ee7b573,proof,10,,,,,,,,"make prove_eco: the patched RTL (build/eco/src/rtl) proved equal to the 2.1 RTL at 144 ports after a reset of 6 axi_clk cycles, with no 1 written to STATUS bits [3:1] (668 s); make prove_eco_open: counterexample without that rule in axi_clk cycle 14 (971 s, signal correspondence and PDR; the first run with dprove was undecided at 2,400 s) (see eco_proofs_2_2.rst)"
 prove_eco_faults_2_2,2026-12-22,ee7b573,proof,10,,,,,,,,"make -j 4 prove_eco_faults: counterexamples for eco_order_record_dropped (cycle 11, 691 s) and write_ready_on_read (661 s) on the patched copy, and for slverr_reset_high (first bounded check, 25 s) and write_ready_on_read (661 s) with prove_release; the prove_release script of 984cb54 ends UNDECIDED on slverr_reset_high (see eco_proofs_2_2.rst, prove_release.rst)"
 gds_digest_2_1,2026-12-22,ee7b573,gds,10,,,,,,,,"scripts/gds_digest.py: two GDS written 19 s apart from the 2.1 final DEF and build/flow/11_final.gds give digest dc805e2536a44b90 while their MD5s differ; a DEF with one M3 segment moved gives 8c91d5a42fda8f83; scripts/gds_layers.py: the 2.1 GDS against itself is the same on 43 layers, against a copy with one M3 path moved differs on 30/0 only (see gds_digest.rst)"
+eco_rebuild_2_2,2026-12-22,5049d64,eco,10,24533,3361.9,37.0,0.0,8.8,0,0,"make eco_layout on a new machine from an empty build: the 2.1 flow rebuilt in 59 s to build/flow/11_final.def MD5 269351e1b855e401 (the 2.1 release's), then the first make stopped on the missing rule for 11_final.spef (added in 3b155ae); the ECO stage in 13 s: 19 nets rerouted, 0 router violations, 0 cells changed, 12_w1c.def MD5 f47c62043bccaf73 (router's extraction, 1 GHz: see eco_w1c.rst)"
+signoff_w1c_1g_first,2026-12-22,6aa8f56,signoff,10,24533,3361.9,42.1,0.0,7.4,0,0,"signoff run signoff/dceg_w1c_1g.toml -j 8: SIGNOFF FAIL only on record (runs/signoff.csv had no row for the level), the other 29 checks pass, frozen 13 of 13, nets_rerouted 19; 7 min, 5.3 GB"
+signoff_w1c_record,2026-12-22,6aa8f56,signoff,10,24533,3361.9,148.2,0.0,7.4,0,0,"signoff run signoff/dceg_w1c.toml --record -j 8: SIGNOFF PASS dceg_w1c, 29 passed, figures written to runs/signoff.csv (committed in 50c78bc)"
+signoff_w1c_1g_record,2026-12-22,6aa8f56,signoff,10,24533,3361.9,42.1,0.0,7.4,0,0,"signoff run signoff/dceg_w1c_1g.toml --record -j 8: SIGNOFF PASS dceg_w1c_1g, 29 passed, TT +175.6 ps, FF +231.0 ps, IR 2.51%, 150.9 mW"
+eco_checks_2_2,2026-12-22,50c78bc,checks,10,24533,3361.9,,,,,,"own checks of the ECO'd layout on the working build: eco_check_targets and eco_clock_report at 850 and 1000 (every target met), eco_check_floorplan (CHECK PASS with the used list), eco_scan_sim (8 chains), eco_xcheck (both netlists, shown flops known from the 5th edge), eco_equiv on 12_w1c.v (spare rules with the list, equivalent in 18 s), eco_views (compare within 5 ps, handoff, check_views), abstract against 2.1: same size and pins, obstructions differ on M3 to M5"
+prove_eco_2_2_rerun,2026-12-22,50c78bc,proof,10,,,,,,,,"make -j 2 prove_eco prove_eco_open on the new machine: PROVED at 144 ports with the STATUS write rule (622 s); counterexample without it in axi_clk cycle 14 (908 s)"
+prove_release_2_2,2026-12-22,6aa8f56,proof,10,,,,,,,,"make prove_release: the 2.1 RTL equal to release 1.3's patched RTL at 144 ports after a reset (311 s), with the script that takes both verdict forms"
+gds_layers_2_2,2026-12-22,7888fda,gds,10,,,,,,,,"make gds_digest and gds_layers on 11_final.gds and 12_w1c.gds: 2.1 digest dc805e2536a44b90 (the earlier machine's), 2.2 digest 6fca6a5da68a4c7f; 10 of 43 layers differ, V1 to M6 (see eco_gds_2_2.rst)"
+ci_2_2_a,2026-12-22,50c78bc,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 331 s, with the patched copy's lock, design and bench (31 s)"

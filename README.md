@@ -18,69 +18,87 @@ findings in [doc/design_review.rst](doc/design_review.rst) and the run
 records in [runs/](runs/). The routed layout is pictured in
 [doc/layout_routed.png](doc/layout_routed.png).
 
-## Release 2.2 (in progress)
+## Release 2.2
 
 Release 2.2 fixes the `STATUS` clear as a metal-only ECO on the spares of
-the routed 2.1 layout: a W1C clears a sticky bit only if a read loaded at
-the edge at which the write takes effect would show it set
-(doc/interface.rst, section `STATUS`). At the newest commit the RTL patch
-(eco/rtl.patch), the patched copy and its synthesis, the ECO script and its
-run (runs/eco_w1c.rst: 19 nets rerouted on M2 to M6, no cell changed,
-sign-off `frozen` 13 of 13 at `dceg_w1c_1g`) and the configurations of the
-levels `dceg_w1c` and `dceg_w1c_1g` are in. The bench and model patches,
-the proofs, the own checks on the ECO'd layout, the hand-off views and the
-release run are open, so the figures below are still those of release 2.1.
+the routed and filled 2.1 layout: a W1C clears a sticky bit only if a read
+loaded at the edge at which the write takes effect would show it set
+(doc/interface.rst, section `STATUS`). Nine spare cells of the control
+corner (three flops, three NOR2, three inverters, `eco/spares_used.txt`)
+take the fix, 19 nets are rerouted on M2 to M6 inside the control corner,
+and no cell is added, removed, moved, resized or renamed. The frozen 2.1
+design (RTL, constraints, flow and synthesis script, locked) is not edited:
+make rebuilds 2.1 and applies the patches of `eco/` to a copy, which
+synthesis, the bench and the ECO levels of sign-off read
+(doc/specification.rst, section STATUS clear ECO). The ECO'd layout is
+signed off at 850 MHz (`signoff/dceg_w1c.toml`, level `dceg_w1c`) and at
+1,000 MHz (`signoff/dceg_w1c_1g.toml`, level `dceg_w1c_1g`), each with a
+`[frozen]` table that keeps ports, pins, pin order, outline, placement,
+base layers, clock tree and the layers V6 to M9.
+
+Status: every check of both ECO levels passes on the working build. The
+release run from a fresh clone is recorded in `runs/release_2_2.rst`, and
+the open items are listed under Status below.
 
 ## Targets and results
 
-Release 2.1 adds 62 spare groups and 15,575 decaps to the layout of release
-2.0 and signs the one layout off again at two speed grades: 850 MHz, the
-specification's clock (configuration `signoff/dceg.toml`, level `dceg`),
-and 1,000 MHz (`signoff/dceg_1g.toml`, level `dceg_1g`, with the locked
-limits of that grade). The RTL, the pins, the die and the SRAM places are
-2.0's. The 2.1 figures come from `make signoff SIGNOFF_FLAGS=--release` in a
-fresh clone of the release commit 346a244 (`runs/release_2_1.rst`), which
-built the same final DEF as the working build recorded in
-`runs/signoff.csv`; the bench regression and the other mutant draws ran on
-the working tree of the same RTL and bench. The 2.0 columns are that
-release's own run (`runs/release_2_0.rst`). SRAM figures rest on
-typical-only SRAM views and are estimates.
+Release 2.2 is the 2.1 layout with the ECO: the same cells, places, clock
+tree, pins and die, and 19 nets rerouted. Release 2.1 added 62 spare
+groups and 15,575 decaps to the layout of release 2.0. Both are signed
+off at two speed grades: 850 MHz, the specification's clock, and
+1,000 MHz, with the locked limits of each grade. The 2.2 figures come from `signoff run --record` of both ECO levels
+and the own checks of `make eco_checks` on the working build of commit
+50c78bc (`runs/eco_w1c.rst`, `runs/eco_bench_2_2.rst`,
+`runs/spare_checks_2_2.rst`, `runs/reset_check_2_2.rst`). The
+2.1 figures come from `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of the release commit 346a244 (`runs/release_2_1.rst`). SRAM figures
+rest on typical-only SRAM views and are estimates.
 
-| target | specification (1 GHz grade where it differs) | 2.1 at 1,000 MHz (`dceg_1g`) | 2.1 at 850 MHz (`dceg`) | 2.0 at 1,000 MHz | 2.0 at 850 MHz | source |
+| target | specification (1 GHz grade where it differs) | 2.2 at 1,000 MHz (`dceg_w1c_1g`) | 2.2 at 850 MHz (`dceg_w1c`) | 2.1 at 1,000 MHz (`dceg_1g`) | 2.1 at 850 MHz (`dceg`) | source |
 |---|---|---|---|---|---|---|
-| clock | 850 MHz (1,176 ps); 1,000 MHz | setup +42.1 ps at SS, +175.7 ps TT, +231.0 ps FF, TNS 0 | +147.4 ps SS, +254.4 ps TT, +309.7 ps FF | +39.4 ps SS | +118.1 ps SS | sign-off `slack`, mode `func` |
-| hold at SS and FF, both modes | met | +7.5 ps (FF) | the same | +6.6 ps (FF) | the same | sign-off `slack` |
+| clock | 850 MHz (1,176 ps); 1,000 MHz | setup +42.1 ps at SS, +175.6 ps TT, +231.0 ps FF, TNS 0 | +148.2 ps SS, +254.3 ps TT, +309.7 ps FF | +42.1 ps SS, +175.7 ps TT, +231.0 ps FF | +147.4 ps SS, +254.4 ps TT, +309.7 ps FF | sign-off `slack`, mode `func` |
+| hold at SS and FF, both modes | met | +7.4 ps (FF) | the same | +7.5 ps (FF) | the same | sign-off `slack` |
 | scan shift mode | 100 MHz at both grades | met | met | met | met | sign-off `slack`, mode `shift` |
-| port budgets | root 470 ps, output 650 ps, control port and `irq` 1,060 ps; at 1 GHz 40.0%, 55.3% and 45.1% of the interface's clock (400, 553, 902 ps) | met | met | met | met | sign-off `sdc`, `slack`; `make grade_timing` |
+| port budgets | root 470 ps, output 650 ps, control port and `irq` 1,060 ps; at 1 GHz 40.0%, 55.3% and 45.1% of the interface's clock (400, 553, 902 ps) | met | met | met | met | sign-off `sdc`, `slack` |
 | throughput | 56 cycles a step; at least 12.5 M steps/s; at least 17.8 M steps/s at 1 GHz | 56 cycles, 17.86 M steps/s | 56 cycles, 15.18 M steps/s | 17.86 M steps/s | 15.18 M steps/s | bench `workload`, sign-off `goals` |
 | latency | at most 75 cycles | 59 cycles | 59 cycles | 59 cycles | 59 cycles | bench `workload` |
-| insertion delay `clk` | at most 350 ps | 282.3 ps SS, 165.0 ps FF | the same tree | 276.3 ps SS | the same tree | `make check_targets GRADE=...` |
-| insertion delay `axi_clk` | at most 420 ps | 291.0 ps SS, 166.8 ps FF | the same tree | 277.7 ps SS | the same tree | `make check_targets` |
-| skew, SRAM pins included | at most 80 ps | `clk` 46.4 ps SS, 27.4 ps FF; `axi_clk` 5.0 ps SS, 2.8 ps FF | the same tree | `clk` 49.6 ps SS | the same tree | `make check_targets` |
-| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 23.5 to 37.6 ps SS, 15.1 to 21.1 ps FF | the same tree | 23.3 to 37.7 ps SS | the same tree | `make clock_report GRADE=...` |
-| control-port read path | one cycle, no exception | +228.0 ps at SS, hold +181.6 ps at FF | +404.0 ps at SS | +219.8 ps | +395.8 ps | `make check_targets` item `read_path` |
-| hold buffers | under 8% of cell area | 2.40% (1,016 cells) | the same layout | 2.41% (1,004 cells) | the same layout | `make check_targets` |
-| SLVT cells | at most 32% | 2.3% (559 of 24,533) | the same layout | 3.0% (710 of 23,610) | the same layout | `make check_targets` |
-| static IR drop | at most 3% a rail | 2.01% VDD, 2.51% VSS (17.6 mV), SRAMs at 2.36 and 4.12 mW | 1.71% VDD, 2.14% VSS | 2.01%, 2.51% | 1.71%, 2.14% | sign-off `ir`, bumps at 40 um |
-| power | none | 150.9 mW in the workload, 148.1 mW of it in the SRAMs | 128.6 mW | 150.7 mW | 128.5 mW | sign-off `power` |
-| spare groups | about 60, every register within about 9 um of a group | 62 groups, 806 cells, 71.4 um2 (2.12% of the cell area, 3.29% of the placed cells); farthest register 8.61 um | the same layout | none | none | `make check_floorplan_routed` items `spare_*` |
-| decaps | in every gap wide enough for one | 15,575 cells, 2,888.7 um2 (DECAPx10 to DECAPx1, RVT) | the same layout | none | none | `flow/finish.tcl` report |
-| outline | die 140.724 x 89.640 um (fixed in both limits files) | die 140.724 x 89.640 um, core 136.404 x 85.320 um | the same | the same | the same | sign-off `goals`, `flow/settings.tcl` |
-| pins | release 1.3's positions | all 378 pins on their 1.3 layer and box | the same | the same | the same | `make check_floorplan` item `pin_positions` |
-| SRAM places | 2.0's | unchanged | the same | 1.3's | the same | `flow/floorplan.tcl`, `make check_floorplan` |
-| read nets across a lane boundary | at most 32 | 32 at every boundary and the north drop | the same | the same | the same | `make check_floorplan` |
-| global route | no overflow with 10% of M2 to M7 held back | no overflow | the same | no overflow | the same | router, `runs/spares_2_1.rst` |
-| tightest global-route area | none (the 1.1 routing-margin change set itself under 100%) | **119%, open** (3.5% of the die over 100%) | the same | **119%, open** (3.6%) | the same | router; `signoff/pending` |
-| utilization | 52% at the start | 52.27% at the start, 56.9% of the core after routing (decaps and fill left out) | the same | 52.53%, 56.3% | the same | `make check_floorplan`, `make check_targets` |
-| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,922 synthesized (18,889 in sign-off's count of the routed netlist), 24,533 placed, 20 SRAMs | the same | 23,610 placed | the same | sign-off `size`, `placement` |
-| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; LVS clean, decaps and fill in the GDS | the same | the same | the same | sign-off `drc`, `lvs`, `routing` |
-| coverage | 90% of lines and branches | 100% and 100% (481 lines, 229 branches) | the same | the same | the same | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20; every survivor proved to change no port or SRAM access | the same RTL and bench | 30/30, 20/20; 29/30, 16/20; 30/30, 18/20 | the same | sign-off `mutants`; `runs/mutants.rst`, `runs/mutant_proofs.rst` |
-| bench regression | none | 1,200 of 1,200 runs at the 1 ns period (10 tests, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,200 of 1,200 at 1.176 ns | 1,200 of 1,200 | 1,200 of 1,200 | `make regression`, `runs/regression.rst` |
-| equivalence | netlist equal to the RTL | routed netlist with its spares equal to the RTL, spare rules met; the RTL equal to release 1.3's patched RTL at all 144 ports after a reset | the same | the same without spares | the same | sign-off `equiv` and `rtl`, `make equiv`, `make prove_release` |
-| timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, at both grades | the same | the same | the same | `make compare_views` |
+| ECO change | metal only: cells added, removed, moved and resized 0; nets rerouted at most 20 (derived in the specification); V6 to M9, base layers, placement, clock tree, pins and outline kept | 0, 0, 0, 0; 19 nets; every kept kind unchanged | the same layout | not an ECO | not an ECO | sign-off `frozen`, `goals`; `make eco_layout` |
+| insertion delay `clk` | at most 350 ps | 282.3 ps SS, 165.0 ps FF | the same tree | 282.3 ps SS, 165.0 ps FF | the same tree | `make eco_check_targets_1000`, `make check_targets` |
+| insertion delay `axi_clk` | at most 420 ps | 291.0 ps SS, 166.8 ps FF | the same tree | 291.0 ps SS, 166.8 ps FF | the same tree | the same |
+| skew, SRAM pins included | at most 80 ps | `clk` 46.4 ps SS, 27.5 ps FF; `axi_clk` 5.0 ps SS, 2.9 ps FF | the same tree | `clk` 46.4 ps SS, 27.4 ps FF; `axi_clk` 5.0 ps SS, 2.8 ps FF | the same tree | the same |
+| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 23.5 to 37.6 ps SS | the same tree | 23.5 to 37.6 ps SS, 15.1 to 21.1 ps FF | the same tree | `make eco_clock_report_1000`, `make clock_report` |
+| control-port read path | one cycle, no exception | +228.0 ps at SS, hold +181.5 ps at FF | +404.0 ps at SS | +228.0 ps, hold +181.6 ps | +404.0 ps | item `read_path` of the target checks |
+| hold buffers | under 8% of cell area | 2.40% (1,016 cells) | the same layout | 2.40% (1,016 cells) | the same layout | target checks |
+| SLVT cells | at most 32% | 2.3% (559 of 24,533) | the same layout | 2.3% (559 of 24,533) | the same layout | target checks |
+| static IR drop | at most 3% a rail | 2.01% VDD, 2.51% VSS (17.6 mV) | 1.71% VDD, 2.14% VSS (15.0 mV) | 2.01%, 2.51% | 1.71%, 2.14% | sign-off `ir`, bumps at 40 um |
+| power | none | 150.9 mW in the workload, 148.1 mW of it in the SRAMs | 128.6 mW | 150.9 mW | 128.6 mW | sign-off `power` |
+| spare groups | about 60, every register within about 9 um of a group | 62 groups, 806 cells, 9 used by the ECO and 797 free; farthest register 8.61 um | the same layout | 62 groups, 806 cells, 71.4 um2 (2.12% of the cell area); 8.61 um | the same layout | `make eco_check_floorplan`, `make check_floorplan_routed` items `spare_*` |
+| decaps | in every gap wide enough for one | 15,575 cells, 2,888.7 um2, unchanged | the same layout | 15,575 cells, 2,888.7 um2 | the same layout | sign-off `frozen` `placement`; `flow/finish.tcl` report |
+| outline and pins | die 140.724 x 89.640 um; release 1.3's pins | unchanged, all 378 pins on their 1.3 layer and box | the same | the same | the same | sign-off `frozen`, `goals`; `make check_floorplan` |
+| global route | no overflow with 10% of M2 to M7 held back | 2.1's routes, 19 nets rerouted with 0 violations | the same | no overflow | the same | router, `runs/eco_w1c.rst` |
+| tightest global-route area | none (the 1.1 routing-margin change set itself under 100%) | **119%, open** (2.1's) | the same | **119%, open** (3.5% of the die over 100%) | the same | router; `signoff/pending` |
+| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,809 synthesized from the patched RTL (the layout keeps 2.1's cells), 24,533 placed, 20 SRAMs | the same | 18,922 synthesized, 24,533 placed | the same | sign-off `size`, `placement` |
+| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; LVS clean | the same | the same | the same | sign-off `drc`, `lvs`, `routing` |
+| coverage | 90% of lines and branches | 100% and 100% (486 lines, 229 branches) | the same | 100% and 100% (481 lines, 229 branches) | the same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | default draw 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 30 of 30, 18 of 20; survivors under Status | the same RTL and bench | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20; every survivor proved to change no port or SRAM access | the same | sign-off `mutants` |
+| bench regression | none | 1,320 of 1,320 runs at the 1 ns period (11 tests with `w1c`, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,320 of 1,320 at 1.176 ns | 1,200 of 1,200 | 1,200 of 1,200 | `make eco_regression`, `make regression` |
+| W1C rule | a W1C clears a sticky bit only if a read at its edge would show it (from 2.2) | `+test=w1c` passes; fails on the 2.1 RTL | the same | not met (the 2.1 behaviour) | the same | `runs/eco_bench_2_2.rst` |
+| equivalence | netlist equal to the RTL | routed netlist with its used spares equal to the patched RTL, spare rules met with the used list; the patched RTL equal to 2.1 at all 144 ports after a reset when no write sets `STATUS` bits [3:1], and a counterexample without that rule | the same | routed netlist equal to the RTL; the RTL equal to release 1.3's patched RTL | the same | sign-off `equiv`, `rtl`; `make eco_equiv`, `make prove_eco`, `make prove_eco_open`, `make prove_release` |
+| timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, at both grades; abstract with 2.1's size and pins | the same | every arc within 5 ps | the same | `make eco_views`, `make compare_views` |
 
 ## Status
+
+Release 2.2: both ECO levels, `dceg_w1c` and `dceg_w1c_1g`, end in SIGNOFF
+PASS on the ECO'd layout (29 checks each, `frozen` 13 of 13, cells added,
+removed, moved and resized 0, 19 nets rerouted against a bound of 20), and
+every own check of the ECO'd layout passes at both grades: targets and
+clock report, floorplan with the used spares, scan shift through all eight
+chains, the four-state reset check with the new flops, equivalence of the
+routed netlist with the patched RTL, views, hand-off constraints and
+models. The patched RTL is proved equal to 2.1 under the stated write rule
+and differs without it (`runs/eco_proofs_2_2.rst`). The directed W1C test
+passes on the patched copy and fails on the 2.1 RTL
+(`runs/eco_bench_2_2.rst`).
 
 Release 2.1 is signed off at both grades: `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of 346a244 ended in SIGNOFF PASS
@@ -111,12 +129,24 @@ Known weak or not checked:
 - The worst setup path at 1,000 MHz is within `clk`, the sequencer's
   step-count compare into `u_seq.sequence_q`, +42.1 ps at SS; at 850 MHz
   it is the input `out_ready`, +147.4 ps.
-- A W1C of a sticky `STATUS` bit clears a bit that the core sets at the
-  `axi_clk` edge at which the write's `s_axi_bvalid` rises, although no read
+- Release 2.1 and earlier clear a sticky `STATUS` bit that the core sets
+  at the `axi_clk` edge at which the W1C takes effect, although no read
   could have shown it, so that error raises no `irq` and leaves no trace.
-  This is release 1.2's behaviour, specified in `doc/interface.rst`, and
-  the fix foreseen for the spares (`doc/integration.rst`, section Spare
-  cells and decaps). No fix is made in 2.1.
+  Release 2.2 fixes this on the spares; a chip that keeps a 2.1 block keeps
+  the old behaviour (`doc/interface.rst`, section `STATUS`).
+- The 2.2 rule rests on three flops without reset. The reset check holds
+  them known from the 5th `clk` edge of a core reset in both netlists, by
+  their names written into `eco/reset_check.patch`; a later ECO on other
+  spares must edit that patch.
+- The 2.2 abstract has 2.1's size and pins, but its obstructions on M3 to
+  M5 differ around the control corner, so the LEF files are not equal byte
+  for byte (`scripts/lef_compare.py`).
+- The spare rules with the used list were each seen failing on a faulty
+  copy, except the netlist rules on a used flop's SE and clock pins, which
+  no fault moved. The tie rule looks only at a net's driver, so a used
+  input fed from a tie through a buffer would pass (`runs/spare_checks_2_2.rst`).
+- `make prove_eco_open` finds its counterexample with signal correspondence
+  and PDR, which name an `axi_clk` cycle and step but give no port trace.
 - The bench cannot always tell at which `clk` edge a bit kept in the core
   changes. There it compares `irq` with each `STATUS` read and allows one
   change while the source is unknown. Its windows for the order error,
@@ -130,10 +160,9 @@ Known weak or not checked:
   contents in both releases at the end of the reset
   (`runs/prove_release.rst`). Its counterexamples name a cycle, not a port.
   It needs the git history back to release 1.3 and fails in a shallow
-  clone. It takes only ABC's final "NOT EQUIVALENT" as a counterexample, so
-  a difference that ABC's first bounded check finds (printed in lower case)
-  ends UNDECIDED instead; it never passes falsely
-  (`scripts/prove_mutant.sh` accepts both forms).
+  clone. From 2.2 it takes both of ABC's forms of a difference as a
+  counterexample; before, a difference found by the first bounded check
+  ended UNDECIDED (`runs/prove_release.rst`).
 - DRC: sign-off's `drc` judges 36 of the die's 135 windows, its ASAP7 sample,
   and found no marker beyond the stock classes there. The router's own check
   found 0 violations over the whole die. Nothing else was run.
