@@ -106,3 +106,4 @@ prove_eco_2_2_rerun,2026-12-22,50c78bc,proof,10,,,,,,,,"make -j 2 prove_eco prov
 prove_release_2_2,2026-12-22,6aa8f56,proof,10,,,,,,,,"make prove_release: the 2.1 RTL equal to release 1.3's patched RTL at 144 ports after a reset (311 s), with the script that takes both verdict forms"
 gds_layers_2_2,2026-12-22,7888fda,gds,10,,,,,,,,"make gds_digest and gds_layers on 11_final.gds and 12_w1c.gds: 2.1 digest dc805e2536a44b90 (the earlier machine's), 2.2 digest 6fca6a5da68a4c7f; 10 of 43 layers differ, V1 to M6 (see eco_gds_2_2.rst)"
 ci_2_2_a,2026-12-22,50c78bc,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 331 s, with the patched copy's lock, design and bench (31 s)"
+release_2_2,2026-12-22,2613fdd,signoff,10,24533,3361.9,42.1,0.0,7.4,0,0,"make signoff --release from a fresh clone in 3,118 s: SIGNOFF PASS for dceg (29, setup +147.4 ps), dceg_1g (29, +42.1 ps), dceg_w1c (30, +148.2 ps) and dceg_w1c_1g (30, +42.1 ps), record 20 of 20 each, frozen 13 of 13 at both ECO levels, cells changed 0, nets rerouted 19; every own check of both layouts, prove_release, prove_eco and prove_eco_open pass; final DEFs and GDS digests equal to the working build (see release_2_2.rst)"

@@ -1,0 +1,102 @@
+Release 2.2 sign-off run
+========================
+
+Release 2.2 is commit 2613fdd. The release run was made in a fresh clone of
+that commit, with an empty build folder and only ``PATH``, ``HOME``,
+``FLOW_HOME`` and ``PDK_ROOT`` in the environment::
+
+   git clone /work/main rel22 && cd rel22 && ln -s /var/cache/rel22 build
+   env -i PATH=... HOME=/root FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk \
+     make signoff SIGNOFF_FLAGS=--release
+
+It rebuilt synthesis and the 2.1 layout, signed it off at both grades with
+the own checks of 2.1, then built the patched copy, its synthesis and the
+ECO'd layout, signed that off at both grades and ran the own checks of
+the ECO'd layout. It ended with exit 0 after 3,118 s. The other work on
+the machine in that time was one mutant proof job (at most 8 threads).
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup SS / TT / FF (ps)
+     - hold (ps)
+     - ECO goals
+   * - ``dceg`` (2.1, 850 MHz)
+     - SIGNOFF PASS, 29 passed, record 20 of 20
+     - +147.4 / +254.4 / +309.7
+     - +7.5
+     - not an ECO level
+   * - ``dceg_1g`` (2.1, 1,000 MHz)
+     - SIGNOFF PASS, 29 passed, record 20 of 20
+     - +42.1 / +175.7 / +231.0
+     - +7.5
+     - not an ECO level
+   * - ``dceg_w1c`` (2.2, 850 MHz)
+     - SIGNOFF PASS, 30 passed, record 20 of 20, frozen 13 of 13
+     - +148.2 / +254.3 / +309.7
+     - +7.4
+     - cells added, removed, moved, resized 0; nets rerouted 19 (at most 20)
+   * - ``dceg_w1c_1g`` (2.2, 1,000 MHz)
+     - SIGNOFF PASS, 30 passed, record 20 of 20, frozen 13 of 13
+     - +42.1 / +175.6 / +231.0
+     - +7.4
+     - the same
+
+Sign-off's lines::
+
+   SIGNOFF PASS dceg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dceg_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dceg_w1c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dceg_w1c_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every frozen kind of both ECO levels reported 0 changes: ports, pins, pin
+order, outline, placement, base layers, clock tree and the layers V6, M7,
+V7, M8, V8 and M9.
+
+Own checks
+----------
+
+Each of these passed, for 2.1 and then for the ECO'd layout (the
+``eco_`` targets):
+
+- target checks at 850 and 1,000 MHz (``CHECK every target met`` four
+  times) and clock reports at both grades;
+- the routed floorplan check (``CHECK PASS`` on ``build/flow/11_final.def``
+  and, with ``eco/spares_used.txt``, on the ECO'd layout);
+- scan shift through all eight chains (``SCAN SHIFT PASS``) on both
+  routed netlists;
+- the four-state reset check on the routed and synthesized netlists, the
+  2.2 ones with the shown flops known from the 5th edge;
+- equivalence of the routed netlist with the RTL, after the spare rules
+  (2.1: 6 s; 2.2, against the patched RTL with the used list: 12 s);
+- views, the models against flat timing (every arc within 5 ps, worst
+  +1.4 ps), the hand-off SDC checks of both modes at both grades, and
+  ``check_views``; for 2.2 also ``lef_compare: PASS: same macro header and
+  pins, obstructions differ`` (M3 to M5);
+- ``make prove_release``: the 2.1 RTL equal to release 1.3's patched RTL
+  at 144 ports (295 s);
+- ``make prove_eco``: the patched RTL equal to 2.1 at 144 ports under the
+  rule that no write sets ``STATUS`` bits [3:1] (530 s), and
+  ``make prove_eco_open``: a counterexample without the rule in
+  ``axi_clk`` cycle 14 (762 s).
+
+Reproduction
+------------
+
+The final DEFs equal those of the working build: ``build/flow/11_final.def``
+MD5 269351e1b855e401 (the 2.1 release's) and ``build/eco/flow/12_w1c.def``
+MD5 f47c62043bccaf73 (``runs/eco_gds_2_2.rst``). The GDS files give the
+digests with times zeroed of ``scripts/gds_digest.py``:
+dc805e2536a44b9053a5646325045806 for 2.1 and
+6fca6a5da68a4c7f647e3e585cd1f42b for 2.2, the same as the working build.
+The plain MD5 of a GDS file is not reproducible, because the file holds
+the time at which it was written (``runs/gds_digest.rst``).
+
+Not part of this run: the bench regressions of both releases, the mutant
+draws other than sign-off's default and the mutant proofs, which ran on the
+working tree (``runs/eco_bench_2_2.rst``, ``runs/eco_mutants_2_2.rst``).

@@ -36,9 +36,12 @@ signed off at 850 MHz (`signoff/dceg_w1c.toml`, level `dceg_w1c`) and at
 `[frozen]` table that keeps ports, pins, pin order, outline, placement,
 base layers, clock tree and the layers V6 to M9.
 
-Status: every check of both ECO levels passes on the working build. The
-release run from a fresh clone is recorded in `runs/release_2_2.rst`, and
-the open items are listed under Status below.
+Release 2.2 is commit 2613fdd. `make signoff SIGNOFF_FLAGS=--release` in
+a fresh clone of it ended in SIGNOFF PASS for all four levels, `dceg`,
+`dceg_1g`, `dceg_w1c` and `dceg_w1c_1g`, with every own check of both
+layouts passing (`runs/release_2_2.rst`). Later commits change only this
+README, `runs/`, `doc/`, `tools/README.rst` and the mutant proof scripts. What stays open is
+listed under Status below.
 
 ## Targets and results
 
@@ -46,12 +49,14 @@ Release 2.2 is the 2.1 layout with the ECO: the same cells, places, clock
 tree, pins and die, and 19 nets rerouted. Release 2.1 added 62 spare
 groups and 15,575 decaps to the layout of release 2.0. Both are signed
 off at two speed grades: 850 MHz, the specification's clock, and
-1,000 MHz, with the locked limits of each grade. The 2.2 figures come from `signoff run --record` of both ECO levels
-and the own checks of `make eco_checks` on the working build of commit
-50c78bc (`runs/eco_w1c.rst`, `runs/eco_bench_2_2.rst`,
-`runs/spare_checks_2_2.rst`, `runs/reset_check_2_2.rst`). The
-2.1 figures come from `make signoff SIGNOFF_FLAGS=--release` in a fresh
-clone of the release commit 346a244 (`runs/release_2_1.rst`). SRAM figures
+1,000 MHz, with the locked limits of each grade. The figures of both
+releases come from `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+of the release commit 2613fdd (`runs/release_2_2.rst`), which rebuilt 2.1
+to its recorded final DEF and then the ECO'd layout; the bench
+regressions, the mutant draws beside sign-off's default and the mutant
+proofs ran on the working tree (`runs/eco_bench_2_2.rst`,
+`runs/eco_mutants_2_2.rst`), and 2.1's on its own release
+(`runs/release_2_1.rst`). SRAM figures
 rest on typical-only SRAM views and are estimates.
 
 | target | specification (1 GHz grade where it differs) | 2.2 at 1,000 MHz (`dceg_w1c_1g`) | 2.2 at 850 MHz (`dceg_w1c`) | 2.1 at 1,000 MHz (`dceg_1g`) | 2.1 at 850 MHz (`dceg`) | source |
@@ -89,7 +94,7 @@ rest on typical-only SRAM views and are estimates.
 ## Status
 
 Release 2.2: both ECO levels, `dceg_w1c` and `dceg_w1c_1g`, end in SIGNOFF
-PASS on the ECO'd layout (29 checks each, `frozen` 13 of 13, cells added,
+PASS on the ECO'd layout in the release run (30 checks each, `frozen` 13 of 13, cells added,
 removed, moved and resized 0, 19 nets rerouted against a bound of 20), and
 every own check of the ECO'd layout passes at both grades: targets and
 clock report, floorplan with the used spares, scan shift through all eight
