@@ -247,6 +247,13 @@ seven survivors are neither killed nor proved inert. They stay survivors
 in their draws' counts, which meet the bars, and no test, design or draw
 was changed for them.
 
+Correction: these proofs compared the 2.2 mutants with the 2.1 RTL, which
+the script took as its reference, and not with the patched copy that the
+draws mutated. The miters had the three new flops on the mutated side only
+(six latches after the clock conversion), and a miter of two RTLs that
+differ on the W1C rule cannot be proved. With the reference of the draw
+all survivors are proved (``runs/eco_mutants_2_2.rst``).
+
 Mainline: W1C of bit 4 as the core reset asserts
 ------------------------------------------------
 

@@ -305,6 +305,11 @@ The script is::
 
    scripts/prove_mutant.sh REPORT_DIR MUTANT|none [--compare pins|access] [--work DIR] [--reset-cycles N] [--time-limit SECONDS] [--pdr-limit SECONDS]
 
+From release 2.2 the script also takes ``--rtl DIR`` (``MUTANT_RTL`` in
+``mutants.mk``, default ``rtl``), the RTL that the draw mutated, and checks
+it against the draw's ``read_slang.ys`` and ``report.json`` before any work
+(``runs/eco_mutants_2_2.rst``). The runs above used the default.
+
 It exits 0 only for PROVED, 1 for COUNTEREXAMPLE and 2 for UNDECIDED. The
 last covers a time-out, a tool failure, a missing or changed input, sides
 whose outputs differ and a proof that ends without an answer. ABC prints

@@ -107,3 +107,6 @@ prove_release_2_2,2026-12-22,6aa8f56,proof,10,,,,,,,,"make prove_release: the 2.
 gds_layers_2_2,2026-12-22,7888fda,gds,10,,,,,,,,"make gds_digest and gds_layers on 11_final.gds and 12_w1c.gds: 2.1 digest dc805e2536a44b90 (the earlier machine's), 2.2 digest 6fca6a5da68a4c7f; 10 of 43 layers differ, V1 to M6 (see eco_gds_2_2.rst)"
 ci_2_2_a,2026-12-22,50c78bc,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 331 s, with the patched copy's lock, design and bench (31 s)"
 release_2_2,2026-12-22,2613fdd,signoff,10,24533,3361.9,42.1,0.0,7.4,0,0,"make signoff --release from a fresh clone in 3,118 s: SIGNOFF PASS for dceg (29, setup +147.4 ps), dceg_1g (29, +42.1 ps), dceg_w1c (30, +148.2 ps) and dceg_w1c_1g (30, +42.1 ps), record 20 of 20 each, frozen 13 of 13 at both ECO levels, cells changed 0, nets rerouted 19; every own check of both layouts, prove_release, prove_eco and prove_eco_open pass; final DEFs and GDS digests equal to the working build (see release_2_2.rst)"
+eco_mutants_2_2_draws,2026-12-22,4bf6532,bench,10,,,,,,,,"signoff run signoff/dceg_w1c.toml --only mutants on the patched copy: --seed 2 29/30 and 16/20 (26 92 94 100 107, load 8.2 to 6.4, not idle), --seed 3 29/30 and 18/20 (18 103 107, load 0.8 to 2.3); sign-off's own proofs settled none (see eco_mutants_2_2.rst)"
+eco_mutants_2_2_seed3_quiet,2026-12-22,4bf6532,bench,10,,,,,,,,"--seed 3 twice more on a quiet machine: 18 proved equivalent by sign-off's PDR in one run (11.78 s, 30/30 and 18/20) and left a survivor in the other (PDR stopped at its 13 s CPU limit, load 0.03 to 2.6); load does not decide it, the project's proof does (see eco_mutants_2_2.rst)"
+prove_mutants_2_2,2026-12-22,4bf6532,proof,10,,,,,,,,"make -f mutants.mk prove_mutants MUTANT_RTL=build/eco/src/rtl with the script of the next commit: none of both draws, 92 94 100 103 107 18 PROVED at every pin (553-658 s), 26 and 107 of seed 2 PROVED at every access (962 s, 637 s); the earlier 2.2 proofs stalled on the 2.1 reference; killed 9 and 97 give counterexamples (cycles 8 and 5); 2.1 draw's 92 with the default rtl PROVED in 573 s (see eco_mutants_2_2.rst)"
