@@ -85,7 +85,7 @@ rest on typical-only SRAM views and are estimates.
 | size | about 48,000 placed cells (estimate), 20 SRAMs | 18,809 synthesized from the patched RTL (the layout keeps 2.1's cells), 24,533 placed, 20 SRAMs | the same | 18,922 synthesized, 24,533 placed | the same | sign-off `size`, `placement` |
 | DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; LVS clean | the same | the same | the same | sign-off `drc`, `lvs`, `routing` |
 | coverage | 90% of lines and branches | 100% and 100% (486 lines, 229 branches) | the same | 100% and 100% (481 lines, 229 branches) | the same | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | default draw 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 30 of 30, 18 of 20; survivors under Status | the same RTL and bench | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20; every survivor proved to change no port or SRAM access | the same | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 or 30 of 30 (sign-off's own proof settles 18 in some runs), 18 of 20; every survivor proved to change no port or SRAM access | the same RTL and bench | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20; every survivor proved to change no port or SRAM access | the same | sign-off `mutants` |
 | bench regression | none | 1,320 of 1,320 runs at the 1 ns period (11 tests with `w1c`, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,320 of 1,320 at 1.176 ns | 1,200 of 1,200 | 1,200 of 1,200 | `make eco_regression`, `make regression` |
 | W1C rule | a W1C clears a sticky bit only if a read at its edge would show it (from 2.2) | `+test=w1c` passes; fails on the 2.1 RTL | the same | not met (the 2.1 behaviour) | the same | `runs/eco_bench_2_2.rst` |
 | equivalence | netlist equal to the RTL | routed netlist with its used spares equal to the patched RTL, spare rules met with the used list; the patched RTL equal to 2.1 at all 144 ports after a reset when no write sets `STATUS` bits [3:1], and a counterexample without that rule | the same | routed netlist equal to the RTL; the RTL equal to release 1.3's patched RTL | the same | sign-off `equiv`, `rtl`; `make eco_equiv`, `make prove_eco`, `make prove_eco_open`, `make prove_release` |
@@ -189,13 +189,15 @@ Known weak or not checked:
   `run` is taken when `root_ready` has already risen (finding B3 of
   `doc/design_review.rst`). Only the AXI reset clears `run` inside a
   refetch.
-- Mutant survivors: `--seed 2` leaves 24, 92, 94, 100 and 108, and
-  `--seed 3` leaves 18, 103 and 107 (`runs/mutants.rst`). Each is proved to
-  change no port and no SRAM access after a reset (`runs/mutant_proofs.rst`,
-  `make prove_mutants`); 24 and 108 change idle SRAM pins, so their proof
-  compares SRAM pins only under their enables. Mutant 18 is redundant
-  logic that sign-off's own proof settled in 2.0 and left undecided under
-  load in 2.1.
+- Mutant survivors of 2.2: `--seed 2` leaves 26, 92, 94, 100 and 107,
+  and `--seed 3` leaves 103, 107 and, in some runs, 18
+  (`runs/eco_mutants_2_2.rst`); in 2.1 they were 24, 92, 94, 100, 108 and
+  18, 103, 107 (`runs/mutants.rst`). Each is proved to change no port and
+  no SRAM access after a reset (`make prove_mutants` with `MUTANT_RTL`);
+  26 and 107 of seed 2 change idle SRAM pins, so their proof compares SRAM
+  pins only under their enables. Whether sign-off's own proof settles 18
+  within its CPU limit varied between runs on a quiet machine, so the load
+  does not decide it; the project's proof does.
 - The spare rules of the equivalence check follow a spare flop's output
   through repeaters to any scan input, and the scan shift simulation shows
   that the chains are whole. They do not check the spares' inputs, nor the
