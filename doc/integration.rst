@@ -544,6 +544,13 @@ flop is on ``axi_clk`` but whose gates serve any clock) and
    * - ``spare_x01_y01_w_inv_l``
      - its complement, into the clear term of ``u_seq.break_q``
 
+The picture shows the sequencer's part of the control corner after the
+ECO (``make eco_picture``, from ``12_w1c.def``): the used spares and the
+three sticky bits highlighted, and the wires of the six new nets.
+
+.. image:: layout_eco_2_2.png
+   :width: 80%
+
 Each used cell keeps its name, master, place and orientation. The groups
 keep their other cells and their ties, so 9 of the 806 spare cells are
 used and 797 remain free. The table of spare groups above is printed from the

@@ -784,7 +784,7 @@ a cell is more than 8.7 um from it. The control corner (sequencer, AXI
 slave, register file, memory-access unit and interrupt) holds the first two
 columns and the first four rows from the southwest corner (24.8 x 48.8 um)
 and gets twice the density, a group at the centre of each half cell, since
-the fix foreseen below lies there. Its AXI part, where the ``axi_clk``
+the fix foreseen in 2.1, made in 2.2 (section STATUS clear ECO), lies there. Its AXI part, where the ``axi_clk``
 registers sit, is the first column and the first two rows. Where a point
 lies on an SRAM, its halo of 1.08 um, a pin channel or a channel mouth (the
 floorplan's soft blockages), the group moves to the nearest place with room

@@ -34,7 +34,8 @@ synthesis, the bench and the ECO levels of sign-off read
 signed off at 850 MHz (`signoff/dceg_w1c.toml`, level `dceg_w1c`) and at
 1,000 MHz (`signoff/dceg_w1c_1g.toml`, level `dceg_w1c_1g`), each with a
 `[frozen]` table that keeps ports, pins, pin order, outline, placement,
-base layers, clock tree and the layers V6 to M9.
+base layers, clock tree and the layers V6 to M9. The ECO'd corner is
+pictured in [doc/layout_eco_2_2.png](doc/layout_eco_2_2.png).
 
 Release 2.2 is commit 2613fdd. `make signoff SIGNOFF_FLAGS=--release` in
 a fresh clone of it ended in SIGNOFF PASS for all four levels, `dceg`,
@@ -389,7 +390,9 @@ The test command is `make ci` (what `.ci/run` calls). It checks that
 the lock, design, bench, coverage and mutant checks of `signoff/dceg.toml`,
 the flow through placement at 1,000 MHz with the floorplan check, the
 equivalence proof of the placed netlist against the RTL, and the early
-sign-off of the placed DEF at both grades. `.ci/run` stops with a message
+sign-off of the placed DEF at both grades. It also writes the release 2.2
+patched copy (`make eco_copy`) and runs the lock, design and bench checks
+of `signoff/dceg_w1c.toml` on it, the W1C test included. `.ci/run` stops with a message
 when `FLOW_HOME` does not name the flow's installation.
 
 Synthesis reads the constraints at 850 MHz and every layout stage at
@@ -416,7 +419,15 @@ Synthesis reads the constraints at 850 MHz and every layout stage at
 | `make regression` | every bench test over seeds (`REGRESSION_SEEDS=1-20`) from zero and random starts, in the simulator and in Verilator, with a table in `build/regression` |
 | `make design_1g.json`, `make check_design_1g` | the design file of the 1 GHz configuration, generated from `design.json` with that grade's clock periods, and its check |
 | `make pin_table` | the pin table printed from a routed DEF (`PIN_DEF=`), as `flow/pins_1_3.tsv` was from the release 1.3 DEF |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` on both configurations and the own scripts |
+| `make eco_copy` | the release 2.2 patched copy in `build/eco/src`: `eco/rtl.patch`, `bench.patch`, `model.patch` and `reset_check.patch` applied exactly to the frozen files |
+| `make eco_synth`, `make eco_equiv` | synthesis of the copy (the ECO's reference netlist) and the equivalence of a netlist with the patched RTL, after the spare rules with `eco/spares_used.txt` |
+| `make eco_layout` | the metal-only ECO on the routed 2.1 database (`eco/eco.tcl`): `build/eco/flow/12_w1c.*` with its report of spares, nets and endpoint slack |
+| `make eco_checks` | every own check of the ECO'd layout: targets and clock report at both grades (`eco_check_targets_850` and so on), floorplan with the used spares, scan shift, reset check, equivalence, views with the abstract compared to 2.1's, and both release proofs |
+| `make prove_eco`, `make prove_eco_open`, `make prove_eco_faults` | the patched RTL equal to 2.1 under the STATUS write rule, a counterexample without it, and faulty copies that must fail |
+| `make eco_regression` | the regression of the patched copy with the W1C test |
+| `make eco_spare_table`, `make eco_picture` | the spare table with the used spares marked (`doc/spare_groups_2_2.rst`) and the picture of the ECO'd corner (`doc/layout_eco_2_2.png`) |
+| `make gds_digest`, `make gds_layers` | a GDS digest that a rebuild reproduces, and the layers whose shapes differ between two GDS files |
+| `make signoff` | everything from a clean checkout to GDS, `signoff run` on both 2.1 configurations with the own scripts, then the ECO, `signoff run` on both ECO configurations and `make eco_checks` |
 | `make ci` | the continuous-integration steps above |
 
 `build/` holds every result and is never committed; make it a link to a
