@@ -110,3 +110,4 @@ release_2_2,2026-12-22,2613fdd,signoff,10,24533,3361.9,42.1,0.0,7.4,0,0,"make si
 eco_mutants_2_2_draws,2026-12-22,4bf6532,bench,10,,,,,,,,"signoff run signoff/dceg_w1c.toml --only mutants on the patched copy: --seed 2 29/30 and 16/20 (26 92 94 100 107, load 8.2 to 6.4, not idle), --seed 3 29/30 and 18/20 (18 103 107, load 0.8 to 2.3); sign-off's own proofs settled none (see eco_mutants_2_2.rst)"
 eco_mutants_2_2_seed3_quiet,2026-12-22,4bf6532,bench,10,,,,,,,,"--seed 3 twice more on a quiet machine: 18 proved equivalent by sign-off's PDR in one run (11.78 s, 30/30 and 18/20) and left a survivor in the other (PDR stopped at its 13 s CPU limit, load 0.03 to 2.6); load does not decide it, the project's proof does (see eco_mutants_2_2.rst)"
 prove_mutants_2_2,2026-12-22,4bf6532,proof,10,,,,,,,,"make -f mutants.mk prove_mutants MUTANT_RTL=build/eco/src/rtl with the script of the next commit: none of both draws, 92 94 100 103 107 18 PROVED at every pin (553-658 s), 26 and 107 of seed 2 PROVED at every access (962 s, 637 s); the earlier 2.2 proofs stalled on the 2.1 reference; killed 9 and 97 give counterexamples (cycles 8 and 5); 2.1 draw's 92 with the default rtl PROVED in 573 s (see eco_mutants_2_2.rst)"
+ci_2_2_b,2026-12-22,5502c1f,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 269 s, the patched copy's lock, design and bench included"
