@@ -299,3 +299,184 @@ Not checked
 - The Makefile was not changed. ``eco_check_floorplan`` and
   ``eco_equiv`` already pass the list, and ``make eco_check_floorplan``
   itself was not run, because it would write into ``build/eco``.
+
+Further faults
+--------------
+
+Two weak points were left above. No fault had moved SE or the clock of a
+used flop, and the tie rule of a used spare looked at the driver of the
+input's net alone. Both are closed here. The other points of Not checked
+still stand.
+
+Changes to the scripts
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``used spare input on a tie`` now follows the input back through assigns
+  and single-input repeaters (the ``BUF``, ``INV``, ``HB`` and ``CKINV``
+  cells with one input and one output, of any Vt and size). It fails when
+  the trace starts at a tie cell, a constant or no driver. A direct tie
+  keeps its old wording, and a traced one names the repeaters passed. An
+  input on a wire that an assign holds constant passed before and now
+  fails.
+- ``used spare flop scan and clock`` accepted a CLK from either ``clk`` or
+  ``axi_clk``, so a flop moved to the other clock passed. The clock must
+  now also be that of the flop's neighbours on its chain (the scan flop
+  whose QN reaches its SI, and the scan flops that its QN reaches). Their
+  clocks are traced back through repeaters and clock gates, from GCLK to
+  CLK. A used flop with no scan neighbour fails.
+- ``spare_ties`` follows an input of a used spare (D of a used flop) back
+  through cells with one input that the Liberty marks as buffer or
+  inverter, and fails when the trace starts at a tie cell. The Liberty
+  helpers were moved ahead of the tie rules, unchanged, and an inverter
+  helper was added beside them. With a list, the item's text gains
+  ``directly or through buffers and inverters``.
+
+The SE branch and the CLK branch for a net from no clock port were sound.
+They already failed on the new faults with the scripts as they stood.
+
+Runs of the faults
+~~~~~~~~~~~~~~~~~~
+
+All runs were made on the working tree at commit 3f61a1a with the scripts
+as changed here. The inputs had the same SHA-256 as in Runs above. Copies
+of the scripts as they stood are in ``build/spares23/orig``, and the logs
+are in ``build/spares23``. The faults are new generators in
+``tests/faults/``. ``FAULT_MODE`` picks the variant, and a generator stops
+with an error when it names none (seen once with an empty mode)::
+
+   make --eval 'spare_fault: ; $(PNR_RUN) $(FAULT)' spare_fault FAULT=tests/faults/spare_used_enable.tcl \
+     FAULT_SOURCE=build/eco/flow/12_w1c.odb FAULT_DIR=build/spares23/faults/enable_tie FAULT_MODE=tie
+   $PYTHON_EXE tests/faults/spare_used_constant.py build/eco/flow/12_w1c.v build/spares23/faults/spare_used_constant.v
+
+Both checks then ran on each faulted copy as in Runs above, with
+``START_DEF=build/flow/3_scan_swap.def`` and ``eco/spares_used.txt``, once
+with the changed scripts and once with the copies. ``spare_used_constant.py``
+edits the netlist alone, so only the netlist check ran on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - floorplan check
+     - netlist check
+     - scripts as they stood
+   * - ``spare_used_enable.tcl``, ``tie``: SE of ``spare_x00_y02_e_flop``
+       on ``spare_x00_y02_e_low``
+     - ``scan_enable``, ``spare_chain``
+     - ``used spare flop scan and clock``
+     - the same lines
+   * - ``spare_used_enable.tcl``, ``logic``: SE on the flop's D net
+       ``_05521_``
+     - ``scan_enable``, ``spare_chain``
+     - ``used spare flop scan and clock``
+     - the same lines
+   * - ``spare_used_clock.tcl``, ``other``: CLK on
+       ``clknet_leaf_3_axi_clk``, the leaf of ``spare_x00_y01_e_flop``
+     - ``scan_chains``, ``spare_clocks``
+     - ``used spare flop scan and clock``
+     - the floorplan check the same, the netlist check PASS
+   * - ``spare_used_clock.tcl``, ``logic``: CLK on ``_05521_``
+     - ``spare_clocks``
+     - ``used spare flop scan and clock``
+     - the same lines
+   * - ``spare_used_tied_through.tcl``, ``buf``:
+       ``spare_x00_y01_e_nor_a/A`` fed from ``spare_x00_y01_e_low``
+       through the unused ``spare_x00_y01_e_buf``
+     - ``spare_ties``, ``spare_outputs``
+     - ``used spare input on a tie``, ``loaded spare output``
+     - ``spare_outputs`` and ``loaded spare output`` only
+   * - ``spare_used_tied_through.tcl``, ``chain``: D of
+       ``spare_x00_y02_e_flop`` fed from ``spare_x00_y02_e_low`` through
+       ``spare_x00_y02_e_buf`` and ``spare_x00_y02_e_inv_l``
+     - ``spare_ties`` (2 faults), ``spare_outputs``
+     - ``used spare input on a tie``, ``loaded spare output`` (2)
+     - ``spare_ties`` (the unused inverter's input only),
+       ``spare_outputs``, ``loaded spare output``
+   * - ``spare_used_constant.py``: ``spare_x00_y01_e_nor_a/A`` on a wire
+       assigned ``1'b0``
+     - not run
+     - ``used spare input on a tie``
+     - PASS
+
+Every run with the changed scripts exited 1 (make 2). Each tied-through
+fault reconnects unused spares without listing them, so the unused rules
+fail on it with either version of the scripts. Only the changed tie rules
+name the used input. The failing lines were::
+
+   FAIL scan_enable: scan_en reaches 3036 SE pins of flops and clock gates; 1 SE pins not on it
+   FAIL spare_chain: ... 1 faults {spare_x00_y02_e_flop SE off scan_en}
+   FAIL used spare flop scan and clock: spare_x00_y02_e_flop/SE on spare_x00_y02_e_low comes from spare_x00_y02_e_tie_lo/L (TIELOx1_ASAP7_75t_R), not scan_en
+   FAIL used spare flop scan and clock: spare_x00_y02_e_flop/SE on _05521_ comes from u_seq.info_valid$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R), not scan_en
+
+   FAIL scan_chains: 8 chains, 0 to 6 on clk and 7 on axi_clk, each from scan_in to scan_out; {chain 0 clocked by clk axi_clk}
+   FAIL spare_clocks: ... 1 faults {spare_x00_y02_e_flop on axi_clk, not clk}
+   FAIL used spare flop scan and clock: spare_x00_y02_e_flop/CLK on clknet_leaf_3_axi_clk comes from axi_clk, its chain's u_seq.desc_load_q$_SDFF_PP0_ on clk, u_seq.count[2]$_SDFF_PP0_ on clk
+
+   FAIL spare_clocks: 62 spare flops, each on its region's clock (reached from its port through 0 to 10 buffers and no clock gate); 1 faults {spare_x00_y02_e_flop stops at _21229_ (INVx1_ASAP7_75t_R), not clk}
+   FAIL used spare flop scan and clock: spare_x00_y02_e_flop/CLK on _05521_ comes from u_seq.info_valid$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R), not clk or axi_clk
+
+   FAIL spare_ties: ... 1 faults {used spare_x00_y01_e_nor_a/A on spare_x00_y01_e_buf_tied, from spare_x00_y01_e_tie_lo through spare_x00_y01_e_buf}
+   FAIL spare_outputs: 614 combinational spares with their outputs open; 1 connected {spare_x00_y01_e_buf on spare_x00_y01_e_buf_tied with 1 loads}, 6 used ones each driving a load, 0 driving none
+   FAIL loaded spare output: spare_x00_y01_e_buf (BUFx2_ASAP7_75t_R) drives spare_x00_y01_e_nor_a/A (NOR2xp33_ASAP7_75t_R) on net spare_x00_y01_e_buf_tied
+   FAIL used spare input on a tie: spare_x00_y01_e_nor_a/A on spare_x00_y01_e_buf_tied, driven by spare_x00_y01_e_tie_lo through spare_x00_y01_e_buf (BUFx2_ASAP7_75t_R)
+
+   FAIL spare_ties: ... 2 faults {used spare_x00_y02_e_flop/D on spare_x00_y02_e_inv_l_tied, from spare_x00_y02_e_tie_lo through spare_x00_y02_e_inv_l, spare_x00_y02_e_buf} {spare_x00_y02_e_inv_l/A on spare_x00_y02_e_buf_tied, not spare_x00_y02_e_tie_lo}
+   FAIL used spare input on a tie: spare_x00_y02_e_flop/D on spare_x00_y02_e_inv_l_tied, driven by spare_x00_y02_e_tie_lo through spare_x00_y02_e_inv_l (INVx1_ASAP7_75t_L), spare_x00_y02_e_buf (BUFx2_ASAP7_75t_R)
+
+   FAIL used spare input on a tie: spare_x00_y01_e_nor_a/A on fault_constant, a constant
+
+The net ``_05521_`` is driven by the inverter ``_21229_``. The netlist
+check traces SE and CLK back through repeaters, so it names the flop behind
+that inverter. The floorplan check stops at the inverter.
+
+The branch for a used flop with no scan neighbour was seen to fail once on
+a netlist edited by hand, not kept as a generator. It was the ``unchained``
+copy of ``build/spares22`` with SI of ``spare_x00_y02_e_flop`` also left
+open (``build/spares23/faults/alone.v``)::
+
+   FAIL used spare flop scan and clock: spare_x00_y02_e_flop/SI is open
+   FAIL used spare flop scan and clock: spare_x00_y02_e_flop has no scan flop beside it on a chain
+   FAIL used spare flop scan and clock: spare_x00_y02_e_flop reaches 0 scan inputs
+
+Controls of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The changed scripts and the copies ran on the 2.1 and the ECO'd layout,
+each with and without the list. The outputs were compared line by line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - 2.1 layout, no list
+     - CHECK PASS, every line the same
+   * - ECO'd layout, no list
+     - CHECK FAIL, every line the same
+   * - ECO'd layout, with the list
+     - CHECK PASS, every line the same except the ``spare_ties`` PASS line,
+       which gains the new wording. No count changed.
+   * - 2.1 layout, with the list
+     - CHECK FAIL, every line the same except the new wording of
+       ``spare_ties``. Its 12 faults keep their ``still on`` wording.
+   * - the netlist check on the same four inputs
+     - byte for byte the same output (PASS, FAIL, PASS, FAIL in that order)
+   * - both checks on the faulted copies and lists of ``build/spares22``
+       and its list controls (24 runs)
+     - the same PASS and FAIL lines as the logs of ``build/spares22``,
+       except the new wording of ``spare_ties``
+
+Still not checked
+~~~~~~~~~~~~~~~~~
+
+- The tie rules follow buffers and inverters only. A constant made by other
+  logic, such as a gate with its inputs on ties, passes them. Such a gate
+  is either an unlisted spare, which the unused rules fail, or a listed one
+  whose own inputs fail.
+- The floorplan check does not fail an input fed through repeaters from an
+  undriven net, and it did not fail one on an undriven net before. The
+  netlist check fails both.
+- ``scan_chains`` traces a flop's clock back through any cell's CLK or A
+  pin, so it did not fail the ``logic`` clock fault, whose trace ran through
+  an inverter and a ``clk`` flop. ``spare_clocks`` failed it.
+- The new generators were run on the ECO'd database only.

@@ -1223,16 +1223,79 @@ puts [format "NOT JUDGED spare_size: %d groups, %d cells of %.1f um2, %.2f%% of 
   [expr {100 * $spare_area / max($standard_area, 1)}] [expr {$standard_area / $dbu / $dbu}] \
   [expr {100.0 * $spare_count / max($standard_count, 1)}] $standard_count]
 
+# Flops, buffers and inverters by their Liberty
+proc lib_cell_of {master} {
+  lindex [get_lib_cells -quiet */[$master getName]] 0
+}
+set flop_masters [dict create]
+proc is_flop {master} {
+  global flop_masters
+  set name [$master getName]
+  if {![dict exists $flop_masters $name]} {
+    set lib_cell [lib_cell_of $master]
+    set roles [expr {$lib_cell eq "" ? {} : [lmap arc_set [$lib_cell timing_arc_sets] {$arc_set role}]}]
+    dict set flop_masters $name [expr {"Reg Clk to Q" in $roles}]
+  }
+  dict get $flop_masters $name
+}
+set buffer_masters [dict create]
+proc is_buffer {master} {
+  global buffer_masters
+  set name [$master getName]
+  if {![dict exists $buffer_masters $name]} {
+    set lib_cell [lib_cell_of $master]
+    dict set buffer_masters $name [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
+  }
+  dict get $buffer_masters $name
+}
+set inverter_masters [dict create]
+proc is_inverter {master} {
+  global inverter_masters
+  set name [$master getName]
+  if {![dict exists $inverter_masters $name]} {
+    set lib_cell [lib_cell_of $master]
+    dict set inverter_masters $name [expr {$lib_cell ne "" && [get_property $lib_cell is_inverter]}]
+  }
+  dict get $inverter_masters $name
+}
+
 # Ties
-# A used spare takes no input from a tie cell. Of a used flop only D is
-# judged here, as SI, SE and the clock fall under the chain and clock rules.
-proc tie_driven {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
-      return 1
+# A used spare takes no input from a tie cell, directly or through buffers
+# and inverters. Of a used flop only D is judged here, as SI, SE and the
+# clock fall under the chain and clock rules.
+proc tie_source {net} {
+  set passed {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+          return [list [$inst getName] $passed]
+        }
+        lappend drivers $inst
+      }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
+      return {}
+    }
+    set driver [lindex $drivers 0]
+    set master [$driver getMaster]
+    if {![single_input $driver] || !([is_buffer $master] || [is_inverter $master])} {
+      return {}
+    }
+    lappend passed [$driver getName]
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return [list "no net" $passed]
     }
   }
-  return 0
+  return [list "no start within 64 cells" $passed]
 }
 set tie_faults {}
 dict for {group roles} $spare_cells {
@@ -1272,8 +1335,13 @@ dict for {group roles} $spare_cells {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
           lappend tie_faults "used [$inst getName]/$pin on no net"
-        } elseif {[tie_driven $net]} {
-          lappend tie_faults "used [$inst getName]/$pin still on [$net getName]"
+        } else {
+          lassign [tie_source $net] tie passed
+          if {$tie ne "" && [llength $passed] == 0} {
+            lappend tie_faults "used [$inst getName]/$pin still on [$net getName]"
+          } elseif {$tie ne ""} {
+            lappend tie_faults "used [$inst getName]/$pin on [$net getName], from $tie through [join $passed {, }]"
+          }
         }
       }
       continue
@@ -1291,7 +1359,7 @@ dict for {group roles} $spare_cells {
     }
   }
 }
-set used_text [expr {$used_given ? ", the used spares' inputs and flop's D on no tie" : ""}]
+set used_text [expr {$used_given ? ", the used spares' inputs and flop's D on no tie, directly or through buffers and inverters" : ""}]
 result spare_ties [expr {[llength $tie_faults] == 0 && [dict size $spare_cells] > 0}] \
   "inputs on their own group's ties ($spare_tie_high high, the rest and the flop's D low), no tie net outside its group$used_text; [llength $tie_faults] faults[first_few $tie_faults]"
 
@@ -1371,32 +1439,6 @@ dict for {group roles} [expr {$flags_read ? $spare_cells : {}}] {
 }
 result spare_dont_touch [expr {[llength $touch_faults] == 0 && $kept > 0 && $flags_read}] \
   "$kept combinational and tie spares dont_touch, spare flops free, [expr {$flags_read ? "read from the $spare_flags_from" : "no flags read since $spare_flags_from"}]; [llength $touch_faults] faults[first_few $touch_faults]"
-
-# Flops and buffers by their Liberty
-proc lib_cell_of {master} {
-  lindex [get_lib_cells -quiet */[$master getName]] 0
-}
-set flop_masters [dict create]
-proc is_flop {master} {
-  global flop_masters
-  set name [$master getName]
-  if {![dict exists $flop_masters $name]} {
-    set lib_cell [lib_cell_of $master]
-    set roles [expr {$lib_cell eq "" ? {} : [lmap arc_set [$lib_cell timing_arc_sets] {$arc_set role}]}]
-    dict set flop_masters $name [expr {"Reg Clk to Q" in $roles}]
-  }
-  dict get $flop_masters $name
-}
-set buffer_masters [dict create]
-proc is_buffer {master} {
-  global buffer_masters
-  set name [$master getName]
-  if {![dict exists $buffer_masters $name]} {
-    set lib_cell [lib_cell_of $master]
-    dict set buffer_masters $name [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
-  }
-  dict get $buffer_masters $name
-}
 
 # Clock paths
 proc clock_source {inst} {

@@ -282,6 +282,95 @@ def source_of(netlist, masters, net):
     return None, f"more than 64 repeaters before {net}"
 
 
+# Start of the repeaters and assigns that feed a net: how it reaches a tie
+# cell, a constant or no driver, or None when logic drives it, and the
+# repeaters passed on the way.
+def tie_source(netlist, masters, net):
+    passed = []
+    for _ in range(64):
+        drivers = netlist.drivers.get(net, [])
+        tie = [d for d in drivers if d[0] == "pin" and TIE_MASTER.match(netlist.instances[d[1]][0])]
+        if tie:
+            return f"driven by {tie[0][1]}", passed
+        if not drivers:
+            return "which nothing drives" if not passed else f"undriven at {net}", passed
+        if len(drivers) != 1:
+            return None, passed
+        driver = drivers[0]
+        if driver[0] == "assign":
+            if driver[1] is None:
+                return "a constant" if not passed else f"a constant at {net}", passed
+            net = driver[1]
+            continue
+        master = netlist.instances[driver[1]][0] if driver[0] == "pin" else None
+        if master is None or not is_repeater(master, masters):
+            return None, passed
+        inputs = [nets for pin, nets in netlist.instances[driver[1]][1] if masters[master].get(pin) == "input"]
+        passed.append(f"{driver[1]} ({master})")
+        if len(inputs) != 1 or len(inputs[0]) != 1:
+            return f"{driver[1]} has no input net", passed
+        if inputs[0][0] is None:
+            return f"a constant at {driver[1]}", passed
+        net = inputs[0][0]
+    return f"more than 64 repeaters before {net}", passed
+
+
+# Clock port of a flop, traced back through repeaters, assigns and clock
+# gates (GCLK back to CLK), or what the trace stopped at.
+def clock_port(netlist, masters, name):
+    nets = dict(netlist.instances[name][1]).get("CLK", [])
+    net = nets[0] if len(nets) == 1 else None
+    for _ in range(64):
+        if net is None:
+            return "no clock net"
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1:
+            return f"{len(drivers)} drivers on {net}"
+        driver = drivers[0]
+        if driver[0] == "port":
+            return driver[1]
+        if driver[0] == "assign":
+            net = driver[1]
+            continue
+        master, pins = netlist.instances[driver[1]]
+        if is_repeater(master, masters):
+            inputs = [nets for pin, nets in pins if masters[master].get(pin) == "input"]
+        elif driver[2] == "GCLK":
+            inputs = [nets for pin, nets in pins if pin == "CLK"]
+        else:
+            return netlist.describe(driver)
+        net = inputs[0][0] if len(inputs) == 1 and len(inputs[0]) == 1 else None
+    return f"more than 64 cells before {net}"
+
+
+# Scan flops next to a flop on its chain: the one whose QN reaches its SI
+# and those whose SI its QN reaches, through repeaters and assigns.
+def chain_neighbours(netlist, masters, name):
+    neighbours = []
+    nets = dict(netlist.instances[name][1]).get("SI", [])
+    if len(nets) == 1 and nets[0] is not None:
+        driver, _ = source_of(netlist, masters, nets[0])
+        if driver and driver[0] == "pin" and {"SI", "SE"} <= masters[netlist.instances[driver[1]][0]].keys():
+            neighbours.append(driver[1])
+    pending = [net for _, net in netlist.outputs[name]]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load in netlist.loads[net]:
+            if load[0] == "assign":
+                pending.append(load[1])
+            elif load[0] == "pin":
+                load_master = netlist.instances[load[1]][0]
+                if load[2] == "SI" and "SE" in masters[load_master]:
+                    neighbours.append(load[1])
+                elif is_repeater(load_master, masters):
+                    pending.extend(next_net for _, next_net in netlist.outputs[load[1]])
+    return neighbours
+
+
 def check_used(netlist, masters, groups, used, faults):
     spares = {name: (group, role) for group, roles in groups.items() for role, name in roles.items()}
     found = []
@@ -318,12 +407,10 @@ def check_used(netlist, masters, groups, used, faults):
             if not nets or None in nets:
                 faults["used spare input on a tie"].append(f"{name}/{pin} is {'a constant' if nets else 'open'}")
                 continue
-            drivers = netlist.drivers.get(nets[0], [])
-            tie = [d for d in drivers if d[0] == "pin" and TIE_MASTER.match(netlist.instances[d[1]][0])]
-            if tie:
-                faults["used spare input on a tie"].append(f"{name}/{pin} on {nets[0]}, driven by {tie[0][1]}")
-            elif not drivers:
-                faults["used spare input on a tie"].append(f"{name}/{pin} on {nets[0]}, which nothing drives")
+            start, passed = tie_source(netlist, masters, nets[0])
+            if start:
+                through = f" through {', '.join(passed)}" if passed else ""
+                faults["used spare input on a tie"].append(f"{name}/{pin} on {nets[0]}, {start}{through}")
 
         if role != FLOP_ROLE:
             loads = sum(len(netlist.loads[net]) for _, net in netlist.outputs[name])
@@ -349,6 +436,16 @@ def check_used(netlist, masters, groups, used, faults):
             if not ok:
                 faults["used spare flop scan and clock"].append(
                     f"{name}/{pin} on {nets[0]} comes from {netlist.describe(driver) if driver else stop}, not {label}")
+            elif pin == "CLK":
+                # Either clock passes above, so the chain tells which one.
+                neighbours = {other: clock_port(netlist, masters, other)
+                              for other in chain_neighbours(netlist, masters, name)}
+                others = [f"{other} on {port}" for other, port in neighbours.items() if port != driver[1]]
+                if not neighbours:
+                    faults["used spare flop scan and clock"].append(f"{name} has no scan flop beside it on a chain")
+                elif others:
+                    faults["used spare flop scan and clock"].append(
+                        f"{name}/CLK on {nets[0]} comes from {driver[1]}, its chain's {', '.join(others)}")
     return found
 
 

@@ -41,8 +41,12 @@ Release 2.2 is commit 2613fdd. `make signoff SIGNOFF_FLAGS=--release` in
 a fresh clone of it ended in SIGNOFF PASS for all four levels, `dceg`,
 `dceg_1g`, `dceg_w1c` and `dceg_w1c_1g`, with every own check of both
 layouts passing (`runs/release_2_2.rst`). Later commits change only this
-README, `runs/`, `doc/`, `tools/README.rst` and the mutant proof scripts. What stays open is
-listed under Status below.
+README, `runs/`, `doc/`, `tools/README.rst`, the mutant proof scripts,
+and the spare rules of `scripts/check_floorplan.tcl` and
+`scripts/check_spare_netlist.py` with their fault generators in
+`tests/faults/`. The new spare rules give the same verdicts on both
+layouts as those of the release (`runs/spare_checks_2_2.rst`). What stays
+open is listed under Status below.
 
 ## Targets and results
 
@@ -148,9 +152,12 @@ Known weak or not checked:
   M5 differ around the control corner, so the LEF files are not equal byte
   for byte (`scripts/lef_compare.py`).
 - The spare rules with the used list were each seen failing on a faulty
-  copy, except the netlist rules on a used flop's SE and clock pins, which
-  no fault moved. The tie rule looks only at a net's driver, so a used
-  input fed from a tie through a buffer would pass (`runs/spare_checks_2_2.rst`).
+  copy, the used flop's SE and clock pins included. A used flop moved onto
+  the other clock passed the netlist check until its chain neighbours'
+  clock was added to the rule. The tie rules follow buffers and inverters
+  back to a tie cell or constant, but not other logic, and the floorplan
+  check does not fail an input on an undriven net, which the netlist check
+  does (`runs/spare_checks_2_2.rst`, section Further faults).
 - `make prove_eco_open` finds its counterexample with signal correspondence
   and PDR, which name an `axi_clk` cycle and step but give no port trace.
 - The bench cannot always tell at which `clk` edge a bit kept in the core
