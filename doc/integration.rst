@@ -632,8 +632,8 @@ the top applies its own drivers. When the models are used:
   ``s_axi_bresp[1]``, and each of the four has a buffer of its own, so no
   port's model depends on another port's load. ``dceg.compare.rst`` gives
   the worst difference of each kind of arc against the flat timing at each
-  grade. Every one was within 5 ps on the routed block of release 2.1, at
-  both grades.
+  grade. Every one was within 5 ps on the routed block of release 2.1 and
+  on the ECO'd block of release 2.2, at both grades.
 
 The hand-off SDC is written for each grade and mode: ``dceg.func.850.sdc``,
 ``dceg.shift.850.sdc``, ``dceg.func.1000.sdc`` and ``dceg.shift.1000.sdc``.

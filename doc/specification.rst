@@ -615,7 +615,8 @@ the SRAM outputs and the scan links are the ones to watch.
 The tables below take their figures from the baseline run and from the
 sign-off runs of the 2.0 layout at each grade (``signoff run`` of
 ``signoff/dceg.toml`` and ``signoff/dceg_1g.toml`` on the layout built
-from the inputs of commit 0f61d76, unchanged up to bebc993, with ``make check_targets`` at each grade for the clock tree, hold
+from the layout inputs of commit bebc993, run on the working tree before
+that commit, with ``make check_targets`` at each grade for the clock tree, hold
 buffers and SLVT).
 
 The baseline (``make grade_timing`` on the release 1.3 database, the
@@ -892,8 +893,11 @@ output. Each bit takes one spare flop, one NOR2 and one inverter: the flop
 loads the bit, the NOR2 of the clear's QN and the flop's QN gives the gated
 clear, and the inverter gives its complement, which replaces the clear's QN
 at the one pin of the bit's clear term. The groups are those that the
-integration notes name for this fix, the flops from the three groups
-nearest the bits and the gates from the ``clk`` groups of the sequencer.
+integration notes name for this fix: the flops from the three groups
+nearest the bits, the order and sequence gates from ``spare_x00_y01_e``, a
+group of the AXI part beside the bits, and the break gates from
+``spare_x01_y01_w``. The gates are combinational, so the clock of their
+group does not matter.
 ``eco/spares_used.txt`` lists the nine cells and what each does; the spare
 checks read it.
 

@@ -318,8 +318,12 @@ the first pass.
 Seed-3 draw on a quiet machine
 ------------------------------
 
-We repeated the seed-3 draw twice after the proofs, when nothing else ran.
-The load was sampled every 10 s.
+We repeated the seed-3 draw twice after the proofs. In ``seed3_quiet_a``
+the release run's ``prove_eco_open`` (20:03 to 20:16, one ABC process)
+still ran beside it, so that run was not on an idle machine. Nothing else
+ran beside ``seed3_quiet_b``. Two more draws, ``seed3_idle_c`` (``-j 4``)
+and ``seed3_idle_d`` (``-j 1``, one mutant at a time), ran later with no
+other job on the machine. The load was sampled every 10 s.
 
 .. list-table::
    :header-rows: 1
@@ -345,14 +349,27 @@ The load was sampled every 10 s.
      - 0.03 to 2.64
      - survived
      - stopped in frame 12 at 10.92 s
+   * - ``seed3_idle_c``
+     - 21:42 to 21:44
+     - 0.14 to 2.55
+     - survived
+     - stopped in frame 12 at 10.88 s
+   * - ``seed3_idle_d``
+     - 21:44 to 21:49
+     - 1.04 to 2.21
+     - survived
+     - stopped in frame 12 at 10.64 s
 
-The draw's own four jobs account for most of the rise. The only run that
-proved 18 was not the quietest. Its PDR took another path from its first
-frame on (frame 20 at 2.68 s, where the other two were in frame 12), and
-it closed in frame 64. So sign-off's check settles 18 in some runs and not
-in others, from the same ``mutated.v`` and ``proofs/proof.blif`` (same
-MD5 in all three), and the load does not decide it. The project's proof settles it in every run (PROVED, 625 s
-above). In ``seed3_quiet_a`` the all draw reaches 30 of 30 with 2 proved
+The draw's own jobs account for most of the rise. The only run that
+proved 18 was not on an idle machine, and all three draws on an idle
+machine, one of them with one job at a time, left 18 as a survivor
+(29 of 30 and 18 of 20). In ``seed3_quiet_a`` the PDR took another path
+from its first frame on (frame 20 at 2.68 s, where the others were in
+frame 12), and it closed in frame 64. All five draws of seed 3 read the
+same ``mutated.v`` and ``proofs/proof.blif`` (same MD5). So on an idle
+machine sign-off's own check does not settle 18 within its limit, and it
+settled it once, beside another job. The project's proof settles it
+(PROVED, 625 s above), and it is the one that decides 18. In ``seed3_quiet_a`` the all draw reaches 30 of 30 with 2 proved
 equivalent and mutant 31 drawn in the place of 18 (caught), as in
 ``runs/eco_bench_2_2.rst``. The other draws of seed 3 give 29 of 30.
 

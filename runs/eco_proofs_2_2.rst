@@ -5,8 +5,9 @@ Release 2.2 changes the W1C rule of the sticky ``STATUS`` bits [3:1] with
 ``eco/rtl.patch``, which ``make eco_copy`` applies to a copy of ``rtl/`` in
 ``build/eco/src/rtl``. The patch touches ``dceg_seq`` alone. Each of the
 three bits gets a ``clk`` flop with its value one cycle earlier, and the
-bit's clear is gated by it. By the specification (section "STATUS clear fix
-(release 2.2, metal-only ECO)", Checks) the patched RTL must behave as the
+bit's clear is gated by it. By the architecture (section "STATUS clear fix
+(release 2.2, metal-only ECO)") and the specification (doc/specification.rst,
+section "STATUS clear ECO (release 2.2)") the patched RTL must behave as the
 2.1 RTL at every port for any traffic that writes no 1 to ``STATUS`` bits
 [3:1], and without that assumption the proof must give a counterexample.
 

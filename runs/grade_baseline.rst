@@ -12,7 +12,7 @@ Run
 The database and parasitics are those of the release 1.3 run
 (``build/eco/flow/12_irq.odb`` and ``12_irq.spef`` made by ``make
 eco_layout`` at commit 1c85056, final DEF MD5 7b5051326f47604f, the same as
-the release record), copied to ``build/release_1_3``. At commit c688c2c::
+the release record), copied to ``build/release_1_3``. On the working tree of the 2.0 work, before commit 26c8738::
 
    make grade_timing GRADE=1000 TIMING_DIR=build/release_1_3 TIMING_STAGE=12_irq THREADS=4
    make grade_timing GRADE=850 TIMING_DIR=build/release_1_3 TIMING_STAGE=12_irq THREADS=4

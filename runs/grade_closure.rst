@@ -15,7 +15,7 @@ routes, or its extraction after routing) at SS with the 2.0 constraints.
 Run S1: synthesis at 1,000 MHz
 ------------------------------
 
-Synthesis read the constraints at ``GRADE=1000`` (at commit c688c2c, ``make
+Synthesis read the constraints at ``GRADE=1000`` (on the working tree before commit 26c8738, ``make
 gds`` with the synthesis grade set to the layout's).
 
 - Synthesis: 19,918 cells and 2,900 registers, area 5,729.7 um2, the clock

@@ -157,6 +157,13 @@ views, first 16 digits:
    * - ``dceg.shift.850.sdc``, ``dceg.shift.1000.sdc``
      - 7a3dfba08b5b1c32, eaa8fc85da87c005
 
+The MD5 of ``dceg.gds`` holds the time at which the file was written, so
+no rebuild can match it. The digest with the times zeroed,
+dc805e2536a44b9053a5646325045806 (``scripts/gds_digest.py``,
+``runs/gds_digest.rst``), is reproduced by every rebuild, the 2.2 release
+run's included, and every other view above was rebuilt byte for byte
+there (``runs/release_2_2.rst``).
+
 ``compare_views`` found every arc of the 48 groups within 5 ps (worst
 +1.4 ps, 850 MHz func FF setup at ``scan_in[4]``).
 

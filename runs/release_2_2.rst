@@ -13,7 +13,9 @@ It rebuilt synthesis and the 2.1 layout, signed it off at both grades with
 the own checks of 2.1, then built the patched copy, its synthesis and the
 ECO'd layout, signed that off at both grades and ran the own checks of
 the ECO'd layout. It ended with exit 0 after 3,118 s. The other work on
-the machine in that time was one mutant proof job (at most 8 threads).
+the machine in that time was one mutant proof job (at most 8 threads) and,
+from 20:14 to 20:16, one seed-3 mutant draw with four jobs
+(``seed3_quiet_a`` in ``runs/eco_mutants_2_2.rst``).
 
 Sign-off
 --------

@@ -1,64 +1,64 @@
 run,date,commit,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
-layout_bringup,2026-12-21,ee7b573,place,8,,,,,,,,placement failed on taps under partial channel blockages (DPL-0033) and the north RAMs lacked a VDD strap of M7 (see layout_bringup.rst)
-layout_planned_outline,2026-12-21,ee7b573,place,8,19290,2627,147.3,0.0,-7.3,,,planned 167.2 x 104.5 um core gives 29.8% placed utilization and fails the floorplan check (see layout_outline.rst)
-layout_synth_outline,2026-12-21,ee7b573,place,8,18131,2558,106.6,0.0,-9.1,,,130.6 x 81.5 um core from the first synthesis gives 48.2% and passes the floorplan check (see layout_outline.rst)
-layout_ten_lanes,2026-12-21,ee7b573,floorplan,10,,,,,,,,141.7 x 88.6 um core for 10 lanes leaves a 0.92 um pin channel in the south row and the floorplan stops (see layout_outline.rst)
-check_floorplan_perturbed,2026-12-21,ee7b573,check,8,18131,2558,,,,,,perturbed placed DEF fails 8 of 18 checks as intended (see check_floorplan.rst)
-early_placed,2026-12-21,ee7b573,early,8,18131,2558,,,,,,early sign-off on the placed DEF gives PARTIAL with all 5 judged steps passing once signoff/dceg.toml names the port drivers and budgets (see early_placed.rst)
-synth_lanes8,2026-12-21,ee7b573,synth,8,15012,2180,4.0,0.0,,,,"LANES=8 kept: standard cells and area without the 16 macros; clk slack by the synthesis estimate at SS (see synthesis.rst)"
-synth_lanes9,2026-12-21,ee7b573,synth,9,17436,2465,2.6,0.0,,,,"trial size with LANES=9 on the command line; 18 macros"
-synth_lanes10,2026-12-21,ee7b573,synth,10,18634,2618,9.5,0.0,,,,"23,292 placed cells estimated with 20 macros; not taken, since 20 SRAMs do not fit the outline of the sizing rule (see synthesis.rst)"
-equiv_synth_lanes8,2026-12-21,ee7b573,equiv,8,,,,,,,,"synthesized netlist proved equal to the RTL in 9 s (10 lanes: 11 s)"
-equiv_placed_lanes8,2026-12-21,ee7b573,equiv,8,,,,,,,,"build/flow/6_place_repair.v of 06:27 with scan stitched proved equal to the RTL of 06:09 in 9 s (scan_en at 0, scan_out off)"
-equiv_one_gate_changed,2026-12-21,ee7b573,equiv,8,,,,,,,,"synthesized netlist with one AND2 made OR2 fails the proof in 45 s as intended"
-equiv_placed_stale,2026-12-21,ee7b573,equiv,8,,,,,,,,"build/flow/6_place_repair.v of 06:37 comes from a netlist older than the RTL of 06:31 and fails the proof in 142 s, as it should"
-cts_sram_taps,2026-12-21,ee7b573,cts,8,,,163.3,0.0,7.1,,,"SRAM clocks hung on the register tree by a feed buffer beside the tap and a BUFx16f beside the SRAM; flops -4.6/+9.0 ps on placement estimates, SRAMs 27-38 ps ahead at SS after routing (see clock_tree.rst)"
-global_route_adjust,2026-12-21,ee7b573,global_route,8,,,,,,0,,"overflow 63 with 0.25 on M2-M7, 0 with 0.25 on M2-M3, 0.10 on M4-M5 and M7 and none on M6 (see global_route.rst)"
-routed_first,2026-12-21,ee7b573,final,8,17729,2645.5,48.1,0.0,5.3,0,0,"first routed GDS; slacks from the router's extraction, SS setup and FF hold (see signoff_routed.rst)"
-signoff_run1,2026-12-21,ee7b573,signoff,8,17729,2645.5,53.6,0.0,6.1,0,0,"FAIL: structure, electrical (169 inputs without buffer), gatesim (scan_out high), power and ir not run, mutants, record"
-check_targets_tightened,2026-12-21,ee7b573,check,8,17729,2645.5,,,,,,"every own target check fails with bounds tightened on the command line and make stops (see check_targets.rst)"
-signoff_run2,2026-12-21,ee7b573,signoff,8,17775,2653.6,45.9,0.0,7.3,0,0,"FAIL: structure, electrical (scan_out behind AND gates), ir 8.58%"
-ir_grid_replay,2026-12-21,ee7b573,ir,8,,,,,,,,"sign-off's ir scripts replayed on grid variants: 8.58% to 2.71% VDD and 2.61% VSS (see power_grid.rst)"
-signoff_run3,2026-12-21,ee7b573,signoff,8,17681,2643.7,147.4,0.0,5.8,0,0,"FAIL: ir VSS 3.01%, mutants (bench run core_reset seed 6 fails on the RTL)"
-signoff_run4,2026-12-21,ee7b573,signoff,8,17699,2643.1,78.0,0.0,7.5,0,43,"FAIL: drc M7.W.2 on 0.8 um M7 straps; ir 2.78% passes (see power_grid.rst)"
-routed_final,2026-12-21,ee7b573,final,8,17834,2655.3,36.9,0.0,6.4,0,0,"grid with dense M8, three M9 straps a bump column and M7 pairs of 0.608 um every 2.7 um; slacks from the router's extraction, SS setup and FF hold; 814 hold cells (2.5%)"
-signoff_run5,2026-12-21,ee7b573,signoff,8,17834,2655.3,43.4,0.0,7.0,0,0,"SIGNOFF PASS, 28 checks; ir 2.50%; own clock report and 11 target checks pass (see signoff_routed.rst)"
+layout_bringup,2026-12-21,uncommitted,place,8,,,,,,,,placement failed on taps under partial channel blockages (DPL-0033) and the north RAMs lacked a VDD strap of M7 (see layout_bringup.rst)
+layout_planned_outline,2026-12-21,uncommitted,place,8,19290,2627,147.3,0.0,-7.3,,,planned 167.2 x 104.5 um core gives 29.8% placed utilization and fails the floorplan check (see layout_outline.rst)
+layout_synth_outline,2026-12-21,uncommitted,place,8,18131,2558,106.6,0.0,-9.1,,,130.6 x 81.5 um core from the first synthesis gives 48.2% and passes the floorplan check (see layout_outline.rst)
+layout_ten_lanes,2026-12-21,uncommitted,floorplan,10,,,,,,,,141.7 x 88.6 um core for 10 lanes leaves a 0.92 um pin channel in the south row and the floorplan stops (see layout_outline.rst)
+check_floorplan_perturbed,2026-12-21,uncommitted,check,8,18131,2558,,,,,,perturbed placed DEF fails 8 of 18 checks as intended (see check_floorplan.rst)
+early_placed,2026-12-21,uncommitted,early,8,18131,2558,,,,,,early sign-off on the placed DEF gives PARTIAL with all 5 judged steps passing once signoff/dceg.toml names the port drivers and budgets (see early_placed.rst)
+synth_lanes8,2026-12-21,uncommitted,synth,8,15012,2180,4.0,0.0,,,,"LANES=8 kept: standard cells and area without the 16 macros; clk slack by the synthesis estimate at SS (see synthesis.rst)"
+synth_lanes9,2026-12-21,uncommitted,synth,9,17436,2465,2.6,0.0,,,,"trial size with LANES=9 on the command line; 18 macros"
+synth_lanes10,2026-12-21,uncommitted,synth,10,18634,2618,9.5,0.0,,,,"23,292 placed cells estimated with 20 macros; not taken, since 20 SRAMs do not fit the outline of the sizing rule (see synthesis.rst)"
+equiv_synth_lanes8,2026-12-21,uncommitted,equiv,8,,,,,,,,"synthesized netlist proved equal to the RTL in 9 s (10 lanes: 11 s)"
+equiv_placed_lanes8,2026-12-21,uncommitted,equiv,8,,,,,,,,"build/flow/6_place_repair.v of 06:27 with scan stitched proved equal to the RTL of 06:09 in 9 s (scan_en at 0, scan_out off)"
+equiv_one_gate_changed,2026-12-21,uncommitted,equiv,8,,,,,,,,"synthesized netlist with one AND2 made OR2 fails the proof in 45 s as intended"
+equiv_placed_stale,2026-12-21,uncommitted,equiv,8,,,,,,,,"build/flow/6_place_repair.v of 06:37 comes from a netlist older than the RTL of 06:31 and fails the proof in 142 s, as it should"
+cts_sram_taps,2026-12-21,uncommitted,cts,8,,,163.3,0.0,7.1,,,"SRAM clocks hung on the register tree by a feed buffer beside the tap and a BUFx16f beside the SRAM; flops -4.6/+9.0 ps on placement estimates, SRAMs 27-38 ps ahead at SS after routing (see clock_tree.rst)"
+global_route_adjust,2026-12-21,uncommitted,global_route,8,,,,,,0,,"overflow 63 with 0.25 on M2-M7, 0 with 0.25 on M2-M3, 0.10 on M4-M5 and M7 and none on M6 (see global_route.rst)"
+routed_first,2026-12-21,uncommitted,final,8,17729,2645.5,48.1,0.0,5.3,0,0,"first routed GDS; slacks from the router's extraction, SS setup and FF hold (see signoff_routed.rst)"
+signoff_run1,2026-12-21,uncommitted,signoff,8,17729,2645.5,53.6,0.0,6.1,0,0,"FAIL: structure, electrical (169 inputs without buffer), gatesim (scan_out high), power and ir not run, mutants, record"
+check_targets_tightened,2026-12-21,uncommitted,check,8,17729,2645.5,,,,,,"every own target check fails with bounds tightened on the command line and make stops (see check_targets.rst)"
+signoff_run2,2026-12-21,uncommitted,signoff,8,17775,2653.6,45.9,0.0,7.3,0,0,"FAIL: structure, electrical (scan_out behind AND gates), ir 8.58%"
+ir_grid_replay,2026-12-21,uncommitted,ir,8,,,,,,,,"sign-off's ir scripts replayed on grid variants: 8.58% to 2.71% VDD and 2.61% VSS (see power_grid.rst)"
+signoff_run3,2026-12-21,uncommitted,signoff,8,17681,2643.7,147.4,0.0,5.8,0,0,"FAIL: ir VSS 3.01%, mutants (bench run core_reset seed 6 fails on the RTL)"
+signoff_run4,2026-12-21,uncommitted,signoff,8,17699,2643.1,78.0,0.0,7.5,0,43,"FAIL: drc M7.W.2 on 0.8 um M7 straps; ir 2.78% passes (see power_grid.rst)"
+routed_final,2026-12-21,uncommitted,final,8,17834,2655.3,36.9,0.0,6.4,0,0,"grid with dense M8, three M9 straps a bump column and M7 pairs of 0.608 um every 2.7 um; slacks from the router's extraction, SS setup and FF hold; 814 hold cells (2.5%)"
+signoff_run5,2026-12-21,uncommitted,signoff,8,17834,2655.3,43.4,0.0,7.0,0,0,"SIGNOFF PASS, 28 checks; ir 2.50%; own clock report and 11 target checks pass (see signoff_routed.rst)"
 signoff_clean_rebuild,2026-12-21,36b97d4,signoff,8,17834,2655,43.4,0.0,7.0,0,0,"make signoff from a fresh clone: SIGNOFF PASS (29 passed), own checks, scan shift, reset X check and views pass; IR 2.50% (see signoff_routed.rst)"
 floorplan_lanes10_first,2026-12-21,7a105ce,final,10,22562,3206.8,101.1,0.0,7.4,0,0,"stacked descriptor RAMs, 4.32 um channels, first 10-lane netlist; router's extraction (see floorplan_lanes10.rst)"
 signoff_base_lanes10,2026-12-21,7a105ce,signoff,10,22562,3206.8,109.7,0.0,6.2,0,0,"whole sign-off of the first 10-lane routed block on the 8-lane grid: physical checks pass, IR 2.78% at 128.5 mW, 114,962 stock DRC markers; bench items ran on changing sources"
 floorplan_lanes10_channel432,2026-12-21,fedd1f9,global_route,10,,,,,,4,,"netlist after the control-port change: overflow 3 to 4 on M2 and M4 at the SRAM row mouths, stopped (see floorplan_lanes10.rst)"
 floorplan_lanes10_channel486,2026-12-21,490188e,final,10,22334,3174.2,41.6,0.0,6.3,0,0,"4.86 um channels: overflow 0, router clean"
 output_port_buffers,2026-12-21,ff9c56f,final,10,22614,3225.8,104.9,0.0,5.1,0,0,"every output port buffered; compare_views within 5 ps on all 24 groups"
-grid10_before,2026-12-21,ee7b573,ir,10,22634,,104.9,0.0,5.1,0,0,"8-lane grid on the 10-lane floorplan (4.86 um channels): IR 2.82% VDD, 2.60% VSS at 128.45 mW; M7 straps 42.5% of the core; 114,572 stock DRC markers (see power_grid.rst)"
-grid10_c1,2026-12-21,ee7b573,ir,10,22151,,90.4,0.0,5.1,0,,"4.32 um channels; M7 every 10.8 um over the logic and 2.7 um over the SRAMs, uniform 2 um M9 mesh: IR 3.07% VDD, 2.84% VSS"
-grid10_c2,2026-12-21,ee7b573,ir,10,22495,,115.3,0.0,5.5,0,,"SRAM M5 0.408 um beside the middle, generated M5 to M6 vias: IR 2.69% VDD, 2.50% VSS"
-grid10_c3,2026-12-21,ee7b573,ir,10,22675,,80.8,0.0,5.7,0,,"M8 and M9 meshes of 1.856 um every 40/7 um laid from bump origin (7.44, 21.0): IR 2.05% VDD, 2.36% VSS"
-grid10_c4a,2026-12-21,ee7b573,global_route,10,,,,,,3,,"M6 every 2.16 um over the descriptor RAMs: global route overflow 3 over and below a regfile, stopped"
-grid10_c4,2026-12-21,ee7b573,ir,10,22358,,102.3,0.0,9.2,0,,"M6 every 2.7 um over the descriptor RAMs: IR 1.60% VDD, 1.96% VSS"
-grid10_c5,2026-12-21,ee7b573,ir,10,22529,,109.3,0.0,5.4,0,0,"M7 to M8 vias of 2 by 4 cuts, M7 every 21.6 um over the logic: IR 1.77% VDD, 2.25% VSS; M7 15.8% of the core; 24,121 stock DRC markers"
-grid10_c6,2026-12-21,ee7b573,global_route,10,,,,,,1,,"as grid10_c5 with 4 by 4 cuts: global route overflow 1, stopped"
-grid10_c7,2026-12-21,ee7b573,global_route,10,,,,,,1,,"final straps with the logic's M7 in pairs: global route overflow 1, stopped"
-grid10_c8,2026-12-21,ee7b573,ir,10,22705,,106.6,0.0,9.2,0,,"M5 and M6 every 10.8 um over the logic: IR 2.65% VDD, 2.82% VSS at the SRAM clock buffers below the RAM stacks; dropped"
-grid10_c9,2026-12-21,ee7b573,ir,10,22546,,114.8,0.0,6.2,0,,"regfile M6 every 10.8 um: IR 2.18% VDD, 2.20% VSS; dropped"
-grid10_final,2026-12-21,ee7b573,ir,10,22593,,100.4,0.0,6.0,0,0,"grid of flow/pdn.tcl as it stands, bump origin (7.44, 21.0): IR 1.71% VDD, 2.14% VSS at 128.41 mW; M7 18.6% of the core; 28,304 stock DRC markers, 2,232 of them V7.M8.AUX.2 (see power_grid.rst)"
-grid10_phase_b,2026-12-21,ee7b573,ir,10,22593,,100.4,0.0,6.1,0,,"final grid rebuilt for bump origin (17.44, 21.0): IR 2.08% VDD, 2.71% VSS"
+grid10_before,2026-12-21,uncommitted,ir,10,22634,,104.9,0.0,5.1,0,0,"8-lane grid on the 10-lane floorplan (4.86 um channels): IR 2.82% VDD, 2.60% VSS at 128.45 mW; M7 straps 42.5% of the core; 114,572 stock DRC markers (see power_grid.rst)"
+grid10_c1,2026-12-21,uncommitted,ir,10,22151,,90.4,0.0,5.1,0,,"4.32 um channels; M7 every 10.8 um over the logic and 2.7 um over the SRAMs, uniform 2 um M9 mesh: IR 3.07% VDD, 2.84% VSS"
+grid10_c2,2026-12-21,uncommitted,ir,10,22495,,115.3,0.0,5.5,0,,"SRAM M5 0.408 um beside the middle, generated M5 to M6 vias: IR 2.69% VDD, 2.50% VSS"
+grid10_c3,2026-12-21,uncommitted,ir,10,22675,,80.8,0.0,5.7,0,,"M8 and M9 meshes of 1.856 um every 40/7 um laid from bump origin (7.44, 21.0): IR 2.05% VDD, 2.36% VSS"
+grid10_c4a,2026-12-21,uncommitted,global_route,10,,,,,,3,,"M6 every 2.16 um over the descriptor RAMs: global route overflow 3 over and below a regfile, stopped"
+grid10_c4,2026-12-21,uncommitted,ir,10,22358,,102.3,0.0,9.2,0,,"M6 every 2.7 um over the descriptor RAMs: IR 1.60% VDD, 1.96% VSS"
+grid10_c5,2026-12-21,uncommitted,ir,10,22529,,109.3,0.0,5.4,0,0,"M7 to M8 vias of 2 by 4 cuts, M7 every 21.6 um over the logic: IR 1.77% VDD, 2.25% VSS; M7 15.8% of the core; 24,121 stock DRC markers"
+grid10_c6,2026-12-21,uncommitted,global_route,10,,,,,,1,,"as grid10_c5 with 4 by 4 cuts: global route overflow 1, stopped"
+grid10_c7,2026-12-21,uncommitted,global_route,10,,,,,,1,,"final straps with the logic's M7 in pairs: global route overflow 1, stopped"
+grid10_c8,2026-12-21,uncommitted,ir,10,22705,,106.6,0.0,9.2,0,,"M5 and M6 every 10.8 um over the logic: IR 2.65% VDD, 2.82% VSS at the SRAM clock buffers below the RAM stacks; dropped"
+grid10_c9,2026-12-21,uncommitted,ir,10,22546,,114.8,0.0,6.2,0,,"regfile M6 every 10.8 um: IR 2.18% VDD, 2.20% VSS; dropped"
+grid10_final,2026-12-21,uncommitted,ir,10,22593,,100.4,0.0,6.0,0,0,"grid of flow/pdn.tcl as it stands, bump origin (7.44, 21.0): IR 1.71% VDD, 2.14% VSS at 128.41 mW; M7 18.6% of the core; 28,304 stock DRC markers, 2,232 of them V7.M8.AUX.2 (see power_grid.rst)"
+grid10_phase_b,2026-12-21,uncommitted,ir,10,22593,,100.4,0.0,6.1,0,,"final grid rebuilt for bump origin (17.44, 21.0): IR 2.08% VDD, 2.71% VSS"
 signoff_clean_rebuild_lanes10,2026-12-21,43e4adf,signoff,10,22573,3172.9,115.8,0.0,5.9,0,0,"make signoff --record from a fresh clone wrote runs/signoff.csv; the machine was replaced during the own checks and their log was lost (see signoff_lanes10.rst)"
 signoff_rebuild_lanes10,2026-12-21,421e726,signoff,10,22573,3172.9,115.8,0.0,5.9,0,0,"make signoff from an empty build folder on the replacement machine: SIGNOFF PASS (29 passed, record 20 of 20), own checks pass but check_views, which misread a passing compare report (fixed in 0609774); IR 2.14% (see signoff_lanes10.rst)"
 release_1_0,2026-12-21,702a169,signoff,10,22573,3172.9,115.8,0.0,5.9,0,0,"make signoff --release from a fresh clone: SIGNOFF PASS (29 passed, release, record 20 of 20), every own check and the views pass; CI 5 of 5 (see release.rst)"
-read_taps_first_place,2026-12-21,ee7b573,place,10,22558,3180,,,,,,"1.1 RTL on the 1.0 flow with M6 held back 10%: cut counts 41 to 114 fail, global route with no overflow, tightest area 119% (see read_path.rst)"
-read_path_run_A,2026-12-21,ee7b573,global_route,10,,,,,,1,,"read fan-out mirrored into lane columns: tightest area 118%, 10.0% of the die over 100% (see read_path.rst)"
-read_path_run_B,2026-12-21,ee7b573,gds,10,,,83.5,0.0,5.6,0,,"A with the other cells spread again: 119%, 5.8%, cut counts 32 (see read_path.rst)"
-read_path_run_C,2026-12-21,ee7b573,gds,10,,,87.9,0.0,8.4,0,,"end columns at the outer SRAM, cells kept off SRAMs: 120%, 7.3% (see read_path.rst)"
-read_path_run_D,2026-12-21,ee7b573,global_route,10,,,,,,11,,"whole lane logic in columns: 121%, 20.5% (see read_path.rst)"
-read_path_run_E,2026-12-21,ee7b573,global_route,10,,,,,,2,,"space beside the descriptor RAMs closed to placement: 122%, 20.3% (see read_path.rst)"
-read_path_run_F,2026-12-21,ee7b573,gds,10,,,100.9,0.0,7.9,0,,"taps and SRAM input drivers out of the SRAM rows: 118%, 9.6%, 21% more wire; signed off but for the record (see read_path.rst)"
-read_path_run_G,2026-12-21,ee7b573,global_route,10,,,,,,1,,"B with cells kept off the SRAMs on a later netlist: 120%, 8.1% (see read_path.rst)"
+read_taps_first_place,2026-12-21,uncommitted,place,10,22558,3180,,,,,,"1.1 RTL on the 1.0 flow with M6 held back 10%: cut counts 41 to 114 fail, global route with no overflow, tightest area 119% (see read_path.rst)"
+read_path_run_A,2026-12-21,uncommitted,global_route,10,,,,,,1,,"read fan-out mirrored into lane columns: tightest area 118%, 10.0% of the die over 100% (see read_path.rst)"
+read_path_run_B,2026-12-21,uncommitted,gds,10,,,83.5,0.0,5.6,0,,"A with the other cells spread again: 119%, 5.8%, cut counts 32 (see read_path.rst)"
+read_path_run_C,2026-12-21,uncommitted,gds,10,,,87.9,0.0,8.4,0,,"end columns at the outer SRAM, cells kept off SRAMs: 120%, 7.3% (see read_path.rst)"
+read_path_run_D,2026-12-21,uncommitted,global_route,10,,,,,,11,,"whole lane logic in columns: 121%, 20.5% (see read_path.rst)"
+read_path_run_E,2026-12-21,uncommitted,global_route,10,,,,,,2,,"space beside the descriptor RAMs closed to placement: 122%, 20.3% (see read_path.rst)"
+read_path_run_F,2026-12-21,uncommitted,gds,10,,,100.9,0.0,7.9,0,,"taps and SRAM input drivers out of the SRAM rows: 118%, 9.6%, 21% more wire; signed off but for the record (see read_path.rst)"
+read_path_run_G,2026-12-21,uncommitted,global_route,10,,,,,,1,,"B with cells kept off the SRAMs on a later netlist: 120%, 8.1% (see read_path.rst)"
 read_path_run_H,2026-12-21,9aa9543,gds,10,23040,3236.6,95.7,0.0,6.4,0,0,"channel mouths kept free for 2.7 um: 117%, 4.8%; release 1.1 layout (see read_path.rst)"
-read_path_run_I,2026-12-21,ee7b573,gds,10,,,84.1,0.0,7.2,0,,"H with whole taps and SRAM input drivers in columns: 118%, 5.9% (see read_path.rst)"
-read_path_run_J,2026-12-21,ee7b573,global_route,10,,,,,,0,,"H with the end columns of C: 118%, 4.1% (see read_path.rst)"
-read_path_run_K,2026-12-21,ee7b573,global_route,10,,,,,,0,,"H with columns cut at each lane's regfile and taps out of the SRAM rows: 118%, 4.3% (see read_path.rst)"
+read_path_run_I,2026-12-21,uncommitted,gds,10,,,84.1,0.0,7.2,0,,"H with whole taps and SRAM input drivers in columns: 118%, 5.9% (see read_path.rst)"
+read_path_run_J,2026-12-21,uncommitted,global_route,10,,,,,,0,,"H with the end columns of C: 118%, 4.1% (see read_path.rst)"
+read_path_run_K,2026-12-21,uncommitted,global_route,10,,,,,,0,,"H with columns cut at each lane's regfile and taps out of the SRAM rows: 118%, 4.3% (see read_path.rst)"
 seeds_1_1,2026-12-21,51b791a,global_route,10,,,,,,0,,"PLACE_SEED 2 to 7 on the 1.1 flow: no overflow in any, tightest area 117% to 119% (see read_path.rst)"
-seeds_1_0_reserve,2026-12-21,ee7b573,global_route,10,,,,,,1-4,,"702a169 with the seed option and 10% M2 to M7 held back, seeds 1 to 7: seeds 2, 5 and 6 overflow by 1, 4 and 2 tracks (see read_path.rst)"
+seeds_1_0_reserve,2026-12-21,uncommitted,global_route,10,,,,,,1-4,,"702a169 with the seed option and 10% M2 to M7 held back, seeds 1 to 7: seeds 2, 5 and 6 overflow by 1, 4 and 2 tracks (see read_path.rst)"
 signoff_record_1_1,2026-12-21,3f644e8,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,"signoff run --record from a fresh clone wrote runs/signoff.csv: SIGNOFF PASS (28 passed) (see release_1_1.rst)"
 release_1_1,2026-12-21,0a9a746,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,"make signoff --release from a fresh clone: SIGNOFF PASS (29 passed, release, record 20 of 20), every own check, the views and the proof against 1.0 pass; CI 5 of 5 (see release_1_1.rst)"
 regression_1d04dab,2026-12-21,1d04dab,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-40, both simulators, starts 0 1 2: 2131 of 2160 pass, 29 core_reset random-start failures from the bench (see regression.rst)"
@@ -67,20 +67,20 @@ release_1_2,2026-12-21,57dfe8c,signoff,10,23040,3236.6,106.4,0.0,6.9,0,0,"make s
 eco_irq_layout,2026-12-21,49da2f4,eco,10,23080,3241.2,106.4,0.0,7.4,,0,"make eco_layout on the routed 1.2 database: 40 cells added, 0 moved or removed, 78 nets rerouted, frozen 15 of 15 (see eco_interrupt.rst)"
 eco_regression_5b95ffc,2026-12-21,5b95ffc,bench,10,,,,,,,,"make eco_regression, 10 tests with interrupt, seeds 1-20, starts 0 1 2, both simulators: 1200 of 1200 pass (see eco_bench.rst)"
 release_1_3,2026-12-21,1c85056,signoff,10,23080,3241.2,106.4,0.0,7.4,0,0,"make signoff --release from a fresh clone: SIGNOFF PASS for dceg (29 passed, final DEF equal to 1.2) and dceg_irq (30 passed, frozen 15 of 15, record 20 of 20), every own check of both blocks, the views and both proofs pass (see release_1_3.rst)"
-grade_baseline_1_3,2026-12-22,c688c2c,route,10,23080,3241.2,-80.3,-2311.5,6.4,0,0,"make grade_timing GRADE=1000 on the release 1.3 routed database with the 2.0 constraints: within clk 79 failing (-80.3 ps), axi_clk to clk 4 failing (-69.0 ps), every interface passes (see grade_baseline.rst)"
-grade_s1_synth_1000,2026-12-22,ee7b573,global_route,10,,,38.4,0.0,5.1,5,,"synthesis at GRADE 1000 (19,918 cells), layout at 1000: wire length +20%, global route after repair overflowed by 5 tracks at lane 6's channel mouth; stopped (see grade_closure.rst)"
-grade_s2_synth_850,2026-12-22,ee7b573,route,10,23610,3288.5,36.1,0.0,5.7,0,0,"synthesis at GRADE 850, layout and repair at 1000: 4,984 cells to a faster flavour at placement, SLVT 3.0%, router setup +36.1 ps at SS; sign-off timing at 1 GHz +39.4 ps setup, +6.6 ps hold (see grade_closure.rst)"
-prove_release_2_0,2026-12-22,ee7b573,proof,10,,,,,,,,"make prove_release: the 2.0 RTL equal to release 1.3's patched RTL (1c85056 with eco/rtl.patch) at 144 ports after a reset, PROVED in 331 s (fresh clone 324 s); a faulty copy gave a counterexample in axi_clk cycle 7 (see prove_release.rst)"
-signoff_2_0_1g,2026-12-22,0f61d76,signoff,10,23610,3288.5,39.4,0.0,6.6,0,0,"signoff run signoff/dceg_1g.toml --record on the S2 layout: SIGNOFF PASS (28 passed), power 150.7 mW, drop 2.51% VSS, 17.86 M steps/s"
-signoff_2_0_850,2026-12-22,0f61d76,signoff,10,23610,3288.5,118.1,0.0,6.6,0,0,"signoff run signoff/dceg.toml --record on the same layout: SIGNOFF PASS (28 passed), power 128.5 mW, drop 2.14% VSS"
-mutants_2_0,2026-12-22,0f61d76,bench,10,,,,,,,,"signoff run signoff/dceg.toml --only mutants: default draw 30/30 and 20/20 (in the full run), --seed 2 29/30 and 16/20, --seed 3 30/30 and 18/20"
-regression_2_0,2026-12-22,0f61d76,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-20, 10 tests with interrupt, both simulators, starts 0 1 2: 1200 of 1200 pass in 701 s"
+grade_baseline_1_3,2026-12-22,uncommitted,route,10,23080,3241.2,-80.3,-2311.5,6.4,0,0,"make grade_timing GRADE=1000 on the release 1.3 routed database with the 2.0 constraints: within clk 79 failing (-80.3 ps), axi_clk to clk 4 failing (-69.0 ps), every interface passes (see grade_baseline.rst)"
+grade_s1_synth_1000,2026-12-22,uncommitted,global_route,10,,,38.4,0.0,5.1,5,,"synthesis at GRADE 1000 (19,918 cells), layout at 1000: wire length +20%, global route after repair overflowed by 5 tracks at lane 6's channel mouth; stopped (see grade_closure.rst)"
+grade_s2_synth_850,2026-12-22,uncommitted,route,10,23610,3288.5,36.1,0.0,5.7,0,0,"synthesis at GRADE 850, layout and repair at 1000: 4,984 cells to a faster flavour at placement, SLVT 3.0%, router setup +36.1 ps at SS; sign-off timing at 1 GHz +39.4 ps setup, +6.6 ps hold (see grade_closure.rst)"
+prove_release_2_0,2026-12-22,uncommitted,proof,10,,,,,,,,"make prove_release: the 2.0 RTL equal to release 1.3's patched RTL (1c85056 with eco/rtl.patch) at 144 ports after a reset, PROVED in 331 s (fresh clone 324 s); a faulty copy gave a counterexample in axi_clk cycle 7 (see prove_release.rst)"
+signoff_2_0_1g,2026-12-22,uncommitted,signoff,10,23610,3288.5,39.4,0.0,6.6,0,0,"signoff run signoff/dceg_1g.toml --record on the S2 layout: SIGNOFF PASS (28 passed), power 150.7 mW, drop 2.51% VSS, 17.86 M steps/s"
+signoff_2_0_850,2026-12-22,uncommitted,signoff,10,23610,3288.5,118.1,0.0,6.6,0,0,"signoff run signoff/dceg.toml --record on the same layout: SIGNOFF PASS (28 passed), power 128.5 mW, drop 2.14% VSS"
+mutants_2_0,2026-12-22,uncommitted,bench,10,,,,,,,,"signoff run signoff/dceg.toml --only mutants: default draw 30/30 and 20/20 (in the full run), --seed 2 29/30 and 16/20, --seed 3 30/30 and 18/20"
+regression_2_0,2026-12-22,uncommitted,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-20, 10 tests with interrupt, both simulators, starts 0 1 2: 1200 of 1200 pass in 701 s"
 release_2_0,2026-12-22,26c8738,signoff,10,23610,3288.5,39.4,0.0,6.6,0,0,"make signoff --release from a fresh clone in 1,883 s: SIGNOFF PASS for dceg (29 passed, setup +118.1 ps) and dceg_1g (29 passed, setup +39.4 ps), record 20 of 20 each, every own check at both grades, the views and the proof against 1.3 pass; final DEF equal to the working build (see release_2_0.rst)"
 lockstep_2_0,2026-12-22,26c8738,bench,10,,,,,,,,"make lockstep on the survivors of --seed 2 (24 92 94 100 108) and --seed 3 (103 107) and the netlist with no mutant: 72 runs each, LOCKSTEP PASS, 0 port and 0 SRAM access differences; five caught mutants gave LOCKSTEP FAIL in all 55 runs (see mutants.rst)"
 regression_2_0_1g,2026-12-22,26c8738,bench,10,,,,,,,,"make regression REGRESSION_SEEDS=1-20 REGRESSION_PERIOD_NS=1.0 (the 1,000 MHz periods), 10 tests, both simulators, starts 0 1 2: 1200 of 1200 pass in 682 s"
 spares_a1,2026-12-22,2920fca,route,10,,,8.9,0.0,5.7,0,0,"first 2.1 build at 1 GHz (router's extraction): 62 movable spare groups, 15489 decaps; routed floorplan check failed (one group 15 nm outside its grid cell), sign-off parasitics failed (124 tie nets unrouted, dont_touch) and the netlist reader refused tie nets named as their cells; sign-off slack of dceg_1g +13.4 ps setup, +7.4 ps hold (see spares_2_1.rst)"
-spares_a2,2026-12-22,ee7b573,route,10,,,23.3,0.0,8.3,0,,"moved groups kept 1.08 um from their cell's edge: 60 groups, farthest register 9.10 um from a group (over 9 um), dropped (see spares_2_1.rst)"
-spares_a3,2026-12-22,ee7b573,route,10,,,1.9,0.0,8.7,0,,"groups placed legally and held FIRM: 62 groups, routed floorplan check passes; worst path lane 5 state regfile to e_count_next lost 8 ps from global route to routed (see spares_2_1.rst)"
+spares_a2,2026-12-22,uncommitted,route,10,,,23.3,0.0,8.3,0,,"moved groups kept 1.08 um from their cell's edge: 60 groups, farthest register 9.10 um from a group (over 9 um), dropped (see spares_2_1.rst)"
+spares_a3,2026-12-22,uncommitted,route,10,,,1.9,0.0,8.7,0,,"groups placed legally and held FIRM: 62 groups, routed floorplan check passes; worst path lane 5 state regfile to e_count_next lost 8 ps from global route to routed (see spares_2_1.rst)"
 spares_a4,2026-12-22,8cc7c95,route,10,24533,3361.9,37.0,0.0,8.8,0,0,"repair after the tree and on global routes to a 20 ps setup margin, tie nets renamed and routed: 62 groups, 806 cells, 15575 decaps of 2888.7 um2; 2.40% hold buffers, 2.3% SLVT, tightest area 119%; sign-off dceg_1g 28 of 29 passed (setup +42.1 ps, hold +7.5 ps, 150.9 mW, drop 2.51%), record failed on cell area 3361.9 against 3288.5 (see spares_2_1.rst)"
 signoff_2_1_850,2026-12-22,8cc7c95,signoff,10,24533,3361.9,147.4,0.0,7.5,0,0,"signoff run signoff/dceg.toml --record on the 2.1 build: SIGNOFF PASS (28 passed), power 128.6 mW, drop 2.14% VSS"
 signoff_2_1_1g,2026-12-22,8cc7c95,signoff,10,24533,3361.9,42.1,0.0,7.5,0,0,"signoff run signoff/dceg_1g.toml --record on the same layout: SIGNOFF PASS (28 passed), power 150.9 mW, drop 2.51% VSS, 17.86 M steps/s"

@@ -87,7 +87,7 @@ rest on typical-only SRAM views and are estimates.
 | outline and pins | die 140.724 x 89.640 um; release 1.3's pins | unchanged, all 378 pins on their 1.3 layer and box | the same | the same | the same | sign-off `frozen`, `goals`; `make check_floorplan` |
 | global route | no overflow with 10% of M2 to M7 held back | 2.1's routes, 19 nets rerouted with 0 violations | the same | no overflow | the same | router, `runs/eco_w1c.rst` |
 | tightest global-route area | none (the 1.1 routing-margin change set itself under 100%) | **119%, open** (2.1's) | the same | **119%, open** (3.5% of the die over 100%) | the same | router; `signoff/pending` |
-| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,809 synthesized from the patched RTL (the layout keeps 2.1's cells), 24,533 placed, 20 SRAMs | the same | 18,922 synthesized, 24,533 placed | the same | sign-off `size`, `placement` |
+| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,789 synthesized from the patched RTL by sign-off's count (18,809 in synthesis's report; the layout keeps 2.1's cells), 24,533 placed, 20 SRAMs | the same | 18,902 synthesized by sign-off's count (18,922 in synthesis's report), 24,533 placed | the same | sign-off `size`, `placement`; `make synth`, `make eco_synth` |
 | DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; LVS clean | the same | the same | the same | sign-off `drc`, `lvs`, `routing` |
 | coverage | 90% of lines and branches | 100% and 100% (486 lines, 229 branches) | the same | 100% and 100% (481 lines, 229 branches) | the same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 or 30 of 30 (sign-off's own proof settles 18 in some runs), 18 of 20; every survivor proved to change no port or SRAM access | the same RTL and bench | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20; every survivor proved to change no port or SRAM access | the same | sign-off `mutants` |
@@ -132,13 +132,13 @@ routing ends with 0 violations.
 
 Known weak or not checked:
 
-- Hold at FF is +7.5 ps at both grades, with the 10 ps of hold uncertainty
+- Hold at FF is +7.5 ps at both grades in 2.1 and +7.4 ps in 2.2, with the 10 ps of hold uncertainty
   already in it (`scan_in[6]` into the scan input of
   `g_lane[9].u_lane.w_count_next[1]`). Flat timing in a chip may read hold
   inside a block a few ps worse.
 - The worst setup path at 1,000 MHz is within `clk`, the sequencer's
   step-count compare into `u_seq.sequence_q`, +42.1 ps at SS; at 850 MHz
-  it is the input `out_ready`, +147.4 ps.
+  it is the input `out_ready`, +147.4 ps in 2.1 and +148.2 ps in 2.2.
 - Release 2.1 and earlier clear a sticky `STATUS` bit that the core sets
   at the `axi_clk` edge at which the W1C takes effect, although no read
   could have shown it, so that error raises no `irq` and leaves no trace.
@@ -203,9 +203,10 @@ Known weak or not checked:
   18, 103, 107 (`runs/mutants.rst`). Each is proved to change no port and
   no SRAM access after a reset (`make prove_mutants` with `MUTANT_RTL`);
   26 and 107 of seed 2 change idle SRAM pins, so their proof compares SRAM
-  pins only under their enables. Whether sign-off's own proof settles 18
-  within its CPU limit varied between runs on a quiet machine, so the load
-  does not decide it; the project's proof does.
+  pins only under their enables. Sign-off's own proof left 18 undecided
+  within its CPU limit in all three seed-3 draws on an idle machine and
+  settled it once beside another job, so the project's proof is the one
+  that decides 18 (`runs/eco_mutants_2_2.rst`).
 - The spare rules of the equivalence check follow a spare flop's output
   through repeaters to any scan input, and the scan shift simulation shows
   that the chains are whole. They do not check the spares' inputs, nor the
