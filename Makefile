@@ -319,8 +319,13 @@ ECO_START_DIR ?= build/flow
 .PHONY: eco_layout
 eco_layout: $(ECO_LAYOUT).odb $(ECO_LAYOUT).gds
 
-$(ECO_FLOW)/12_w1c.sum: $(12_w1c_INPUTS) FORCE
+# The ECO starts only from the released 2.1 layout: the rebuilt final DEF,
+# database and parasitics must have the sums in eco/start.md5 (the DEF's is
+# that of the 2.1 release record).
+$(ECO_FLOW)/12_w1c.sum: $(12_w1c_INPUTS) eco/start.md5 FORCE
 	@mkdir -p $(@D)
+	@cd $(ECO_START_DIR) && md5sum --check --quiet $(CURDIR)/eco/start.md5 \
+	  || { echo "ECO start: $(ECO_START_DIR) does not hold the released 2.1 layout of eco/start.md5"; exit 1; }
 	@{ sha256sum $(12_w1c_INPUTS); echo "GRADE $(LAYOUT_GRADE)"; } > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 

@@ -99,6 +99,17 @@ dc805e2536a44b9053a5646325045806 for 2.1 and
 The plain MD5 of a GDS file is not reproducible, because the file holds
 the time at which it was written (``runs/gds_digest.rst``).
 
+After this run the ECO stage starts only from that layout:
+``eco/start.md5`` holds the MD5 of ``11_final.def`` (the 2.1 release
+record's), ``11_final.odb`` and ``11_final.spef`` as this run rebuilt
+them, and make stops before the ECO when the frozen flow's folder holds
+other files. On a copy of the folder with one blank line added to the
+DEF, ``make build/startcheck/eco/12_w1c.sum ECO_START_DIR=build/startcheck
+ECO_FLOW=build/startcheck/eco`` stopped with::
+
+   md5sum: WARNING: 1 computed checksum did NOT match
+   ECO start: build/startcheck does not hold the released 2.1 layout of eco/start.md5
+
 Not part of this run: the bench regressions of both releases, the mutant
 draws other than sign-off's default and the mutant proofs, which ran on the
 working tree (``runs/eco_bench_2_2.rst``, ``runs/eco_mutants_2_2.rst``).
