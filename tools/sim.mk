@@ -50,6 +50,7 @@ XCHECK_FINAL ?= $(FLOW_DIR)/11_final.v
 XCHECK_SYNTH ?= $(SYNTH_DIR)/dceg.v
 XCHECK_SEED ?= 1
 XCHECK_BENCH ?= tb/netlist_reset_tb.sv
+XCHECK_DEFINES ?=
 
 xcheck: xcheck_final xcheck_synth
 
@@ -68,7 +69,7 @@ xcheck_final xcheck_synth: $(XCHECK_BENCH) $(SRAM_MODELS)
 	$(RVT_NAMES) $(XCHECK_NETLIST) > $(SIM_DIR)/$@/netlist.v
 	@start=$$(date +%s); \
 	$(SIM_RUN) --top netlist_reset_tb $(CELL_MODELS) $(SRAM_MODELS) $(SIM_DIR)/$@/netlist.v $(XCHECK_BENCH) \
-	  +define+XCHECK_NETLIST_$(XCHECK_KIND) +seed=$(XCHECK_SEED) > $(SIM_DIR)/$@/sim.log 2>&1; \
+	  +define+XCHECK_NETLIST_$(XCHECK_KIND) $(XCHECK_DEFINES) +seed=$(XCHECK_SEED) > $(SIM_DIR)/$@/sim.log 2>&1; \
 	status=$$?; \
 	grep -E "^RESET XCHECK" $(SIM_DIR)/$@/sim.log || tail -n 20 $(SIM_DIR)/$@/sim.log; \
 	echo "$(XCHECK_NETLIST) took $$(( $$(date +%s) - start )) s, exit $$status"; \
