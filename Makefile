@@ -393,8 +393,16 @@ eco_check_floorplan: $(ECO_FINAL_FILES) $(ECO_SPARES_USED) $(ECO_START_DIR)/11_f
 eco_scan_sim: $(ECO_FINAL_FILES)
 	$(ECO_MAKE) scan_sim
 
-eco_xcheck: $(ECO_FINAL_FILES) $(ECO_SYNTH_DIR)/dceg.v $(ECO_DIR)/design.json
-	$(ECO_MAKE) xcheck
+# The reset check finds the spare flop of each shown bit by its use in the
+# list of used spares.
+ECO_SHOWN_BITS = order sequence break
+ECO_SHOWN_FLOP = $(shell awk -F'\t' '$$2 ~ /^$(1) shown:/ {print $$1}' $(ECO_SPARES_USED))
+ECO_XCHECK_DEFINES = $(foreach bit,$(ECO_SHOWN_BITS),+define+SHOWN_$(shell echo $(bit) | tr a-z A-Z)_FLOP=dut.$(call ECO_SHOWN_FLOP,$(bit)))
+
+eco_xcheck: $(ECO_FINAL_FILES) $(ECO_SYNTH_DIR)/dceg.v $(ECO_DIR)/design.json $(ECO_SPARES_USED)
+	@$(foreach bit,$(ECO_SHOWN_BITS),[ $(words $(call ECO_SHOWN_FLOP,$(bit))) -eq 1 ] \
+	  || { echo "eco_xcheck: $(ECO_SPARES_USED) names $(words $(call ECO_SHOWN_FLOP,$(bit))) spares for '$(bit) shown'"; exit 1; };)
+	$(ECO_MAKE) xcheck XCHECK_DEFINES="$(ECO_XCHECK_DEFINES)"
 
 # The abstract keeps 2.1's size and pins; only obstructions may differ.
 eco_views: $(ECO_FINAL_FILES) $(VIEWS_DIR)/dceg.lef
@@ -449,3 +457,5 @@ doc/spare_groups_2_2.rst: $(ECO_LAYOUT).odb scripts/spare_table.tcl flow/setting
 	TABLE_DB=$(ECO_LAYOUT).odb TABLE_FILE=$@ TABLE_USED=$(ECO_SPARES_USED) \
 	  TABLE_SOURCE="the release 2.2 ECO database, 12_w1c.odb" \
 	  $(PNR_RUN) scripts/spare_table.tcl 2>&1 | grep -E "^spare_table|rror"
+
+include eco_timing.mk

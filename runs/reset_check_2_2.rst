@@ -155,11 +155,40 @@ show how a wrong setup ends:
   unused, with a constant D. The run fails with ``RESET XCHECK FAIL: shown
   flops known at edge 1, ahead of the bits they follow at 1.176 ns``.
 
+Spare names from the list of used spares
+----------------------------------------
+
+The patch first named the three spare flops of the layout in the bench.
+From the commit after the 2.2 release run, ``make eco_xcheck`` takes the
+spare of each shown bit from ``eco/spares_used.txt`` (the line whose use
+begins with ``order shown:``, ``sequence shown:`` or ``break shown:``) and
+passes it to the bench as ``SHOWN_ORDER_FLOP``, ``SHOWN_SEQUENCE_FLOP`` and
+``SHOWN_BREAK_FLOP``, and stops when a bit has no spare or more than one.
+Each flop's known edge is now checked on its own, where before the three
+were checked together, so one wrong flop among two right ones was missed.
+The synthesized netlist keeps the names of the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make eco_xcheck``
+     - both netlists ``RESET XCHECK PASS: outputs known from the 3rd edge
+       of each reset, shown flops from the 5th, 15899 cycles checked``
+   * - list with ``spare_x00_y00_e_flop`` (unused, ``axi_clk``) for the
+       order bit; with the old joint check this run passed
+     - ``RESET XCHECK FAIL: shown flop 2 (2 order, 1 sequence, 0 break)
+       known at edge 1, ahead of its bit``
+   * - list without the break flop
+     - ``eco_xcheck: build/xcheck23/spares_used_nobreak.txt names 0 spares
+       for 'break shown'``, before any simulation
+   * - ``xcheck_final`` with no spare names given
+     - ``RESET XCHECK FAIL: the spares of the shown flops are not named``
+
 Not checked
 -----------
 
-- ``make eco_xcheck`` was not run. It reads the ECO'd layout through the
-  links in ``build/eco/final`` and takes the same recipe.
 - The values of the shown flops after the reset. The bench checks that they
   are known and 0 in reset, not that they follow their bits. Equivalence with
   the patched RTL (``make eco_equiv``) covers that and was not run here.
