@@ -111,3 +111,16 @@ eco_mutants_2_2_draws,2026-12-22,4bf6532,bench,10,,,,,,,,"signoff run signoff/dc
 eco_mutants_2_2_seed3_quiet,2026-12-22,4bf6532,bench,10,,,,,,,,"--seed 3 twice more on a quiet machine: 18 proved equivalent by sign-off's PDR in one run (11.78 s, 30/30 and 18/20) and left a survivor in the other (PDR stopped at its 13 s CPU limit, load 0.03 to 2.6); load does not decide it, the project's proof does (see eco_mutants_2_2.rst)"
 prove_mutants_2_2,2026-12-22,4bf6532,proof,10,,,,,,,,"make -f mutants.mk prove_mutants MUTANT_RTL=build/eco/src/rtl with the script of the next commit: none of both draws, 92 94 100 103 107 18 PROVED at every pin (553-658 s), 26 and 107 of seed 2 PROVED at every access (962 s, 637 s); the earlier 2.2 proofs stalled on the 2.1 reference; killed 9 and 97 give counterexamples (cycles 8 and 5); 2.1 draw's 92 with the default rtl PROVED in 573 s (see eco_mutants_2_2.rst)"
 ci_2_2_b,2026-12-22,5502c1f,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 269 s, the patched copy's lock, design and bench included"
+eco_layout_2_2_top_m6,2026-12-22,uncommitted,eco,10,,,,,,,,"make eco_layout, first run: the detailed router's top layer set to M6 routed anew 1,941 nets with wire on M7 beyond the 19 touched ones, most outside the control corner; the stage's own check failed it (see eco_w1c.rst)"
+eco_layout_2_2_m7_net,2026-12-22,uncommitted,eco,10,,,,,,,,"make eco_layout, second run: frozen top layer and the touched nets routed first; net _05521_ still took M7 and the stage failed (see eco_w1c.rst)"
+eco_layout_2_2,2026-12-22,f6da09c,eco,10,24533,3361.9,37.0,0.0,8.8,0,0,"make eco_layout with the router's per-net layer range: 19 nets rerouted inside the control corner on M2 to M6, 0 violations, 0 antenna violations, no cell added, removed, moved or resized (see eco_w1c.rst)"
+frozen_w1c_1g_first,2026-12-22,f6da09c,signoff,10,,,,,,,,"signoff run signoff/dceg_w1c_1g.toml --only frozen on the first ECO'd layout: 13 of 13 items, cells changed 0, nets rerouted 19 (bound 20)"
+spare_checks_2_2,2026-12-22,c7bea96,checks,10,,,,,,,,"floorplan and netlist spare checks with eco/spares_used.txt: PASS on the ECO'd layout with the list, FAIL without; 4 faulty lists and 4 faulted databases each failing (see spare_checks_2_2.rst)"
+reset_check_2_2,2026-12-22,7888fda,checks,10,,,,,,,,"xcheck_final and xcheck_synth with the patched reset bench: PASS on both 2.2 netlists; FAIL on the 2.1 routed netlist (shown flops known at edge 1) and with no netlist kind (see reset_check_2_2.rst)"
+lef_compare_2_2,2026-12-22,50c78bc,views,10,,,,,,,,"scripts/lef_compare.py on the 2.1 and 2.2 abstracts in make eco_views: PASS, same macro header and 378 pins, obstructions differ on M3 to M5"
+ci_2_2_c,2026-12-22,3f61a1a,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 323 s"
+ci_2_2_d,2026-12-22,3f61a1a,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in about 310 s"
+spare_checks_2_2_more,2026-12-22,92e36c4,checks,10,,,,,,,,"spare rules of 92e36c4: a used flop's SE on a tie or logic net, its clock on the other clock or a logic net, a used input tied through a buffer or an inverter chain, and a constant input each fail; the 2.1 and 2.2 layouts give the same verdicts as before (see spare_checks_2_2.rst, Further faults)"
+eco_mutants_2_2_seed3_idle,2026-12-22,3f61a1a,bench,10,,,,,,,,"signoff run signoff/dceg_w1c.toml --only mutants --seed 3 twice with no other job: -j 4 and -j 1 both 29/30 and 18/20, 18 left undecided by sign-off's proof (frame 12 at about 10.7 s) (see eco_mutants_2_2.rst)"
+eco_start_check,2026-12-22,c89d9e7,eco,10,,,,,,,,"make checks build/flow/11_final.def, .odb and .spef against eco/start.md5 before the ECO: passes on the working build, stops on a copy with one blank line added to the DEF (see release_2_2.rst)"
+reset_check_2_2_list,2026-12-22,cdc3b65,checks,10,,,,,,,,"make eco_xcheck with the shown-bit spares from eco/spares_used.txt: PASS on both netlists; a list naming an unused flop fails (known at edge 1), a list without the break flop and a run with no names stop (see reset_check_2_2.rst)"

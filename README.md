@@ -145,9 +145,10 @@ Known weak or not checked:
   Release 2.2 fixes this on the spares; a chip that keeps a 2.1 block keeps
   the old behaviour (`doc/interface.rst`, section `STATUS`).
 - The 2.2 rule rests on three flops without reset. The reset check holds
-  them known from the 5th `clk` edge of a core reset in both netlists, by
-  their names written into `eco/reset_check.patch`; a later ECO on other
-  spares must edit that patch.
+  them known from the 5th `clk` edge of a core reset in both netlists,
+  finding the spares by their use in `eco/spares_used.txt`
+  (`runs/reset_check_2_2.rst`). It does not check that they follow their
+  bits after the reset, which the equivalence of the routed netlist covers.
 - The 2.2 abstract has 2.1's size and pins, but its obstructions on M3 to
   M5 differ around the control corner, so the LEF files are not equal byte
   for byte (`scripts/lef_compare.py`).
