@@ -426,6 +426,7 @@ eco_checks: $(ECO_FINAL_FILES)
 	$(MAKE) --no-print-directory eco_xcheck || status=1; \
 	$(MAKE) --no-print-directory eco_equiv EQUIV_NETLIST=$(ECO_LAYOUT).v || status=1; \
 	$(MAKE) --no-print-directory eco_views || status=1; \
+	$(MAKE) --no-print-directory eco_timing_report || status=1; \
 	$(MAKE) --no-print-directory -j 2 prove_eco prove_eco_open || status=1; \
 	exit $$status
 
