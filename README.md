@@ -430,8 +430,9 @@ Synthesis reads the constraints at 850 MHz and every layout stage at
 | `make pin_table` | the pin table printed from a routed DEF (`PIN_DEF=`), as `flow/pins_1_3.tsv` was from the release 1.3 DEF |
 | `make eco_copy` | the release 2.2 patched copy in `build/eco/src`: `eco/rtl.patch`, `bench.patch`, `model.patch` and `reset_check.patch` applied exactly to the frozen files |
 | `make eco_synth`, `make eco_equiv` | synthesis of the copy (the ECO's reference netlist) and the equivalence of a netlist with the patched RTL, after the spare rules with `eco/spares_used.txt` |
-| `make eco_layout` | the metal-only ECO on the routed 2.1 database (`eco/eco.tcl`): `build/eco/flow/12_w1c.*` with its report of spares, nets and endpoint slack |
-| `make eco_checks` | every own check of the ECO'd layout: targets and clock report at both grades (`eco_check_targets_850` and so on), floorplan with the used spares, scan shift, reset check, equivalence, views with the abstract compared to 2.1's, and both release proofs |
+| `make eco_layout` | the metal-only ECO on the routed 2.1 database (`eco/eco.tcl`): `build/eco/flow/12_w1c.*` with its report of spares, nets and endpoint slack; it stops unless the 2.1 final DEF, database and parasitics have the sums in `eco/start.md5` |
+| `make eco_timing_report` | the ECO's endpoint slack before and after at SS and FF at both grades, the worst paths through the new logic and the rerouted nets, written to `runs/eco_timing_2_2.rst` |
+| `make eco_checks` | every own check of the ECO'd layout: targets and clock report at both grades (`eco_check_targets_850` and so on), floorplan with the used spares, scan shift, reset check, equivalence, views (the 2.2 hand-off views in `build/eco/views`) with the abstract compared to 2.1's, the timing record, and both release proofs |
 | `make prove_eco`, `make prove_eco_open`, `make prove_eco_faults` | the patched RTL equal to 2.1 under the STATUS write rule, a counterexample without it, and faulty copies that must fail |
 | `make eco_regression` | the regression of the patched copy with the W1C test |
 | `make eco_spare_table`, `make eco_picture` | the spare table with the used spares marked (`doc/spare_groups_2_2.rst`) and the picture of the ECO'd corner (`doc/layout_eco_2_2.png`) |
