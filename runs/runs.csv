@@ -124,3 +124,5 @@ spare_checks_2_2_more,2026-12-22,92e36c4,checks,10,,,,,,,,"spare rules of 92e36c
 eco_mutants_2_2_seed3_idle,2026-12-22,3f61a1a,bench,10,,,,,,,,"signoff run signoff/dceg_w1c.toml --only mutants --seed 3 twice with no other job: -j 4 and -j 1 both 29/30 and 18/20, 18 left undecided by sign-off's proof (frame 12 at about 10.7 s) (see eco_mutants_2_2.rst)"
 eco_start_check,2026-12-22,c89d9e7,eco,10,,,,,,,,"make checks build/flow/11_final.def, .odb and .spef against eco/start.md5 before the ECO: passes on the working build, stops on a copy with one blank line added to the DEF (see release_2_2.rst)"
 reset_check_2_2_list,2026-12-22,cdc3b65,checks,10,,,,,,,,"make eco_xcheck with the shown-bit spares from eco/spares_used.txt: PASS on both netlists; a list naming an unused flop fails (known at edge 1), a list without the break flop and a run with no names stop (see reset_check_2_2.rst)"
+regression_2_2_mainline,2026-12-22,ff99a4b,bench,10,,,,,,,,"make regression on the mainline bench with the core-reset W1C of bit 4 (tb unchanged since ee7b573), 10 tests, seeds 1-20, starts 0 1 2, both simulators: 1200 of 1200 pass at 1.176 ns in 532 s and 1200 of 1200 at 1.0 ns in 518 s, 4 jobs"
+eqcheck_eco_open,2026-12-22,ff99a4b,proof,10,,,,,,,,"eqcheck on build/eco/syn/dceg.v against the 2.1 RTL after a reset of 16 cycles, no write rule: INCONCLUSIVE (exit 2) after 1,039 s, no trace (see tools/README.rst)"

@@ -91,7 +91,7 @@ rest on typical-only SRAM views and are estimates.
 | DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; LVS clean | the same | the same | the same | sign-off `drc`, `lvs`, `routing` |
 | coverage | 90% of lines and branches | 100% and 100% (486 lines, 229 branches) | the same | 100% and 100% (481 lines, 229 branches) | the same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 or 30 of 30 (sign-off's own proof settles 18 in some runs), 18 of 20; every survivor proved to change no port or SRAM access | the same RTL and bench | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20; every survivor proved to change no port or SRAM access | the same | sign-off `mutants` |
-| bench regression | none | 1,320 of 1,320 runs at the 1 ns period (11 tests with `w1c`, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,320 of 1,320 at 1.176 ns | 1,200 of 1,200 | 1,200 of 1,200 | `make eco_regression`, `make regression` |
+| bench regression | none | 1,320 of 1,320 runs at the 1 ns period (11 tests with `w1c`, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,320 of 1,320 at 1.176 ns | 1,200 of 1,200 on the mainline bench with the core-reset W1C of bit 4 | 1,200 of 1,200, the same bench | `make eco_regression`, `make regression` |
 | W1C rule | a W1C clears a sticky bit only if a read at its edge would show it (from 2.2) | `+test=w1c` passes; fails on the 2.1 RTL | the same | not met (the 2.1 behaviour) | the same | `runs/eco_bench_2_2.rst` |
 | equivalence | netlist equal to the RTL | routed netlist with its used spares equal to the patched RTL, spare rules met with the used list; the patched RTL equal to 2.1 at all 144 ports after a reset when no write sets `STATUS` bits [3:1], and a counterexample without that rule | the same | routed netlist equal to the RTL; the RTL equal to release 1.3's patched RTL | the same | sign-off `equiv`, `rtl`; `make eco_equiv`, `make prove_eco`, `make prove_eco_open`, `make prove_release` |
 | timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, at both grades; abstract with 2.1's size and pins | the same | every arc within 5 ps | the same | `make eco_views`, `make compare_views` |
