@@ -1,6 +1,6 @@
 --- a/tb/dceg_tb.sv
 +++ b/tb/dceg_tb.sv
-@@ -36,6 +36,22 @@
+@@ -36,6 +36,26 @@
    localparam int FOREST_ERRORS = 2;
    localparam int FOREST_SMALL = 3;
  
@@ -12,6 +12,10 @@
 +  localparam int FIRST_FAULT_SLOT = 6;
 +  localparam int SECOND_FAULT_LANE = 7;
 +  localparam int SECOND_FAULT_SLOT = 24;
++  localparam int WINDOW_FIRST = -12;     // reads checked around E, in clk edges
++  localparam int WINDOW_LAST = 36;
++  localparam int WINDOW_BITS = (WINDOW_LAST - WINDOW_FIRST) / 2 + 1;
++  localparam int BUSY_UNKNOWN = 2;
 +
 +  typedef struct {
 +    longint at;
@@ -23,7 +27,7 @@
    // PORTS
    logic clk = 0;
    logic axi_clk = 0;
-@@ -743,6 +759,8 @@
+@@ -743,6 +763,8 @@
    bit [4:1] irq_known_terms = '0;
    bit irq_sample = 0;
    bit irq_history [HISTORY];             // irq after each axi_clk edge
@@ -32,7 +36,7 @@
    bit span_last_sample = 0;
    bit [4:1] span_known_terms = '0;
    bit span_open = 0;
-@@ -921,6 +939,22 @@
+@@ -921,6 +943,22 @@
                core_bit_change(i, at + 1, at + 1, ZERO, 0);
              end
            end
@@ -55,7 +59,7 @@
          if (data[BREAK] && core_run && !core_bit_steady(BUSY, ONE, at)) begin
            core_bit_change(BUSY, at, at, EITHER, 1);
            busy_starting = 1;
-@@ -1082,6 +1116,13 @@
+@@ -1082,6 +1120,13 @@
      irq_mixed = !forced && mixed;
    endfunction
  
@@ -69,7 +73,7 @@
    function automatic string irq_terms_text(longint at);
      return $sformatf("order %s, sequence %s, break %s, busy %s, invalid %s, core reset %s",
                       tri_text(core_bit_seen(ORDER_ERROR, at)), tri_text(core_bit_seen(SEQUENCE_ERROR, at)),
-@@ -4659,6 +4700,552 @@
+@@ -4659,6 +4704,679 @@
        check_counters();
      endtask
  
@@ -83,7 +87,10 @@
 +    // the model over every clk edge of the case. irq is compared after every
 +    // axi_clk edge. The reads of STATUS and ERROR_INFO move by one AXI cycle
 +    // from one run of a case to the next, so that together they cover every
-+    // edge that the W1C leaves free.
++    // edge from E - 12 to E + 36 at which the port can load a read.
++    // The port serves one transfer at a time and a read's response is taken
++    // at the earliest one edge after it loads, so around a W1C taking effect
++    // at E the latest read loads at E - 6 and the next at E + 6.
 +    int set_offset [4];                  // accept to set, in clk edges (order error: from accept + slot)
 +    longint axi_parity;
 +    longint replay_from;
@@ -92,11 +99,16 @@
 +    bit [13:0] case_read_addresses [$];
 +    bit [31:0] case_read_values [$];
 +    bit fault_on [2];
-+    bit [63:0] status_offsets [4];       // bit n: a STATUS read at E + 6 + 2n
-+    bit [63:0] info_offsets [4];         // the same for ERROR_INFO
++    longint case_starts [$];             // edges of the start commands
++    longint case_accepts [$];
++    bit [WINDOW_BITS-1:0] status_window [4][2][3];  // bit n: a STATUS read at E - 12 + 2n, by sticky bit, set before and kind
++    bit [WINDOW_BITS-1:0] info_window [4][2][3];    // the same for ERROR_INFO
++    longint busy_edges [$];
++    bit busy_values [$];
 +    int w1c_cases = 0;
 +    int w1c_dropped = 0;
 +    longint w1c_irq_edges = 0;
++    longint w1c_irq_open = 0;            // edges where busy is unknown and the break's irq may change once
 +    int w1c_reads = 0;
 +
 +    function string sticky_name(int index);
@@ -107,8 +119,32 @@
 +      return kind == SET_AT_E ? "E" : kind == SET_BEFORE_E ? "E - 1" : "E + 1";
 +    endfunction
 +
++    function string case_name(int index, bit set_before, int kind);
++      return $sformatf("W1C of the %s with the bit %s before E, set by the core at %s", sticky_name(index),
++                       set_before ? "set" : "clear", set_name(kind));
++    endfunction
++
 +    function bit axi_edge_at(longint at);
 +      return at % 2 == axi_parity;
++    endfunction
++
++    // A read loaded at E - 4 to E + 4 would hold the port while the W1C
++    // needs it, so those edges cannot be read.
++    function bit window_readable(longint offset);
++      return offset % 2 == 0 && offset >= WINDOW_FIRST && offset <= WINDOW_LAST && (offset <= -6 || offset >= 6);
++    endfunction
++
++    function string offset_text(longint offset);
++      return offset < 0 ? $sformatf("E - %0d", -offset) : $sformatf("E + %0d", offset);
++    endfunction
++
++    function string window_missing(bit [WINDOW_BITS-1:0] seen);
++      string text;
++      text = "";
++      for (int n = 0; n < WINDOW_BITS; n++)
++        if (window_readable(WINDOW_FIRST + 2 * n) && !seen[n])
++          text = {text, text == "" ? "" : ", ", offset_text(WINDOW_FIRST + 2 * n)};
++      return text;
 +    endfunction
 +
 +    // A node whose parent A is the next lane's node in the same row
@@ -208,19 +244,45 @@
 +      case_read_edges.delete();
 +      case_read_addresses.delete();
 +      case_read_values.delete();
++      case_starts.delete();
++      case_accepts.delete();
++    endtask
++
++    // Reads STATUS every three AXI cycles from the next free edge until busy
++    // is clear, in place of wait_stopped, so that the case sees where busy falls.
++    task case_wait_stopped(string label);
++      bit [31:0] value;
++      longint at;
++      longint from;
++      axi_point();
++      from = cycle;
++      at = cycle + 3;
++      do begin
++        /*verilator unroll_disable*/
++        case_read(at, STATUS, value);
++        if (at - from > 4 * step_cycles)
++          fail($sformatf("%s: busy still set at edge %0d", label, at));
++        at += 6;
++      end while (value[BUSY]);
++      ready_low_expected = 1;
++      stopped_seen = 1;
 +    endtask
 +
 +    // Brings the block to the case's step: a run that has taken one step for
 +    // the sequence error, a single step command for the others. With
 +    // set_before the core sets the bit before the case's step, in a step of
-+    // its own (the order error in the same step, at the first fault).
-+    task case_setup(int index, bit set_before, output bit [31:0] number, output longint earliest,
-+                    output longint start_edge, output longint idle_from);
++    // its own (the order error in the same step, at the first fault). With
++    // observe, each start of the break's cases is followed by a STATUS read
++    // at the first free edge, and the earlier step's stop is found by reads
++    // of the case.
++    task case_setup(int index, bit set_before, bit observe, output bit [31:0] number, output longint earliest,
++                    output longint start_edge);
++      bit [31:0] value;
 +      number = $urandom;
-+      idle_from = replay_from;
 +      if (index == SEQUENCE_ERROR) begin
 +        start_run();
 +        start_edge = last_write_edge;
++        case_starts.push_back(start_edge);
 +        root_queue.push_back(random_root_word(number));
 +        wait_accepts(accepted_count + 1);
 +        number = number + (set_before ? 32'd3 : 32'd1);
@@ -237,17 +299,28 @@
 +          write_expect(BREAK_STEP, number, 4'hF, OKAY);
 +          if (set_before) begin
 +            single_step();
++            case_starts.push_back(last_write_edge);
++            if (observe)
++              case_read(last_write_edge + 6, STATUS, value);
 +            root_queue.push_back(random_root_word(number));
 +            wait_accepts(accepted_count + 1);
 +            ready_low_expected = 1;
 +            case_sets.push_back('{last_accept_cycle + set_offset[index], index, 0, 0});
-+            wait_outputs();
-+            wait_stopped();
-+            idle_from = register_read_edge;
++            case_accepts.push_back(last_accept_cycle);
++            if (observe) begin
++              case_wait_stopped("step before the case");
++              wait_outputs();
++            end else begin
++              wait_outputs();
++              wait_stopped();
++            end
 +          end
 +        end
 +        single_step();
 +        start_edge = last_write_edge;
++        case_starts.push_back(start_edge);
++        if (observe && index == BREAK)
++          case_read(start_edge + 6, STATUS, value);
 +        wait_root_ready();
 +        earliest = cycle + 3;
 +      end
@@ -284,13 +357,12 @@
 +        bit [31:0] value;
 +        longint earliest;
 +        longint start_edge;
-+        longint idle_from;
 +        longint accept;
 +        longint base;
 +        int target;
 +        /*verilator unroll_disable*/
 +        w1c_clean(index, 0);
-+        case_setup(index, 0, number, earliest, start_edge, idle_from);
++        case_setup(index, 0, 0, number, earliest, start_edge);
 +        base = index == ORDER_ERROR ? SECOND_FAULT_SLOT : 0;
 +        accept = cycle + 6 - base - offset;
 +        if (accept < earliest)
@@ -330,16 +402,18 @@
 +    endtask
 +
 +    // One case. The step is placed so that the core sets the bit at the
-+    // chosen edge against E, and a STATUS read before E and the reads after
-+    // it move by phase AXI cycles. With dropped, an AXI reset drops the
-+    // W1C's response, and the bit is read after the reset.
++    // chosen edge against E, and the two reads before E and the reads after
++    // it move by phase AXI cycles. For the order error, phases 3 to 5 swap
++    // STATUS and ERROR_INFO. With dropped, an AXI reset drops the W1C's
++    // response, a single STATUS read comes before E, and the bit is read
++    // after the reset.
 +    task w1c_case(int index, bit set_before, int kind, int phase, bit dropped);
 +      string label;
 +      bit [31:0] number;
 +      bit [31:0] value;
++      bit swap;
 +      longint earliest;
 +      longint start_edge;
-+      longint idle_from;
 +      longint accept;
 +      longint edge_e;
 +      longint base;
@@ -349,16 +423,15 @@
 +      int shift;
 +      int count;
 +      int lead;
-+      label = $sformatf("W1C of the %s with the bit %s before E, set by the core at %s%s", sticky_name(index),
-+                        set_before ? "set" : "clear", set_name(kind),
-+                        dropped ? ", response dropped by an AXI reset" : "");
++      label = {case_name(index, set_before, kind), dropped ? ", response dropped by an AXI reset" : ""};
 +      w1c_clean(index, set_before);
-+      case_setup(index, set_before, number, earliest, start_edge, idle_from);
++      case_setup(index, set_before, 1, number, earliest, start_edge);
 +
 +      // place the step and the W1C
 +      base = (index == ORDER_ERROR ? SECOND_FAULT_SLOT : 0) + set_offset[index];
 +      shift = kind == SET_AT_E ? 0 : kind == SET_BEFORE_E ? 1 : -1;
-+      lead = 14 + 2 * (phase % 3);
++      lead = 20 + 2 * (phase % 3);
++      swap = index == ORDER_ERROR && phase >= 3;
 +      accept = cycle + lead - base - shift;
 +      if (accept < earliest)
 +        accept = earliest;
@@ -371,11 +444,14 @@
 +      fork
 +        offer_at(accept, number);
 +        begin
-+          case_read(edge_e - 8 - 2 * (phase % 3), STATUS, value);
-+          if (dropped)
++          if (dropped) begin
++            case_read(edge_e - 8 - 2 * (phase % 3), STATUS, value);
 +            dropped_write_at(edge_e, 32'(1 << index));
-+          else
++          end else begin
++            case_read(edge_e - 12 - 2 * (phase % 3), swap ? ERROR_INFO : STATUS, value);
++            case_read(edge_e - 6 - 2 * (phase % 3), index == ORDER_ERROR && !swap ? ERROR_INFO : STATUS, value);
 +            write_at(edge_e, STATUS, 32'(1 << index), 4'h1);
++          end
 +        end
 +      join
 +      wait_accepts(target);
@@ -386,6 +462,7 @@
 +      if (index == ORDER_ERROR && set_before && model.slot_error_lane[FIRST_FAULT_SLOT] != FIRST_FAULT_LANE)
 +        fail($sformatf("%s: the model has no fault in lane %0d slot %0d", label, FIRST_FAULT_LANE, FIRST_FAULT_SLOT));
 +      step_sets(index, accept);
++      case_accepts.push_back(accept);
 +
 +      // reads after the W1C
 +      enable_edge = -1;
@@ -397,7 +474,7 @@
 +        while (at <= accept + step_cycles + 12 || (index == BREAK && !idle_seen)) begin
 +          bit [13:0] address;
 +          /*verilator unroll_disable*/
-+          address = index == ORDER_ERROR && count % 2 == (phase < 3 ? 1 : 0) ? ERROR_INFO : STATUS;
++          address = index == ORDER_ERROR && count % 2 == (swap ? 0 : 1) ? ERROR_INFO : STATUS;
 +          case_read(at, address, value);
 +          if (address == STATUS && !value[BUSY])
 +            idle_seen = 1;
@@ -426,25 +503,65 @@
 +        axi_point();
 +        case_read(cycle + 3, STATUS, value);
 +      end
-+      case_check(label, index, edge_e, accept, start_edge, idle_from, dropped, enable_edge);
++      case_check(label, index, set_before, kind, edge_e, dropped, enable_edge);
 +      if (dropped)
 +        w1c_dropped++;
 +      else
 +        w1c_cases++;
 +    endtask
 +
++    // busy as a read loaded at the given edge would show it, from the
++    // case's STATUS reads and accepts. Busy changes only between two marks
++    // that differ, and rises only after a start command.
++    function int busy_at(longint at);
++      int low;
++      longint last_start;
++      low = -1;
++      foreach (busy_edges[i])
++        if (busy_edges[i] <= at)
++          low = i;
++      if (low < 0)
++        return BUSY_UNKNOWN;
++      if (busy_edges[low] == at)
++        return busy_values[low];
++      last_start = -1;
++      foreach (case_starts[i])
++        if (case_starts[i] >= busy_edges[low] && (low + 1 >= busy_edges.size() || case_starts[i] < busy_edges[low + 1]))
++          last_start = case_starts[i];
++      if (busy_values[low])
++        return low + 1 < busy_edges.size() && busy_values[low + 1] && last_start < 0 ? 1 : BUSY_UNKNOWN;
++      if (last_start >= 0 ? at > last_start : low + 1 < busy_edges.size() && busy_values[low + 1])
++        return BUSY_UNKNOWN;
++      return 0;
++    endfunction
++
++    function void busy_mark(string label, longint at, bit value);
++      int place;
++      place = busy_edges.size();
++      foreach (busy_edges[i])
++        if (busy_edges[i] >= at && place == busy_edges.size())
++          place = i;
++      if (place < busy_edges.size() && busy_edges[place] == at) begin
++        if (busy_values[place] != value)
++          fail($sformatf("%s: busy both set and clear just before edge %0d", label, at));
++        return;
++      end
++      busy_edges.insert(place, at);
++      busy_values.insert(place, value);
++    endfunction
++
 +    // Replays the model from the start of the case to its last read and
-+    // compares every read and irq after every axi_clk edge. For the break,
-+    // irq is held to the bit only while busy is known: clear before the
-+    // start command and from the first read that finds it clear, set from
-+    // the accept to the last read that finds it set.
-+    task case_check(string label, int index, longint edge_e, longint accept, longint start_edge, longint idle_from,
-+                    bit dropped, longint enable_edge);
++    // compares every read and irq after every axi_clk edge. The break's
++    // source also needs busy clear. Where no read or accept shows busy, irq
++    // may change once between the edges around, as busy rises after a start
++    // or falls after a step.
++    task case_check(string label, int index, bit set_before, int kind, longint edge_e, bit dropped,
++                    longint enable_edge);
 +      bit [3:1] status_after [];
 +      bit [31:0] info_after [];
 +      longint last;
-+      longint busy_last;
 +      longint idle_first;
++      longint open_from;
 +      int changes;
 +      bit previous;
 +
@@ -480,32 +597,35 @@
 +      end
 +
 +      // reads
-+      busy_last = dropped ? edge_e - 2 : accept;
++      busy_edges.delete();
++      busy_values.delete();
++      busy_mark(label, replay_from, 0);
++      foreach (case_accepts[i])
++        busy_mark(label, case_accepts[i] + 2, 1);
 +      idle_first = -1;
 +      foreach (case_read_edges[i]) begin
 +        longint at;
 +        longint prior;
++        longint offset;
 +        at = case_read_edges[i];
 +        prior = at - 1 - replay_from;
++        offset = at - edge_e;
 +        w1c_reads++;
 +        if (case_read_addresses[i] == STATUS) begin
 +          if (case_read_values[i][3:1] !== status_after[prior])
-+            fail($sformatf("%s: STATUS read at axi_clk edge %0d (E %0s %0d) gave %h, bits [3:1] %b expected", label,
-+                           at, at < edge_e ? "-" : "+", at < edge_e ? edge_e - at : at - edge_e, case_read_values[i],
-+                           status_after[prior]));
-+          if (at > accept && case_read_values[i][BUSY])
-+            busy_last = at;
-+          if (at > accept && !case_read_values[i][BUSY] && idle_first < 0)
++            fail($sformatf("%s: STATUS read at axi_clk edge %0d (%s) gave %h, bits [3:1] %b expected", label, at,
++                           offset_text(offset), case_read_values[i], status_after[prior]));
++          busy_mark(label, at, case_read_values[i][BUSY]);
++          if (at > edge_e && !case_read_values[i][BUSY] && idle_first < 0)
 +            idle_first = at;
-+          if (at > edge_e && !dropped && (at - edge_e - 6) / 2 < 64)
-+            status_offsets[index][(at - edge_e - 6) / 2] = 1;
++          if (!dropped && window_readable(offset))
++            status_window[index][set_before][kind][(offset - WINDOW_FIRST) / 2] = 1;
 +        end else begin
 +          if (case_read_values[i] !== info_after[prior])
-+            fail($sformatf("%s: ERROR_INFO read at axi_clk edge %0d (E %0s %0d) gave %h, %h expected", label, at,
-+                           at < edge_e ? "-" : "+", at < edge_e ? edge_e - at : at - edge_e, case_read_values[i],
-+                           info_after[prior]));
-+          if (at > edge_e && !dropped && (at - edge_e - 6) / 2 < 64)
-+            info_offsets[index][(at - edge_e - 6) / 2] = 1;
++            fail($sformatf("%s: ERROR_INFO read at axi_clk edge %0d (%s) gave %h, %h expected", label, at,
++                           offset_text(offset), case_read_values[i], info_after[prior]));
++          if (!dropped && window_readable(offset))
++            info_window[index][set_before][kind][(offset - WINDOW_FIRST) / 2] = 1;
 +        end
 +      end
 +      if (index == BREAK && idle_first < 0)
@@ -514,6 +634,7 @@
 +      // irq after every axi_clk edge
 +      changes = 0;
 +      previous = 0;
++      open_from = -1;
 +      for (longint at = replay_from + 2; at <= last; at++) begin
 +        bit expected;
 +        bit seen;
@@ -524,32 +645,36 @@
 +        seen = irq_record[at % IRQ_RECORD];
 +        expected = status_after[at - 1 - replay_from][index];
 +        known = 1;
-+        if (dropped && at >= edge_e && at <= enable_edge)
++        if (dropped && at >= edge_e && at <= enable_edge) begin
 +          expected = 0;
-+        if (index == BREAK) begin
-+          if (at <= start_edge)
-+            known = at >= idle_from;
-+          else if (at < accept + 2)
-+            known = 0;
-+          else if (at <= busy_last && !(dropped && at >= edge_e))
-+            expected = 0;
-+          else if (at < idle_first && !(dropped && at >= edge_e && at <= enable_edge)) begin
-+            // busy falls somewhere here: irq may rise once, to the bit's value
-+            known = 0;
-+            if (seen != previous)
-+              changes++;
-+            if (changes > 1 || (seen && !expected))
-+              fail($sformatf("%s: irq %0d after axi_clk edge %0d (E + %0d) while busy falls, break %0d", label, seen,
-+                             at, at - edge_e, expected));
-+          end
++        end else if (index == BREAK && expected) begin
++          int busy;
++          busy = busy_at(at);
++          known = busy != BUSY_UNKNOWN;
++          expected = busy == 0;
 +        end
++
++        // one change at most from the last known edge to the next
++        if (!known && open_from < 0) begin
++          open_from = at - 2;
++          changes = 0;
++        end
++        if (open_from >= 0 && seen != previous)
++          changes++;
++        if (open_from >= 0 && changes > 1)
++          fail($sformatf("%s: irq changed twice from axi_clk edge %0d (%s) to %0d (%s), while busy changes once",
++                         label, open_from, offset_text(open_from - edge_e), at, offset_text(at - edge_e)));
++        if (known)
++          open_from = -1;
 +        previous = seen;
-+        if (!known)
++        if (!known) begin
++          w1c_irq_open++;
 +          continue;
++        end
 +        w1c_irq_edges++;
 +        if (seen != expected)
-+          fail($sformatf("%s: irq %0d after axi_clk edge %0d (E %0s %0d), %0d expected", label, seen, at,
-+                         at < edge_e ? "-" : "+", at < edge_e ? edge_e - at : at - edge_e, expected));
++          fail($sformatf("%s: irq %0d after axi_clk edge %0d (%s), %0d expected", label, seen, at,
++                         offset_text(at - edge_e), expected));
 +      end
 +
 +      // the bench's expectations follow the case's result
@@ -579,10 +704,12 @@
 +      load_memories(0);
 +      fault_on = '{0, 0};
 +      clear_state_invalid();
-+      for (int index = ORDER_ERROR; index <= BREAK; index++) begin
-+        status_offsets[index] = '0;
-+        info_offsets[index] = '0;
-+      end
++      for (int index = ORDER_ERROR; index <= BREAK; index++)
++        for (int set_before = 0; set_before < 2; set_before++)
++          for (int kind = SET_AT_E; kind <= SET_AFTER_E; kind++) begin
++            status_window[index][set_before][kind] = '0;
++            info_window[index][set_before][kind] = '0;
++          end
 +
 +      for (int index = ORDER_ERROR; index <= BREAK; index++)
 +        find_set_offset(index);
@@ -602,16 +729,20 @@
 +        end
 +      end
 +
-+      // every free edge from E + 6 on was read
-+      for (int index = ORDER_ERROR; index <= BREAK; index++) begin
-+        if (&status_offsets[index][15:0] !== 1'b1)
-+          fail($sformatf("STATUS read after a W1C of the %s only at offsets %b (bit n: E + 6 + 2n)",
-+                         sticky_name(index), status_offsets[index][15:0]));
-+        if (index == ORDER_ERROR && &info_offsets[index][15:0] !== 1'b1)
-+          fail($sformatf("ERROR_INFO read after a W1C of the order error only at offsets %b", info_offsets[index][15:0]));
-+      end
-+      $display("W1C cases: %0d, and %0d with the response dropped; irq compared after %0d axi_clk edges, %0d reads of STATUS and ERROR_INFO",
-+               w1c_cases, w1c_dropped, w1c_irq_edges, w1c_reads);
++      // every case read at every free edge from E - 12 to E + 36
++      for (int index = ORDER_ERROR; index <= BREAK; index++)
++        for (int set_before = 0; set_before < 2; set_before++)
++          for (int kind = SET_AT_E; kind <= SET_AFTER_E; kind++) begin
++            string missing;
++            missing = window_missing(status_window[index][set_before][kind]);
++            if (missing != "")
++              fail($sformatf("%s: no STATUS read at %s", case_name(index, set_before[0], kind), missing));
++            missing = window_missing(info_window[index][set_before][kind]);
++            if (index == ORDER_ERROR && missing != "")
++              fail($sformatf("%s: no ERROR_INFO read at %s", case_name(index, set_before[0], kind), missing));
++          end
++      $display("W1C cases: %0d, and %0d with the response dropped; irq compared after %0d axi_clk edges and held to one change at %0d, %0d reads of STATUS and ERROR_INFO",
++               w1c_cases, w1c_dropped, w1c_irq_edges, w1c_irq_open, w1c_reads);
 +
 +      write_expect(STATUS, 32'h0000_001E, 4'h1, OKAY);
 +      write_enable(4'b1111);
@@ -622,7 +753,7 @@
    endclass
  
    // MAIN
-@@ -4694,6 +5281,7 @@
+@@ -4694,6 +5412,7 @@
        "control": tests.test_control();
        "directed": tests.test_directed();
        "interrupt": tests.test_interrupt();

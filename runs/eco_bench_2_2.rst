@@ -12,13 +12,15 @@ changes are two patches that ``make eco_copy`` applies after
 - ``eco/model.patch`` changes ``tb/dceg_model.sv``.
 
 Both were made with ``diff -u`` from two trees (``a/`` as frozen, ``b/``
-changed) in ``build/eco_bench/patch``, and both apply with ``patch -p1
--F0``. The bench was written from the interface specification
+changed), ``eco/model.patch`` in ``build/eco_bench/patch`` and the current
+``eco/bench.patch`` in ``build/bench23/patch``, and both apply with ``patch
+-p1 -F0``. The bench was written from the interface specification
 (``doc/interface.rst``): the ``STATUS`` paragraphs with the table "W1C of a
 sticky bit [3:1] taking effect at ``axi_clk`` edge E (release 2.2)", the
 paragraph on a ``STATUS`` write whose response an AXI reset drops, "Where
 requests meet" under Interrupt and the table "Requests that meet". The RTL
-was read only to build the bad inputs below.
+was read only to build the bad inputs below, and ``rtl/dceg_axi.v`` for the
+cycle counts of the control port, which the interface leaves open.
 
 Model
 -----
@@ -56,28 +58,107 @@ the case), all other nodes being invalid. Only the bit under test is
 enabled in ``IRQ_ENABLE``. After the case the model is replayed over every
 ``clk`` edge and compared with:
 
-- ``irq`` after every ``axi_clk`` edge of the case. For the break, ``irq``
-  is held to the bit only where ``busy`` is known: clear before the start
-  command and from the first read that finds it clear, set from the accept
-  to the last read that finds it set. In between ``irq`` may change once,
-  to the bit's value.
-- A ``STATUS`` read 8 to 12 ``clk`` edges before E, and reads every three
-  AXI cycles from E + 6 until 12 edges after the step's last cycle
-  (``ERROR_INFO`` and ``STATUS`` in turn for the order error, ``STATUS``
-  and one ``ERROR_INFO`` otherwise). The reads start one AXI cycle later
-  from one run of a case to the next (three runs, six for the order
-  error), so together they cover every ``axi_clk`` edge from E + 6 on. The
-  test fails if any edge from E + 6 to E + 36 went unread. E + 2 and E + 4
-  are taken by the W1C's own response and are seen through ``irq`` only.
+- ``STATUS`` and ``ERROR_INFO`` reads at every ``axi_clk`` edge from
+  E - 12 to E + 36 at which the control port can load a read while the W1C
+  takes effect at E (table below). Each run of a case reads twice before
+  E, at E - 12 - 2p and E - 6 - 2p, and every three AXI cycles from
+  E + 6 + 2p until 12 edges after the step's last cycle, where p is 0, 1
+  or 2 in the three runs of the case. The order error has six runs, and
+  runs 3 to 5 swap ``STATUS`` and ``ERROR_INFO``, so that both registers
+  are read at every free edge. For the other bits every read in the window
+  is of ``STATUS``, and one ``ERROR_INFO`` read follows the last. Every
+  read is compared with the model. The test records the edges read for
+  each of the 18 cases (bit, bit clear or set before E, set edge) and
+  fails at its end if any free edge of the window went unread in a case,
+  naming the edges.
+- ``irq`` after every ``axi_clk`` edge of the case. The break's source is
+  the bit while ``busy`` is clear, so ``irq`` is held to the bit and to
+  ``busy`` as the case's ``STATUS`` reads show it, with ``busy`` set from
+  2 ``clk`` edges after every accept. Between a read that finds ``busy``
+  clear and one that finds it set, ``busy`` is clear up to the start
+  command and unknown after it. Between a read that finds it set and one
+  that finds it clear it is unknown. Over such a span ``irq`` may change
+  once, and it is compared exactly at the edges on either side. Every
+  start command of a break case is followed by a ``STATUS`` read at the
+  first edge that the port allows, 6 ``clk`` edges after the command, and
+  where the bit is set before E, the stop of the earlier step is found by
+  reads of the case every three AXI cycles. Each such span is therefore
+  two ``axi_clk`` edges long.
 - For each bit and each of the six cases, a W1C whose response an AXI
   reset drops. The reset is placed so that the slave takes the write at
   its 3rd edge, which is E. ``irq`` must be 0 from E until ``IRQ_ENABLE``
   is written again, and ``STATUS`` and ``ERROR_INFO`` are read after the
-  reset.
+  reset. The reset asserts before E - 4 and the port takes nothing until
+  it is over, so these runs keep a single ``STATUS`` read at E - 8 - 2p
+  before E and are not counted for the window.
 
-A seed-12 run holds 72 cases and 18 with the response dropped, compares
-``irq`` after 5,112 ``axi_clk`` edges and checks 780 reads. It takes 35,048
-``clk`` cycles, 3.5 s in the simulator and 0.5 s in Verilator.
+The port serves one transfer at a time. A read granted at an ``axi_clk``
+edge loads its data at the next one, where ``s_axi_arready`` is high, and
+its response is taken at the following edge at the earliest. In
+``rtl/dceg_axi.v`` the transfer then returns to idle, and the next request
+is granted only at the edge after that. A register transfer that loads or
+takes effect at edge L therefore holds the port from L - 2 to L + 2, and
+the next one loads at L + 6 at the earliest. Around the W1C this leaves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge
+     - read loaded there
+   * - E - 12 to E - 6
+     - yes, in every case
+   * - E - 4, E - 2
+     - no, because the read would still hold the port at E - 2, where the
+       W1C must be granted. The W1C would take effect at E + 2 or later
+   * - E
+     - no, the W1C takes effect there
+   * - E + 2, E + 4
+     - no, because the W1C's response is taken at E + 2 at the earliest
+       and the next request is granted at E + 4
+   * - E + 6 to E + 36
+     - yes, in every case
+
+An odd number of ``clk`` edges from E is not an ``axi_clk`` edge, and no
+read loads there. From the interface alone (one transfer at a time, a
+register read loaded where ``s_axi_arready`` is high, a write taking
+effect where ``s_axi_bvalid`` rises) only E - 2, E and E + 2 follow. E - 4
+and E + 4 rest on the idle edge of the RTL. Two copies of the bench in
+``build/bench23/bad`` confirmed both ends on the patched RTL. A read loaded
+at E - 4 moved the W1C::
+
+   BENCH FAIL: write to 0004 taken at edge 20221, 20219 planned
+
+and a read offered in the same cycle as the W1C loaded at E + 6::
+
+   BENCH FAIL: read offered with the W1C at edge 20219 loads at 20225 (E + 6)
+
+A seed-12 run holds 72 cases and 18 with the response dropped. It
+compares ``irq`` after 5,936 ``axi_clk`` edges, holds it to one change at
+66 more, and checks 1,008 reads. The bench before this change compared
+5,112 edges and left 759 edges of the break cases unchecked or held to one
+change, among them every edge from the start command to 2 ``clk`` edges
+after the accept. The run takes 35,310 ``clk`` cycles, 3.4 s in the
+simulator and 0.4 s in Verilator at either period.
+
+The new checks were each seen to fail once on a bad input, in copies in
+``build/bench23/bad``:
+
+- With one run of each case, the window check stopped with ``W1C of the
+  order error with the bit clear before E, set by the core at E: no STATUS
+  read at E - 10, E - 8, E - 6, E + 8, E + 10, E + 12, E + 14, E + 16,
+  E + 20, E + 22, E + 24, E + 26, E + 28, E + 32, E + 34, E + 36``.
+- With an RTL copy whose break source sees ``busy`` rise four AXI cycles
+  late, and the bench's general interrupt checks turned off, the test
+  stopped with ``W1C of the break with the bit set before E, set by the
+  core at E: irq 1 after axi_clk edge 32635 (E - 24), 0 expected``. The
+  bench before this change passed that copy with the same checks off.
+  With them on, both benches stop at the general interrupt model first.
+- With an RTL copy whose break source drops for one AXI cycle two cycles
+  after ``busy`` falls, and the general checks off, it stopped with ``W1C
+  of the break with the bit clear before E, set by the core at E: irq
+  changed twice from axi_clk edge 30839 (E + 54) to 30843 (E + 58), while
+  busy changes once``.
 
 The bench's own interrupt model was not exact for one case that the test
 drives. It set the order error once a step, at the first faulty slot, so a
@@ -98,35 +179,37 @@ later fault. The patched bench passed the ten tests of release 2.1 on the
 The 2.1 RTL fails the test
 --------------------------
 
-The patched bench was run against ``rtl/`` (release 2.1) in the
-simulator, with the file list of ``tb/dceg.f`` and the copy's bench and
-model (``build/eco_bench/fail21``). The first case in which the releases
-differ fails::
+The patched bench was run against ``rtl/`` (release 2.1) with the file
+list of ``tb/dceg.f`` and the copy's bench and model
+(``build/bench23/fail21``), in the simulator and in Verilator at 1.176 ns
+and at 1 ns. The first case in which the releases differ fails in all
+four runs, after 1.9 to 2.2 s in the simulator and 0.2 to 0.3 s in
+Verilator::
 
    BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E: STATUS read at axi_clk edge 20225 (E + 6) gave 00000001, bits [3:1] 001 expected
 
 The run stops at its first failure, so copies of the bench in
-``build/eco_bench/fail21`` left out cases to show the others. Starting at
+``build/bench23/fail21/v`` left out cases to show the others. Starting at
 the sequence error, at the break, with the dropped cases only, and with
-the read checks turned off (so that ``irq`` is compared first)::
+the read checks turned off (so that ``irq`` is compared first), at
+1.176 ns::
 
    BENCH FAIL: W1C of the sequence error with the bit clear before E, set by the core at E: STATUS read at axi_clk edge 20299 (E + 6) gave 00000001, bits [3:1] 010 expected
-   BENCH FAIL: W1C of the break with the bit clear before E, set by the core at E: STATUS read at axi_clk edge 20205 (E + 6) gave 00000001, bits [3:1] 100 expected
+   BENCH FAIL: W1C of the break with the bit clear before E, set by the core at E: STATUS read at axi_clk edge 20215 (E + 6) gave 00000001, bits [3:1] 100 expected
    BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E, response dropped by an AXI reset: STATUS read at axi_clk edge 20263 (E + 44) gave 00000010, bits [3:1] 001 expected
    BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E: irq 0 after axi_clk edge 20221 (E + 2), 1 expected
 
 A further copy left out only the cases with the bit clear before E and
-set at E, and passed on the 2.1 RTL (60 cases and 15 with the response
-dropped) at 1.176 ns and at 1 ns, as the specification expects: the releases differ only where the
-core sets a clear bit at E. The test's other
-checks were each seen to fail once on a bad input, in copies of the bench
-run on the patched RTL:
+set at E, and its window check for them. It passed on the 2.1 RTL at
+1.176 ns and at 1 ns (60 cases and 15 with the response dropped, 862
+reads), as the specification expects, because the releases differ only
+where the core sets a clear bit at E.
 
-- With one run of each case, the coverage check stopped with ``STATUS
-  read after a W1C of the order error only at offsets 0001000001000001``.
-- With the read at offset 5 inverted in the measurement, it stopped with
-  ``order error shown by a read 3 clk edges after its cause but not by one
-  5 after``.
+The measurement of the set edges was seen to fail once on a bad input, in
+a copy of the earlier bench run on the patched RTL, and its code is
+unchanged since. With the read at offset 5 inverted, it stopped with
+``order error shown by a read 3 clk edges after its cause but not by one 5
+after``.
 
 Regression
 ----------
@@ -136,39 +219,65 @@ eco_copy``, copies the patched copy to its own folder and runs the
 regression of ``tools/sim.mk`` on that snapshot with the ``w1c`` test
 added. The bench reads its cases from the project's ``tests/cases/``; no
 patch changes them, and the recipe stops where the snapshot's differ. We
-ran it with the copy in a folder of its own::
+ran it with the copy of the current patches in a folder of its own, while
+other work shared the machine::
 
-   make eco_regression ECO_DIR=build/eco_bench/eco ECO_REGRESSION_DIR=build/eco_bench/reg_850 REGRESSION_JOBS=4
-   1320 runs in 600 s wall, 4 jobs: 1320 pass
+   make eco_regression ECO_DIR=build/bench23/eco ECO_REGRESSION_DIR=build/bench23/regression_1.176 REGRESSION_PERIOD_NS=1.176 REGRESSION_JOBS=4
+   1320 runs in 584 s wall, 4 jobs: 1320 pass
 
-   make eco_regression ECO_DIR=build/eco_bench/eco ECO_REGRESSION_DIR=build/eco_bench/reg_1g REGRESSION_PERIOD_NS=1.0 REGRESSION_JOBS=4
-   1320 runs in 664 s wall, 4 jobs: 1320 pass
+   make eco_regression ECO_DIR=build/bench23/eco ECO_REGRESSION_DIR=build/bench23/regression_1.0 REGRESSION_PERIOD_NS=1.0 REGRESSION_JOBS=4
+   1320 runs in 576 s wall, 4 jobs: 1320 pass
 
 That is 11 tests, seeds 1 to 20, starts 0, 1 and 2, in the simulator and
-in Verilator, 60 runs a test in each. ``w1c`` took 3.5 s on average in the
-simulator and 0.5 s in Verilator at 1.176 ns, and 3.9 s and 0.6 s at
-1 ns.
+in Verilator, 60 runs a test in each.
+
+.. list-table:: ``w1c``, seconds a run over its 60 runs
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - period
+     - simulator, mean
+     - simulator, range
+     - Verilator, mean
+     - Verilator, range
+   * - 1.176 ns
+     - 3.5
+     - 3.2 to 4.2
+     - 0.4
+     - 0.4 to 0.7
+   * - 1 ns
+     - 3.7
+     - 3.3 to 4.8
+     - 0.5
+     - 0.4 to 0.7
+
+The bench before this change took 3.5 s and 0.5 s at 1.176 ns, and 3.9 s
+and 0.6 s at 1 ns, on average.
 
 Coverage and sign-off groups
 ----------------------------
 
 ::
 
-   signoff run signoff/dceg_w1c.toml -D eco=build/eco_bench/eco --only lock,design,bench,coverage -j 4 --out build/signoff/w1c_cov
+   signoff run signoff/dceg_w1c.toml -D eco=build/bench23/eco --only lock,design,bench,coverage -j 4 --out build/bench23/signoff_w1c_cov
    PASS  lock, design (14 of 14), coverage (3 of 3), bench (16 of 16)
    lines     100 % (at least 90), 486 of 486 covered
    branches  100 % (at least 90), 229 of 229 covered
 
-   signoff run signoff/dceg_w1c_1g.toml -D eco=build/eco_bench/eco --only lock,design,bench -j 4 --out build/signoff/w1c_1g_bench
+   signoff run signoff/dceg_w1c_1g.toml -D eco=build/bench23/eco --only lock,design,bench -j 4 --out build/bench23/signoff_w1c_1g_bench
    PASS  lock, design (14 of 14), bench (16 of 16)
 
-Both ran the twelve runs of the copy's design files, ``w1c`` included.
+Both ran the twelve runs of the copy's design files, ``w1c`` included,
+with the current patches. The bench before this change gave the same
+figures.
 
 Mutants
 -------
 
 The three draws ran one after the other on the patched copy, with nothing
-else heavy on the machine::
+else heavy on the machine. They were made with the bench before the reads
+around E and the break's ``busy`` marks were added (``build/eco_bench/eco``),
+and were not repeated with the current ``eco/bench.patch``::
 
    signoff run signoff/dceg_w1c.toml -D eco=build/eco_bench/eco --only mutants -j 4 --out build/signoff/w1c_mut_default
    signoff run signoff/dceg_w1c.toml -D eco=build/eco_bench/eco --only mutants --seed 2 -j 4 --out build/signoff/w1c_mut_seed2
@@ -304,8 +413,18 @@ Not checked and open
   specification, which gives none. A change of the set edges that moved
   all cases alike would pass the test, though the other tests' windows
   would still bound them.
-- ``STATUS`` and ``ERROR_INFO`` are read at E + 6 and later, and 8 to 12
-  edges before E; the edges between are seen through ``irq`` only.
+- No read can load at E - 4, E - 2, E + 2 or E + 4, so the bit there is
+  seen through ``irq`` only. For the break, ``busy`` is set around E and
+  holds ``irq`` at 0, so no check sees the break bit at those edges. Its
+  value shows only in the reads from E + 6 on.
+- The runs whose W1C response an AXI reset drops read ``STATUS`` once
+  before E (at E - 8 to E - 12) and then only after the reset, and are not
+  held to the window from E - 12 to E + 36.
+- For the break, two ``axi_clk`` edges after each start command and two
+  where ``busy`` falls are held to one change of ``irq`` rather than to a
+  value, because no read can land closer. The edge at which ``busy`` falls
+  is not compared across the runs of a case.
+- The mutant draws were not repeated with the current bench.
 - No mutant of the draws lies in the new flops. Their function is covered
   by the 2.1 RTL runs above, which behave as the gated clears removed.
 - The proofs of the seven survivors on this RTL are open: four undecided
