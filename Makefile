@@ -346,6 +346,7 @@ $(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds_merge.py
 	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
 
 include eco_proofs.mk
+include eco_diff.mk
 
 # RELEASE 2.2 CHECKS
 # The routed checks and the view scripts read the final database as 11_final
@@ -427,6 +428,7 @@ eco_checks: $(ECO_FINAL_FILES)
 	$(MAKE) --no-print-directory eco_equiv EQUIV_NETLIST=$(ECO_LAYOUT).v || status=1; \
 	$(MAKE) --no-print-directory eco_views || status=1; \
 	$(MAKE) --no-print-directory eco_timing_report || status=1; \
+	$(MAKE) --no-print-directory eco_diff || status=1; \
 	$(MAKE) --no-print-directory -j 2 prove_eco prove_eco_open || status=1; \
 	exit $$status
 
