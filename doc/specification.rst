@@ -899,7 +899,11 @@ group of the AXI part beside the bits, and the break gates from
 ``spare_x01_y01_w``. The gates are combinational, so the clock of their
 group does not matter.
 ``eco/spares_used.txt`` lists the nine cells and what each does; the spare
-checks read it.
+checks read it. ``make eco_diff`` derives the change from the two
+synthesized netlists: 13 registers change (``info_valid``, the ten lane and
+slot flops of ``ERROR_INFO``, ``sequence_q`` and ``break_q``) and three are
+new, each change is one clear gated by its shown flop, and the nine listed
+spares implement exactly these gates (``doc/eco_mapping_2_2.rst``).
 
 .. list-table::
    :header-rows: 1
