@@ -166,6 +166,13 @@ Known weak or not checked:
   trace (`tools/README.rst`). The port-level trace of the same difference
   is the directed W1C test on the 2.1 RTL, which fails at `STATUS` and
   `irq` (`runs/eco_bench_2_2.rst`).
+- The W1C test reads `STATUS` and `ERROR_INFO` at every `axi_clk` edge
+  from E - 16 to E + 36 that the control port can load a read at while the
+  W1C takes effect at E. It cannot load one at E - 4, E - 2, E, E + 2 and
+  E + 4, where the bit is seen through `irq` only, and for the break,
+  whose `irq` waits for `busy`, not at all there. The runs whose response
+  an AXI reset drops are not held to that window
+  (`runs/eco_bench_2_2.rst`).
 - The bench cannot always tell at which `clk` edge a bit kept in the core
   changes. There it compares `irq` with each `STATUS` read and allows one
   change while the source is unknown. Its windows for the order error,
