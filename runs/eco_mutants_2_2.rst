@@ -377,6 +377,41 @@ equivalent and mutant 31 drawn in the place of 18 (caught), as in
 (an empty folder variable) and moved to ``build/mutants22/seed3_quiet_a``
 after the run, so its ``report.json`` names the first folder.
 
+Draws on the bench that reads every edge
+----------------------------------------
+
+The W1C test was later changed to read ``STATUS`` and ``ERROR_INFO`` at
+every edge the port allows (``runs/eco_bench_2_2.rst``). The three draws
+were repeated on that bench, with the patched RTL unchanged::
+
+   signoff run signoff/dceg_w1c.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants23/default
+   signoff run signoff/dceg_w1c.toml --only mutants --seed 2 -j 4 --out build/mutants23/seed2
+   signoff run signoff/dceg_w1c.toml --only mutants --seed 3 -j 4 --out build/mutants23/seed3
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - survivors
+   * - default
+     - 30 of 30 (2 proved equivalent, 1 set aside by rule)
+     - 20 of 20
+     - none
+   * - ``--seed 2``
+     - 29 of 30
+     - 16 of 20
+     - 26, 92, 94, 100, 107
+   * - ``--seed 3``
+     - 29 of 30
+     - 18 of 20
+     - 18, 103, 107
+
+Bench 16 of 16, coverage 486 of 486 lines and 229 of 229 branches. Each
+draw's ``mutated.v`` has the same MD5 as the earlier draw of its seed, so
+the survivors are the same mutants, and their proofs above hold for them.
+
 What is not checked and open
 ----------------------------
 
