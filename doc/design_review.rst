@@ -680,8 +680,10 @@ the spare settings and run records.
        at SS and FF, before and after the ECO.
      - the endpoint table of ``make eco_layout`` (``12_w1c.rpt``,
        ``runs/eco_w1c.rst``): setup at ``sequence_q`` 37.0 ps at 1 GHz
-       before and after; sign-off ``slack`` of ``dceg_w1c`` and
-       ``dceg_w1c_1g`` (``runs/release_2_2.rst``)
+       before and after; ``make eco_timing_report`` with every endpoint
+       at SS and FF, setup and hold, at both grades, before and after
+       (``runs/eco_timing_2_2.rst``); sign-off ``slack`` of ``dceg_w1c``
+       and ``dceg_w1c_1g`` (``runs/release_2_2.rst``)
    * - H2
      - medium
      - "``irq`` follows the kept bit at the next ``axi_clk`` edge" is
@@ -694,7 +696,8 @@ the spare settings and run records.
        is clear.
      - ``+test=w1c`` of the patched bench: ``irq`` after every
        ``axi_clk`` edge of each break case, held to the bit where
-       ``busy`` is known (``runs/eco_bench_2_2.rst``)
+       ``busy`` is known from any ``STATUS`` read of the case, and to at
+       most one change where it is not (``runs/eco_bench_2_2.rst``)
    * - H3
      - low
      - The rule was keyed to the edge at which ``s_axi_bvalid`` rises. A
