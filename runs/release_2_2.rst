@@ -1,21 +1,29 @@
 Release 2.2 sign-off run
 ========================
 
-Release 2.2 is commit 2613fdd. The release run was made in a fresh clone of
+Release 2.2 is commit 3fad0a6. The release run was made in a fresh clone of
 that commit, with an empty build folder and only ``PATH``, ``HOME``,
 ``FLOW_HOME`` and ``PDK_ROOT`` in the environment::
 
-   git clone /work/main rel22 && cd rel22 && ln -s /var/cache/rel22 build
+   git clone /work/main rel23 && cd rel23 && ln -s /var/cache/rel23 build
    env -i PATH=... HOME=/root FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk \
      make signoff SIGNOFF_FLAGS=--release
 
 It rebuilt synthesis and the 2.1 layout, signed it off at both grades with
 the own checks of 2.1, then built the patched copy, its synthesis and the
 ECO'd layout, signed that off at both grades and ran the own checks of
-the ECO'd layout. It ended with exit 0 after 3,118 s. The other work on
-the machine in that time was one mutant proof job (at most 8 threads) and,
-from 20:14 to 20:16, one seed-3 mutant draw with four jobs
-(``seed3_quiet_a`` in ``runs/eco_mutants_2_2.rst``).
+the ECO'd layout. It ended with exit 0 after 3,384 s (22:44 to 23:41). No
+other job ran on the machine in that time.
+
+Commit 3fad0a6 follows the first release run of 2.2 (commit 2613fdd, the
+section at the end). It adds the W1C test's reads at every edge the port
+allows (``eco/bench.patch``), the spare rules for a used flop's clock and
+for ties through repeaters, the reset check's spare names from
+``eco/spares_used.txt``, the ECO's start check against ``eco/start.md5``,
+and two own checks in ``make eco_checks``: the timing record
+(``make eco_timing_report``) and the mapping from the netlists
+(``make eco_diff``). The RTL, the 2.1 design and the ECO script are those
+of 2613fdd, and the ECO'd layout is the same.
 
 Sign-off
 --------
@@ -75,34 +83,40 @@ Each of these passed, for 2.1 and then for the ECO'd layout (the
 - the four-state reset check on the routed and synthesized netlists, the
   2.2 ones with the shown flops known from the 5th edge;
 - equivalence of the routed netlist with the RTL, after the spare rules
-  (2.1: 6 s; 2.2, against the patched RTL with the used list: 12 s);
+  (2.1: 5 s; 2.2, against the patched RTL with the used list: 17 s);
 - views, the models against flat timing (every arc within 5 ps, worst
   +1.4 ps), the hand-off SDC checks of both modes at both grades, and
   ``check_views``; for 2.2 also ``lef_compare: PASS: same macro header and
   pins, obstructions differ`` (M3 to M5);
 - ``make prove_release``: the 2.1 RTL equal to release 1.3's patched RTL
-  at 144 ports (295 s);
+  at 144 ports (287 s);
 - ``make prove_eco``: the patched RTL equal to 2.1 at 144 ports under the
-  rule that no write sets ``STATUS`` bits [3:1] (530 s), and
+  rule that no write sets ``STATUS`` bits [3:1] (592 s), and
   ``make prove_eco_open``: a counterexample without the rule in
-  ``axi_clk`` cycle 14 (762 s).
+  ``axi_clk`` cycle 14 (910 s);
+- the ECO's start check against ``eco/start.md5`` (silent when it passes);
+- ``make eco_timing_report``, which wrote ``runs/eco_timing_2_2.rst``, and
+  ``eco_diff: PASS: 13 registers changed, 3 new, 0 not explained, 0 spare
+  flags`` (174 s), which wrote ``doc/eco_mapping_2_2.rst``. After the run
+  ``git status`` in the clone was clean, so both generated files came out
+  byte for byte as committed.
 
 Reproduction
 ------------
 
-The final DEFs equal those of the working build: ``build/flow/11_final.def``
-MD5 269351e1b855e401 (the 2.1 release's) and ``build/eco/flow/12_w1c.def``
-MD5 f47c62043bccaf73 (``runs/eco_gds_2_2.rst``). The GDS files give the
+The final DEFs equal those of the working build and of the first run:
+``build/flow/11_final.def`` MD5 269351e1b855e401 (the 2.1 release's) and
+``build/eco/flow/12_w1c.def`` MD5 f47c62043bccaf73
+(``runs/eco_gds_2_2.rst``). The GDS files give the
 digests with times zeroed of ``scripts/gds_digest.py``:
 dc805e2536a44b9053a5646325045806 for 2.1 and
 6fca6a5da68a4c7f647e3e585cd1f42b for 2.2, the same as the working build.
 The plain MD5 of a GDS file is not reproducible, because the file holds
 the time at which it was written (``runs/gds_digest.rst``).
 
-After this run the ECO stage starts only from that layout:
-``eco/start.md5`` holds the MD5 of ``11_final.def`` (the 2.1 release
-record's), ``11_final.odb`` and ``11_final.spef`` as this run rebuilt
-them, and make stops before the ECO when the frozen flow's folder holds
+The ECO stage starts only from that layout: ``eco/start.md5`` holds the
+MD5 of ``11_final.def`` (the 2.1 release record's), ``11_final.odb`` and
+``11_final.spef`` as the first run rebuilt them, and make stops before the ECO when the frozen flow's folder holds
 other files. On a copy of the folder with one blank line added to the
 DEF, ``make build/startcheck/eco/12_w1c.sum ECO_START_DIR=build/startcheck
 ECO_FLOW=build/startcheck/eco`` stopped with::
@@ -110,6 +124,48 @@ ECO_FLOW=build/startcheck/eco`` stopped with::
    md5sum: WARNING: 1 computed checksum did NOT match
    ECO start: build/startcheck does not hold the released 2.1 layout of eco/start.md5
 
+Hand-off views
+--------------
+
+The views of the ECO'd layout are in ``build/eco/views``, those of 2.1 in
+``build/views``. The 2.1 views of this run equal the 2.1 release record's
+(``runs/release_2_1.rst``) but for the GDS, whose digest with times zeroed
+is equal. The 2.2 views equal those of the first run. MD5, first 16
+digits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 2.2 (``build/eco/views``)
+   * - ``dceg.lef``
+     - 913fdb549f18e639
+   * - ``dceg.v``
+     - 1b2b5c4aa22ff4d4
+   * - ``dceg.gds``
+     - digest with times zeroed 6fca6a5da68a4c7f647e3e585cd1f42b
+   * - ``dceg.SS.spef``, ``TT``, ``FF`` (one extraction)
+     - 3b91d725905ba1f5 each
+   * - ``dceg.func.SS.lib``, ``TT``, ``FF``
+     - efcb7ec1735c4a03, c8202b56d0a874e5, db9f368f0c345f9e
+   * - ``dceg.shift.SS.lib``, ``TT``, ``FF``
+     - 024570fe7504397b, 792866f379ffb904, 3b17190019ccee1a
+   * - ``dceg.func.850.sdc``, ``dceg.func.1000.sdc``
+     - 9d7d12dca0a61d12, 162fc32fe4a56a39
+   * - ``dceg.shift.850.sdc``, ``dceg.shift.1000.sdc``
+     - 92063078a6cb17f3, 46329da2219fd6ac
+
 Not part of this run: the bench regressions of both releases, the mutant
 draws other than sign-off's default and the mutant proofs, which ran on the
 working tree (``runs/eco_bench_2_2.rst``, ``runs/eco_mutants_2_2.rst``).
+
+First release run (2613fdd)
+---------------------------
+
+The first release run of 2.2, in a fresh clone of 2613fdd, ended with exit
+0 after 3,118 s, with the same four verdicts, slacks, frozen items, ECO
+goals and final DEFs as the run above. The other work on the machine in
+that time was one mutant proof job (at most 8 threads) and, from 20:14 to
+20:16, one seed-3 mutant draw with four jobs (``seed3_quiet_a`` in
+``runs/eco_mutants_2_2.rst``). Its ``prove_release`` took 295 s,
+``prove_eco`` 530 s and ``prove_eco_open`` 762 s.

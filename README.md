@@ -37,16 +37,14 @@ signed off at 850 MHz (`signoff/dceg_w1c.toml`, level `dceg_w1c`) and at
 base layers, clock tree and the layers V6 to M9. The ECO'd corner is
 pictured in [doc/layout_eco_2_2.png](doc/layout_eco_2_2.png).
 
-Release 2.2 is commit 2613fdd. `make signoff SIGNOFF_FLAGS=--release` in
+Release 2.2 is commit 3fad0a6. `make signoff SIGNOFF_FLAGS=--release` in
 a fresh clone of it ended in SIGNOFF PASS for all four levels, `dceg`,
 `dceg_1g`, `dceg_w1c` and `dceg_w1c_1g`, with every own check of both
-layouts passing (`runs/release_2_2.rst`). Later commits change only this
-README, `runs/`, `doc/`, `tools/README.rst`, the mutant proof scripts,
-and the spare rules of `scripts/check_floorplan.tcl` and
-`scripts/check_spare_netlist.py` with their fault generators in
-`tests/faults/`. The new spare rules give the same verdicts on both
-layouts as those of the release (`runs/spare_checks_2_2.rst`). What stays
-open is listed under Status below.
+layouts passing (`runs/release_2_2.rst`). A first release run of 2613fdd
+had given the same verdicts, figures and layouts, before the W1C test
+read every edge and before the ECO's timing record and netlist mapping
+joined the own checks. Later commits change only this README and `runs/`.
+What stays open is listed under Status below.
 
 ## Targets and results
 
@@ -56,7 +54,7 @@ groups and 15,575 decaps to the layout of release 2.0. Both are signed
 off at two speed grades: 850 MHz, the specification's clock, and
 1,000 MHz, with the locked limits of each grade. The figures of both
 releases come from `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
-of the release commit 2613fdd (`runs/release_2_2.rst`), which rebuilt 2.1
+of the release commit 3fad0a6 (`runs/release_2_2.rst`), which rebuilt 2.1
 to its recorded final DEF and then the ECO'd layout; the bench
 regressions, the mutant draws beside sign-off's default and the mutant
 proofs ran on the working tree (`runs/eco_bench_2_2.rst`,
@@ -105,7 +103,9 @@ every own check of the ECO'd layout passes at both grades: targets and
 clock report, floorplan with the used spares, scan shift through all eight
 chains, the four-state reset check with the new flops, equivalence of the
 routed netlist with the patched RTL, views, hand-off constraints and
-models. The patched RTL is proved equal to 2.1 under the stated write rule
+models, the timing record before and after the ECO
+(`runs/eco_timing_2_2.rst`) and the mapping derived from the two
+synthesized netlists (`doc/eco_mapping_2_2.rst`). The patched RTL is proved equal to 2.1 under the stated write rule
 and differs without it (`runs/eco_proofs_2_2.rst`). The directed W1C test
 passes on the patched copy and fails on the 2.1 RTL
 (`runs/eco_bench_2_2.rst`).
