@@ -401,11 +401,13 @@ edges to the directed set, but no mutant was found that only they catch.
 Not checked and open
 --------------------
 
-- The ECO's netlists and layout do not exist yet, so gatesim and every
-  layout group were not run. The runs above judge the patched RTL only.
-- The mainline change was run on ``core_reset`` alone; the other tests of
-  the mainline bench are unchanged by it, and the full mainline regression
-  was not repeated.
+- The runs above judge the patched RTL only. Gate-level simulation and
+  the layout groups of the ECO'd layout ran in sign-off
+  (``runs/release_2_2.rst``).
+- The mainline change was first run on ``core_reset`` alone. The full
+  mainline regression was repeated later: 1,200 of 1,200 at 1.176 ns
+  (532 s) and at 1.0 ns (518 s), four jobs (``runs/runs.csv``, row
+  ``regression_2_2_mainline``).
 - The regression ran starts 0, 1 and 2. The four-state start from unknown
   values was not run; ``interrupt`` from that start fails at cycle 55
   (``unknown read response``) on both RTLs, as before this change.
@@ -424,11 +426,13 @@ Not checked and open
   where ``busy`` falls are held to one change of ``irq`` rather than to a
   value, because no read can land closer. The edge at which ``busy`` falls
   is not compared across the runs of a case.
-- The mutant draws were not repeated with the current bench.
+- The mutant draws were repeated with the current bench: the default
+  draw 30 of 30 and 20 of 20, and the same survivors of seeds 2 and 3
+  (``runs/eco_mutants_2_2.rst``, section Draws on the bench that reads
+  every edge).
 - No mutant of the draws lies in the new flops. Their function is covered
   by the 2.1 RTL runs above, which behave as the gated clears removed.
-- The proofs of the seven survivors on this RTL are open: four undecided
-  at 3,600 s, three not finished. They should be run again on a quiet
-  machine with a longer ``MUTANT_TIME_LIMIT``, and if they stay undecided,
-  the survivors compared in lockstep (``make lockstep``) as in release
-  2.0.
+- The proofs of the survivors on this RTL were first undecided, because
+  they took the 2.1 RTL as their reference. With the patched RTL as
+  reference every survivor was proved to change no port or SRAM access
+  (``runs/eco_mutants_2_2.rst``).
