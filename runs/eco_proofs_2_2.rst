@@ -168,7 +168,7 @@ Two attempts at a trace with port names failed. ABC's ``bmc3`` on the
 unfolded miter (``miter.aig`` of the open run, no other transformation,
 ``bmc3 -F 90``) needs about 80 steps of the formal clock to reach that
 cycle. It passed frame 57 at 149 s and was still in frame 59 after 20
-minutes, when we stopped it. eqcheck on the synthesized netlist of the
+minutes, when we stopped it. The equivalence checker on the synthesized netlist of the
 patched copy against the 2.1 RTL ended with no answer and no trace after
 1,039 s (``tools/README.rst``). The directed W1C test of the bench, run on
 the 2.1 RTL, is the port-level trace of the difference: it reads

@@ -125,7 +125,7 @@ eco_mutants_2_2_seed3_idle,2026-12-22,3f61a1a,bench,10,,,,,,,,"signoff run signo
 eco_start_check,2026-12-22,c89d9e7,eco,10,,,,,,,,"make checks build/flow/11_final.def, .odb and .spef against eco/start.md5 before the ECO: passes on the working build, stops on a copy with one blank line added to the DEF (see release_2_2.rst)"
 reset_check_2_2_list,2026-12-22,cdc3b65,checks,10,,,,,,,,"make eco_xcheck with the shown-bit spares from eco/spares_used.txt: PASS on both netlists; a list naming an unused flop fails (known at edge 1), a list without the break flop and a run with no names stop (see reset_check_2_2.rst)"
 regression_2_2_mainline,2026-12-22,ff99a4b,bench,10,,,,,,,,"make regression on the mainline bench with the core-reset W1C of bit 4 (tb unchanged since ee7b573), 10 tests, seeds 1-20, starts 0 1 2, both simulators: 1200 of 1200 pass at 1.176 ns in 532 s and 1200 of 1200 at 1.0 ns in 518 s, 4 jobs"
-eqcheck_eco_open,2026-12-22,ff99a4b,proof,10,,,,,,,,"eqcheck on build/eco/syn/dceg.v against the 2.1 RTL after a reset of 16 cycles, no write rule: INCONCLUSIVE (exit 2) after 1,039 s, no trace (see tools/README.rst)"
+eqcheck_eco_open,2026-12-22,ff99a4b,proof,10,,,,,,,,"the equivalence checker on build/eco/syn/dceg.v against the 2.1 RTL after a reset of 16 cycles, no write rule: no answer after 1,039 s and no trace (see tools/README.rst)"
 eco_bench_2_2_every_edge,2026-12-22,16afcb6,bench,10,,,,,,,,"W1C test reading STATUS and ERROR_INFO at every edge the port allows: +test=w1c passes on the patched copy at both periods in both simulators and fails on the 2.1 RTL; make eco_regression 1320 of 1320 at 1.176 ns (584 s) and at 1.0 ns (576 s) (see eco_bench_2_2.rst)"
 eco_mutants_2_2_every_edge,2026-12-22,16afcb6,bench,10,,,,,,,,"signoff run signoff/dceg_w1c.toml on the new bench: lock, design, bench 16/16, coverage 486/486 lines and 229/229 branches, default draw 30/30 and 20/20; --seed 2 29/30 and 16/20 (26 92 94 100 107); --seed 3 29/30 and 18/20 (18 103 107), same mutated.v as before (see eco_mutants_2_2.rst)"
 eco_timing_2_2,2026-12-22,d942e55,checks,10,24533,3361.9,37.0,0.0,8.8,,,"make eco_timing_report: endpoint slack before and after at SS and FF, setup and hold, at 850 and 1000 MHz, worst paths through the new logic, 19 rerouted nets from the DEFs (see eco_timing_2_2.rst)"

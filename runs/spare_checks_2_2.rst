@@ -327,8 +327,8 @@ Changes to the scripts
 - ``spare_ties`` follows an input of a used spare (D of a used flop) back
   through cells with one input that the Liberty marks as buffer or
   inverter, and fails when the trace starts at a tie cell. The Liberty
-  helpers were moved ahead of the tie rules, unchanged, and an inverter
-  helper was added beside them. With a list, the item's text gains
+  procedures were moved ahead of the tie rules, unchanged, and an inverter
+  procedure was added beside them. With a list, the item's text gains
   ``directly or through buffers and inverters``.
 
 The SE branch and the CLK branch for a net from no clock port were sound.

@@ -162,7 +162,7 @@ Known weak or not checked:
 - `make prove_eco_open` finds its counterexample with signal correspondence
   and PDR, which name an `axi_clk` cycle and step but give no port trace.
   Plain bounded model checking of the miter had not reached the depth of
-  that cycle after 20 minutes, and eqcheck ended with no answer and no
+  that cycle after 20 minutes, and the equivalence checker ended with no answer and no
   trace (`tools/README.rst`). The port-level trace of the same difference
   is the directed W1C test on the 2.1 RTL, which fails at `STATUS` and
   `irq` (`runs/eco_bench_2_2.rst`).
