@@ -134,3 +134,5 @@ eco_layout_rerun_22,2026-12-22,d942e55,eco,10,24533,3361.9,37.0,0.0,8.8,0,0,"mak
 release_2_2_b,2026-12-22,3fad0a6,signoff,10,24533,3361.9,42.1,0.0,7.4,0,0,"make signoff --release from a fresh clone in 3,384 s: SIGNOFF PASS for dceg (29, setup +147.4 ps), dceg_1g (29, +42.1 ps), dceg_w1c (30, +148.2 ps) and dceg_w1c_1g (30, +42.1 ps), record 20 of 20 each, frozen 13 of 13, cells changed 0, nets rerouted 19; every own check of both layouts, eco_timing_report and eco_diff (generated files unchanged), prove_release, prove_eco and prove_eco_open pass; final DEFs and views equal to the first run (see release_2_2.rst)"
 ci_2_2_e,2026-12-22,3fad0a6,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 291 s, the patched copy's lock, design and bench with the W1C test that reads every edge included"
 ci_2_2_f,2026-12-22,989996e,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 319 s"
+ci_2_2_g,2026-12-22,bd73d0b,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 308 s"
+ci_2_2_h,2026-12-23,becfb9e,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 326 s"
