@@ -45,8 +45,10 @@ carries logic, since it still falls under the unused rules.
        in the layout the ECO started from
    * -
      - ``spare_ties``
-     - an input of a used spare (D of a used flop) is on no net or on a net
-       driven by a tie cell
+     - an input of a used spare (D of a used flop) is on no net, or on a
+       net that is driven by a tie cell or by nothing, directly or through
+       buffers and inverters (both added later, sections Further faults
+       and Undriven inputs)
    * -
      - ``spare_outputs``
      - a used combinational spare drives no load
@@ -63,7 +65,7 @@ carries logic, since it still falls under the unused rules.
    * -
      - ``used spare input on a tie``
      - an input (D of a flop) is open, a constant, undriven or driven by a
-       tie cell
+       tie cell (through buffers and inverters from section Further faults)
    * -
      - ``used spare output open``
      - a used combinational spare drives nothing
@@ -473,10 +475,143 @@ Still not checked
   logic, such as a gate with its inputs on ties, passes them. Such a gate
   is either an unlisted spare, which the unused rules fail, or a listed one
   whose own inputs fail.
-- The floorplan check does not fail an input fed through repeaters from an
-  undriven net, and it did not fail one on an undriven net before. The
-  netlist check fails both.
+- The floorplan check did not fail an input on an undriven net, directly
+  or through repeaters, which the netlist check failed. Both checks now
+  fail such an input (section Undriven inputs).
 - ``scan_chains`` traces a flop's clock back through any cell's CLK or A
   pin, so it did not fail the ``logic`` clock fault, whose trace ran through
   an inverter and a ``clk`` flop. ``spare_clocks`` failed it.
 - The new generators were run on the ECO'd database only.
+
+Undriven inputs
+---------------
+
+The tie rule of ``spare_ties`` stopped with no finding at a net that
+nothing drives, so a used spare input left on such a net passed the
+floorplan check, directly or behind repeaters. The netlist check failed it.
+This section closes that gap in the floorplan check.
+
+Change to the script
+~~~~~~~~~~~~~~~~~~~~
+
+- ``spare_ties`` now fails a judged input of a used spare (any input of a
+  used combinational spare, D of a used flop) whose net has no driver,
+  directly or after the buffers and inverters that the rule already
+  follows. A net counts as driven when an output or inout pin of a cell or
+  a port other than an output is on it. An output port alone drives
+  nothing.
+- A direct fault reads ``used X/A on N, no driver``. A traced one reads
+  ``used X/A on N, from M with no driver through B, C``, with the
+  repeaters named from the input back, as in the tie wording.
+- With a list, the item's text now reads ``the used spares' inputs and
+  flop's D driven and on no tie, directly or through buffers and
+  inverters``. Without the list it is unchanged, and so is every other
+  rule and wording.
+- ``scripts/check_spare_netlist.py`` was not changed.
+
+Runs of the undriven faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All runs were made on the working tree at commit c5aecad with the script
+as changed here. The inputs had the same SHA-256 as in Runs above. The copy
+of the script as it stood is in ``build/spares24/orig`` (SHA-256
+e3836163), and the logs are in ``build/spares24``. The new generator
+``tests/faults/spare_used_undriven.tcl`` reconnects
+``spare_x00_y01_e_nor_a/A`` and adds no cell::
+
+   make --eval 'spare_fault: ; $(PNR_RUN) $(FAULT)' spare_fault FAULT=tests/faults/spare_used_undriven.tcl \
+     FAULT_SOURCE=build/eco/flow/12_w1c.odb FAULT_DIR=build/spares24/faults/undriven_direct FAULT_MODE=direct
+   make --eval 'fp: ; $(PNR_RUN) scripts/check_floorplan.tcl' fp GRADE=1000 CHECK_ROUTED=1 CHECK_IRQ=1 \
+     CHECK_DEF=build/spares24/faults/undriven_direct/12_w1c.def CHECK_ODB=build/spares24/faults/undriven_direct/12_w1c.odb \
+     START_DEF=build/flow/3_scan_swap.def CHECK_SPARES_USED=eco/spares_used.txt
+   $PYTHON_EXE scripts/check_spare_netlist.py build/spares24/faults/undriven_direct/12_w1c.v --used eco/spares_used.txt
+
+The ``buf`` mode ran the same way into ``build/spares24/faults/undriven_buf``,
+and the floorplan check ran again on each copy with
+``build/spares24/orig/check_floorplan.tcl``. The netlist check is
+unchanged, so it ran once on each copy. The generator stopped with an error
+on an empty ``FAULT_MODE`` and on ``tie`` (``FAULT_MODE 'tie' is neither
+direct nor buf``) and wrote nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - floorplan check
+     - netlist check
+     - floorplan check as it stood
+   * - ``direct``: ``spare_x00_y01_e_nor_a/A`` on the new net
+       ``spare_x00_y01_e_undriven``, taken off ``_02550_``
+     - ``spare_ties``
+     - ``used spare input on a tie``
+     - CHECK PASS
+   * - ``buf``: the same input on ``spare_x00_y01_e_buf_undriven``, the
+       output of the unused ``spare_x00_y01_e_buf``, whose A moved from
+       ``spare_x00_y01_e_low`` onto ``spare_x00_y01_e_undriven``
+     - ``spare_ties`` (2 faults), ``spare_outputs``
+     - ``loaded spare output``, ``used spare input on a tie``
+     - ``spare_ties`` (the unused buffer's input only), ``spare_outputs``
+
+Both runs with the changed script exited 1 (make 2). With the script as it
+stood the ``direct`` copy passed every item (make 0). The failing lines
+were::
+
+   FAIL spare_ties: ... 1 faults {used spare_x00_y01_e_nor_a/A on spare_x00_y01_e_undriven, no driver}
+   FAIL used spare input on a tie: spare_x00_y01_e_nor_a/A on spare_x00_y01_e_undriven, which nothing drives
+
+   FAIL spare_ties: ... 2 faults {spare_x00_y01_e_buf/A on spare_x00_y01_e_undriven, not spare_x00_y01_e_tie_lo} {used spare_x00_y01_e_nor_a/A on spare_x00_y01_e_buf_undriven, from spare_x00_y01_e_undriven with no driver through spare_x00_y01_e_buf}
+   FAIL spare_outputs: 614 combinational spares with their outputs open; 1 connected {spare_x00_y01_e_buf on spare_x00_y01_e_buf_undriven with 1 loads}, 6 used ones each driving a load, 0 driving none
+   FAIL loaded spare output: spare_x00_y01_e_buf (BUFx2_ASAP7_75t_R) drives spare_x00_y01_e_nor_a/A (NOR2xp33_ASAP7_75t_R) on net spare_x00_y01_e_buf_undriven
+   FAIL used spare input on a tie: spare_x00_y01_e_nor_a/A on spare_x00_y01_e_buf_undriven, undriven at spare_x00_y01_e_undriven through spare_x00_y01_e_buf (BUFx2_ASAP7_75t_R)
+
+The script as it stood failed the ``buf`` copy with the first
+``spare_ties`` fault alone, from the unused rules.
+
+The port branch was tried on two more copies written by a probe script,
+which is kept in ``build/spares24/probe.tcl`` and is not a generator. With
+``spare_x00_y01_e_nor_a/A`` on the net of the input port ``s_axi_wstrb[0]``
+both versions gave CHECK PASS, because a port drives that net. With the
+input on a new net whose only other member is a new output port
+``probe_output_only``, both versions failed ``pin_sides`` and
+``pin_positions`` on the new port, and the changed script also failed::
+
+   FAIL spare_ties: ... 1 faults {used spare_x00_y01_e_nor_a/A on probe_output_only, no driver}
+
+Controls of the undriven rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed script and the copy ran on the same inputs, and the whole
+logs were compared line by line. Apart from the first line, which names
+the script that ran, they differed only as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - 2.1 layout, no list
+     - CHECK PASS, every line the same
+   * - ECO'd layout, with the list
+     - CHECK PASS, every line the same except the ``spare_ties`` PASS line,
+       which gains ``driven and``. No count changed.
+   * - ECO'd layout, no list
+     - CHECK FAIL, every line the same
+   * - 2.1 layout, with the list
+     - CHECK FAIL, every line the same except the wording of
+       ``spare_ties``. Its 12 faults keep their ``still on`` wording.
+   * - the faulted copies of ``build/spares22`` and ``build/spares23``
+       (10) and the four faulty lists of ``build/spares22``, each with its
+       list
+     - the same lines except the wording of ``spare_ties``. The PASS and
+       FAIL lines of the copy on the six copies of ``build/spares23`` equal
+       the logs there.
+
+Not checked here
+~~~~~~~~~~~~~~~~
+
+- No fault put a used input on a net driven by an inout port alone. The
+  input port and the output port were each tried once, on the probe copies.
+- A trace still ends with no finding at a net with two or more drivers, a
+  port beside its driver, or a driver that is neither a tie cell nor a
+  repeater, as before.
+- The new generator was run on the ECO'd database only.

@@ -1260,9 +1260,9 @@ proc is_inverter {master} {
 }
 
 # Ties
-# A used spare takes no input from a tie cell, directly or through buffers
-# and inverters. Of a used flop only D is judged here, as SI, SE and the
-# clock fall under the chain and clock rules.
+# A used spare takes no input from a tie cell or from a net with no driver,
+# directly or through buffers and inverters. Of a used flop only D is judged
+# here, as SI, SE and the clock fall under the chain and clock rules.
 proc tie_source {net} {
   set passed {}
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -1271,10 +1271,19 @@ proc tie_source {net} {
       if {[$iterm isOutputSignal]} {
         set inst [$iterm getInst]
         if {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
-          return [list [$inst getName] $passed]
+          return [list [$inst getName] $passed ""]
         }
         lappend drivers $inst
       }
+    }
+    set ports 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        incr ports
+      }
+    }
+    if {[llength $drivers] == 0 && $ports == 0} {
+      return [list "" $passed [$net getName]]
     }
     if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
       return {}
@@ -1292,10 +1301,10 @@ proc tie_source {net} {
       }
     }
     if {$net eq "NULL"} {
-      return [list "no net" $passed]
+      return [list "no net" $passed ""]
     }
   }
-  return [list "no start within 64 cells" $passed]
+  return [list "no start within 64 cells" $passed ""]
 }
 set tie_faults {}
 dict for {group roles} $spare_cells {
@@ -1336,11 +1345,15 @@ dict for {group roles} $spare_cells {
         if {$net eq "NULL"} {
           lappend tie_faults "used [$inst getName]/$pin on no net"
         } else {
-          lassign [tie_source $net] tie passed
+          lassign [tie_source $net] tie passed undriven
           if {$tie ne "" && [llength $passed] == 0} {
             lappend tie_faults "used [$inst getName]/$pin still on [$net getName]"
           } elseif {$tie ne ""} {
             lappend tie_faults "used [$inst getName]/$pin on [$net getName], from $tie through [join $passed {, }]"
+          } elseif {$undriven ne "" && [llength $passed] == 0} {
+            lappend tie_faults "used [$inst getName]/$pin on [$net getName], no driver"
+          } elseif {$undriven ne ""} {
+            lappend tie_faults "used [$inst getName]/$pin on [$net getName], from $undriven with no driver through [join $passed {, }]"
           }
         }
       }
@@ -1359,7 +1372,7 @@ dict for {group roles} $spare_cells {
     }
   }
 }
-set used_text [expr {$used_given ? ", the used spares' inputs and flop's D on no tie, directly or through buffers and inverters" : ""}]
+set used_text [expr {$used_given ? ", the used spares' inputs and flop's D driven and on no tie, directly or through buffers and inverters" : ""}]
 result spare_ties [expr {[llength $tie_faults] == 0 && [dict size $spare_cells] > 0}] \
   "inputs on their own group's ties ($spare_tie_high high, the rest and the flop's D low), no tie net outside its group$used_text; [llength $tie_faults] faults[first_few $tie_faults]"
 

@@ -156,9 +156,9 @@ Known weak or not checked:
   copy, the used flop's SE and clock pins included. A used flop moved onto
   the other clock passed the netlist check until its chain neighbours'
   clock was added to the rule. The tie rules follow buffers and inverters
-  back to a tie cell or constant, but not other logic, and the floorplan
-  check does not fail an input on an undriven net, which the netlist check
-  does (`runs/spare_checks_2_2.rst`, section Further faults).
+  back to a tie cell, a constant or a net with no driver, but not through
+  other logic (`runs/spare_checks_2_2.rst`, sections Further faults and
+  Undriven inputs).
 - `make prove_eco_open` finds its counterexample with signal correspondence
   and PDR, which name an `axi_clk` cycle and step but give no port trace.
   Plain bounded model checking of the miter had not reached the depth of
