@@ -293,7 +293,9 @@ include mutants.mk
 # here.
 ECO_DIR ?= build/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch eco/model.patch eco/reset_check.patch)
+# Every patch is named, so that a missing one stops make rather than leaving
+# a partly patched copy.
+ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/model.patch eco/reset_check.patch
 ECO_FROZEN = rtl tb tests constraints models design.json design_1g.json
 ECO_FROZEN_FILES = $(shell find $(ECO_FROZEN) -type f 2>/dev/null | sort)
 
@@ -361,6 +363,14 @@ ECO_FINAL_FILES = $(addprefix $(ECO_FINAL_DIR)/11_final.,odb def v gds spef) $(E
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views SIM_DIR=$(ECO_DIR)/sim \
   XCHECK_SYNTH=$(ECO_SYNTH_DIR)/dceg.v XCHECK_BENCH=$(ECO_SRC)/tb/netlist_reset_tb.sv $(addprefix -o ,$(ECO_FINAL_FILES))
 ECO_CONFIGS = signoff/dceg_w1c.toml signoff/dceg_w1c_1g.toml
+
+# The ECO levels judged early. CI builds no ECO'd layout, so they read the
+# patched copy's synthesized netlist.
+.PHONY: eco_early
+eco_early: $(ECO_SYNTH_DIR)/dceg.v
+	@status=0; for config in $(ECO_CONFIGS); do \
+	  signoff run $$config --early $(ECO_SYNTH_DIR)/dceg.v --out build/signoff/early_$$(basename $$config .toml) || status=1; \
+	done; exit $$status
 
 .PHONY: eco_final eco_checks eco_signoff eco_check_floorplan eco_xcheck eco_views \
   $(foreach grade,$(GRADES),eco_clock_report_$(grade) eco_check_targets_$(grade))
