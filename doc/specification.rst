@@ -936,8 +936,13 @@ Method
 
 - ``eco/eco.tcl`` starts from ``11_final.odb``, the routed and filled 2.1
   database with its spares and decaps, and finds every object by query:
-  the three bits and their clear pins from the netlist's structure, the
-  spares by name from the list.
+  the three bits and their clear pins from the netlist's structure, and
+  the spares from the groups that the integration notes name: the three
+  spare flops are shared out so that the sum of their distances to the
+  bits is least, and each bit takes the NOR2 and inverter of the named
+  group nearest to the three pins the pair joins. The script then
+  compares the cells it chose with ``eco/spares_used.txt`` and stops if
+  they differ.
 - Before any change it reports the slack at the D pins of the three bits
   and of ``ERROR_INFO``'s lane and slot flops at SS and FF at both grades,
   and again after (``eco/eco_slack.tcl``, in sessions of its own).

@@ -218,8 +218,8 @@ Regression
 eco_copy``, copies the patched copy to its own folder and runs the
 regression of ``tools/sim.mk`` on that snapshot with the ``w1c`` test
 added. The bench reads its cases from the project's ``tests/cases/``; no
-patch changes them, and the recipe stops where the snapshot's differ. We
-ran it with the copy of the current patches in a folder of its own, while
+patch changes them, and the recipe stops where the snapshot's differ. It
+ran with the copy of the current patches in a folder of its own, while
 other work shared the machine::
 
    make eco_regression ECO_DIR=build/bench23/eco ECO_REGRESSION_DIR=build/bench23/regression_1.176 REGRESSION_PERIOD_NS=1.176 REGRESSION_JOBS=4
@@ -276,8 +276,14 @@ Mutants
 
 The three draws ran one after the other on the patched copy, with nothing
 else heavy on the machine. They were made with the bench before the reads
-around E and the break's ``busy`` marks were added (``build/eco_bench/eco``),
-and were not repeated with the current ``eco/bench.patch``::
+around E and the break's ``busy`` marks were added (``build/eco_bench/eco``).
+They were repeated later with the current ``eco/bench.patch``
+(``runs/eco_mutants_2_2.rst``, section Draws on the bench that reads every
+edge), which gives the figures that the README quotes: the default draw 30
+of 30 and 20 of 20, and the same survivors of seeds 2 and 3. The seed-3
+draws of the current bench give 29 of 30 where this one gave 30 of 30,
+because sign-off's own proof leaves 18 undecided in them (same record).
+The first draws were::
 
    signoff run signoff/dceg_w1c.toml -D eco=build/eco_bench/eco --only mutants -j 4 --out build/signoff/w1c_mut_default
    signoff run signoff/dceg_w1c.toml -D eco=build/eco_bench/eco --only mutants --seed 2 -j 4 --out build/signoff/w1c_mut_seed2
@@ -338,7 +344,7 @@ stuck at 1, ``info_kept`` stuck at 1) and all were caught.
 
 Release 2.1 proved each of these unable to change a port or an SRAM
 access after a reset (``runs/mutant_proofs.rst``), but that proof was made
-on the 2.1 RTL. We ran the same proofs on the mutated netlists of these
+on the 2.1 RTL. The same proofs ran on the mutated netlists of these
 draws, four at a time, while other work kept the machine at a load of 6 to
 7::
 
@@ -351,8 +357,9 @@ took 785 to 943 s. Bounded model checking found no difference in 23
 frames, which is no proof. The miters have six more latches than in 2.1,
 the three new flops in each copy, which have no reset. The proofs of 26
 and 107 of seed 2 (access) and 107 of seed 3 (pins) were started after
-them and stopped by us after six minutes, unfinished. So for this RTL the
-seven survivors are neither killed nor proved inert. They stay survivors
+them and stopped after six minutes, unfinished. With those proofs the
+seven survivors were neither killed nor proved inert; the correction below
+proves them all. They stay survivors
 in their draws' counts, which meet the bars, and no test, design or draw
 was changed for them.
 

@@ -6,7 +6,7 @@ frozen RTL (``make eco_copy``, ``build/eco/src``). Its ``--seed 2`` and
 ``--seed 3`` draws leave the survivors that release 2.1 proved inert, under
 the numbers of the patched RTL. The proofs of ``runs/eco_bench_2_2.rst``
 ended undecided on the patched copy, because the proof script still took
-the 2.1 RTL as its reference. We gave the script the RTL that the draw
+the 2.1 RTL as its reference. The script now takes the RTL that the draw
 mutated, with a check that it is that RTL, and proved all seven survivors
 and the seed-3 survivor 18 unable to change a port or an SRAM access after
 a reset. No test, design or draw was changed.
@@ -303,8 +303,8 @@ Time and load
 ~~~~~~~~~~~~~
 
 All proofs ran on 2026-12-22 between 18:42 and 19:54, at most four at a
-time. The 1-minute load at the start and end of each proof, our own proofs
-included, was 3.9 to 12.0. Two changes to the script came while the proofs
+time. The 1-minute load at the start and end of each proof, the project's
+proofs included, was 3.9 to 12.0. Two changes to the script came while the proofs
 ran, and both touch only its output. The first names the RTL in the
 summary line as given, where it had printed the resolved path under the
 build link. The second is the CSV reader for ``change.txt``. The first
@@ -318,7 +318,7 @@ the first pass.
 Seed-3 draw on a quiet machine
 ------------------------------
 
-We repeated the seed-3 draw twice after the proofs. In ``seed3_quiet_a``
+The seed-3 draw was repeated twice after the proofs. In ``seed3_quiet_a``
 the release run's ``prove_eco_open`` (20:03 to 20:16, one ABC process)
 still ran beside it, so that run was not on an idle machine. Nothing else
 ran beside ``seed3_quiet_b``. Two more draws, ``seed3_idle_c`` (``-j 4``)
@@ -373,8 +373,8 @@ settled it once, beside another job. The project's proof settles it
 equivalent and mutant 31 drawn in the place of 18 (caught), as in
 ``runs/eco_bench_2_2.rst``. The other draws of seed 3 give 29 of 30.
 
-``seed3_quiet_a`` was written to ``/seed3_quiet`` by a slip in our command
-(an empty folder variable) and moved to ``build/mutants22/seed3_quiet_a``
+``seed3_quiet_a`` was written to ``/seed3_quiet``, because the command's
+folder variable was empty, and moved to ``build/mutants22/seed3_quiet_a``
 after the run, so its ``report.json`` names the first folder.
 
 Draws on the bench that reads every edge

@@ -5,13 +5,13 @@ Release 2.2 changes the W1C rule of the sticky ``STATUS`` bits [3:1] with
 ``eco/rtl.patch``, which ``make eco_copy`` applies to a copy of ``rtl/`` in
 ``build/eco/src/rtl``. The patch touches ``dceg_seq`` alone. Each of the
 three bits gets a ``clk`` flop with its value one cycle earlier, and the
-bit's clear is gated by it. By the architecture (section "STATUS clear fix
-(release 2.2, metal-only ECO)") and the specification (doc/specification.rst,
+bit's clear is gated by it. By "Derived-clock enable generator: architecture" (section "STATUS
+clear fix (release 2.2, metal-only ECO)") and the specification (doc/specification.rst,
 section "STATUS clear ECO (release 2.2)") the patched RTL must behave as the
 2.1 RTL at every port for any traffic that writes no 1 to ``STATUS`` bits
 [3:1], and without that assumption the proof must give a counterexample.
 
-We proved both with Yosys 0.69 and ABC. The patched RTL equals the 2.1 RTL
+Both were proved with Yosys 0.69 and ABC. The patched RTL equals the 2.1 RTL
 at all 144 compared ports after a reset, under the write rule below, and
 without the rule the proof ends with a counterexample in ``axi_clk`` cycle
 14 after the reset. All runs were made on 2026-12-22 on the 15-core build
@@ -116,7 +116,7 @@ Without the rule ``dprove`` found no answer. The first run of
 its 2,400 s limit as UNDECIDED, and the target failed. Induction hardly
 reduces this miter (5,712 latches before depth-1 induction and 5,650 after
 its 922 s, in a second run), so the engines behind it start from a large
-model. We tried the engines below on the same folded miter
+model. The engines below were tried on the same folded miter
 (``build/prove_eco/try``).
 
 .. list-table::
@@ -136,13 +136,13 @@ model. We tried the engines below on the same folded miter
      - undecided (PDR stopped at its 60 s default)
      - 106 s
    * - ``&scorr``, then ``bmc3``
-     - stuck in frame 7, stopped by us
+     - stuck in frame 7, stopped
      - 35 min
    * - ``&scorr``, then ``pdr``
      - ``Output 1 of miter "(null)" was asserted in frame 14``
      - 822 s
    * - ``dprove``, default settings, 7,200 s limit
-     - no answer, induction done (922 s) and stopped by us in the steps
+     - no answer, induction done (922 s) and stopped in the steps
        after it
      - 55 min
 
@@ -153,7 +153,7 @@ takes the run as UNDECIDED if ABC reports a counterexample that fails that
 check. The constrained mode keeps ``dprove``.
 
 ABC gives the counterexample as a frame of the folded model, with no port
-names, and we recovered no trace with port names. Its kind follows from the
+names, and no trace with port names was recovered. Its kind follows from the
 two results together. The run without the rule differs from the
 constrained one only in traces with a ``STATUS`` write that carries a 1 in
 bits [3:1], and the constrained miter has no counterexample, so every
@@ -168,7 +168,7 @@ Two attempts at a trace with port names failed. ABC's ``bmc3`` on the
 unfolded miter (``miter.aig`` of the open run, no other transformation,
 ``bmc3 -F 90``) needs about 80 steps of the formal clock to reach that
 cycle. It passed frame 57 at 149 s and was still in frame 59 after 20
-minutes, when we stopped it. The equivalence checker on the synthesized netlist of the
+minutes, when it was stopped. The equivalence checker on the synthesized netlist of the
 patched copy against the 2.1 RTL ended with no answer and no trace after
 1,039 s (``tools/README.rst``). The directed W1C test of the bench, run on
 the 2.1 RTL, is the port-level trace of the difference: it reads

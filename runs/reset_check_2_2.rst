@@ -57,7 +57,7 @@ on its command.
 Commands
 --------
 
-``ECO_DIR`` puts the copy in our own folder, so that the netlists under
+``ECO_DIR`` puts the copy in a folder of its own, so that the netlists under
 ``build/eco`` are read as they stand and no rule of the ECO stage runs::
 
    make eco_copy ECO_DIR=build/reset22/eco

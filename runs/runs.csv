@@ -108,7 +108,7 @@ gds_layers_2_2,2026-12-22,7888fda,gds,10,,,,,,,,"make gds_digest and gds_layers 
 ci_2_2_a,2026-12-22,50c78bc,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 331 s, with the patched copy's lock, design and bench (31 s)"
 release_2_2,2026-12-22,2613fdd,signoff,10,24533,3361.9,42.1,0.0,7.4,0,0,"make signoff --release from a fresh clone in 3,118 s: SIGNOFF PASS for dceg (29, setup +147.4 ps), dceg_1g (29, +42.1 ps), dceg_w1c (30, +148.2 ps) and dceg_w1c_1g (30, +42.1 ps), record 20 of 20 each, frozen 13 of 13 at both ECO levels, cells changed 0, nets rerouted 19; every own check of both layouts, prove_release, prove_eco and prove_eco_open pass; final DEFs and GDS digests equal to the working build (see release_2_2.rst)"
 eco_mutants_2_2_draws,2026-12-22,4bf6532,bench,10,,,,,,,,"signoff run signoff/dceg_w1c.toml --only mutants on the patched copy: --seed 2 29/30 and 16/20 (26 92 94 100 107, load 8.2 to 6.4, not idle), --seed 3 29/30 and 18/20 (18 103 107, load 0.8 to 2.3); sign-off's own proofs settled none (see eco_mutants_2_2.rst)"
-eco_mutants_2_2_seed3_quiet,2026-12-22,4bf6532,bench,10,,,,,,,,"--seed 3 twice more on a quiet machine: 18 proved equivalent by sign-off's PDR in one run (11.78 s, 30/30 and 18/20) and left a survivor in the other (PDR stopped at its 13 s CPU limit, load 0.03 to 2.6); load does not decide it, the project's proof does (see eco_mutants_2_2.rst)"
+eco_mutants_2_2_seed3_quiet,2026-12-22,4bf6532,bench,10,,,,,,,,"--seed 3 twice more: 18 proved equivalent by sign-off's PDR in seed3_quiet_a (11.78 s, 30/30 and 18/20), which ran beside the release run's prove_eco_open, and left a survivor in seed3_quiet_b with nothing beside it (PDR stopped in frame 12 at its CPU limit, load 0.03 to 2.6); the project's proof decides 18 (see eco_mutants_2_2.rst)"
 prove_mutants_2_2,2026-12-22,4bf6532,proof,10,,,,,,,,"make -f mutants.mk prove_mutants MUTANT_RTL=build/eco/src/rtl with the script of the next commit: none of both draws, 92 94 100 103 107 18 PROVED at every pin (553-658 s), 26 and 107 of seed 2 PROVED at every access (962 s, 637 s); the earlier 2.2 proofs stalled on the 2.1 reference; killed 9 and 97 give counterexamples (cycles 8 and 5); 2.1 draw's 92 with the default rtl PROVED in 573 s (see eco_mutants_2_2.rst)"
 ci_2_2_b,2026-12-22,5502c1f,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 269 s, the patched copy's lock, design and bench included"
 eco_layout_2_2_top_m6,2026-12-22,uncommitted,eco,10,,,,,,,,"make eco_layout, first run: the detailed router's top layer set to M6 routed anew 1,941 nets with wire on M7 beyond the 19 touched ones, most outside the control corner; the stage's own check failed it (see eco_w1c.rst)"
@@ -125,7 +125,7 @@ eco_mutants_2_2_seed3_idle,2026-12-22,3f61a1a,bench,10,,,,,,,,"signoff run signo
 eco_start_check,2026-12-22,c89d9e7,eco,10,,,,,,,,"make checks build/flow/11_final.def, .odb and .spef against eco/start.md5 before the ECO: passes on the working build, stops on a copy with one blank line added to the DEF (see release_2_2.rst)"
 reset_check_2_2_list,2026-12-22,cdc3b65,checks,10,,,,,,,,"make eco_xcheck with the shown-bit spares from eco/spares_used.txt: PASS on both netlists; a list naming an unused flop fails (known at edge 1), a list without the break flop and a run with no names stop (see reset_check_2_2.rst)"
 regression_2_2_mainline,2026-12-22,ff99a4b,bench,10,,,,,,,,"make regression on the mainline bench with the core-reset W1C of bit 4 (tb unchanged since ee7b573), 10 tests, seeds 1-20, starts 0 1 2, both simulators: 1200 of 1200 pass at 1.176 ns in 532 s and 1200 of 1200 at 1.0 ns in 518 s, 4 jobs"
-eqcheck_eco_open,2026-12-22,ff99a4b,proof,10,,,,,,,,"the equivalence checker on build/eco/syn/dceg.v against the 2.1 RTL after a reset of 16 cycles, no write rule: no answer after 1,039 s and no trace (see tools/README.rst)"
+equiv_checker_eco_open,2026-12-22,ff99a4b,proof,10,,,,,,,,"the equivalence checker on build/eco/syn/dceg.v against the 2.1 RTL after a reset of 16 cycles, no write rule: no answer after 1,039 s and no trace (see tools/README.rst)"
 eco_bench_2_2_every_edge,2026-12-22,16afcb6,bench,10,,,,,,,,"W1C test reading STATUS and ERROR_INFO at every edge the port allows: +test=w1c passes on the patched copy at both periods in both simulators and fails on the 2.1 RTL; make eco_regression 1320 of 1320 at 1.176 ns (584 s) and at 1.0 ns (576 s) (see eco_bench_2_2.rst)"
 eco_mutants_2_2_every_edge,2026-12-22,16afcb6,bench,10,,,,,,,,"signoff run signoff/dceg_w1c.toml on the new bench: lock, design, bench 16/16, coverage 486/486 lines and 229/229 branches, default draw 30/30 and 20/20; --seed 2 29/30 and 16/20 (26 92 94 100 107); --seed 3 29/30 and 18/20 (18 103 107), same mutated.v as before (see eco_mutants_2_2.rst)"
 eco_timing_2_2,2026-12-22,d942e55,checks,10,24533,3361.9,37.0,0.0,8.8,,,"make eco_timing_report: endpoint slack before and after at SS and FF, setup and hold, at 850 and 1000 MHz, worst paths through the new logic, 19 rerouted nets from the DEFs (see eco_timing_2_2.rst)"

@@ -283,14 +283,16 @@ Controls
 Not checked
 -----------
 
-- No fault moved SE or CLK of a used flop, so those two branches of ``used
-  spare flop scan and clock`` were not seen to fail. The SI branch and the
-  QN branch were.
+- No fault of this section moved SE or CLK of a used flop, so those two
+  branches of ``used spare flop scan and clock`` were not seen to fail
+  here. The SI branch and the QN branch were. Both were seen failing
+  later (section Further faults).
 - The floorplan check has no rule of its own for a used flop's SI. The
   existing chain items fail when it leaves its chain, as the
   ``unscanned`` fault shows.
 - The tie rule of a used spare looks at the driver of the input's net
-  alone. An input fed by a buffer of a tie net would pass.
+  alone. An input fed by a buffer of a tie net would pass. Both checks
+  follow buffers and inverters from section Further faults on.
 - The netlist check judges a used spare's cell against the cell of its
   role in the unused groups, not against the 2.1 netlist. The floorplan
   check compares with the 2.1 DEF.

@@ -103,9 +103,12 @@ every own check of the ECO'd layout passes at both grades: targets and
 clock report, floorplan with the used spares, scan shift through all eight
 chains, the four-state reset check with the new flops, equivalence of the
 routed netlist with the patched RTL, views, hand-off constraints and
-models, the timing record before and after the ECO
-(`runs/eco_timing_2_2.rst`) and the mapping derived from the two
-synthesized netlists (`doc/eco_mapping_2_2.rst`). The patched RTL is proved equal to 2.1 under the stated write rule
+models, and the mapping derived from the two synthesized netlists
+(`doc/eco_mapping_2_2.rst`). The timing record before and after the ECO
+(`runs/eco_timing_2_2.rst`) is written again in the same run and came out
+as committed; it fails on a missing, unread or inconsistent input
+(`runs/eco_timing_faults_2_2.rst`) and judges no slack, which sign-off
+does. The patched RTL is proved equal to 2.1 under the stated write rule
 and differs without it (`runs/eco_proofs_2_2.rst`). The directed W1C test
 passes on the patched copy and fails on the 2.1 RTL
 (`runs/eco_bench_2_2.rst`).
@@ -167,7 +170,7 @@ Known weak or not checked:
   is the directed W1C test on the 2.1 RTL, which fails at `STATUS` and
   `irq` (`runs/eco_bench_2_2.rst`).
 - The W1C test reads `STATUS` and `ERROR_INFO` at every `axi_clk` edge
-  from E - 16 to E + 36 that the control port can load a read at while the
+  from E - 12 to E + 36 that the control port can load a read at while the
   W1C takes effect at E. It cannot load one at E - 4, E - 2, E, E + 2 and
   E + 4, where the bit is seen through `irq` only, and for the break,
   whose `irq` waits for `busy`, not at all there. The runs whose response
@@ -222,9 +225,12 @@ Known weak or not checked:
   that decides 18 (`runs/eco_mutants_2_2.rst`).
 - The spare rules of the equivalence check follow a spare flop's output
   through repeaters to any scan input, and the scan shift simulation shows
-  that the chains are whole. They do not check the spares' inputs, nor the
-  D, clock and scan enable pins of the spare flops, which the floorplan
-  check holds (`runs/equiv_spares.rst`, `runs/check_spares.rst`).
+  that the chains are whole. For unused spares they do not check the
+  inputs, nor the D, clock and scan enable pins of the spare flops, which
+  the floorplan check holds (`runs/equiv_spares.rst`,
+  `runs/check_spares.rst`). For the spares that the 2.2 list names they
+  check the inputs and the flop's SI, SE and clock
+  (`runs/spare_checks_2_2.rst`).
 
 ## Release 2.1
 
@@ -413,7 +419,9 @@ the flow through placement at 1,000 MHz with the floorplan check, the
 equivalence proof of the placed netlist against the RTL, and the early
 sign-off of the placed DEF at both grades. It also writes the release 2.2
 patched copy (`make eco_copy`) and runs the lock, design and bench checks
-of `signoff/dceg_w1c.toml` on it, the W1C test included. `.ci/run` stops with a message
+of `signoff/dceg_w1c.toml` on it, the W1C test included, and judges both
+ECO levels early on the copy's synthesized netlist (`make eco_early`),
+since CI builds no ECO'd layout. `.ci/run` stops with a message
 when `FLOW_HOME` does not name the flow's installation.
 
 Synthesis reads the constraints at 850 MHz and every layout stage at
@@ -441,6 +449,7 @@ Synthesis reads the constraints at 850 MHz and every layout stage at
 | `make design_1g.json`, `make check_design_1g` | the design file of the 1 GHz configuration, generated from `design.json` with that grade's clock periods, and its check |
 | `make pin_table` | the pin table printed from a routed DEF (`PIN_DEF=`), as `flow/pins_1_3.tsv` was from the release 1.3 DEF |
 | `make eco_copy` | the release 2.2 patched copy in `build/eco/src`: `eco/rtl.patch`, `bench.patch`, `model.patch` and `reset_check.patch` applied exactly to the frozen files |
+| `make eco_early` | `signoff run --early` of `dceg_w1c` and `dceg_w1c_1g` on the patched copy's synthesized netlist |
 | `make eco_synth`, `make eco_equiv` | synthesis of the copy (the ECO's reference netlist) and the equivalence of a netlist with the patched RTL, after the spare rules with `eco/spares_used.txt` |
 | `make eco_layout` | the metal-only ECO on the routed 2.1 database (`eco/eco.tcl`): `build/eco/flow/12_w1c.*` with its report of spares, nets and endpoint slack; it stops unless the 2.1 final DEF, database and parasitics have the sums in `eco/start.md5` |
 | `make eco_timing_report` | the ECO's endpoint slack before and after at SS and FF at both grades, the worst paths through the new logic and the rerouted nets, written to `runs/eco_timing_2_2.rst` |
