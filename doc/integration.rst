@@ -643,6 +643,73 @@ SDC, with the reference pins of the port budgets named, and need none of
 the project's scripts. The two ``shift`` files differ only in the bound on
 the reset arrival, one core period of their grade.
 
+Timing models of 2.2 against 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every timing model of 2.2 differs from its 2.1 file in text, but only by
+fractions of a picosecond. ``make lib_compare`` (``scripts/lib_compare.py``)
+compared each Liberty file of ``build/eco/views`` with the file of the
+same name in ``build/views``, arc by arc and table by table, for both modes
+at SS, TT and FF (``runs/lib_compare_2_2.rst``). The two releases have the
+same cell, pins and arcs in every file, 729 arcs in each func model and 745
+in each shift model. The table indices, pin capacitances and transition and
+load limits are also unchanged. The compared files are those of the release
+run: the MD5 of each of the twelve equals the one that
+``runs/release_2_2.rst`` gives for 2.2 and ``runs/release_2_1.rst`` for 2.1.
+An arc counts as changed below when any value of its delay, transition or
+constraint tables differs.
+
+.. list-table:: Largest change of any table value between 2.1 and 2.2
+   :header-rows: 1
+
+   * - model
+     - arcs changed
+     - any arc
+     - setup and hold arcs
+     - clock tree path arcs
+   * - func SS
+     - 521 of 729
+     - 0.21 ps
+     - 0.10 ps
+     - 0.06 ps
+   * - func TT
+     - 532 of 729
+     - 0.14 ps
+     - 0.08 ps
+     - 0.05 ps
+   * - func FF
+     - 522 of 729
+     - 0.09 ps
+     - 0.06 ps
+     - 0.04 ps
+   * - shift SS
+     - 535 of 745
+     - 0.21 ps
+     - 0.10 ps
+     - 0.06 ps
+   * - shift TT
+     - 547 of 745
+     - 0.14 ps
+     - 0.08 ps
+     - 0.05 ps
+   * - shift FF
+     - 533 of 745
+     - 0.09 ps
+     - 0.06 ps
+     - 0.04 ps
+
+In every model the largest change is on the same arc, the clock-to-output
+arc of ``s_axi_rdata[4]`` from ``axi_clk``. Its early and late delays both
+grow, by 0.21 and 0.20 ps at SS. No other arc moved by more than 0.12 ps,
+and no port's arc by as much as 1 ps. The setup and hold figures are those
+of ``out_ready``, and the clock tree figures those of the
+``max_clock_tree_path`` arc of ``axi_clk``, which grows. Since a table lookup
+interpolates between the points compared, a chip timed with the 2.1
+models sees each port arc move by no more than these figures with 2.2,
+at any input transition and load within the tables. One set of models
+serves both grades, so this holds at 850 and 1,000 MHz. Most changes are a
+few steps of the 0.01 ps to which the tables are written.
+
 Estimates
 ---------
 

@@ -1,0 +1,170 @@
+Timing models of release 2.2 against release 2.1
+================================================
+
+The six Liberty models of the ECO'd layout against those of 2.1, arc by
+arc, to give the integration notes the amount by which each port's timing
+moved (``doc/integration.rst``, section Timing models of 2.2 against 2.1).
+Run on the working tree of commit 2bca419, with ``scripts/lib_compare.py``
+and ``lib_compare.mk`` not yet committed and the include not yet in the
+Makefile, so make read the include with ``-f``::
+
+   make -f Makefile -f lib_compare.mk lib_compare LIB_COMPARE_DIR=build/libcmp24/lib_compare
+
+It exited 0 in 2 s. The Makefile includes ``lib_compare.mk`` from the
+commit that adds this record, so the same run is ``make lib_compare``, and
+``make eco_views`` (part of ``make eco_checks`` and ``make signoff``) runs
+it on the 2.1 and 2.2 views. A repeat with ``make lib_compare`` on the
+same files gave the same summary lines.
+
+The compared files are the views of the release build. Their MD5s (first
+16 digits) equal those that ``runs/release_2_2.rst`` gives for
+``build/eco/views`` and ``runs/release_2_1.rst`` for ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - 2.1 (``build/views``)
+     - 2.2 (``build/eco/views``)
+   * - ``dceg.func.SS.lib``, ``TT``, ``FF``
+     - ced1c3409de96342, 402122dd183b790c, ea9ffb05ad2416fc
+     - efcb7ec1735c4a03, c8202b56d0a874e5, db9f368f0c345f9e
+   * - ``dceg.shift.SS.lib``, ``TT``, ``FF``
+     - c646d9d20cec1ba7, a03e248cb20e53be, b0f3887f01627fc9
+     - 024570fe7504397b, 792866f379ffb904, 3b17190019ccee1a
+
+Results
+-------
+
+Every pair passed. Both files of a pair hold the same cell, pins, arcs and
+table indices, and no pin capacitance, ``max_transition`` or
+``max_capacitance`` differs. The summary lines of ``dceg.func.SS.lib``::
+
+   summary: 729 arcs in both; largest change +0.21 ps (+0.21 x 1ps) at s_axi_rdata[4] <- axi_clk rising_edge sdf_cond=1'b1 cell_rise; arcs changed by more than 1 ps: 0
+   summary: largest pin capacitance change 0 x 1fF; tables with a different index 0; not compared: nothing
+   lib_compare: PASS: same cells, pins and arcs; largest change +0.21 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - arcs
+     - arcs changed
+     - largest change
+     - arcs over 1 ps
+   * - func SS
+     - 729
+     - 521
+     - +0.21 ps
+     - 0
+   * - func TT
+     - 729
+     - 532
+     - +0.14 ps
+     - 0
+   * - func FF
+     - 729
+     - 522
+     - +0.09 ps
+     - 0
+   * - shift SS
+     - 745
+     - 535
+     - +0.21 ps
+     - 0
+   * - shift TT
+     - 745
+     - 547
+     - +0.14 ps
+     - 0
+   * - shift FF
+     - 745
+     - 533
+     - +0.09 ps
+     - 0
+
+In all six the largest change is the rise delay of the early
+clock-to-output arc of ``s_axi_rdata[4]`` from ``axi_clk`` (the group with
+``sdf_cond``, which the writer uses for early times). Every other arc
+moved by at most 0.12 ps (``scan_out[0]`` in shift at SS), and the setup
+and hold arcs by at most 0.10 ps (``out_ready`` at SS). The
+``minimum_period`` arcs shortened by 0.018 to 0.026 ps. "Arcs changed"
+counts the arcs with any table value that differs.
+
+Failing inputs
+--------------
+
+Each was run as ``scripts/lib_compare.py build/views/dceg.func.SS.lib
+BAD`` on copies made in the work folder from ``dceg.func.SS.lib`` of 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - exit
+     - lines
+   * - the late ``irq`` arc deleted
+     - 1
+     - ``FAIL arc irq <- axi_clk rising_edge: in old file only``
+   * - ``s_axi_bready`` renamed ``s_axi_bready_n``
+     - 1
+     - ``FAIL pin s_axi_bready: in old file only``,
+       ``FAIL pin s_axi_bready_n: in new file only``
+   * - empty file
+     - 2
+     - ``lib_compare: FAIL: cannot compare: build/libcmp24/bad/empty.lib:
+       0 library groups, one expected``
+   * - first half of the file
+     - 2
+     - ``... truncated.lib: end of file: group timing from line 12698 is
+       not closed``
+   * - no file
+     - 2
+     - ``... [Errno 2] No such file or directory``
+   * - one ``irq`` delay 5 ps larger, with ``--max-ps 1``
+     - 1
+     - ``lib_compare: FAIL: irq <- axi_clk rising_edge sdf_cond=1'b1
+       cell_rise changed by +5 ps, above 1 ps (1 in all)``
+   * - the real pair with ``--max-ps 0.1``
+     - 1
+     - ``... s_axi_rdata[4] <- axi_clk rising_edge sdf_cond=1'b1 cell_rise
+       changed by +0.21 ps, above 0.1 ps (1 in all)``
+   * - the shift model of 2.2 against the func model
+     - 1
+     - ``lib_compare: FAIL: library dceg_func_SS against dceg_shift_SS;
+       ... (25 in all)``
+
+Without ``--max-ps`` the copy with the 5 ps change passed and reported it
+(``arc irq <- axi_clk rising_edge sdf_cond=1'b1: +5 ps``), since figures
+are not judged by default. Two more copies tested the conversions. In one,
+the load index of the ``irq`` output transition tables gained a point (20
+fF) and its last point moved from 92.16 to 100 fF, with values to match.
+Both ``irq`` arcs were reported with ``(index differs, interpolated)``,
+their rise transitions differing by +4.07 ps at 20 fF, as computed by
+hand (the copy also carries the 5 ps change above). The other copy,
+written in ns, gave the same figures as the original.
+
+The make target failed on a folder holding five of the six 2.2 models, one
+of them the copy without the ``irq`` arc::
+
+   lib_compare: FAIL: dceg.shift.FF.lib is in only one of build/views and build/libcmp24/views_partial
+   dceg.func.SS.lib:
+     lib_compare: FAIL: arc irq <- axi_clk rising_edge in old file only (1 in all)
+   make: *** [lib_compare.mk:18: lib_compare] Error 1
+
+On an empty folder it stopped with ``lib_compare: FAIL: no Liberty file in
+build/views or build/libcmp24/views_empty`` (``Error 2``).
+
+Not compared
+------------
+
+- The models' accuracy. ``dceg.compare.rst`` of each release holds the
+  models against flat timing.
+- The library's templates as such. Each table is compared at the index
+  points that its template or its own index gives.
+- Power and other non-timing groups. The models hold none, and the script
+  lists any that it skips.
+- Changes smaller than the 0.01 ps to which most table values are
+  written, which the files cannot show.
+- The LEF, netlist, SPEF and SDC views, which the release run checks
+  (``runs/release_2_2.rst``).

@@ -92,7 +92,7 @@ rest on typical-only SRAM views and are estimates.
 | bench regression | none | 1,320 of 1,320 runs at the 1 ns period (11 tests with `w1c`, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,320 of 1,320 at 1.176 ns | 1,200 of 1,200 on the mainline bench with the core-reset W1C of bit 4 | 1,200 of 1,200, the same bench | `make eco_regression`, `make regression` |
 | W1C rule | a W1C clears a sticky bit only if a read at its edge would show it (from 2.2) | `+test=w1c` passes; fails on the 2.1 RTL | the same | not met (the 2.1 behaviour) | the same | `runs/eco_bench_2_2.rst` |
 | equivalence | netlist equal to the RTL | routed netlist with its used spares equal to the patched RTL, spare rules met with the used list; the patched RTL equal to 2.1 at all 144 ports after a reset when no write sets `STATUS` bits [3:1], and a counterexample without that rule | the same | routed netlist equal to the RTL; the RTL equal to release 1.3's patched RTL | the same | sign-off `equiv`, `rtl`; `make eco_equiv`, `make prove_eco`, `make prove_eco_open`, `make prove_release` |
-| timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, at both grades; abstract with 2.1's size and pins | the same | every arc within 5 ps | the same | `make eco_views`, `make compare_views` |
+| timing models | agree with the routed block | every arc within 5 ps, both modes, SS, TT and FF, at both grades; abstract with 2.1's size and pins; 2.1's pins and arcs, none moved by more than 0.21 ps from 2.1 (`runs/lib_compare_2_2.rst`) | the same | every arc within 5 ps | the same | `make eco_views`, `make compare_views` |
 
 ## Status
 
@@ -453,10 +453,11 @@ Synthesis reads the constraints at 850 MHz and every layout stage at
 | `make eco_synth`, `make eco_equiv` | synthesis of the copy (the ECO's reference netlist) and the equivalence of a netlist with the patched RTL, after the spare rules with `eco/spares_used.txt` |
 | `make eco_layout` | the metal-only ECO on the routed 2.1 database (`eco/eco.tcl`): `build/eco/flow/12_w1c.*` with its report of spares, nets and endpoint slack; it stops unless the 2.1 final DEF, database and parasitics have the sums in `eco/start.md5` |
 | `make eco_timing_report` | the ECO's endpoint slack before and after at SS and FF at both grades, the worst paths through the new logic and the rerouted nets, written to `runs/eco_timing_2_2.rst` |
-| `make eco_checks` | every own check of the ECO'd layout: targets and clock report at both grades (`eco_check_targets_850` and so on), floorplan with the used spares, scan shift, reset check, equivalence, views (the 2.2 hand-off views in `build/eco/views`) with the abstract compared to 2.1's, the timing record, and both release proofs |
+| `make eco_checks` | every own check of the ECO'd layout: targets and clock report at both grades (`eco_check_targets_850` and so on), floorplan with the used spares, scan shift, reset check, equivalence, views (the 2.2 hand-off views in `build/eco/views`) with the abstract and timing models compared to 2.1's, the timing record, and both release proofs |
 | `make prove_eco`, `make prove_eco_open`, `make prove_eco_faults` | the patched RTL equal to 2.1 under the STATUS write rule, a counterexample without it, and faulty copies that must fail |
 | `make eco_regression` | the regression of the patched copy with the W1C test |
 | `make eco_spare_table`, `make eco_picture` | the spare table with the used spares marked (`doc/spare_groups_2_2.rst`) and the picture of the ECO'd corner (`doc/layout_eco_2_2.png`) |
+| `make lib_compare` | each Liberty file of 2.2 (`build/eco/views`) against 2.1's (`build/views`) arc by arc: the same pins and arcs, and the largest change listed (`runs/lib_compare_2_2.rst`) |
 | `make gds_digest`, `make gds_layers` | a GDS digest that a rebuild reproduces, and the layers whose shapes differ between two GDS files |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run` on both 2.1 configurations with the own scripts, then the ECO, `signoff run` on both ECO configurations and `make eco_checks` |
 | `make ci` | the continuous-integration steps above |
