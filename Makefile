@@ -350,6 +350,7 @@ $(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds_merge.py
 include eco_proofs.mk
 include eco_diff.mk
 include lib_compare.mk
+include eco_script_faults.mk
 
 # RELEASE 2.2 CHECKS
 # The routed checks and the view scripts read the final database as 11_final

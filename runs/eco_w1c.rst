@@ -137,8 +137,9 @@ a derived function by bit and role, and none was missing or left over. The
 last run took 189 s, of which the comparison took 73 s and the comparison
 with the fixes 86 s, with the failing run below beside it.
 
-To see the check fail, we changed the AO21 that drives the D of
-``info_valid`` (``_25993_``) into an OA21 in a copy of the patched netlist.
+To see the check fail, the AO21 that drives the D of
+``info_valid`` (``_25993_``) was changed into an OA21 in a copy of the
+patched netlist.
 The run exited 1 with ``info_valid`` not explained, no order fix that can
 sit at the clear's driver, 11 compare points unequal after the remaining
 two fixes, and three spare flags for the order NOR2 and inverter. A spare
@@ -148,3 +149,171 @@ and two flags, and a missing netlist gave exit 2.
 The synthesized netlists do not hold the routed cells, so the pins where
 each gated clear enters in 12_w1c (``_21907_/A1`` and the others above) are
 not checked by this script. The ECO'd netlist 12_w1c.v was not compared.
+
+Faults of the ECO script
+------------------------
+
+Only two checks of eco/eco.tcl had been seen failing, in the routing runs
+above. Each other check now has a fault of its own in
+``tests/faults/eco_script_*.patch``. A patch changes a copy of ``eco/`` so
+that the script itself reaches the bad state that one check looks for, and
+never touches the check. Its first line names the fault, and its second
+line (``expect:``) gives the text of the error that must stop the run.
+
+``make eco_script_faults`` (eco_script_faults.mk) first checks the start
+database against eco/start.md5. It then copies ``eco/`` and ``flow/`` for
+each case into a folder of its own, applies the patch with no offset or fuzz
+allowed, and runs the ECO stage as ``make eco_layout`` does, from
+``build/flow/11_final.odb`` and its SPEF, with results in the case's folder.
+A fault is caught when the run exits non-zero and its log holds the expected
+text. A run that passes, times out, or fails with another message fails the
+target and is named. A copy without a fault (control) runs first and must
+pass.
+
+It ran at commit a7f148c, with 4 threads and the runs one after the
+other:
+
+.. code-block:: text
+
+   make -f Makefile -f eco_script_faults.mk eco_script_faults ECO_SCRIPT_FAULTS_DIR=build/ecoscript24/faults
+
+The control run passed in 18 s, and its DEF has the MD5 of
+``build/eco/flow/12_w1c.def`` (f47c62043bcc). All 16 faults stopped at their
+own check, and the target passed in 126 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change in the copy
+     - error that stopped the run
+     - time (s)
+   * - ``value_inverter_direction``
+     - the inverter on a bit's QN is looked for among the net's drivers
+     - no inverter gives the value of u_seq.info_valid
+     - 6
+   * - ``clear_register_copied``
+     - the break bit's own register is given as its clear register
+     - the QN of u_seq.break_q has 2 loads beside the scan chain
+     - 6
+   * - ``clear_registers_swapped``
+     - the order and sequence bits swap clear registers
+     - _26194_/A1 is not within four levels of the D input of
+       u_seq.info_valid
+     - 6
+   * - ``flop_group_axi``
+     - the flop groups name ``spare_x00_y01_e`` (AXI part) for
+       ``spare_x00_y02_e``
+     - spare_x00_y01_e_flop is clocked by clknet_leaf_3_axi_clk, not by a
+       clk leaf
+     - 5
+   * - ``spare_flop_not_free``
+     - ``spare_x00_y02_w_flop`` D is put on its group's high net right after
+       the start database is read, as a flop already in use
+     - spare_x00_y02_w_flop is not free: its D is not on spare_x00_y02_w_low
+     - 7
+   * - ``mapping_inverter_order``
+     - each gate group gives its RVT inverter first, so the break bit takes
+       ``spare_x01_y01_w_inv_r``
+     - eco/spares_used.txt names ... (line below)
+     - 6
+   * - ``list_other_inverter``
+     - eco/spares_used.txt names ``spare_x01_y01_w_inv_r`` for the break bit
+     - eco/spares_used.txt names ... (line below)
+     - 6
+   * - ``spare_flop_scan_enable``
+     - the bit's value goes to the spare flop's SE instead of its D
+     - spare_x00_y02_e_flop/SE is not on its start net
+     - 6
+   * - ``spare_flop_scan_input``
+     - the spare flop's SI is put on its group's low net
+     - spare_x00_y02_e_flop/SI is not on its start net
+     - 6
+   * - ``spare_flop_clock``
+     - the spare flop moves to its bit's clock leaf, with the dont_touch
+       marks of both clock nets lifted
+     - spare_x00_y02_e_flop/CLK is not on its start net
+     - 6
+   * - ``route_count_suppressed``
+     - the router's count of violations after each iteration is suppressed
+       before detailed routing
+     - detailed routing reports no count of violations
+     - 8
+   * - ``route_cell_moved``
+     - ``_21907_`` moves one site to the right before routing
+     - detailed routing leaves 1 violations
+     - 7
+   * - ``cell_moved``
+     - ``_21907_`` moves one site to the right after routing
+     - cells changed: _21907_ changed from OAI21x1_ASAP7_75t_R {11610 22950}
+       R180 PLACED to OAI21x1_ASAP7_75t_R {11664 22950} R180 PLACED
+     - 7
+   * - ``cell_resized``
+     - ``_21907_`` takes its LVT master after routing
+     - cells changed: _21907_ changed from OAI21x1_ASAP7_75t_R {11610 22950}
+       R180 PLACED to OAI21x1_ASAP7_75t_L {11610 22950} R180 PLACED
+     - 8
+   * - ``cell_added``
+     - a BUFx2 (``w1c_order_buffer``) is created after routing
+     - cells changed: w1c_order_buffer added
+     - 8
+   * - ``cell_removed``
+     - the fill cell ``FILLER_0_92`` is deleted after routing
+     - cells changed: FILLER_0_92 removed
+     - 9
+
+The two mapping faults failed with these lines:
+
+.. code-block:: text
+
+   mapping_inverter_order: eco/spares_used.txt names spare_x00_y01_e_inv_l spare_x00_y01_e_inv_r spare_x00_y01_e_nor_a spare_x00_y01_e_nor_b spare_x00_y02_e_flop spare_x00_y02_w_flop spare_x01_y01_w_flop spare_x01_y01_w_inv_l spare_x01_y01_w_nor_a, the mapping uses spare_x00_y01_e_inv_l spare_x00_y01_e_inv_r spare_x00_y01_e_nor_a spare_x00_y01_e_nor_b spare_x00_y02_e_flop spare_x00_y02_w_flop spare_x01_y01_w_flop spare_x01_y01_w_inv_r spare_x01_y01_w_nor_a
+   list_other_inverter: eco/spares_used.txt names spare_x00_y01_e_inv_l spare_x00_y01_e_inv_r spare_x00_y01_e_nor_a spare_x00_y01_e_nor_b spare_x00_y02_e_flop spare_x00_y02_w_flop spare_x01_y01_w_flop spare_x01_y01_w_inv_r spare_x01_y01_w_nor_a, the mapping uses spare_x00_y01_e_inv_l spare_x00_y01_e_inv_r spare_x00_y01_e_nor_a spare_x00_y01_e_nor_b spare_x00_y02_e_flop spare_x00_y02_w_flop spare_x01_y01_w_flop spare_x01_y01_w_inv_l spare_x01_y01_w_nor_a
+
+Notes on the faults:
+
+- The violation in ``route_cell_moved`` is real. The moved OAI21 overlaps
+  the pins of the flop beside it, and the router left one M1 short between
+  ``_02549_`` and ``_06519_``, which it cannot repair. The same move after
+  routing reaches the cell check instead (``cell_moved``).
+- ``route_count_suppressed`` breaks the report, not the routing. The router
+  still finished with no violation.
+- A first try moved the spare flop's clock without lifting the marks.
+  The database refused to disconnect CLK from its dont_touch clock net, so
+  the run stopped before the script's check. The CLK branch of that check
+  is reached only when both marks are lifted, as in ``spare_flop_clock``.
+- ``spare_flop_not_free`` stands for a start database in which the flop is
+  already in use. A first try ran the script on its own result (the
+  control's 12_w1c.odb) instead. That run stopped earlier, at the depth check, because
+  the order clear now enters through the NOR2 and inverter
+  (spare_x00_y01_e_nor_a/A is not within four levels of the D input of
+  u_seq.info_valid).
+
+To see the target itself fail, it ran on a folder of four bad cases
+(``ECO_SCRIPT_FAULT_PATCH_DIR=build/ecoscript24/badfaults``). The target
+exited 2 with 4 of 5 cases failed, and the control run passed:
+
+- a patch without its ``expect:`` line was refused before it ran;
+- a hunk two lines off was refused as not applying exactly;
+- with the spare flop's SE left open, the run failed with a script error at
+  the start-net check, not with that check's text, and the case was named;
+- without the removal of the old wires of the changed nets, the run passed
+  and the case was named. The router routed those nets anew all the same.
+
+A start folder without the released sums (``ECO_START_DIR`` set to the
+control's results) stopped the target before any run.
+
+Not seen failing:
+
+- The start-net check of the spare flops ends in a script error, not in its
+  own message, when CLK, SI or SE is left unconnected. The run still fails.
+- Nothing checks that a used spare flop's QN stays on its scan net. When a
+  new net took that QN, the run failed only later, with a script error
+  while the rerouted nets were listed (a net without a wire), not at a
+  check.
+- The antenna count is reported but never checked, and nets that are
+  rerouted without changed pins are listed but do not fail the run. The
+  sign-off run covers both (antennas, and the bound of 20 rerouted nets in
+  ``[frozen]``).
+- The errors of the helper procedures (no cell, a register that matches no
+  cell or several, an output pin on no signal net) and a failed endpoint
+  slack session were not provoked.
