@@ -136,3 +136,9 @@ ci_2_2_e,2026-12-22,3fad0a6,ci,10,,,,,,,,".ci/run in a fresh clone with only PAT
 ci_2_2_f,2026-12-22,989996e,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 319 s"
 ci_2_2_g,2026-12-22,bd73d0b,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 308 s"
 ci_2_2_h,2026-12-23,becfb9e,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 8 passed, 0 failed in 326 s"
+spare_checks_undriven_2_2,2026-12-23,c5aecad,checks,10,,,,,,,,"floorplan check with the undriven-input rule on tests/faults/spare_used_undriven.tcl (direct, buf): spare_ties fails on both, the check as it stood passed direct; controls on the 2.1 and ECO'd layouts equal but for the PASS wording (see spare_checks_2_2.rst)"
+early_w1c_try,2026-12-23,c5aecad,early,10,,,,,,,,"signoff run signoff/dceg_w1c.toml --early build/eco/syn/dceg.v: SIGNOFF PARTIAL, lock, exceptions (3), constrained (19), sdc (21) passed in 30 s; became make eco_early in CI"
+eco_timing_faults_2_2,2026-12-23,2bca419,checks,10,,,,,,,,"scripts/eco_timing_report.py on bad inputs: a bad slack line, an empty path report and an ECO report without rerouted nets exit 1, a used list one inverter short is not caught; control equal to the committed record (see eco_timing_faults_2_2.rst)"
+ci_2_2_i,2026-12-23,1ca7076,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 368 s, eco_early (both ECO levels early on the patched netlist, 69 s) included"
+lib_compare_2_2,2026-12-23,2bca419,views,10,,,,,,,,"make lib_compare on the release views: six Liberty pairs with the same pins and arcs, largest change 0.21 ps (s_axi_rdata[4] from axi_clk, SS); bad inputs fail (see lib_compare_2_2.rst)"
+eco_script_faults_2_2,2026-12-23,a7f148c,eco,10,,,,,,,,"make eco_script_faults: 16 faults of eco/eco.tcl each stopped by its own check, control passed with the release DEF, 126 s at 4 threads; the target failed on 4 bad cases (see eco_w1c.rst)"
