@@ -348,6 +348,7 @@ $(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds_merge.py
 	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS))
 
 include eco_proofs.mk
+include eco_bench_faults.mk
 include eco_diff.mk
 include lib_compare.mk
 include eco_script_faults.mk

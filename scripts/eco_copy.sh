@@ -19,16 +19,18 @@ cp -r rtl tb tests constraints models design.json design_1g.json "$work/" || exi
 
 # PATCHES
 # Each must apply exactly: an offset, fuzz or rejected hunk means that the
-# patch no longer matches the frozen files.
+# patch no longer matches the frozen files. patch is not run silent, since
+# its silent mode leaves out the lines that report an offset; every line
+# other than the name of a patched file then counts as a fault.
 status=0
 for patch_file in "$@"; do
     if [ ! -s "$patch_file" ]; then
         echo "eco_copy: $patch_file is missing or empty"
         exit 1
     fi
-    output=$(patch -p1 -F0 -N -s --no-backup-if-mismatch -r - -d "$work" < "$patch_file" 2>&1)
+    output=$(patch -p1 -F0 -N --no-backup-if-mismatch -r - -d "$work" < "$patch_file" 2>&1)
     result=$?
-    if [ $result -ne 0 ] || grep -qiE "offset|fuzz|fail|reject|reversed|malformed" <<< "$output"; then
+    if [ $result -ne 0 ] || grep -v '^patching file ' <<< "$output" | grep -q .; then
         echo "eco_copy: $patch_file does not apply exactly"
         echo "$output"
         status=1

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import sys
+from pathlib import Path
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(
+        description="Judge the runs of make eco_bench_faults: every fault run must stop at a BENCH FAIL "
+                    "and every control run must pass.")
+    parser.add_argument("folder", type=Path, help="ECO_BENCH_FAULTS_DIR, one subfolder a case")
+    parser.add_argument("--control", required=True, help="the case without a fault")
+    parser.add_argument("--faults", nargs="+", required=True)
+    parser.add_argument("--select", nargs="+", required=True, help="simulators that each case must have run in")
+    parser.add_argument("--label", default="")
+    return parser.parse_args()
+
+
+def read_runs(case_dir, simulators):
+    """The case's runs by simulator, or the reason why there are none."""
+    problem = case_dir / "problem"
+    if problem.exists():
+        return None, problem.read_text().strip() or "a step failed without a reason"
+    table = case_dir / "bench" / "runs.csv"
+    if not table.exists():
+        return None, f"no {table}"
+    try:
+        with table.open(newline="") as stream:
+            rows = list(csv.DictReader(stream))
+    except (OSError, csv.Error) as error:
+        return None, f"cannot read {table}: {error}"
+    runs = {}
+    for row in rows:
+        if row.get("simulator") in runs:
+            return None, f"{table} holds two runs of {row['simulator']}"
+        runs[row.get("simulator")] = row
+    missing = [name for name in simulators if name not in runs]
+    if missing:
+        return None, f"{table} holds no run of {', '.join(missing)}"
+    return runs, ""
+
+
+def judge(runs, simulators, is_control):
+    """(passed, one text a simulator) for a case."""
+    passed = True
+    texts = []
+    for name in simulators:
+        row = runs[name]
+        verdict, message, seconds = row["verdict"], row["first_failure"], row["seconds"]
+        if is_control:
+            good = verdict == "pass"
+            text = f"{name}: {'pass' if good else verdict + ': ' + message} ({seconds} s)"
+        else:
+            good = verdict == "fail" and message.startswith("BENCH FAIL")
+            if good:
+                text = f"{name}: {message} ({seconds} s)"
+            elif verdict == "pass":
+                text = f"{name}: SURVIVED, the test passed ({seconds} s)"
+            else:
+                text = f"{name}: {verdict.upper()}, not a BENCH FAIL: {message or 'no message'} ({seconds} s)"
+        passed = passed and good
+        texts.append(text)
+    return passed, texts
+
+
+def rst_cell(text):
+    return text.replace("\\", "\\\\").replace("`", "\\`").replace("*", "\\*")
+
+
+def main():
+    arguments = parse_arguments()
+    results = []
+    for name in [arguments.control] + arguments.faults:
+        is_control = name == arguments.control
+        runs, problem = read_runs(arguments.folder / name, arguments.select)
+        if runs is None:
+            passed, texts = False, [f"NOT RUN: {problem}"]
+        else:
+            passed, texts = judge(runs, arguments.select, is_control)
+        results.append((name, is_control, passed, texts))
+        word = ("passed" if passed else "FAILED") if is_control else ("caught" if passed else "NOT CAUGHT")
+        for text in texts:
+            print(f"eco_bench_faults: {name}: {word}: {text}")
+
+    # SUMMARY TABLE
+    lines = [f"Written by ``scripts/eco_bench_faults.py`` from ``{arguments.folder}``"
+             + (f", {arguments.label}." if arguments.label else "."), "",
+             ".. list-table::", "   :header-rows: 1", "   :widths: 25 12 63", "",
+             "   * - case", "     - result", "     - runs"]
+    for name, is_control, passed, texts in results:
+        word = ("pass" if passed else "FAIL") if is_control else ("caught" if passed else "FAIL")
+        lines += [f"   * - ``{name}``", f"     - {word}", f"     - {rst_cell(texts[0])}"]
+        lines += [f"\n       {rst_cell(text)}" for text in texts[1:]]
+    (arguments.folder / "summary.rst").write_text("\n".join(lines) + "\n")
+
+    control_ok = results[0][2]
+    missed = [name for name, is_control, passed, _ in results if not is_control and not passed]
+    caught = len(arguments.faults) - len(missed)
+    if control_ok and not missed:
+        print(f"eco_bench_faults: PASS: control passed, {caught} of {len(arguments.faults)} faults stopped at a "
+              f"BENCH FAIL in every run ({' '.join(arguments.select)})")
+        return 0
+    reasons = []
+    if not control_ok:
+        reasons.append("the control did not pass")
+    if missed:
+        reasons.append(f"{len(missed)} of {len(arguments.faults)} faults not caught in every run: {' '.join(missed)}")
+    print(f"eco_bench_faults: FAIL: {', '.join(reasons)}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
