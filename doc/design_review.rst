@@ -723,7 +723,10 @@ the spare settings and run records.
      - sign-off ``frozen`` at ``dceg_w1c`` and ``dceg_w1c_1g`` (cells
        added, removed, moved and resized 0); ``make eco_check_floorplan``
        and the spare rules of ``make eco_equiv`` on the ECO'd layout with
-       the list (``runs/spare_checks_2_2.rst``)
+       the list (``runs/spare_checks_2_2.rst``); the ECO stage stops on a
+       cell added, removed, moved or resized and on a used list that
+       differs from its mapping, each seen on a fault
+       (``make eco_script_faults``, ``runs/eco_w1c.rst``)
    * - H5
      - low
      - "Every layer that the ECO leaves untouched is kept" can only be
@@ -735,4 +738,5 @@ the spare settings and run records.
        run (commit 984cb54, before the ECO script of f6da09c). The levels
        ``dceg_w1c`` and ``dceg_w1c_1g`` are added to the names.
      - sign-off ``frozen`` (layers) at both ECO levels; the ECO stage
-       fails on a rerouted wire on V6 or above (``runs/eco_w1c.rst``)
+       fails on a rerouted wire on V6 or above and on one outside the
+       control corner, each seen on a fault (``runs/eco_w1c.rst``)

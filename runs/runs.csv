@@ -144,3 +144,4 @@ lib_compare_2_2,2026-12-23,2bca419,views,10,,,,,,,,"make lib_compare on the rele
 eco_script_faults_2_2,2026-12-23,a7f148c,eco,10,,,,,,,,"make eco_script_faults: 16 faults of eco/eco.tcl each stopped by its own check, control passed with the release DEF, 126 s at 4 threads; the target failed on 4 bad cases (see eco_w1c.rst)"
 eco_bench_faults_2_2,2026-12-23,124de4f,bench,10,,,,,,,,"make eco_bench_faults: 8 faults of the shown clears each stopped at a BENCH FAIL of the W1C test in both simulators at 1.176 and 1.0 ns, control passed; 327 s at 1.176 ns from the working tree; the target failed on 7 bad inputs (see eco_bench_faults_2_2.rst)"
 eco_copy_offset_2_2,2026-12-23,124de4f,bench,10,,,,,,,,"scripts/eco_copy.sh on eco/rtl.patch with its hunk moved 4 lines: exit 0 as it stood (patch -s hid the offset), exit 1 after the change; the committed patches still apply exactly (see eco_bench_faults_2_2.rst)"
+ci_2_2_j,2026-12-23,612480d,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 360 s"
