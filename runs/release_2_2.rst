@@ -1,29 +1,32 @@
 Release 2.2 sign-off run
 ========================
 
-Release 2.2 is commit 3fad0a6. The release run was made in a fresh clone of
+Release 2.2 is commit 612480d. The release run was made in a fresh clone of
 that commit, with an empty build folder and only ``PATH``, ``HOME``,
 ``FLOW_HOME`` and ``PDK_ROOT`` in the environment::
 
-   git clone /work/main rel23 && cd rel23 && ln -s /var/cache/rel23 build
+   git clone /work/main rel24 && cd rel24 && ln -s /var/cache/rel24 build
    env -i PATH=... HOME=/root FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk \
      make signoff SIGNOFF_FLAGS=--release
 
 It rebuilt synthesis and the 2.1 layout, signed it off at both grades with
 the own checks of 2.1, then built the patched copy, its synthesis and the
 ECO'd layout, signed that off at both grades and ran the own checks of
-the ECO'd layout. It ended with exit 0 after 3,384 s (22:44 to 23:41). No
-other job ran on the machine in that time.
+the ECO'd layout. It ended with exit 0 after 3,512 s (2026-12-23, 01:22 to
+02:21). No other job ran on the machine in that time.
 
-Commit 3fad0a6 follows the first release run of 2.2 (commit 2613fdd, the
-section at the end). It adds the W1C test's reads at every edge the port
-allows (``eco/bench.patch``), the spare rules for a used flop's clock and
-for ties through repeaters, the reset check's spare names from
-``eco/spares_used.txt``, the ECO's start check against ``eco/start.md5``,
-and two own checks in ``make eco_checks``: the timing record
-(``make eco_timing_report``) and the mapping from the netlists
-(``make eco_diff``). The RTL, the 2.1 design and the ECO script are those
-of 2613fdd, and the ECO'd layout is the same.
+Commit 612480d follows the second release run of 2.2 (commit 3fad0a6,
+section Earlier release runs). The RTL, the 2.1 design, the patches and
+the ECO script are those of 3fad0a6, and the layouts are the same. It
+changes checks and records only: the floorplan check fails a used spare's
+input on a net with no driver (``runs/spare_checks_2_2.rst``), ``make
+eco_views`` also compares the 2.2 timing models with 2.1's (``make
+lib_compare``, ``runs/lib_compare_2_2.rst``), ``scripts/eco_copy.sh``
+fails on a patch that applies with an offset, the Makefile names every
+ECO patch, and CI judges both ECO levels early. The new fault targets
+``make eco_bench_faults`` and ``make eco_script_faults`` are not part of
+``make signoff``; they ran on the working tree
+(``runs/eco_bench_faults_2_2.rst``, ``runs/eco_w1c.rst``).
 
 Sign-off
 --------
@@ -87,30 +90,33 @@ Each of these passed, for 2.1 and then for the ECO'd layout (the
 - views, the models against flat timing (every arc within 5 ps, worst
   +1.4 ps), the hand-off SDC checks of both modes at both grades, and
   ``check_views``; for 2.2 also ``lef_compare: PASS: same macro header and
-  pins, obstructions differ`` (M3 to M5);
+  pins, obstructions differ`` (M3 to M5) and ``lib_compare: PASS: same
+  cells, pins and arcs`` for all six Liberty models, the largest change
+  +0.21 ps at SS, +0.14 ps at TT and +0.09 ps at FF;
 - ``make prove_release``: the 2.1 RTL equal to release 1.3's patched RTL
-  at 144 ports (287 s);
+  at 144 ports (286 s);
 - ``make prove_eco``: the patched RTL equal to 2.1 at 144 ports under the
-  rule that no write sets ``STATUS`` bits [3:1] (592 s), and
+  rule that no write sets ``STATUS`` bits [3:1] (641 s), and
   ``make prove_eco_open``: a counterexample without the rule in
-  ``axi_clk`` cycle 14 (910 s);
+  ``axi_clk`` cycle 14, step 2 of 4 (951 s);
 - the ECO's start check against ``eco/start.md5`` (silent when it passes);
 - ``make eco_timing_report``, which wrote ``runs/eco_timing_2_2.rst``, and
   ``eco_diff: PASS: 13 registers changed, 3 new, 0 not explained, 0 spare
-  flags`` (174 s), which wrote ``doc/eco_mapping_2_2.rst``. After the run
+  flags`` (193 s), which wrote ``doc/eco_mapping_2_2.rst``. After the run
   ``git status`` in the clone was clean, so both generated files came out
   byte for byte as committed.
 
 Reproduction
 ------------
 
-The final DEFs equal those of the working build and of the first run:
+The final DEFs equal those of the working build and of the earlier runs:
 ``build/flow/11_final.def`` MD5 269351e1b855e401 (the 2.1 release's) and
 ``build/eco/flow/12_w1c.def`` MD5 f47c62043bccaf73
 (``runs/eco_gds_2_2.rst``). The GDS files give the
 digests with times zeroed of ``scripts/gds_digest.py``:
 dc805e2536a44b9053a5646325045806 for 2.1 and
-6fca6a5da68a4c7f647e3e585cd1f42b for 2.2, the same as the working build.
+6fca6a5da68a4c7f647e3e585cd1f42b for 2.2, the same as the working build
+and the earlier runs.
 The plain MD5 of a GDS file is not reproducible, because the file holds
 the time at which it was written (``runs/gds_digest.rst``).
 
@@ -130,7 +136,7 @@ Hand-off views
 The views of the ECO'd layout are in ``build/eco/views``, those of 2.1 in
 ``build/views``. The 2.1 views of this run equal the 2.1 release record's
 (``runs/release_2_1.rst``) but for the GDS, whose digest with times zeroed
-is equal. The 2.2 views equal those of the first run. MD5, first 16
+is equal. The 2.2 views equal those of the earlier runs. MD5, first 16
 digits:
 
 .. list-table::
@@ -159,12 +165,26 @@ Not part of this run: the bench regressions of both releases, the mutant
 draws other than sign-off's default and the mutant proofs, which ran on the
 working tree (``runs/eco_bench_2_2.rst``, ``runs/eco_mutants_2_2.rst``).
 
-First release run (2613fdd)
----------------------------
+Earlier release runs
+--------------------
+
+The second release run of 2.2, in a fresh clone of 3fad0a6 on
+2026-12-22, ended with exit 0 after 3,384 s (22:44 to 23:41) with no other
+job on the machine, and gave the same four verdicts, slacks, frozen items,
+ECO goals, final DEFs, views and GDS digests as the run above. Its
+``prove_release`` took 287 s, ``prove_eco`` 592 s, ``prove_eco_open``
+910 s and ``eco_diff`` 174 s. Its own checks were those above but for the
+undriven-input rule of the floorplan check and ``lib_compare``.
 
 The first release run of 2.2, in a fresh clone of 2613fdd, ended with exit
 0 after 3,118 s, with the same four verdicts, slacks, frozen items, ECO
-goals and final DEFs as the run above. The other work on the machine in
+goals and final DEFs as the runs above. Commit 3fad0a6 then added the W1C
+test's reads at every edge the port allows (``eco/bench.patch``), the
+spare rules for a used flop's clock and for ties through repeaters, the
+reset check's spare names from ``eco/spares_used.txt``, the ECO's start
+check against ``eco/start.md5``, and two own checks in ``make
+eco_checks``: the timing record (``make eco_timing_report``) and the
+mapping from the netlists (``make eco_diff``). The other work on the machine in
 that time was one mutant proof job (at most 8 threads) and, from 20:14 to
 20:16, one seed-3 mutant draw with four jobs (``seed3_quiet_a`` in
 ``runs/eco_mutants_2_2.rst``). Its ``prove_release`` took 295 s,

@@ -37,14 +37,15 @@ signed off at 850 MHz (`signoff/dceg_w1c.toml`, level `dceg_w1c`) and at
 base layers, clock tree and the layers V6 to M9. The ECO'd corner is
 pictured in [doc/layout_eco_2_2.png](doc/layout_eco_2_2.png).
 
-Release 2.2 is commit 3fad0a6. `make signoff SIGNOFF_FLAGS=--release` in
+Release 2.2 is commit 612480d. `make signoff SIGNOFF_FLAGS=--release` in
 a fresh clone of it ended in SIGNOFF PASS for all four levels, `dceg`,
 `dceg_1g`, `dceg_w1c` and `dceg_w1c_1g`, with every own check of both
-layouts passing (`runs/release_2_2.rst`). A first release run of 2613fdd
-had given the same verdicts, figures and layouts, before the W1C test
-read every edge and before the ECO's timing record and netlist mapping
-joined the own checks. Later commits change only this README and `runs/`.
-What stays open is listed under Status below.
+layouts passing (`runs/release_2_2.rst`). Release runs of 2613fdd and
+3fad0a6 had given the same verdicts, figures and layouts with fewer own
+checks; 612480d adds checks and records only (the floorplan check's
+undriven-input rule, the comparison of the 2.2 timing models with 2.1's,
+an exact-patch check that had missed offsets). Later commits change only
+documentation and `runs/`. What stays open is listed under Status below.
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ groups and 15,575 decaps to the layout of release 2.0. Both are signed
 off at two speed grades: 850 MHz, the specification's clock, and
 1,000 MHz, with the locked limits of each grade. The figures of both
 releases come from `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
-of the release commit 3fad0a6 (`runs/release_2_2.rst`), which rebuilt 2.1
+of the release commit 612480d (`runs/release_2_2.rst`), which rebuilt 2.1
 to its recorded final DEF and then the ECO'd layout; the bench
 regressions, the mutant draws beside sign-off's default and the mutant
 proofs ran on the working tree (`runs/eco_bench_2_2.rst`,
@@ -103,7 +104,8 @@ every own check of the ECO'd layout passes at both grades: targets and
 clock report, floorplan with the used spares, scan shift through all eight
 chains, the four-state reset check with the new flops, equivalence of the
 routed netlist with the patched RTL, views, hand-off constraints and
-models, and the mapping derived from the two synthesized netlists
+models, the timing models against 2.1's (same pins and arcs, no arc moved
+by more than 0.21 ps), and the mapping derived from the two synthesized netlists
 (`doc/eco_mapping_2_2.rst`). The timing record before and after the ECO
 (`runs/eco_timing_2_2.rst`) is written again in the same run and came out
 as committed; it fails on a missing, unread or inconsistent input
