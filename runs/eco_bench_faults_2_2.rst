@@ -3,10 +3,12 @@ Release 2.2 W1C test against faults in the shown clears
 
 No mutant of sign-off's draws lies in the three shown flops of
 ``eco/rtl.patch`` or in their gated clears (``runs/eco_mutants_2_2.rst``).
-We wrote eight faults of that logic as patches in ``tests/faults/`` and
-ran the W1C test of the patched bench on each. Every fault stopped at a
-``BENCH FAIL`` in both simulators, at 1.176 ns and at 1 ns, and the copy
-without a fault passed. No fault survived.
+Eight faults of that logic were written as patches in ``tests/faults/``,
+and the W1C test of the patched bench ran on each. Every fault stopped at
+a ``BENCH FAIL`` in both simulators, at 1.176 ns and at 1 ns, and the copy
+without a fault passed. No fault survived. A ninth fault, in the
+``ERROR_INFO`` record alone, followed (section A fault of ERROR_INFO
+alone) and was caught as well.
 
 The faults
 ----------
@@ -87,7 +89,7 @@ that passes, a patch that does not apply, a failed build, a missing run or
 a time-out (60 s by default) fails the target and is named.
 
 The target writes nothing under ``ECO_DIR``. The Makefile must include
-the new file, and we ran it in a copy of the working tree at commit
+the new file, and it ran in a copy of the working tree at commit
 af2bb27, with the faults, ``eco_bench_faults.mk`` and the script as
 here and the line ``include eco_bench_faults.mk`` added after ``include
 eco_proofs.mk`` (``build/benchfaults24/tree``)::
@@ -184,7 +186,7 @@ but ``eco_break_shown_two_stages``, where Verilator failed in the same
 case at edge 31389 (cycle 31464, time 37002000), with the W1C placed one
 ``axi_clk`` cycle later. The bench draws its choices with ``$urandom``,
 whose sequence is not the same in the two simulators. That is the likely
-cause, but we did not trace it. At 1 ns (``faults_1.0`` beside it) every
+cause; it was not traced. At 1 ns (``faults_1.0`` beside it) every
 fault failed at the same edge and cycle as at 1.176 ns in each simulator,
 and the runs took 0.18 to 3.90 s.
 
@@ -275,6 +277,27 @@ with these files added, default work folder ``build/eco_bench_faults``) at
 with the same first ``BENCH FAIL`` line for every fault and simulator as
 in the table above.
 
+A fault of ERROR_INFO alone
+---------------------------
+
+``eco_record_clear_ungated.patch`` keeps the lane and slot of ``ERROR_INFO``
+with the release 2.1 term ``info_valid & ~order_clear`` in place of
+``info_kept``, while the order error itself keeps the gated clear: the new
+term was written into the bit's line but not into the record's two
+conditions beside it. Where the bit is set in the ``clk`` cycle before the
+clear acts, the bit stays set and the record is cleared. It joined
+``ECO_BENCH_FAULTS`` after the runs above and ran alone with the control,
+on the working tree at commit 99f1adb, at both periods::
+
+   make eco_bench_faults ECO_BENCH_FAULTS=eco_record_clear_ungated ECO_BENCH_FAULTS_DIR=build/rf24/run
+   make eco_bench_faults ECO_BENCH_FAULTS=eco_record_clear_ungated ECO_BENCH_FAULTS_DIR=build/rf24/run10 ECO_BENCH_FAULTS_PERIOD_NS=1.0
+
+Both passed (58 s and 61 s), the control passing and the fault stopped in
+both simulators at the same read, an ``ERROR_INFO`` read with ``STATUS``
+as expected::
+
+   BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E: ERROR_INFO read at axi_clk edge 20231 (E + 12) gave 80000000, 80000718 expected
+
 Not run and open
 ----------------
 
@@ -282,10 +305,10 @@ Not run and open
   faults.
 - Only the W1C test was run, with seed 12 and start 0. Other seeds, starts
   1, 2 and x, and the other tests of the bench were not run on the faults.
-- No fault changes ``ERROR_INFO`` alone, because in the new logic the
-  record and the order error share ``info_kept``. The two faults of that
-  term were caught by the bit (``STATUS`` or ``irq``), not by the
-  ``ERROR_INFO`` reads.
+- The faults of the table above all change the bit, since the record and
+  the order error share ``info_kept``, and they were caught by the bit
+  (``STATUS`` or ``irq``). The ninth fault below changes ``ERROR_INFO``
+  alone.
 - The faults were not run on a netlist, and sign-off's mutant draws were
   not repeated.
 - The runs above were made with ``scripts/eco_copy.sh`` as it stood,

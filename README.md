@@ -45,7 +45,8 @@ layouts passing (`runs/release_2_2.rst`). Release runs of 2613fdd and
 checks; 612480d adds checks and records only (the floorplan check's
 undriven-input rule, the comparison of the 2.2 timing models with 2.1's,
 an exact-patch check that had missed offsets). Later commits change only
-documentation and `runs/`. What stays open is listed under Status below.
+documentation, `runs/` and the list of faults of `make eco_bench_faults`
+(one fault added), none of which `make signoff` reads. What stays open is listed under Status below.
 
 ## Targets and results
 
@@ -226,10 +227,10 @@ Known weak or not checked:
   settled it once beside another job, so the project's proof is the one
   that decides 18 (`runs/eco_mutants_2_2.rst`).
 - No mutant of sign-off's draws lies in the three shown flops or their
-  gated clears. Eight faults of that logic written for the project each
-  fail the W1C test in both simulators at both periods
-  (`make eco_bench_faults`), but only with seed 12 from a zero start, and
-  none changes `ERROR_INFO` alone (`runs/eco_bench_faults_2_2.rst`).
+  gated clears. Nine faults of that logic written for the project, one of
+  them in the `ERROR_INFO` record alone, each fail the W1C test in both
+  simulators at both periods (`make eco_bench_faults`), but only with seed
+  12 from a zero start (`runs/eco_bench_faults_2_2.rst`).
 - The ECO script stops on each of its own checks when a fault reaches it
   (`make eco_script_faults`). It does not check that a used spare flop's
   output stays on its scan net, nor the router's antenna count; the spare
@@ -468,7 +469,7 @@ Synthesis reads the constraints at 850 MHz and every layout stage at
 | `make eco_checks` | every own check of the ECO'd layout: targets and clock report at both grades (`eco_check_targets_850` and so on), floorplan with the used spares, scan shift, reset check, equivalence, views (the 2.2 hand-off views in `build/eco/views`) with the abstract and timing models compared to 2.1's, the timing record, and both release proofs |
 | `make prove_eco`, `make prove_eco_open`, `make prove_eco_faults` | the patched RTL equal to 2.1 under the STATUS write rule, a counterexample without it, and faulty copies that must fail |
 | `make eco_regression` | the regression of the patched copy with the W1C test |
-| `make eco_bench_faults` | eight faults of the shown clears (`tests/faults/eco_*.patch` named in `eco_bench_faults.mk`), each applied to a copy of the patched RTL, must fail the W1C test in both simulators, and the unfaulted copy must pass (`runs/eco_bench_faults_2_2.rst`) |
+| `make eco_bench_faults` | nine faults of the shown clears (`tests/faults/eco_*.patch` named in `eco_bench_faults.mk`), each applied to a copy of the patched RTL, must fail the W1C test in both simulators, and the unfaulted copy must pass (`runs/eco_bench_faults_2_2.rst`) |
 | `make eco_script_faults` | sixteen faults of `eco/eco.tcl` (`tests/faults/eco_script_*.patch`) run from the released 2.1 database, each stopped by its own check, and the unfaulted control passes (`runs/eco_w1c.rst`, section Faults of the ECO script) |
 | `make eco_spare_table`, `make eco_picture` | the spare table with the used spares marked (`doc/spare_groups_2_2.rst`) and the picture of the ECO'd corner (`doc/layout_eco_2_2.png`) |
 | `make lib_compare` | each Liberty file of 2.2 (`build/eco/views`) against 2.1's (`build/views`) arc by arc: the same pins and arcs, and the largest change listed (`runs/lib_compare_2_2.rst`) |
