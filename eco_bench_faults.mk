@@ -11,7 +11,7 @@ ECO_BENCH_FAULTS ?= eco_order_record_dropped eco_order_clear_ungated eco_order_g
   eco_sequence_clear_from_bit eco_sequence_shown_two_stages eco_break_shown_next eco_break_shown_two_stages \
   eco_record_clear_ungated
 ECO_BENCH_FAULTS_TEST ?= w1c
-ECO_BENCH_FAULTS_SEED ?= 12
+ECO_BENCH_FAULTS_SEED ?= 1-10
 ECO_BENCH_FAULTS_PERIOD_NS ?= 1.176
 ECO_BENCH_FAULTS_SELECT ?= $(REGRESSION_SELECT)
 ECO_BENCH_FAULTS_JOBS ?= 4

@@ -298,13 +298,37 @@ as expected::
 
    BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E: ERROR_INFO read at axi_clk edge 20231 (E + 12) gave 80000000, 80000718 expected
 
+Seeds 1 to 10
+-------------
+
+``scripts/eco_bench_faults.py`` took one run a simulator and stopped with
+``holds two runs of simulator`` on a case with more seeds, so a run with
+``ECO_BENCH_FAULTS_SEED=1-10`` failed at its summary although every run
+had done as it should. The script now names a run by simulator, seed and
+start, fails on a run named twice and judges every run. Seen on copies of
+two cases (``build/rf24/bad`` and ``bad2``): a fault table with a row
+repeated stopped with ``holds two runs of simulator, seed 1, start 0``, and
+one with seed 5 of the simulator set to pass stopped with ``simulator, seed
+5, start 0: SURVIVED, the test passed``; both exited 1. The default is now
+seeds 1 to 10. On the working tree at commit fa575cf with these two
+changes, at both periods::
+
+   make eco_bench_faults ECO_BENCH_FAULTS_DIR=build/rf24/final_1.176
+   make eco_bench_faults ECO_BENCH_FAULTS_DIR=build/rf24/final_1.0 ECO_BENCH_FAULTS_PERIOD_NS=1.0
+
+Each passed (360 s and 370 s): the control passed all 20 runs (ten seeds
+in two simulators) and each of the nine faults stopped at a ``BENCH FAIL``
+in all 20, 180 fault runs a period. The first failing line of a fault was
+the same for every seed in a simulator.
+
 Not run and open
 ----------------
 
 - No fault survived, so no other test and no regression was run on the
   faults.
-- Only the W1C test was run, with seed 12 and start 0. Other seeds, starts
-  1, 2 and x, and the other tests of the bench were not run on the faults.
+- Only the W1C test was run, with seed 12 and start 0 in the table above
+  and seeds 1 to 10 with start 0 in the section Seeds 1 to 10. Starts 1, 2
+  and x, and the other tests of the bench were not run on the faults.
 - The faults of the table above all change the bit, since the record and
   the order error share ``info_kept``, and they were caught by the bit
   (``STATUS`` or ``irq``). The ninth fault below changes ``ERROR_INFO``

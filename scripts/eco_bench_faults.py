@@ -30,23 +30,28 @@ def read_runs(case_dir, simulators):
             rows = list(csv.DictReader(stream))
     except (OSError, csv.Error) as error:
         return None, f"cannot read {table}: {error}"
+    # A run is named by its simulator, seed and start; each may appear once.
     runs = {}
     for row in rows:
-        if row.get("simulator") in runs:
-            return None, f"{table} holds two runs of {row['simulator']}"
-        runs[row.get("simulator")] = row
-    missing = [name for name in simulators if name not in runs]
+        key = (row.get("simulator"), row.get("seed"), row.get("start"))
+        if key in runs:
+            return None, f"{table} holds two runs of {key[0]}, seed {key[1]}, start {key[2]}"
+        runs[key] = row
+    missing = [name for name in simulators if not any(key[0] == name for key in runs)]
     if missing:
         return None, f"{table} holds no run of {', '.join(missing)}"
     return runs, ""
 
 
 def judge(runs, simulators, is_control):
-    """(passed, one text a simulator) for a case."""
+    """(passed, one text a run) for a case; runs of other simulators are not judged."""
     passed = True
     texts = []
-    for name in simulators:
-        row = runs[name]
+    keys = [key for name in simulators for key in sorted(runs, key=lambda k: (k[1].zfill(9), k[2].zfill(9)))
+            if key[0] == name]
+    for key in keys:
+        row = runs[key]
+        name = f"{key[0]}, seed {key[1]}, start {key[2]}"
         verdict, message, seconds = row["verdict"], row["first_failure"], row["seconds"]
         if is_control:
             good = verdict == "pass"

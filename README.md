@@ -229,8 +229,9 @@ Known weak or not checked:
 - No mutant of sign-off's draws lies in the three shown flops or their
   gated clears. Nine faults of that logic written for the project, one of
   them in the `ERROR_INFO` record alone, each fail the W1C test in both
-  simulators at both periods (`make eco_bench_faults`), but only with seed
-  12 from a zero start (`runs/eco_bench_faults_2_2.rst`).
+  simulators at both periods with seeds 1 to 10 (`make eco_bench_faults`),
+  but only from a zero start and with no other test
+  (`runs/eco_bench_faults_2_2.rst`).
 - The ECO script stops on each of its own checks when a fault reaches it
   (`make eco_script_faults`). It does not check that a used spare flop's
   output stays on its scan net, nor the router's antenna count; the spare
