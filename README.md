@@ -45,8 +45,8 @@ layouts passing (`runs/release_2_2.rst`). Release runs of 2613fdd and
 checks; 612480d adds checks and records only (the floorplan check's
 undriven-input rule, the comparison of the 2.2 timing models with 2.1's,
 an exact-patch check that had missed offsets). Later commits change only
-documentation, `runs/` and the list of faults of `make eco_bench_faults`
-(one fault added), none of which `make signoff` reads. What stays open is listed under Status below.
+documentation, `runs/` and `make eco_bench_faults` (a ninth fault, seeds
+1 to 10 and its summary script), none of which `make signoff` reads. What stays open is listed under Status below.
 
 ## Targets and results
 
