@@ -149,3 +149,4 @@ release_2_2_c,2026-12-23,612480d,signoff,10,24533,3361.9,42.1,0.0,7.4,0,0,"make 
 eco_bench_faults_record_2_2,2026-12-23,99f1adb,bench,10,,,,,,,,"make eco_bench_faults with the ninth fault eco_record_clear_ungated (ERROR_INFO lane and slot kept by the 2.1 term) alone: caught by an ERROR_INFO read at E + 12 in both simulators at 1.176 and 1.0 ns, control passed, 58 s and 61 s (see eco_bench_faults_2_2.rst)"
 ci_2_2_k,2026-12-23,99f1adb,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 319 s"
 eco_bench_faults_seeds_2_2,2026-12-23,fa575cf,bench,10,,,,,,,,"make eco_bench_faults with seeds 1 to 10 (the new default) and the script judging every run: control 20 of 20 pass, 9 faults each stopped at a BENCH FAIL in all 20 runs, 360 s at 1.176 ns and 370 s at 1.0 ns; a repeated row and a passing seed each fail the script (see eco_bench_faults_2_2.rst)"
+ci_2_2_l,2026-12-23,c24eaae,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 338 s"
