@@ -441,15 +441,29 @@ foreach bit [dict keys $plan] {
   rewire [$clear_pin getInst] [[$clear_pin getMTerm] getName] $keep_n_net
 }
 
-# The spare flops keep their clock, scan input and scan enable.
+# The spare flops keep their clock, scan input and scan enable, and their
+# QN stays on its scan net, which gains the NOR2's input and nothing else.
 foreach bit [dict keys $plan] {
   set spare_flop [dict get $plan $bit spare_flop]
   foreach pin {CLK SI SE} {
     set net [[$spare_flop findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "[$spare_flop getName]/$pin is unconnected"
+    }
     set now [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
     if {![dict exists $start_pins [$net getName]] || [dict get $start_pins [$net getName]] ne $now} {
       error "[$spare_flop getName]/$pin is not on its start net"
     }
+  }
+  set scan_net [[$spare_flop findITerm QN] getNet]
+  if {$scan_net eq "NULL" || ![dict exists $start_pins [$scan_net getName]]} {
+    error "[$spare_flop getName]/QN is not on its start net"
+  }
+  set now [lsort [concat [lmap iterm [$scan_net getITerms] {pin_name $iterm}] \
+    [lmap bterm [$scan_net getBTerms] {$bterm getName}]]]
+  set expected [lsort [concat [dict get $start_pins [$scan_net getName]] [list "[[dict get $plan $bit nor] getName]/B"]]]
+  if {$now ne $expected} {
+    error "the scan net [$scan_net getName] of [$spare_flop getName]/QN has the pins $now, not $expected"
   }
 }
 
@@ -491,6 +505,15 @@ if {$violations > 0} {
   error "detailed routing leaves $violations violations"
 }
 tee -variable antenna_log check_antennas
+set antenna_counts [regexp -all -inline {Found ([0-9]+) (?:pin|net) violations} $antenna_log]
+if {[llength $antenna_counts] == 0} {
+  error "the antenna check reports no count of violations"
+}
+foreach {line count} $antenna_counts {
+  if {$count > 0} {
+    error "the antenna check reports: $line"
+  }
+}
 puts $report "antennas: [string trim [lindex [split [string trim $antenna_log] \n] end]]"
 
 # RESULTS
@@ -502,8 +525,9 @@ write_def $results_dir/12_w1c.def
 write_verilog -remove_cells [concat $decap_cells $fill_cells] $results_dir/12_w1c.v
 
 # CHECKS
-# No cell is added, removed, moved, resized or renamed, every rerouted net
-# stays inside the control corner, and no wire above M6 changes.
+# No cell is added, removed, moved, resized or renamed, only the nets with
+# changed pins are rerouted, each stays inside the control corner, and no
+# wire above M6 changes.
 set end_cells [cell_state]
 set cell_changes {}
 dict for {name state} $start_cells {
@@ -534,10 +558,15 @@ set changed_names [lmap net $changed {$net getName}]
 set outside {}
 set high {}
 set beside {}
+set unrouted {}
 foreach name $rerouted {
   set net [$block findNet $name]
   if {$name ni $changed_names} {
     lappend beside $name
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted $name
+    continue
   }
   if {![inside_corner [wire_box $net]]} {
     lappend outside $name
@@ -550,9 +579,19 @@ foreach name $rerouted {
 }
 puts $report "nets rerouted: [llength $rerouted], of which [llength $beside] without changed pins[expr {[llength $beside] ? ": [join $beside {, }]" : ""}]"
 foreach name [lsort $rerouted] {
+  if {$name in $unrouted} {
+    puts $report "  $name: no wire"
+    continue
+  }
   set box [wire_box [$block findNet $name]]
   puts $report [format "  %s: %s, x %.2f to %.2f um, y %.2f to %.2f um" $name [join [layers_used [$block findNet $name]] " "] \
     [um [lindex $box 0]] [um [lindex $box 2]] [um [lindex $box 1]] [um [lindex $box 3]]]
+}
+if {[llength $beside] > 0} {
+  error "nets rerouted without changed pins: [join $beside {, }]"
+}
+if {[llength $unrouted] > 0} {
+  error "nets left without a wire: [join $unrouted {, }]"
 }
 if {[llength $outside] > 0} {
   error "rerouted nets leave the control corner: [join $outside {, }]"

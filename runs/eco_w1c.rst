@@ -302,18 +302,110 @@ exited 2 with 4 of 5 cases failed, and the control run passed:
 A start folder without the released sums (``ECO_START_DIR`` set to the
 control's results) stopped the target before any run.
 
-Not seen failing:
+Not seen failing in that run (each closed in the section Further checks
+of the ECO script below, except the last):
 
-- The start-net check of the spare flops ends in a script error, not in its
-  own message, when CLK, SI or SE is left unconnected. The run still fails.
-- Nothing checks that a used spare flop's QN stays on its scan net. When a
+- The start-net check of the spare flops ended in a script error, not in
+  its own message, when CLK, SI or SE was left unconnected. The run still
+  failed.
+- Nothing checked that a used spare flop's QN stays on its scan net. When a
   new net took that QN, the run failed only later, with a script error
   while the rerouted nets were listed (a net without a wire), not at a
   check.
-- The antenna count is reported but never checked, and nets that are
-  rerouted without changed pins are listed but do not fail the run. The
-  sign-off run covers both (antennas, and the bound of 20 rerouted nets in
-  ``[frozen]``).
+- The antenna count was reported but never checked, and nets that are
+  rerouted without changed pins were listed but did not fail the run.
 - The errors of the helper procedures (no cell, a register that matches no
   cell or several, an output pin on no signal net) and a failed endpoint
   slack session were not provoked.
+
+Further checks of the ECO script
+--------------------------------
+
+``eco/eco.tcl`` gained four checks, and the failing branches of the first
+list above their own faults:
+
+- After the connections, each used spare flop's CLK, SI and SE must be
+  connected (``FLOP/PIN is unconnected``) and on their start nets, as
+  before, and its QN must be on its start net, which must hold its start
+  pins and the NOR2's B input and nothing else (``FLOP/QN is not on its
+  start net``, ``the scan net NET of FLOP/QN has the pins ..., not ...``).
+- The antenna check's output must give at least one count of pin or net
+  violations (``the antenna check reports no count of violations``), and
+  every count must be 0 (``the antenna check reports: ...``). ASAP7's
+  technology LEF has no antenna rules, so the router counts 0 whatever the
+  wires; the check reads the count and would act only with rules that the
+  kit lacks. Sign-off's ``antenna`` check is N/A for the kit.
+- A net that is rerouted without changed pins fails the run (``nets
+  rerouted without changed pins: ...``), as the specification's bound of
+  rerouted nets allows no other net (section STATUS clear ECO).
+- A rerouted net left without a wire fails the run by name (``nets left
+  without a wire: ...``) instead of the script error of the listing.
+
+The new lines moved the later hunks of six fault patches (``cell_*``,
+``route_cell_moved``, ``route_count_suppressed``), which were made again
+from the same edits so that each applies exactly; their changes are as in
+the table above. Seven faults were added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change in the copy
+     - error that stopped the run
+     - time (s)
+   * - ``spare_flop_scan_enable_open``
+     - the used spare flop's SE is disconnected along with its D
+     - spare_x00_y02_e_flop/SE is unconnected
+     - 8
+   * - ``spare_flop_qn_new_net``
+     - the shown value gets a net of its own: the spare flop's QN leaves its
+       scan net for a new net, which the NOR2 reads
+     - spare_x00_y02_e_flop/QN is not on its start net
+     - 7
+   * - ``nor_inputs_on_scan_net``
+     - both NOR2 inputs are taken from the spare flop's scan net
+     - the scan net spare_x00_y02_e_flop_scan of spare_x00_y02_e_flop/QN has
+       the pins spare_x00_y01_e_nor_a/A spare_x00_y01_e_nor_a/B
+       spare_x00_y02_e_flop/QN {u_seq.count\[2\]$_SDFF_PP0_/SI}, not
+       spare_x00_y01_e_nor_a/B spare_x00_y02_e_flop/QN
+       {u_seq.count\[2\]$_SDFF_PP0_/SI}
+     - 9
+   * - ``antenna_violation``
+     - the antenna check's output is taken as a report of one net violation
+     - the antenna check reports: Found 1 net violations
+     - 10
+   * - ``antenna_count_missing``
+     - the antenna check's output is lost: an empty log is read
+     - the antenna check reports no count of violations
+     - 9
+   * - ``neighbour_rerouted``
+     - the old wire of the order register's QN net, whose pins do not
+       change, is removed with those of the changed nets
+     - nets rerouted without changed pins: _02541_
+     - 10
+   * - ``register_name_wrong``
+     - the order error's register is named with a ``_q`` suffix that the RTL
+       does not give it
+     - 0 cells match the register u_seq.info_valid_q
+     - 9
+
+The two antenna faults replace the check's output, not the wires, since
+the kit gives no rule that a wire could break. ``neighbour_rerouted``
+shows that the router routes a net that lost its wire anew although its
+pins did not change, and that the comparison of merged geometry sees it.
+
+The target ran on the working tree at commit 3e9eb85 with these changes,
+4 threads, the runs one after the other::
+
+   make eco_script_faults ECO_SCRIPT_FAULTS_DIR=build/esf27
+   eco_script_faults: PASS: the control run passes and 23 faults stop at their own checks
+   eco_script_faults took 230 s
+
+The control run passed in 22 s. Its DEF has the MD5 of the release's
+``build/eco/flow/12_w1c.def`` (f47c62043bcc), and its report and netlist
+are byte for byte those of the build, so the new checks change no result.
+The other 16 faults stopped at the same checks as in the table above.
+
+Still not provoked: an output pin on no signal net, a cell that the
+script looks for by name and does not find, and a failed endpoint slack
+session.
