@@ -418,14 +418,15 @@ eco_xcheck: $(ECO_FINAL_FILES) $(ECO_SYNTH_DIR)/dceg.v $(ECO_DIR)/design.json $(
 	  || { echo "eco_xcheck: $(ECO_SPARES_USED) names $(words $(call ECO_SHOWN_FLOP,$(bit))) spares for '$(bit) shown'"; exit 1; };)
 	$(ECO_MAKE) xcheck XCHECK_DEFINES="$(ECO_XCHECK_DEFINES)"
 
-# The abstract keeps 2.1's size and pins; only obstructions may differ. The
+# The abstract keeps 2.1's size and pins; only obstructions may differ, and
+# they may block more area only inside the control corner. The
 # timing models keep 2.1's pins and arcs, and their changes are listed.
 eco_views: $(ECO_FINAL_FILES) $(VIEWS_DIR)/dceg.lef
 	@status=0; \
 	$(ECO_MAKE) -j $(VIEW_JOBS) views compare_views || status=1; \
 	$(ECO_MAKE) -j 2 check_handoff || status=1; \
 	$(ECO_MAKE) check_views || status=1; \
-	$(PYTHON) scripts/lef_compare.py $(VIEWS_DIR)/dceg.lef $(ECO_DIR)/views/dceg.lef || status=1; \
+	$(PYTHON) scripts/lef_compare.py $(VIEWS_DIR)/dceg.lef $(ECO_DIR)/views/dceg.lef --corner-report $(ECO_LAYOUT).rpt || status=1; \
 	$(MAKE) --no-print-directory lib_compare LIB_COMPARE_OLD=$(VIEWS_DIR) LIB_COMPARE_NEW=$(ECO_DIR)/views || status=1; \
 	exit $$status
 
