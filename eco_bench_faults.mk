@@ -12,6 +12,7 @@ ECO_BENCH_FAULTS ?= eco_order_record_dropped eco_order_clear_ungated eco_order_g
   eco_record_clear_ungated
 ECO_BENCH_FAULTS_TEST ?= w1c
 ECO_BENCH_FAULTS_SEED ?= 1-10
+ECO_BENCH_FAULTS_STARTS ?= 0
 ECO_BENCH_FAULTS_PERIOD_NS ?= 1.176
 ECO_BENCH_FAULTS_SELECT ?= $(REGRESSION_SELECT)
 ECO_BENCH_FAULTS_JOBS ?= 4
@@ -26,7 +27,7 @@ eco_bench_faults:
 	  $(MAKE) --no-print-directory eco_bench_fault_$$name; \
 	done; \
 	$(PYTHON) scripts/eco_bench_faults.py $(ECO_BENCH_FAULTS_DIR) --control control --faults $(ECO_BENCH_FAULTS) \
-	  --select $(ECO_BENCH_FAULTS_SELECT) --label "test $(ECO_BENCH_FAULTS_TEST), seed $(ECO_BENCH_FAULTS_SEED), start 0, $(ECO_BENCH_FAULTS_PERIOD_NS) ns"; \
+	  --select $(ECO_BENCH_FAULTS_SELECT) --seeds "$(ECO_BENCH_FAULTS_SEED)" --starts $(ECO_BENCH_FAULTS_STARTS) --label "test $(ECO_BENCH_FAULTS_TEST), seed $(ECO_BENCH_FAULTS_SEED), start $(ECO_BENCH_FAULTS_STARTS), $(ECO_BENCH_FAULTS_PERIOD_NS) ns"; \
 	status=$$?; \
 	echo "eco_bench_faults took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
@@ -59,7 +60,7 @@ eco_bench_fault_%:
 	  REGRESSION_JOBS=$(ECO_BENCH_FAULTS_JOBS) > $$dir/build.log 2>&1 \
 	  || problem "the bench build failed, see $$dir/build.log"; \
 	$(MAKE) --no-print-directory regression REGRESSION_FILES=$$dir/dceg.f REGRESSION_DIR=$$dir/bench \
-	  REGRESSION_TESTS=$(ECO_BENCH_FAULTS_TEST) REGRESSION_SEEDS=$(ECO_BENCH_FAULTS_SEED) REGRESSION_STARTS=0 \
+	  REGRESSION_TESTS=$(ECO_BENCH_FAULTS_TEST) REGRESSION_SEEDS=$(ECO_BENCH_FAULTS_SEED) REGRESSION_STARTS="$(ECO_BENCH_FAULTS_STARTS)" \
 	  REGRESSION_SELECT="$(ECO_BENCH_FAULTS_SELECT)" REGRESSION_PERIOD_NS=$(ECO_BENCH_FAULTS_PERIOD_NS) \
 	  REGRESSION_JOBS=$(ECO_BENCH_FAULTS_JOBS) REGRESSION_TIMEOUT=$(ECO_BENCH_FAULTS_TIMEOUT) \
 	  > $$dir/regression.log 2>&1; \

@@ -319,20 +319,60 @@ changes, at both periods::
 Each passed (360 s and 370 s): the control passed all 20 runs (ten seeds
 in two simulators) and each of the nine faults stopped at a ``BENCH FAIL``
 in all 20, 180 fault runs a period. The first failing line of a fault was
-the same for every seed in a simulator.
+the same for every seed in a simulator but for ``eco_break_shown_two_stages``,
+which failed at ``axi_clk`` edge 31387, 31389 or 31391 by seed, in both
+simulators and at both periods (``build/rf24/final_1.176`` and
+``final_1.0``). The bench draws the phase of each dropped-response run
+with ``$urandom_range(2)`` (``w1c_case(index, set_before[0], kind,
+$urandom_range(2), 1)`` in the patched bench), so the seed moves every
+later case by whole ``axi_clk`` cycles; the same draw explains the
+one-cycle difference between the two simulators in the table above, whose
+``$urandom`` sequences differ.
+
+Starts 0, 1 and 2
+-----------------
+
+``ECO_BENCH_FAULTS_STARTS`` (default 0) now gives the starts of the runs,
+and ``scripts/eco_bench_faults.py`` takes the seeds and starts that the
+target ran (``--seeds``, ``--starts``) and fails a case whose
+``runs.csv`` lacks any of them in a selected simulator. Before, it failed
+only a simulator with no run at all. Seen failing on a copy of two cases
+with one row of a fault deleted (``build/ebf27_bad``)::
+
+   eco_bench_faults: eco_break_shown_next: NOT CAUGHT: NOT RUN: build/ebf27_bad/eco_break_shown_next/bench/runs.csv lacks 1 runs, the first simulator, seed 2, start 0
+   eco_bench_faults: FAIL: 1 of 1 faults not caught in every run: eco_break_shown_next
+
+and with an unreadable seed list (``cannot read the seed list '1-x'``);
+both exited 1. On the working tree at commit 3e9eb85 with these changes,
+4 jobs, nothing else heavy on the machine at the start::
+
+   make eco_bench_faults ECO_BENCH_FAULTS_STARTS="0 1 2" ECO_BENCH_FAULTS_DIR=build/ebf27_1176
+   make eco_bench_faults ECO_BENCH_FAULTS_STARTS="0 1 2" ECO_BENCH_FAULTS_PERIOD_NS=1.0 ECO_BENCH_FAULTS_DIR=build/ebf27_1000
+   eco_bench_faults: PASS: control passed, 9 of 9 faults stopped at a BENCH FAIL in every run (simulator verilator)
+
+They took 610 s and 700 s (the second beside the ECO script's fault runs).
+The control passed all 60 runs a period (seeds 1 to 10, starts 0, 1 and
+2, both simulators) and each fault stopped at a ``BENCH FAIL`` in all 60,
+540 fault runs a period. The summaries were written again with the
+script as changed above, with the same PASS lines. The random starts
+changed no first failing line: each fault failed at the same line for
+every start of a seed and simulator. That is what the resets at the start
+of the test would give if they clear all state that a start draws; it was
+not traced further.
 
 Not run and open
 ----------------
 
 - No fault survived, so no other test and no regression was run on the
   faults.
-- Only the W1C test was run, with seed 12 and start 0 in the table above
-  and seeds 1 to 10 with start 0 in the section Seeds 1 to 10. Starts 1, 2
-  and x, and the other tests of the bench were not run on the faults.
+- Only the W1C test was run, with seed 12 and start 0 in the table above,
+  seeds 1 to 10 with start 0 in the section Seeds 1 to 10, and seeds 1 to
+  10 with starts 0, 1 and 2 in the section Starts 0, 1 and 2. Start x and
+  the other tests of the bench were not run on the faults.
 - The faults of the table above all change the bit, since the record and
   the order error share ``info_kept``, and they were caught by the bit
-  (``STATUS`` or ``irq``). The ninth fault below changes ``ERROR_INFO``
-  alone.
+  (``STATUS`` or ``irq``). The ninth fault (section A fault of ERROR_INFO
+  alone) changes ``ERROR_INFO`` alone.
 - The faults were not run on a netlist, and sign-off's mutant draws were
   not repeated.
 - The runs above were made with ``scripts/eco_copy.sh`` as it stood,

@@ -13,12 +13,28 @@ def parse_arguments():
     parser.add_argument("--control", required=True, help="the case without a fault")
     parser.add_argument("--faults", nargs="+", required=True)
     parser.add_argument("--select", nargs="+", required=True, help="simulators that each case must have run in")
+    parser.add_argument("--seeds", required=True, help="seeds that each simulator must have run, as 1-10 or 3 5")
+    parser.add_argument("--starts", nargs="+", required=True, help="starts that each seed must have run")
     parser.add_argument("--label", default="")
     return parser.parse_args()
 
 
-def read_runs(case_dir, simulators):
-    """The case's runs by simulator, or the reason why there are none."""
+def numbers(text):
+    """The seeds of a list such as '1-10' or '3 5,7'."""
+    found = []
+    for word in text.replace(",", " ").split():
+        low, _, high = word.partition("-")
+        if not low.isdigit() or (high and not high.isdigit()):
+            sys.exit(f"eco_bench_faults: FAIL: cannot read the seed list '{text}'")
+        found += [str(n) for n in range(int(low), int(high or low) + 1)]
+    if not found:
+        sys.exit(f"eco_bench_faults: FAIL: the seed list '{text}' names no seed")
+    return found
+
+
+def read_runs(case_dir, simulators, seeds, starts):
+    """The case's runs by simulator, seed and start, or the reason why they
+    are not all there."""
     problem = case_dir / "problem"
     if problem.exists():
         return None, problem.read_text().strip() or "a step failed without a reason"
@@ -40,6 +56,10 @@ def read_runs(case_dir, simulators):
     missing = [name for name in simulators if not any(key[0] == name for key in runs)]
     if missing:
         return None, f"{table} holds no run of {', '.join(missing)}"
+    absent = [f"{name}, seed {seed}, start {start}" for name in simulators for seed in seeds for start in starts
+              if (name, seed, start) not in runs]
+    if absent:
+        return None, f"{table} lacks {len(absent)} runs, the first {absent[0]}"
     return runs, ""
 
 
@@ -75,10 +95,11 @@ def rst_cell(text):
 
 def main():
     arguments = parse_arguments()
+    seeds = numbers(arguments.seeds)
     results = []
     for name in [arguments.control] + arguments.faults:
         is_control = name == arguments.control
-        runs, problem = read_runs(arguments.folder / name, arguments.select)
+        runs, problem = read_runs(arguments.folder / name, arguments.select, seeds, arguments.starts)
         if runs is None:
             passed, texts = False, [f"NOT RUN: {problem}"]
         else:
