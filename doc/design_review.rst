@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan
-alone, by reviewers who had no part in it. A second review of the plan later
+alone, apart from its writing. A second review of the plan later
 worked more cases through the resets, the control port and the mux, and the
 change from 8 to 10 lanes was reviewed in the same way, as were the
 read-back path of release 1.1, the SRAM arrangement that release 1.0

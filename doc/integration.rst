@@ -13,14 +13,25 @@ Release 2.1 keeps the outline, pins, SRAM arrangement and power grid of
 releases 1.3 and 2.0, and adds spare groups and decaps to the 2.0 layout.
 Release 2.2 is a metal-only ECO of the 2.1 layout: nine spare cells of the
 control corner take the ``STATUS`` clear fix (section Spare cells and
-decaps), and no cell, pin or outline changes. Its clocks and port budgets
+decaps), and no cell, pin or outline changes. What software sees of the
+fix, a W1C that clears a sticky bit only if a read at its edge would show
+it, is stated in :doc:`interface`, section ``STATUS``; a chip that keeps a
+2.1 block keeps the old rule. Its clocks and port budgets
 are those of 2.1, and every view is written again from the ECO'd database.
 The 2.2 LEF has the size, every ``PIN`` block and the layers of the 2.1
-LEF (``scripts/lef_compare.py``, run by ``make eco_views``); its
-obstructions on M3, M4 and M5 differ around the control corner (38
-rectangles of 2.1 against 37 of 2.2), where the rerouted wires merge with
-other obstruction rectangles, so a chip that placed and wired 2.1 takes 2.2 in the same slot
-with the same wiring. The GDS differs from 2.1 on V1 to M6 only (section
+LEF (``scripts/lef_compare.py``, run by ``make eco_views``,
+``runs/lef_compare_2_2.rst``), but it is not
+the same file: its obstructions on M3, M4 and M5 differ around the control
+corner, where the rerouted wires lie. They block 0.72, 2.22 and 11.21 um2
+more than 2.1's on M3, M4 and M5, all within x = 4.0 to 13.4 um and
+y = 22.1 to 32.6 um, and 0.09 um2 less on M3; every other layer's
+obstructions are equal line for line. The comparison fails if a layer
+blocks more area outside the control corner that the ECO step reports.
+A chip that placed and wired 2.1 by the rule of section Halo and
+blockages, no signal of the top over the block, takes 2.2 in the same slot
+with the same wiring. Its DRC or abstract checks against the block must be
+run again with the 2.2 LEF, since a top wire in the added area would now
+meet block metal. The GDS differs from 2.1 on V1 to M6 only (section
 Layers changed from 2.1 to 2.2).
 The figures of the routed block in these notes come from the release run
 of 2.1 at both grades and its own checks (``runs/release_2_1.rst``,
@@ -80,9 +91,10 @@ each pin to that position.
 Each signal pin is 0.024 um wide and reaches 0.084 um into the die. Pins
 stand at least two tracks apart. The pin placer orders them along each edge
 to shorten the wires inside, so buses are not in bit order, and each pin's
-position must be taken from the abstract. On the routed block the root pins
-span y = 19.1 to 48.2 um of the west edge and the enable pins y = 30.1 to
-60.7 um of the east edge.
+position must be taken from the abstract. In the abstracts of 2.1 and 2.2
+the ``root_*`` pins span y = 9.70 to 47.93 um of the west edge and the
+``out_*`` pins y = 26.59 to 60.31 um of the east edge, the ``out_enable``
+pins 29.18 to 60.31 um (pin edges, from ``dceg.lef``).
 
 VDD and VSS are pins on M9 only, as straps 1.856 um wide that run the
 height of the core, 5.714 um apart for each rail (a seventh of the bump
@@ -416,6 +428,13 @@ testbench releases them in both.
 - After both resets ``STATUS`` reads 0x10 (state invalid), so software loads
   the state memory before the first step.
 
+Release 2.2 adds three ``clk`` flops without reset, built from spare flops
+(``order_shown``, ``sequence_shown`` and ``break_shown``, section Spare
+cells and decaps). Each copies its sticky bit, so in a core reset they are
+known from the 5th ``clk`` edge after ``rst_n`` falls, within the reset's
+12 ``clk`` cycles. They act only on the clear terms of those bits, so no
+output depends on them while the reset holds (``runs/reset_check_2_2.rst``).
+
 Scan
 ----
 
@@ -443,6 +462,16 @@ clock. SDFHx1 has only an inverted output, so each stage inverts and
 a chain of odd length returns its input inverted. The flops of the reset synchronizers are on no chain.
 ``scan_out`` is low while ``scan_en`` is low.
 
+Release 2.2 keeps the chains of 2.1: the same flops in the same order and
+the same lengths, since the ECO moved no cell and rewired no scan input,
+scan enable or clock pin (``runs/eco_w1c.rst``; the scan shift simulation of
+the ECO'd netlist passes through all eight chains, ``runs/release_2_2.rst``).
+Three spare flops of chains on ``clk`` now hold the shown copies of the
+sticky bits and their D pins take functional values, so in capture they load
+those values where 2.1 loaded a tied low. Test patterns generated for 2.1
+expect the tied-low capture in those three cells and must be generated again for
+2.2; the shift itself is unchanged.
+
 In an open-timer session with a ``shift`` hand-off SDC the registers behind
 clock gates show as unconstrained, because the timer passes no edge through
 a clock gate whose test enable is held at 1. Sign-off times them, and so do
@@ -453,7 +482,8 @@ Spare cells and decaps
 
 From release 2.1 the layout holds 62 spare groups for a later metal-only
 fix and decaps in the free sites of the rows. Each group holds 13 cells of
-1.15 um2:
+1.15 um2, with these inputs as placed in 2.1 (nine of them are used by the
+2.2 ECO, which takes them off their ties, below):
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +504,9 @@ fix and decaps in the free sites of the rows. Each group holds 13 cells of
      - (drive the group's nets ``GROUP_low`` and ``GROUP_high``)
 
 Instances are named ``GROUP_ROLE``, such as ``spare_x03_y02_nand_l``. The
-combinational outputs are open. The combinational cells and the ties are
+combinational outputs of the free spares are open; in 2.2 the six used
+NOR2 and inverters each drive a load (``spare_outputs`` in
+``build/eco/flow/check_floorplan_routed.rpt``, ``make eco_check_floorplan``). The combinational cells and the ties are
 ``dont_touch`` in the database, and no repair has sized or moved them. A
 spare flop is clocked by an ungated branch of ``clk``, or of ``axi_clk`` in
 the AXI part of the control corner, and sits on a chain of that clock, so a
@@ -625,9 +657,13 @@ the top applies its own drivers. When the models are used:
   clock-to-output arcs contain none. Without the derate those arcs are 5%
   of their length optimistic, late and early.
 - Clock uncertainty is not in the models.
-- The reset pins carry recovery arcs against their clock pin. The
-  constraints' own bound on the reset arrival, which ignores clock latency,
-  cannot be carried by a model.
+- The reset pins reach only the asynchronous resets of the reset
+  synchronizers' flops. Their recovery checks appear in the models as
+  setup arcs (``setup_rising``): ``rst_n`` against ``clk`` and
+  ``axi_clk``, ``axi_rst_n`` against ``axi_clk``. The models carry no hold
+  or removal arc for either pin, so the release of a reset is bounded from
+  one side only at the top. The constraints' own bound on the reset
+  arrival, which ignores clock latency, cannot be carried by a model.
 - ``s_axi_wready`` and ``s_axi_rresp[1]`` repeat ``s_axi_awready`` and
   ``s_axi_bresp[1]``, and each of the four has a buffer of its own, so no
   port's model depends on another port's load. ``dceg.compare.rst`` gives
@@ -700,7 +736,7 @@ constraint tables differs.
 
 In every model the largest change is on the same arc, the clock-to-output
 arc of ``s_axi_rdata[4]`` from ``axi_clk``. Its early and late delays both
-grow, by 0.21 and 0.20 ps at SS. No other arc moved by more than 0.12 ps,
+grow, by 0.21 and 0.20 ps at SS. No arc of another pin moved by more than 0.12 ps,
 and no port's arc by as much as 1 ps. The setup and hold figures are those
 of ``out_ready``, and the clock tree figures those of the
 ``max_clock_tree_path`` arc of ``axi_clk``, which grows. Since a table lookup
@@ -732,7 +768,18 @@ netlist and SPEF set serves both grades. Each SPEF view and timing model is
 written in a session of its own, at one corner and in one mode, so that no
 figure of another corner can reach it. Only the hand-off SDC is written
 with all three corners loaded, so that its reference pins hold at each.
-``runs/views.rst`` records the checks on the views.
+``runs/views.rst`` records the checks on the views of 2.1.
+
+The 2.2 views are written by ``make eco_views`` with the same targets and
+scripts into ``build/eco/views``, from ``build/eco/final``, whose
+``11_final.*`` files are links to the ECO stage's results
+(``build/eco/flow/12_w1c.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``). The
+headers of the 2.2 hand-off SDC and the clock report therefore name
+``build/eco/final/11_final.odb`` and ``11_final.spef``, which there are the
+ECO'd database. ``make eco_views`` also compares the abstract and the
+timing models with 2.1's (``scripts/lef_compare.py``,
+``runs/lib_compare_2_2.rst``); the release run records the view checks of
+2.2 (``runs/release_2_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -750,7 +797,7 @@ with all three corners loaded, so that its reference pins hold at each.
        ``dceg.shift.1000.sdc``)
      - ``scripts/handoff_sdc.tcl``, once for each grade and mode: the
        project's constraints of the mode read with ``GRADE`` set, with the
-       reference pins that sign-off's helper chooses on the routed block at
+       reference pins that sign-off's SDC procedure (``at_mean_arrival``) chooses on the routed block at
        SS, TT and FF written by name, and checked to give the same
        constraints as the project's file
    * - ``dceg.MODE.CORNER.lib``

@@ -630,11 +630,15 @@ cycles later. Bit 4 (state invalid) lives in the control port and is
 unchanged: it is cleared at E, unless ``STATUS.core in reset`` is set just
 before E (see Clocks and resets for the edges of a core reset).
 
-A ``STATUS`` write whose response an AXI reset drops: a write whose
-``s_axi_awready`` and ``s_axi_wready`` handshake completes at the 3rd
-``axi_clk`` edge after ``axi_rst_n`` falls, the edge at which the ports stop
-accepting, takes effect at that edge although ``s_axi_bvalid`` does not
-rise. Its clear of bits [3:1] still reaches the core and follows the rule
+A ``STATUS`` write whose response an AXI reset drops is one of two kinds.
+A write whose ``s_axi_bvalid`` has risen before the reset and is still
+waiting for ``s_axi_bready`` took effect at the edge at which
+``s_axi_bvalid`` rose, as any write; the reset only drops its response.
+A write whose ``s_axi_awready`` and ``s_axi_wready`` handshake completes
+at the 3rd ``axi_clk`` edge after ``axi_rst_n`` falls, the edge at which
+the ports stop accepting, takes effect at that edge although
+``s_axi_bvalid`` does not rise. The rest of this paragraph is about the
+second kind. Its clear of bits [3:1] still reaches the core and follows the rule
 above with E the 3rd edge: a bit set just before that edge is cleared, and
 a bit that the core sets at that edge or later is kept. Its clear of bit 4
 is overridden one edge later, because the AXI reset sets ``STATUS.state
@@ -759,8 +763,10 @@ SLVERR and writes nothing. A state write changes the bytes of its half that
      - from release 2.2 the bit stays set (a read loaded at that edge would
        not show it); release 2.1 cleared it. See ``STATUS`` for every case
    * - ``STATUS`` write whose response an AXI reset drops
-     - takes effect at the 3rd ``axi_clk`` edge after ``axi_rst_n`` falls
-       and clears bits [3:1] that are set just before that edge
+     - one whose ``s_axi_bvalid`` had risen took effect at that edge; one
+       whose handshake completes at the 3rd ``axi_clk`` edge after
+       ``axi_rst_n`` falls takes effect at that edge and clears bits [3:1]
+       that are set just before it
    * - single step while ``run`` is set
      - ignored
    * - window write to an empty position, then steps

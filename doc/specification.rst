@@ -871,9 +871,13 @@ The patch changes ``dceg_seq`` only (``eco/rtl.patch``):
 - For the order error the gated clear also decides whether the lane and
   slot of ``ERROR_INFO`` are kept:
   ``info_kept = info_valid & ~order_clear_shown``.
-- The flops need no reset: in a core reset the bits are 0, so the flops
-  are 0 one ``clk`` cycle after the reset asserts, before the reset check
-  looks at the outputs.
+- The flops need no reset: in a core reset the bits load 0 at the 4th
+  ``clk`` edge after ``rst_n`` falls, and the flops copy them at the 5th,
+  while the reset still holds (the interface's shortest reset is 6
+  ``axi_clk`` cycles, 12 ``clk`` cycles). The outputs are known from the
+  3rd edge, since the flops act only on the clear terms of bits that the
+  reset holds at 0. The netlist reset check holds the flops to
+  the 5th edge (``runs/reset_check_2_2.rst``).
 
 Synthesis of the copy (``make eco_synth``) gives 18,809 cells with 2,903
 registers, where the 2.1 RTL gives 18,922 cells with 2,900 registers. This

@@ -85,9 +85,11 @@ table indices, and no pin capacitance, ``max_transition`` or
 
 In all six the largest change is the rise delay of the early
 clock-to-output arc of ``s_axi_rdata[4]`` from ``axi_clk`` (the group with
-``sdf_cond``, which the writer uses for early times). Every other arc
-moved by at most 0.12 ps (``scan_out[0]`` in shift at SS), and the setup
-and hold arcs by at most 0.10 ps (``out_ready`` at SS). The
+``sdf_cond``, which the writer uses for early times). Its late arc (the
+group without ``sdf_cond``) moved by +0.20 ps at SS, +0.13 ps at TT and
++0.09 ps at FF in both modes. Every arc of another pin moved by at most
+0.12 ps (``scan_out[0]`` in shift at SS), and the setup and hold arcs by
+at most 0.10 ps (``out_ready`` at SS). The
 ``minimum_period`` arcs shortened by 0.018 to 0.026 ps. "Arcs changed"
 counts the arcs with any table value that differs.
 

@@ -18,6 +18,13 @@ findings in [doc/design_review.rst](doc/design_review.rst) and the run
 records in [runs/](runs/). The routed layout is pictured in
 [doc/layout_routed.png](doc/layout_routed.png).
 
+A run record names the folders under `build/` where its run wrote. `build/`
+is not part of the repository and its folder has been made anew since
+many of the runs, so those folders need not exist any more; what is kept
+is each record's text, the lines it quotes and its rows in
+`runs/runs.csv`. A record's figures can be made again with the commands
+it gives.
+
 ## Release 2.2
 
 Release 2.2 fixes the `STATUS` clear as a metal-only ECO on the spares of
@@ -88,7 +95,7 @@ rest on typical-only SRAM views and are estimates.
 | global route | no overflow with 10% of M2 to M7 held back | 2.1's routes, 19 nets rerouted with 0 violations | the same | no overflow | the same | router, `runs/eco_w1c.rst` |
 | tightest global-route area | none (the 1.1 routing-margin change set itself under 100%) | **119%, open** (2.1's) | the same | **119%, open** (3.5% of the die over 100%) | the same | router; `signoff/pending` |
 | size | about 48,000 placed cells (estimate), 20 SRAMs | 18,789 synthesized from the patched RTL by sign-off's count (18,809 in synthesis's report; the layout keeps 2.1's cells), 24,533 placed, 20 SRAMs | the same | 18,902 synthesized by sign-off's count (18,922 in synthesis's report), 24,533 placed | the same | sign-off `size`, `placement`; `make synth`, `make eco_synth` |
-| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; LVS clean | the same | the same | the same | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; sign-off's `lvs` 7 of 7 items (no shorts, no open of 25,240 nets, the GDS equal to the database), which traces metal and vias to the cells' pins with no device extracted (ASAP7 has no LVS deck) and takes the SRAMs as their LEF pins | the same | the same | the same | sign-off `drc`, `lvs`, `routing` |
 | coverage | 90% of lines and branches | 100% and 100% (486 lines, 229 branches) | the same | 100% and 100% (481 lines, 229 branches) | the same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 or 30 of 30 (sign-off's own proof settles 18 in some runs), 18 of 20; every survivor proved to change no port or SRAM access | the same RTL and bench | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20; every survivor proved to change no port or SRAM access | the same | sign-off `mutants` |
 | bench regression | none | 1,320 of 1,320 runs at the 1 ns period (11 tests with `w1c`, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,320 of 1,320 at 1.176 ns | 1,200 of 1,200 on the mainline bench with the core-reset W1C of bit 4 | 1,200 of 1,200, the same bench | `make eco_regression`, `make regression` |
@@ -155,9 +162,12 @@ Known weak or not checked:
   finding the spares by their use in `eco/spares_used.txt`
   (`runs/reset_check_2_2.rst`). It does not check that they follow their
   bits after the reset, which the equivalence of the routed netlist covers.
-- The 2.2 abstract has 2.1's size and pins, but its obstructions on M3 to
-  M5 differ around the control corner, so the LEF files are not equal byte
-  for byte (`scripts/lef_compare.py`).
+- The 2.2 abstract has 2.1's size and pins, but it is not the same LEF:
+  its obstructions block 0.72, 2.22 and 11.21 um2 more on M3, M4 and M5,
+  inside the control corner (x 4.0 to 13.4 um, y 22.1 to 32.6 um), where
+  the rerouted wires lie (`scripts/lef_compare.py` in `make eco_views`, `runs/lef_compare_2_2.rst`).
+  A chip that keeps no wire over the block, as the integration notes ask,
+  is not affected; its checks against the abstract must be run again.
 - The spare rules with the used list were each seen failing on a faulty
   copy, the used flop's SE and clock pins included. A used flop moved onto
   the other clock passed the netlist check until its chain neighbours'
@@ -176,9 +186,17 @@ Known weak or not checked:
   from E - 12 to E + 36 that the control port can load a read at while the
   W1C takes effect at E. It cannot load one at E - 4, E - 2, E, E + 2 and
   E + 4, where the bit is seen through `irq` only, and for the break,
-  whose `irq` waits for `busy`, not at all there. The runs whose response
-  an AXI reset drops are not held to that window
-  (`runs/eco_bench_2_2.rst`).
+  whose `irq` waits for `busy`, not at all there; `ERROR_INFO`, which has
+  no `irq`, is not seen at those edges. The runs whose response an AXI
+  reset drops are not held to that window (`runs/eco_bench_2_2.rst`).
+- The reference model's patch (`eco/model.patch`) gives `STATUS` bits
+  [3:1] and `ERROR_INFO` by the 2.2 rule, but it has no `busy`, `irq` or
+  AXI reset. The W1C test takes the edge at which the core sets a bit
+  from reads of the design, infers `busy` for the break's `irq` from the
+  design's `STATUS` reads, and expects `irq` 0 in a dropped-response run
+  from the AXI reset until `IRQ_ENABLE` is written again; the
+  bench's general interrupt model checks `irq` against every `STATUS`
+  read.
 - The bench cannot always tell at which `clk` edge a bit kept in the core
   changes. There it compares `irq` with each `STATUS` read and allows one
   change while the source is unknown. Its windows for the order error,
@@ -198,6 +216,16 @@ Known weak or not checked:
 - DRC: sign-off's `drc` judges 36 of the die's 135 windows, its ASAP7 sample,
   and found no marker beyond the stock classes there. The router's own check
   found 0 violations over the whole die. Nothing else was run.
+- LVS: sign-off's `lvs` traces the GDS's metal and vias to the cells' pins
+  and finds no short and no open net, but ASAP7 has no LVS deck, so no
+  device was extracted and the cells and SRAMs are taken as their pins.
+  For the 2.2 masks this checks the rerouted wires' connections, not the
+  cells below them, which the ECO did not change (`[frozen]`
+  `base_layers`).
+- Antennas: ASAP7's technology LEF has no antenna rules. Sign-off's
+  `antenna` check is N/A for the kit, and the router's antenna check,
+  which the ECO script reads and fails on a count above 0, has no rule to
+  count against.
 - The requirements estimated about 48,000 placed cells. At 10 lanes, the
   largest size they accept, the block has 24,533 with its spares.
 - The static drop holds for the bump phase in `doc/integration.rst`. A
@@ -229,14 +257,17 @@ Known weak or not checked:
 - No mutant of sign-off's draws lies in the three shown flops or their
   gated clears. Nine faults of that logic written for the project, one of
   them in the `ERROR_INFO` record alone, each fail the W1C test in both
-  simulators at both periods with seeds 1 to 10 (`make eco_bench_faults`),
-  but only from a zero start and with no other test
+  simulators at both periods with seeds 1 to 10 and starts 0, 1 and 2
+  (`make eco_bench_faults`), but with no other test
   (`runs/eco_bench_faults_2_2.rst`).
 - The ECO script stops on each of its own checks when a fault reaches it
-  (`make eco_script_faults`). It does not check that a used spare flop's
-  output stays on its scan net, nor the router's antenna count; the spare
-  checks, scan shift and sign-off do (`runs/eco_w1c.rst`, section Faults
-  of the ECO script).
+  (`make eco_script_faults`, 23 faults). It checks that each used spare
+  flop keeps CLK, SI and SE and that its output stays on its scan net,
+  fails on a net rerouted without changed pins and on an antenna count
+  above 0; ASAP7 has no antenna rules, so that count is 0 whatever the
+  wires (`runs/eco_w1c.rst`, sections Faults of the ECO script and Further
+  checks of the ECO script). A missing cell, an output on no signal net
+  and a failed slack session were not provoked.
 - The spare rules of the equivalence check follow a spare flop's output
   through repeaters to any scan input, and the scan shift simulation shows
   that the chains are whole. For unused spares they do not check the
