@@ -45,14 +45,48 @@ with ``--out`` and one input changed at a time.
      - the record written with 8 spare cells; not caught
      - 0
 
-Not caught
-----------
+Not caught at first
+-------------------
 
-A list of used spares one combinational cell short passes: the script
-takes the list as it is and only fails a timed pin of the ECO'd database
+A list of used spares one combinational cell short passed: the script
+took the list as it was and only failed a timed pin of the ECO'd database
 that the list does not name, which a spare flop's D would be, and an
-inverter has none. The list itself is compared with the cells that the
-ECO chose by ``eco/eco.tcl`` and with the layout by the spare checks
-(``runs/spare_checks_2_2.rst``), which fail on it. The record's sentence
-"as eco/spares_used.txt lists them" names that file whatever list is
-given. Neither was changed.
+inverter has none. The record's sentence "as eco/spares_used.txt lists
+them" named that file whatever list was given.
+
+Both changed: the script now reads the ECO step's mapping (the lines
+under ``mapping of the patch onto spares`` in its report) and fails
+unless the list names exactly the cells mapped, and the sentence names
+the list given. Run on the working tree at commit 3da7af1 with the
+changed script, into ``build/ecotiming27``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 50 10
+
+   * - input
+     - result
+     - exit
+   * - all inputs as built (control)
+     - the record written, byte for byte equal to the committed
+       ``runs/eco_timing_2_2.rst``
+     - 0
+   * - the list of used spares without its first line
+       (``spare_x00_y01_e_inv_l``)
+     - ``eco_timing_report: FAIL: build/ecotiming27/used_short.txt names 8
+       spares and build/eco/flow/12_w1c.rpt maps the patch onto 9; the two
+       differ in spare_x00_y01_e_inv_l``
+     - 1
+   * - the ECO report without its line ``mapping of the patch onto
+       spares``
+     - ``FAIL: build/ecotiming27/no_mapping.rpt: no line 'mapping of the
+       patch onto spares'``
+     - 1
+   * - a mapping line with a semicolon for a comma
+     - ``FAIL: build/ecotiming27/bad_mapping.rpt:9: not a mapping line:
+       ...``
+     - 1
+   * - the full list under another name (``used_copy.txt``)
+     - the record written, its sentence "as build/ecotiming27/used_copy.txt
+       lists them"
+     - 0

@@ -323,6 +323,25 @@ def read_eco_rerouted(path):
     raise ParseError(f"{path}: no line 'nets rerouted'")
 
 
+def read_eco_mapping(path):
+    """Names of the spare cells that the ECO step's report maps the patch onto."""
+    lines = read_lines(path)
+    if "mapping of the patch onto spares" not in lines:
+        raise ParseError(f"{path}: no line 'mapping of the patch onto spares'")
+    names = []
+    index = lines.index("mapping of the patch onto spares")
+    for number, entry in enumerate(lines[index + 1:], index + 2):
+        if not entry.strip():
+            break
+        found = re.fullmatch(r"  \w+: flop (\S+) \([\d.]+ um from the bit\), NOR2 (\S+), inverter (\S+)", entry)
+        if not found:
+            raise ParseError(f"{path}:{number}: not a mapping line: {entry!r}")
+        names += list(found.groups())
+    if not names:
+        raise ParseError(f"{path}: the mapping names no spare")
+    return names
+
+
 # RECORD
 def table(header, rows, widths=None):
     lines = [".. list-table::", "   :header-rows: 1"]
@@ -365,6 +384,11 @@ def excerpt(block):
 def write_record(arguments):
     used = read_used(arguments.used)
     used_names = [name for name, use in used]
+    mapped = read_eco_mapping(arguments.eco_report)
+    if sorted(mapped) != sorted(used_names):
+        raise ParseError(f"{arguments.used} names {len(used_names)} spares and {arguments.eco_report} maps the "
+                         f"patch onto {len(mapped)}; the two differ in "
+                         f"{' '.join(sorted(set(mapped) ^ set(used_names))) or 'their repeats'}")
     masters = read_def_masters(arguments.after_def, used_names)
 
     slack, file_runs = read_slack(arguments.slack)
@@ -420,7 +444,7 @@ def write_record(arguments):
 
     # Cells used
     out += heading("Cells used", "-")
-    out += [f"The ECO uses {len(used)} spare cells, as eco/spares_used.txt lists them.", ""]
+    out += [f"The ECO uses {len(used)} spare cells, as {arguments.used} lists them.", ""]
     out += table(["cell", "master", "use"], [[f"``{name}``", f"``{masters[name]}``", use] for name, use in used],
                  [25, 20, 55])
 
