@@ -150,8 +150,8 @@ eco_bench_faults_record_2_2,2026-12-23,99f1adb,bench,10,,,,,,,,"make eco_bench_f
 ci_2_2_k,2026-12-23,99f1adb,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 319 s"
 eco_bench_faults_seeds_2_2,2026-12-23,fa575cf,bench,10,,,,,,,,"make eco_bench_faults with seeds 1 to 10 (the new default) and the script judging every run: control 20 of 20 pass, 9 faults each stopped at a BENCH FAIL in all 20 runs, 360 s at 1.176 ns and 370 s at 1.0 ns; a repeated row and a passing seed each fail the script (see eco_bench_faults_2_2.rst)"
 ci_2_2_l,2026-12-23,c24eaae,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 338 s"
-eco_bench_faults_starts_2_2,2026-12-23,3e9eb85+,bench,10,,,,,,,,"make eco_bench_faults with ECO_BENCH_FAULTS_STARTS=0 1 2, seeds 1 to 10, both simulators, working tree with the starts variable: control 60 of 60 pass, 9 faults each stopped at a BENCH FAIL in all 60 runs, 610 s at 1.176 ns and 700 s at 1.0 ns; the summary script fails a missing run and an unreadable seed list (see eco_bench_faults_2_2.rst)"
-eco_script_faults_checks_2_2,2026-12-23,3e9eb85+,eco,10,24533,,,,,,0,"make eco_script_faults with the four new checks of eco/eco.tcl and 7 new faults: control passed in 22 s with the release DEF MD5 f47c62043bcc, report and netlist unchanged; 23 faults each stopped at their own check, 230 s (see eco_w1c.rst, section Further checks of the ECO script)"
-lef_compare_2_2,2026-12-23,3e9eb85+,views,10,,,,,,,,"scripts/lef_compare.py with areas and the control corner: the 2.2 abstract blocks 0.72, 2.22 and 11.21 um2 more on M3 to M5 inside x 4.0-13.4, y 22.1-32.6 um and 0.09 um2 less on M3; a cut corner, a missing corner line and an unreadable RECT fail (see lef_compare_2_2.rst)"
-eco_timing_faults_mapping_2_2,2026-12-23,3da7af1+,eco,10,,,,,,,,"scripts/eco_timing_report.py with the mapping check: control byte-equal to runs/eco_timing_2_2.rst; a used list one inverter short, a report without its mapping and an unreadable mapping line each fail (see eco_timing_faults_2_2.rst)"
+eco_bench_faults_starts_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"make eco_bench_faults with ECO_BENCH_FAULTS_STARTS=0 1 2, seeds 1 to 10, both simulators, working tree with the starts variable: control 60 of 60 pass, 9 faults each stopped at a BENCH FAIL in all 60 runs, 610 s at 1.176 ns and 700 s at 1.0 ns; the summary script fails a missing run and an unreadable seed list (see eco_bench_faults_2_2.rst); working tree on 3e9eb85"
+eco_script_faults_checks_2_2,2026-12-23,uncommitted,eco,10,24533,,,,,,0,"make eco_script_faults with the four new checks of eco/eco.tcl and 7 new faults: control passed in 22 s with the release DEF MD5 f47c62043bcc, report and netlist unchanged; 23 faults each stopped at their own check, 230 s (see eco_w1c.rst, section Further checks of the ECO script); working tree on 3e9eb85"
+lef_compare_2_2,2026-12-23,uncommitted,views,10,,,,,,,,"scripts/lef_compare.py with areas and the control corner: the 2.2 abstract blocks 0.72, 2.22 and 11.21 um2 more on M3 to M5 inside x 4.0-13.4, y 22.1-32.6 um and 0.09 um2 less on M3; a cut corner, a missing corner line and an unreadable RECT fail (see lef_compare_2_2.rst); working tree on 3e9eb85"
+eco_timing_faults_mapping_2_2,2026-12-23,uncommitted,eco,10,,,,,,,,"scripts/eco_timing_report.py with the mapping check: control byte-equal to runs/eco_timing_2_2.rst; a used list one inverter short, a report without its mapping and an unreadable mapping line each fail (see eco_timing_faults_2_2.rst); working tree on 3da7af1"
 eco_layout_views_2_2_check,2026-12-23,2996a77,eco,10,24533,,,,,,0,"make eco_layout THREADS=8 with the new ECO checks in the working build: DEF MD5 f47c62043bcc as released; make eco_views with the new lef_compare: every view check, lef_compare and lib_compare pass in 134 s"
