@@ -9,7 +9,7 @@ ECO_BENCH_FAULTS_DIR ?= build/eco_bench_faults
 ECO_BENCH_FAULT_PATCH_DIR ?= tests/faults
 ECO_BENCH_FAULTS ?= eco_order_record_dropped eco_order_clear_ungated eco_order_gated_by_sequence eco_order_shown_two_stages \
   eco_sequence_clear_from_bit eco_sequence_shown_two_stages eco_break_shown_next eco_break_shown_two_stages \
-  eco_record_clear_ungated
+  eco_record_clear_ungated eco_sequence_gated_by_break eco_break_gated_by_order
 ECO_BENCH_FAULTS_TEST ?= w1c
 ECO_BENCH_FAULTS_SEED ?= 1-10
 ECO_BENCH_FAULTS_STARTS ?= 0

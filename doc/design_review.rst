@@ -709,8 +709,10 @@ the spare settings and run records.
        the interface specification states what a ``STATUS`` write whose
        response an AXI reset drops does.
      - ``+test=w1c``: for each bit and each of its six cases, a W1C whose
-       response an AXI reset drops, with the bit clear and set before the
-       edge (``runs/eco_bench_2_2.rst``)
+       handshake an AXI reset takes at its 3rd edge, and one whose response
+       waits for ``s_axi_bready`` until the reset drops it, with the bit
+       clear and set before the edge, and a dropped W1C that also writes
+       bit 4 (``runs/eco_bench_2_2.rst``)
    * - H4
      - low
      - The integration notes said a fix that uses a spare gate must rename

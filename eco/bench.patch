@@ -1,6 +1,6 @@
 --- a/tb/dceg_tb.sv
 +++ b/tb/dceg_tb.sv
-@@ -36,6 +36,26 @@
+@@ -36,6 +36,29 @@
    localparam int FOREST_ERRORS = 2;
    localparam int FOREST_SMALL = 3;
  
@@ -16,6 +16,9 @@
 +  localparam int WINDOW_LAST = 36;
 +  localparam int WINDOW_BITS = (WINDOW_LAST - WINDOW_FIRST) / 2 + 1;
 +  localparam int BUSY_UNKNOWN = 2;
++  localparam int DROP_NONE = 0;
++  localparam int DROP_AT_STOP = 1;       // handshake at the 3rd edge of the AXI reset
++  localparam int DROP_WAITING = 2;       // response raised at E, bready low until the AXI reset
 +
 +  typedef struct {
 +    longint at;
@@ -27,7 +30,7 @@
    // PORTS
    logic clk = 0;
    logic axi_clk = 0;
-@@ -743,6 +763,8 @@
+@@ -743,6 +766,8 @@
    bit [4:1] irq_known_terms = '0;
    bit irq_sample = 0;
    bit irq_history [HISTORY];             // irq after each axi_clk edge
@@ -36,7 +39,7 @@
    bit span_last_sample = 0;
    bit [4:1] span_known_terms = '0;
    bit span_open = 0;
-@@ -921,6 +943,22 @@
+@@ -921,6 +946,22 @@
                core_bit_change(i, at + 1, at + 1, ZERO, 0);
              end
            end
@@ -59,7 +62,7 @@
          if (data[BREAK] && core_run && !core_bit_steady(BUSY, ONE, at)) begin
            core_bit_change(BUSY, at, at, EITHER, 1);
            busy_starting = 1;
-@@ -1082,6 +1120,13 @@
+@@ -1082,6 +1123,13 @@
      irq_mixed = !forced && mixed;
    endfunction
  
@@ -73,7 +76,7 @@
    function automatic string irq_terms_text(longint at);
      return $sformatf("order %s, sequence %s, break %s, busy %s, invalid %s, core reset %s",
                       tri_text(core_bit_seen(ORDER_ERROR, at)), tri_text(core_bit_seen(SEQUENCE_ERROR, at)),
-@@ -4659,6 +4704,679 @@
+@@ -4659,6 +4707,915 @@
        check_counters();
      endtask
  
@@ -87,7 +90,9 @@
 +    // the model over every clk edge of the case. irq is compared after every
 +    // axi_clk edge. The reads of STATUS and ERROR_INFO move by one AXI cycle
 +    // from one run of a case to the next, so that together they cover every
-+    // edge from E - 12 to E + 36 at which the port can load a read.
++    // edge from E - 12 to E + 36 at which the port can load a read. Further
++    // cases set a second bit before E, hold the W1C's response until an AXI
++    // reset drops it, or add bit 4 to a W1C that an AXI reset drops.
 +    // The port serves one transfer at a time and a read's response is taken
 +    // at the earliest one edge after it loads, so around a W1C taking effect
 +    // at E the latest read loads at E - 6 and the next at E + 6.
@@ -110,6 +115,13 @@
 +    longint w1c_irq_edges = 0;
 +    longint w1c_irq_open = 0;            // edges where busy is unknown and the break's irq may change once
 +    int w1c_reads = 0;
++    bit [3:1] case_clear;                // bits [3:1] that the case's W1C writes
++    bit [3:1] case_initial;              // bits [3:1] set when the case begins
++    bit [31:0] case_initial_info;
++    bit case_chained;                    // the case's steps follow one another on single step commands
++    int w1c_pairs = 0;
++    int w1c_waiting = 0;
++    int w1c_invalid = 0;
 +
 +    function string sticky_name(int index);
 +      return index == ORDER_ERROR ? "order error" : index == SEQUENCE_ERROR ? "sequence error" : "break";
@@ -119,9 +131,15 @@
 +      return kind == SET_AT_E ? "E" : kind == SET_BEFORE_E ? "E - 1" : "E + 1";
 +    endfunction
 +
++    // The words are chosen by if, because a conditional between two strings
++    // of different lengths is padded in Verilator
 +    function string case_name(int index, bit set_before, int kind);
-+      return $sformatf("W1C of the %s with the bit %s before E, set by the core at %s", sticky_name(index),
-+                       set_before ? "set" : "clear", set_name(kind));
++      string state;
++      state = "clear";
++      if (set_before)
++        state = "set";
++      return $sformatf("W1C of the %s with the bit %s before E, set by the core at %s", sticky_name(index), state,
++                       set_name(kind));
 +    endfunction
 +
 +    function bit axi_edge_at(longint at);
@@ -230,6 +248,50 @@
 +        fail("response to a W1C taken at the 3rd edge of an AXI reset");
 +    endtask
 +
++    // Presents a STATUS write that the slave takes at the given edge, where
++    // s_axi_bvalid rises, and holds s_axi_bready low. The AXI reset then
++    // asserts so that its 3rd edge, where the ports stop, is stop_edge. The
++    // response must wait until that edge and be dropped there.
++    task held_write_at(longint at, bit [31:0] data, longint stop_edge);
++      while (cycle < at - 3)
++        axi_point();
++      if (cycle != at - 3)
++        fail($sformatf("W1C held for bready cannot be placed at edge %0d from cycle %0d", at, cycle));
++      s_axi_bready = 0;
++      s_axi_awaddr = STATUS;
++      s_axi_wdata = data;
++      s_axi_wstrb = 4'h1;
++      s_axi_awvalid = 1;
++      s_axi_wvalid = 1;
++      axi_point();
++      axi_point();
++      s_axi_awvalid = 0;
++      s_axi_wvalid = 0;
++      if (last_write_edge != at)
++        fail($sformatf("W1C held for bready taken at edge %0d, %0d planned", last_write_edge, at));
++      if (s_axi_bvalid !== 1'b1)
++        fail($sformatf("no response raised at edge %0d, where the W1C was taken", at));
++      while (cycle < stop_edge - 5) begin
++        axi_point();
++        if (s_axi_bvalid !== 1'b1)
++          fail($sformatf("response to the W1C of edge %0d withdrawn at edge %0d while s_axi_bready is low", at,
++                         cycle - 1));
++      end
++      if (cycle != stop_edge - 5)
++        fail($sformatf("AXI reset for edge %0d cannot be placed from cycle %0d", stop_edge, cycle));
++      axi_rst_n = 0;
++      axi_point();
++      axi_point();
++      if (s_axi_bvalid !== 1'b1)
++        fail("response to the W1C held for bready withdrawn before the 3rd edge of the AXI reset");
++      axi_point();
++      if (axi_reset_edges != 3)
++        fail($sformatf("AXI reset at edge %0d after its assertion, 3 planned", axi_reset_edges));
++      if (s_axi_bvalid !== 1'b0)
++        fail("response to the W1C held for bready still raised after the 3rd edge of the AXI reset");
++      s_axi_bready = 1;
++    endtask
++
 +    // Every case starts stopped, with the three bits cleared, only the bit
 +    // under test enabled in IRQ_ENABLE and the faults that the case needs.
 +    task w1c_clean(int index, bit set_before);
@@ -239,6 +301,30 @@
 +      write_expect(STATUS, 32'h0000_001E, 4'h1, OKAY);
 +      write_enable(4'(1 << (index - 1)));
 +      check_status(0);
++      case_begin();
++    endtask
++
++    // A case with a second sticky bit starts as above, but that bit is set
++    // first, in a step of its own. With keep_invalid the clean W1C leaves
++    // state invalid as it is.
++    task w1c_clean_with(int index, bit set_before, int other, bit keep_invalid);
++      write_control(0, 0, other == BREAK);
++      set_fault(0, other == ORDER_ERROR);
++      set_fault(1, 0);
++      write_expect(STATUS, keep_invalid ? 32'h0000_000E : 32'h0000_001E, 4'h1, OKAY);
++      write_enable(4'(1 << (index - 1)));
++      if (other != 0)
++        raise_other(other);
++      write_control(0, 0, index == BREAK);
++      set_fault(0, index == ORDER_ERROR && set_before);
++      set_fault(1, index == ORDER_ERROR);
++      check_status(0);
++      case_begin();
++    endtask
++
++    // The model starts from the bits as the bench expects them here, which
++    // the check of STATUS just before has confirmed
++    task case_begin();
 +      replay_from = cycle;
 +      case_sets.delete();
 +      case_read_edges.delete();
@@ -246,6 +332,38 @@
 +      case_read_values.delete();
 +      case_starts.delete();
 +      case_accepts.delete();
++      case_initial = {expected_break, expected_sequence_error, expected_order_error};
++      case_initial_info = expected_error_info;
++      case_chained = 0;
++    endtask
++
++    // Sets one sticky bit before a case: the order error by a single step
++    // through the first fault, the sequence error by a run whose second step
++    // skips two numbers, the break by a single step onto BREAK_STEP
++    task raise_other(int other);
++      bit [31:0] number;
++      number = $urandom;
++      if (other == SEQUENCE_ERROR) begin
++        start_run();
++        root_queue.push_back(random_root_word(number));
++        wait_accepts(accepted_count + 1);
++        root_queue.push_back(random_root_word(number + 32'd3));
++        wait_accepts(accepted_count + 1);
++        stop_run();
++        wait_outputs();
++      end else begin
++        if (other == BREAK)
++          write_expect(BREAK_STEP, number, 4'hF, OKAY);
++        single_step();
++        root_queue.push_back(random_root_word(number));
++        wait_accepts(accepted_count + 1);
++        ready_low_expected = 1;
++        wait_outputs();
++        wait_stopped();
++      end
++      if (!(other == ORDER_ERROR ? expected_order_error : other == SEQUENCE_ERROR ? expected_sequence_error
++                                                                                 : expected_break))
++        fail($sformatf("the step before the case left the %s clear in the bench's model", sticky_name(other)));
 +    endtask
 +
 +    // Reads STATUS every three AXI cycles from the next free edge until busy
@@ -279,7 +397,28 @@
 +                    output longint start_edge);
 +      bit [31:0] value;
 +      number = $urandom;
-+      if (index == SEQUENCE_ERROR) begin
++      if (index == SEQUENCE_ERROR && case_initial[BREAK]) begin
++        // A set break holds run off. Each step is therefore taken on a single
++        // step command written while the step before it is in flight, so the
++        // sequencer never stops between them and no start resets the check.
++        case_chained = 1;
++        single_step();
++        start_edge = last_write_edge;
++        case_starts.push_back(start_edge);
++        root_queue.push_back(random_root_word(number));
++        wait_accepts(accepted_count + 1);
++        write_control(0, 1, 0);
++        number = number + (set_before ? 32'd3 : 32'd1);
++        root_queue.push_back(random_root_word(number));
++        wait_accepts(accepted_count + 1);
++        write_control(0, 1, 0);
++        if (model.sequence_error != set_before)
++          fail($sformatf("the model gives sequence error %0d for the step before the case", model.sequence_error));
++        if (set_before)
++          case_sets.push_back('{last_accept_cycle + set_offset[index], index, 0, 0});
++        number = number + 32'd5;
++        earliest = last_accept_cycle + step_cycles + 2;
++      end else if (index == SEQUENCE_ERROR) begin
 +        start_run();
 +        start_edge = last_write_edge;
 +        case_starts.push_back(start_edge);
@@ -404,13 +543,20 @@
 +    // One case. The step is placed so that the core sets the bit at the
 +    // chosen edge against E, and the two reads before E and the reads after
 +    // it move by phase AXI cycles. For the order error, phases 3 to 5 swap
-+    // STATUS and ERROR_INFO. With dropped, an AXI reset drops the W1C's
-+    // response, a single STATUS read comes before E, and the bit is read
-+    // after the reset.
-+    task w1c_case(int index, bit set_before, int kind, int phase, bit dropped);
++    // STATUS and ERROR_INFO. With DROP_AT_STOP the slave takes the W1C at
++    // the 3rd edge of an AXI reset, a single STATUS read comes before E, and
++    // the bits are read after the reset. With DROP_WAITING the W1C is taken
++    // as usual but its response waits for bready until an AXI reset drops
++    // it. With other, that bit is set before the case begins, and
++    // clear_other puts it in the W1C. With clear_invalid, state invalid is
++    // set before E and the W1C writes 1 to bit 4 as well.
++    task w1c_case(int index, bit set_before, int kind, int phase, int dropped, int other, bit clear_other,
++                  bit clear_invalid);
 +      string label;
 +      bit [31:0] number;
 +      bit [31:0] value;
++      bit [31:0] data;
++      longint stop_edge;
 +      bit swap;
 +      longint earliest;
 +      longint start_edge;
@@ -423,8 +569,28 @@
 +      int shift;
 +      int count;
 +      int lead;
-+      label = {case_name(index, set_before, kind), dropped ? ", response dropped by an AXI reset" : ""};
-+      w1c_clean(index, set_before);
++      label = case_name(index, set_before, kind);
++      if (other != 0 && clear_other)
++        label = $sformatf("%s, the %s set before E and written 1 in the W1C", label, sticky_name(other));
++      if (other != 0 && !clear_other)
++        label = $sformatf("%s, the %s set before E and left out of the W1C", label, sticky_name(other));
++      if (clear_invalid)
++        label = {label, ", state invalid set before E and written 1"};
++      if (dropped == DROP_AT_STOP)
++        label = {label, ", response dropped by an AXI reset"};
++      if (dropped == DROP_WAITING)
++        label = {label, ", response waiting for bready dropped by an AXI reset"};
++      if (other != 0 || clear_invalid)
++        w1c_clean_with(index, set_before, other, clear_invalid);
++      else
++        w1c_clean(index, set_before);
++      if (clear_invalid && !expected_state_invalid)
++        fail($sformatf("%s: state invalid clear before the case", label));
++      case_clear = '0;
++      case_clear[index] = 1;
++      if (other != 0)
++        case_clear[other] = clear_other;
++      data = {27'd0, clear_invalid, case_clear, 1'b0};
 +      case_setup(index, set_before, 1, number, earliest, start_edge);
 +
 +      // place the step and the W1C
@@ -440,24 +606,33 @@
 +      if (!axi_edge_at(accept + base + shift))
 +        accept++;
 +      edge_e = accept + base + shift;
++      stop_edge = edge_e;
++      if (dropped == DROP_WAITING)
++        stop_edge = edge_e + 6 + 2 * $urandom_range(5);
 +      target = accepted_count + 1;
 +      fork
 +        offer_at(accept, number);
 +        begin
-+          if (dropped) begin
++          if (dropped == DROP_AT_STOP) begin
 +            case_read(edge_e - 8 - 2 * (phase % 3), STATUS, value);
-+            dropped_write_at(edge_e, 32'(1 << index));
++            if (clear_invalid && !value[STATE_INVALID])
++              fail($sformatf("%s: STATUS read at axi_clk edge %0d (%s) gave %h, state invalid set expected", label,
++                             edge_e - 8 - 2 * (phase % 3), offset_text(-8 - 2 * (phase % 3)), value));
++            dropped_write_at(edge_e, data);
 +          end else begin
 +            case_read(edge_e - 12 - 2 * (phase % 3), swap ? ERROR_INFO : STATUS, value);
 +            case_read(edge_e - 6 - 2 * (phase % 3), index == ORDER_ERROR && !swap ? ERROR_INFO : STATUS, value);
-+            write_at(edge_e, STATUS, 32'(1 << index), 4'h1);
++            if (dropped == DROP_WAITING)
++              held_write_at(edge_e, data, stop_edge);
++            else
++              write_at(edge_e, STATUS, data, 4'h1);
 +          end
 +        end
 +      join
 +      wait_accepts(target);
 +      if (last_accept_cycle != accept)
 +        fail($sformatf("%s: step accepted at edge %0d, %0d planned", label, last_accept_cycle, accept));
-+      if (index != SEQUENCE_ERROR)
++      if (index != SEQUENCE_ERROR || case_chained)
 +        ready_low_expected = 1;
 +      if (index == ORDER_ERROR && set_before && model.slot_error_lane[FIRST_FAULT_SLOT] != FIRST_FAULT_LANE)
 +        fail($sformatf("%s: the model has no fault in lane %0d slot %0d", label, FIRST_FAULT_LANE, FIRST_FAULT_SLOT));
@@ -466,7 +641,7 @@
 +
 +      // reads after the W1C
 +      enable_edge = -1;
-+      if (!dropped) begin
++      if (dropped == DROP_NONE) begin
 +        bit idle_seen;
 +        at = edge_e + 6 + 2 * (phase % 3);
 +        count = 0;
@@ -497,18 +672,35 @@
 +        wait_stopped();
 +        axi_point();
 +        case_read(cycle + 3, STATUS, value);
++        invalid_after_reset(label, clear_invalid, value);
 +        case_read(cycle + 3, ERROR_INFO, value);
 +        write_enable(4'(1 << (index - 1)));
 +        enable_edge = last_write_edge;
 +        axi_point();
 +        case_read(cycle + 3, STATUS, value);
++        invalid_after_reset(label, clear_invalid, value);
 +      end
-+      case_check(label, index, set_before, kind, edge_e, dropped, enable_edge);
-+      if (dropped)
++      case_check(label, index, set_before, kind, edge_e, dropped != DROP_NONE, stop_edge, enable_edge,
++                 dropped == DROP_NONE && other == 0);
++      if (dropped == DROP_AT_STOP)
 +        w1c_dropped++;
++      else if (dropped == DROP_WAITING)
++        w1c_waiting++;
++      else if (other != 0)
++        w1c_pairs++;
 +      else
 +        w1c_cases++;
++      if (clear_invalid)
++        w1c_invalid++;
 +    endtask
++
++    // The AXI reset sets state invalid one edge after a W1C at its 3rd edge
++    // has cleared it, so a read after the reset must find it set.
++    function void invalid_after_reset(string label, bit clear_invalid, bit [31:0] value);
++      if (clear_invalid && !value[STATE_INVALID])
++        fail($sformatf("%s: STATUS read at axi_clk edge %0d after the AXI reset gave %h, state invalid set expected",
++                       label, case_read_edges[case_read_edges.size() - 1], value));
++    endfunction
 +
 +    // busy as a read loaded at the given edge would show it, from the
 +    // case's STATUS reads and accepts. Busy changes only between two marks
@@ -556,7 +748,7 @@
 +    // may change once between the edges around, as busy rises after a start
 +    // or falls after a step.
 +    task case_check(string label, int index, bit set_before, int kind, longint edge_e, bit dropped,
-+                    longint enable_edge);
++                    longint forced_from, longint enable_edge, bit in_window);
 +      bit [3:1] status_after [];
 +      bit [31:0] info_after [];
 +      longint last;
@@ -572,8 +764,11 @@
 +      status_after = new[last - replay_from + 1];
 +      info_after = new[last - replay_from + 1];
 +      model.sticky_reset();
-+      status_after[0] = '0;
-+      info_after[0] = '0;
++      model.sticky = case_initial;
++      model.sticky_shown = case_initial;
++      model.error_info = case_initial_info;
++      status_after[0] = case_initial;
++      info_after[0] = case_initial_info;
 +      for (longint at = replay_from + 1; at <= last; at++) begin
 +        bit [3:1] set;
 +        bit [3:1] clear;
@@ -582,7 +777,8 @@
 +        /*verilator unroll_disable*/
 +        set = '0;
 +        clear = '0;
-+        clear[index] = at == edge_e + 1;
++        if (at == edge_e + 1)
++          clear = case_clear;
 +        lane = 0;
 +        slot = 0;
 +        foreach (case_sets[i])
@@ -618,13 +814,13 @@
 +          busy_mark(label, at, case_read_values[i][BUSY]);
 +          if (at > edge_e && !case_read_values[i][BUSY] && idle_first < 0)
 +            idle_first = at;
-+          if (!dropped && window_readable(offset))
++          if (in_window && window_readable(offset))
 +            status_window[index][set_before][kind][(offset - WINDOW_FIRST) / 2] = 1;
 +        end else begin
 +          if (case_read_values[i] !== info_after[prior])
 +            fail($sformatf("%s: ERROR_INFO read at axi_clk edge %0d (%s) gave %h, %h expected", label, at,
 +                           offset_text(offset), case_read_values[i], info_after[prior]));
-+          if (!dropped && window_readable(offset))
++          if (in_window && window_readable(offset))
 +            info_window[index][set_before][kind][(offset - WINDOW_FIRST) / 2] = 1;
 +        end
 +      end
@@ -645,7 +841,7 @@
 +        seen = irq_record[at % IRQ_RECORD];
 +        expected = status_after[at - 1 - replay_from][index];
 +        known = 1;
-+        if (dropped && at >= edge_e && at <= enable_edge) begin
++        if (dropped && at >= forced_from && at <= enable_edge) begin
 +          expected = 0;
 +        end else if (index == BREAK && expected) begin
 +          int busy;
@@ -722,9 +918,9 @@
 +            /*verilator unroll_disable*/
 +            for (int phase = 0; phase < (index == ORDER_ERROR ? 6 : 3); phase++) begin
 +              /*verilator unroll_disable*/
-+              w1c_case(index, set_before[0], kind, phase, 0);
++              w1c_case(index, set_before[0], kind, phase, DROP_NONE, 0, 0, 0);
 +            end
-+            w1c_case(index, set_before[0], kind, $urandom_range(2), 1);
++            w1c_case(index, set_before[0], kind, $urandom_range(2), DROP_AT_STOP, 0, 0, 0);
 +          end
 +        end
 +      end
@@ -741,8 +937,51 @@
 +            if (index == ORDER_ERROR && missing != "")
 +              fail($sformatf("%s: no ERROR_INFO read at %s", case_name(index, set_before[0], kind), missing));
 +          end
++
++      // a second sticky bit set before E, left out of the W1C or written 1
++      // The bit under test is clear before E and set at E or E - 1, or set
++      // before E and again at E, so that its shown value is 0 and 1 with each
++      // W1C. A bit set at E + 1 stays set whatever the clear does.
++      for (int index = ORDER_ERROR; index <= BREAK; index++) begin
++        /*verilator unroll_disable*/
++        for (int other = ORDER_ERROR; other <= BREAK; other++) begin
++          /*verilator unroll_disable*/
++          if (other == index)
++            continue;
++          for (int choice = 0; choice < 3; choice++) begin
++            /*verilator unroll_disable*/
++            for (int clear_other = 0; clear_other < 2; clear_other++) begin
++              /*verilator unroll_disable*/
++              w1c_case(index, choice == 2, choice == 1 ? SET_BEFORE_E : SET_AT_E,
++                       $urandom_range(index == ORDER_ERROR ? 5 : 2), DROP_NONE, other, clear_other[0], 0);
++            end
++          end
++        end
++      end
++
++      // responses that wait for bready until an AXI reset drops them
++      for (int index = ORDER_ERROR; index <= BREAK; index++) begin
++        /*verilator unroll_disable*/
++        for (int set_before = 0; set_before < 2; set_before++) begin
++          /*verilator unroll_disable*/
++          for (int kind = SET_AT_E; kind <= SET_AFTER_E; kind++) begin
++            /*verilator unroll_disable*/
++            w1c_case(index, set_before[0], kind, $urandom_range(2), DROP_WAITING, 0, 0, 0);
++          end
++        end
++      end
++
++      // bit 4 in a W1C at the 3rd edge of an AXI reset, after a reset that
++      // left state invalid set
++      for (int index = ORDER_ERROR; index <= BREAK; index++) begin
++        /*verilator unroll_disable*/
++        w1c_case(index, 0, SET_AT_E, $urandom_range(2), DROP_AT_STOP, 0, 0, 1);
++      end
++
 +      $display("W1C cases: %0d, and %0d with the response dropped; irq compared after %0d axi_clk edges and held to one change at %0d, %0d reads of STATUS and ERROR_INFO",
 +               w1c_cases, w1c_dropped, w1c_irq_edges, w1c_irq_open, w1c_reads);
++      $display("W1C cases with a second bit set before E: %0d; responses waiting for bready dropped: %0d; with bit 4 in a dropped W1C: %0d",
++               w1c_pairs, w1c_waiting, w1c_invalid);
 +
 +      write_expect(STATUS, 32'h0000_001E, 4'h1, OKAY);
 +      write_enable(4'b1111);
@@ -753,7 +992,7 @@
    endclass
  
    // MAIN
-@@ -4694,6 +5412,7 @@
+@@ -4694,6 +5651,7 @@
        "control": tests.test_control();
        "directed": tests.test_directed();
        "interrupt": tests.test_interrupt();

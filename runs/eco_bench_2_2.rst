@@ -13,8 +13,8 @@ changes are two patches that ``make eco_copy`` applies after
 
 Both were made with ``diff -u`` from two trees (``a/`` as frozen, ``b/``
 changed), ``eco/model.patch`` in ``build/eco_bench/patch`` and the current
-``eco/bench.patch`` in ``build/bench23/patch``, and both apply with ``patch
--p1 -F0``. The bench was written from the interface specification
+``eco/bench.patch`` in ``build/bench27``, and both apply with ``patch -p1
+-F0``. The bench was written from the interface specification
 (``doc/interface.rst``): the ``STATUS`` paragraphs with the table "W1C of a
 sticky bit [3:1] taking effect at ``axi_clk`` edge E (release 2.2)", the
 paragraph on a ``STATUS`` write whose response an AXI reset drops, "Where
@@ -34,6 +34,15 @@ clear or is being cleared, and reads 0 after a clear with no new error. The
 model also records the lowest faulty lane of every slot of a step
 (``slot_error_lane``), because a W1C can meet a later fault of the same
 step.
+
+The model has no ``busy``, no ``irq`` and no AXI reset. The W1C test
+takes the edge at which the core sets a bit from the design's reads
+(``find_set_offset``), infers ``busy`` for the break's ``irq`` from the
+design's ``STATUS`` reads of the case (``busy_at``), and expects ``irq`` 0
+in a dropped-response case from the reset until ``IRQ_ENABLE`` is written
+again. So reviews H2 (the break source waits for ``busy``) and H3 (the
+dropped response) are held by the test's own expectations and the bench's
+general interrupt model, not by ``eco/model.patch``.
 
 The W1C test
 ------------
@@ -133,13 +142,14 @@ and a read offered in the same cycle as the W1C loaded at E + 6::
 
    BENCH FAIL: read offered with the W1C at edge 20219 loads at 20225 (E + 6)
 
-A seed-12 run holds 72 cases and 18 with the response dropped. It
-compares ``irq`` after 5,936 ``axi_clk`` edges, holds it to one change at
-66 more, and checks 1,008 reads. The bench before this change compared
+A seed-12 run in the simulator holds 72 cases and 18 with the response
+dropped. It compares ``irq`` after 5,936 ``axi_clk`` edges, holds it to
+one change at 66 more, and checks 1,008 reads (Verilator, whose draws
+differ: 5,939 edges in 35,316 cycles). The bench before this change compared
 5,112 edges and left 759 edges of the break cases unchecked or held to one
 change, among them every edge from the start command to 2 ``clk`` edges
-after the accept. The run takes 35,310 ``clk`` cycles, 3.4 s in the
-simulator and 0.4 s in Verilator at either period.
+after the accept. The run takes 35,310 ``clk`` cycles in the simulator, 3.4 s, and 0.4 s in
+Verilator at either period.
 
 The new checks were each seen to fail once on a bad input, in copies in
 ``build/bench23/bad``:
@@ -405,6 +415,205 @@ the bit again at the next edge and no read can land between, and it was
 caught by the later W1C at the end of the reset. So the rounds add the
 edges to the directed set, but no mutant was found that only they catch.
 
+Two sticky bits, held responses and bit 4
+-----------------------------------------
+
+Every case above writes 1 to the bit under test alone and raises only
+that bit's source, so no case has two sticky bits set at once. Copies of
+the RTL whose sequence error clear also passes while the break shows, or
+whose break clear also passes while the order error shows
+(``runs/eco_bench_faults_2_2.rst``, section Faults across two bits),
+passed the test as it stood. The dropped cases covered only a write taken
+at the 3rd edge of the AXI reset, and none of them wrote bit 4. Three
+groups of cases now follow the window check in ``+test=w1c``. The cases
+above keep their order and their draws, so they read the same edges as
+before.
+
+Second bit set before E. For each ordered pair, a second bit Y is set in
+a step of its own before the case begins, and the bit under test X then
+takes three of its cases:
+
+- clear before E, set by the core at E (X shown 0 at E)
+- clear before E, set by the core at E - 1 (X shown 1)
+- set before E and again at E (X shown 1)
+
+Each runs once with the W1C writing X alone and once with X and Y
+together, 36 cases a run, each with one phase drawn at random. The bench
+raises Y as follows, with Y's source off again for the case's own step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Y
+     - step that sets it
+   * - order error
+     - a single step through the first fault (lane 4, slot 6), which
+       leaves ``ERROR_INFO`` at 0x8000_0406
+   * - sequence error
+     - a run of two steps in which the second skips two numbers, then a
+       stop
+   * - break
+     - a single step onto ``BREAK_STEP`` with ``break_enable`` set
+
+The block is stopped and ``STATUS`` is read before the case begins. The
+model starts from both bits and ``ERROR_INFO`` as the bench expects them
+there and clears Y at E + 1 where the W1C writes it. The reads of
+``STATUS`` (bits [3:1], so Y as well as X) and ``ERROR_INFO``, and
+``irq`` after every ``axi_clk`` edge, are compared with the model as in
+the cases above. Only X is enabled in ``IRQ_ENABLE``.
+
+Every pair can be raised. A set break holds ``run`` off, so the sequence
+error under a set break cannot come from a run, and a single step taken
+from the stopped state is a start, whose step is not checked. For that pair X's
+steps are taken on single step commands, each written while the step
+before it is in flight. The sequencer then never stops between them (it
+stops once the last step has written its state back and no step is due,
+interface specification, section Sequencer), and the skipped number sets
+the sequence error at the chosen edge. The ``phase`` test issues single
+steps in flight in the same way. X set at E + 1 stays set whatever its
+clear does, and X set before E and again at E - 1 is shown as 1 at E like
+the third case above, so those cases were left out to hold the run time.
+
+Response waiting for ``s_axi_bready``. For each bit and each of its six
+cases, the W1C is taken at E as usual but with ``s_axi_bready`` low, so
+``s_axi_bvalid`` rises at E and waits. The AXI reset asserts after E, with
+its 3rd edge drawn from E + 6 to E + 16. The bench requires
+``s_axi_bvalid`` high up to that edge and low after it. The interface
+(``STATUS``, paragraph on a write whose response an AXI reset drops) has
+this write take effect at E as any write, so the model is that of the
+cases above. ``irq`` is compared from E to the reset's 3rd edge and must
+be 0 from there until ``IRQ_ENABLE`` is written again. ``STATUS`` and
+``ERROR_INFO`` are read twice before E as in the cases above, and after
+the reset as in the dropped cases.
+
+Bit 4 in a dropped write. For each bit, one case with the handshake at the
+3rd edge of the AXI reset (bit clear before E, set at E) writes 1 to bit 4
+as well. It starts with state invalid left set by the reset of the case
+before, and its read before E must show the bit set. The same paragraph
+of the interface has the clear overridden one edge later, so every
+``STATUS`` read after the reset must show state invalid set. The bench's
+model of every ``STATUS`` read expects the same.
+
+A seed-12 run in the simulator at 1.176 ns (``build/bench27/b``) holds the
+72 cases above, 36 with a second bit, 18 with the response waiting for
+``s_axi_bready`` and 21 dropped at the 3rd edge, 3 of them with bit 4. It
+compares ``irq`` after 10,074 ``axi_clk`` edges, holds it to one change at
+112 more, and checks 1,626 reads, where the bench before this change
+gave 5,936, 66 and 1,008. The run takes 49,804 ``clk`` cycles, where it
+took 35,310. At 1 ns it gives the same figures. Verilator gives 10,081,
+116 and 1,627 in 49,826 cycles at both periods, because its draws differ.
+
+Seen to fail once
+~~~~~~~~~~~~~~~~~
+
+Each new check was run on a bad input, in copies under ``build/bench27``
+with the final bench, seed 12, at 1.176 ns in the simulator. Copies of
+the bench that leave out the cases above (and the window check) reach the
+new cases first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - first failure
+   * - ``eco_sequence_gated_by_break`` and ``eco_break_gated_by_order``
+     - see ``runs/eco_bench_faults_2_2.rst``, both caught by the cases
+       with a second bit and in no case before
+   * - RTL whose clears to the core are issued when the write's response
+       is taken, bench with only the last two groups, its general
+       ``STATUS`` and ``irq`` checks off (``bad_wait_clear``)
+     - ``W1C of the order error with the bit clear before E, set by the
+       core at E - 1, response waiting for bready dropped by an AXI reset:
+       STATUS read at axi_clk edge 20405 (E + 50) gave 00000012, bits [3:1]
+       000 expected``
+   * - RTL whose port flops take the AXI reset one edge early, bench with
+       only the held responses (``bad_port_early``)
+     - ``response to the W1C held for bready withdrawn before the 3rd edge
+       of the AXI reset``
+   * - RTL whose W1C of bit 4 is held through the AXI reset and wins over
+       it, bench with only the last two groups (``bad_invalid``)
+     - ``STATUS read at axi_clk edge 23771 gave 00000002, bit 4 cannot be
+       0 there``, the general check, in a read that waits for the stop
+   * - the same, with the bench's general ``STATUS`` check off
+       (``bad_invalid_g``)
+     - ``W1C of the order error with the bit clear before E, set by the
+       core at E, state invalid set before E and written 1, response
+       dropped by an AXI reset: STATUS read at axi_clk edge 23777 after the
+       AXI reset gave 00000002, state invalid set expected``
+
+The 2.1 RTL with the final bench (``build/bench27/fail21``) fails at the
+same first case as before, in both simulators and at both periods::
+
+   BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E: STATUS read at axi_clk edge 20225 (E + 6) gave 00000001, bits [3:1] 001 expected
+
+A copy that leaves out the cases above fails at the first case with a
+second bit, and one that also leaves out those at the first held
+response (simulator, 1.176 ns)::
+
+   BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E, the sequence error set before E and left out of the W1C: ERROR_INFO read at axi_clk edge 20359 (E + 8) gave 00000000, 80000718 expected
+   BENCH FAIL: W1C of the order error with the bit clear before E, set by the core at E, response waiting for bready dropped by an AXI reset: STATUS read at axi_clk edge 20267 (E + 48) gave 00000010, bits [3:1] 001 expected
+
+Runs
+~~~~
+
+The W1C test alone, seeds 1 to 10 and starts 0, 1 and 2 in both
+simulators, then the whole patched regression (11 tests, seeds 1 to 20,
+starts 0, 1 and 2), each at both periods, one after the other, in a clone
+of commit 3e9eb85 with the patches of this section::
+
+   make eco_regression ECO_REGRESSION_TESTS=w1c REGRESSION_SEEDS=1-10 REGRESSION_PERIOD_NS=1.176 REGRESSION_JOBS=4 ECO_REGRESSION_DIR=build/bench27/w1c_1.176
+   60 runs in 54 s wall, 4 jobs: 60 pass
+
+   make eco_regression ECO_REGRESSION_TESTS=w1c REGRESSION_SEEDS=1-10 REGRESSION_PERIOD_NS=1.0 REGRESSION_JOBS=4 ECO_REGRESSION_DIR=build/bench27/w1c_1.0
+   60 runs in 52 s wall, 4 jobs: 60 pass
+
+   make eco_regression REGRESSION_PERIOD_NS=1.176 REGRESSION_JOBS=4 ECO_REGRESSION_DIR=build/bench27/full_1.176
+   1320 runs in 635 s wall, 4 jobs: 1320 pass
+
+   make eco_regression REGRESSION_PERIOD_NS=1.0 REGRESSION_JOBS=4 ECO_REGRESSION_DIR=build/bench27/full_1.0
+   1320 runs in 707 s wall, 4 jobs: 1320 pass
+
+``ECO_REGRESSION_TESTS`` names the tests, because ``REGRESSION_TESTS=w1c``
+alone would give ``w1c`` twice. Other work shared the machine, with a
+load of 2 to 6, so the times below vary more than before.
+
+.. list-table:: ``w1c``, seconds a run
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - runs
+     - simulator, mean
+     - simulator, range
+     - Verilator, mean
+     - Verilator, range
+   * - regression, 1.176 ns (60 runs)
+     - 5.2
+     - 4.7 to 7.3
+     - 0.6
+     - 0.5 to 1.0
+   * - regression, 1 ns (60 runs)
+     - 6.5
+     - 5.2 to 9.5
+     - 0.6
+     - 0.5 to 1.0
+   * - W1C alone, 1.176 ns (30 runs)
+     - 6.5
+     - 5.0 to 9.2
+     - 0.6
+     - 0.5 to 0.9
+   * - W1C alone, 1 ns (30 runs)
+     - 6.1
+     - 5.2 to 9.0
+     - 0.8
+     - 0.6 to 1.0
+
+The cycle count grew by 41 %. With the load below 2, three seed-12 runs
+of each bench, taken in turn, took 3.6 to 4.6 s before this change and 5.2
+to 5.9 s after it in the simulator at 1.176 ns. The design files are
+unchanged, and their run is still ``+test=w1c +seed=12``.
+
 Not checked and open
 --------------------
 
@@ -426,17 +635,32 @@ Not checked and open
   seen through ``irq`` only. For the break, ``busy`` is set around E and
   holds ``irq`` at 0, so no check sees the break bit at those edges. Its
   value shows only in the reads from E + 6 on.
-- The runs whose W1C response an AXI reset drops read ``STATUS`` once
-  before E (at E - 8 to E - 12) and then only after the reset, and are not
-  held to the window from E - 12 to E + 36.
+- The runs whose W1C an AXI reset takes at its 3rd edge read ``STATUS``
+  once before E (at E - 8 to E - 12) and then only after the reset, and are
+  not held to the window from E - 12 to E + 36. Those whose response waits
+  for ``s_axi_bready`` read twice before E and none from E to the reset,
+  since the waiting response holds the port. There the bits show through
+  ``irq`` alone, and for the break ``busy`` holds it at 0.
+- The cases with a second bit run once each, with a drawn phase, and are
+  not held to the window. Only X is enabled in ``IRQ_ENABLE``, so Y shows
+  in the ``STATUS`` reads (and ``ERROR_INFO`` for the order error) but
+  not in ``irq``. Y is always set long before E, so no case has both bits
+  change near E, and none has all three bits set. X set at E + 1, and X
+  set before E and again at E - 1, are not combined with a second bit.
+- The W1C with bit 4 dropped at the 3rd edge is seen only by its result
+  after the reset, because no read can load between the 3rd and the 4th
+  edge. Bit 4 was not written in a W1C whose response waits for
+  ``s_axi_bready``, and its source is not enabled in these cases.
 - For the break, two ``axi_clk`` edges after each start command and two
   where ``busy`` falls are held to one change of ``irq`` rather than to a
   value, because no read can land closer. The edge at which ``busy`` falls
   is not compared across the runs of a case.
-- The mutant draws were repeated with the current bench: the default
-  draw 30 of 30 and 20 of 20, and the same survivors of seeds 2 and 3
-  (``runs/eco_mutants_2_2.rst``, section Draws on the bench that reads
-  every edge).
+- The mutant draws were repeated with the bench before the cases with a
+  second bit: the default draw 30 of 30 and 20 of 20, and the same
+  survivors of seeds 2 and 3 (``runs/eco_mutants_2_2.rst``, section Draws
+  on the bench that reads every edge). The draws, the coverage and the
+  sign-off groups (section Coverage and sign-off groups) were not run with
+  the current bench, nor was the bench run on a netlist.
 - No mutant of the draws lies in the new flops. Their function is covered
   by the 2.1 RTL runs above, which behave as the gated clears removed.
 - The proofs of the survivors on this RTL were first undecided, because

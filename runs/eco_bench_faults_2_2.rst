@@ -8,7 +8,9 @@ and the W1C test of the patched bench ran on each. Every fault stopped at
 a ``BENCH FAIL`` in both simulators, at 1.176 ns and at 1 ns, and the copy
 without a fault passed. No fault survived. A ninth fault, in the
 ``ERROR_INFO`` record alone, followed (section A fault of ERROR_INFO
-alone) and was caught as well.
+alone) and was caught as well, and two faults across two bits followed
+after the test had gained cases with two bits set (section Faults across
+two bits).
 
 The faults
 ----------
@@ -360,6 +362,92 @@ every start of a seed and simulator. That is what the resets at the start
 of the test would give if they clear all state that a start draws; it was
 not traced further.
 
+Faults across two bits
+----------------------
+
+The W1C test set only one bit a case. ``eco_order_gated_by_sequence``
+reads the other bit's shown flop in place of its own, so the order error
+is never cleared while it alone is set, and the bench's general interrupt
+model catches that. A clear that ORs another bit's flop into its own
+differs only in a case where both bits are set, and no case had that. Two
+such faults were added once the test had cases with a second bit set
+before E (``runs/eco_bench_2_2.rst``, section Two sticky bits, held
+responses and bit 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - patch
+     - change
+     - why it is plausible
+   * - ``eco_sequence_gated_by_break``
+     - ``sequence_clear_shown`` is ``sequence_clear & (sequence_shown |
+       break_shown)``, so with the break set a W1C of bit 2 clears a
+       sequence error that the core sets at E
+     - both flops sit in the same block, and an OR of the shown flops
+       reads like a test of "some bit shows"
+   * - ``eco_break_gated_by_order``
+     - ``break_clear_shown`` also ORs in ``order_shown``, whose
+       declaration moves up beside the other two flops so that it
+       precedes its use
+     - the order error's flop, added last and further down, is joined to
+       the gated clears of the other two
+
+The W1C test as it stood passed both faults, seed 12, in both simulators
+at 1.176 ns and at 1 ns (``build/bench27/old_eco_sequence_gated_by_break``
+and ``old_eco_break_gated_by_order``). With the new cases, each is caught
+at the first case of its pair in which the bit under test is clear before
+E and set at E, with the W1C writing that bit alone. The first failure for
+seed 1, start 0, at 1.176 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - fault
+     - first ``BENCH FAIL``
+   * - ``eco_sequence_gated_by_break``
+     - ``W1C of the sequence error with the bit clear before E, set by the
+       core at E, the break set before E and left out of the W1C: STATUS
+       read at axi_clk edge 40499 (E + 8) gave 00000009, bits [3:1] 110
+       expected (test w1c, cycle 40574, time 47715000)`` in the simulator,
+       and the same case at edge 40505 (E + 8) in Verilator
+   * - ``eco_break_gated_by_order``
+     - ``W1C of the break with the bit clear before E, set by the core at
+       E, the order error set before E and left out of the W1C: STATUS
+       read at axi_clk edge 42371 (E + 8) gave 00000003, bits [3:1] 101
+       expected (test w1c, cycle 42440, time 49910000)`` in the simulator,
+       and the same case at edge 42379 (E + 10) in Verilator
+
+The read finds the bit under test cleared (``00000009`` is busy and the
+break, ``00000003`` busy and the order error), where the model keeps it.
+Every seed and start failed in the same case. The edge moves with the
+seed, since the phase of each case is drawn, and it is the same for the
+three starts of a seed and at both periods.
+
+All eleven faults then ran with seeds 1 to 10 and starts 0, 1 and 2, on
+a clone of commit 3e9eb85 with the patches and faults of this section, one
+period after the other (the summaries judged again with the script that
+requires every seed and start, with the same PASS lines)::
+
+   make eco_bench_faults ECO_BENCH_FAULTS_DIR=build/bench27/faults_1.176 ECO_BENCH_FAULTS_STARTS="0 1 2" ECO_BENCH_FAULTS_JOBS=4
+   eco_bench_faults: PASS: control passed, 11 of 11 faults stopped at a BENCH FAIL in every run (simulator verilator)
+   eco_bench_faults took 794 s
+
+   make eco_bench_faults ECO_BENCH_FAULTS_DIR=build/bench27/faults_1.0 ECO_BENCH_FAULTS_PERIOD_NS=1.0 ECO_BENCH_FAULTS_STARTS="0 1 2" ECO_BENCH_FAULTS_JOBS=4
+   eco_bench_faults: PASS: control passed, 11 of 11 faults stopped at a BENCH FAIL in every run (simulator verilator)
+   eco_bench_faults took 691 s
+
+That is 60 runs a case (ten seeds, three starts, two simulators), 660
+fault runs a period. The control passed all 60 at each period, in 5.2 to
+8.1 s in the simulator and 0.6 to 0.9 s in Verilator at 1.176 ns, and in
+5.1 to 7.9 s and 0.6 to 0.9 s at 1 ns. The nine earlier faults gave the
+same first line as in the sections Results and A fault of ERROR_INFO alone
+in every run of a simulator, but for ``eco_break_shown_two_stages``, whose
+edge moved between 31387, 31389 and 31391 with the seed, in the same case
+as before. They are all caught before the new cases begin.
+
 Not run and open
 ----------------
 
@@ -367,12 +455,20 @@ Not run and open
   faults.
 - Only the W1C test was run, with seed 12 and start 0 in the table above,
   seeds 1 to 10 with start 0 in the section Seeds 1 to 10, and seeds 1 to
-  10 with starts 0, 1 and 2 in the section Starts 0, 1 and 2. Start x and
-  the other tests of the bench were not run on the faults.
+  10 with starts 0, 1 and 2 in the sections Starts 0, 1 and 2 and Faults
+  across two bits. Start x and the other tests of the bench were not run
+  on the faults.
 - The faults of the table above all change the bit, since the record and
   the order error share ``info_kept``, and they were caught by the bit
   (``STATUS`` or ``irq``). The ninth fault (section A fault of ERROR_INFO
   alone) changes ``ERROR_INFO`` alone.
+- Of the six ways to OR another bit's shown flop into a clear, two are
+  faults of ``ECO_BENCH_FAULTS``. The other four (the order error's clear
+  with the sequence error's or the break's flop, the sequence error's with
+  the order error's, the break's with the sequence error's) were run once
+  as scratch copies (``build/bench27/x_*``, seed 12, simulator, 1.176 ns)
+  and each stopped at the first case of its pair with the bit clear before
+  E and set at E. They are not in ``tests/faults``.
 - The faults were not run on a netlist, and sign-off's mutant draws were
   not repeated.
 - The runs above were made with ``scripts/eco_copy.sh`` as it stood,

@@ -155,3 +155,5 @@ eco_script_faults_checks_2_2,2026-12-23,uncommitted,eco,10,24533,,,,,,0,"make ec
 lef_compare_2_2,2026-12-23,uncommitted,views,10,,,,,,,,"scripts/lef_compare.py with areas and the control corner: the 2.2 abstract blocks 0.72, 2.22 and 11.21 um2 more on M3 to M5 inside x 4.0-13.4, y 22.1-32.6 um and 0.09 um2 less on M3; a cut corner, a missing corner line and an unreadable RECT fail (see lef_compare_2_2.rst); working tree on 3e9eb85"
 eco_timing_faults_mapping_2_2,2026-12-23,uncommitted,eco,10,,,,,,,,"scripts/eco_timing_report.py with the mapping check: control byte-equal to runs/eco_timing_2_2.rst; a used list one inverter short, a report without its mapping and an unreadable mapping line each fail (see eco_timing_faults_2_2.rst); working tree on 3da7af1"
 eco_layout_views_2_2_check,2026-12-23,2996a77,eco,10,24533,,,,,,0,"make eco_layout THREADS=8 with the new ECO checks in the working build: DEF MD5 f47c62043bcc as released; make eco_views with the new lef_compare: every view check, lef_compare and lib_compare pass in 134 s"
+eco_bench_two_bits_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"W1C test with 36 cases of a second bit set before E, 18 responses held for bready until an AXI reset and 3 dropped W1Cs with bit 4: w1c seeds 1 to 10, starts 0 1 2, 60 of 60 at 1.176 and 1.0 ns; make eco_regression 1320 of 1320 at 1.176 ns (635 s) and 1.0 ns (707 s); w1c 5.2 to 6.5 s mean, 9.5 s at most in the simulator; 2.1 RTL fails at the same first case (see eco_bench_2_2.rst)"
+eco_bench_faults_two_bits_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"make eco_bench_faults with eco_sequence_gated_by_break and eco_break_gated_by_order added, seeds 1 to 10, starts 0 1 2: control 60 of 60 pass, 11 faults each stopped at a BENCH FAIL in all 60 runs, 794 s at 1.176 ns and 691 s at 1.0 ns; both new faults pass the bench before the change (see eco_bench_faults_2_2.rst)"

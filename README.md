@@ -189,6 +189,15 @@ Known weak or not checked:
   whose `irq` waits for `busy`, not at all there; `ERROR_INFO`, which has
   no `irq`, is not seen at those edges. The runs whose response an AXI
   reset drops are not held to that window (`runs/eco_bench_2_2.rst`).
+- The W1C test has cases with a second sticky bit set before E for all six
+  ordered pairs, the W1C writing the bit under test alone or both, but only
+  three of the six cases of the bit under test, once each with a drawn
+  phase; no case has two bits changing near E or all three set, and the
+  second bit is not enabled in `IRQ_ENABLE`. In the cases whose response
+  waits for `s_axi_bready` until an AXI reset, no read can be made between
+  E and the reset. A dropped W1C of bit 4 is seen only by its result after
+  the reset (`runs/eco_bench_2_2.rst`, section Two sticky bits, held
+  responses and bit 4).
 - The reference model's patch (`eco/model.patch`) gives `STATUS` bits
   [3:1] and `ERROR_INFO` by the 2.2 rule, but it has no `busy`, `irq` or
   AXI reset. The W1C test takes the edge at which the core sets a bit
@@ -255,11 +264,13 @@ Known weak or not checked:
   settled it once beside another job, so the project's proof is the one
   that decides 18 (`runs/eco_mutants_2_2.rst`).
 - No mutant of sign-off's draws lies in the three shown flops or their
-  gated clears. Nine faults of that logic written for the project, one of
-  them in the `ERROR_INFO` record alone, each fail the W1C test in both
+  gated clears. Eleven faults of that logic written for the project, one
+  of them in the `ERROR_INFO` record alone and two that gate one bit's
+  clear with another bit's shown flop, each fail the W1C test in both
   simulators at both periods with seeds 1 to 10 and starts 0, 1 and 2
   (`make eco_bench_faults`), but with no other test
-  (`runs/eco_bench_faults_2_2.rst`).
+  (`runs/eco_bench_faults_2_2.rst`). The two cross-bit faults passed the
+  test until it gained the cases with a second bit set.
 - The ECO script stops on each of its own checks when a fault reaches it
   (`make eco_script_faults`, 23 faults). It checks that each used spare
   flop keeps CLK, SI and SE and that its output stays on its scan net,
