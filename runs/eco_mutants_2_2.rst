@@ -412,6 +412,49 @@ Bench 16 of 16, coverage 486 of 486 lines and 229 of 229 branches. Each
 draw's ``mutated.v`` has the same MD5 as the earlier draw of its seed, so
 the survivors are the same mutants, and their proofs above hold for them.
 
+Draws on the bench with a second sticky bit
+-------------------------------------------
+
+The W1C test then gained cases with a second sticky bit set, responses
+held for ``s_axi_bready`` and a dropped W1C of bit 4
+(``runs/eco_bench_2_2.rst``, section Two sticky bits, held responses and
+bit 4). The three draws were repeated on that bench at commit 07314c0,
+with the patched RTL unchanged, one after the other, while no other job
+ran::
+
+   signoff run signoff/dceg_w1c.toml --only mutants -j 4 --out build/mutants27/seeddefault
+   signoff run signoff/dceg_w1c.toml --only mutants --seed 2 -j 4 --out build/mutants27/seed2
+   signoff run signoff/dceg_w1c.toml --only mutants --seed 3 -j 4 --out build/mutants27/seed3
+   signoff run signoff/dceg_w1c.toml --only lock,design,bench,coverage -j 4 --out build/mutants27/cov
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - survivors
+   * - default
+     - 30 of 30 (2 proved equivalent, 1 set aside by rule)
+     - 20 of 20
+     - none
+   * - ``--seed 2``
+     - 29 of 30 (2 proved equivalent)
+     - 16 of 20 (1 proved equivalent)
+     - 26, 92, 94, 100, 107
+   * - ``--seed 3``
+     - 29 of 30 (1 proved equivalent)
+     - 18 of 20
+     - 18, 103, 107
+
+The default draw took 108 s. Bench 16 of 16, coverage 486 of 486 lines
+and 229 of 229 branches. Each draw's ``mutated.v`` has the MD5 of the
+draw of its seed on the bench before (a51f4300fd83, 229dbbc76902 and
+1a38d67ffd9d), so the survivors are the same mutants, their changes as
+listed in the mutants' tables, and their proofs above hold for them. The
+new cases killed no survivor: every survivor is proved to change no port
+and no SRAM access, so no test can.
+
 What is not checked and open
 ----------------------------
 

@@ -157,3 +157,5 @@ eco_timing_faults_mapping_2_2,2026-12-23,uncommitted,eco,10,,,,,,,,"scripts/eco_
 eco_layout_views_2_2_check,2026-12-23,2996a77,eco,10,24533,,,,,,0,"make eco_layout THREADS=8 with the new ECO checks in the working build: DEF MD5 f47c62043bcc as released; make eco_views with the new lef_compare: every view check, lef_compare and lib_compare pass in 134 s"
 eco_bench_two_bits_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"W1C test with 36 cases of a second bit set before E, 18 responses held for bready until an AXI reset and 3 dropped W1Cs with bit 4: w1c seeds 1 to 10, starts 0 1 2, 60 of 60 at 1.176 and 1.0 ns; make eco_regression 1320 of 1320 at 1.176 ns (635 s) and 1.0 ns (707 s); w1c 5.2 to 6.5 s mean, 9.5 s at most in the simulator; 2.1 RTL fails at the same first case (see eco_bench_2_2.rst)"
 eco_bench_faults_two_bits_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"make eco_bench_faults with eco_sequence_gated_by_break and eco_break_gated_by_order added, seeds 1 to 10, starts 0 1 2: control 60 of 60 pass, 11 faults each stopped at a BENCH FAIL in all 60 runs, 794 s at 1.176 ns and 691 s at 1.0 ns; both new faults pass the bench before the change (see eco_bench_faults_2_2.rst)"
+ci_2_2_m,2026-12-23,2996a77,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in about 370 s"
+eco_mutants_two_bits_2_2,2026-12-23,07314c0,mutants,10,,,,,,,,"the three mutant draws of dceg_w1c on the bench with the two-bit cases: default 30 of 30 and 20 of 20 (108 s), seed 2 29 of 30 and 16 of 20 (26 92 94 100 107), seed 3 29 of 30 and 18 of 20 (18 103 107), the same mutated.v MD5s and survivors as before, each proved inert; bench 16 of 16, coverage 486 of 486 lines, 229 of 229 branches (see eco_mutants_2_2.rst)"
