@@ -957,8 +957,16 @@ Method
   first and with the layer range M2 to M6, by incremental global and
   detailed routing. Every other net keeps its wires.
 - The stage fails if a cell was added, removed, moved or resized, if a
-  rerouted net lies outside the control corner or has wire on V6 or above,
-  or if the router reports a violation.
+  net without changed pins was rerouted or a rerouted net has no wire, if
+  a rerouted net lies outside the control corner or has wire on V6 or
+  above, if the router reports a violation or the antenna check a count
+  above 0 (ASAP7 gives it no rule), or if a used spare flop's CLK, SI or
+  SE is unconnected or off its start net, or its output leaves its scan
+  net or that net gains any pin beside the NOR2's input. Each of these
+  but the checks of the control corner and of V6 and above was seen to
+  stop the stage on a fault (``make eco_script_faults``), and those two on
+  early runs of the stage (``runs/eco_w1c.rst``, sections Routing and
+  Faults of the ECO script).
 
 Sign-off levels
 ~~~~~~~~~~~~~~~
