@@ -44,16 +44,18 @@ signed off at 850 MHz (`signoff/dceg_w1c.toml`, level `dceg_w1c`) and at
 base layers, clock tree and the layers V6 to M9. The ECO'd corner is
 pictured in [doc/layout_eco_2_2.png](doc/layout_eco_2_2.png).
 
-Release 2.2 is commit 612480d. `make signoff SIGNOFF_FLAGS=--release` in
+Release 2.2 is commit ecc540a. `make signoff SIGNOFF_FLAGS=--release` in
 a fresh clone of it ended in SIGNOFF PASS for all four levels, `dceg`,
 `dceg_1g`, `dceg_w1c` and `dceg_w1c_1g`, with every own check of both
-layouts passing (`runs/release_2_2.rst`). Release runs of 2613fdd and
-3fad0a6 had given the same verdicts, figures and layouts with fewer own
-checks; 612480d adds checks and records only (the floorplan check's
-undriven-input rule, the comparison of the 2.2 timing models with 2.1's,
-an exact-patch check that had missed offsets). Later commits change only
-documentation, `runs/` and `make eco_bench_faults` (a ninth fault, seeds
-1 to 10 and its summary script), none of which `make signoff` reads. What stays open is listed under Status below.
+layouts passing (`runs/release_2_2.rst`). Release runs of 612480d,
+3fad0a6 and 2613fdd had given the same verdicts, figures and layouts with
+fewer checks; ecc540a adds to the W1C test cases with a second sticky bit
+set, responses held for `s_axi_bready` and dropped W1Cs of bit 4, four
+checks to the ECO script, the area comparison of the abstract with 2.1's
+and a check of the timing record's used list. The layouts, views and GDS
+digests are those of the earlier runs. Later commits change only
+documentation and `runs/`, which `make signoff` does not read. What stays
+open is listed under Status below.
 
 ## Targets and results
 
@@ -63,7 +65,7 @@ groups and 15,575 decaps to the layout of release 2.0. Both are signed
 off at two speed grades: 850 MHz, the specification's clock, and
 1,000 MHz, with the locked limits of each grade. The figures of both
 releases come from `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
-of the release commit 612480d (`runs/release_2_2.rst`), which rebuilt 2.1
+of the release commit ecc540a (`runs/release_2_2.rst`), which rebuilt 2.1
 to its recorded final DEF and then the ECO'd layout; the bench
 regressions, the mutant draws beside sign-off's default and the mutant
 proofs ran on the working tree (`runs/eco_bench_2_2.rst`,
