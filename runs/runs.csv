@@ -160,3 +160,4 @@ eco_bench_faults_two_bits_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"make eco_b
 ci_2_2_m,2026-12-23,2996a77,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in about 370 s"
 eco_mutants_two_bits_2_2,2026-12-23,07314c0,mutants,10,,,,,,,,"the three mutant draws of dceg_w1c on the bench with the two-bit cases: default 30 of 30 and 20 of 20 (108 s), seed 2 29 of 30 and 16 of 20 (26 92 94 100 107), seed 3 29 of 30 and 18 of 20 (18 103 107), the same mutated.v MD5s and survivors as before, each proved inert; bench 16 of 16, coverage 486 of 486 lines, 229 of 229 branches (see eco_mutants_2_2.rst)"
 release_2_2_d,2026-12-23,ecc540a,signoff,10,24533,3361.9,42.1,0.0,7.4,0,0,"make signoff --release from a fresh clone in 4,251 s, idle machine: SIGNOFF PASS for dceg (29, setup +147.4 ps), dceg_1g (29, +42.1 ps), dceg_w1c (30, +148.2 ps) and dceg_w1c_1g (30, +42.1 ps), frozen 13 of 13, cells changed 0, nets rerouted 19, mutants 30 of 30 and 20 of 20 on the bench with two-bit cases; every own check of both layouts passes with the new ECO script checks, lef_compare areas (0.72, 2.22, 11.21 um2 inside the control corner) and the used-list check of the timing record; prove_release 322 s, prove_eco 677 s, prove_eco_open 1,133 s; final DEFs, views and GDS digests equal to the earlier runs, generated files unchanged (see release_2_2.rst)"
+ci_2_2_n,2026-12-23,8c6ee75,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 438 s"
