@@ -22,7 +22,7 @@ The 2.2 LEF has the size, every ``PIN`` block and the layers of the 2.1
 LEF (``scripts/lef_compare.py``, run by ``make eco_views``,
 ``runs/lef_compare_2_2.rst``), but it is not
 the same file: its obstructions on M3, M4 and M5 differ around the control
-corner, where the rerouted wires lie. They block 0.72, 2.22 and 11.21 um2
+corner, around the rerouted wires. They block 0.72, 2.22 and 11.21 um2
 more than 2.1's on M3, M4 and M5, all within x = 4.0 to 13.4 um and
 y = 22.1 to 32.6 um, and 0.09 um2 less on M3; every other layer's
 obstructions are equal line for line. The comparison fails if a layer

@@ -965,8 +965,8 @@ Method
   net or that net gains any pin beside the NOR2's input. Each of these
   but the checks of the control corner and of V6 and above was seen to
   stop the stage on a fault (``make eco_script_faults``), and those two on
-  early runs of the stage (``runs/eco_w1c.rst``, sections Routing and
-  Faults of the ECO script).
+  early runs of the stage (``runs/eco_w1c.rst``, sections Routing, Faults
+  of the ECO script and Further checks of the ECO script).
 
 Sign-off levels
 ~~~~~~~~~~~~~~~

@@ -563,10 +563,10 @@ simulators, then the whole patched regression (11 tests, seeds 1 to 20,
 starts 0, 1 and 2), each at both periods, one after the other, in a clone
 of commit 3e9eb85 with the patches of this section::
 
-   make eco_regression ECO_REGRESSION_TESTS=w1c REGRESSION_SEEDS=1-10 REGRESSION_PERIOD_NS=1.176 REGRESSION_JOBS=4 ECO_REGRESSION_DIR=build/bench27/w1c_1.176
+   make eco_regression REGRESSION_TESTS=w1c ECO_REGRESSION_TESTS=w1c REGRESSION_SEEDS=1-10 REGRESSION_PERIOD_NS=1.176 REGRESSION_JOBS=4 ECO_REGRESSION_DIR=build/bench27/w1c_1.176
    60 runs in 54 s wall, 4 jobs: 60 pass
 
-   make eco_regression ECO_REGRESSION_TESTS=w1c REGRESSION_SEEDS=1-10 REGRESSION_PERIOD_NS=1.0 REGRESSION_JOBS=4 ECO_REGRESSION_DIR=build/bench27/w1c_1.0
+   make eco_regression REGRESSION_TESTS=w1c ECO_REGRESSION_TESTS=w1c REGRESSION_SEEDS=1-10 REGRESSION_PERIOD_NS=1.0 REGRESSION_JOBS=4 ECO_REGRESSION_DIR=build/bench27/w1c_1.0
    60 runs in 52 s wall, 4 jobs: 60 pass
 
    make eco_regression REGRESSION_PERIOD_NS=1.176 REGRESSION_JOBS=4 ECO_REGRESSION_DIR=build/bench27/full_1.176
@@ -575,9 +575,10 @@ of commit 3e9eb85 with the patches of this section::
    make eco_regression REGRESSION_PERIOD_NS=1.0 REGRESSION_JOBS=4 ECO_REGRESSION_DIR=build/bench27/full_1.0
    1320 runs in 707 s wall, 4 jobs: 1320 pass
 
-``ECO_REGRESSION_TESTS`` names the tests, because ``REGRESSION_TESTS=w1c``
-alone would give ``w1c`` twice. Other work shared the machine, with a
-load of 2 to 6, so the times below vary more than before.
+``ECO_REGRESSION_TESTS`` names the tests of the run and overrides
+``REGRESSION_TESTS``, which alone would give ``w1c`` twice. Other work
+shared the machine, with a 1-minute load of 1.6 to 4.6 at the start of
+each run, so the times below vary more than before.
 
 .. list-table:: ``w1c``, seconds a run
    :header-rows: 1
@@ -609,10 +610,10 @@ load of 2 to 6, so the times below vary more than before.
      - 0.8
      - 0.6 to 1.0
 
-The cycle count grew by 41 %. With the load below 2, three seed-12 runs
-of each bench, taken in turn, took 3.6 to 4.6 s before this change and 5.2
-to 5.9 s after it in the simulator at 1.176 ns. The design files are
-unchanged, and their run is still ``+test=w1c +seed=12``.
+The cycle count grew by 41 %, and the simulator's mean time a ``w1c`` run
+in the regression at 1.176 ns from 3.5 s (section Regression) to 5.2 s,
+under different loads. The design files are unchanged, and their run is
+still ``+test=w1c +seed=12``.
 
 Not checked and open
 --------------------
@@ -655,12 +656,15 @@ Not checked and open
   where ``busy`` falls are held to one change of ``irq`` rather than to a
   value, because no read can land closer. The edge at which ``busy`` falls
   is not compared across the runs of a case.
-- The mutant draws were repeated with the bench before the cases with a
-  second bit: the default draw 30 of 30 and 20 of 20, and the same
-  survivors of seeds 2 and 3 (``runs/eco_mutants_2_2.rst``, section Draws
-  on the bench that reads every edge). The draws, the coverage and the
-  sign-off groups (section Coverage and sign-off groups) were not run with
-  the current bench, nor was the bench run on a netlist.
+- The three mutant draws, the bench and coverage groups were run again
+  with the current bench: the default draw 30 of 30 and 20 of 20, the
+  same survivors of seeds 2 and 3, coverage 486 of 486 lines and 229 of
+  229 branches (``runs/eco_mutants_2_2.rst``, section Draws on the bench
+  with a second sticky bit). The release run's ``gatesim`` of
+  ``dceg_w1c`` and ``dceg_w1c_1g`` ran ``+test=w1c +seed=12`` of the
+  current bench on the synthesized and the routed netlists
+  (``runs/release_2_2.rst``). The regressions and fault runs above ran on
+  the RTL only.
 - No mutant of the draws lies in the new flops. Their function is covered
   by the 2.1 RTL runs above, which behave as the gated clears removed.
 - The proofs of the survivors on this RTL were first undecided, because

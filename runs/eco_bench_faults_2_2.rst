@@ -326,7 +326,9 @@ which failed at ``axi_clk`` edge 31387, 31389 or 31391 by seed, in both
 simulators and at both periods (``build/rf24/final_1.176`` and
 ``final_1.0``). The bench draws the phase of each dropped-response run
 with ``$urandom_range(2)`` (``w1c_case(index, set_before[0], kind,
-$urandom_range(2), 1)`` in the patched bench), so the seed moves every
+$urandom_range(2), 1)`` in the patched bench of that time, ``...,
+$urandom_range(2), DROP_AT_STOP, 0, 0, 0)`` in the current one), so the
+seed moves every
 later case by whole ``axi_clk`` cycles; the same draw explains the
 one-cycle difference between the two simulators in the table above, whose
 ``$urandom`` sequences differ.
@@ -395,8 +397,12 @@ responses and bit 4).
        the gated clears of the other two
 
 The W1C test as it stood passed both faults, seed 12, in both simulators
-at 1.176 ns and at 1 ns (``build/bench27/old_eco_sequence_gated_by_break``
-and ``old_eco_break_gated_by_order``). With the new cases, each is caught
+(``build/bench27/old_eco_sequence_gated_by_break`` and
+``old_eco_break_gated_by_order``, whose logs kept only the last run of
+each simulator), and ``make eco_bench_faults`` on a clone of commit
+3e9eb85, the bench before the new cases, with the two faults and seed 12
+shows it at both periods (section The old bench on the cross-bit faults
+below). With the new cases, each is caught
 at the first case of its pair in which the bit under test is clear before
 E and set at E, with the W1C writing that bit alone. The first failure for
 seed 1, start 0, at 1.176 ns:
@@ -427,9 +433,12 @@ seed, since the phase of each case is drawn, and it is the same for the
 three starts of a seed and at both periods.
 
 All eleven faults then ran with seeds 1 to 10 and starts 0, 1 and 2, on
-a clone of commit 3e9eb85 with the patches and faults of this section, one
-period after the other (the summaries judged again with the script that
-requires every seed and start, with the same PASS lines)::
+a clone of commit 3e9eb85 with the patches and faults of this section and
+``eco_bench_faults.mk`` with ``ECO_BENCH_FAULTS_STARTS`` but the summary
+script of that commit, one period after the other. Copies of the two
+folders judged again in ``/tmp`` with the script that requires every seed
+and start gave the same PASS lines; the committed target with all eleven
+faults ran as well (section The committed target below)::
 
    make eco_bench_faults ECO_BENCH_FAULTS_DIR=build/bench27/faults_1.176 ECO_BENCH_FAULTS_STARTS="0 1 2" ECO_BENCH_FAULTS_JOBS=4
    eco_bench_faults: PASS: control passed, 11 of 11 faults stopped at a BENCH FAIL in every run (simulator verilator)
@@ -447,6 +456,39 @@ same first line as in the sections Results and A fault of ERROR_INFO alone
 in every run of a simulator, but for ``eco_break_shown_two_stages``, whose
 edge moved between 31387, 31389 and 31391 with the seed, in the same case
 as before. They are all caught before the new cases begin.
+
+The old bench on the cross-bit faults
+-------------------------------------
+
+On a clone of commit 3e9eb85, whose W1C test had no case with a second
+bit, with the two cross-bit fault patches added, seed 12, both
+simulators::
+
+   make eco_bench_faults ECO_BENCH_FAULTS="eco_sequence_gated_by_break eco_break_gated_by_order" ECO_BENCH_FAULTS_SEED=12 ECO_BENCH_FAULTS_PERIOD_NS=1.176 ECO_BENCH_FAULTS_DIR=build/old_1.176
+   eco_bench_faults: eco_sequence_gated_by_break: NOT CAUGHT: simulator, seed 12, start 0: SURVIVED, the test passed (4.22 s)
+   eco_bench_faults: eco_sequence_gated_by_break: NOT CAUGHT: verilator, seed 12, start 0: SURVIVED, the test passed (0.45 s)
+   eco_bench_faults: eco_break_gated_by_order: NOT CAUGHT: simulator, seed 12, start 0: SURVIVED, the test passed (3.57 s)
+   eco_bench_faults: eco_break_gated_by_order: NOT CAUGHT: verilator, seed 12, start 0: SURVIVED, the test passed (0.52 s)
+   eco_bench_faults: FAIL: 2 of 2 faults not caught in every run: eco_sequence_gated_by_break eco_break_gated_by_order
+
+and the same four SURVIVED lines and the FAIL line at 1 ns
+(``build/old_1.0``), the control passing in both. So both faults pass the
+bench before the two-bit cases and are caught by the current one.
+
+The committed target
+--------------------
+
+``make eco_bench_faults`` as committed at 744b8e8, with the eleven faults
+and the summary script that requires every seed and start, ran at both
+periods side by side with 4 jobs each (with the ECO script's fault runs
+beside them for part of the time)::
+
+   make eco_bench_faults ECO_BENCH_FAULTS_STARTS="0 1 2" ECO_BENCH_FAULTS_DIR=build/ebf27b_1176
+   make eco_bench_faults ECO_BENCH_FAULTS_STARTS="0 1 2" ECO_BENCH_FAULTS_PERIOD_NS=1.0 ECO_BENCH_FAULTS_DIR=build/ebf27b_1000
+   eco_bench_faults: PASS: control passed, 11 of 11 faults stopped at a BENCH FAIL in every run (simulator verilator)
+
+They took 833 s and 825 s. Each gave the control's 60 runs passing and
+660 fault runs stopped at a ``BENCH FAIL``.
 
 Not run and open
 ----------------

@@ -406,6 +406,28 @@ The control run passed in 22 s. Its DEF has the MD5 of the release's
 are byte for byte those of the build, so the new checks change no result.
 The other 16 faults stopped at the same checks as in the table above.
 
+Three more faults followed for the branches that the run above left
+unprovoked: a used spare flop's CLK (with the mark of its clock net
+lifted) or SI disconnected, and the wire of a new net removed after
+detailed routing. They ran with the control on the working tree at commit
+744b8e8 (the ECO script as above)::
+
+   make eco_script_faults ECO_SCRIPT_FAULTS="eco_script_spare_flop_clock_open eco_script_spare_flop_scan_input_open eco_script_net_wire_lost" ECO_SCRIPT_FAULTS_DIR=build/esf27b
+   eco_script_faults: control: PASS: the run passes (20 s)
+   eco_script_faults: eco_script_spare_flop_clock_open: PASS: Error: eco.tcl, 471 spare_x00_y02_e_flop/CLK is unconnected (9 s)
+   eco_script_faults: eco_script_spare_flop_scan_input_open: PASS: Error: eco.tcl, 469 spare_x00_y02_e_flop/SI is unconnected (9 s)
+   eco_script_faults: eco_script_net_wire_lost: PASS: Error: eco.tcl, 597 nets left without a wire: w1c_order_clear_shown (11 s)
+   eco_script_faults: PASS: the control run passes and 3 faults stop at their own checks
+
+With the three in the folder, the whole target ran once more on the same
+tree::
+
+   make eco_script_faults ECO_SCRIPT_FAULTS_DIR=build/esf27c
+   eco_script_faults: PASS: the control run passes and 26 faults stop at their own checks
+   eco_script_faults took 282 s
+
+Its control's DEF has the release MD5 (f47c62043bcc).
+
 Still not provoked: an output pin on no signal net, a cell that the
 script looks for by name and does not find, and a failed endpoint slack
 session.

@@ -28,8 +28,11 @@ the script as committed next::
    lef_compare: PASS: same macro header and pins, obstructions differ
 
 So the 2.2 abstract is not the same file as 2.1's: it blocks 14.15 um2
-more in all, on M3 to M5 and inside x 4.0 to 13.4 um, y 22.1 to 32.6 um,
-where the 19 rerouted nets lie (``runs/eco_w1c.rst``). The other twelve
+more in all, on M3 to M5 and all within x 4.0 to 13.4 um, y 22.1 to
+32.6 um, inside the control corner and around wires of the 19 rerouted
+nets, which span x 4.55 to 18.29 um and y 18.26 to 34.69 um
+(``runs/eco_w1c.rst``). The rest of their wiring lies within 2.1's
+obstructions. The other twelve
 obstruction layers, M1, M2, M6 to M9 and the six threshold-voltage layers,
 are equal line for line.
 

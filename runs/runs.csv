@@ -157,7 +157,10 @@ eco_timing_faults_mapping_2_2,2026-12-23,uncommitted,eco,10,,,,,,,,"scripts/eco_
 eco_layout_views_2_2_check,2026-12-23,2996a77,eco,10,24533,,,,,,0,"make eco_layout THREADS=8 with the new ECO checks in the working build: DEF MD5 f47c62043bcc as released; make eco_views with the new lef_compare: every view check, lef_compare and lib_compare pass in 134 s"
 eco_bench_two_bits_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"W1C test with 36 cases of a second bit set before E, 18 responses held for bready until an AXI reset and 3 dropped W1Cs with bit 4: w1c seeds 1 to 10, starts 0 1 2, 60 of 60 at 1.176 and 1.0 ns; make eco_regression 1320 of 1320 at 1.176 ns (635 s) and 1.0 ns (707 s); w1c 5.2 to 6.5 s mean, 9.5 s at most in the simulator; 2.1 RTL fails at the same first case (see eco_bench_2_2.rst)"
 eco_bench_faults_two_bits_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"make eco_bench_faults with eco_sequence_gated_by_break and eco_break_gated_by_order added, seeds 1 to 10, starts 0 1 2: control 60 of 60 pass, 11 faults each stopped at a BENCH FAIL in all 60 runs, 794 s at 1.176 ns and 691 s at 1.0 ns; both new faults pass the bench before the change (see eco_bench_faults_2_2.rst)"
-ci_2_2_m,2026-12-23,2996a77,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in about 370 s"
+ci_2_2_m,2026-12-23,2996a77,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 486 s"
 eco_mutants_two_bits_2_2,2026-12-23,07314c0,mutants,10,,,,,,,,"the three mutant draws of dceg_w1c on the bench with the two-bit cases: default 30 of 30 and 20 of 20 (108 s), seed 2 29 of 30 and 16 of 20 (26 92 94 100 107), seed 3 29 of 30 and 18 of 20 (18 103 107), the same mutated.v MD5s and survivors as before, each proved inert; bench 16 of 16, coverage 486 of 486 lines, 229 of 229 branches (see eco_mutants_2_2.rst)"
 release_2_2_d,2026-12-23,ecc540a,signoff,10,24533,3361.9,42.1,0.0,7.4,0,0,"make signoff --release from a fresh clone in 4,251 s, idle machine: SIGNOFF PASS for dceg (29, setup +147.4 ps), dceg_1g (29, +42.1 ps), dceg_w1c (30, +148.2 ps) and dceg_w1c_1g (30, +42.1 ps), frozen 13 of 13, cells changed 0, nets rerouted 19, mutants 30 of 30 and 20 of 20 on the bench with two-bit cases; every own check of both layouts passes with the new ECO script checks, lef_compare areas (0.72, 2.22, 11.21 um2 inside the control corner) and the used-list check of the timing record; prove_release 322 s, prove_eco 677 s, prove_eco_open 1,133 s; final DEFs, views and GDS digests equal to the earlier runs, generated files unchanged (see release_2_2.rst)"
 ci_2_2_n,2026-12-23,8c6ee75,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 438 s"
+eco_bench_faults_old_bench_2_2,2026-12-23,3e9eb85,bench,10,,,,,,,,"make eco_bench_faults on a clone of 3e9eb85 (the W1C test before the two-bit cases) with eco_sequence_gated_by_break and eco_break_gated_by_order, seed 12: both faults survive in both simulators at 1.176 and 1.0 ns, control passes (see eco_bench_faults_2_2.rst)"
+eco_script_faults_26_2_2,2026-12-23,uncommitted,eco,10,24533,,,,,,0,"make eco_script_faults with 3 more faults (CLK and SI of the used flop unconnected, a new net's wire removed): each stopped at its own check; the whole target then passed with 26 faults in 282 s, control DEF MD5 f47c62043bcc; working tree on 744b8e8"
+eco_bench_faults_committed_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"make eco_bench_faults as committed with 11 faults, starts 0 1 2, seeds 1-10, both simulators: control 60 of 60 pass, each fault stopped in 60 of 60, 833 s at 1.176 ns and 825 s at 1.0 ns side by side; working tree on 744b8e8"

@@ -68,7 +68,7 @@ releases come from `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
 of the release commit ecc540a (`runs/release_2_2.rst`), which rebuilt 2.1
 to its recorded final DEF and then the ECO'd layout; the bench
 regressions, the mutant draws beside sign-off's default and the mutant
-proofs ran on the working tree (`runs/eco_bench_2_2.rst`,
+proofs ran on the working tree or a clone of it (`runs/eco_bench_2_2.rst`,
 `runs/eco_mutants_2_2.rst`), and 2.1's on its own release
 (`runs/release_2_1.rst`). SRAM figures
 rest on typical-only SRAM views and are estimates.
@@ -97,7 +97,7 @@ rest on typical-only SRAM views and are estimates.
 | global route | no overflow with 10% of M2 to M7 held back | 2.1's routes, 19 nets rerouted with 0 violations | the same | no overflow | the same | router, `runs/eco_w1c.rst` |
 | tightest global-route area | none (the 1.1 routing-margin change set itself under 100%) | **119%, open** (2.1's) | the same | **119%, open** (3.5% of the die over 100%) | the same | router; `signoff/pending` |
 | size | about 48,000 placed cells (estimate), 20 SRAMs | 18,789 synthesized from the patched RTL by sign-off's count (18,809 in synthesis's report; the layout keeps 2.1's cells), 24,533 placed, 20 SRAMs | the same | 18,902 synthesized by sign-off's count (18,922 in synthesis's report), 24,533 placed | the same | sign-off `size`, `placement`; `make synth`, `make eco_synth` |
-| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; sign-off's `lvs` 7 of 7 items (no shorts, no open of 25,240 nets, the GDS equal to the database), which traces metal and vias to the cells' pins with no device extracted (ASAP7 has no LVS deck) and takes the SRAMs as their LEF pins | the same | the same | the same | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | sign-off's `drc` on its 36 windows: no marker beyond the stock classes; router 0 violations; sign-off's `lvs` 7 of 7 items (no shorts, no open of 25,240 nets, the GDS equal to the database), which traces metal and vias to the cells' pins with no device extracted (ASAP7 has no LVS deck) and takes the SRAMs as their LEF pins | the same | the same, no open of 25,234 nets | the same | sign-off `drc`, `lvs`, `routing` |
 | coverage | 90% of lines and branches | 100% and 100% (486 lines, 229 branches) | the same | 100% and 100% (481 lines, 229 branches) | the same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 or 30 of 30 (sign-off's own proof settles 18 in some runs), 18 of 20; every survivor proved to change no port or SRAM access | the same RTL and bench | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20; every survivor proved to change no port or SRAM access | the same | sign-off `mutants` |
 | bench regression | none | 1,320 of 1,320 runs at the 1 ns period (11 tests with `w1c`, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,320 of 1,320 at 1.176 ns | 1,200 of 1,200 on the mainline bench with the core-reset W1C of bit 4 | 1,200 of 1,200, the same bench | `make eco_regression`, `make regression` |
@@ -166,8 +166,8 @@ Known weak or not checked:
   bits after the reset, which the equivalence of the routed netlist covers.
 - The 2.2 abstract has 2.1's size and pins, but it is not the same LEF:
   its obstructions block 0.72, 2.22 and 11.21 um2 more on M3, M4 and M5,
-  inside the control corner (x 4.0 to 13.4 um, y 22.1 to 32.6 um), where
-  the rerouted wires lie (`scripts/lef_compare.py` in `make eco_views`, `runs/lef_compare_2_2.rst`).
+  inside the control corner, all within x 4.0 to 13.4 um and y 22.1 to
+  32.6 um, around the rerouted wires (`scripts/lef_compare.py` in `make eco_views`, `runs/lef_compare_2_2.rst`).
   A chip that keeps no wire over the block, as the integration notes ask,
   is not affected; its checks against the abstract must be run again.
 - The spare rules with the used list were each seen failing on a faulty
@@ -270,11 +270,12 @@ Known weak or not checked:
   of them in the `ERROR_INFO` record alone and two that gate one bit's
   clear with another bit's shown flop, each fail the W1C test in both
   simulators at both periods with seeds 1 to 10 and starts 0, 1 and 2
-  (`make eco_bench_faults`), but with no other test
+  (`make eco_bench_faults ECO_BENCH_FAULTS_STARTS="0 1 2"`), but with no
+  other test
   (`runs/eco_bench_faults_2_2.rst`). The two cross-bit faults passed the
   test until it gained the cases with a second bit set.
 - The ECO script stops on each of its own checks when a fault reaches it
-  (`make eco_script_faults`, 23 faults). It checks that each used spare
+  (`make eco_script_faults`, 26 faults). It checks that each used spare
   flop keeps CLK, SI and SE and that its output stays on its scan net,
   fails on a net rerouted without changed pins and on an antenna count
   above 0; ASAP7 has no antenna rules, so that count is 0 whatever the
