@@ -54,7 +54,9 @@ set, responses held for `s_axi_bready` and dropped W1Cs of bit 4, four
 checks to the ECO script, the area comparison of the abstract with 2.1's
 and a check of the timing record's used list. The layouts, views and GDS
 digests are those of the earlier runs. Later commits change only
-documentation and `runs/`, which `make signoff` does not read. What stays
+documentation, `runs/` and three fault patches of the ECO script in
+`tests/faults/`, which `make eco_copy` copies into the patched copy with
+the rest of `tests/` but which no check of `make signoff` reads. What stays
 open is listed under Status below.
 
 ## Targets and results
