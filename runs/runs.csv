@@ -164,3 +164,4 @@ ci_2_2_n,2026-12-23,8c6ee75,ci,10,,,,,,,,".ci/run in a fresh clone with only PAT
 eco_bench_faults_old_bench_2_2,2026-12-23,3e9eb85,bench,10,,,,,,,,"make eco_bench_faults on a clone of 3e9eb85 (the W1C test before the two-bit cases) with eco_sequence_gated_by_break and eco_break_gated_by_order, seed 12: both faults survive in both simulators at 1.176 and 1.0 ns, control passes (see eco_bench_faults_2_2.rst)"
 eco_script_faults_26_2_2,2026-12-23,uncommitted,eco,10,24533,,,,,,0,"make eco_script_faults with 3 more faults (CLK and SI of the used flop unconnected, a new net's wire removed): each stopped at its own check; the whole target then passed with 26 faults in 282 s, control DEF MD5 f47c62043bcc; working tree on 744b8e8"
 eco_bench_faults_committed_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"make eco_bench_faults as committed with 11 faults, starts 0 1 2, seeds 1-10, both simulators: control 60 of 60 pass, each fault stopped in 60 of 60, 833 s at 1.176 ns and 825 s at 1.0 ns side by side; working tree on 744b8e8"
+ci_2_2_o,2026-12-23,4963ccc,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 370 s"
