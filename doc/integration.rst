@@ -736,7 +736,10 @@ In every model the largest change is on the same arc, the clock-to-output
 arc of ``s_axi_rdata[4]`` from ``axi_clk``. Its early and late delays both
 grow, by 0.61 and 0.57 ps at SS. No arc of another pin moved by more than
 0.21 ps (``s_axi_rdata[3]`` and the hold arc of ``out_ready``, at SS), and
-no port's arc by as much as 1 ps. The setup and hold figures are those
+no port's arc by as much as 1 ps. That arc moves because rerouted nets
+of the ECO now run on the tracks beside the output net of its flop and
+two ``axi_clk`` tree nets above it, which gained 0.02 to 0.07 fF
+(``runs/lib_compare_2_2.rst``, section Cause of the largest change). The setup and hold figures are those
 of the hold arc of ``out_ready``, and the clock tree figures those of the
 ``max_clock_tree_path`` arc of ``axi_clk`` at SS and of ``clk`` at TT and
 FF, which grow. Since a table lookup

@@ -36,9 +36,33 @@ Digests
 
 The 2.1 digest is the one recorded on the earlier machine, so the GDS
 rebuilds to the same stream on a new machine. The 2.2 file has the same
-structures (the ECO adds no cell) and 70 more references; which records
-they are was not traced. The 2.2 layout routed without the keep-out
-(release run of ecc540a, 12_w1c.def MD5 f47c62043bccaf73) had the digest
+structures (the ECO adds no cell) and 70 more references. They are all via
+instances of the top cell, which the GDS writer keeps as references to
+one structure a via: 6 more ``VIA_VIA12``, 14 ``VIA_VIA23``, 30
+``VIA_VIA34``, 18 ``VIA_VIA45`` and 2 ``VIA_VIA56``. No other structure's
+reference count differs. That count was made at commit 2aa329e on the same
+two files (the digests above) with
+the platform's KLayout module (``$PYTHON_EXE``), counting the instances
+of each structure in every cell::
+
+   import collections, sys, klayout.db as db
+
+   def references(path):
+       layout = db.Layout()
+       layout.read(path)
+       count = collections.Counter()
+       for cell in layout.each_cell():
+           for inst in cell.each_inst():
+               count[cell.name, layout.cell(inst.cell_index).name] += 1
+       return count
+
+   old, new = references(sys.argv[1]), references(sys.argv[2])
+   for key in sorted(set(old) | set(new)):
+       if old[key] != new[key]:
+           print(*key, old[key], new[key])
+
+The 2.2 layout routed without the keep-out (release run of ecc540a,
+12_w1c.def MD5 f47c62043bccaf73) had the digest
 6fca6a5da68a4c7f647e3e585cd1f42b, 4,905,222 records and 68 more
 references, and differed from 2.1 on the same ten layers.
 

@@ -100,8 +100,76 @@ other than 0.
 The layout without the keep-out, the release run of ecc540a, gave
 smaller changes: 521 to 547 arcs changed, the largest +0.21 ps at SS,
 +0.14 ps at TT and +0.09 ps at FF, on the same arc. The keep-out routes
-the same 19 nets on other tracks; which of their wires moves that arc was
-not traced.
+the same 19 nets on other tracks, and the section below traces which of
+their wires moves that arc.
+
+Cause of the largest change
+---------------------------
+
+We timed the arc's paths on the hand-off views at SS, with the kit's SS
+libraries and the SRAM views, ``dceg.v``, ``dceg.SS.spef`` and the
+model's constraints (``work/func.model.sdc``) read as in
+``flow/views.tcl``, and::
+
+   report_checks -path_delay min -from [get_clocks axi_clk] -rise_to [get_ports {s_axi_rdata[4]}] -fields {input_pin slew cap fanout} -digits 3 -format full_clock_expanded
+
+and the same with ``-path_delay max``, once on ``build/views`` and once
+on ``build/eco/views``. Both layouts have the same path and cells, from
+``clkbuf_4_0__f_axi_clk`` and ``clkbuf_leaf_7_axi_clk`` through
+``u_axi.rdata_q[4]$_SDFF_PP0_``, ``_19419_`` and ``output5753``. The
+early arrival rose from 429.936 to 430.512 ps and the late one from
+491.581 to 492.144 ps, run again at commit 2aa329e with the same
+figures. The model's tables give +0.61 and +0.57 ps because they are read
+at their own load and slew points. None of the path's nets was
+rerouted, and each keeps its resistance. Three of them gained
+capacitance from rerouted wires on nearby tracks, and the cell delays that
+follow account for the whole shift. The wire delays moved by less than
+0.01 ps.
+
+Reading the 2.2 parasitics of one net at a time over those of 2.1 gives
++0.38 ps of the early change to ``_00009_`` and +0.20 ps to the two clock
+nets together. The hand-off SPEFs leave out every coupling capacitor
+below 0.1 fF, so the only pair they show is ``clknet_leaf_7_axi_clk``
+with ``_05521_`` (0.12 fF in 2.2). To name the other pairs, both
+databases were extracted again with ``extract_parasitics
+-ext_model_file $platform_dir/rcx_patterns.rules -coupling_threshold
+0``. At the default threshold the same command rewrites both hand-off
+SPEFs byte for byte, and at 0 it gives the same total for every net and
+keeps each coupling capacitor. The wires beside the path nets were read
+from ``build/flow/11_final.def`` and ``build/eco/flow/12_w1c.def``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net on the path
+     - total, 2.1 to 2.2 (fF)
+     - rerouted neighbour, coupling in 2.2 (fF)
+     - early arc
+   * - ``_00009_`` (``u_axi.rdata_q[4]$_SDFF_PP0_`` QN)
+     - 0.4066 to 0.4303
+     - ``spare_x00_y02_e_flop_scan`` 0.029 (M2, next track, for
+       0.25 um), ``w1c_order_clear_shown`` 0.009
+     - +0.38 ps
+   * - ``clknet_leaf_7_axi_clk``
+     - 2.1213 to 2.1879
+     - ``_05521_`` 0.121, from 0.006 (M3, next track, for 1.2 um)
+     - +0.15 ps
+   * - ``clknet_4_0__f_axi_clk``
+     - 0.3478 to 0.3747
+     - ``spare_x00_y02_e_flop_scan`` 0.023, ``_02550_`` 0.015,
+       ``_05521_`` 0.008 (M4 and M5)
+     - +0.04 ps
+
+In the layout without the keep-out (the database of ecc540a's ECO,
+rebuilt for ``runs/lef_compare_2_2.rst`` and extracted in the same way),
+neither ``spare_x00_y02_e_flop_scan`` nor ``_05521_`` runs beside these
+nets. ``_00009_`` gained only 0.007 fF there and
+``clknet_leaf_7_axi_clk`` 0.022 fF, and the early arrival rose by
+0.20 ps. Only SS was timed. The three SPEF views of each release are one
+file (the kit has one set of extraction rules), so the same nets move the
+arc at TT and FF. The scripts that split the SPEFs net by net and listed
+the neighbouring wires were run outside the repository and are not kept;
+the commands above give the path figures.
 
 Failing inputs
 --------------

@@ -176,3 +176,5 @@ release_2_2_keepout,2026-12-23,5be1597,signoff,10,24533,3361.9,42.1,0.0,7.6,0,0,
 ci_2_2_q,2026-12-23,e73527b,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 347 s"
 ci_2_2_r,2026-12-23,7b86ed2,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 374 s"
 ci_2_2_s,2026-12-23,d765211,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 363 s"
+trace_rdata4_2_2,2026-12-23,2aa329e,views,10,,,,,,,,"flat paths axi_clk to s_axi_rdata[4] at SS on the 2.1 and 2.2 hand-off views: early arrival 429.936 to 430.512 ps, late 491.581 to 492.144 ps; _00009_ and two axi_clk tree nets gained 0.02 to 0.07 fF from rerouted neighbours (extraction with every coupling kept); no path net rerouted (see lib_compare_2_2.rst)"
+gds_references_2_2,2026-12-23,2aa329e,views,10,,,,,,,,"references of the 2.1 and 2.2 GDS counted by structure: the 70 more in 2.2 are via instances of the top cell (6 V1, 14 V2, 30 V3, 18 V4, 2 V5) (see eco_gds_2_2.rst)"
