@@ -19,14 +19,16 @@ it, is stated in :doc:`interface`, section ``STATUS``; a chip that keeps a
 2.1 block keeps the old rule. Its clocks and port budgets
 are those of 2.1, and every view but the LEF is written again from the
 ECO'd database.
-The 2.2 LEF is the 2.1 LEF, the same file. The ECO routes its nets only
-where 2.1's obstructions lie, and the hand-off keeps the 2.1 file only
+The 2.2 LEF is the 2.1 LEF, the same file. Inside the control corner
+the ECO kept its router out of M2 to M6 wherever a narrow band around
+2.1's obstructions does not reach, and the hand-off keeps the 2.1 file only
 after the abstract written from the ECO'd database is found to have its
 size and every ``PIN`` block and to block no area on any layer that the
 2.1 LEF leaves free (``scripts/lef_compare.py --covered``, run by
 ``make eco_views``, ``runs/lef_compare_2_2.rst``). That abstract differs
 from 2.1's only by 0.09 um2 on M3 and 0.01 um2 on M4 that it no longer
-blocks, where wires of rerouted nets were removed. A chip that placed,
+blocks, which the removed wires of rerouted nets may account for (not
+traced). A chip that placed,
 wired and checked 2.1 against its LEF takes 2.2 in the same slot with the
 same wiring and the same abstract; checks of the merged GDS are run again,
 since the GDS differs from 2.1 on V1 to M6 (section Layers changed from

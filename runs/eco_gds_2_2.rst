@@ -3,8 +3,8 @@ GDS of release 2.2 against release 2.1
 
 The layers whose shapes changed between the 2.1 and 2.2 GDS, that is the
 masks that a metal-only respin of 2.1 makes, and the digests that a
-rebuild reproduces (``runs/gds_digest.rst``). Run on the working build of
-commit ed28b66, after ``make eco_layout`` with the keep-out
+rebuild reproduces (``runs/gds_digest.rst``). Run on the working build, on
+the working tree whose changes ed28b66 committed, after ``make eco_layout`` with the keep-out
 (``build/eco/flow/12_w1c.def``, MD5 10342c28686c90f6, the release run's;
 ``runs/eco_w1c.rst``, section Keep-out), ``build/flow/11_final.def`` being
 the 2.1 release's (MD5 269351e1b855e401):

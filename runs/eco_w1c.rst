@@ -8,7 +8,7 @@ database of release 2.1 (final DEF MD5 269351e1b855e401), first at commit
 f6da09c. The mapping and routing figures below come from that run; the
 section Keep-out and the endpoint slack come from the run with the
 keep-out, on the working tree at commit 2217827 with eco/eco.tcl as
-committed next (``make eco_layout THREADS=8``, 30 s, 12_w1c.def MD5
+committed next (``make eco_layout THREADS=8``, 12 s by the log of its repeat, 12_w1c.def MD5
 10342c28686c90f6), which maps and reroutes the same 19 nets.
 
 Mapping
@@ -64,8 +64,9 @@ items: cells added, removed, resized and moved 0, nets rerouted 19 (bound
 Keep-out
 --------
 
-The router of that run left 14.15 um2 of new metal on M3 to M5 outside the
-obstructions of the 2.1 abstract, so the abstract written from the ECO'd
+The router of that run left new metal on M3 to M5 outside the
+obstructions of the 2.1 abstract (its written abstract blocked 14.15 um2
+that 2.1's leaves free), so the abstract written from the ECO'd
 database was not 2.1's (``runs/lef_compare_2_2.rst``), and a chip wired to
 the 2.1 LEF could meet block metal there. The ECO now keeps the router out
 of M2 to M6 inside the control corner wherever a band around 2.1's
@@ -79,14 +80,17 @@ The hand-off then keeps 2.1's LEF, after ``scripts/lef_compare.py
 --covered`` finds that the abstract written from the ECO'd database blocks
 nothing that 2.1's leaves free (views.mk, ``VIEW_LEF_KEEP``).
 
-The bands were found by runs of eco/eco.tcl on the start database, each
-with the keep-out of its bands, the abstract written from its result by
-flow/views.tcl and compared with 2.1's. In these runs (folders
+The bands were found by runs on the start database, each with the
+keep-out of its bands: of eco/eco.tcl as it then stood (ko1, ko3, ko4a,
+ko4b, ko6a to ko6c) or of a copy of it, not kept, that also wrote the
+router's report after each iteration (``eco_exp.tcl``: ko2, ko5c, ko5d).
+Where a run rerouted only the 19 nets, the abstract written from its
+result by flow/views.tcl was compared with 2.1's. In these runs (folders
 ``build/ko1`` to ``build/ko6c``) the keep-out section read a file that
 ``scripts/lef_keepout.py`` had written beforehand for the box x 2.16 to
 26.96 um, y 2.16 to 50.91 um (the committed script computes the file
 itself for the control corner, x 2.160 to 26.961 um, y 2.160 to 50.914
-um); ko2 to ko5 also wrote the router's report after each iteration. They
+um). They
 called the router directly, without the per-net layer range of ``make
 eco_layout`` (tools/pnr_eco_route.tcl) and at 5 to 8 threads, so their
 layouts are not the final one; they show how the router takes each band.
@@ -151,10 +155,41 @@ ko6a, the widest along the layer's direction that left no area outside.
 With them the ``make eco_layout`` run above made 2,090 blockages, rerouted
 the same 19 nets inside the control corner with 0 violations and 0
 antenna violations, and changed no cell; its abstract blocks no area that
-2.1's leaves free and 0.09 um2 less on M3 and 0.01 um2 less on M4, where
-wires of the rerouted nets were removed (``runs/lef_compare_2_2.rst``).
+2.1's leaves free and 0.09 um2 less on M3 and 0.01 um2 less on M4, which
+the removed wires of the rerouted nets may account for (not traced,
+``runs/lef_compare_2_2.rst``).
 The keep-out is not a proof that every band leaves no area outside: the
 hand-off check on the written abstract is what holds it.
+
+Own checks of the keep-out layout
+---------------------------------
+
+``make eco_checks THREADS=8`` ran twice on the keep-out layout in the
+working build, on the working tree at 2217827 with the changes that
+ed28b66 then committed. The first run (``build/eco_checks_lef.log``,
+08:02 to 08:20) failed three checks::
+
+   eco_timing_report: FAIL: build/eco/flow/12_w1c.rpt:11: not a mapping line: 'keep-out: 2090 blockages on M2 to M6 outside the bands around the obstructions of build/views/dceg.lef'
+   prove_eco: UNDECIDED: no proof (exit 0), see abc.log (565 s, build/prove_eco/assumed)
+   prove_eco: UNDECIDED: no proof (exit 0), see abc.log (856 s, build/prove_eco/open)
+   prove_eco_open: FAIL: a counterexample was expected (exit 2)
+
+The timing record reads the ECO report's mapping block up to a blank
+line, and the keep-out's line followed it directly. eco/eco.tcl now
+writes a blank line ahead of it. The second run
+(``build/eco_checks_lef2.log``) was started at 08:06, while the first
+was still running, with that line added, and it passed every check
+(``runs/runs.csv``, row ``eco_checks_keepout_2_2``)::
+
+   prove_eco: PROVED: release 2.1 (rtl) and the patched RTL (build/eco/src/rtl) equal after a reset of 6 axi_clk cycles, with no 1 written to STATUS bits [3:1], 144 ports compared (559 s, build/prove_eco/assumed)
+   prove_eco: COUNTEREXAMPLE: release 2.1 (rtl) and the patched RTL (build/eco/src/rtl) differ in axi_clk cycle 14 after the reset, at step 2 of 4, with any traffic, see abc.log (816 s, build/prove_eco/open)
+   prove_eco_open: PASS: counterexample without the STATUS write rule
+
+For about 14 minutes both runs wrote into the same ``build/prove_eco``
+folders, beside two fault runs of the ECO script, so the first run's two
+undecided proofs most likely read logs that the second run had replaced.
+That was not traced further. The release run of 5be1597, alone on the
+machine, proved both (``runs/release_2_2.rst``).
 
 Endpoint slack
 --------------
@@ -533,8 +568,10 @@ in five of them the context beside the removal of the blockages), and
 three faults were added for its checks: the blockages left in the block,
 an abstract that does not exist, and bands so wide that no blockage is
 made. The 26 faults and the control ran on the working tree at commit
-2217827 with the keep-out (before the blank line ahead of its report line
-was added, which changes no check)::
+2217827 with the keep-out (before a blank line was added ahead of its
+report line; without that line the timing record read the keep-out line
+of ``12_w1c.rpt`` as a mapping line and failed, section Own checks of the
+keep-out layout)::
 
    make eco_script_faults
    eco_script_faults: PASS: the control run passes and 26 faults stop at their own checks

@@ -42,11 +42,13 @@ and the lines of ``make eco_views``)::
    eco_views: the hand-off LEF is 2.1's
 
 The added area is 0 on every layer to the precision of the computation
-(the slabs count an area above 1e-9 um2), so every shape of the ECO'd
+(a slab counts where the extra span it blocks is taller than 1e-9 um),
+so every shape of the ECO'd
 layout lies inside 2.1's obstructions or pins, and the hand-off LEF,
 MD5 6ab32e22166fa6ed (first 16 digits), is the 2.1 file. The written
-abstract blocks 0.09 um2 less on M3 and 0.01 um2 less on M4, where wires
-of the rerouted nets were removed; 2.1's LEF blocks that area still, which
+abstract blocks 0.09 um2 less on M3 and 0.01 um2 less on M4. The old
+wires of the rerouted nets may account for it, which was not traced;
+2.1's LEF blocks that area still, which
 keeps the top off it.
 
 The layout without the keep-out
@@ -54,7 +56,7 @@ The layout without the keep-out
 
 The release run of ecc540a routed the ECO without the keep-out
 (12_w1c.def MD5 f47c62043bccaf73). The same eco/eco.tcl of commit
-2217827, run again by hand on the start database with the router's
+2217827, run again on the start database with the router's
 per-net layer range (``build/lefcmp28/old_eco``), gave that DEF again. Its
 written abstract against 2.1's::
 
@@ -65,8 +67,8 @@ written abstract against 2.1's::
    obstructions M5: 11.21 um2 more blocked, 0.00 um2 less; the added area within x 4.008 to 13.104 um, y 22.115 to 32.531 um
    lef_compare: FAIL: M3 blocks area that build/views/dceg.lef leaves free; M4 blocks area that build/views/dceg.lef leaves free; M5 blocks area that build/views/dceg.lef leaves free
 
-exit 1: 14.15 um2 of its metal on M3 to M5 lay outside 2.1's
-obstructions, all within x 4.0 to 13.4 um, y 22.1 to 32.6 um, so its
+exit 1: its abstract blocked 14.15 um2 on M3 to M5 that 2.1's leaves
+free, all within x 4.0 to 13.4 um, y 22.1 to 32.6 um, so its
 views needed an abstract of their own. That is the case the keep-out and
 ``--covered`` now stop.
 

@@ -18,7 +18,8 @@ same files gave the same summary lines.
 
 The figures below are those of the models of the keep-out layout
 (``runs/eco_w1c.rst``, section Keep-out): ``make eco_views`` in the
-working build at commit ed28b66 ran the target on them, and the release
+working build, on the working tree whose changes ed28b66 committed, ran
+the target on them, and the release
 run of 5be1597 (``runs/release_2_2.rst``) did so again. The listings are
 in ``build/lib_compare``. MD5s, first 16 digits:
 

@@ -23,8 +23,8 @@ and the mapping are those of ecc540a. It changes:
   the router out of M2 to M6 inside the control corner wherever a band
   around the obstructions of the 2.1 abstract does not reach
   (``scripts/lef_keepout.py``), so that the 19 rerouted nets take other
-  tracks and every new shape lies inside 2.1's obstructions
-  (``runs/eco_w1c.rst``, section Keep-out);
+  tracks and the abstract written from the result blocks nothing that
+  2.1's leaves free (``runs/eco_w1c.rst``, section Keep-out);
 - the 2.2 hand-off LEF, which is now 2.1's file, kept once the abstract
   written from the ECO'd database has its size and pins and blocks no area
   that 2.1's leaves free (``views.mk``, ``VIEW_LEF_KEEP``;
@@ -159,7 +159,7 @@ The views of the ECO'd layout are in ``build/eco/views``, those of 2.1 in
 ``build/views``. The 2.1 views of this run equal the 2.1 release record's
 (``runs/release_2_1.rst``) but for the GDS, whose digest with times zeroed
 is equal. The 2.2 views equal those of the working build
-(``make eco_views`` at ed28b66). MD5, first 16 digits:
+(``make eco_views`` on the working tree whose changes ed28b66 committed). MD5, first 16 digits:
 
 .. list-table::
    :header-rows: 1

@@ -165,16 +165,18 @@ eco_bench_faults_old_bench_2_2,2026-12-23,3e9eb85,bench,10,,,,,,,,"make eco_benc
 eco_script_faults_26_2_2,2026-12-23,uncommitted,eco,10,24533,,,,,,0,"make eco_script_faults with 3 more faults (CLK and SI of the used flop unconnected, a new net's wire removed): each stopped at its own check; the whole target then passed with 26 faults in 282 s, control DEF MD5 f47c62043bcc; working tree on 744b8e8"
 eco_bench_faults_committed_2_2,2026-12-23,uncommitted,bench,10,,,,,,,,"make eco_bench_faults as committed with 11 faults, starts 0 1 2, seeds 1-10, both simulators: control 60 of 60 pass, each fault stopped in 60 of 60, 833 s at 1.176 ns and 825 s at 1.0 ns side by side; working tree on 744b8e8"
 ci_2_2_o,2026-12-23,4963ccc,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 370 s"
-eco_keepout_bands_2_2,2026-12-23,uncommitted,eco,10,,,,,,,,"eco/eco.tcl with the keep-out called directly on the start database at 5 to 8 threads without the per-net layer range, bands per run, abstract of each result against 2.1's (build/ko1 to build/ko6c): narrower bands rerouted 61 to 116 untouched nets and failed, wider ones left 0.04 to 0.72 um2 outside on M3 to M5, the bands of ko6a and ko6b left none (see eco_w1c.rst, section Keep-out); working tree on 2217827"
-eco_layout_keepout_2_2,2026-12-23,uncommitted,eco,10,24533,,37.0,0.0,8.8,0,0,"make eco_layout THREADS=8 with the keep-out: 2,090 blockages, 19 nets rerouted, 0 violations, 0 cells changed, 12_w1c.def MD5 10342c28686c90f6, in 30 s; run again after the report's blank line with the same DEF; working tree on 2217827"
-eco_views_keepout_2_2,2026-12-23,uncommitted,views,10,,,,,,,,"make eco_views on the keep-out layout: written abstract blocks 0 um2 outside 2.1's on every layer (0.09 um2 less on M3, 0.01 on M4), hand-off LEF is 2.1's file, every view check and lib_compare pass in 87 s; the layout without the keep-out (DEF f47c62043bcc, rebuilt by hand) fails --covered on M3 to M5; working tree on 2217827"
+eco_keepout_bands_2_2,2026-12-23,uncommitted,eco,10,,,,,,,,"eco/eco.tcl with the keep-out called directly on the start database at 5 to 8 threads without the per-net layer range, bands per run, abstract of each result that rerouted only the 19 nets against 2.1's (build/ko1 to build/ko6c): narrower bands rerouted 61 to 116 untouched nets and failed, wider ones left 0.04 to 0.72 um2 outside on M3 to M5, the bands of ko6a and ko6b left none (see eco_w1c.rst, section Keep-out); working tree on 2217827"
+eco_layout_keepout_2_2,2026-12-23,uncommitted,eco,10,24533,,37.0,0.0,8.8,0,0,"make eco_layout THREADS=8 with the keep-out: 2,090 blockages, 19 nets rerouted, 0 violations, 0 cells changed, 12_w1c.def MD5 10342c28686c90f6, 12 s by the log of its repeat; run again after the report's blank line with the same DEF; working tree on 2217827"
+eco_views_keepout_2_2,2026-12-23,uncommitted,views,10,,,,,,,,"make eco_views on the keep-out layout: written abstract blocks 0 um2 outside 2.1's on every layer (0.09 um2 less on M3, 0.01 on M4), hand-off LEF is 2.1's file, every view check and lib_compare pass in 87 s; the layout without the keep-out (DEF f47c62043bcc, rebuilt) fails --covered on M3 to M5; working tree on 2217827"
 eco_script_faults_29_2_2,2026-12-23,uncommitted,eco,10,24533,,,,,,0,"make eco_script_faults: 26 faults with the regenerated patches in 179 s, the 3 keep-out faults with the control in 36 s, then all 29 with the control in 210 s, each stopped at its own check; working tree on 2217827 with the keep-out (see eco_w1c.rst)"
-eco_script_faults_34_2_2,2026-12-23,ed28b66,eco,10,24533,,,,,,0,"make eco_script_faults with 5 more faults (keep-out line unreadable, blockage on a layer without a band, spare flop looked up under a missing name, a bit's value looked for at a supply pin, slack session on missing parasitics) and the control: each stopped at its own check, 44 s (see eco_w1c.rst)"
-eco_checks_keepout_2_2,2026-12-23,ed28b66,checks,10,24533,3361.9,,,,,,"make eco_checks THREADS=8 on the keep-out layout in the working build: targets and clock report at 850 and 1000 (every target met), floorplan with the used list, scan shift (8 chains), reset check of both netlists, equivalence, views (hand-off LEF is 2.1's, written abstract 0 um2 outside), timing record, eco_diff 173 s, prove_eco 559 s proved and 816 s counterexample; 1,135 s in all"
+eco_script_faults_34_2_2,2026-12-23,uncommitted,eco,10,24533,,,,,,0,"make eco_script_faults with 5 more faults (keep-out line unreadable, blockage on a layer without a band, spare flop looked up under a missing name, a bit's value looked for at a supply pin, slack session on missing parasitics) and the control: each stopped at its own check, 44 s; working tree on ed28b66, the patches committed in a01c1e8 (see eco_w1c.rst)"
+eco_checks_keepout_first,2026-12-23,uncommitted,checks,10,24533,3361.9,,,,,,"make eco_checks THREADS=8 on the keep-out layout, 08:02 to 08:20: failed; the timing record read the keep-out report line as a mapping line, prove_eco and prove_eco_open UNDECIDED at 565 s and 856 s while eco_checks_keepout_2_2 wrote into the same proof folders; working tree on 2217827 without the report's blank line (see eco_w1c.rst, section Own checks of the keep-out layout)"
+eco_checks_keepout_2_2,2026-12-23,uncommitted,checks,10,24533,3361.9,,,,,,"make eco_checks THREADS=8 on the keep-out layout in the working build: targets and clock report at 850 and 1000 (every target met), floorplan with the used list, scan shift (8 chains), reset check of both netlists, equivalence, views (hand-off LEF is 2.1's, written abstract 0 um2 outside), timing record, eco_diff 173 s, prove_eco 559 s proved and 816 s counterexample; 1,135 s in all; started 08:06 beside the failed run eco_checks_keepout_first; working tree on 2217827 with the changes of ed28b66 (see eco_w1c.rst, section Own checks of the keep-out layout)"
 ci_2_2_p,2026-12-23,ed28b66,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 336 s"
 release_2_2_keepout,2026-12-23,5be1597,signoff,10,24533,3361.9,42.1,0.0,7.6,0,0,"make signoff SIGNOFF_FLAGS=--release in a fresh clone, idle machine: exit 0 after 3,305 s; SIGNOFF PASS dceg, dceg_1g, dceg_w1c, dceg_w1c_1g; frozen 13 of 13, cells changed 0, nets rerouted 19; 12_w1c.def MD5 10342c28686c90f6, GDS digest 2e68cc2b, hand-off LEF 2.1's; prove_release 281 s, prove_eco 521 s, prove_eco_open 844 s, eco_diff 192 s; generated files unchanged (see release_2_2.rst)"
 ci_2_2_q,2026-12-23,e73527b,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 347 s"
 ci_2_2_r,2026-12-23,7b86ed2,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 374 s"
-ci_2_2_s,2026-12-23,d765211,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 363 s"
+ci_2_2_s,2026-12-23,d765211,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in about 362 s (clone to last log line, by file times; the log has no time line)"
 trace_rdata4_2_2,2026-12-23,2aa329e,views,10,,,,,,,,"flat paths axi_clk to s_axi_rdata[4] at SS on the 2.1 and 2.2 hand-off views: early arrival 429.936 to 430.512 ps, late 491.581 to 492.144 ps; _00009_ and two axi_clk tree nets gained 0.02 to 0.07 fF from rerouted neighbours (extraction with every coupling kept); no path net rerouted (see lib_compare_2_2.rst)"
 gds_references_2_2,2026-12-23,2aa329e,views,10,,,,,,,,"references of the 2.1 and 2.2 GDS counted by structure: the 70 more in 2.2 are via instances of the top cell (6 V1, 14 V2, 30 V3, 18 V4, 2 V5) (see eco_gds_2_2.rst)"
+ci_2_2_t,2026-12-23,4a73169,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in about 335 s (clone to last log line, by file times)"

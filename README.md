@@ -48,13 +48,16 @@ Release 2.2 is commit 5be1597. `make signoff SIGNOFF_FLAGS=--release` in
 a fresh clone of it ended in SIGNOFF PASS for all four levels, `dceg`,
 `dceg_1g`, `dceg_w1c` and `dceg_w1c_1g`, with every own check of both
 layouts passing (`runs/release_2_2.rst`). The hand-off LEF of 2.2 is the
-2.1 LEF, the same file: the ECO keeps its router inside 2.1's obstructions
-on M2 to M6, and the hand-off keeps 2.1's file only while the abstract
+2.1 LEF, the same file: inside the control corner the ECO keeps its
+router out of M2 to M6 wherever a narrow band around 2.1's obstructions
+does not reach, and the hand-off keeps 2.1's file only while the abstract
 written from the ECO'd database blocks nothing that 2.1's leaves free
 (`runs/lef_compare_2_2.rst`). Four earlier release runs, the last of
 ecc540a, gave the same verdicts; ecc540a's ECO was routed without the
 keep-out, and its abstract blocked 14.15 um2 more than 2.1's. Later
-commits change only documentation and `runs/`. What stays open is listed
+commits change only documentation, `runs/` and the docstring of
+`scripts/lef_keepout.py`, which overstated what the keep-out ensures.
+What stays open is listed
 under Status below.
 
 ## Targets and results
@@ -174,8 +177,16 @@ Known weak or not checked:
   `runs/lef_compare_2_2.rst`). The bands were found by runs
   (`runs/eco_w1c.rst`, section Keep-out); they are no proof for other
   routes, and the hand-off check is what holds the LEF. The release run
-  of ecc540a, routed without the keep-out, had 14.15 um2 of metal on M3 to
-  M5 outside 2.1's obstructions, which that check fails.
+  of ecc540a, routed without the keep-out, gave an abstract that blocks
+  14.15 um2 on M3 to M5 that 2.1's leaves free, which that check fails.
+  The blockages cover only the control corner and no via layer, and the
+  router may use the bands; that the new metal lies inside 2.1's
+  obstructions is shown by the written abstract of this one route.
+- The equality of the 2.2 hand-off LEF with the 2.1 release's rests on
+  the rebuilt 2.1 views: the keep-out and the copy both read
+  `build/views/dceg.lef`, and no check holds that file to a recorded
+  digest. The release run's copy has the 2.1 release's MD5
+  (6ab32e22166fa6ed, `runs/release_2_2.rst`).
 - The spare rules with the used list were each seen failing on a faulty
   copy, the used flop's SE and clock pins included. A used flop moved onto
   the other clock passed the netlist check until its chain neighbours'
@@ -281,7 +292,9 @@ Known weak or not checked:
   (`runs/eco_bench_faults_2_2.rst`). The two cross-bit faults passed the
   test until it gained the cases with a second bit set.
 - The ECO script stops on each of its own checks when a fault reaches it
-  (`make eco_script_faults`, 34 faults). It checks that each used spare
+  (`make eco_script_faults`, 34 faults, seen as 29 in one run of the
+  target and the 5 later ones with the control in a run of their own). It
+  checks that each used spare
   flop keeps CLK, SI and SE and that its output stays on its scan net,
   fails on a net rerouted without changed pins and on an antenna count
   above 0; ASAP7 has no antenna rules, so that count is 0 whatever the
@@ -521,7 +534,7 @@ Synthesis reads the constraints at 850 MHz and every layout stage at
 | `make prove_eco`, `make prove_eco_open`, `make prove_eco_faults` | the patched RTL equal to 2.1 under the STATUS write rule, a counterexample without it, and faulty copies that must fail |
 | `make eco_regression` | the regression of the patched copy with the W1C test |
 | `make eco_bench_faults` | nine faults of the shown clears (`tests/faults/eco_*.patch` named in `eco_bench_faults.mk`), each applied to a copy of the patched RTL, must fail the W1C test in both simulators, and the unfaulted copy must pass (`runs/eco_bench_faults_2_2.rst`) |
-| `make eco_script_faults` | 34 faults of `eco/` (`tests/faults/eco_script_*.patch`, one of them in `eco/eco_slack.tcl`, one in `eco/spares_used.txt`) run from the released 2.1 database, each stopped by its own check, and the unfaulted control passes (`runs/eco_w1c.rst`, section Faults of the ECO script) |
+| `make eco_script_faults` | the faults of `eco/`, 34 as committed (`tests/faults/eco_script_*.patch`, one of them in `eco/eco_slack.tcl`, one in `eco/spares_used.txt`) run from the released 2.1 database, each stopped by its own check, and the unfaulted control passes (`runs/eco_w1c.rst`, section Faults of the ECO script) |
 | `make eco_spare_table`, `make eco_picture` | the spare table with the used spares marked (`doc/spare_groups_2_2.rst`) and the picture of the ECO'd corner (`doc/layout_eco_2_2.png`) |
 | `make lib_compare` | each Liberty file of 2.2 (`build/eco/views`) against 2.1's (`build/views`) arc by arc: the same pins and arcs, and the largest change listed (`runs/lib_compare_2_2.rst`) |
 | `make gds_digest`, `make gds_layers` | a GDS digest that a rebuild reproduces, and the layers whose shapes differ between two GDS files |
