@@ -3,9 +3,9 @@
 
 For each named layer the keep-out is the part of a box that lies outside
 every obstruction rectangle of the abstract's macro grown by the layer's
-band, given in x and in y. An ECO route kept out of it, with the router's spacing to a
-blockage, leaves its new metal inside the old obstructions, so that the
-old abstract still covers every shape of the changed layout.
+band, given in x and in y. A route kept out of it can still use the
+bands, so whether the old abstract covers the changed layout is for a
+check of the abstract written from it.
 
   lef_keepout.py ABSTRACT.lef --box X0 Y0 X1 Y1 --band LAYER=X,Y ... > OUT.tsv
 
