@@ -180,3 +180,4 @@ ci_2_2_s,2026-12-23,d765211,ci,10,,,,,,,,".ci/run in a fresh clone with only PAT
 trace_rdata4_2_2,2026-12-23,2aa329e,views,10,,,,,,,,"flat paths axi_clk to s_axi_rdata[4] at SS on the 2.1 and 2.2 hand-off views: early arrival 429.936 to 430.512 ps, late 491.581 to 492.144 ps; _00009_ and two axi_clk tree nets gained 0.02 to 0.07 fF from rerouted neighbours (extraction with every coupling kept); no path net rerouted (see lib_compare_2_2.rst)"
 gds_references_2_2,2026-12-23,2aa329e,views,10,,,,,,,,"references of the 2.1 and 2.2 GDS counted by structure: the 70 more in 2.2 are via instances of the top cell (6 V1, 14 V2, 30 V3, 18 V4, 2 V5) (see eco_gds_2_2.rst)"
 ci_2_2_t,2026-12-23,4a73169,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in about 335 s (clone to last log line, by file times)"
+eco_layout_docstring_2_2,2026-12-23,05a5edd,eco,10,24533,,37.0,0.0,8.8,0,0,"make eco_layout THREADS=8 in the working build after the lef_keepout.py docstring change: 12_w1c.def MD5 10342c28686c90f6 and GDS digest 2e68cc2ba2ef26c1, the release run's, in 15 s"

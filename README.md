@@ -56,7 +56,9 @@ written from the ECO'd database blocks nothing that 2.1's leaves free
 ecc540a, gave the same verdicts; ecc540a's ECO was routed without the
 keep-out, and its abstract blocked 14.15 um2 more than 2.1's. Later
 commits change only documentation, `runs/` and the docstring of
-`scripts/lef_keepout.py`, which overstated what the keep-out ensures.
+`scripts/lef_keepout.py`, which overstated what the keep-out ensures;
+`make eco_layout` at 05a5edd rebuilt the release's 12_w1c.def (MD5
+10342c28686c90f6) and GDS digest (2e68cc2b) with it.
 What stays open is listed
 under Status below.
 
