@@ -181,3 +181,4 @@ trace_rdata4_2_2,2026-12-23,2aa329e,views,10,,,,,,,,"flat paths axi_clk to s_axi
 gds_references_2_2,2026-12-23,2aa329e,views,10,,,,,,,,"references of the 2.1 and 2.2 GDS counted by structure: the 70 more in 2.2 are via instances of the top cell (6 V1, 14 V2, 30 V3, 18 V4, 2 V5) (see eco_gds_2_2.rst)"
 ci_2_2_t,2026-12-23,4a73169,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in about 335 s (clone to last log line, by file times)"
 eco_layout_docstring_2_2,2026-12-23,05a5edd,eco,10,24533,,37.0,0.0,8.8,0,0,"make eco_layout THREADS=8 in the working build after the lef_keepout.py docstring change: 12_w1c.def MD5 10342c28686c90f6 and GDS digest 2e68cc2ba2ef26c1, the release run's, in 15 s"
+ci_2_2_u,2026-12-23,3a77268,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 361 s"
