@@ -64,7 +64,8 @@
       "+test=phase +seed=8",
       "+test=control +seed=9",
       "+test=directed +seed=10",
-      "+test=interrupt +seed=11"
+      "+test=interrupt +seed=11",
+      "+test=w1c +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
