@@ -153,7 +153,13 @@ module dceg_axi #(
     wire register_block = addr_q[11:5] == 7'd0;
     wire [2:0] register_index = addr_q[4:2];
 
-    wire execute = (state == STATE_ACCEPT);
+    // A granted request is carried out at the edge of its handshake, the
+    // ACCEPT cycle's edge, only if its valids are still offered there. Outside
+    // reset the master holds them; under a reset it may withdraw them, and
+    // the request then returns to idle with no effect and no response.
+    wire handshake = write_q ? (s_axi_awvalid & s_axi_wvalid) : s_axi_arvalid;
+    wire accepting = (state == STATE_ACCEPT);
+    wire execute = accepting & handshake;
     wire register_write = execute & is_register & write_q & register_block;
     wire control_write = register_write & (register_index == 3'd0) & strb_q[0];
     wire status_write = register_write & (register_index == 3'd1) & strb_q[0];
@@ -305,7 +311,10 @@ module dceg_axi #(
                         state <= STATE_ACCEPT;
                 end
                 STATE_ACCEPT: begin
-                    state <= respond_now ? STATE_RESPOND : STATE_WAIT;
+                    if (~handshake)
+                        state <= STATE_IDLE;
+                    else
+                        state <= respond_now ? STATE_RESPOND : STATE_WAIT;
                 end
                 STATE_WAIT: begin
                     if (respond_now)
