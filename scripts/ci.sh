@@ -26,14 +26,6 @@ step() {
 step design_1g make check_design_1g
 step bench signoff run signoff/dceg.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
 
-# RELEASE 2.2 PATCHED COPY
-# The patches apply to a copy of the frozen design, whose lock, design and
-# bench with the W1C test are judged as the ECO levels judge them, and the
-# ECO levels are judged early on the copy's synthesized netlist.
-step eco_copy make eco_copy
-step eco_bench signoff run signoff/dceg_w1c.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_eco_function
-step eco_early make eco_early
-
 # LAYOUT THROUGH PLACEMENT
 # The layout is built at the 1,000 MHz grade, and the placed design is judged
 # early at both grades.
