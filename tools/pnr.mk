@@ -7,4 +7,3 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # HOOKS
 export PNR_CTS_HOOK := tools/pnr_cts.tcl
 export PNR_ROUTE_USAGE_HOOK := tools/route_usage_hook.tcl
-export PNR_ECO_ROUTE_HOOK := tools/pnr_eco_route.tcl
