@@ -159,9 +159,9 @@ The control port sees the core reset through a synchronizer of its own on
 ``axi_clk``, so its effects there are counted in ``axi_clk`` edges from the
 change of ``rst_n``. ``STATUS.core in reset`` reads the last of the flops
 that follow that synchronizer, so it changes one edge before the registers
-that this flop resets. A register read returns the value just before the
-edge at which its ``s_axi_rvalid`` rises, so the first read that shows a
-change has ``s_axi_rvalid`` rising one edge after the change.
+that this flop resets. With the read timing given in Control port, the
+first read that shows a change has ``s_axi_rvalid`` rising one edge after
+the change.
 
 .. list-table:: Control port at each reset, in rising edges of ``axi_clk`` counted from the reset pin's change
    :header-rows: 1
@@ -221,8 +221,9 @@ while running, and at most one step is in flight.
 - ``root_ready`` is low while the sequencer is stopped, in the cycles of a
   step, and while the core is in reset.
 - The next step is accepted only when the previous step's result has been
-  copied to the output snapshot. Output backpressure therefore stops the
-  sequencer between steps, never inside one.
+  copied to the output snapshot. Output backpressure therefore holds the
+  sequencer between steps, never inside one, and while ``run`` is set and
+  ``STATUS.break`` is clear, ``STATUS.busy`` stays set.
 
 Enable output
 -------------
@@ -255,12 +256,16 @@ cycle ``s + 2``.
    * - root register loads the step's root word (end of cycle)
      - 0
      - 0
-   * - ``LAST_STEP`` and ``STEP_COUNT`` take the step (end of cycle)
+   * - ``LAST_STEP`` and ``STEP_COUNT`` take the step, sequence error and
+       break set (end of cycle)
      - 1
      - 1
    * - row 0 in stage E
      - 2
      - 2
+   * - order error and ``ERROR_INFO`` of slot ``s`` set (end of cycle)
+     - ``s + 2``
+     - ``s + 2``
    * - last row (51) in stage E
      - 53
      - ``SLOTS + 1``
@@ -445,20 +450,24 @@ Sequencer
 ---------
 
 The sequencer accepts steps while ``CONTROL.run`` is set and ``STATUS.break``
-is clear, or once for each single-step command. Run, stop, single step and
+is clear, or once after a single-step command. Run, stop, single step and
 the breakpoint change only the next value of ``root_ready``: a step offered in
 a cycle in which ``root_ready`` is high is accepted, whatever the commands of
 that cycle.
 
 - Stop. Clearing ``run`` stops the sequencer after the step in flight, whose
   output is still delivered.
-- Single step. Writing 1 to ``CONTROL.step`` while ``run`` is clear lets
-  exactly one more step be accepted. With ``run`` set the command is
-  ignored. It is honoured whether ``STATUS.break`` is set or not.
+- Single step. Writing 1 to ``CONTROL.step`` lets one more step be
+  accepted. The command counts only if ``run`` is clear before the write
+  and the write leaves it clear. Commands written before that step is
+  accepted give one step, and the next accepted step uses a pending
+  command, under ``run`` or not. The command is honoured whether
+  ``STATUS.break`` is set or not.
 - Breakpoint. With ``CONTROL.break_enable`` set, accepting a step whose
   number equals ``BREAK_STEP`` sets ``STATUS.break``. No further step is
   accepted under ``run`` until software clears it, so the sequencer stops
-  after step ``BREAK_STEP``.
+  after step ``BREAK_STEP``. The compare reads ``BREAK_STEP`` and
+  ``break_enable`` as they are in cycle 1 of the step.
 - Sequence check. From the second step after each start, an accepted step
   number that is not the previous one plus 1 (modulo 2^32) sets the sticky
   sequence error. The step is still run. A start is any change from stopped
@@ -479,9 +488,9 @@ data. Address bits [1:0] are ignored. It serves one transfer at a time. A
 write is taken when both its address and data are offered, and
 ``s_axi_awready`` and ``s_axi_wready`` rise together. The ready outputs rise
 in the cycle after the request is seen, and each response follows within a
-bounded number of cycles. A register read returns the register as it is
-just before the rising edge of ``axi_clk`` at which ``s_axi_arready`` is
-high.
+bounded number of cycles. A register read's ``s_axi_rvalid`` rises at the
+edge of its AR handshake, and it returns the register as it is just before
+that edge.
 
 Arbitration. Only an access that can be accepted now takes part. A write
 wins over a read that arrives in the same cycle, so a read of the address
@@ -535,7 +544,7 @@ Address map
      - ``STALL_COUNT``
      - RO
      - cycles with ``out_valid`` high and ``out_ready`` low since the core
-       reset, modulo 2^32
+       reset, modulo 2^32, counted at the ``clk`` edge that ends the cycle
    * - 0x0020
      - ``IRQ_ENABLE``
      - RW
@@ -551,10 +560,11 @@ Address map
      - RW
      - half 0: state bits [31:0]; half 1: bits [63:32]; slots 0 to 63
 
-Register writes honour ``s_axi_wstrb`` byte by byte. Writes to read-only
-registers are ignored and answer OKAY. Other addresses below 0x1000 (0x0024
-to 0x0FFF) read 0, ignore writes and answer OKAY. In release 1.2, 0x0020 does
-the same. Every slot of a lane (0 to 63) answers,
+Register writes honour ``s_axi_wstrb`` byte by byte. Bits that the table
+does not name read 0 and ignore writes. Writes to read-only registers are
+ignored and answer OKAY. Other addresses below 0x1000 (0x0024 to 0x0FFF)
+read 0, ignore writes and answer OKAY. In release 1.2, 0x0020 does the
+same. Every slot of a lane (0 to 63) answers,
 the empty positions included. A window access to a lane at or above
 ``LANES`` (descriptor addresses 0x1A00 to 0x1FFF, state addresses 0x3400 to
 0x3FFF) answers SLVERR and does nothing.
@@ -645,8 +655,7 @@ is overridden one edge later, because the AXI reset sets ``STATUS.state
 invalid``. An AXI reset does not clear bits [3:1].
 
 A register write takes effect at the rising edge of ``axi_clk`` at which
-``s_axi_bvalid`` rises, and a register read returns the register as it is
-just before the edge at which ``s_axi_rvalid`` rises.
+``s_axi_bvalid`` rises.
 
 Interrupt
 ~~~~~~~~~
@@ -716,8 +725,8 @@ Where requests meet:
   after ``rst_n`` rises, leaves the bit set.
 - An access in the first cycle after a reset ends is served as for any other
   register. After an AXI reset, 0x0020 reads 0.
-- ``s_axi_rdata`` is 0 during an AXI reset, also right after a read of
-  0x0020.
+- ``s_axi_rdata`` is 0 from the 4th ``axi_clk`` edge after ``axi_rst_n``
+  falls until the next read response, also right after a read of 0x0020.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -744,6 +753,9 @@ SLVERR and writes nothing. A state write changes the bytes of its half that
        then waits for it. A later one answers SLVERR
    * - window access while the core is in reset
      - not accepted until the core leaves reset; register accesses go ahead
+   * - window access whose ready rose at the 3rd ``axi_clk`` edge after
+       ``rst_n`` falls
+     - taken at the 4th, SLVERR at once, nothing done
    * - window access accepted, then the core reset asserts
      - SLVERR, unless the core had finished the access before its logic
        entered reset; it then answers OKAY with the read data or the write
@@ -871,9 +883,11 @@ Core alone (``rst_n``):
   SRAMs keep whatever the step had written.
 - The AXI side sees the core reset through its own synchronizer. It clears
   ``run`` and any single-step command and sets ``STATUS.state invalid``.
-  ``STATUS.core in reset`` is set meanwhile.
+  ``STATUS.core in reset`` is set meanwhile. While it is set, a
+  ``CONTROL`` write leaves ``run`` clear and a single-step command is
+  dropped, so the write changes only ``break_enable``.
 - Register accesses are served throughout. Window accesses wait as above.
-  ``IRQ_ENABLE`` keeps its value.
+  ``IRQ_ENABLE``, ``BREAK_STEP`` and ``break_enable`` keep their values.
 - The sticky errors, ``ERROR_INFO``, ``LAST_STEP``, ``STEP_COUNT`` and
   ``STALL_COUNT`` return to 0.
 
