@@ -490,7 +490,9 @@ write is taken when both its address and data are offered, and
 in the cycle after the request is seen, and each response follows within a
 bounded number of cycles. A register read's ``s_axi_rvalid`` rises at the
 edge of its AR handshake, and it returns the register as it is just before
-that edge.
+that edge. A request is carried out only at its handshake. One whose valids
+fall after its ready has risen, as a master's may in a reset, is dropped
+with no effect and no response.
 
 Arbitration. Only an access that can be accepted now takes part. A write
 wins over a read that arrives in the same cycle, so a read of the address
