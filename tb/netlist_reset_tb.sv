@@ -151,26 +151,10 @@ module netlist_reset_tb;
   // The order, sequence and break shown flops of dceg_seq have no reset and
   // follow bits that load 0 at the 4th edge of a core reset, so from the
   // unknown start they must become known exactly at the 5th edge and hold 0
-  // while the reset lasts. One known earlier does not follow its bit (an
-  // unused spare). The recipe names the netlist, and for the layout, whose
-  // spares hold these flops, the spare of each bit from the list of used
-  // spares. QN is low when a bit is set.
-  wire [2:0] shown_n;
-
-`ifdef XCHECK_NETLIST_FINAL
-`ifdef SHOWN_ORDER_FLOP
-  assign shown_n = {`SHOWN_ORDER_FLOP.QN, `SHOWN_SEQUENCE_FLOP.QN, `SHOWN_BREAK_FLOP.QN};
-`else
-  assign shown_n = 'x;
-  initial fail("the spares of the shown flops are not named");
-`endif
-`elsif XCHECK_NETLIST_SYNTH
-  assign shown_n = {dut.\u_seq.order_shown$_DFF_P_ .QN, dut.\u_seq.sequence_shown$_DFF_P_ .QN,
-                    dut.\u_seq.break_shown$_DFF_P_ .QN};
-`else
-  assign shown_n = 'x;
-  initial fail("netlist kind not stated, so the shown flops are not found");
-`endif
+  // while the reset lasts. One known earlier does not follow its bit. Both
+  // netlists keep the registers' RTL names. QN is low when a bit is set.
+  wire [2:0] shown_n = {dut.\u_seq.order_shown$_DFF_P_ .QN, dut.\u_seq.sequence_shown$_DFF_P_ .QN,
+                        dut.\u_seq.break_shown$_DFF_P_ .QN};
 
   // MONITORS
   // Outputs are sampled at the falling edge of clk, away from the flops'
