@@ -9,34 +9,30 @@ and its control port at half the core clock. What the block does at its
 ports is specified in :doc:`interface`, and its structure and speed grades
 in :doc:`specification`.
 
-Release 2.1 keeps the outline, pins, SRAM arrangement and power grid of
-releases 1.3 and 2.0, and adds spare groups and decaps to the 2.0 layout.
-Release 2.2 is a metal-only ECO of the 2.1 layout: nine spare cells of the
-control corner take the ``STATUS`` clear fix (section Spare cells and
-decaps), and no cell, pin or outline changes. What software sees of the
-fix, a W1C that clears a sticky bit only if a read at its edge would show
-it, is stated in :doc:`interface`, section ``STATUS``; a chip that keeps a
-2.1 block keeps the old rule. Its clocks and port budgets
-are those of 2.1, and every view but the LEF is written again from the
-ECO'd database.
-The 2.2 LEF is the 2.1 LEF, the same file. Inside the control corner
-the ECO kept its router out of M2 to M6 wherever a narrow band around
-2.1's obstructions does not reach, and the hand-off keeps the 2.1 file only
-after the abstract written from the ECO'd database is found to have its
-size and every ``PIN`` block and to block no area on any layer that the
-2.1 LEF leaves free (``scripts/lef_compare.py --covered``, run by
-``make eco_views``, ``runs/lef_compare_2_2.rst``). That abstract differs
-from 2.1's only by 0.09 um2 on M3 and 0.01 um2 on M4 that it no longer
-blocks, which the removed wires of rerouted nets may account for (not
-traced). A chip that placed,
-wired and checked 2.1 against its LEF takes 2.2 in the same slot with the
-same wiring and the same abstract; checks of the merged GDS are run again,
-since the GDS differs from 2.1 on V1 to M6 (section Layers changed from
-2.1 to 2.2).
-The figures of the routed block in these notes come from the release run
-of 2.1 at both grades and its own checks (``runs/release_2_1.rst``,
-``runs/spares_2_1.rst``), unless marked as another release's. Everything
-else follows from the project's constraints, settings and scripts.
+Release 3.0 is a new layout, built with the flow of release 2.1 from RTL
+that now holds two changes. The ``STATUS`` clear fix that release 2.2
+made as a metal-only ECO on spare cells is part of the RTL, and the
+control port carries out a request only at its handshake
+(:doc:`specification`, sections STATUS clear and AXI handshake). What
+software sees of them is stated in :doc:`interface`, sections Address map
+and Control port. The layout keeps the outline, pin positions, SRAM
+places, power grid and spare grid of 2.1, and is signed off at the levels
+``dceg`` (850 MHz) and ``dceg_1g`` (1,000 MHz). Every cell is placed and
+every net routed anew, so the views of 3.0 differ from those of 2.2. A chip
+that wired 2.2 takes the LEF, GDS, netlist, SPEF and Liberty views of 3.0
+together (section Moving from release 2.2). The ECO files of release 2.2
+stay in ``eco/`` and run in a checkout of commit 5be1597.
+
+The figures of the routed block in these notes come from the sign-off
+runs of 3.0 at both levels and from the project's own checks of the same
+layout, which ``make signoff`` runs after sign-off. These write
+``check_targets_850.rpt``, ``check_targets_1000.rpt``,
+``check_floorplan_routed.rpt``, ``5_scan_chains.rpt`` and
+``11_final_decaps.rpt`` in ``build/flow``, and ``dceg.clocks.rst`` and
+``dceg.compare.rst`` of the views. The comparison with 2.2 is recorded in
+``runs/handoff_3_0.rst``. Figures of other releases are marked as such,
+and everything else follows from the project's constraints, settings and
+scripts.
 
 Outline and pins
 ----------------
@@ -47,10 +43,11 @@ keep 2.16 um off every die edge, and its pins stand on the die edge. The
 abstract (``dceg.lef``) is ``CLASS BLOCK`` and declares no ``SYMMETRY``.
 
 The outline and every pin are those of release 1.3, ``irq`` included, so a
-2.1 instance takes the slot and the wiring of a 1.3 or 2.0 instance at
-either grade. The floorplan places each pin from ``flow/pins_1_3.tsv``, a table
+3.0 instance takes the slot of a 1.3, 2.0, 2.1 or 2.2 instance at either
+grade. The floorplan places each pin from ``flow/pins_1_3.tsv``, a table
 printed from the release 1.3 final DEF, and ``make check_floorplan`` holds
-each pin to that position.
+each pin to that position (378 signal pins on their layer and box in the
+routed 3.0 layout, ``check_floorplan_routed.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +88,8 @@ each pin to that position.
 Each signal pin is 0.024 um wide and reaches 0.084 um into the die. Pins
 stand at least two tracks apart. The pin placer orders them along each edge
 to shorten the wires inside, so buses are not in bit order, and each pin's
-position must be taken from the abstract. In the abstracts of 2.1 and 2.2
-the ``root_*`` pins span y = 9.70 to 47.93 um of the west edge and the
+position must be taken from the abstract. In the abstracts of 2.1, 2.2
+and 3.0 the ``root_*`` pins span y = 9.70 to 47.93 um of the west edge and the
 ``out_*`` pins y = 26.59 to 60.31 um of the east edge, the ``out_enable``
 pins 29.18 to 60.31 um (pin edges, from ``dceg.lef``).
 
@@ -206,7 +203,7 @@ its own rail under it. An instance at one of the four orientations above
 needs no new layout as long as the chip's bumps meet it at the same phase in
 its own coordinates.
 
-.. list-table:: Supply in the workload test (sign-off, typical corner)
+.. list-table:: Supply in the workload test (3.0 sign-off at each level, typical corner)
    :header-rows: 1
 
    * - figure
@@ -215,15 +212,17 @@ its own coordinates.
    * - total power
      - 128.6 mW, of which 126.2 mW in the SRAMs
      - 150.9 mW, of which 148.1 mW in the SRAMs
-   * - current through VDD, returned through VSS
-     - 183.7 mA at 0.70 V
-     - 215.5 mA at 0.70 V
+   * - current through VDD, returned through VSS (total power at 0.70 V)
+     - 183.7 mA
+     - 215.6 mA
    * - static drop, VDD and VSS
      - 1.71% and 2.14% of the supply (12.0 and 15.0 mV), against 3%
      - 2.01% and 2.51% (14.1 and 17.6 mV), against 3%
 
-The 1,000 MHz figures take the SRAM power of that grade's limits (2.36 mW a
-descriptor RAM, 4.12 mW a regfile) and the workload's activity at 1 ns.
+The drop is largest at the descriptor RAMs of lanes 9 (VDD) and 7 (VSS)
+at both grades. The 1,000 MHz figures take the SRAM power of that grade's
+limits (2.36 mW a descriptor RAM, 4.12 mW a regfile) and the workload's
+activity at 1 ns.
 
 The block takes the whole 3% drop limit of the specification for itself,
 since it is flat. Any drop in the chip's supply before the bumps adds to
@@ -245,11 +244,11 @@ rising edge of ``clk``.
      - ``clk``
      - ``axi_clk``
    * - 850 MHz
-     - ``dceg``; 2.2: ``dceg_w1c``
+     - ``dceg``
      - 1,176 ps
      - 2,352 ps
    * - 1,000 MHz
-     - ``dceg_1g``; 2.2: ``dceg_w1c_1g``
+     - ``dceg_1g``
      - 1,000 ps
      - 2,000 ps
 
@@ -264,7 +263,7 @@ delay below. The timing models carry the spread of the tree as their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
 ``dceg.clocks.rst`` gives the arrival at each sink group.
 
-.. list-table:: Insertion delay from the clock pin (release 2.1 routed block, the same at both grades)
+.. list-table:: Insertion delay from the clock pin (3.0 routed block, ``dceg.clocks.rst``, the same at both grades)
    :header-rows: 1
 
    * - clock
@@ -273,18 +272,57 @@ delay below. The timing models carry the spread of the tree as their
      - flop median arrival, FF
      - latest sink, FF
    * - ``clk``
-     - 273.6 ps
-     - 282.3 ps
-     - 159.2 ps
-     - 165.0 ps
+     - 267.3 ps
+     - 279.9 ps
+     - 155.5 ps
+     - 163.4 ps
    * - ``axi_clk``
-     - 288.5 ps
-     - 291.0 ps
-     - 165.2 ps
-     - 166.8 ps
+     - 277.8 ps
+     - 280.0 ps
+     - 159.7 ps
+     - 162.4 ps
 
 ``dceg.clocks.rst`` of the views gives the arrival of every sink group;
-the arrivals do not depend on the grade.
+the arrivals do not depend on the grade. The SRAM clock pins hang on the
+``clk`` tree ahead of the flop median, which eases hold at the SRAM inputs
+(:doc:`specification`, section Clock tree). Their lead and the spread of
+each tree are below.
+
+.. list-table:: Spread of the clock trees (3.0 routed block)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - source
+   * - ``clk`` flops against their median
+     - -10.6 to +12.6 ps
+     - -8.3 to +7.9 ps
+     - ``dceg.clocks.rst``
+   * - ``clk`` SRAMs ahead of the flop median
+     - 24.9 to 37.0 ps
+     - 12.9 to 21.2 ps
+     - ``dceg.clocks.rst``
+   * - ``clk`` skew, SRAM pins included
+     - 50.2 ps
+     - 29.7 ps
+     - ``check_targets_850.rpt`` (limit 80 ps)
+   * - ``axi_clk`` flops against their median
+     - -1.4 to +2.2 ps
+     - -1.3 to +2.8 ps
+     - ``dceg.clocks.rst``
+   * - ``axi_clk`` skew
+     - 3.6 ps
+     - 4.1 ps
+     - ``check_targets_850.rpt`` (limit 80 ps)
+   * - port registers against the mean arrival, ``clk`` / ``axi_clk``
+     - 10.6 / 1.1 ps
+     - 8.0 / 2.5 ps
+     - sign-off, ``port_skew``
+
+The early SRAM clock leaves wide hold slack on the paths that the SRAMs'
+read data starts, at worst 143.8 ps at SS and 162.5 ps at FF
+(``dceg.clocks.rst``).
 
 In the shift mode the tester drives both clocks at 100 MHz, in phase, over
 the same pins, at both grades.
@@ -374,7 +412,8 @@ input reaches a flop through its own buffer and a few gates at most. The registe
      - ``u_axi.data_q``, ``strb_q``
    * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_arvalid``
      - in
-     - ``u_axi.state``, the ready flops and the address register
+     - ``u_axi.state``, the ready flops and the address register, and
+       from 3.0 at the handshake the registers that a request writes
    * - ``s_axi_bready``, ``s_axi_rready``
      - in
      - ``u_axi.state``, ``bvalid_q``, ``rvalid_q``
@@ -407,6 +446,45 @@ input reaches a flop through its own buffer and a few gates at most. The registe
      - in
      - scan enable of every scan flop and test enable of every clock gate
 
+Slack at sign-off
+~~~~~~~~~~~~~~~~~
+
+The worst slacks of the 3.0 block in the func mode, from the sign-off
+runs of both levels, are below. Hold does not follow the period, so both
+grades share their hold figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 850 MHz (``dceg``)
+     - 1,000 MHz (``dceg_1g``)
+     - worst path
+   * - setup, SS
+     - 140.6 ps
+     - 54.0 ps
+     - ``out_ready`` to ``u_out.stall_q[9]`` at 850 MHz, the read data of
+       lane 2's state RAM to ``g_lane[2].u_lane.e_count_next[0]`` at
+       1,000 MHz
+   * - output setup, SS
+     - 293.9 ps
+     - 215.2 ps
+     - ``u_out.enable_q[127]`` to ``out_enable[127]``
+   * - hold, SS / TT
+     - 23.8 / 12.0 ps
+     - the same
+     - ``s_axi_araddr[13]`` to ``u_axi.addr_q[13]``
+   * - hold, FF
+     - 6.8 ps
+     - the same
+     - a scan path, ``u_array.g_row[25].row_q[1]`` to the scan input of
+       ``u_array.g_row[50].row_q[2]``
+   * - output hold, SS / TT / FF
+     - 112.4 / 72.6 / 49.4 ps
+     - the same
+     - ``u_out.enable_q`` to ``out_enable[18]`` at SS and ``[55]`` at TT
+       and FF
+
 Resets
 ------
 
@@ -428,12 +506,18 @@ testbench releases them in both.
 - After both resets ``STATUS`` reads 0x10 (state invalid), so software loads
   the state memory before the first step.
 
-Release 2.2 adds three ``clk`` flops without reset, built from spare flops
-(``order_shown``, ``sequence_shown`` and ``break_shown``, section Spare
-cells and decaps). Each copies its sticky bit, so in a core reset they are
-known from the 5th ``clk`` edge after ``rst_n`` falls, within the reset's
-12 ``clk`` cycles. They act only on the clear terms of those bits, so no
-output depends on them while the reset holds (``runs/reset_check_2_2.rst``).
+Three ``clk`` registers of the sequencer have no reset:
+``u_seq.order_shown``, ``sequence_shown`` and ``break_shown``. Each copies
+a sticky bit of ``STATUS`` every cycle for that bit's clear, so in a core
+reset they are known from the 5th ``clk`` edge after ``rst_n`` falls,
+within the reset's 12 ``clk`` cycles. They act only on the clear terms of
+those bits, so no output depends on them while the reset holds
+(:doc:`specification`, section STATUS clear).
+
+Under a reset a master may withdraw a request after the block has raised
+its ready outputs. From 3.0 such a request is dropped with no effect and
+no response, where earlier releases carried it out (:doc:`interface`,
+section Control port).
 
 Scan
 ----
@@ -450,27 +534,28 @@ gate is held open through its test enable.
      - length (flops)
    * - 0 to 6
      - ``clk``
-     - 401 or 402 in release 2.1 (393 or 394 in 2.0)
+     - 402 each (401 or 402 in 2.1 and 2.2)
    * - 7
      - ``axi_clk``
-     - 145 in release 2.1 (141 in 2.0; the five interrupt flops included)
+     - 145 (the same in 2.1 and 2.2)
 
 The chains are stitched by location after the first placement, so their
-order and lengths come from the layout's chain report, and each layout
-has its own. From release 2.1 each chain also holds the spare flops of its
-clock. SDFHx1 has only an inverted output, so each stage inverts and
-a chain of odd length returns its input inverted. The flops of the reset synchronizers are on no chain.
+order and lengths come from the layout's chain report
+(``5_scan_chains.rpt``), and each layout has its own. From release 2.1
+each chain also holds the spare flops of its clock. SDFHx1 has only an
+inverted output, so each stage inverts and a chain of odd length returns
+its input inverted. The flops of the reset synchronizers are on no chain.
 ``scan_out`` is low while ``scan_en`` is low.
 
-Release 2.2 keeps the chains of 2.1: the same flops in the same order and
-the same lengths, since the ECO moved no cell and rewired no scan input,
-scan enable or clock pin (``runs/eco_w1c.rst``; the scan shift simulation of
-the ECO'd netlist passes through all eight chains, ``runs/release_2_2.rst``).
-Three spare flops of chains on ``clk`` now hold the shown copies of the
-sticky bits and their D pins take functional values, so in capture they load
-those values where 2.1 loaded a tied low. Test patterns generated for 2.1
-expect the tied-low capture in those three cells and must be generated again for
-2.2; the shift itself is unchanged.
+The three registers that hold the sticky bits for their clear
+(``u_seq.order_shown``, ``sequence_shown`` and ``break_shown``) are
+ordinary scan flops on chain 0, the 347th, 364th and 357th flop from
+``scan_in[0]`` in the 3.0 netlist. The spare flops are all free again,
+with D tied low. Test patterns of 2.2 do not fit 3.0, because every chain
+is stitched anew, and must be generated from the 3.0 netlist and chain
+report. The scan shift simulation of the 3.0 netlist (``make scan_sim``
+in the own checks) passed through all eight chains, with at least 256
+bits checked at each output.
 
 In an open-timer session with a ``shift`` hand-off SDC the registers behind
 clock gates show as unconstrained, because the timer passes no edge through
@@ -481,9 +566,10 @@ Spare cells and decaps
 ----------------------
 
 From release 2.1 the layout holds 62 spare groups for a later metal-only
-fix and decaps in the free sites of the rows. Each group holds 13 cells of
-1.15 um2, with these inputs as placed in 2.1 (nine of them are used by the
-2.2 ECO, which takes them off their ties, below):
+fix and decaps in the free sites of the rows. In 3.0 every group is free:
+the ``STATUS`` clear fix that took nine spares in 2.2 is in the RTL, so
+all 806 spare cells keep their ties. Each group holds 13 cells of 1.15 um2,
+with these inputs:
 
 .. list-table::
    :header-rows: 1
@@ -504,143 +590,36 @@ fix and decaps in the free sites of the rows. Each group holds 13 cells of
      - (drive the group's nets ``GROUP_low`` and ``GROUP_high``)
 
 Instances are named ``GROUP_ROLE``, such as ``spare_x03_y02_nand_l``. The
-combinational outputs of the free spares are open; in 2.2 the six used
-NOR2 and inverters each drive a load (``spare_outputs`` in
-``build/eco/flow/check_floorplan_routed.rpt``, ``make eco_check_floorplan``). The combinational cells and the ties are
+outputs of all 620 combinational spares are open (``spare_outputs`` in
+``check_floorplan_routed.rpt``). The combinational cells and the ties are
 ``dont_touch`` in the database, and no repair has sized or moved them. A
 spare flop is clocked by an ungated branch of ``clk``, or of ``axi_clk`` in
 the AXI part of the control corner, and sits on a chain of that clock, so a
 fix that uses it takes its output from the chain (the flop's ``QN`` and the
 next scan input) and rewires its D. A fix that uses a spare keeps the
 cell's name, since a renamed cell counts as removed and added in
-sign-off's frozen checks, and lists it in ``eco/spares_used.txt``; the
-spare checks of the floorplan and the equivalence check read that list
-and hold a listed spare to the rules of a used one (off its tie nets,
-flops still on their chain and clock) instead of those of a free one.
+sign-off's frozen checks. The floorplan check takes a list of used spares
+(``CHECK_SPARES_USED``) and holds each listed one to the rules of a used
+spare (off its tie nets, flops still on their chain and clock) instead of
+those of a free one.
 
 The groups stand at the points of an 11 x 7 grid of 12.40 x 12.19 um, two a
 grid cell in the control corner, moved into the nearest room of their cell
-where the point lies on an SRAM, its halo, a channel or a mouth. No register
-is more than 8.61 um from a group centre. The table below is printed from
-the routed database by ``make spare_table``, and the picture by ``make
-picture`` (green: core, magenta: control corner, cyan: its AXI part).
+where the point lies on an SRAM, its halo, a channel or a mouth. No
+register of 3.0 is more than 8.54 um from a group centre. The table below
+is printed from the routed database by ``make spare_table``, and the
+picture by ``make picture`` (green: core, magenta: control corner, cyan:
+its AXI part).
 
 .. image:: layout_spares.png
    :width: 100%
 
 .. include:: spare_groups.rst
 
-The rows hold 15,575 decaps of 2,888.7 um2 (DECAPx10 to DECAPx1, RVT) in
-every gap wide enough for one, and fillers in the rest. They carry M1
-shapes only, stay in the DEF and the GDS, and are not in the netlist view.
-
-The ``STATUS`` clear fix of release 2.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.2 makes the fix listed here as foreseen since release 2.1 (the
-W1C of an event that the core raises in the last ``clk`` cycle before the
-clear) on these spares. The three sticky bits are ``u_seq.info_valid``
-(order error), ``u_seq.sequence_q`` and ``u_seq.break_q``. Each takes a
-spare flop that holds it one ``clk`` cycle earlier, a NOR2 that gates the
-clear with it and an inverter that feeds the gated clear into the bit's
-clear term (:doc:`specification`, section STATUS clear ECO). The groups
-are those named for the fix: the flops of ``spare_x00_y02_w``,
-``spare_x00_y02_e`` and ``spare_x01_y01_w``, and the gates of
-``spare_x00_y01_e`` (a group of the AXI part beside the bits, whose
-flop is on ``axi_clk`` but whose gates serve any clock) and
-``spare_x01_y01_w``.
-
-.. list-table:: Spares used in release 2.2 (``eco/spares_used.txt``)
-   :header-rows: 1
-   :widths: 30 70
-
-   * - spare
-     - use
-   * - ``spare_x00_y02_e_flop``
-     - order error one ``clk`` cycle earlier (D on the bit's value; SI,
-       SE, clock and chain unchanged)
-   * - ``spare_x00_y01_e_nor_a``
-     - order error clear gated by that flop
-   * - ``spare_x00_y01_e_inv_l``
-     - its complement, into the clear term of ``u_seq.info_valid``
-   * - ``spare_x00_y02_w_flop``
-     - sequence error one ``clk`` cycle earlier
-   * - ``spare_x00_y01_e_nor_b``
-     - sequence error clear gated by that flop
-   * - ``spare_x00_y01_e_inv_r``
-     - its complement, into the clear term of ``u_seq.sequence_q``
-   * - ``spare_x01_y01_w_flop``
-     - break one ``clk`` cycle earlier
-   * - ``spare_x01_y01_w_nor_a``
-     - break clear gated by that flop
-   * - ``spare_x01_y01_w_inv_l``
-     - its complement, into the clear term of ``u_seq.break_q``
-
-The picture shows the sequencer's part of the control corner after the
-ECO (``make eco_picture``, from ``12_w1c.def``): the used spares and the
-three sticky bits highlighted, and the wires of the six new nets.
-
-.. image:: layout_eco_2_2.png
-   :width: 80%
-
-Each used cell keeps its name, master, place and orientation. The groups
-keep their other cells and their ties, so 9 of the 806 spare cells are
-used and 797 remain free. The table of spare groups above is printed from the
-release 2.2 database with the used spares marked:
-
-.. include:: spare_groups_2_2.rst
-
-Layers changed from 2.1 to 2.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO rewires cells in place and reroutes 19 nets on M2 to M6 inside the
-control corner. ``make gds_layers`` compared the 2.1 and 2.2 GDS layer by
-layer (``scripts/gds_layers.py``, XOR of each layer's shapes under the top
-cell, on the GDS files of ``make gds`` and ``make eco_layout``;
-``runs/eco_gds_2_2.rst``). Shapes differ on ten layers,
-and a metal-only respin of 2.1 makes these masks:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer (GDS layer/datatype)
-     - XOR shapes
-     - XOR area
-   * - V1 (21/0)
-     - 48
-     - 0.016 um2
-   * - M2 (20/0)
-     - 182
-     - 0.325 um2
-   * - V2 (25/0)
-     - 98
-     - 0.032 um2
-   * - M3 (30/0)
-     - 208
-     - 1.100 um2
-   * - V3 (35/0)
-     - 42
-     - 0.018 um2
-   * - M4 (40/0)
-     - 86
-     - 0.754 um2
-   * - V4 (45/0)
-     - 18
-     - 0.010 um2
-   * - M5 (50/0)
-     - 32
-     - 0.754 um2
-   * - V5 (55/0)
-     - 2
-     - 0.002 um2
-   * - M6 (60/0)
-     - 3
-     - 0.005 um2
-
-Every base layer (wells, fins, gates, active, the local interconnect, V0
-and M1), V6 to M9, the pin and label layers and the boundary are the same
-in both files; so are the cells' own layouts, which the GDS keeps as
-instances.
+The rows of 3.0 hold 15,429 decaps of 2,915.7 um2 (DECAPx10 to
+DECAPx1, RVT, ``11_final_decaps.rpt``) in every gap wide enough for one,
+and fillers in the rest. They carry M1 shapes only, stay in the DEF and
+the GDS, and are not in the netlist view.
 
 Timing views
 ------------
@@ -668,8 +647,8 @@ the top applies its own drivers. When the models are used:
   ``s_axi_bresp[1]``, and each of the four has a buffer of its own, so no
   port's model depends on another port's load. ``dceg.compare.rst`` gives
   the worst difference of each kind of arc against the flat timing at each
-  grade. Every one was within 5 ps on the routed block of release 2.1 and
-  on the ECO'd block of release 2.2, at both grades.
+  grade. On the 3.0 block every one is within 5 ps at both grades, the
+  worst -1.1 ps (the hold arc of ``scan_in[6]`` at TT, 850 MHz).
 
 The hand-off SDC is written for each grade and mode: ``dceg.func.850.sdc``,
 ``dceg.shift.850.sdc``, ``dceg.func.1000.sdc`` and ``dceg.shift.1000.sdc``.
@@ -679,77 +658,53 @@ SDC, with the reference pins of the port budgets named, and need none of
 the project's scripts. The two ``shift`` files differ only in the bound on
 the reset arrival, one core period of their grade.
 
-Timing models of 2.2 against 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Moving from release 2.2
+-----------------------
 
-Every timing model of 2.2 differs from its 2.1 file in text, but only by
-fractions of a picosecond. ``make lib_compare`` (``scripts/lib_compare.py``)
-compared each Liberty file of ``build/eco/views`` with the file of the
-same name in ``build/views``, arc by arc and table by table, for both modes
-at SS, TT and FF (``runs/lib_compare_2_2.rst``). The two releases have the
-same cell, pins and arcs in every file, 729 arcs in each func model and 745
-in each shift model. The table indices, pin capacitances and transition and
-load limits are also unchanged. The compared files are those of the release
-run: the MD5 of each of the twelve equals the one that
-``runs/release_2_2.rst`` gives for 2.2 and ``runs/release_2_1.rst`` for 2.1.
-An arc counts as changed below when any value of its delay, transition or
-constraint tables differs.
+A chip that wired 2.2 keeps its slot, its wiring to the pins, the bump
+grid and the port budgets, since the outline, every pin, the power grid
+and the constraints are those of 2.2. It takes the LEF, GDS, netlist,
+SPEF and Liberty views of 3.0 together, because they describe one new
+layout and none of them may be mixed with a view of 2.2. We compared the
+views of the two releases with ``scripts/lef_compare.py`` and ``make
+lib_compare`` (``runs/handoff_3_0.rst``).
 
-.. list-table:: Largest change of any table value between 2.1 and 2.2
-   :header-rows: 1
-
-   * - model
-     - arcs changed
-     - any arc
-     - setup and hold arcs
-     - clock tree path arcs
-   * - func SS
-     - 539 of 729
-     - 0.61 ps
-     - 0.21 ps
-     - 0.12 ps
-   * - func TT
-     - 542 of 729
-     - 0.39 ps
-     - 0.15 ps
-     - 0.10 ps
-   * - func FF
-     - 538 of 729
-     - 0.24 ps
-     - 0.12 ps
-     - 0.08 ps
-   * - shift SS
-     - 553 of 745
-     - 0.61 ps
-     - 0.21 ps
-     - 0.12 ps
-   * - shift TT
-     - 556 of 745
-     - 0.39 ps
-     - 0.15 ps
-     - 0.10 ps
-   * - shift FF
-     - 551 of 745
-     - 0.24 ps
-     - 0.12 ps
-     - 0.08 ps
-
-In every model the largest change is on the same arc, the clock-to-output
-arc of ``s_axi_rdata[4]`` from ``axi_clk``. Its early and late delays both
-grow, by 0.61 and 0.57 ps at SS. No arc of another pin moved by more than
-0.21 ps (``s_axi_rdata[3]`` and the hold arc of ``out_ready``, at SS), and
-no port's arc by as much as 1 ps. That arc moves because rerouted nets
-of the ECO now run on the tracks beside the output net of its flop and
-two ``axi_clk`` tree nets above it, which gained 0.02 to 0.07 fF
-(``runs/lib_compare_2_2.rst``, section Cause of the largest change). The setup and hold figures are those
-of the hold arc of ``out_ready``, and the clock tree figures those of the
-``max_clock_tree_path`` arc of ``axi_clk`` at SS and of ``clk`` at TT and
-FF, which grow. Since a table lookup
-interpolates between the points compared, a chip timed with the 2.1
-models sees each port arc move by no more than these figures with 2.2,
-at any input transition and load within the tables. One set of models
-serves both grades, so this holds at 850 and 1,000 MHz. Most changes are a
-few steps of the 0.01 ps to which the tables are written.
+- Abstract. The size, class and all 380 ``PIN`` blocks are the same line
+  for line, so every pin keeps its layer and box. The obstructions of M1,
+  M8 and M9 are unchanged. Those of M2 to M7 and of the
+  threshold-voltage layers moved across the whole block, and each of these
+  layers blocks area that 2.2's abstract left free (from 58.5 um2 on M2
+  to 911.3 um2 on M7). The checks of the top against the abstract and of
+  the merged GDS must be run again.
+- Netlist, SPEF and GDS. Each is new throughout. The netlist keeps the
+  ports of 2.2 (378 bits) and holds 24,359 instances against 24,553.
+- Timing models. Both releases have the same cell, pins and arcs (729 in
+  each func model, 745 in each shift model), but most arcs moved. At a
+  20 ps transition and 3 fF load at SS, the setup arcs of
+  ``s_axi_arvalid``, ``s_axi_awvalid`` and ``s_axi_wvalid`` grow by 279,
+  203 and 202 ps and the hold arcs of ``s_axi_wvalid`` and
+  ``s_axi_awvalid`` by 79 and 74 ps, because each valid now also decides
+  at the handshake whether the request takes effect. The setup and hold
+  arcs of the other inputs move by -67 to +66 ps, the clock-to-output arcs
+  of the func models by -51 to +28 ps, and that of ``scan_out[3]`` in the
+  shift models by +154 ps. The chip is timed again at both grades with the
+  3.0 models, or with the netlist and SPEF views. The block's own sign-off
+  holds every port to the budgets above.
+- Output loads. Eleven ``out_enable`` outputs (bits 8, 20, 39, 62, 63,
+  65, 85, 95, 96, 98 and 100) have a smaller output buffer than in 2.2,
+  and their ``max_capacitance`` falls from 184.32 to 92.16 fF, the limit
+  that every other output already had.
+- Clock arrival. The flop median of ``clk`` arrives 6.3 ps earlier at SS
+  than in 2.2 (267.3 against 273.6 ps) and that of ``axi_clk`` 10.7 ps
+  earlier (277.8 against 288.5 ps), so a chip tree balanced to the 2.2
+  figures is balanced again to those of section Clocks.
+- Scan. Every chain is stitched anew, so test patterns are generated again
+  from the 3.0 netlist and chain report (section Scan).
+- Behaviour. The ``STATUS`` clear follows the rule of 2.2. A request
+  whose valids fall after its ready has risen, as a master's may in a
+  reset, is now dropped with no effect and no response.
+- Sign-off levels. The block is judged at ``dceg`` and ``dceg_1g`` again,
+  in place of the 2.2 levels ``dceg_w1c`` and ``dceg_w1c_1g``.
 
 Estimates
 ---------
@@ -773,20 +728,9 @@ netlist and SPEF set serves both grades. Each SPEF view and timing model is
 written in a session of its own, at one corner and in one mode, so that no
 figure of another corner can reach it. Only the hand-off SDC is written
 with all three corners loaded, so that its reference pins hold at each.
-``runs/views.rst`` records the checks on the views of 2.1.
-
-The 2.2 views are written by ``make eco_views`` with the same targets and
-scripts into ``build/eco/views``, from ``build/eco/final``, whose
-``11_final.*`` files are links to the ECO stage's results
-(``build/eco/flow/12_w1c.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``). The
-headers of the 2.2 hand-off SDC and the clock report therefore name
-``build/eco/final/11_final.odb`` and ``11_final.spef``, which there are the
-ECO'd database. The 2.2 ``dceg.lef`` is a copy of 2.1's, made only when
-the abstract written from the ECO'd database
-(``build/eco/views/work/written/dceg.lef``) passes
-``scripts/lef_compare.py --covered`` against it. ``make eco_views`` also
-compares the timing models with 2.1's (``runs/lib_compare_2_2.rst``); the
-release run records the view checks of 2.2 (``runs/release_2_2.rst``).
+``runs/views.rst`` records the checks on the views of 2.1. On the 3.0
+views the hand-off checks (``make check_handoff``) and the view checks
+(``make check_views``) of the own-check run passed.
 
 .. list-table::
    :header-rows: 1
@@ -794,8 +738,7 @@ release run records the view checks of 2.2 (``runs/release_2_2.rst``).
    * - view
      - made by
    * - ``dceg.lef``
-     - ``write_abstract_lef`` on the routed database; in 2.2 the 2.1 file,
-       kept once the ECO'd database's abstract is found to lie within it
+     - ``write_abstract_lef`` on the routed database
    * - ``dceg.v``, ``dceg.gds``
      - copies of the final netlist (fillers removed) and the merged GDS
    * - ``dceg.SS.spef``, ``dceg.TT.spef``, ``dceg.FF.spef``

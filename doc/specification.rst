@@ -7,9 +7,8 @@ quadrant's 64 root enables. It walks a compiled forest of divider, gate,
 invert and two-input mux nodes, level by level. The emulator chip carries
 four copies, one per quadrant. The block is implemented flat in ASAP7. From
 release 2.0 one layout is signed off at two speed grades, 850 MHz (level
-``dceg``) and 1,000 MHz (level ``dceg_1g``). Release 2.2 is a metal-only
-ECO of the 2.1 layout, signed off at the same grades as the levels
-``dceg_w1c`` and ``dceg_w1c_1g``.
+``dceg``) and 1,000 MHz (level ``dceg_1g``). Release 3.0 is a new layout
+of the RTL with the ``STATUS`` clear rule and the AXI handshake fix.
 
 What the block shows at its ports and registers is specified in
 :doc:`interface`. This note covers the structure, the floorplan and clocking,
@@ -785,7 +784,7 @@ a cell is more than 8.7 um from it. The control corner (sequencer, AXI
 slave, register file, memory-access unit and interrupt) holds the first two
 columns and the first four rows from the southwest corner (24.8 x 48.8 um)
 and gets twice the density, a group at the centre of each half cell, since
-the fix foreseen in 2.1, made in 2.2 (section STATUS clear ECO), lies there. Its AXI part, where the ``axi_clk``
+the fix foreseen in 2.1, made in 2.2 (section STATUS clear), lies there. Its AXI part, where the ``axi_clk``
 registers sit, is the first column and the first two rows. Where a point
 lies on an SRAM, its halo of 1.08 um, a pin channel or a channel mouth (the
 floorplan's soft blockages), the group moves to the nearest place with room
@@ -826,43 +825,22 @@ and fails on a loaded combinational spare output, a tie cell driving outside
 its group, or a spare flop output reaching anything but its chain. The scan
 shift simulation runs through every chain, spares included.
 
-The first fix on the spares
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+STATUS clear
+------------
 
-Release 2.2 makes the first metal-only change on 2.1, the ``STATUS`` clear
-of the next section, on spares of the sequencer's part of the control
-corner.
-
-STATUS clear ECO (release 2.2)
-------------------------------
-
-Release 2.1 let a W1C of a sticky ``STATUS`` bit (order error [1],
-sequence error [2], break [3]) clear an event that the core raised in the
-last ``clk`` cycle before the clear, although no read could have shown it,
-so the event left no trace and raised no ``irq``. Release 2.2 applies the
-rule of the interface specification (section ``STATUS``): a W1C clears a
-sticky bit only if a read loaded at the ``axi_clk`` edge at which the write
-takes effect would show it set. The fix is a metal-only ECO on the routed
-and filled 2.1 database, made with spare cells alone.
-
-The frozen design stays as it is: the 2.1 RTL, constraints, flow scripts and
-synthesis script are locked and not edited, so make still rebuilds the 2.1
-database (final DEF MD5 269351e1b855e401). The change is a set of patches
-in ``eco/`` (RTL, testbench, reference model, reset check) that ``make
-eco_copy`` applies to a copy in ``build/eco/src``. Synthesis, the
-testbench and the ECO levels of sign-off read the copy.
-
-Logic
-~~~~~
-
-The patch changes ``dceg_seq`` only (``eco/rtl.patch``):
+A W1C of a sticky ``STATUS`` bit (order error [1], sequence error [2],
+break [3]) clears it only if a read loaded at the ``axi_clk`` edge at which
+the write takes effect would show it set (:doc:`interface`, section
+Address map). Release 2.1 and earlier also cleared an event that the core
+raised in the last ``clk`` cycle before the clear, although no read could
+have shown it, so the event left no trace and raised no ``irq``.
 
 - For each of ``info_valid`` (order error), ``sequence_q`` and ``break_q``
-  a ``clk`` flop without reset, ``order_shown``, ``sequence_shown`` and
-  ``break_shown``, holds the bit one ``clk`` cycle earlier. The clear acts
-  in the first ``clk`` cycle after the edge at which the write takes
-  effect, so the flop holds the bit's value just before that edge, which
-  is what a read loaded there shows.
+  a ``clk`` flop without reset in ``dceg_seq``, ``order_shown``,
+  ``sequence_shown`` and ``break_shown``, holds the bit one ``clk`` cycle
+  earlier. The clear acts in the first ``clk`` cycle after the edge at
+  which the write takes effect, so the flop holds the bit's value just
+  before that edge, which is what a read loaded there shows.
 - Each clear is ANDed with its flop, and the gated clear enters only the
   clear term of the bit's next-state logic:
   ``sequence_q <= sequence_fault | (sequence_q & ~sequence_clear_shown)``,
@@ -874,155 +852,31 @@ The patch changes ``dceg_seq`` only (``eco/rtl.patch``):
 - The flops need no reset: in a core reset the bits load 0 at the 4th
   ``clk`` edge after ``rst_n`` falls, and the flops copy them at the 5th,
   while the reset still holds (the interface's shortest reset is 6
-  ``axi_clk`` cycles, 12 ``clk`` cycles). The outputs are known from the
-  3rd edge, since the flops act only on the clear terms of bits that the
-  reset holds at 0. The netlist reset check holds the flops to
-  the 5th edge (``runs/reset_check_2_2.rst``).
+  ``axi_clk`` cycles, 12 ``clk`` cycles). The netlist reset check holds the
+  flops to the 5th edge.
 
-Synthesis of the copy (``make eco_synth``) gives 18,809 cells with 2,903
-registers, where the 2.1 RTL gives 18,922 cells with 2,900 registers. This
-netlist is the reference of the ECO's mapping; the layout keeps the 2.1
-cells. ``make prove_eco`` proves the patched
-RTL equal to the 2.1 RTL at every port after a reset, under the
-assumption that no write with any of ``STATUS`` bits [3:1] set takes
-effect; without the assumption (``make prove_eco_open``) the proof gives a
-counterexample (``runs/eco_proofs_2_2.rst``).
+Release 2.2 made this change as a metal-only ECO on nine spare cells of the
+routed 2.1 layout. From release 3.0 it is part of the RTL and the layout is
+built from it. The ECO's patches, scripts and sign-off levels stay in
+``eco/``, ``eco_*.mk`` and ``signoff/dceg_w1c*.toml`` and run in a checkout
+of commit 5be1597 (``runs/eco_w1c.rst``).
 
-Spares used
-~~~~~~~~~~~
+AXI handshake
+-------------
 
-In both synthesized netlists the clear enters each bit's next-state gate
-through the QN of the AXI clear register, and each bit has an inverted
-output. Each bit takes one spare flop, one NOR2 and one inverter: the flop
-loads the bit, the NOR2 of the clear's QN and the flop's QN gives the gated
-clear, and the inverter gives its complement, which replaces the clear's QN
-at the one pin of the bit's clear term. The groups are those that the
-integration notes name for this fix: the flops from the three groups
-nearest the bits, the order and sequence gates from ``spare_x00_y01_e``, a
-group of the AXI part beside the bits, and the break gates from
-``spare_x01_y01_w``. The gates are combinational, so the clock of their
-group does not matter.
-``eco/spares_used.txt`` lists the nine cells and what each does; the spare
-checks read it. ``make eco_diff`` derives the change from the two
-synthesized netlists: 13 registers change (``info_valid``, the ten lane and
-slot flops of ``ERROR_INFO``, ``sequence_q`` and ``break_q``) and three are
-new, each change is one clear gated by its shown flop, and the nine listed
-spares implement exactly these gates (``doc/eco_mapping_2_2.rst``).
+The slave grants a request when it sees the request's valids and raises
+the ready outputs in the next ``axi_clk`` cycle (state ``ACCEPT``). The
+edge at the end of that cycle is the handshake, and the request is carried
+out there only if its valids are still high: ``s_axi_awvalid`` and
+``s_axi_wvalid`` for a write, ``s_axi_arvalid`` for a read. Outside reset a
+master must hold them, so the two agree. Under a reset a master may drop
+them after the ready has risen, and the request then returns the slave to
+idle with no register or window access, no ``STATUS`` clear and no
+response. Before release 3.0 such a request was carried out.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 30 22
-
-   * - bit
-     - flop
-     - NOR2 and inverter
-     - pin of the clear term
-   * - order error
-     - ``spare_x00_y02_e_flop``
-     - ``spare_x00_y01_e_nor_a``, ``spare_x00_y01_e_inv_l``
-     - ``_21907_/A1``
-   * - sequence error
-     - ``spare_x00_y02_w_flop``
-     - ``spare_x00_y01_e_nor_b``, ``spare_x00_y01_e_inv_r``
-     - ``_26194_/A1``
-   * - break
-     - ``spare_x01_y01_w_flop``
-     - ``spare_x01_y01_w_nor_a``, ``spare_x01_y01_w_inv_l``
-     - ``_26236_/B3``
-
-A used spare keeps its name (review finding H4): sign-off's frozen checks
-would count a renamed cell as removed and added. The spare flops keep
-their scan input, scan enable and ungated ``clk`` leaf, and their output
-still drives the next scan input, so the chains do not change.
-
-Method
-~~~~~~
-
-- ``eco/eco.tcl`` starts from ``11_final.odb``, the routed and filled 2.1
-  database with its spares and decaps, and finds every object by query:
-  the three bits and their clear pins from the netlist's structure, and
-  the spares from the groups that the integration notes name: the three
-  spare flops are shared out so that the sum of their distances to the
-  bits is least, and each bit takes the NOR2 and inverter of the named
-  group nearest to the three pins the pair joins. The script then
-  compares the cells it chose with ``eco/spares_used.txt`` and stops if
-  they differ.
-- Before any change it reports the slack at the D pins of the three bits
-  and of ``ERROR_INFO``'s lane and slot flops at SS and FF at both grades,
-  and again after (``eco/eco_slack.tcl``, in sessions of its own).
-- Only connections and wires change. Used spares leave their tie nets; no
-  cell is added, removed, moved, resized or renamed, and fill and decaps
-  stay.
-- The nets whose pins changed lose their wires and are routed again,
-  first and with the layer range M2 to M6, by incremental global and
-  detailed routing. Every other net keeps its wires.
-- The chip keeps the 2.1 LEF. While the nets are routed, blockages keep
-  the router out of M2 to M6 inside the control corner wherever a band
-  around the obstructions of the 2.1 abstract does not reach
-  (``scripts/lef_keepout.py``, bands of 0.032 um on M2 and M3 and 0.060
-  to 0.080 um on M4 to M6), so that the new metal stays inside them; the
-  blockages are removed before the database is written. The hand-off
-  keeps 2.1's LEF only if the abstract written from the ECO'd database
-  has its size and pins and blocks no area that 2.1's leaves free
-  (``scripts/lef_compare.py --covered``, ``runs/lef_compare_2_2.rst``).
-- The stage fails if a cell was added, removed, moved or resized, if a
-  net without changed pins was rerouted or a rerouted net has no wire, if
-  a rerouted net lies outside the control corner or has wire on V6 or
-  above, if the router reports a violation or the antenna check a count
-  above 0 (ASAP7 gives it no rule), or if a used spare flop's CLK, SI or
-  SE is unconnected or off its start net, or its output leaves its scan
-  net or that net gains any pin beside the NOR2's input, or if the
-  keep-out cannot be made, is empty or stays in the block. Each of these
-  but the checks of the control corner and of V6 and above was seen to
-  stop the stage on a fault (``make eco_script_faults``), and those two on
-  early runs of the stage (``runs/eco_w1c.rst``, sections Routing, Faults
-  of the ECO script and Further checks of the ECO script).
-
-Sign-off levels
-~~~~~~~~~~~~~~~
-
-The ECO'd layout is signed off at both grades, against the patched copy:
-``signoff/dceg_w1c.toml`` (level ``dceg_w1c``, 850 MHz, with the locked
-limits of ``dceg``) and ``signoff/dceg_w1c_1g.toml`` (level
-``dceg_w1c_1g``, 1,000 MHz, with those of ``dceg_1g``). Each has a
-``[frozen]`` table, written before the ECO's first run (review finding
-H5): the start is the 2.1 final DEF, and ports, pins, pin order, outline,
-placement, base layers and clock tree are kept, with V6, M7, V7, M8, V8
-and M9 as kept layers. No kind is excepted. ``make signoff`` judges all
-four levels, ``dceg`` and ``dceg_1g`` on the rebuilt 2.1 layout first.
-
-ECO bounds
-~~~~~~~~~~
-
-The goals of both configurations follow from the mapping above.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 14 60
-
-   * - figure
-     - bound
-     - derivation
-   * - cells added, removed, moved or resized
-     - 0
-     - the change uses spares in place; fill and decaps stay
-   * - nets rerouted
-     - at most 20
-     - each bit changes five nets: the bit's output (a new load, the
-       flop's D), the clear's QN (a NOR2 input in place of the clear
-       term's pin), the spare flop's output (now also a NOR2 input), and
-       the two new nets from the NOR2 to the inverter and from the
-       inverter to the clear term; 3 x 5 = 15. Each spare group that gives
-       up a cell loses loads on its tie net, and the mapping may take
-       cells from up to five groups (a flop from each of three, the gates
-       from at most two more): 15 + 5 = 20. No other net may be routed
-       again.
-   * - layers
-     - V6 and above kept
-     - the touched nets route on M2 to M6 inside the control corner
-
-The run of ``make eco_layout`` reroutes 19 nets, the 15 of the bits and
-the tie nets of the four groups used (``runs/eco_w1c.rst``).
+``make prove_release`` proves the RTL equal to release 2.2's at every port
+after a reset, for a master that holds each valid until its handshake, and
+finds the difference without that rule (``runs/prove_release_3_0.rst``).
 
 Interrupt ECO (release 1.3)
 ---------------------------
