@@ -52,6 +52,18 @@ module dceg_tb;
   localparam int DROP_AT_STOP = 1;       // handshake at the 3rd edge of the AXI reset
   localparam int DROP_WAITING = 2;       // response raised at E, bready low until the AXI reset
 
+  // Requests withdrawn under the AXI reset
+  localparam int WITHDRAW_STATUS = 0;
+  localparam int WITHDRAW_RUN = 1;
+  localparam int WITHDRAW_STEP = 2;
+  localparam int WITHDRAW_BREAK = 3;
+  localparam int WITHDRAW_ENABLE = 4;
+  localparam int WITHDRAW_DESCRIPTOR = 5;
+  localparam int WITHDRAW_STATE = 6;
+  localparam int WITHDRAW_REGISTER_READ = 7;
+  localparam int WITHDRAW_WINDOW_READ = 8;
+  localparam int WITHDRAW_KINDS = 9;
+
   typedef struct {
     longint at;
     int index;
@@ -276,6 +288,10 @@ module dceg_tb;
   bit [3:0] previous_wstrb = '0;
   bit [13:0] previous_araddr = '0;
   bit previous_axi_rst_n = 1;
+  bit write_handshake = 0;               // at the last axi_clk edge
+  bit read_handshake = 0;
+  bit write_owed = 0;
+  bit read_owed = 0;
 
   // FAILURE
   function automatic void fail(string message);
@@ -1225,7 +1241,7 @@ module dceg_tb;
     end
 
     // transfers taken at this edge
-    if (axi_alive && s_axi_arready === 1'b1) begin
+    if (read_handshake) begin
       if (previous_araddr < 14'h1000 && (previous_araddr[11:2] == STATUS[11:2]
                                          || previous_araddr[11:2] == IRQ_ENABLE[11:2])) begin
         status_read_open = previous_araddr[11:2] == STATUS[11:2];
@@ -1248,7 +1264,7 @@ module dceg_tb;
         read_enable = enable_bits;
       end
     end
-    if (axi_alive && s_axi_awready === 1'b1) begin
+    if (write_handshake) begin
       last_write_edge = at;
       register_write(at, previous_awaddr, previous_wdata, previous_wstrb);
     end
@@ -1571,16 +1587,36 @@ module dceg_tb;
       counter_read_edge = -1;
     end
 
-    // The slave takes a request at the edge before its ready output rises,
-    // and goes on with it even when an AXI reset makes the master withdraw.
-    if (axi_alive && s_axi_awready === 1'b1)
+    // The slave takes a request at the edge before its ready output rises
+    // and carries it out at the edge after, the handshake, only if the
+    // valids are still high there. A master in an AXI reset may withdraw
+    // them, and such a request must have no effect.
+    write_handshake = axi_alive && s_axi_awready === 1'b1 && s_axi_awvalid && s_axi_wvalid;
+    read_handshake = axi_alive && s_axi_arready === 1'b1 && s_axi_arvalid;
+    if (write_handshake)
       window_seen(previous_awaddr, 1, previous_wdata, previous_wstrb, !axi_rst_n || !previous_axi_rst_n);
-    if (axi_alive && s_axi_arready === 1'b1) begin
+    if (read_handshake) begin
       window_seen(previous_araddr, 0, '0, '0, !axi_rst_n || !previous_axi_rst_n);
       counter_seen(previous_araddr);
     end
-    if (axi_alive && s_axi_awready === 1'b1 && previous_awaddr[13:2] == CONTROL[13:2] && previous_wstrb[0])
+    if (write_handshake && previous_awaddr[13:2] == CONTROL[13:2] && previous_wstrb[0])
       run_events.push_back('{edge_number($realtime), previous_wdata[0], previous_wdata[1]});
+
+    // responses owed, also in an AXI reset, until the ports stop
+    if (axi_alive && s_axi_bvalid === 1'b1 && !write_owed)
+      fail("write response without a write handshake before it");
+    if (axi_alive && s_axi_rvalid === 1'b1 && !read_owed)
+      fail("read response without a read handshake before it");
+    if (s_axi_bvalid === 1'b1 && s_axi_bready)
+      write_owed = 0;
+    if (s_axi_rvalid === 1'b1 && s_axi_rready)
+      read_owed = 0;
+    write_owed |= write_handshake;
+    read_owed |= read_handshake;
+    if (!axi_rst_n && axi_reset_edges >= 3) begin
+      write_owed = 0;
+      read_owed = 0;
+    end
     interrupt_edge();
     interrupt_transfers();
     axi_side_edge();
@@ -3338,6 +3374,9 @@ module dceg_tb;
       check_status(0);
       check_counters();
       check_memories(0, 0);
+
+      // requests withdrawn by the master under the AXI reset
+      withdraw_cases();
     endtask
 
     // COMMANDS AT BOTH CLOCK PHASES
@@ -3862,11 +3901,11 @@ module dceg_tb;
         /*verilator unroll_disable*/
         if (i == 1) begin
           rewrite_node(2, {MUX, 10'd516, 10'd517, 4'd0, 2'b10});
-          load_state(lane_of(2), slot_of(2), state_word(3, 4, 2, 1, 0, 1, 2));
+          load_state(lane_of(2), slot_of(2), state_target(3, 4, 2, 1, 0, 1, 2));
           rewrite_node(5, {DIVIDER, 10'd512, 10'd0, 4'd0, 2'b10});
-          load_state(lane_of(5), slot_of(5), state_word(2, 3, 1, 2, 0, 1, 1));
+          load_state(lane_of(5), slot_of(5), state_target(2, 3, 1, 2, 0, 1, 1));
           rewrite_node(176, {MUX, 10'd518, 10'd519, 4'd0, 2'b10});
-          load_state(lane_of(176), slot_of(176), state_word(0, 0, 0, 2, 1, 0, 1));
+          load_state(lane_of(176), slot_of(176), state_target(0, 0, 0, 2, 1, 0, 1));
         end
         if (i == 2) begin
           rewrite_node(2, {DIVIDER, 10'd512, 10'd0, 4'd0, 2'b10});
@@ -4156,7 +4195,7 @@ module dceg_tb;
       check_memories(1, 1);
     endtask
 
-    function bit [63:0] state_word(int count, int high, int low, int line, bit current, bit pending, int phase);
+    function bit [63:0] state_target(int count, int high, int low, int line, bit current, bit pending, int phase);
       return {8'd0, 2'(phase), pending, current, 4'(line), 16'(low), 16'(high), 16'(count)};
     endfunction
 
@@ -5616,6 +5655,245 @@ module dceg_tb;
       check_counters();
     endtask
 
+    // REQUESTS WITHDRAWN UNDER THE AXI RESET
+    // A master in reset drives its valids low, also at the edge after the
+    // slave's ready outputs rise, where the handshake would complete. A
+    // synchronous master offers the request after one axi_clk edge,
+    // axi_rst_n falls before the next (edge 1, where the readies rise) and
+    // the valids fall after edge 1, so edge 2 sees the readies high and the
+    // valids low. An asynchronous master drops the valids with axi_rst_n, in
+    // the cycle in which the readies are already high. Nothing of the
+    // request may be carried out.
+    int withdrawn_cases = 0;
+
+    function string withdraw_name(int kind);
+      string names [WITHDRAW_KINDS] = '{"STATUS W1C", "CONTROL run", "CONTROL single step", "BREAK_STEP write",
+                                        "IRQ_ENABLE write", "descriptor write", "state write", "register read",
+                                        "window read"};
+      return names[kind];
+    endfunction
+
+    function bit port_ready(bit write);
+      return write ? s_axi_awready === 1'b1 && s_axi_wready === 1'b1 : s_axi_arready === 1'b1;
+    endfunction
+
+    task offer_request(bit [13:0] address, bit write, bit [31:0] data, bit [3:0] strobe);
+      if (write) begin
+        s_axi_awaddr = address;
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
+        s_axi_awvalid = 1;
+        s_axi_wvalid = 1;
+      end else begin
+        s_axi_araddr = address;
+        s_axi_arvalid = 1;
+      end
+    endtask
+
+    task drop_request();
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_arvalid = 0;
+      s_axi_awaddr = 14'($urandom);
+      s_axi_wdata = $urandom;
+      s_axi_araddr = 14'($urandom);
+    endtask
+
+    function void expect_quiet(string label, bit irq_low);
+      if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
+        fail($sformatf("%s: response (bvalid %b, rvalid %b) to a request withdrawn under the AXI reset, AXI reset edge %0d",
+                       label, s_axi_bvalid, s_axi_rvalid, axi_reset_edges));
+      if (irq_low && irq === 1'b1)
+        fail($sformatf("%s: irq raised by a withdrawn IRQ_ENABLE write, AXI reset edge %0d", label, axi_reset_edges));
+    endfunction
+
+    // Starts at an axi_point, the one before edge 0, and returns once the
+    // port accepts again. No response may rise meanwhile.
+    task withdraw(string label, bit [13:0] address, bit write, bit [31:0] data, bit [3:0] strobe, bit async_master,
+                  bit irq_low);
+      s_axi_bready = 1;
+      s_axi_rready = 1;
+      if (async_master) begin
+        offer_request(address, write, data, strobe);
+        step_point();
+        if (!port_ready(write))
+          fail($sformatf("%s: ready outputs not raised at the edge after the request", label));
+        #(async_fraction() * period_ns);
+        axi_rst_n = 0;
+        drop_request();
+      end else begin
+        real fall [4] = '{0.07, 0.13, 0.41, 0.58};
+        step_point();
+        offer_request(address, write, data, strobe);
+        #(fall[$urandom_range(3)] * period_ns);
+        axi_rst_n = 0;
+        axi_point();
+        if (port_ready(write) || axi_reset_edges != 0)
+          fail($sformatf("%s: ready outputs high before edge 1 of the AXI reset", label));
+        step_point();
+        if (!port_ready(write) || axi_reset_edges != 1)
+          fail($sformatf("%s: ready outputs not raised at edge 1 of the AXI reset", label));
+        drop_request();
+      end
+      expect_quiet(label, irq_low);
+
+      for (int point = 0; point < 14; point++) begin
+        step_point();
+        expect_quiet(label, irq_low);
+      end
+      axi_point();
+      #(($urandom_range(1) ? 0.41 : 0.1) * period_ns);
+      axi_rst_n = 1;
+      while (axi_release_edges < 6) begin
+        step_point();
+        expect_quiet(label, irq_low);
+      end
+      withdrawn_cases++;
+    endtask
+
+    // Sets all three sticky bits, each by a step of its own
+    task raise_sticky();
+      write_control(0, 0, 1);
+      set_fault(0, 1);
+      for (int index = ORDER_ERROR; index <= BREAK; index++)
+        raise_other(index);
+      set_fault(0, 0);
+      write_control(0, 0, 0);
+    endtask
+
+    task withdraw_case(int kind, bit async_master);
+      string label;
+      bit [31:0] value;
+      bit [13:0] descriptor_target;
+      bit [13:0] state_target;
+      label = $sformatf("%s withdrawn by a synchronous master", withdraw_name(kind));
+      if (async_master)
+        label = $sformatf("%s withdrawn by an asynchronous master", withdraw_name(kind));
+      descriptor_target = descriptor_address(lanes - 1, 63);
+      state_target = state_address(0, 63, 0);
+      case (kind)
+        WITHDRAW_STATUS: begin
+          raise_sticky();
+          axi_point();
+          withdraw(label, STATUS, 1, 32'h0000_001E, 4'h1, async_master, 0);
+          read_word(STATUS, value);
+          if (value[BREAK:ORDER_ERROR] != 3'b111)
+            fail($sformatf("%s: STATUS %h, sticky bits [3:1] cleared", label, value));
+          read_expect(ERROR_INFO, expected_error_info, OKAY);
+        end
+        WITHDRAW_RUN, WITHDRAW_STEP: begin
+          axi_point();
+          withdraw(label, CONTROL, 1, kind == WITHDRAW_RUN ? 32'h0000_0001 : 32'h0000_0002, 4'hF, async_master, 0);
+          read_expect(CONTROL, 32'd0, OKAY);
+          expect_no_accept(40);
+          check_status(0);
+        end
+        WITHDRAW_BREAK: begin
+          bit [31:0] number;
+          longint carried_edge;
+          write_expect(STATUS, 32'h0000_000E, 4'h1, OKAY);
+          write_expect(BREAK_STEP, next_step_number + 32'd1000, 4'hF, OKAY);
+          write_control(0, 0, 1);
+          start_run();
+          wait_root_ready();
+          number = next_step_number;
+          next_step_number++;
+          axi_point();
+          // The step is accepted at the clk edge after the one that would
+          // carry the write out, so its number meets the withdrawn one.
+          carried_edge = cycle + (async_master ? 3 : 5);
+          fork
+            withdraw(label, BREAK_STEP, 1, number, 4'hF, async_master, 0);
+            begin
+              offer_at(carried_edge + 1, number);
+              wait_accepts(accepted_count + 1);
+              ready_low_expected = 1;
+              if (last_accept_cycle != carried_edge + 1)
+                fail($sformatf("%s: step accepted at edge %0d, %0d planned", label, last_accept_cycle, carried_edge + 1));
+            end
+          join
+          wait_outputs();
+          wait_stopped();
+          read_word(STATUS, value);
+          if (value[BREAK])
+            fail($sformatf("%s: STATUS %h, break set by step %h", label, value, number));
+          read_expect(BREAK_STEP, 32'd0, OKAY);
+          read_expect(CONTROL, 32'd0, OKAY);
+        end
+        WITHDRAW_ENABLE: begin
+          // A source must be active, so that the enables would raise irq
+          write_enable(4'b0000);
+          read_word(STATUS, value);
+          if (value[STATE_INVALID:ORDER_ERROR] == 0) begin
+            raise_other(SEQUENCE_ERROR);
+            read_word(STATUS, value);
+          end
+          if (value[STATE_INVALID:ORDER_ERROR] == 0)
+            fail($sformatf("%s: no interrupt source active (STATUS %h)", label, value));
+          axi_point();
+          withdraw(label, IRQ_ENABLE, 1, 32'h0000_001E, 4'hF, async_master, 1);
+          read_expect(IRQ_ENABLE, 32'd0, OKAY);
+        end
+        WITHDRAW_DESCRIPTOR: begin
+          write_expect(descriptor_target, 32'h0333_3333, 4'hF, OKAY);
+          axi_point();
+          withdraw(label, descriptor_target, 1, 32'h0CCC_CCCC, 4'hF, async_master, 0);
+          read_expect(descriptor_target, 32'h0333_3333, OKAY);
+        end
+        WITHDRAW_STATE: begin
+          write_expect(state_target, 32'h2222_2222, 4'hF, OKAY);
+          axi_point();
+          withdraw(label, state_target, 1, 32'h600D_F00D, 4'hF, async_master, 0);
+          read_expect(state_target, 32'h2222_2222, OKAY);
+        end
+        WITHDRAW_REGISTER_READ: begin
+          axi_point();
+          withdraw(label, LANE_COUNT, 0, '0, '0, async_master, 0);
+          read_expect(LANE_COUNT, {16'd0, 8'(slots), 8'(lanes)}, OKAY);
+        end
+        default: begin
+          axi_point();
+          withdraw(label, state_target, 0, '0, '0, async_master, 0);
+          read_expect(state_target, model.read_state(0, 63, 0), OKAY);
+        end
+      endcase
+    endtask
+
+    task test_withdraw();
+      power_on(0.41, 0.1);
+      for (int lane = 0; lane < MAX_LANES; lane++) begin
+        /*verilator unroll_disable*/
+        for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+          /*verilator unroll_disable*/
+          target_descriptor[lane][slot] = '0;
+          target_state[lane][slot] = model.state[lane][slot];
+        end
+      end
+      load_memories(0);
+      fault_on = '{0, 0};
+      clear_state_invalid();
+      next_step_number = $urandom;
+      withdraw_cases();
+    endtask
+
+    // Every kind with both masters, from a stopped sequencer; the axi_reset
+    // test runs them too, on its random forest
+    task withdraw_cases();
+      for (int async_master = 0; async_master < 2; async_master++) begin
+        /*verilator unroll_disable*/
+        for (int kind = 0; kind < WITHDRAW_KINDS; kind++) begin
+          /*verilator unroll_disable*/
+          withdraw_case(kind, async_master[0]);
+        end
+      end
+      $display("withdrawn requests: %0d cases, none carried out", withdrawn_cases);
+
+      write_expect(STATUS, 32'h0000_001E, 4'h1, OKAY);
+      write_enable(4'b1111);
+      check_status(0);
+      check_counters();
+    endtask
+
   endclass
 
   // MAIN
@@ -5652,6 +5930,7 @@ module dceg_tb;
       "directed": tests.test_directed();
       "interrupt": tests.test_interrupt();
       "w1c": tests.test_w1c();
+      "withdraw": tests.test_withdraw();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
