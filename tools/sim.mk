@@ -81,7 +81,7 @@ xcheck_final xcheck_synth: $(XCHECK_BENCH) $(SRAM_MODELS)
 # N draws every register and memory word from seed N, and start x runs in four
 # states from unknown values. Passing logs are deleted, failing ones kept.
 REGRESSION_FILES ?= tb/dceg.f
-REGRESSION_TESTS ?= workload random stall axi core_reset axi_reset phase control directed interrupt
+REGRESSION_TESTS ?= workload random stall axi core_reset axi_reset phase control directed interrupt w1c withdraw
 REGRESSION_SEEDS ?= 1-20
 REGRESSION_STARTS ?= 0 1 2
 REGRESSION_JOBS ?= 6
