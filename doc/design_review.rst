@@ -657,6 +657,12 @@ added, moved or renamed) was reviewed from the requirements and the whole
 plan, with the 2.1 RTL, the interface specification and integration notes,
 the spare settings and run records.
 
+The table is kept as the history of release 2.2. From release 3.0 the fix
+is in the RTL and the layout is built anew, so the ECO stage, its make
+targets and the levels ``dceg_w1c`` and ``dceg_w1c_1g`` that H1, H4 and H5
+name run only in a checkout of commit 5be1597. The rule of H2 and H3 is
+still covered by ``+test=w1c``, which sign-off's bench runs on the 3.0 RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 36 30 20
@@ -694,7 +700,7 @@ the spare settings and run records.
      - The interface specification states that each bit's interrupt
        source follows it from the next edge, and for break once ``busy``
        is clear.
-     - ``+test=w1c`` of the patched bench: ``irq`` after every
+     - ``+test=w1c``: ``irq`` after every
        ``axi_clk`` edge of each break case, held to the bit where
        ``busy`` is known from any ``STATUS`` read of the case, and to at
        most one change where it is not (``runs/eco_bench_2_2.rst``)

@@ -182,3 +182,12 @@ gds_references_2_2,2026-12-23,2aa329e,views,10,,,,,,,,"references of the 2.1 and
 ci_2_2_t,2026-12-23,4a73169,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in about 335 s (clone to last log line, by file times)"
 eco_layout_docstring_2_2,2026-12-23,05a5edd,eco,10,24533,,37.0,0.0,8.8,0,0,"make eco_layout THREADS=8 in the working build after the lef_keepout.py docstring change: 12_w1c.def MD5 10342c28686c90f6 and GDS digest 2e68cc2ba2ef26c1, the release run's, in 15 s"
 ci_2_2_u,2026-12-23,3a77268,ci,10,,,,,,,,".ci/run in a fresh clone with only PATH and FLOW_HOME: 9 passed, 0 failed in 361 s"
+layout_3_0,2026-12-23,817d84f,route,10,24339,3344.4,50.0,0.0,4.8,0,0,"make gds THREADS=8 in the working build (synthesis of the RTL with the W1C rule and the handshake fix, then every layout stage, about 8 min): flow report ss setup 50.0 ps, ff hold 4.8 ps; global route overflow 0, tightest area 118% over lane 5's regfile with 7.1% of the die over 100%; router 0 violations"
+signoff_try_3_0_1g,2026-12-23,uncommitted,signoff,10,24339,3344.4,54.0,0.0,6.8,0,0,"signoff run signoff/dceg_1g.toml -j 6 on the layout of layout_3_0, working tree on 817d84f with the ECO make targets taken out: SIGNOFF PASS dceg_1g, 29 passed, record 20 of 20; setup +54.0 ps SS (g_lane[2] state SRAM to e_count_next[0]), hold +6.8 ps FF; mutants 30 of 30 and 20 of 20 (build/signoff/try_1g)"
+signoff_try_3_0_850,2026-12-23,uncommitted,signoff,10,24339,3344.4,140.6,0.0,6.8,0,0,"signoff run signoff/dceg.toml -j 6 on the same layout and tree: SIGNOFF PASS dceg, 29 passed; setup +140.6 ps SS (out_ready to u_out.stall_q[9]), hold +6.8 ps FF, IR 1.71% VDD 2.14% VSS, 128.6 mW (build/signoff/try_850)"
+own_checks_3_0,2026-12-23,uncommitted,checks,10,24339,,,,,,,"clock report and target checks at both grades, routed floorplan check, scan shift, reset check, equiv of the routed netlist, views and their checks on the layout of layout_3_0: all pass but read_cut_3_4 of the routed floorplan check (34 read nets, at most 32; the placed check has 32) and the reset check, whose bench still named the 2.2 spares for the shown flops (build/own_checks.log)"
+xcheck_3_0,2026-12-23,uncommitted,checks,10,,,,,,,,"make xcheck with the reset check naming the shown flops by their registers (committed in a0039a8): RESET XCHECK PASS on the routed and synthesized netlists, shown flops known from the 5th edge"
+read_cut_trace_3_0,2026-12-23,uncommitted,checks,10,,,,,,,,"a copy of scripts/check_floorplan.tcl that prints the nets of each cut (not kept): the two more nets at the lane 3 and 4 boundary when routed are net5048 (output of rebuffer5168) and _19321_ of lane 3's state SRAM read logic, whose cell _34558_ reaches 0.11 um past x = 100.95 um"
+handoff_3_0,2026-12-23,uncommitted,views,10,,,,,,,,"make eco_views THREADS=4 in a clone of 5be1597 (2.1 DEF 269351e1b855e401, 2.2 DEF 10342c28686c90f6, 2.2 LEF 6ab32e22166fa6ed), then lef_compare and lib_compare of the 2.2 views against the 3.0 working build's: same 380 pins and size, obstructions moved on M2 to M7, same Liberty pins and arcs (see handoff_3_0.rst)"
+bench_withdraw_3_0,2026-12-23,uncommitted,bench,10,,,,,,,,"bench with the withdraw cases on the RTL before the handshake fix: 18 of 18 withdraw runs fail in both simulators; on 817d84f with the bench: make regression 1440 of 1440 at 1.176 ns (1,666 s) and at 1.0 ns (1,589 s), 4 jobs; sign-off lock,design,bench,coverage,mutants pass (see bench_withdraw.rst)"
+prove_release_design_3_0,2026-12-23,uncommitted,proof,10,,,,,,,,"whole-design release proof of 817d84f against 2.2 under the valid rule: UNDECIDED at 2,400 s, and with --any-valids UNDECIDED at 2,401 s; ec81a7c's RTL (2.2's) PROVED in 626 s (see prove_release_3_0.rst)"
