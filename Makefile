@@ -169,10 +169,27 @@ bump_sources: $(FINAL).def
 	@BUMP_DEF=$(FINAL).def $(PNR_RUN) scripts/bump_sources.tcl 2>&1 | grep -E "^(sources|# V)|rror"
 
 # RELEASE PROOF
-# The RTL against release 1.3's patched RTL, built from git, every port
-# compared from the end of a reset.
+# The control port against release 2.2's, built from git, with every other
+# RTL file checked unchanged, for a master that holds each valid until its
+# handshake. prove_release_open drops that rule and passes only on a
+# counterexample. The whole RTL against 2.2 under the same rule ended with
+# no answer at its time limit, so prove_release_design stays out of
+# sign-off.
+PROVE_PORT_DIR ?= build/prove_port
+
+.PHONY: prove_release_open prove_release_design
+
 prove_release:
-	bash scripts/prove_release.sh build/prove_release
+	bash scripts/prove_port.sh $(PROVE_PORT_DIR)/rule
+
+prove_release_open:
+	@bash scripts/prove_port.sh $(PROVE_PORT_DIR)/open --any-valids; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "prove_release_open: PASS: counterexample without the valid rule"; \
+	else echo "prove_release_open: FAIL: a counterexample was expected (exit $$status)"; exit 1; fi
+
+prove_release_design:
+	bash scripts/prove_release.sh build/prove_release_design
 
 # BENCH REGRESSION
 # Verilator builds the bench once, as sign-off's bench check does, and each run
@@ -219,6 +236,7 @@ signoff: $(SYNTH_DIR)/dceg.v $(FINAL).gds
 	$(MAKE) --no-print-directory -j 2 check_handoff || status=1; \
 	$(MAKE) --no-print-directory check_views || status=1; \
 	$(MAKE) --no-print-directory prove_release || status=1; \
+	$(MAKE) --no-print-directory prove_release_open || status=1; \
 	exit $$status
 
 # PICTURES
@@ -294,7 +312,7 @@ prove_release_faults: $(addprefix prove_release_fault_,$(RELEASE_FAULTS))
 
 prove_release_fault_%:
 	bash scripts/prove_eco_fault.sh tests/faults/$*.patch rtl $(PROVE_FAULT_DIR)/release_$* \
-	  scripts/prove_release.sh
+	  scripts/prove_port.sh
 
 # GDS DIGEST
 # A digest of the GDS stream that a rebuild reproduces, and the layers whose

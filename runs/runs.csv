@@ -191,3 +191,4 @@ read_cut_trace_3_0,2026-12-23,uncommitted,checks,10,,,,,,,,"a copy of scripts/ch
 handoff_3_0,2026-12-23,uncommitted,views,10,,,,,,,,"make eco_views THREADS=4 in a clone of 5be1597 (2.1 DEF 269351e1b855e401, 2.2 DEF 10342c28686c90f6, 2.2 LEF 6ab32e22166fa6ed), then lef_compare and lib_compare of the 2.2 views against the 3.0 working build's: same 380 pins and size, obstructions moved on M2 to M7, same Liberty pins and arcs (see handoff_3_0.rst)"
 bench_withdraw_3_0,2026-12-23,uncommitted,bench,10,,,,,,,,"bench with the withdraw cases on the RTL before the handshake fix: 18 of 18 withdraw runs fail in both simulators; on 817d84f with the bench: make regression 1440 of 1440 at 1.176 ns (1,666 s) and at 1.0 ns (1,589 s), 4 jobs; sign-off lock,design,bench,coverage,mutants pass (see bench_withdraw.rst)"
 prove_release_design_3_0,2026-12-23,uncommitted,proof,10,,,,,,,,"whole-design release proof of 817d84f against 2.2 under the valid rule: UNDECIDED at 2,400 s, and with --any-valids UNDECIDED at 2,401 s; ec81a7c's RTL (2.2's) PROVED in 626 s (see prove_release_3_0.rst)"
+prove_port_3_0,2026-12-23,uncommitted,proof,10,,,,,,,,"scripts/prove_port.sh: dceg_axi of 817d84f equal to 2.2's at its 25 outputs under the valid rule in 6 s, counterexample with --any-valids in 3 s, both faults caught, other-file, port-list, shallow-clone, time-limit and argument faults stopped; make prove_release, prove_release_open and prove_release_faults in the working build gave the same verdicts (see prove_release_3_0.rst)"

@@ -10,14 +10,16 @@ candidate_name="the checked-out RTL"
 release_name=""
 reset_cycles=6  # the interface's shortest reset, in axi_clk cycles
 time_limit=2400
+valid_rule=1
+candidate_readies=0
 
-# Release 1.3 is the frozen 1.2 RTL of its commit with the interrupt patch of
-# the same commit.
-reference_commit=1c85056
+# Release 2.2 is the frozen 2.1 RTL of its commit with the STATUS clear patch
+# of the same commit.
+reference_commit=5be1597
 reference_patch=eco/rtl.patch
 
 usage() {
-    echo "usage: scripts/prove_release.sh [WORK_DIR] [--reference DIR] [--rtl DIR] [--release NAME] [--reset-cycles N] [--time-limit SECONDS]" >&2
+    echo "usage: scripts/prove_release.sh [WORK_DIR] [--reference DIR] [--rtl DIR] [--release NAME] [--any-valids] [--candidate-readies] [--reset-cycles N] [--time-limit SECONDS]" >&2
     exit 2
 }
 
@@ -27,6 +29,8 @@ while [ $# -gt 0 ]; do
         --reference) [ $# -ge 2 ] || usage; reference_dir=$2; shift 2 ;;
         --rtl) [ $# -ge 2 ] || usage; candidate_dir=$2; candidate_name="the RTL"; shift 2 ;;
         --release) [ $# -ge 2 ] || usage; release_name=$2; shift 2 ;;
+        --any-valids) valid_rule=0; shift ;;
+        --candidate-readies) candidate_readies=1; shift ;;
         --reset-cycles) [ $# -ge 2 ] || usage; reset_cycles=$2; shift 2 ;;
         --time-limit) [ $# -ge 2 ] || usage; time_limit=$2; shift 2 ;;
         -h|--help) usage ;;
@@ -42,9 +46,16 @@ work_label=${work#"$root"/}
 [ -n "$release_name" ] && candidate_name="release $release_name"
 candidate_label="$candidate_name (${candidate_dir#"$root"/})"
 if [ -z "$reference_dir" ]; then
-    reference_label="release 1.3 ($reference_commit with its $reference_patch)"
+    reference_label="release 2.2 ($reference_commit with its $reference_patch)"
 else
     reference_label="the reference RTL (${reference_dir#"$root"/})"
+fi
+if [ $valid_rule -eq 0 ]; then
+    traffic="with any valids"
+elif [ $candidate_readies -eq 1 ]; then
+    traffic="with every valid held up to the candidate's ready"
+else
+    traffic="with every valid held up to the reference's ready"
 fi
 
 summary() {
@@ -88,7 +99,7 @@ if [ -z "$reference_dir" ]; then
     # checkout, not an open question about the design.
     if ! git -C "$root" rev-parse -q --verify "$reference_commit^{commit}" > /dev/null; then
         if [ "$(git -C "$root" rev-parse --is-shallow-repository 2> /dev/null)" = true ]; then
-            summary FAIL "this clone is shallow and the proof needs the history of release 1.3 (commit $reference_commit): run git fetch --unshallow, or clone without --depth"
+            summary FAIL "this clone is shallow and the proof needs the history of release 2.2 (commit $reference_commit): run git fetch --unshallow, or clone without --depth"
             exit 1
         fi
         undecided "commit $reference_commit is not in the history of this clone"
@@ -132,8 +143,12 @@ for macro in fakeram7_64x28 fakeregfile_64x64; do
 done > "$work/sram_boxes.v"
 [ "$(grep -c '^module' "$work/sram_boxes.v")" -eq 2 ] || undecided "SRAM port lists not found in models/"
 
-cp "$scripts/prove_release.ys" "$scripts/prove_release_cells.v" "$scripts/prove_release_top.v" "$work/"
-echo "\`define RESET_AXI_CYCLES $reset_cycles" > "$work/reset_window.vh"
+cp "$scripts/prove_release.ys" "$scripts/prove_release_cells.v" "$scripts/prove_release_handshake_top.v" "$work/"
+{
+    echo "\`define RESET_AXI_CYCLES $reset_cycles"
+    echo "\`define VALID_RULE $valid_rule"
+    echo "\`define CANDIDATE_READIES $candidate_readies"
+} > "$work/proof_settings.vh"
 
 # MITER
 cd "$work"
@@ -163,10 +178,10 @@ status=$?
 # "not equivalent" when its first bounded check finds it.
 if grep -qi "Networks are not equivalent" abc.log; then
     cycle=$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' abc.log | tail -1)
-    summary COUNTEREXAMPLE "$reference_label and $candidate_label differ in axi_clk cycle ${cycle:-?} after the reset, see abc.log"
+    summary COUNTEREXAMPLE "$reference_label and $candidate_label differ in axi_clk cycle ${cycle:-?} after the reset, $traffic, see abc.log"
     exit 1
 fi
 grep -q "No output failed in $(( steps - 1 )) frames" abc.log || undecided "reset window not checked, see abc.log"
 [ $status -eq 0 ] && grep -q "Networks are equivalent" abc.log || undecided "no proof (exit $status), see abc.log"
-summary PROVED "$reference_label and $candidate_label equal after a reset of $reset_cycles axi_clk cycles, $compared ports compared"
+summary PROVED "$reference_label and $candidate_label equal after a reset of $reset_cycles axi_clk cycles, $traffic, $compared ports compared"
 exit 0

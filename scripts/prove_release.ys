@@ -27,9 +27,12 @@ tee -o ports_reference.txt select -list gold/o:*
 tee -o ports_candidate.txt select -list gate/o:*
 
 # MITER
-miter -equiv -flatten gold gate miter
-read_verilog -formal reset_window.vh prove_release_top.v
-hierarchy -top prove_release_top
+# The outputs of both sides stay on the miter, so that the harness can take
+# the AXI readies from either of them.
+miter -equiv -flatten -make_outputs gold gate miter
+read_verilog -formal proof_settings.vh prove_release_handshake_top.v
+hierarchy -top prove_release_handshake_top
+select -assert-count 1 prove_release_handshake_top/u_miter
 proc
 flatten
 opt_clean
