@@ -874,9 +874,13 @@ them after the ready has risen, and the request then returns the slave to
 idle with no register or window access, no ``STATUS`` clear and no
 response. Before release 3.0 such a request was carried out.
 
-``make prove_release`` proves the RTL equal to release 2.2's at every port
-after a reset, for a master that holds each valid until its handshake, and
-finds the difference without that rule (``runs/prove_release_3_0.rst``).
+``make prove_release`` proves ``dceg_axi`` equal to release 2.2's at each
+of its outputs after a reset, for a master that holds each valid until its
+handshake, and checks that every other RTL file is that of 2.2. ``make
+prove_release_open`` finds the difference without that rule. A proof of
+the whole RTL under the rule ended with no answer, so equality at the
+block's ports rests on these two and the argument of
+``runs/prove_release_3_0.rst``.
 
 Interrupt ECO (release 1.3)
 ---------------------------
@@ -888,8 +892,9 @@ below), and the constraint of ``irq``, the testbench, its model and the
 reset check carry it as the 1.3 patches did. The ECO stage, its patches and
 scripts in ``eco/`` and the configuration ``signoff/dceg_irq.toml`` have
 left the mainline. Release 1.3 is rebuilt from its commit 1c85056, and the
-files named below are those of that commit. The 2.0 RTL is proved equal to
-1.3's patched RTL at every port after a reset (``make prove_release``).
+files named below are those of that commit. The 2.0 RTL was proved equal
+to 1.3's patched RTL at every port after a reset (``make prove_release`` of
+release 2.0).
 
 Release 1.3 added the ``irq`` output and ``IRQ_ENABLE`` of the interface
 specification as a functional ECO on the routed release 1.2 database. The
