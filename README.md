@@ -55,7 +55,8 @@ in a fresh clone of it ended in SIGNOFF PASS for `dceg` and `dceg_1g`,
 and every own check passed but one item of the routed floorplan check,
 the read nets across the boundary of lanes 3 and 4 (section Status), so
 make ended with status 2 (`runs/release_3_0.rst`). Later commits change
-only this README and `runs/`.
+only this README, `runs/` and the release proof's paragraph of
+`doc/specification.rst`.
 
 Release 2.2's ECO is not part of the build. Its patches, scripts, make
 targets and sign-off levels stay in `eco/`, `eco_*.mk`, `eco/eco_2_2.mk`,
