@@ -459,10 +459,11 @@ that cycle.
   output is still delivered.
 - Single step. Writing 1 to ``CONTROL.step`` lets one more step be
   accepted. The command counts only if ``run`` is clear before the write
-  and the write leaves it clear. Commands written before that step is
-  accepted give one step, and the next accepted step uses a pending
-  command, under ``run`` or not. The command is honoured whether
-  ``STATUS.break`` is set or not.
+  and the write leaves it clear. The core takes a command at the ``clk``
+  edge after its write takes effect. Commands taken before a step's accept
+  edge give that one step, and one taken at the accept edge is left for the
+  next step. The command is honoured whether ``STATUS.break`` is set or
+  not.
 - Breakpoint. With ``CONTROL.break_enable`` set, accepting a step whose
   number equals ``BREAK_STEP`` sets ``STATUS.break``. No further step is
   accepted under ``run`` until software clears it, so the sequencer stops
@@ -586,10 +587,7 @@ E + 1, half an ``axi_clk`` cycle later).
 
 From release 2.2 the rule is: a W1C clears a sticky bit [3:1] only if a read
 whose data is loaded at E would show it set, that is, only if the bit is set
-just before E. Release 2.1 (the layout judged at the levels ``dceg`` and
-``dceg_1g``) cleared also a bit that the core set at E itself, which no read
-could have shown; release 2.2 (the ECO'd layout, levels ``dceg_w1c`` and
-``dceg_w1c_1g``) keeps it. The cases, with W1C of the bit taking effect at E,
+just before E. The cases, with W1C of the bit taking effect at E,
 ``clk`` edges counted so that E - 1 is the ``clk`` edge in the middle of the
 ``axi_clk`` cycle before E:
 
