@@ -42,10 +42,10 @@ FLOW_COMMON = flow/setup.tcl flow/settings.tcl
 4_spares_INPUTS = flow/spares.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/4_place.odb
 5_scan_stitch_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/4_spares.odb
 6_place_repair_INPUTS = flow/place_repair.tcl flow/lane_columns.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/5_scan_stitch.odb
-7_cts_INPUTS = flow/cts.tcl flow/clock_sinks.tcl $(PNR_CTS_HOOK) $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/6_place_repair.odb
-8_global_route_INPUTS = flow/global_route.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/7_cts.odb
+7_cts_INPUTS = flow/cts.tcl flow/clock_sinks.tcl flow/lane_columns.tcl $(PNR_CTS_HOOK) $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/6_place_repair.odb
+8_global_route_INPUTS = flow/global_route.tcl flow/lane_columns.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/7_cts.odb
 9_route_INPUTS = flow/route.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/8_global_route.odb
-10_eco_INPUTS = flow/eco.tcl flow/clock_sinks.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/9_route.odb
+10_eco_INPUTS = flow/eco.tcl flow/clock_sinks.tcl flow/lane_columns.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/9_route.odb
 11_final_INPUTS = flow/finish.tcl $(FLOW_COMMON) $(SDC) $(FLOW_DIR)/10_eco.odb
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb

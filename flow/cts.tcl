@@ -437,6 +437,7 @@ close $list_file
 puts "Hold repair added [llength $hold_cells] cells"
 
 detailed_placement
+source [file join [file dirname [info script]] lane_columns.tcl]
 check_placement -verbose
 global_connect
 

@@ -158,6 +158,7 @@ if {![misses]} {
     }
   }
   detailed_placement
+  source [file join [file dirname [info script]] lane_columns.tcl]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED

@@ -3,8 +3,11 @@
 # flops, with those flops and its read tap) is moved into the lane's own
 # column of its row after global placement, so that only the row's read chain
 # crosses between lanes. The router's regions would close the columns to all
-# other cells, so the cells are moved instead, and legalized after. Placement
-# and its repair both run this.
+# other cells, so the cells are moved instead, and legalized after. Every
+# stage that adds, moves or resizes cells runs this after its last
+# legalization: placement and its repair, the clock tree stage, the repair on
+# global routes and the routed repair. Only cells in the PLACED state move, so
+# the routed repair's locked cells stay where they are.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
