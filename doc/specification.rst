@@ -9,6 +9,8 @@ four copies, one per quadrant. The block is implemented flat in ASAP7. From
 release 2.0 one layout is signed off at two speed grades, 850 MHz (level
 ``dceg``) and 1,000 MHz (level ``dceg_1g``). Release 3.0 is a new layout
 of the RTL with the ``STATUS`` clear rule and the AXI handshake fix.
+Release 3.1 lays the same RTL out again, with the lane columns held after
+placement too (section Read-back path).
 
 What the block shows at its ports and registers is specified in
 :doc:`interface`. This note covers the structure, the floorplan and clocking,
@@ -338,9 +340,12 @@ chain to lane 0 and down to ``read_q``, about 150 um with six to eight gate
 levels, in one cycle. The taps are kept as modules of their own through
 synthesis, so that the chain ORs stay beside the lanes. The placement keeps
 each lane's SRAM read logic (up to its first flops) and its tap inside the
-lane's column of the row, and the floorplan check counts the read nets that
-cross each lane boundary and the path from the north row down to the
-corner: at most 32 at each.
+lane's column of the row, and every later stage that adds, moves or resizes
+cells (the clock tree stage, the repair on global routes and the routed
+repair) moves that logic back into its column after legalizing. The
+floorplan check counts the read nets that cross each lane boundary and the
+path from the north row down to the corner, placed and routed: at most 32
+at each.
 
 Power grid
 ~~~~~~~~~~
