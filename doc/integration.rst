@@ -9,27 +9,29 @@ and its control port at half the core clock. What the block does at its
 ports is specified in :doc:`interface`, and its structure and speed grades
 in :doc:`specification`.
 
-Release 3.0 is a new layout, built with the flow of release 2.1 from RTL
-that now holds two changes. The ``STATUS`` clear fix that release 2.2
-made as a metal-only ECO on spare cells is part of the RTL, and the
-control port carries out a request only at its handshake
-(:doc:`specification`, sections STATUS clear and AXI handshake). What
-software sees of them is stated in :doc:`interface`, sections Address map
-and Control port. The layout keeps the outline, pin positions, SRAM
-places, power grid and spare grid of 2.1, and is signed off at the levels
-``dceg`` (850 MHz) and ``dceg_1g`` (1,000 MHz). Every cell is placed and
-every net routed anew, so the views of 3.0 differ from those of 2.2. A chip
-that wired 2.2 takes the LEF, GDS, netlist, SPEF and Liberty views of 3.0
-together (section Moving from release 2.2). The ECO files of release 2.2
-stay in ``eco/`` and run in a checkout of commit 5be1597.
+Release 3.0 laid out anew, with the flow of release 2.1, RTL that holds
+two changes. The ``STATUS`` clear fix that release 2.2 made as a
+metal-only ECO on spare cells is part of the RTL, and the control port
+carries out a request only at its handshake (:doc:`specification`,
+sections STATUS clear and AXI handshake). What software sees of them is
+stated in :doc:`interface`, sections Address map and Control port.
+Release 3.1 is the same RTL laid out again by a flow that also holds each
+lane's read logic in its column after placement. The layout keeps the
+outline, pin positions, SRAM places, power grid and spare grid of 2.1,
+and is signed off at the levels ``dceg`` (850 MHz) and ``dceg_1g``
+(1,000 MHz). A chip that wired 3.0 or 2.2 takes the LEF, GDS, netlist,
+SPEF, Liberty and SDC views of 3.1 together (sections Moving from release
+3.0 and Moving from release 2.2). The ECO files of release 2.2 stay in
+``eco/`` and run in a checkout of commit 5be1597.
 
 The figures of the routed block in these notes come from the sign-off
-runs of 3.0 at both levels and from the project's own checks of the same
+runs of 3.1 at both levels and from the project's own checks of the same
 layout, which ``make signoff`` runs after sign-off. These write
 ``check_targets_850.rpt``, ``check_targets_1000.rpt``,
 ``check_floorplan_routed.rpt``, ``5_scan_chains.rpt`` and
 ``11_final_decaps.rpt`` in ``build/flow``, and ``dceg.clocks.rst`` and
-``dceg.compare.rst`` of the views. The comparison with 2.2 is recorded in
+``dceg.compare.rst`` of the views. The comparison of the views with 3.0's
+is recorded in ``runs/handoff_3_1.rst``, and that of 3.0's with 2.2's in
 ``runs/handoff_3_0.rst``. Figures of other releases are marked as such,
 and everything else follows from the project's constraints, settings and
 scripts.
@@ -43,11 +45,11 @@ keep 2.16 um off every die edge, and its pins stand on the die edge. The
 abstract (``dceg.lef``) is ``CLASS BLOCK`` and declares no ``SYMMETRY``.
 
 The outline and every pin are those of release 1.3, ``irq`` included, so a
-3.0 instance takes the slot of a 1.3, 2.0, 2.1 or 2.2 instance at either
+3.1 instance takes the slot of a 1.3, 2.0, 2.1, 2.2 or 3.0 instance at either
 grade. The floorplan places each pin from ``flow/pins_1_3.tsv``, a table
 printed from the release 1.3 final DEF, and ``make check_floorplan`` holds
 each pin to that position (378 signal pins on their layer and box in the
-routed 3.0 layout, ``check_floorplan_routed.rpt``).
+routed 3.1 layout, ``check_floorplan_routed.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +90,8 @@ routed 3.0 layout, ``check_floorplan_routed.rpt``).
 Each signal pin is 0.024 um wide and reaches 0.084 um into the die. Pins
 stand at least two tracks apart. The pin placer orders them along each edge
 to shorten the wires inside, so buses are not in bit order, and each pin's
-position must be taken from the abstract. In the abstracts of 2.1, 2.2
-and 3.0 the ``root_*`` pins span y = 9.70 to 47.93 um of the west edge and the
+position must be taken from the abstract. In the abstracts of 2.1, 2.2,
+3.0 and 3.1 the ``root_*`` pins span y = 9.70 to 47.93 um of the west edge and the
 ``out_*`` pins y = 26.59 to 60.31 um of the east edge, the ``out_enable``
 pins 29.18 to 60.31 um (pin edges, from ``dceg.lef``).
 
@@ -203,7 +205,7 @@ its own rail under it. An instance at one of the four orientations above
 needs no new layout as long as the chip's bumps meet it at the same phase in
 its own coordinates.
 
-.. list-table:: Supply in the workload test (3.0 sign-off at each level, typical corner)
+.. list-table:: Supply in the workload test (3.1 sign-off at each level, typical corner)
    :header-rows: 1
 
    * - figure
@@ -263,7 +265,7 @@ delay below. The timing models carry the spread of the tree as their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
 ``dceg.clocks.rst`` gives the arrival at each sink group.
 
-.. list-table:: Insertion delay from the clock pin (3.0 routed block, ``dceg.clocks.rst``, the same at both grades)
+.. list-table:: Insertion delay from the clock pin (3.1 routed block, ``dceg.clocks.rst``, the same at both grades)
    :header-rows: 1
 
    * - clock
@@ -272,13 +274,13 @@ delay below. The timing models carry the spread of the tree as their
      - flop median arrival, FF
      - latest sink, FF
    * - ``clk``
-     - 267.3 ps
-     - 279.9 ps
-     - 155.5 ps
-     - 163.4 ps
+     - 269.3 ps
+     - 281.4 ps
+     - 157.2 ps
+     - 164.6 ps
    * - ``axi_clk``
      - 277.8 ps
-     - 280.0 ps
+     - 280.1 ps
      - 159.7 ps
      - 162.4 ps
 
@@ -288,7 +290,7 @@ the arrivals do not depend on the grade. The SRAM clock pins hang on the
 (:doc:`specification`, section Clock tree). Their lead and the spread of
 each tree are below.
 
-.. list-table:: Spread of the clock trees (3.0 routed block)
+.. list-table:: Spread of the clock trees (3.1 routed block)
    :header-rows: 1
 
    * - figure
@@ -296,32 +298,32 @@ each tree are below.
      - FF
      - source
    * - ``clk`` flops against their median
-     - -10.6 to +12.6 ps
-     - -8.3 to +7.9 ps
+     - -11.3 to +12.1 ps
+     - -9.2 to +7.4 ps
      - ``dceg.clocks.rst``
    * - ``clk`` SRAMs ahead of the flop median
-     - 24.9 to 37.0 ps
-     - 12.9 to 21.2 ps
+     - 26.3 to 37.3 ps
+     - 13.6 to 21.8 ps
      - ``dceg.clocks.rst``
    * - ``clk`` skew, SRAM pins included
-     - 50.2 ps
-     - 29.7 ps
+     - 50.1 ps
+     - 29.8 ps
      - ``check_targets_850.rpt`` (limit 80 ps)
    * - ``axi_clk`` flops against their median
-     - -1.4 to +2.2 ps
-     - -1.3 to +2.8 ps
+     - -1.2 to +2.4 ps
+     - -1.4 to +2.7 ps
      - ``dceg.clocks.rst``
    * - ``axi_clk`` skew
      - 3.6 ps
      - 4.1 ps
      - ``check_targets_850.rpt`` (limit 80 ps)
    * - port registers against the mean arrival, ``clk`` / ``axi_clk``
-     - 10.6 / 1.1 ps
-     - 8.0 / 2.5 ps
+     - 10.7 / 0.9 ps
+     - 8.3 / 2.4 ps
      - sign-off, ``port_skew``
 
 The early SRAM clock leaves wide hold slack on the paths that the SRAMs'
-read data starts, at worst 143.8 ps at SS and 162.5 ps at FF
+read data starts, at worst 146.5 ps at SS and 163.2 ps at FF
 (``dceg.clocks.rst``).
 
 In the shift mode the tester drives both clocks at 100 MHz, in phase, over
@@ -449,7 +451,7 @@ input reaches a flop through its own buffer and a few gates at most. The registe
 Slack at sign-off
 ~~~~~~~~~~~~~~~~~
 
-The worst slacks of the 3.0 block in the func mode, from the sign-off
+The worst slacks of the 3.1 block in the func mode, from the sign-off
 runs of both levels, are below. Hold does not follow the period, so both
 grades share their hold figures.
 
@@ -461,28 +463,27 @@ grades share their hold figures.
      - 1,000 MHz (``dceg_1g``)
      - worst path
    * - setup, SS
-     - 140.6 ps
-     - 54.0 ps
-     - ``out_ready`` to ``u_out.stall_q[9]`` at 850 MHz, the read data of
-       lane 2's state RAM to ``g_lane[2].u_lane.e_count_next[0]`` at
-       1,000 MHz
+     - 129.7 ps
+     - 37.4 ps
+     - ``out_ready`` to ``u_out.stall_q[9]`` at 850 MHz,
+       ``u_seq.last_step_q[1]`` to ``u_seq.sequence_q`` at 1,000 MHz
    * - output setup, SS
-     - 293.9 ps
-     - 215.2 ps
+     - 294.2 ps
+     - 215.5 ps
      - ``u_out.enable_q[127]`` to ``out_enable[127]``
    * - hold, SS / TT
-     - 23.8 / 12.0 ps
+     - 23.5 / 11.8 ps
      - the same
      - ``s_axi_araddr[13]`` to ``u_axi.addr_q[13]``
    * - hold, FF
-     - 6.8 ps
+     - 6.9 ps
      - the same
      - a scan path, ``u_array.g_row[25].row_q[1]`` to the scan input of
        ``u_array.g_row[50].row_q[2]``
    * - output hold, SS / TT / FF
-     - 112.4 / 72.6 / 49.4 ps
+     - 113.1 / 72.6 / 49.5 ps
      - the same
-     - ``u_out.enable_q`` to ``out_enable[18]`` at SS and ``[55]`` at TT
+     - ``u_out.enable_q`` to ``out_enable[92]`` at SS and ``[55]`` at TT
        and FF
 
 Resets
@@ -550,10 +551,11 @@ its input inverted. The flops of the reset synchronizers are on no chain.
 The three registers that hold the sticky bits for their clear
 (``u_seq.order_shown``, ``sequence_shown`` and ``break_shown``) are
 ordinary scan flops on chain 0, the 347th, 364th and 357th flop from
-``scan_in[0]`` in the 3.0 netlist. The spare flops are all free again,
-with D tied low. Test patterns of 2.2 do not fit 3.0, because every chain
-is stitched anew, and must be generated from the 3.0 netlist and chain
-report. The scan shift simulation of the 3.0 netlist (``make scan_sim``
+``scan_in[0]`` in the 3.1 netlist, as in 3.0. The spare flops are all
+free again, with D tied low. The chains of 3.1 are those of 3.0 (the same
+chain report). Test patterns of 2.2 do not fit 3.0 or 3.1, because every
+chain was stitched anew in 3.0, and must be generated from the 3.1
+netlist and chain report. The scan shift simulation of the 3.1 netlist (``make scan_sim``
 in the own checks) passed through all eight chains, with at least 256
 bits checked at each output.
 
@@ -566,7 +568,7 @@ Spare cells and decaps
 ----------------------
 
 From release 2.1 the layout holds 62 spare groups for a later metal-only
-fix and decaps in the free sites of the rows. In 3.0 every group is free:
+fix and decaps in the free sites of the rows. In 3.1 every group is free:
 the ``STATUS`` clear fix that took nine spares in 2.2 is in the RTL, so
 all 806 spare cells keep their ties. Each group holds 13 cells of 1.15 um2,
 with these inputs:
@@ -606,7 +608,7 @@ those of a free one.
 The groups stand at the points of an 11 x 7 grid of 12.40 x 12.19 um, two a
 grid cell in the control corner, moved into the nearest room of their cell
 where the point lies on an SRAM, its halo, a channel or a mouth. No
-register of 3.0 is more than 8.54 um from a group centre. The table below
+register of 3.1 is more than 8.54 um from a group centre. The table below
 is printed from the routed database by ``make spare_table``, and the
 picture by ``make picture`` (green: core, magenta: control corner, cyan:
 its AXI part).
@@ -616,7 +618,7 @@ its AXI part).
 
 .. include:: spare_groups.rst
 
-The rows of 3.0 hold 15,429 decaps of 2,915.7 um2 (DECAPx10 to
+The rows of 3.1 hold 15,426 decaps of 2,915.0 um2 (DECAPx10 to
 DECAPx1, RVT, ``11_final_decaps.rpt``) in every gap wide enough for one,
 and fillers in the rest. They carry M1 shapes only, stay in the DEF and
 the GDS, and are not in the netlist view.
@@ -647,8 +649,8 @@ the top applies its own drivers. When the models are used:
   ``s_axi_bresp[1]``, and each of the four has a buffer of its own, so no
   port's model depends on another port's load. ``dceg.compare.rst`` gives
   the worst difference of each kind of arc against the flat timing at each
-  grade. On the 3.0 block every one is within 5 ps at both grades, the
-  worst -1.1 ps (the hold arc of ``scan_in[6]`` at TT, 850 MHz).
+  grade. On the 3.1 block every one is within 5 ps at both grades, the
+  worst -1.0 ps (the hold arc of ``scan_in[6]`` at FF, 850 MHz).
 
 The hand-off SDC is written for each grade and mode: ``dceg.func.850.sdc``,
 ``dceg.shift.850.sdc``, ``dceg.func.1000.sdc`` and ``dceg.shift.1000.sdc``.
@@ -658,16 +660,59 @@ SDC, with the reference pins of the port budgets named, and need none of
 the project's scripts. The two ``shift`` files differ only in the bound on
 the reset arrival, one core period of their grade.
 
+Moving from release 3.0
+-----------------------
+
+Release 3.1 is the RTL of 3.0 laid out again by a flow that holds each
+lane's read logic in its column after the clock tree stage and the later
+repairs too (:doc:`specification`, section Read-back path). Placement up to
+the clock tree is that of 3.0; the clock tree stage moved two cells, and
+every later stage placed and routed anew. A chip that wired 3.0 keeps its
+slot, its wiring to the pins, the bump grid and the port budgets, and
+takes the LEF, GDS, netlist, SPEF, Liberty and SDC views of 3.1 together.
+We compared the views of the two releases with ``scripts/lef_compare.py``
+and ``make lib_compare`` (``runs/handoff_3_1.rst``).
+
+- Abstract. The header and all 380 ``PIN`` blocks are the same line for
+  line. The obstructions of M1, M8 and M9 are unchanged; those of M2 to M7
+  and of the threshold-voltage layers moved, and each of these layers
+  blocks area that 3.0's abstract left free (from 42.8 um2 on M2 to 716.9
+  um2 on M7). The checks of the top against the abstract and of the merged
+  GDS must be run again.
+- Netlist, SPEF and GDS. The netlist keeps the 34 port declarations and
+  holds 25,801 cell instances, taps included, against 25,810.
+- Timing models. The same cell, pins and arcs. Every arc is within 32 ps
+  of 3.0's: at SS the setup arcs move by -31.9 to +26.7 ps (``out_ready``
+  the most), the hold arcs by -25.6 to +29.5 ps (``root_enable[43]``,
+  ``root_step[20]`` and ``root_enable[13]`` the most), the clock-to-output
+  arcs by -7.6 to +11.2 ps and the clock tree arcs of ``clk`` by under
+  3.3 ps. The chip is timed again with the 3.1 models, or with the
+  netlist and SPEF views.
+- Output loads. Every output keeps the ``max_capacitance`` of 3.0.
+- Clock arrival. The flop median of ``clk`` arrives 2.0 ps later at SS
+  than in 3.0 (269.3 against 267.3 ps) and that of ``axi_clk`` at the same
+  time (277.8 ps), so a chip tree balanced to the 3.0 figures is within
+  2 ps of those of section Clocks.
+- Hand-off SDC. Every command and figure is that of 3.0 but the
+  reference pin of the port budgets, the clock pin of the register
+  nearest the mean clock arrival of the 3.1 block:
+  ``u_array.g_row[34].row_q[5]$_SDFF_PP0_`` for ``clk`` and
+  ``axi_port_reset$_DFF_P_`` for ``axi_clk``.
+- Behaviour, pins, scan chains and spares. Unchanged: the RTL, the chain
+  order and lengths and the spare groups are those of 3.0.
+
 Moving from release 2.2
 -----------------------
 
 A chip that wired 2.2 keeps its slot, its wiring to the pins, the bump
 grid and the port budgets, since the outline, every pin, the power grid
 and the constraints are those of 2.2. It takes the LEF, GDS, netlist,
-SPEF and Liberty views of 3.0 together, because they describe one new
-layout and none of them may be mixed with a view of 2.2. We compared the
-views of the two releases with ``scripts/lef_compare.py`` and ``make
-lib_compare`` (``runs/handoff_3_0.rst``).
+SPEF and Liberty views of 3.1 together, because they describe one new
+layout and none of them may be mixed with a view of 2.2. The changes from
+2.2 to 3.0 are below, and those from 3.0 to 3.1 in section Moving from
+release 3.0; the figures of this section compare 3.0 with 2.2. We
+compared the views of the two releases with ``scripts/lef_compare.py``
+and ``make lib_compare`` (``runs/handoff_3_0.rst``).
 
 - Abstract. The size, class and all 380 ``PIN`` blocks are the same line
   for line, so every pin keeps its layer and box. The obstructions of M1,
@@ -688,7 +733,7 @@ lib_compare`` (``runs/handoff_3_0.rst``).
   arcs of the other inputs move by -67 to +66 ps, the clock-to-output arcs
   of the func models by -51 to +28 ps, and that of ``scan_out[3]`` in the
   shift models by +154 ps. The chip is timed again at both grades with the
-  3.0 models, or with the netlist and SPEF views. The block's own sign-off
+  3.1 models, or with the netlist and SPEF views. The block's own sign-off
   holds every port to the budgets above.
 - Output loads. Eleven ``out_enable`` outputs (bits 8, 20, 39, 62, 63,
   65, 85, 95, 96, 98 and 100) have a smaller output buffer than in 2.2,
@@ -699,7 +744,7 @@ lib_compare`` (``runs/handoff_3_0.rst``).
   earlier (277.8 against 288.5 ps), so a chip tree balanced to the 2.2
   figures is balanced again to those of section Clocks.
 - Scan. Every chain is stitched anew, so test patterns are generated again
-  from the 3.0 netlist and chain report (section Scan).
+  from the 3.1 netlist and chain report (section Scan).
 - Behaviour. The ``STATUS`` clear follows the rule of 2.2. A request
   whose valids fall after its ready has risen, as a master's may in a
   reset, is now dropped with no effect and no response.
@@ -728,7 +773,7 @@ netlist and SPEF set serves both grades. Each SPEF view and timing model is
 written in a session of its own, at one corner and in one mode, so that no
 figure of another corner can reach it. Only the hand-off SDC is written
 with all three corners loaded, so that its reference pins hold at each.
-``runs/views.rst`` records the checks on the views of 2.1. On the 3.0
+``runs/views.rst`` records the checks on the views of 2.1. On the 3.1
 views the hand-off checks (``make check_handoff``) and the view checks
 (``make check_views``) of the own-check run passed.
 
