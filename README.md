@@ -25,9 +25,34 @@ is each record's text, the lines it quotes and its rows in
 `runs/runs.csv`. A record's figures can be made again with the commands
 it gives.
 
+## Release 3.1
+
+Release 3.1 is a new layout of the RTL of release 3.0. The flow now holds
+each lane's SRAM read logic in its lane's column in every stage that adds,
+moves or resizes cells: placement and its repair as before, and now also
+the clock tree stage, the repair on global routes and the routed repair,
+each after its last legalization (`flow/lane_columns.tcl`, sourced by
+`flow/cts.tcl`, `flow/global_route.tcl` and `flow/eco.tcl`). The routed
+layout then has 32 read nets at every lane boundary, the goal of the
+release 1.1 routing-margin change, where 3.0's had 34 between lanes 3 and
+4 (`runs/lane_columns_3_1.rst`). The RTL, synthesis, constraints, limits,
+SRAM models, outline, pins, placement up to the clock tree, scan chains
+and spare groups are those of 3.0. The LEF, GDS, netlist, SPEF, Liberty
+and SDC views of 3.1 replace those of 3.0 together
+(`doc/integration.rst`, section Moving from release 3.0;
+`runs/handoff_3_1.rst`).
+
+Release 3.1 is commit 08abdb8. `make signoff SIGNOFF_FLAGS=--release` in
+a fresh clone of it ended with status 0: SIGNOFF PASS for `dceg` (850
+MHz) and `dceg_1g` (1,000 MHz), and every own check passed at both grades
+(`runs/release_3_1.rst`). Both grades are signed off on the one layout.
+Later commits change only this README, `runs/`, `doc/` and
+`signoff/pending`.
+
 ## Release 3.0
 
-Release 3.0 is a new layout of the RTL with two fixes of the control port:
+Release 3.0 is commit a5456f9: a new layout of the RTL with two fixes of
+the control port.
 
 - The `STATUS` clear of release 2.2: a W1C clears a sticky bit only if a
   read loaded at the edge at which the write takes effect would show it
@@ -42,21 +67,11 @@ Release 3.0 is a new layout of the RTL with two fixes of the control port:
   `+test=axi_reset`, fail on the RTL before the fix
   (`runs/bench_withdraw.rst`).
 
-The layout is built anew by the locked flow from the synthesized RTL. The
-outline, the pins of `flow/pins_1_3.tsv`, the SRAM places, the power grid,
-the spare grid and the decaps follow the same scripts as in 2.1, so every
-spare group is free again. The new LEF, GDS, netlist, SPEF and Liberty
-replace those of 2.2 together (`doc/integration.rst`). Both grades are
-signed off on the one layout: `signoff/dceg.toml` (level `dceg`, 850 MHz)
-and `signoff/dceg_1g.toml` (level `dceg_1g`, 1,000 MHz).
-
-Release 3.0 is commit a5456f9. `make signoff SIGNOFF_FLAGS=--release`
-in a fresh clone of it ended in SIGNOFF PASS for `dceg` and `dceg_1g`,
-and every own check passed but one item of the routed floorplan check,
-the read nets across the boundary of lanes 3 and 4 (section Status), so
-make ended with status 2 (`runs/release_3_0.rst`). Later commits change
-only this README, `runs/` and the release proof's paragraph of
-`doc/specification.rst`.
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of a5456f9 gave
+SIGNOFF PASS for `dceg` and `dceg_1g`, but the routed floorplan check
+failed on 34 read nets across the boundary of lanes 3 and 4, so make
+ended with status 2 and release 3.0 was not signed off
+(`runs/release_3_0.rst`). Release 3.1 replaces its layout.
 
 Release 2.2's ECO is not part of the build. Its patches, scripts, make
 targets and sign-off levels stay in `eco/`, `eco_*.mk`, `eco/eco_2_2.mk`,
@@ -66,36 +81,37 @@ commit 5be1597 (section Release 2.2 below).
 ## Targets and results
 
 The figures come from `make signoff SIGNOFF_FLAGS=--release` in a fresh
-clone of a5456f9 (`runs/release_3_0.rst`), except the bench
+clone of 08abdb8 (`runs/release_3_1.rst`), except the bench
 regression and the mutant draws beside sign-off's default, which ran on
-the working tree (`runs/bench_withdraw.rst`, `runs/mutants_3_0.rst`).
+the working tree of the same RTL and bench at release 3.0
+(`runs/bench_withdraw.rst`, `runs/mutants_3_0.rst`).
 SRAM figures rest on typical-only SRAM views and are estimates.
 
-| target | specification (1 GHz grade where it differs) | 3.0 at 1,000 MHz (`dceg_1g`) | 3.0 at 850 MHz (`dceg`) | source |
+| target | specification (1 GHz grade where it differs) | 3.1 at 1,000 MHz (`dceg_1g`) | 3.1 at 850 MHz (`dceg`) | source |
 |---|---|---|---|---|
-| clock | 850 MHz (1,176 ps); 1,000 MHz | setup +54.0 ps at SS, +166.0 ps TT, +220.5 ps FF, TNS 0 | +140.6 ps SS, +244.7 ps TT, +299.1 ps FF | sign-off `slack`, mode `func` |
-| hold at SS and FF, both modes | met | +6.8 ps (FF) | the same | sign-off `slack` |
+| clock | 850 MHz (1,176 ps); 1,000 MHz | setup +37.4 ps at SS, +159.4 ps TT, +216.0 ps FF, TNS 0 | +129.7 ps SS, +238.0 ps TT, +294.6 ps FF | sign-off `slack`, mode `func` |
+| hold at SS and FF, both modes | met | +6.9 ps (FF) | the same | sign-off `slack` |
 | scan shift mode | 100 MHz at both grades | met | met | sign-off `slack`, mode `shift` |
 | port budgets | root 470 ps, output 650 ps, control port and `irq` 1,060 ps; at 1 GHz 40.0%, 55.3% and 45.1% of the interface's clock (400, 553, 902 ps) | met | met | sign-off `sdc`, `slack` |
 | throughput | 56 cycles a step; at least 12.5 M steps/s; at least 17.8 M steps/s at 1 GHz | 56 cycles, 17.86 M steps/s | 56 cycles, 15.18 M steps/s | bench `workload`, sign-off `goals` |
 | latency | at most 75 cycles | 59 cycles | 59 cycles | bench `workload` |
-| insertion delay `clk` | at most 350 ps | 279.9 ps SS, 163.4 ps FF | the same tree | `make check_targets` |
-| insertion delay `axi_clk` | at most 420 ps | 280.0 ps SS, 162.4 ps FF | the same tree | the same |
-| skew, SRAM pins included | at most 80 ps | `clk` 50.2 ps SS, 29.7 ps FF; `axi_clk` 3.6 ps SS, 4.1 ps FF | the same tree | the same |
-| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 24.9 to 37.0 ps SS, 12.9 to 21.2 ps FF | the same tree | `make clock_report` |
-| control-port read path | one cycle, no exception | +177.3 ps at SS, hold +187.4 ps at FF | +353.3 ps at SS | item `read_path` of the target checks |
-| hold buffers | under 8% of cell area | 2.37% (975 cells) | the same layout | target checks |
-| SLVT cells | at most 32% | 5.5% (1,345 of 24,339) | the same layout | target checks |
+| insertion delay `clk` | at most 350 ps | 281.4 ps SS, 164.6 ps FF | the same tree | `make check_targets` |
+| insertion delay `axi_clk` | at most 420 ps | 280.1 ps SS, 162.4 ps FF | the same tree | the same |
+| skew, SRAM pins included | at most 80 ps | `clk` 50.1 ps SS, 29.8 ps FF; `axi_clk` 3.6 ps SS, 4.1 ps FF | the same tree | the same |
+| SRAM clock lead on the flop median | 20 to 40 ps (SS) | 26.3 to 37.3 ps SS, 13.6 to 21.8 ps FF | the same tree | `make clock_report` |
+| control-port read path | one cycle, no exception | +234.5 ps at SS, hold +183.7 ps at FF | +410.5 ps at SS | item `read_path` of the target checks |
+| hold buffers | under 8% of cell area | 2.38% (966 cells) | the same layout | target checks |
+| SLVT cells | at most 32% | 5.2% (1,256 of 24,330) | the same layout | target checks |
 | static IR drop | at most 3% a rail | 2.01% VDD, 2.51% VSS (17.6 mV) | 1.71% VDD, 2.14% VSS (15.0 mV) | sign-off `ir`, bumps at 40 um |
 | power | none | 150.9 mW in the workload, 148.1 mW of it in the SRAMs | 128.6 mW | sign-off `power` |
-| spare groups | about 60, every register within about 9 um of a group | 62 groups, 806 cells, 71.4 um2 (2.14% of the cell area), all free; farthest register 8.54 um | the same layout | `make check_floorplan_routed` items `spare_*` |
-| decaps | in every gap wide enough for one | 15,429 cells, 2,915.7 um2 | the same layout | `flow/finish.tcl` report |
+| spare groups | about 60, every register within about 9 um of a group | 62 groups, 806 cells, 71.4 um2 (2.13% of the cell area), all free; farthest register 8.54 um | the same layout | `make check_floorplan_routed` items `spare_*` |
+| decaps | in every gap wide enough for one | 15,426 cells, 2,915.0 um2 | the same layout | `flow/finish.tcl` report |
 | outline and pins | die 140.724 x 89.640 um; release 1.3's pins | all 378 pins on their 1.3 layer and box | the same | sign-off `goals`; `make check_floorplan` |
-| read nets across lane boundaries | at most 32 (release 1.1) | 32 at every boundary when placed; **34 at the boundary of lanes 3 and 4 when routed, open** | the same layout | `make check_floorplan`, `make check_floorplan_routed` |
+| read nets across lane boundaries | at most 32 (release 1.1) | 32 at every boundary and across the drop, placed and routed | the same layout | `make check_floorplan`, `make check_floorplan_routed` |
 | global route | no overflow with 10% of M2 to M7 held back | no overflow | the same | router |
-| tightest global-route area | none (the 1.1 routing-margin change set itself under 100%) | **118%, open** (7.1% of the die over 100%) | the same | router; `signoff/pending` |
-| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,953 synthesized by sign-off's count, 24,339 placed, 20 SRAMs | the same | sign-off `size`, `placement` |
-| DRC, LVS, routing | clean | sign-off's `drc` on its windows: no marker beyond the stock classes; router 0 violations; sign-off's `lvs` 7 of 7 items (no shorts, no open of 25,042 nets, the GDS equal to the database), which traces metal and vias to the cells' pins with no device extracted (ASAP7 has no LVS deck) and takes the SRAMs as their LEF pins | the same | sign-off `drc`, `lvs`, `routing` |
+| tightest global-route area | none (the 1.1 routing-margin change set itself under 100%) | **117%, open** (7.3% of the die over 100%) | the same | router; `signoff/pending` |
+| size | about 48,000 placed cells (estimate), 20 SRAMs | 18,953 synthesized by sign-off's count, 24,330 placed, 20 SRAMs | the same | sign-off `size`, `placement` |
+| DRC, LVS, routing | clean | sign-off's `drc` on its windows: no marker beyond the stock classes; router 0 violations; sign-off's `lvs` 7 of 7 items (no shorts, no open of 25,033 nets, the GDS equal to the database), which traces metal and vias to the cells' pins with no device extracted (ASAP7 has no LVS deck) and takes the SRAMs as their LEF pins | the same | sign-off `drc`, `lvs`, `routing` |
 | coverage | 90% of lines and branches | 100% and 100% (489 lines, 233 branches) | the same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; `--seed 2`: 29 of 30, 16 of 20; `--seed 3`: 29 of 30, 18 of 20; every survivor proved to change no port or SRAM access | the same RTL and bench | sign-off `mutants` |
 | bench regression | none | 1,440 of 1,440 runs at the 1 ns period (12 tests, seeds 1 to 20, starts 0, 1 and 2, both simulators) | 1,440 of 1,440 at 1.176 ns | `make regression` |
@@ -106,47 +122,42 @@ SRAM figures rest on typical-only SRAM views and are estimates.
 
 ## Status
 
-Release 3.0: `dceg` and `dceg_1g` end in SIGNOFF PASS on the new layout
-in the release run (29 checks each, `record` 20 of 20), and every own
-check of the layout passes at both grades but the read-cut item below:
-targets and clock report, scan shift through all eight chains, the
-four-state reset check with the shown flops, the spare rules and the
-equivalence of the routed netlist with the RTL, views, hand-off
-constraints and models, and the release proof against 2.2 with its
-counterexample without the valid rule (`runs/release_3_0.rst`). The
-withdraw cases pass on the 3.0 RTL and fail on the RTL before the fix
+Release 3.1 is signed off: `dceg` and `dceg_1g` end in SIGNOFF PASS in
+the release run (29 checks each, `record` included), and every own check
+of the layout passes at both grades: targets and clock report, the routed
+floorplan check with 32 read nets at every lane boundary, scan shift
+through all eight chains, the four-state reset check with the shown
+flops, the spare rules and the equivalence of the routed netlist with the
+RTL, views, hand-off constraints and models, and the release proof
+against 2.2 with its counterexample without the valid rule; `make
+signoff` ended with status 0 (`runs/release_3_1.rst`). The withdraw cases
+pass on the RTL and fail on the RTL before the handshake fix
 (`runs/bench_withdraw.rst`).
 
 One goal stays open from release 1.1: the routing-margin change set itself
 a tightest global-route area under 100% of what detailed routing can fill.
-The 3.0 build gives 118% over lane 5's regfile, with 7.1% of the die over
-100% (2.1: 119% and 3.5%). M6 is the only horizontal layer over a
-regfile, and the write data from the control corner, the south read chain
-and scan cross the back-to-back south regfiles there; fewer crossings
-would need another SRAM arrangement than the one the release keeps. The row `global_route_tightest_area` in
-`signoff/pending` holds it. Detailed routing ends with 0 violations.
-
-A second goal of release 1.1 is missed by the routed 3.0 layout: at most
-32 read nets, the width of the read word, cross each lane boundary. The
-placed layout has 32 at every boundary, the routed one 34 between lanes 3
-and 4 (`make check_floorplan_routed`, item `read_cut_3_4`). The two more
-are short nets of lane 3's read logic at the column edge, `net5048` (the
-output of the inverter `rebuffer5168` that timing repair added after
-placement, 0.56 um of pin span) and `_19321_` (0.37 um): the cell
-`_34558_` on both reaches 0.11 um past the boundary. The columns are
-enforced in placement and its repair only (`flow/lane_columns.tcl`,
-locked), and the later repairs and legalization are not held to them.
-The check stays as it is and fails `make signoff`.
+The 3.1 build gives 117% over lane 5's regfile, with 7.3% of the die over
+100% (3.0: 118% and 7.1%; 2.1: 119% and 3.5%). M6 is the only horizontal
+layer over a regfile, and the write data from the control corner, the
+south read chain and scan cross the back-to-back south regfiles there;
+fewer crossings would need another SRAM arrangement than the one the
+release keeps. The row `global_route_tightest_area` in `signoff/pending`
+holds it. It is a goal the project set itself, not a sign-off check.
+Detailed routing ends with 0 violations.
 
 Known weak or not checked:
 
-- Hold at FF is +6.8 ps at both grades, with the 10 ps of hold
+- Hold at FF is +6.9 ps at both grades, with the 10 ps of hold
   uncertainty already in it (`u_array.g_row[25].row_q[1]` into the scan
   input of `u_array.g_row[50].row_q[2]`). Flat timing in a chip may read
   hold inside a block a few ps worse.
-- The worst setup path at 1,000 MHz is lane 2's state SRAM read into
-  `g_lane[2].u_lane.e_count_next[0]`, +54.0 ps at SS; at 850 MHz it is the
-  input `out_ready` into `u_out.stall_q[9]`, +140.6 ps.
+- The worst setup path at 1,000 MHz is the sequence check's compare,
+  `u_seq.last_step_q[1]` into `u_seq.sequence_q`, +37.4 ps at SS; at 850
+  MHz it is the input `out_ready` into `u_out.stall_q[9]`, +129.7 ps.
+- The lane columns are held by moving cells back after each stage's
+  legalization, not by placement regions, and the floorplan check counts
+  the read nets only on the placed and the routed layout, not after each
+  stage (`runs/lane_columns_3_1.rst`).
 - The withdraw cases always drop both write valids together, so a
   handshake that ignored one of `s_axi_awvalid` and `s_axi_wvalid` would
   pass the bench. A master in reset drives all its valids low, so such a
@@ -208,7 +219,7 @@ Known weak or not checked:
   `antenna` check is N/A for the kit, and the router's antenna check has
   no rule to count against.
 - The requirements estimated about 48,000 placed cells. At 10 lanes, the
-  largest size they accept, the block has 24,339 with its spares.
+  largest size they accept, the block has 24,330 with its spares.
 - The static drop holds for the bump phase in `doc/integration.rst`. A
   phase 10 um further east left VSS 0.3 point of margin at 850 MHz in the
   release 1.0 analysis, which was not repeated since. The decaps are not
@@ -224,7 +235,7 @@ Known weak or not checked:
   `run` is taken when `root_ready` has already risen (finding B3 of
   `doc/design_review.rst`). Only the AXI reset clears `run` inside a
   refetch.
-- Mutant survivors of 3.0: `--seed 2` leaves 26, 93, 95, 101 and 108,
+- Mutant survivors of the RTL and bench of 3.0 and 3.1: `--seed 2` leaves 26, 93, 95, 101 and 108,
   and `--seed 3` leaves 18, 103 and 107, the changes that 2.1 and 2.2
   left (`runs/mutants_3_0.rst`). Each is proved to change no port and no
   SRAM access after a reset (`make prove_mutants`); 26 and 108 change
