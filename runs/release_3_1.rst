@@ -1,7 +1,7 @@
 Release 3.1
 ===========
 
-Release 3.1 of ``dceg`` is commit 08abdb8. It is a new layout of the RTL
+Release 3.1 of ``dceg`` is commit a30a517. It is a new layout of the RTL
 of release 3.0, by a flow that holds each lane's read logic in its lane
 column after the clock tree stage, the repair on global routes and the
 routed repair too (``runs/lane_columns_3_1.rst``), signed off at 850 MHz
@@ -12,7 +12,7 @@ constraints, limits and SRAM models are those of 3.0.
 Run
 ---
 
-On 2026-12-24, in a fresh clone of commit 08abdb8 with an empty build
+On 2026-12-24, in a fresh clone of commit a30a517 with an empty build
 folder and only ``PATH``, ``HOME``, ``FLOW_HOME`` and ``PDK_ROOT`` in the
 environment::
 
@@ -24,7 +24,7 @@ routed floorplan check, scan shift, the reset check on the routed and
 synthesized netlists, the spare rules and the equivalence of the routed
 netlist with the RTL, the views and their checks at both grades, and the
 release proof against 2.2 with and without its valid rule. Make ended
-with status 0 after 1,674 s. Both sign-off reports have ``"release":
+with status 0 after 1,612 s. Both sign-off reports have ``"release":
 true`` and their ``record`` check passed against ``runs/signoff.csv``.
 The result lines, in the order of the run (the ``prove_port`` line
 shortened at ``...``)::
@@ -164,7 +164,7 @@ MD5 of the views, first 16 digits:
    * - ``dceg.v``
      - 0d6aa202f63c2c28
    * - ``dceg.gds``
-     - 05b84183ae9c5851 (holds its write time; see the digest above)
+     - 05f991b79a3a5f59 (holds its write time; see the digest above)
    * - ``dceg.SS.spef``, ``TT``, ``FF``
      - 5bd81af889a134ef (one set of RC rules serves every corner)
    * - ``dceg.func.SS.lib``, ``TT``, ``FF``
@@ -190,3 +190,11 @@ Not in this run
 - The release proof's faults and the whole-design attempt
   (``runs/prove_release_3_0.rst``), on the same RTL.
 - The comparison with the views of 3.0 (``runs/handoff_3_1.rst``).
+
+An earlier run of the same target in a fresh clone of 08abdb8, the
+commit before the integration notes, the README and the pending row's
+figures of 3.1, gave the same result lines, the same 242 ``PASS`` lines
+and no ``FAIL``, the same netlist, DEF, GDS digest and views but the GDS
+view's write time, and ended with status 0 after 1,674 s. The run above
+was made on a30a517 so that the release commit holds the pending row that
+sign-off reads with its 3.1 figures.

@@ -42,12 +42,11 @@ and SDC views of 3.1 replace those of 3.0 together
 (`doc/integration.rst`, section Moving from release 3.0;
 `runs/handoff_3_1.rst`).
 
-Release 3.1 is commit 08abdb8. `make signoff SIGNOFF_FLAGS=--release` in
+Release 3.1 is commit a30a517. `make signoff SIGNOFF_FLAGS=--release` in
 a fresh clone of it ended with status 0: SIGNOFF PASS for `dceg` (850
 MHz) and `dceg_1g` (1,000 MHz), and every own check passed at both grades
 (`runs/release_3_1.rst`). Both grades are signed off on the one layout.
-Later commits change only this README, `runs/`, `doc/` and
-`signoff/pending`.
+Later commits change only this README and `runs/`.
 
 ## Release 3.0
 
@@ -81,7 +80,7 @@ commit 5be1597 (section Release 2.2 below).
 ## Targets and results
 
 The figures come from `make signoff SIGNOFF_FLAGS=--release` in a fresh
-clone of 08abdb8 (`runs/release_3_1.rst`), except the bench
+clone of a30a517 (`runs/release_3_1.rst`), except the bench
 regression and the mutant draws beside sign-off's default, which ran on
 the working tree of the same RTL and bench at release 3.0
 (`runs/bench_withdraw.rst`, `runs/mutants_3_0.rst`).
